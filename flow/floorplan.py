@@ -54,15 +54,22 @@ for (port, direction), sites in sorted(pins.items()):
 # keeps its block's prefix, and flops must also run on that block's clock.
 # The two buffers and every crossing stay free, so that an EBR and its read
 # register can sit between the port and the core.
+# The clock_bad synchronizer and its third register feed the transmit
+# link's training decision, and each port's transmit reset drives the resets
+# of its gearing cells at the pins, so both go with the transmit logic.
 RECEIVE  = ("receiver.", "receive_link.")
-TRANSMIT = ("transmitter.", "transmit_link.")
+TRANSMIT = ("transmitter.", "transmit_link.", "clock_bad_sync.", "clock_bad_tx")
 
 counts = {}
 for name, cell in ctx.cells:
     found = re.match(r"port\[(\d)\]\.link\.(.*)$", name)
-    if not found:
+    reset = re.match(r"port_reset\[(\d)\]\.tx_reset\.", name)
+    if reset:
+        port, rest = int(reset.group(1)), "transmitter.reset"
+    elif found:
+        port, rest = int(found.group(1)), found.group(2)
+    else:
         continue
-    port, rest = int(found.group(1)), found.group(2)
     if rest.startswith(RECEIVE):
         direction = "rx"
     elif rest.startswith(TRANSMIT):

@@ -102,17 +102,26 @@ module column_tracker
 
     assign emax_pending = emax_commit && emax_greater && emax_kx == commit_kx;
 
+    // The exponent is compared with every kx's maximum at once, and kx only
+    // picks a result, so that the kx decode does not sit ahead of the carry
+    // chains
+    logic [K-1:0] above_kx;
+    logic         above_pending;
+
+    always_comb begin
+        for (int k = 0; k < K; k++)
+            above_kx[k] = $signed(commit_exponent) > $signed(column_emax[k]);
+        above_pending = $signed(commit_exponent) > $signed(emax_value);
+    end
+
     always_ff @(posedge clk) begin
         if (rst || run_clear)
             emax_commit <= 1'b0;
         else
             emax_commit <= column_commit;
-        emax_kx    <= commit_kx;
-        emax_value <= commit_exponent;
-        if (emax_pending)
-            emax_greater <= $signed(commit_exponent) > $signed(emax_value);
-        else
-            emax_greater <= $signed(commit_exponent) > $signed(column_emax[commit_kx]);
+        emax_kx      <= commit_kx;
+        emax_value   <= commit_exponent;
+        emax_greater <= emax_pending ? above_pending : above_kx[commit_kx];
     end
 
     always_ff @(posedge clk) begin

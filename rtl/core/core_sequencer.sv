@@ -203,7 +203,6 @@ module core_sequencer
             start_refused     <= 1'b0;
             abort_out         <= '0;
             engine_abort      <= 1'b1;
-            fwd_start         <= 1'b0;
             watchdog_count    <= '0;
             settle_count      <= '0;
             down_count        <= '0;
@@ -218,7 +217,6 @@ module core_sequencer
             epoch_plus        <= adopt ? heard_max_plus : (start ? epoch_plus_two : epoch_plus);
             epoch_plus_two    <= adopt ? heard_max + 40'd2 : (start ? epoch_plus + 40'd2 : epoch_plus_two);
             done              <= done_now;
-            fwd_start         <= run_start;
             start_refused     <= start && !run_start;
             engine_abort      <= run_fault;
             link_up_last      <= link_up;
@@ -279,6 +277,12 @@ module core_sequencer
             if (rst) run_clear[k] <= 1'b0;
             else     run_clear[k] <= run_start;
     end
+
+    // The engines' start is a seventh copy of the same register
+    (* keep *)
+    always_ff @(posedge clk)
+        if (rst) fwd_start <= 1'b0;
+        else     fwd_start <= run_start;
 
     for (genvar p = 0; p < 4; p++) begin : port_copy
         (* keep *)

@@ -64,6 +64,28 @@ module rx_path
     logic [1:0]  out_word;
 
     // ========================================================================
+    // Input slice
+    // ========================================================================
+
+    // Frames arrive through a two-entry slice, so that in_ready leaves a
+    // flip-flop. The stream's core end and the local injector sit across the
+    // core from this path, and the path's own ready below is decided from
+    // its state, the writer's room and the transit register.
+    logic [35:0] word_data;
+    logic        word_valid, word_first, word_last, word_ready;
+
+    stream_skid #(.WIDTH(38)) input_slice (
+        .clk       (clk),
+        .rst       (rst),
+        .in_data   ({in_first, in_last, in_data}),
+        .in_valid  (in_valid),
+        .in_ready  (in_ready),
+        .out_data  ({word_first, word_last, word_data}),
+        .out_valid (word_valid),
+        .out_ready (word_ready)
+    );
+
+    // ========================================================================
     // Local copies
     // ========================================================================
 
@@ -155,13 +177,13 @@ module rx_path
         column_entry.exponent = frame_exponent;
         column_entry.bank     = 4'b0001 << column_ky[1:0];
         column_entry.addr     = 12'((column_index << LN) + column_z);
-        column_entry.data     = in_data;
+        column_entry.data     = word_data;
 
         plane_entry.last      = (point == 6'd31);
         plane_entry.exponent  = frame_exponent;
         plane_entry.bank      = 4'b0001 << point[1:0];
         plane_entry.addr      = 12'((int'(payload[11:6]) << LN) + int'(plane_ky));
-        plane_entry.data      = in_data;
+        plane_entry.data      = word_data;
     end
 
     // ========================================================================
@@ -190,7 +212,7 @@ module rx_path
             transit_open <= live_copy;
         end
 
-    assign local_take   = (state == LOCAL) && in_valid && !target_full && !local_closed;
+    assign local_take   = (state == LOCAL) && word_valid && !target_full && !local_closed;
     assign column_push  = local_take && to_column && payload_room;
     assign plane_push   = local_take && !to_column && payload_room;
 
@@ -198,7 +220,7 @@ module rx_path
         if (rst)
             local_stall <= 1'b0;
         else
-            local_stall <= (state == LOCAL) && in_valid && target_full;
+            local_stall <= (state == LOCAL) && word_valid && target_full;
 
     // path_want is the request decoded by port and registered. The path
     // signals are left unused where the sink has no transit register.
@@ -210,15 +232,15 @@ module rx_path
     logic        path_valid, path_ready;
 
     assign path_first   = (out_word == 2'd0);
-    assign path_valid   = (state == TRANSIT_OUT) && ((out_word < 2'd2) || in_valid);
-    assign path_last    = (out_word == 2'd2) && in_last;
+    assign path_valid   = (state == TRANSIT_OUT) && ((out_word < 2'd2) || word_valid);
+    assign path_last    = (out_word == 2'd2) && word_last;
     assign transit_take = (state == TRANSIT_OUT) && path_valid && path_ready;
 
     always_comb
         case (out_word)
             2'd0:    path_data = head0;
             2'd1:    path_data = head1;
-            default: path_data = in_data;
+            default: path_data = word_data;
         endcase
 
     // ========================================================================
@@ -275,11 +297,11 @@ module rx_path
 
     always_comb
         case (state)
-            HEAD0, HEAD1, DROP: in_ready = 1'b1;
-            DECIDE:             in_ready = 1'b0;
-            LOCAL:              in_ready = !target_full && !local_closed;
-            TRANSIT_OUT:        in_ready = (out_word == 2'd2) && path_ready;
-            default:            in_ready = 1'b0;
+            HEAD0, HEAD1, DROP: word_ready = 1'b1;
+            DECIDE:             word_ready = 1'b0;
+            LOCAL:              word_ready = !target_full && !local_closed;
+            TRANSIT_OUT:        word_ready = (out_word == 2'd2) && path_ready;
+            default:            word_ready = 1'b0;
         endcase
 
     always_ff @(posedge clk) begin
@@ -295,20 +317,20 @@ module rx_path
         end else begin
             case (state)
                 HEAD0:
-                    if (in_valid) begin
-                        head0 <= in_data;
-                        if (!in_first && !in_last)
+                    if (word_valid) begin
+                        head0 <= word_data;
+                        if (!word_first && !word_last)
                             state <= DROP;
-                        else if (in_first && !in_last)
+                        else if (word_first && !word_last)
                             state <= HEAD1;
-                        if (!in_first || in_last)
+                        if (!word_first || word_last)
                             frames_dropped <= frames_dropped + 1'b1;
                     end
 
                 HEAD1:
-                    if (in_valid) begin
-                        head1 <= in_data;
-                        if (in_last) begin
+                    if (word_valid) begin
+                        head1 <= word_data;
+                        if (word_last) begin
                             state          <= HEAD0;
                             frames_dropped <= frames_dropped + 1'b1;
                         end else
@@ -339,7 +361,7 @@ module rx_path
                         frames_dropped <= frames_dropped + 1'b1;
                     end else if (local_take) begin
                         point <= point + 1'b1;
-                        if (in_last) begin
+                        if (word_last) begin
                             state        <= HEAD0;
                             frames_local <= frames_local + 1'b1;
                         end
@@ -349,7 +371,7 @@ module rx_path
                     if (transit_take) begin
                         if (out_word != 2'd2)
                             out_word <= out_word + 1'b1;
-                        else if (in_last) begin
+                        else if (word_last) begin
                             state          <= HEAD0;
                             path_want      <= '0;
                             frames_transit <= frames_transit + 1'b1;
@@ -357,7 +379,7 @@ module rx_path
                     end
 
                 DROP:
-                    if (in_valid && in_last)
+                    if (word_valid && word_last)
                         state <= HEAD0;
 
                 default:

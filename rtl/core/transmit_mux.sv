@@ -40,8 +40,9 @@ module transmit_mux (
     // because transit frames of the aborted epoch would otherwise wait
     // behind it until the next timestep. Each port ends in a two-word output
     // register, so that the port's ready reaches no source in the same
-    // cycle. The ready of every source is registered from the next source
-    // and the next spare state.
+    // cycle, and a slice behind it, so that the port's ready reaches no
+    // register here but the slice's own. The ready of every source is
+    // registered from the next source and the next spare state.
     logic [3:0][4:0] tx_from;
     logic [3:0][3:0] transit_grant;
 
@@ -56,6 +57,8 @@ module transmit_mux (
         logic [35:0] in_data;
         logic        spare_valid, spare_first, spare_last, out_free;
         logic [35:0] spare_data;
+        logic        mux_valid, mux_first, mux_last, mux_ready;
+        logic [35:0] mux_data;
 
         assign want = {transit_port[3][q], transit_port[2][q], transit_port[1][q], transit_port[0][q]};
         assign idle = (tx_from[q] == '0);
@@ -84,7 +87,7 @@ module transmit_mux (
         end
 
         assign take          = in_valid && !spare_valid;
-        assign out_free      = !tx_valid[q] || tx_ready[q];
+        assign out_free      = !mux_valid || mux_ready;
         assign spare_next    = out_free ? 1'b0 : (spare_valid || take);
         assign transit_grant[q] = from_next[3:0] & {4{!spare_next}};
 
@@ -104,28 +107,42 @@ module transmit_mux (
                 tx_from[q]      <= '0;
                 inject_ready[q] <= 1'b0;
                 spare_valid     <= 1'b0;
-                tx_valid[q]     <= 1'b0;
-                tx_first[q]     <= 1'b0;
-                tx_last[q]      <= 1'b0;
+                mux_valid       <= 1'b0;
+                mux_first       <= 1'b0;
+                mux_last        <= 1'b0;
             end else begin
                 tx_from[q]      <= from_next;
                 inject_ready[q] <= from_next[4] && !spare_next;
                 spare_valid     <= spare_next;
                 if (out_free) begin
-                    tx_valid[q] <= spare_valid || take;
-                    tx_first[q] <= spare_valid ? spare_first : (take && in_first);
-                    tx_last[q]  <= spare_valid ? spare_last : (take && in_last);
+                    mux_valid <= spare_valid || take;
+                    mux_first <= spare_valid ? spare_first : (take && in_first);
+                    mux_last  <= spare_valid ? spare_last : (take && in_last);
                 end
             end
 
             if (out_free)
-                tx_data[q] <= spare_valid ? spare_data : in_data;
+                mux_data <= spare_valid ? spare_data : in_data;
             if (!out_free && take) begin
                 spare_data  <= in_data;
                 spare_first <= in_first;
                 spare_last  <= in_last;
             end
         end
+
+        // The port's stream end takes the words through a slice, so that
+        // its ready reaches only the slice and the binding and grants above
+        // follow a ready that leaves a flip-flop here
+        stream_skid #(.WIDTH(38)) output_slice (
+            .clk       (clk),
+            .rst       (rst),
+            .in_data   ({mux_first, mux_last, mux_data}),
+            .in_valid  (mux_valid),
+            .in_ready  (mux_ready),
+            .out_data  ({tx_first[q], tx_last[q], tx_data[q]}),
+            .out_valid (tx_valid[q]),
+            .out_ready (tx_ready[q])
+        );
     end
 
     // Transit path p is only ever the source of its own route's port

@@ -579,12 +579,22 @@ module torus_port #(
             link_down_event <= link_up_last && !link_up_seen;
         end
 
+    // The largest count heard is kept in two stages: the heard count is
+    // compared with the kept one in two 20-bit halves, and the halves decide
+    // a cycle later. The crossing's output moves at most once in three
+    // core_clk cycles, so no count is compared while the one before it is
+    // still deciding (asserted below).
+    logic        epoch_heard;
+    logic [39:0] epoch_candidate;
+    logic        upper_above, upper_equal, lower_above;
+
     always_ff @(posedge core_clk or posedge flush_core)
         if (flush_core) begin
             abort_requests     <= '0;
             abort_events_last  <= '0;
             epoch_events_last  <= '0;
             abort_in           <= 1'b0;
+            epoch_heard        <= 1'b0;
             epoch_remote       <= '0;
             epoch_remote_valid <= 1'b0;
         end else begin
@@ -593,16 +603,31 @@ module torus_port #(
             abort_events_last  <= abort_events_core;
             epoch_events_last  <= epoch_events_core;
             abort_in           <= abort_events_core != abort_events_last && abort_epoch_core == epoch_local[7:0];
+            epoch_heard        <= link_up_core && epoch_events_core != epoch_events_last;
             epoch_remote_valid <= 1'b0;
 
             // Largest count heard since the link came up
             if (!link_up_core) begin
                 epoch_remote <= '0;
-            end else if (epoch_events_core != epoch_events_last) begin
+            end else if (epoch_heard) begin
                 epoch_remote_valid <= 1'b1;
-                if (epoch_value_core > epoch_remote) epoch_remote <= epoch_value_core;
+                if (upper_above || upper_equal && lower_above) epoch_remote <= epoch_candidate;
             end
         end
+
+    always_ff @(posedge core_clk) begin
+        epoch_candidate <= epoch_value_core;
+        upper_above     <= epoch_value_core[39:20] > epoch_remote[39:20];
+        upper_equal     <= epoch_value_core[39:20] == epoch_remote[39:20];
+        lower_above     <= epoch_value_core[19:0] > epoch_remote[19:0];
+    end
+
+`ifndef SYNTHESIS
+    always_ff @(posedge core_clk)
+        if (!flush_core && epoch_heard)
+            assert (epoch_events_core == epoch_events_last)
+                else $error("%m: epoch count heard in two successive cycles");
+`endif
 
     assign link_up         = link_up_seen;
     assign link_down_cause = down_cause_core;
