@@ -343,8 +343,11 @@ cycle late, which only delays done and the exit from RECOVER by a cycle.
 5.3 Receive paths
 ~~~~~~~~~~~~~~~~~
 
-A receive path (``rx_path``) holds the two header words and decides in the
-next cycle, with in_ready low, from those registers alone. A data frame of the
+A receive path (``rx_path``) takes its frames through a two-entry register
+slice (``stream_skid``), whose in_ready leaves a flip-flop, because the stream
+end and the local injector that feed it sit across the core. It holds the two
+header words and decides in the next cycle, with the slice held, from those
+registers alone. A data frame of the
 current epoch byte addressed to the node goes to its writer FIFO, with the
 store address of every point computed from the payload address. A frame for
 another node goes to the transmit multiplexer of its next port, which forwards
@@ -381,13 +384,14 @@ head word is for that multiplexer's own port.
 Each port has a multiplexer (``transmit_mux``) that picks the transit path
 whose head word is for it, by least-recently-granted arbitration, or else its
 own injector at the first word of a frame, and keeps that source to the last
-word. The chosen word passes a two-word output register, whose first stage
-drives tx_data, tx_valid, tx_first and tx_last. The port's tx_ready therefore
-reaches no source in the same cycle. The ready of each source is a register,
+word. The chosen word passes a two-word output register and then a
+two-entry slice (``stream_skid``), which drives tx_data, tx_valid, tx_first
+and tx_last. The port's tx_ready reaches only the slice, and the multiplexer
+sees the slice's registered ready. The ready of each source is a register,
 loaded from the source that the multiplexer will hold next and from whether
-the spare stage will be empty. A frame leaves the core one cycle later than it
-did without the output register, and the multiplexer is free for the next
-frame as soon as the last word enters the register.
+the spare stage will be empty. A frame leaves the core two cycles later than
+it did without the output register and the slice, and the multiplexer is free
+for the next frame as soon as the last word enters the register.
 
 5.5 Completion tracking
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -448,19 +452,18 @@ Module                  Function                                        Outputs 
 ``stream_scheduler``    stream pointers and next-frame offers           none
 ``header_server``       frame exponents, exchange-2 shifts, Ecol, El    none
 ``injector``            frame assembly, read pipeline, output FIFO      none
-``rx_path``             header decode, store writes, transit register   in_ready, column and plane push
+``rx_path``             input slice, header decode, store writes        column and plane push
 ``transmit_mux``        per-port transit and injector multiplexers      none
 ``store_port``          bank arbiters of one store                      none
 ``store_fifo``          writer FIFO and store queues, registered heads  none
 ``core_stores``         stores, influence table, writer FIFOs, ports    bank words of port A and B, Eg
 ``core_fifo``           writer FIFO                                     none
+``stream_skid``         two-entry register slice                        none
 ======================  ==============================================  ==================================
 
 The receive path's push and entry feed the push register of the writer FIFO,
-which counts the registered word against its space, and its in_ready answers
-the port's stream in the same cycle. Both change with the credit-based
-streams between the ports and the core and with the store side, and remain
-combinational outputs in this revision.
+which counts the registered word against its space. They change with the store
+side and remain combinational outputs in this revision.
 
 6. Sequencing, Epoch and Abort
 ------------------------------
@@ -497,7 +500,9 @@ pointer is at its end, nor while the node is in RECOVER.
 Every start pulse increments the epoch, in every state. The largest
 epoch_remote heard is found over four register stages, with its successor
 added in the last, and adopted once it is larger than the node's own count,
-four cycles after its epoch_remote_valid. Entering RECOVER marks the epoch
+four cycles after its epoch_remote_valid. A port compares a heard count with
+its kept one in two 20-bit halves and decides a cycle later, so
+epoch_remote_valid follows the crossing's output by two cycles. Entering RECOVER marks the epoch
 aborted, pulses aborted, pulses abort_out on all four ports and pulses abort
 on all engines. A start or an adopted epoch during RECOVER sends abort_out
 again, so the port announces the new epoch byte as aborted too. The writer
