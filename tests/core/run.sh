@@ -98,6 +98,21 @@ else
     echo "FAIL build lockout (see $BUILD/build_lockout.log)"; failed=1
 fi
 
+# Register slice at the design width and a narrow one
+for width in 38 4; do
+    if verilator $VFLAGS --top-module tb_skid -GWIDTH=$width "$ROOT/rtl/core/stream_skid.sv" \
+            "$ROOT/tests/core/tb_skid.sv" --Mdir "$BUILD/obj_skid$width" -o tb > "$BUILD/build_skid$width.log" 2>&1
+    then
+        run skid${width}_seed1 "$BUILD/obj_skid$width/tb" +seed=1
+        run skid${width}_seed2 "$BUILD/obj_skid$width/tb" +seed=2
+        if [ $width = 38 ]; then
+            run_bad skid_corrupt "$BUILD/obj_skid$width/tb" +seed=1 +corrupt
+        fi
+    else
+        echo "FAIL build skid$width (see $BUILD/build_skid$width.log)"; failed=1
+    fi
+done
+
 # Registered unit outputs, checked on a synthesized netlist
 CHECK_OUTPUTS="$ROOT/runs/ooc-stores/check_outputs.py"
 for unit in registered_output comb_output; do
