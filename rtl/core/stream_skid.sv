@@ -6,7 +6,8 @@
 // source sees a ready that leaves a flip-flop, and the sink's ready only
 // moves words between the two registers, so no path runs from one side's
 // handshake to the other's within a cycle. A word passes in one cycle, and
-// the slice moves one word per cycle while the sink takes them.
+// the slice moves one word per cycle while the sink takes them. in_ready is
+// high during reset, so the slice must share its source's reset.
 module stream_skid #(
     parameter int WIDTH = 38
 ) (
