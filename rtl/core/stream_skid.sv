@@ -24,25 +24,26 @@ module stream_skid #(
 );
 
     logic [WIDTH-1:0] spare;
-    logic             spare_valid, accept, consume;
+    logic             accept, consume;
 
-    assign in_ready = !spare_valid;
-    assign accept   = in_valid && !spare_valid;
-    assign consume  = out_valid && out_ready;
+    // The spare's state is kept as in_ready itself, so that the ready
+    // leaves the flip-flop without an inverter
+    assign accept  = in_valid && in_ready;
+    assign consume = out_valid && out_ready;
 
     always_ff @(posedge clk)
         if (rst) begin
-            out_valid   <= 1'b0;
-            spare_valid <= 1'b0;
+            out_valid <= 1'b0;
+            in_ready  <= 1'b1;
         end else if (!out_valid || consume) begin
-            out_valid   <= spare_valid || accept;
-            spare_valid <= 1'b0;
+            out_valid <= !in_ready || accept;
+            in_ready  <= 1'b1;
         end else if (accept)
-            spare_valid <= 1'b1;
+            in_ready <= 1'b0;
 
     always_ff @(posedge clk) begin
         if (!out_valid || consume)
-            out_data <= spare_valid ? spare : in_data;
+            out_data <= in_ready ? in_data : spare;
         if (accept && out_valid && !consume)
             spare <= in_data;
     end
@@ -51,7 +52,7 @@ module stream_skid #(
     // The spare holds a word only while the head does
     always_ff @(posedge clk)
         if (!rst)
-            assert (!spare_valid || out_valid)
+            assert (in_ready || out_valid)
                 else $error("%m: spare word held without a head word");
 `endif
 
