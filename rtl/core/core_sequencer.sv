@@ -68,6 +68,19 @@ module core_sequencer
     // successor is added in the last, beside the compare, so that every
     // compare against the epoch is made between registers. Adoption comes
     // four cycles after the epoch frame, which the protocol does not notice.
+    //
+    // above(a, b) is a > b taken from the borrow of b - a, so that each
+    // 40-bit compare maps to a carry chain. Yosys and ABC build the plain
+    // compare as a tree of five LUT levels, which held the sequencer at
+    // 154.11 MHz out of context (runs/ooc-core, Units alone).
+    function automatic logic above(logic [39:0] a, logic [39:0] b);
+        // verilator lint_off UNUSEDSIGNAL
+        logic [40:0] difference;
+        // verilator lint_on UNUSEDSIGNAL
+        difference = {1'b0, b} - {1'b0, a};
+        return difference[40];
+    endfunction
+
     logic [3:0][39:0] heard_port;
     logic [1:0][39:0] heard_pair;
     logic [39:0]      heard_quad, heard_max, heard_max_plus;
@@ -91,12 +104,12 @@ module core_sequencer
                 logic [39:0] a, b;
                 a = heard_port[2 * k];
                 b = heard_port[2 * k + 1];
-                heard_pair[k] <= (a > b) ? a : b;
+                heard_pair[k] <= above(a, b) ? a : b;
             end
 
-            heard_quad <= (heard_pair[0] > heard_pair[1]) ? heard_pair[0] : heard_pair[1];
+            heard_quad <= above(heard_pair[0], heard_pair[1]) ? heard_pair[0] : heard_pair[1];
 
-            if (heard_quad > heard_max) begin
+            if (above(heard_quad, heard_max)) begin
                 heard_max      <= heard_quad;
                 heard_max_plus <= heard_quad + 1'b1;
             end
@@ -105,14 +118,14 @@ module core_sequencer
             // adoption the epoch becomes heard_max, which a 40-bit epoch
             // never carries past, so only heard_quad can lie above it.
             if (adopt) begin
-                heard_above      <= (heard_quad > heard_max);
-                heard_above_next <= (heard_quad > heard_max_plus);
+                heard_above      <= (above(heard_quad, heard_max));
+                heard_above_next <= (above(heard_quad, heard_max_plus));
             end else if (start) begin
-                heard_above      <= (heard_max > epoch_plus) || (heard_quad > epoch_plus);
-                heard_above_next <= (heard_max > epoch_plus_two) || (heard_quad > epoch_plus_two);
+                heard_above      <= (above(heard_max, epoch_plus)) || (above(heard_quad, epoch_plus));
+                heard_above_next <= (above(heard_max, epoch_plus_two)) || (above(heard_quad, epoch_plus_two));
             end else begin
-                heard_above      <= (heard_max > epoch) || (heard_quad > epoch);
-                heard_above_next <= (heard_max > epoch_plus) || (heard_quad > epoch_plus);
+                heard_above      <= (above(heard_max, epoch)) || (above(heard_quad, epoch));
+                heard_above_next <= (above(heard_max, epoch_plus)) || (above(heard_quad, epoch_plus));
             end
         end
 
