@@ -579,6 +579,39 @@ tracker still miss 160 MHz alone, on the 40-bit compare of the heard epoch
 (6.58 ns) and on the column maximum Ec(kx) (6.54 ns), both carried over from
 the single file.
 
+### Units after the slices and the carried compares
+
+The four units changed since e83627b were run again with the same script on
+seed 1 (`UNITS="rx_path transmit_mux column_tracker core_sequencer"`). The
+first three rows read b627106, where each receive path takes its frames
+through a register slice, each transmit multiplexer hands its words on
+through one, and the column tracker compares a commit's exponent with all
+four maxima at once. The sequencer row reads ce6c8d2.
+
+| Unit | Fmax (MHz) | TRELLIS_COMB | TRELLIS_FF | DP16KD |
+|------|-----------:|-------------:|-----------:|-------:|
+| rx_path (one of 5) | 231.00 | 345 | 321 | 0 |
+| transmit_mux | 214.55 | 975 | 676 | 0 |
+| column_tracker | 163.67 | 643 | 371 | 4 |
+| core_sequencer | 182.98 | 1,249 | 906 | 0 |
+
+At b627106 the sequencer reached 154.11 MHz with 1,566 comb cells. Its path
+ran from a heard port epoch through a 40-bit compare that Yosys and ABC had
+built as five LUT levels, 4.83 ns of it routing, into the select of the pair
+maximum:
+
+```
+Info:   clk-to-q  0.40  0.40 Source heard_port_TRELLIS_FF_Q_67.Q
+Info:    routing  0.94  6.19 Net heard_pair_TRELLIS_FF_Q_DI_LUT4_Z_D[2] (66,32) -> (62,31)
+Info:      setup  0.00  6.49 Source heard_pair_TRELLIS_FF_Q_12.DI
+Info: 1.65 ns logic, 4.83 ns routing
+```
+
+ce6c8d2 takes every 40-bit compare of the sequencer from the borrow of a
+subtraction, which maps to a carry chain. tests/core/run.sh passed on it.
+The other units of the table above were not run again, and core_stores
+routed at 155.38 MHz on one of its three seeds at 1f7f8e6 (runs/ooc-stores).
+
 ### Assembled core
 
 The assembled core with the real engines was synthesized once per revision

@@ -470,6 +470,31 @@ routed seeds, two seeds left no SDF, and the pnr rule keeps no configuration
 of a seed that misses a clock, so no primary, golden or flash image was
 packed. The picture placement-run10.png shows seed 2.
 
+### Run 11, release run of 9bc4da9, stopped
+
+The paths that held run 10 were cut in 9bc4da9: each receive path takes its
+frames through a two-entry register slice (rtl/core/stream_skid.sv), so its
+in_ready leaves a flip-flop and the stream end's head logic and the local
+injector no longer wait on the path's decode; each transmit multiplexer hands
+its words to the port's stream end through such a slice; the column tracker
+compares a commit's exponent with all four maxima at once; each port decides
+the largest heard epoch from registered half compares; and the floorplan puts
+the clock_bad synchronizer and each port's transmit reset in the port's
+transmit region. `make release` ran on a clean checkout of 9bc4da9 and was
+stopped after about 75 minutes, when the machine stopped, before any seed had
+finished routing.
+
+Synthesis, the nine full-size cases (480.80 to 490.24 us), coverage (94.3% of
+rtl/, 3,574 of 3,790 lines), gate, gate-units, xcheck and the hold probe had
+passed. Fill was 67,857 TRELLIS_COMB (81%), 53,264 TRELLIS_FF, 1,180
+TRELLIS_RAMW, 196 DP16KD and 136 MULT18X18D. The placer's core_clk estimates
+were 74.49, 69.34, 83.78 and 66.21 MHz on seeds 1 to 4; run 10's were 76.70,
+85.93, 83.86 and 93.24 MHz, and neither set foretold the routed figures. About
+50 minutes into routing, seed 1 had 117,000 arcs left, seed 3 170,000, and
+seeds 2 and 4 about 268,000 each. The reset rounds, crossings, setup report
+and bitstream steps had not finished, and no routed figure of this tree
+exists.
+
 ### Rounds of the restructured core
 
 The best routed core_clk figure of each round is listed below. Runs 7 to 10
