@@ -274,8 +274,8 @@ phase, and the phase does not change the routed delay.
 --------------
 
 start_in is asynchronous. It passes two flip-flops in core_clk, and its
-rising edge makes one start pulse toward the node core, 2 to 3 core_clk
-cycles after the edge at the pin. The pulse must stay high for at least
+rising edge makes one start pulse toward the node core, from a register of
+its own, 3 to 4 core_clk cycles after the edge at the pin. The pulse must stay high for at least
 25 ns and low for at least 25 ns before the next pulse, three core_clk
 periods each, or it may be missed. An edge that reaches the synchronizer
 output while the core domain is in reset is ignored, and a level held high

@@ -233,7 +233,10 @@ module core_sequencer
             start_refused     <= start && !run_start;
             engine_abort      <= run_fault;
             link_up_last      <= link_up;
-            inverse_done_seen <= run_start ? '0 : (inverse_done_seen | inverse_done);
+            // Cleared outside START and RUN from the registered busy, not
+            // from run_start, whose start and charge inputs cross the device
+            // (runs/pnr-full, run 13). Within START and RUN it is the same.
+            inverse_done_seen <= busy ? (inverse_done_seen | inverse_done) : '0;
 
             // A start refused for want of charges still moves the epoch, so
             // its abort goes out to release the nodes that did start. A start

@@ -86,10 +86,15 @@ module host_core #(
     host_sync u_start (.clk(clk), .d(start_in), .q(start_sync));
 
     // The edge detector runs through reset, so a start held high across a
-    // reset is not taken as a new one.
-    always_ff @(posedge clk) start_prev <= start_sync;
-
-    assign start = start_sync & ~start_prev & ~rst;
+    // reset is not taken as a new one. The pulse leaves from a register,
+    // because the sequencer and the stores that take it sit across the
+    // device, and core_rst, which gated it, comes off a global buffer
+    // (runs/pnr-full, run 13). Every user of start sees the same register,
+    // so the pulse is one cycle later for all of them.
+    always_ff @(posedge clk) begin
+        start_prev <= start_sync;
+        start      <= start_sync & ~start_prev & ~rst;
+    end
 
     // ========================================================================
     // Node identity
@@ -124,36 +129,43 @@ module host_core #(
     assign load_data       = load_word[17:0];
     assign load_word_ready = word_drop || (word_write && load_ready);
 
+    // charges_valid is registered from the next value of planes_loaded, so
+    // that it equals &planes_loaded in every cycle and leaves a flip-flop.
+    logic [3:0] planes_loaded_next;
+
+    always_comb begin
+        planes_loaded_next = planes_loaded;
+        if (word_write && load_ready)
+            planes_loaded_next[word_plane] = (word_addr == AW'(LAST));
+        if (start || aborted) planes_loaded_next = '0;
+    end
+
     always_ff @(posedge clk) begin
         if (rst) begin
             plane_open    <= 1'b0;
             open_plane    <= '0;
             next_addr     <= '0;
             planes_loaded <= '0;
+            charges_valid <= 1'b0;
             charge_exp    <= '0;
         end else begin
+            planes_loaded <= planes_loaded_next;
+            charges_valid <= &planes_loaded_next;
             if (word_write && load_ready) begin
                 if (word_first) begin
                     open_plane             <= word_plane;
                     charge_exp[word_plane] <= load_word[25:18];
                 end
-                planes_loaded[word_plane] <= 1'b0;
-                plane_open                <= 1'b1;
-                next_addr                 <= word_addr + 1'b1;
-                if (word_addr == AW'(LAST)) begin
-                    planes_loaded[word_plane] <= 1'b1;
-                    plane_open                <= 1'b0;
-                end
+                plane_open <= 1'b1;
+                next_addr  <= word_addr + 1'b1;
+                if (word_addr == AW'(LAST))
+                    plane_open <= 1'b0;
             end
             if (busy && load_word_valid) plane_open <= 1'b0;
-            if (start || aborted) begin
-                planes_loaded <= '0;
-                plane_open    <= 1'b0;
-            end
+            if (start || aborted)
+                plane_open <= 1'b0;
         end
     end
-
-    assign charges_valid = &planes_loaded;
 
     // ========================================================================
     // Potential unload

@@ -261,10 +261,15 @@ module tb_reduced;
 
     // A start at the node core's synchronized start input in the first cycle
     // after the core reset ends must be refused, charges being invalid
+    // start leaves a register in host_core, and a released variable keeps
+    // its forced value until its next assignment, so the pulse is ended by
+    // forcing 0 for a cycle before the release.
     task automatic first_cycle_start();
       @(negedge node[n].u.core_rst);
       @(negedge node[n].u.core_clk);
       force node[n].u.start = 1'b1;
+      @(negedge node[n].u.core_clk);
+      force node[n].u.start = 1'b0;
       @(negedge node[n].u.core_clk);
       release node[n].u.start;
     endtask

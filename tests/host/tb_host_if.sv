@@ -126,8 +126,9 @@ module tb_host_if;
     );
 
     // The stand-in enters RECOVER one cycle ahead of the start that the
-    // armed pin edge makes, so that its aborted pulse meets that start
-    assign recover_request = recover_armed && dut.u_core.u_start.chain[0] && !dut.u_core.start_sync;
+    // armed pin edge makes, so that its aborted pulse meets that start. The
+    // start register rises the cycle after the edge detector sees the edge.
+    assign recover_request = recover_armed && dut.u_core.start_sync && !dut.u_core.start_prev;
 
     tb_flash flash (.sck(flash_sck), .cs_n(flash_cs_n), .mosi(flash_mosi), .miso(flash_miso));
 
