@@ -401,10 +401,11 @@ The findings, their severity and their fixes are listed below.
        synthesized netlist confirms it. The assembled core with the real
        engines is placed and routed alone on four seeds, and its ratio to the
        chip's figure is recorded.
-     - make check-unit-outputs (fails on its bad case as it must; at def21da
-       12 of 14 units pass, rx_path with 97 of 217 output bits and
-       core_stores with 608 of 1,521 through logic do not). Assembled-core
-       runs in runs/ooc-core, section Split Core.
+     - make check-unit-outputs (fails on its bad case as it must; at ce6c8d2
+       12 of 14 units pass, rx_path with 24 of 217 output bits, its column
+       and plane push and entry, and core_stores with 608 of 1,521 through
+       logic do not). Assembled-core runs in runs/ooc-core, section Split
+       Core.
    * - T2
      - A one-port reset clears the replay slots while the core keeps its
        credit count, so the credits never return, or a restored count lets a
@@ -419,18 +420,18 @@ The findings, their severity and their fixes are listed below.
      - Link test tb_credit, each check failing on its planted fault (pass).
        Reduced machine reset rounds, each port's transmit and receive reset
        alone during an exchange with the assertion live: 20 of 20 in the
-       release runs of def21da and 604730b (pass, runs/sim-reduced, runs Z
-       and AB).
+       release runs of def21da, 604730b, b627106 and ce6c8d2 (pass,
+       runs/sim-reduced, runs Z, AB, AD and AF).
    * - T4
      - No fabric is left for requirement 5, which adds about 5,900 cells and
        12 multipliers.
      - Serious
      - Credit buffers in distributed RAM. Every full-chip record states the
        headroom left.
-     - Not met. The release run of 604730b takes 67,514 of 83,640
-       TRELLIS_COMB (80.7%), 196 of 208 DP16KD and 136 of 156 MULT18X18D, so
+     - Not met. The release run of ce6c8d2 takes 67,549 of 83,640
+       TRELLIS_COMB (80.8%), 196 of 208 DP16KD and 136 of 156 MULT18X18D, so
        requirement 5 would bring the fill to 88% with 8 multipliers and 12
-       EBR to spare (runs/pnr-full, run 10).
+       EBR to spare (runs/pnr-full, run 13).
    * - W1
      - A node finishes epoch E, and a neighbor's repeated abort frame of E
        reaches its port in the cycle before the next start pulse. The port

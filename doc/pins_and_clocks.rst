@@ -241,57 +241,59 @@ cell, which has no arc in the SDF. They are covered by the Gray pointer that
 releases them, which reaches the reader two of its clock cycles after the
 write.
 
-The worst routed delay of every pair of clocks on the committed seed of
-release run 10 (604730b, seed 1) is listed below (runs/pnr-full, run 10).
-Every pair is within its bound, and the smallest slack is 3.973 ns, from
-ref_clk to tx_clk_l.
+The worst routed delay of every pair of clocks on seed 3 of release run 13
+(ce6c8d2) is listed below (runs/pnr-full, run 13). The committed seed did
+not finish routing in that run, so the check was run by hand on seed 3.
+Every pair is within its bound, and the smallest slack is 0.101 ns, from
+ref_clk to tx_clk_r, the right PLL's ready register into the asynchronous
+reset of port 1's transmit reset synchronizer.
 
 ================  ================  =========  ==========  ==========
 From              To                Endpoints  Worst (ns)  Bound (ns)
 ================  ================  =========  ==========  ==========
-bus_capture_clk   bus_clk                  39       1.351       9.375
-bus_clk           core_clk                 18       1.105       8.333
-bus_clk           ctrl_clk                  4       1.288      10.000
-core_clk          bus_clk                  20       1.606       8.333
-core_clk          ctrl_clk                 13       1.135       8.333
-core_clk          rx_clk0                   7       1.190       6.667
-core_clk          rx_clk1                   7       1.167       6.667
-core_clk          rx_clk2                   7       1.163       6.667
-core_clk          rx_clk3                   7       1.201       6.667
-core_clk          tx_clk_l                112       1.360       6.667
-core_clk          tx_clk_r                112       1.849       6.667
-ctrl_clk          bus_clk                   5       1.268      10.000
-ctrl_clk          core_clk                 14       1.004       8.333
-ctrl_clk          ref_clk                  18       1.376      10.000
-ctrl_clk          rx_clk0                   9       1.372       6.667
-ctrl_clk          rx_clk1                   9       1.898       6.667
-ctrl_clk          rx_clk2                   9       1.221       6.667
-ctrl_clk          rx_clk3                   9       1.401       6.667
-ctrl_clk          tx_clk_l                 12       2.626       6.667
-ctrl_clk          tx_clk_r                 12       1.694       6.667
-ref_clk           ctrl_clk                 36       1.741      10.000
-ref_clk           tx_clk_l                 19       2.694       6.667
-ref_clk           tx_clk_r                 19       2.384       6.667
-rx_clk0           core_clk                 59       1.399       6.667
-rx_clk0           ctrl_clk                 77       1.620       6.667
-rx_clk0           tx_clk_r                 40       1.503       6.667
-rx_clk1           core_clk                 59       1.869       6.667
-rx_clk1           ctrl_clk                 77       1.393       6.667
-rx_clk1           tx_clk_r                 40       1.702       6.667
-rx_clk2           core_clk                 59       1.715       6.667
-rx_clk2           ctrl_clk                 77       1.903       6.667
-rx_clk2           tx_clk_l                 40       1.404       6.667
-rx_clk3           core_clk                 59       1.360       6.667
-rx_clk3           ctrl_clk                 77       1.623       6.667
-rx_clk3           tx_clk_l                 40       1.425       6.667
-tx_clk_l          core_clk                 18       1.131       6.667
-tx_clk_l          ctrl_clk                 26       1.381       6.667
-tx_clk_l          rx_clk2                   7       1.345       6.667
-tx_clk_l          rx_clk3                   7       1.189       6.667
-tx_clk_r          core_clk                 18       1.227       6.667
-tx_clk_r          ctrl_clk                 26       1.605       6.667
-tx_clk_r          rx_clk0                   7       1.178       6.667
-tx_clk_r          rx_clk1                   7       1.130       6.667
+bus_capture_clk   bus_clk                  39       1.352       9.375
+bus_clk           core_clk                 18       1.018       8.333
+bus_clk           ctrl_clk                  4       1.669      10.000
+core_clk          bus_clk                  20       1.446       8.333
+core_clk          ctrl_clk                 13       1.201       8.333
+core_clk          rx_clk0                   7       1.153       6.667
+core_clk          rx_clk1                   7       1.124       6.667
+core_clk          rx_clk2                   7       1.401       6.667
+core_clk          rx_clk3                   7       1.402       6.667
+core_clk          tx_clk_l                112       1.431       6.667
+core_clk          tx_clk_r                112       1.531       6.667
+ctrl_clk          bus_clk                   5       1.673      10.000
+ctrl_clk          core_clk                 14       1.404       8.333
+ctrl_clk          ref_clk                  18       1.397      10.000
+ctrl_clk          rx_clk0                   9       2.394       6.667
+ctrl_clk          rx_clk1                   9       1.634       6.667
+ctrl_clk          rx_clk2                   9       1.460       6.667
+ctrl_clk          rx_clk3                   9       1.432       6.667
+ctrl_clk          tx_clk_l                 12       1.630       6.667
+ctrl_clk          tx_clk_r                 12       1.935       6.667
+ref_clk           ctrl_clk                 36       1.375      10.000
+ref_clk           tx_clk_l                 19       4.211       6.667
+ref_clk           tx_clk_r                 19       6.566       6.667
+rx_clk0           core_clk                 59       1.873       6.667
+rx_clk0           ctrl_clk                 77       1.432       6.667
+rx_clk0           tx_clk_r                 40       1.626       6.667
+rx_clk1           core_clk                 59       1.335       6.667
+rx_clk1           ctrl_clk                 77       1.354       6.667
+rx_clk1           tx_clk_r                 40       2.163       6.667
+rx_clk2           core_clk                 59       1.454       6.667
+rx_clk2           ctrl_clk                 77       1.821       6.667
+rx_clk2           tx_clk_l                 40       1.536       6.667
+rx_clk3           core_clk                 59       1.399       6.667
+rx_clk3           ctrl_clk                 77       1.861       6.667
+rx_clk3           tx_clk_l                 40       1.227       6.667
+tx_clk_l          core_clk                 18       1.130       6.667
+tx_clk_l          ctrl_clk                 26       2.163       6.667
+tx_clk_l          rx_clk2                   7       1.456       6.667
+tx_clk_l          rx_clk3                   7       1.248       6.667
+tx_clk_r          core_clk                 18       1.453       6.667
+tx_clk_r          ctrl_clk                 26       1.467       6.667
+tx_clk_r          rx_clk0                   7       1.151       6.667
+tx_clk_r          rx_clk1                   7       1.393       6.667
 ================  ================  =========  ==========  ==========
 
 5. Pins and Banks

@@ -12,20 +12,25 @@ is compared bit for bit with the Python model.
 
 The table below states what is met and what is open against the
 requirements. The release figures come from `make release` on a clean
-checkout of 604730b (runs/pnr-full, run 10), and the other figures from the
-runs that each row names. Release 1.0 is not met: core_clk misses 120 MHz.
+checkout of ce6c8d2 (runs/pnr-full, run 13), and the other figures from the
+runs that each row names. After ce6c8d2 the RTL changed once, in 07473aa
+(the start pulse and charges_valid from registers), which passed the unit
+tests of the core and the host, the reduced machine and the full-size cases
+but was not placed and routed. Release 1.0 is not met: core_clk misses
+120 MHz on the one seed that routed, and the committed seed did not finish
+routing.
 
 | Requirement | State | Figure and record |
 |---|---|---|
-| Timestep within 600 us of start (Requirement 1) | met in simulation | full-size node among 15 modeled neighbors, nine cases in the release run: 479.95 to 488.11 us, random set 479.95 us nominal and 485.41 us at 5 ns lane skew, and 481.33 to 491.85 us in run AH of def21da (runs/sim-full) |
+| Timestep within 600 us of start (Requirement 1) | met in simulation | full-size node among 15 modeled neighbors, nine cases in the release run of ce6c8d2: 480.80 to 490.24 us, the random set at 483.15 us nominal and 481.68 us at 5 ns lane skew (runs/pnr-full, run 13; runs/sim-full, run AI), and 479.19 to 488.67 us on the tree of 07473aa (runs/sim-full, run AJ) |
 | Bit-exact against the model | met in every case run | full-size node 5 and node 10 in nine cases, potential and every sent and transit frame equal to the model (runs/sim-full); reduced machine of four RTL nodes, main, windows, resets and 20 port reset rounds (runs/sim-reduced); the whole-timestep gate-level run of the full netlist of efe9c01 (runs/gate-full, section 5) |
 | Error under 2e-4 over 200 charge sets | met | 220 sets, worst 1.27e-4, mean 7.0e-5 (runs/error-figure) |
 | Ports, pins and I/O standards (Requirement 2) | met in the LPF | 116 pins in constraints/top.lpf and constraints/links.lpf, checked by scripts/check_constraints.py |
 | Flag within 20 us, recovery within 2 ms (Requirement 3) | met in simulation | full size: lost clock, failed-check burst, a link that stays down over several starts, port training at the port's own timing and a control reset, each followed by an exact timestep; reduced machine: lost link, abort windows and 20 port reset rounds (runs/sim-full, runs/sim-reduced) |
 | Boot from flash with golden fallback (Requirement 4) | images built and checked, not booted | primary and golden images in fast-read mode with IMAGE_ID and IMAGE_SLOT readable over QSPI, jump table, each image parsed and its CRC checked, on f682913 (runs/flash, run 2); the release run packed no image because core_clk missed, and no device was used |
-| Fit on the LFE5U-85F | fits, above the plan | 67,514 TRELLIS_COMB (80.7%) against 61% planned, 196 of 208 DP16KD, 136 of 156 MULT18X18D (runs/pnr-full, run 10) |
-| Every clock met, hold too | not met | core_clk 104.93 and 114.08 MHz on seeds 1 and 2 against 120 MHz, seeds 3 and 4 not routed; tx_clk_l 148.43 and 139.70 MHz against 150 MHz; every other clock met; hold met, worst slack 314 ps by the project's SDF check. Best figure 116.99 MHz on seed 1 of run 9 (def21da). Crossings: all 43 pairs within their bounds (runs/pnr-full, runs 9 and 10) |
-| Line coverage of 90% and gate-level smoke test | met | 94.0% of rtl/ lines (3,537 of 3,762) in the release run; smoke run passes on the full-size netlist, the full-size z engine and node core netlists pass a column and a timestep, and the full netlist of efe9c01 passes a whole timestep, bit for bit (runs/sim-reduced, runs/gate-full) |
+| Fit on the LFE5U-85F | fits, above the plan | 67,549 TRELLIS_COMB (80.8%) against 61% planned, 196 of 208 DP16KD, 136 of 156 MULT18X18D (runs/pnr-full, run 13) |
+| Every clock met, hold too | not met | core_clk 114.03 MHz on seed 3 against 120 MHz, and seeds 1, 2 and 4 not routed at the 150-minute time-out (seed 1 with 847 arcs left); every other clock met on seed 3, both transmit clocks at 176 MHz; hold met, worst slack 394 ps by the project's SDF check. Best figure 116.99 MHz on seed 1 of run 9 (def21da). Crossings: all 43 pairs within their bounds on seed 3, checked by hand because the release step reads the committed seed, smallest slack 0.101 ns (runs/pnr-full, run 13) |
+| Line coverage of 90% and gate-level smoke test | met | 94.3% of rtl/ lines (3,578 of 3,794) in the release run of ce6c8d2; smoke run passes on the full-size netlist, the full-size z engine and node core netlists pass a column and a timestep, and the full netlist of efe9c01 passes a whole timestep, bit for bit (runs/sim-reduced, runs/gate-full) |
 | Four-state run, no unknown control output after reset | met | make xcheck passes in the release run |
 | Energy and virial accumulation (Requirement 5) | not started | field upgrade after release 1; it would bring the fill to 88% (Design Review Record, T4) |
 
@@ -122,13 +127,14 @@ below with its reason.
 
 | Issue | Reason and state |
 |---|---|
-| core_clk misses 120 MHz | in the release run of 604730b core_clk routed at 104.93 MHz on seed 1 and 114.08 MHz on seed 2, and seeds 3 and 4 were stopped unrouted; the best figure is 116.99 MHz on seed 1 of def21da, whose seed 4 made 106.26 MHz (runs/pnr-full, runs 9 and 10). Four structural rounds were run after the core restructure: the credit streams, store unit and core split (87.73 MHz, one seed routed), the port status registered at both ends (80.91 to 98.20 MHz), the kept broadcast copies with engine, stream-end and store input registers (106.26 and 116.99 MHz), and two tracker entries (104.93 and 114.08 MHz). What limits it now: the receive path drives its in_ready from its inputs, so it and the receive stream's core end form one combinational path (-1,192 ps on seed 1 of run 10); the transmit multiplexer's binding reads tx_ready of a port stream end within the cycle (-1,078 ps on seed 4 of run 9); and the local share loop from the receive path into the injector (-910 ps). The assembled core with the real engines reaches only 101.04 to 111.22 MHz out of context against 160 MHz (runs/ooc-fft, section 7). tx_clk_l also misses on seed 4 of run 9 and seeds 1 and 2 of run 10 (139.70 to 148.43 MHz), from the transmit reset and the clock_bad register placed far from their loads. No bitstream is packed while a clock misses |
+| core_clk misses 120 MHz | in the release run of ce6c8d2 core_clk routed at 114.03 MHz on seed 3, and seeds 1, 2 and 4 did not finish routing within the 150-minute time-out; the best figure is 116.99 MHz on seed 1 of def21da (runs/pnr-full, runs 9 to 13). Five structural rounds were placed after the core restructure: the credit streams, store unit and core split (87.73 MHz, one seed routed), the port status registered at both ends (80.91 to 98.20 MHz), the kept broadcast copies with engine, stream-end and store input registers (106.26 and 116.99 MHz), two tracker entries (104.93 and 114.08 MHz), and the register slices of the receive paths and transmit multiplexers with the carried sequencer compares (runs 11 to 13, 114.03 MHz on the one seed routed). What limits seed 3 of run 13: host_core's start pulse and charges_valid leave through logic, and core_rst off its global buffer gates the pulse, into the sequencer's start decision and the clear of inverse_done_seen (-436 ps by nextpnr, -41 ps by the SDF report, which has no arc through the global buffer); and an xy engine's alignment sticky path (-115 ps). 07473aa registers start and charges_valid in host_core and clears inverse_done_seen from the registered busy; it passes the core and host unit tests, the reduced machine and the nine full-size cases, but it was not placed in a release run, and the xy alignment path is not fixed. The assembled core with the real engines reaches only 101.04 to 111.22 MHz out of context against 160 MHz (runs/ooc-fft, section 7). No bitstream is packed while a clock misses |
 | Fabric fill above the plan, no room for requirement 5 | 67,514 TRELLIS_COMB (80.7%) against 61% planned. A z engine takes about 3,190 comb cells against 2,400 and the node core 20,830 with engine stubs before the last two rounds against 7,000, while an xy engine takes 2,847 against 5,200 (runs/ooc-fft, runs/ooc-core). Requirement 5 (about 5,900 cells and 12 multipliers) would bring the fill to 88% with 8 multipliers and 12 EBR to spare (Design Review Record, T4) |
-| Some seeds route slowly at this fill | at 80% fill two of four seeds did not finish routing within 69 to 85 minutes in runs 9 and 10 and were stopped by hand, and three of four in run 7; the routed seeds took 46 to 92 minutes. The release target's time-out of each seed is 150 minutes |
-| Node core units with outputs through logic | make check-unit-outputs (outside CI and the release) passes 12 of 14 units at def21da: rx_path drives 97 of 217 output bits and core_stores 608 of 1,521 (the 36-bit bank words after core_ram's half select and the Eg exponent, which is read without a clock) through logic (Design Review Record, T3) |
+| Some seeds route slowly at this fill | at 81% fill one of four seeds routed within the 150-minute time-out in run 13 (in 81 minutes; seed 1 stopped with 847 arcs left), none of four in run 12 (stopped by hand after 51 to 68 minutes with 183,682 to 271,807 arcs left, and seed 2 stopped after 46 minutes in the static placer's legalisation), two of four in runs 9 and 10 and one of four in run 7. router2 did not converge on the netlist of run 12. Its heatmap puts the congestion in the middle of the core area, and by net the store unit's wide multiplexers take the largest share, 16,126 of 75,733 counts (runs/pnr-full, run 12, congestion-run12.png) |
+| Node core units with outputs through logic | make check-unit-outputs (outside CI and the release) passes 12 of 14 units at ce6c8d2: rx_path drives 24 of 217 output bits through logic, its column and plane push and entry into the writer FIFOs, and core_stores 608 of 1,521 (the 36-bit bank words after core_ram's half select and the Eg exponent, which is read without a clock) (Design Review Record, T3) |
+| Register slice ready high in reset | stream_skid drives in_ready high while its reset is held, so a source on another reset could hand it a word that is lost; each slice shares its source's reset, as the file states, and tb_skid found the behaviour |
 | Units below 160 MHz out of context | the four ports with their stream ends reach 163.32 MHz on one seed and 143.60 and 145.18 MHz on others (runs/ooc-link), core_stores 155.38 MHz on one of three seeds (runs/ooc-stores), and the assembled core with the real engines 101.04 to 111.22 MHz (runs/ooc-fft, section 7) |
 | Yosys merges kept copies unless keep is on the block | `(* keep *)` on a variable does not stop opt_merge; the copies of the sequencer, the trackers, the engines and the port status stages now carry keep on their always_ff blocks, and tests/fft/check_copies.py counts the engine copies. No check counts the other copies in the top-level netlist |
-| Latency margin smaller with the epoch repeats | every up port sends an epoch frame every 64 words while node_ready is low, which includes RUN (Torus Link Protocol, section 4.4), so the framing overhead rose from 1.165 to 1.274 and the latency from about 463 us to about 483 us (runs/sim-full, section 13) |
+| Latency margin smaller with the epoch repeats | every up port sends an epoch frame every 64 words while node_ready is low, which includes RUN (Torus Link Protocol, section 4.4), so the framing overhead rose from 1.165 to 1.274 and the latency from about 463 us to about 483 us (runs/sim-full, section 13). Registering the start pulse, one cycle, moved the nine cases by up to 6.4 us either way (runs/sim-full, section 14); the cause was not traced |
 | An abort sent once by a node that refused its start | a neighbor that refused its start for want of charges stays in READY and sends its abort once; a node whose own start falls between that abort and the neighbor's next epoch frame learns of it only from other nodes' repeats or its watchdog (Torus Link Protocol, section 7.5) |
 | Abort window tests at the machine level | window b of the reduced machine passed before the host fix as well, so only the host testbench (abort_refused_start_keeps_flag) tells the fixed host_core from the old one; machine16_early_abort models the neighbor's repeats in its testbench, so only the link scenario abort_frame_lost tests the port's own repeats |
 | Gearing reset from a register of its own breaks a port test | with the ODDRX2F resets taken from a register released one tx_clk cycle after tx_rst, tb_link short failed with a frame of epoch byte 15 delivered in epoch 16; the change was not kept and the cause was not traced |
@@ -143,6 +149,7 @@ below with its reason.
 | ODDRX2F SCLK-to-ECLK transfer unmeasured | the transmit PLLs' CLKOS phase is adjustable by register (TX_PHASE_RIGHT and TX_PHASE_LEFT) and each port has a PRBS mode with per-lane counters, both tested in models only; nextpnr does not time the transfer, and the window stays unchecked until a board runs the procedure of Torus Link Port and I/O, section 11 |
 | Hold check rests on nextpnr's delay model | the SDF gives 0 ps on every global and edge clock net and no arc through ECLKSYNCB, CLKDIVF or the PLLs, so no clock skew or uncertainty is applied and the ECLK-to-SCLK transfers inside IDDRX2F and ODDRX2F are not checked; 121 register inputs fed only from pads are counted, not checked (runs/hold) |
 | Crossing check limits | scripts/crossing_delays.py leaves out clock insertion delay, and words that a FIFO holds in distributed RAM cross inside the memory cell, which has no SDF arc (Pins and Clocks, section 4.2) |
+| Transmit reset crossing near its bound | on seed 3 of run 13 the right PLL's ready register reaches the asynchronous reset of port 1's transmit reset synchronizer in 6.566 ns against the 6.667 ns bound (0.101 ns of slack, against 3.973 ns in run 10), since the floorplan holds that synchronizer in the port's transmit region; the check passes, and only seed 3 was checked (runs/pnr-full, run 13) |
 | Golden-image fallback and PROGRAMN not exercised | the flash image is parsed and checked, but the fallback and PROGRAMN act in the device's configuration logic, which no simulation runs, and no device was used. The rules of the check follow the Project Trellis tools (runs/flash) |
 | IMAGE_ID of a dirty tree | a build from a tree with uncommitted changes carries IMAGE_ID 0 |
 | Particle-bus figures assumed | the inbound budget of the External Interface Datasheet closes with 0.5 ns margins on stated processor output limits and an assumed 0.25 ns PLL jitter, none measured |
@@ -153,5 +160,5 @@ below with its reason.
 | Full-size testbench gaps | single-cell, plane and layered sets and nodes other than 5 and 10 were not run at full size, and the planted runs of tb/run_full.sh were not repeated after the core restructure |
 | Gate-level timestep on an older netlist | the whole timestep of the full netlist passed on efe9c01 only and takes about 2.3 hours; its gate build prints no z engine or writer figures (runs/gate-full) |
 | CS_n low through a control reset | the External Interface Datasheet, section 8.2, can be read to include a CS_n already low during the reset, which the RTL ignores; only a CS_n that falls at the end is tested |
-| CI steps over their budgets | in the run of 300e11d the unit tests took 9.4 minutes against 6, the reduced machine 12.9 against 10 and the planted faults 5.1 against 1.5, though the whole run took 12.9 minutes against 20; beside a release run the whole took 16.0 minutes |
+| CI steps over their budgets | in the run of 300e11d the unit tests took 9.4 minutes against 6, the reduced machine 12.9 against 10 and the planted faults 5.1 against 1.5, though the whole run took 12.9 minutes against 20; beside a release run the whole took 16.0 minutes; a run on a fresh clone of 3cbcbad with an empty HOME, beside the release run of ce6c8d2 and a gate-level timestep, passed 14 of 14 steps in 30.6 minutes, with the unit tests at 20.9, the reduced machine at 30.5 and the planted faults at 11.6 minutes |
 | Requirement 5 not started | energy and virial accumulation are the field upgrade after release 1 |

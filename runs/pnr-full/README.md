@@ -495,13 +495,125 @@ seeds 2 and 4 about 268,000 each. The reset rounds, crossings, setup report
 and bitstream steps had not finished, and no routed figure of this tree
 exists.
 
+### Run 12, release run of b627106, no seed routed
+
+b627106 is 9bc4da9 with the register slice's spare state kept as in_ready
+itself, so that the ready leaves a flip-flop with no inverter. `make release`
+ran on a clean checkout of b627106. No seed routed:
+
+| Seed | Placer estimate, core_clk (MHz) | End |
+|-----:|--------------------------------:|-----|
+| 1 | 69.64 | stopped by hand after 51 minutes of routing, 206,968 arcs left, 1,676 fewer than 35 minutes before |
+| 2 | none | stopped by hand after 46 minutes in the static placer's strict legalisation of 70,811 cells, which takes under a minute on the other seeds |
+| 3 | 79.07 | stopped by hand after 51 minutes of routing, 271,807 arcs left, 506 more than 35 minutes before |
+| 4 | 78.86 | stopped by hand after 68 minutes of routing, 183,682 arcs left, 2,003 fewer than 17 minutes before |
+
+Batches of router1 took up to 338 s per 1,000 iterations, against 2 to 20 s
+early in the same runs. The seeds were stopped so that the cores went to run 13.
+Fill was 67,857 TRELLIS_COMB (81%) and 53,264 TRELLIS_FF. The nine full-size
+cases passed (480.80 to 490.24 us), coverage was 94.3% of rtl/ (3,574 of
+3,790 lines), and gate, gate-units, xcheck, the hold probe and 20 of 20 reset
+rounds passed. The steps pnr, crossings, setup and bitstream failed, for want
+of a routed seed.
+
+Two probes ran on the netlist of run 12, with the same placement on each
+seed, as the placer estimates showed.
+
+- router2 (`--router router2 --threads 2`, seeds 1 to 4) did not converge:
+  on seed 1 the overused wires fell from 101,385 to 32,370 in six iterations
+  and then rose again to 35,579 by the ninth, and on seed 4 they rose from
+  24,992 to 28,509 between the eleventh and thirteenth. The runs were stopped
+  after about 30 minutes of routing. router1 stays the release router.
+- router2 with `--router2-heatmap` on seed 1, stopped after its fourth
+  iteration (37,193 overused wires), shows where the routing is short. The
+  picture congestion-run12.png (flow/congestion_png.py, black for no
+  congestion, red to yellow for the most) has the congestion in the middle
+  and lower left of the core area, about X 24 to 72 and Y 40 to 72, and
+  little in the port regions at the edges. By net, the store unit takes
+  16,126 of the heatmap's 75,733 counts: the plane and column store ports'
+  unload word, writer-select and z write-back pop nets, each fanned out
+  across the 36-bit store multiplexers. The z engines take 3,056 to 5,691
+  each, the xy engines 1,314 to 3,123, each port 2,268 to 2,838, the stream
+  scheduler 2,289 and the sequencer 1,872, the most congested single net
+  being its state decode.
+
+### Run 13, release run of ce6c8d2
+
+ce6c8d2 is b627106 with the sequencer's 40-bit heard-epoch compares taken
+from the borrow of a subtraction, so that each maps to a carry chain
+(runs/ooc-core, Units after the slices and the carried compares). `make
+release` ran on a clean checkout of ce6c8d2 in 2 hours 41 minutes, beside
+the end of run 12 and its heatmap probe for the first hour, CI for half an
+hour, and a gate-level timestep throughout.
+
+| Figure | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|--------|-------:|-------:|-------:|-------:|
+| Placer estimate, core_clk (MHz) | 96.23 | 88.18 | 86.39 | 85.30 |
+| core_clk (120 MHz) | not routed | not routed | 114.03 | not routed |
+| tx_clk_r, port_tx_clk[0] (150 MHz) | | | 176.03 | |
+| tx_clk_l, port_tx_clk[2] (150 MHz) | | | 176.34 | |
+| rx_clk0 to rx_clk3 (150 MHz) | | | 159.74 to 191.83 | |
+| bus_clk (100 MHz) | | | 133.21 | |
+| ctrl_clk (50 MHz) | | | 75.32 | |
+| Hold, worst slack (ps) | | | 394 | |
+| Arcs left at the 150-minute time-out | 847 | 106,402 | routed in 81 minutes | 119,069 |
+
+Fill was 67,549 TRELLIS_COMB (80.8%), 53,264 TRELLIS_FF, 1,180
+TRELLIS_RAMW, 196 of 208 DP16KD and 136 of 156 MULT18X18D, 308 comb cells
+fewer than run 12. The floorplan's fix for tx_clk_l held: both transmit
+clocks routed at 176 MHz, against 139.70 and 148.43 MHz in run 10.
+
+nextpnr's worst core_clk path on seed 3 (-436 ps) starts at the core reset
+register, passes the global buffer of core_rst into host_core's start
+pulse, `start_sync & ~start_prev & ~rst`, which leaves host_core through
+logic, then four LUT levels of the sequencer's start decision, 3.05 ns
+across the device, into the clear of inverse_done_seen:
+
+```
+Info:   clk-to-q  0.40  0.40 Source core_reset.rst_TRELLIS_FF_Q.Q
+Info:    routing  1.50  1.89 Net core_reset_local (58,4) -> (67,0)
+Info:      logic  0.18  2.07 Source host.u_core.start_prev_LUT4_B.F
+Info:    routing  3.05  7.80 Net core.sequencer.charges_valid_LUT4_B_Z (28,65) -> (38,20)
+Info:      setup  0.29  8.77 Source core.sequencer.inverse_done_seen_TRELLIS_FF_Q_3.LSR
+Info: 1.58 ns logic, 7.19 ns routing
+```
+
+`make setup-report` reads the SDF, which has no arc through the global
+buffer, so it does not list that path. It lists four failing endpoints:
+
+| Start | End | Endpoints | Worst slack (ps) |
+|-------|-----|----------:|-----------------:|
+| xy engine 3 s4_real | alignment sticky into align_im part | 1 | -115 |
+| host_core planes_loaded | sequencer inverse_done_seen, through charges_valid | 2 | -41 |
+| xy engine 0 ct_q3 | alignment sticky into align_im part | 1 | -11 |
+
+The crossing step read seed 1, which left no SDF, and failed.
+scripts/crossing_delays.py run by hand on seed 3 passed all 43 pairs. The
+smallest slack was 0.101 ns, from the right PLL's ready register in ref_clk
+to the asynchronous reset of port 1's transmit reset synchronizer (6.566 ns
+against 6.667 ns), which the floorplan of 9bc4da9 now holds in the port's
+transmit region; it was 3.973 ns in run 10. The nine full-size cases passed
+(480.80 to 490.24 us), coverage was 94.3% of rtl/ (3,578 of 3,794 lines),
+and gate, gate-units, xcheck, the hold probe and 20 of 20 reset rounds
+passed. The steps pnr, crossings, setup and bitstream failed: core_clk
+missed on the one routed seed, the committed seed did not finish, and no
+image was packed. The picture placement-run13.png shows seed 3.
+
+07473aa cuts the first two groups at their cause: host_core sends the start
+pulse and charges_valid from registers, and the sequencer clears
+inverse_done_seen from its registered busy instead of from run_start. It was
+not placed in a release run. The xy engine's alignment sticky path is not
+changed.
+
 ### Rounds of the restructured core
 
 The best routed core_clk figure of each round is listed below. Runs 7 to 10
 are the structural rounds: the credit streams, store unit and core split
 (run 7), the port status registered at both ends (run 8), the kept broadcast
-copies, engine inputs, stream ends and store requests (run 9), and the two
-tracker entries of run 9's seed 1 (run 10).
+copies, engine inputs, stream ends and store requests (run 9), the two
+tracker entries of run 9's seed 1 (run 10), and the register slices of the
+receive paths and transmit multiplexers with the carried sequencer compares
+(runs 11 to 13).
 
 | Run | Tree | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
 |-----|------|-------:|-------:|-------:|-------:|
@@ -509,3 +621,6 @@ tracker entries of run 9's seed 1 (run 10).
 | 8 | efe9c01 | 98.07 | 92.93 | 98.20 | 80.91 |
 | 9 | def21da | 116.99 | not routed | not routed | 106.26 |
 | 10 | 604730b | 104.93 | 114.08 | not routed | not routed |
+| 11 | 9bc4da9 | stopped | stopped | stopped | stopped |
+| 12 | b627106 | not routed | not placed | not routed | not routed |
+| 13 | ce6c8d2 | not routed | not routed | 114.03 | not routed |

@@ -666,3 +666,35 @@ set rose from 1.165 to 1.274 words per point word, which accounts for the
 (plane store) with no overflow, no z engine lost a launch slot, and the
 longest start interval with a column waiting was 128 cycles in every case.
 The planted runs were not repeated on these trees.
+
+## 14. Register Slices and the Registered Start (Runs AI and AJ)
+
+Run AI ran the nine cases in the release run of a clean checkout of ce6c8d2
+(`make release`, step full, 20.4 minutes beside place and route), where the
+receive paths and transmit multiplexers pass their frames through register
+slices. Run AJ ran them with `tb/run_full.sh` on the tree of 07473aa, where
+host_core sends the start pulse and charges_valid from registers, so that
+the start reaches the node core one cycle later; the run read the tree
+before that commit was made, with the same RTL and testbenches. Every case
+passed in both, with the potential and every sent and transit frame equal
+to the model. The latencies are listed below.
+
+| Case | Run AI (us) | Run AJ (us) |
+|------|------------:|------------:|
+| random-0 | 483.15 | 486.88 |
+| random-5, 5 ns skew | 481.68 | 479.55 |
+| clustered-0, ts0 and ts1 | 486.35, 490.24 | 483.68, 487.59 |
+| clustered-5, ts0 and ts1, 5 ns skew | 484.35, 487.57 | 485.95, 484.91 |
+| fault-clock, ts1 | 480.80 | 487.20 |
+| fault-crc, ts1, 5 ns skew | 483.07 | 486.27 |
+| ctrl-reset, ts0 and ts1 | 483.15, 483.97 | 486.88, 479.19 |
+| link-down, ts1 | 482.40 | 480.27 |
+| fault-train, ts1, 5 ns skew | 484.40 | 488.67 |
+
+The latencies move by up to 6.4 us either way between the two runs, more
+than the one cycle of the start; the cause was not traced, and every case
+stays below 600 us. The writer FIFO peaks were at most 5 (column store) and 6
+(plane store) in run AI and 6 and 5 in run AJ, with no overflow; no z
+engine lost a launch slot, and the longest start interval with a column
+waiting was 128 cycles in run AI and 130 cycles in run AJ (link-down). The
+planted runs were not repeated on these trees.

@@ -46,6 +46,12 @@ used the working tree at the commit named.
 | AA  | def21da  | both scenarios with line coverage (`make coverage` of the release run) | pass, 94.0% of rtl/ lines (3,531 of 3,756) at a bar of 90%, 7.3 min |
 | AB  | 604730b  | reset rounds, 20 rounds, seed 3, in the release run of a clean checkout | pass: 20 of 20, next start at most 82.9 us after a reset, 50.2 min |
 | AC  | 604730b  | both scenarios with line coverage (`make coverage` of the release run) | pass, 94.0% of rtl/ lines (3,537 of 3,762) at a bar of 90%, 9.6 min |
+| AD  | b627106  | reset rounds, 20 rounds, seed 3, in the release run of a clean checkout | pass: 20 of 20, next start at most 82.9 us after a reset, 83.0 min |
+| AE  | b627106  | both scenarios with line coverage (`make coverage` of the release run) | pass, 94.3% of rtl/ lines (3,574 of 3,790) at a bar of 90%, 19.1 min |
+| AF  | ce6c8d2  | reset rounds, 20 rounds, seed 3, in the release run of a clean checkout | pass: 20 of 20, next start at most 82.9 us after a reset, 80.0 min |
+| AG  | ce6c8d2  | both scenarios with line coverage (`make coverage` of the release run) | pass, 94.3% of rtl/ lines (3,578 of 3,794) at a bar of 90%, 16.8 min |
+| AH  | 07473aa without its tb_reduced.sv change | `make test-reduced` | FAIL: main and windows pass, resets fails with START_REFUSED 2 after the first-cycle start, because the released force left the now registered start high a second cycle |
+| AI  | tree of 07473aa | `make test-reduced`                                 | pass: pair, network, main, windows and resets, 27.9 min beside other runs |
 
 The wall times, on a machine shared with other builds, are listed below.
 
