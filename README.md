@@ -160,5 +160,5 @@ below with its reason.
 | Full-size testbench gaps | single-cell, plane and layered sets and nodes other than 5 and 10 were not run at full size, and the planted runs of tb/run_full.sh were not repeated after the core restructure |
 | Gate-level timestep on an older netlist | the whole timestep of the full netlist passed on efe9c01 only and takes about 2.3 hours; its gate build prints no z engine or writer figures (runs/gate-full) |
 | CS_n low through a control reset | the External Interface Datasheet, section 8.2, can be read to include a CS_n already low during the reset, which the RTL ignores; only a CS_n that falls at the end is tested |
-| CI steps over their budgets | in the run of 300e11d the unit tests took 9.4 minutes against 6, the reduced machine 12.9 against 10 and the planted faults 5.1 against 1.5, though the whole run took 12.9 minutes against 20; beside a release run the whole took 16.0 minutes; a run on a fresh clone of 3cbcbad with an empty HOME, beside the release run of ce6c8d2 and a gate-level timestep, passed 14 of 14 steps in 30.6 minutes, with the unit tests at 20.9, the reduced machine at 30.5 and the planted faults at 11.6 minutes |
+| CI steps over their budgets | in the run of 300e11d the unit tests took 9.4 minutes against 6, the reduced machine 12.9 against 10 and the planted faults 5.1 against 1.5, though the whole run took 12.9 minutes against 20; beside a release run the whole took 16.0 minutes; `.ci/run` with an empty HOME on a fresh clone of 1b8dfed, beside two place and route runs and a gate-level timestep, passed 14 of 14 steps in 28.7 minutes, with the unit tests at 20.7, the reduced machine at 28.7 and the planted faults at 12.0 minutes |
 | Requirement 5 not started | energy and virial accumulation are the field upgrade after release 1 |

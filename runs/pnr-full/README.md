@@ -601,8 +601,9 @@ image was packed. The picture placement-run13.png shows seed 3.
 
 07473aa cuts the first two groups at their cause: host_core sends the start
 pulse and charges_valid from registers, and the sequencer clears
-inverse_done_seen from its registered busy instead of from run_start. It was
-not placed in a release run. The xy engine's alignment sticky path is not
+inverse_done_seen from its registered busy instead of from run_start. `make
+gate-units` passed on its tree (the node core netlist through a timestep of
+node 5). It was not placed in a release run. The xy engine's alignment sticky path is not
 changed.
 
 ### Rounds of the restructured core
