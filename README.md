@@ -158,7 +158,7 @@ below with its reason.
 | Protocol models at reduced sizes | sequence numbers modulo 4 or 5, two or three slots, one frame in flight per direction; all 13 scenarios are replayed by tb_scenarios |
 | DELAYF tap of 25 ps assumed | the eye sweep timing and the models use an assumed tap delay |
 | Full-size testbench gaps | single-cell, plane and layered sets and nodes other than 5 and 10 were not run at full size, and the planted runs of tb/run_full.sh were not repeated after the core restructure |
-| Gate-level timestep on an older netlist | the whole timestep of the full netlist passed on efe9c01 only and takes about 2.3 hours; its gate build prints no z engine or writer figures (runs/gate-full) |
+| Gate-level timestep on an older netlist | the whole timestep of the full netlist passed on efe9c01 only and takes about 2.3 hours; its gate build prints no z engine or writer figures (runs/gate-full); a run on the netlist of ce6c8d2 beside other runs hit the runner's 4-hour time-out and gave no result (runs/gate-full, section 5) |
 | CS_n low through a control reset | the External Interface Datasheet, section 8.2, can be read to include a CS_n already low during the reset, which the RTL ignores; only a CS_n that falls at the end is tested |
 | CI steps over their budgets | in the run of 300e11d the unit tests took 9.4 minutes against 6, the reduced machine 12.9 against 10 and the planted faults 5.1 against 1.5, though the whole run took 12.9 minutes against 20; beside a release run the whole took 16.0 minutes; `.ci/run` with an empty HOME on a fresh clone of 1b8dfed, beside two place and route runs and a gate-level timestep, passed 14 of 14 steps in 28.7 minutes, with the unit tests at 20.7, the reduced machine at 28.7 and the planted faults at 12.0 minutes |
 | Requirement 5 not started | energy and virial accumulation are the field upgrade after release 1 |

@@ -154,6 +154,12 @@ of the release commit, and the run was not repeated on the release netlist.
 The DP16KD model still picks the read-during-write outcome of two ports on
 one address by the order in which the simulator runs its port processes.
 
+A second run of `tb/run_gate.sh --timestep` on the netlist of ce6c8d2
+(release run 13's synthesis) ran beside place and route and CI and was
+stopped by the runner's 4-hour time-out of the simulation (exit 124) before
+the timestep ended; it printed no result, so the whole timestep has passed
+on the netlist of efe9c01 only.
+
 ## 6. Release Runs
 
 The release runs of runs/pnr-full, section 9, ran the smoke form on the
@@ -164,5 +170,12 @@ netlist of their own synthesis and the full-size unit netlists of
 |-----|------|-----------|---------------|
 | 5 | 1995bfa | pass | fail, the runner's file list lacked the core's new lrg_arbiter.sv, so the node core did not synthesize; the z engine passed |
 | 6 | c60dc7a | pass, 11.1 minutes | pass: the z engine at N = 64 and the node core at N = 64, T = 4 through one timestep on node 5, each failing on its bad input, 14.5 minutes |
+| 12 | b627106 | pass, 31.0 minutes | pass, 35.0 minutes |
+| 13 | ce6c8d2 | pass, 29.8 minutes | pass, 34.2 minutes |
+
+The gate steps of runs 7 to 11 are recorded with those runs in
+runs/pnr-full, section 10. The times of runs 12 and 13 were taken beside
+place and route and the other steps. `make gate-units` also passed on
+the tree of 07473aa, which was not placed (runs/pnr-full, run 13).
 
 The runner now takes its FFT and core file lists from the folders.
