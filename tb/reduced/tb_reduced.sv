@@ -260,7 +260,7 @@ module tb_reduced;
     endtask
 
     // A start at the node core's synchronized start input in the first cycle
-    // after the core reset ends must be refused, charges being invalid
+    // after the core reset ends must be refused, charges being invalid.
     // start leaves a register in host_core, and a released variable keeps
     // its forced value until its next assignment, so the pulse is ended by
     // forcing 0 for a cycle before the release.
