@@ -523,6 +523,11 @@ Settle in RECOVER      2,400            20 us
 Port given up          120,000          1 ms
 =====================  ===============  ==========================
 
+Each count keeps a flag register that is set in the cycle in which the count
+reaches its limit, and the state decision reads the flags, not a 17-bit
+compare. Simulation-only assertions in ``core_sequencer`` hold each flag equal
+to the compare that it replaces.
+
 busy is high in START and RUN. Loads, unloads and table writes are served in
 READY and RECOVER. A table write while busy is dropped and pulses
 table_refused. A start in RECOVER is refused, because the node cannot take part

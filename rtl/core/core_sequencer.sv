@@ -58,6 +58,8 @@ module core_sequencer
     logic [16:0] watchdog_count, settle_count;
     logic [3:0][16:0] down_count;
     logic [3:0]  link_up_last, port_settled;
+    logic        watchdog_expired, settle_full;
+    logic [3:0]  down_given_up;
     logic [3:0]  inverse_done_seen;
 
     // ========================================================================
@@ -172,19 +174,19 @@ module core_sequencer
 
     always_comb
         for (int p = 0; p < 4; p++)
-            port_settled[p] = link_up[p] || (down_count[p] >= 17'(GIVE_UP));
+            port_settled[p] = link_up[p] || down_given_up[p];
 
     assign run_start      = (sequence_state == READY) && start && charges_valid && (&link_up) && !adopt;
     assign run_fault      = ((sequence_state == RUN) || (sequence_state == START))
                             && (link_down_seen || abort_now || start || adopt
-                                || (watchdog_count >= 17'(WATCHDOG)));
+                                || watchdog_expired);
     assign charge_refusal = (sequence_state == READY) && start && !charges_valid && (&link_up) && !adopt;
     assign ready_fault    = (sequence_state == READY) && !charge_refusal
                             && ((start && !run_start) || adopt
                                 || (!epoch_dead && (link_down_seen || abort_now)));
     assign enter_recover  = run_fault || ready_fault;
     assign leave_recover  = (sequence_state == RECOVER) && !aborted && !start && !adopt && injectors_idle
-                            && (settle_count >= 17'(SETTLE)) && (&port_settled);
+                            && settle_full && (&port_settled);
     assign done_now       = (sequence_state == RUN) && !run_fault && (&inverse_done_seen)
                             && all_injected && injectors_idle;
 
@@ -219,6 +221,9 @@ module core_sequencer
             watchdog_count    <= '0;
             settle_count      <= '0;
             down_count        <= '0;
+            watchdog_expired  <= 1'b0;
+            settle_full       <= 1'b0;
+            down_given_up     <= '0;
             link_up_last      <= '0;
             inverse_done_seen <= '0;
             timestep_cycle    <= '0;
@@ -247,21 +252,34 @@ module core_sequencer
                             || ((sequence_state == RECOVER) && (start || adopt))}};
 
             watchdog_count <= (sequence_state == RUN) ? watchdog_count + 1'b1 : '0;
+
+            // The three count limits are kept as flags, each set with the
+            // count that reaches its limit, so that the state decision reads
+            // a register rather than a 17-bit compare (the settle count's
+            // compare led a 7.7 ns path into the state on seed 3 of release
+            // run 13). The assertions below hold each flag to its compare.
+            watchdog_expired <= (sequence_state == RUN)
+                                && (watchdog_expired || watchdog_count == 17'(WATCHDOG - 1));
             if (run_start)
                 timestep_cycle <= '0;
             else if (sequence_state == RUN)
                 timestep_cycle <= timestep_cycle + 1'b1;
 
-            for (int p = 0; p < 4; p++)
+            for (int p = 0; p < 4; p++) begin
                 down_count[p] <= link_up[p] ? '0
-                               : (down_count[p] >= 17'(GIVE_UP)) ? down_count[p] : down_count[p] + 1'b1;
+                               : down_given_up[p] ? down_count[p] : down_count[p] + 1'b1;
+                down_given_up[p] <= !link_up[p] && (down_given_up[p] || down_count[p] == 17'(GIVE_UP - 1));
+            end
 
             // The settle count restarts a cycle after the entry into RECOVER,
             // from aborted, and aborted keeps the node in RECOVER meanwhile
-            if (aborted || adopt || (link_up & ~link_up_last) != '0)
+            if (aborted || adopt || (link_up & ~link_up_last) != '0) begin
                 settle_count <= '0;
-            else if (settle_count < 17'(SETTLE))
+                settle_full  <= 1'b0;
+            end else if (!settle_full) begin
                 settle_count <= settle_count + 1'b1;
+                settle_full  <= settle_count == 17'(SETTLE - 1);
+            end
 
             if (run_start)
                 epoch_dead <= 1'b0;
@@ -337,5 +355,19 @@ module core_sequencer
     assign inject_recover = injector_recover;
     assign sink_epoch     = receiver_epoch;
     assign sink_live      = receiver_live;
+
+`ifndef SYNTHESIS
+    // Each limit flag equals the compare of its count that it replaces
+    always_ff @(posedge clk)
+        if (!rst) begin
+            assert (watchdog_expired == (watchdog_count >= 17'(WATCHDOG)))
+                else $error("%m: watchdog_expired %0b at count %0d", watchdog_expired, watchdog_count);
+            assert (settle_full == (settle_count >= 17'(SETTLE)))
+                else $error("%m: settle_full %0b at count %0d", settle_full, settle_count);
+            for (int p = 0; p < 4; p++)
+                assert (down_given_up[p] == (down_count[p] >= 17'(GIVE_UP)))
+                    else $error("%m: down_given_up[%0d] %0b at count %0d", p, down_given_up[p], down_count[p]);
+        end
+`endif
 
 endmodule

@@ -50,10 +50,10 @@ module xy_engine
   localparam int FRAMES  = N / 8;
   localparam int TAG_W   = 6 + 8;
 
-  // Reads are issued from counters seven cycles before the core takes the
+  // Reads are issued from counters eight cycles before the core takes the
   // point: address register, two cycles of memory, the input register of
-  // the bank word, two alignment stages.
-  localparam int LAUNCH_POSITION = N - 7;
+  // the bank word, the source choice, two alignment stages.
+  localparam int LAUNCH_POSITION = N - 8;
 
   typedef enum logic [2:0] {IDLE, ROW, COL, KY, KX} pass_t;
 
@@ -437,8 +437,8 @@ module xy_engine
   // Stage 1: point exponent
   // The pass is decoded at stage 0 and travels with the point, so no stage
   // reads the pass register itself.
-  logic               s1_valid, s2_valid, s3_valid, s4_valid, s5_valid, core_valid_q;
-  logic [TAG_W-1:0]   s1_tag, s2_tag, s3_tag, s4_tag, s5_tag, core_tag_q;
+  logic               s1_valid, s2_valid, s3_valid, s4_valid, s5_valid, s6_valid, core_valid_q;
+  logic [TAG_W-1:0]   s1_tag, s2_tag, s3_tag, s4_tag, s5_tag, s6_tag, core_tag_q;
   logic [7:0]         s1_frame_exp;
   logic [7:0]         s1_point_exp;
   logic signed [8:0]  s2_difference;
@@ -472,20 +472,29 @@ module xy_engine
     s4_from_bank  <= s3_from_bank;
     s5_valid      <= s4_valid && !(rst || abort_read);
     s5_tag        <= s4_tag;
-    core_valid_q  <= s5_valid && !(rst || abort_read);
-    core_tag_q    <= s5_tag;
+    s6_valid      <= s5_valid && !(rst || abort_read);
+    s6_tag        <= s5_tag;
+    core_valid_q  <= s6_valid && !(rst || abort_read);
+    core_tag_q    <= s6_tag;
   end
 
   assign s1_point_exp = s1_from_table ? table_exp_q : s1_from_frame ? s1_frame_exp : s1_tag[7:0];
 
-  // Stage 4: data from the bank or the corner turn, then alignment
-  logic signed [17:0] s4_re, s4_im;
+  // Stage 4: data from the bank or the corner turn, chosen into a register
+  // of its own, so that the alignment's shift and sticky bit start from a
+  // flip-flop (the choice in front of them was the worst core_clk path of
+  // seed 3 in release run 13). Stage 5: alignment, two cycles.
+  logic signed [17:0] s5_re, s5_im;
+  logic [4:0]         s5_shift;
 
-  assign s4_re = s4_from_bank ? $signed(bank_rdata_q[35:18]) : $signed(ct_q3[35:18]);
-  assign s4_im = s4_real ? 18'sd0 : s4_from_bank ? $signed(bank_rdata_q[17:0]) : $signed(ct_q3[17:0]);
+  always_ff @(posedge clk) begin
+    s5_re    <= s4_from_bank ? $signed(bank_rdata_q[35:18]) : $signed(ct_q3[35:18]);
+    s5_im    <= s4_real ? 18'sd0 : s4_from_bank ? $signed(bank_rdata_q[17:0]) : $signed(ct_q3[17:0]);
+    s5_shift <= s4_shift;
+  end
 
-  fft_align align_re (.clk(clk), .in(s4_re), .shift(s4_shift), .out(core_re));
-  fft_align align_im (.clk(clk), .in(s4_im), .shift(s4_shift), .out(core_im));
+  fft_align align_re (.clk(clk), .in(s5_re), .shift(s5_shift), .out(core_re));
+  fft_align align_im (.clk(clk), .in(s5_im), .shift(s5_shift), .out(core_im));
 
   assign core_valid = core_valid_q;
   assign core_tag   = core_tag_q;
