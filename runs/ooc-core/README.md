@@ -609,6 +609,21 @@ Info: 1.65 ns logic, 4.83 ns routing
 
 ce6c8d2 takes every 40-bit compare of the sequencer from the borrow of a
 subtraction, which maps to a carry chain. tests/core/run.sh passed on it.
+
+cc876b6 keeps the sequencer's watchdog, settle and give-up limits as flag
+registers, set in the cycle in which each count reaches its limit, so that
+the next-state logic reads a flag instead of a 17-bit compare. On seed 3 of
+release run 13 the settle compare led a 7.7 ns path through the scheduler's
+injectors_idle into the sequence state (runs/pnr-full, run 13). The unit
+alone (`UNITS=core_sequencer runs/ooc-core/units.sh`, seed 1) reached
+184.50 MHz with 1,199 comb cells and 912 flip-flops, held by a heard-epoch
+carry chain. Simulation-only assertions hold each flag equal to its compare.
+With the settle flag planted a cycle early (`SETTLE - 2`), the core suite
+failed 10 of its runs on the assertion:
+
+```
+[4819] %Error: core_sequencer.sv:366: Assertion failed in tb_machine.node[0].core.sequencer: tb_machine.node[0].core.sequencer: settle_full 1 at count 2399
+```
 The other units of the table above were not run again, and core_stores
 routed at 155.38 MHz on one of its three seeds at 1f7f8e6 (runs/ooc-stores).
 

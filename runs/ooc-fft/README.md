@@ -540,3 +540,28 @@ bit with seven LUT levels, which the changes here do not touch. No
 full-chip place and route was run, and the run 7 SDF was not kept, so it is
 not shown that the corner-turn path is the -910 ps group of the chip or
 that the three groups now close at 120 MHz.
+
+## 8. Registered Source Choice
+
+On seed 3 of release run 13 (Full-Size Place and Route, run 13) the worst
+setup path that the SDF report listed ran inside xy engine 3, from s4_real
+through the choice between the bank word and the corner-turn word and on
+through the alignment's shift and sticky bit into the part register
+(-115 ps), and xy engine 0 had a second one from its corner-turn register
+(-11 ps). In cc876b6 the choice is made into a register of its own, so that
+the alignment starts from a flip-flop, and the reads are launched one cycle
+earlier (LAUNCH_POSITION N - 8). Each point takes one cycle more from its
+read to the core.
+
+The engine alone, with the commands of section 1 on seed 1, is listed below
+against the last figures of section 7.
+
+| Tree | Engine | Placer | COMB | FF | EBR | Fmax, seed 1 (MHz) |
+|------|--------|--------|-----:|-----:|----:|-------------------:|
+| 2a1caf7 | xy | heap | 2,847 | 3,104 | 15 | 180.12 |
+| cc876b6 | xy | heap | 2,838 | 3,160 | 15 | 177.09 |
+
+The path that limits the engine alone runs from pending_emax through a carry
+chain into a clock enable (5.65 ns, 2.41 ns of logic), not through the
+alignment. `tests/fft/run.sh quick` passed at cc876b6, with fwd_start to the
+first line_done at 407 cycles for N = 16. Seeds 2 and 3 were not run.

@@ -52,6 +52,7 @@ used the working tree at the commit named.
 | AG  | ce6c8d2  | both scenarios with line coverage (`make coverage` of the release run) | pass, 94.3% of rtl/ lines (3,578 of 3,794) at a bar of 90%, 16.8 min |
 | AH  | 07473aa without its tb_reduced.sv change | `make test-reduced` | FAIL: main and windows pass, resets fails with START_REFUSED 2 after the first-cycle start, because the released force left the now registered start high a second cycle |
 | AI  | tree of 07473aa | `make test-reduced`                                 | pass: pair, network, main, windows and resets, 27.9 min beside other runs |
+| AJ  | tree of cc876b6 | `tb/run_reduced.sh`                                | pass: pair, network, main, windows and resets, with the sequencer's limit-flag assertions live; ts0 done 28.1 to 29.6 us after start; about 30 min beside a release run |
 
 The wall times, on a machine shared with other builds, are listed below.
 
