@@ -118,6 +118,10 @@ MUTATIONS=(
     "host_regs.sv|        if (power_rst)|        if (1'b0)|reset_ctrl|ctrl_power_reset_clears_node_id"
     "host_flash.sv|            flash_cs_n    <= 1'b1;|            flash_cs_n    <= 1'bx;|load|no_unknown_control_after_reset"
     "host_regs.sv|assign table_word       = {table_address, write_data[18:0]};|assign table_word       = {table_address, 1'b0, write_data[17:0]};|refusals|table_write_idle"
+    "host_qspi.sv|assign active = !cs_n_sync && !rst && armed;|assign active = !cs_n_sync && !rst;|reset_ctrl|ctrl_reset_held_frame_write,ctrl_reset_held_frame_read,ctrl_reset_late_fall_write,ctrl_reset_late_fall_read,ctrl_reset_early_fall_write"
+    "host_qspi.sv|if (rst \|\| cs_n_sync) armed <= cs_n_sync;|if (cs_n_sync) armed <= cs_n_sync;|reset_ctrl|ctrl_reset_held_frame_write,ctrl_reset_held_frame_read,ctrl_reset_late_fall_write,ctrl_reset_late_fall_read,ctrl_reset_early_fall_write"
+    "host_qspi.sv|if (rst \|\| cs_n_sync) armed <= cs_n_sync;|if (rst) armed <= cs_n_sync;|reset_ctrl|ctrl_reset_held_frame_next,ctrl_reset_fall_frame_next"
+    "host_qspi.sv|host_sync #(.WIDTH(6)) u_pins (|host_sync #(.WIDTH(6), .STAGES(3)) u_pins (|reset_ctrl|ctrl_reset_late_fall_write,ctrl_reset_late_fall_read"
 )
 
 # Rows on the flash scenario take about 9 s each and run with --full, which

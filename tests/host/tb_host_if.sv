@@ -318,6 +318,69 @@ module tb_host_if;
     endtask
 
     // ========================================================================
+    // Frames across a ctrl reset
+    // ========================================================================
+
+    logic frame_watch = 0;
+    int   watch_writes, watch_reads, watch_driven;
+
+    always @(posedge ctrl_clk)
+        if (frame_watch) begin
+            if (dut.write_strobe !== 1'b0) watch_writes++;
+            if (dut.read_strobe !== 1'b0 || dut.read_commit !== 1'b0) watch_reads++;
+            if (qspi_io !== (qspi_drive ? qspi_out : 4'bzzzz)) watch_driven++;
+        end
+
+    task automatic qspi_nibbles_out(input logic [63:0] nibbles, input int count);
+        for (int i = count - 1; i >= 0; i--) qspi_nibble_out(nibbles[4*i +: 4]);
+    endtask
+
+    task automatic qspi_listen(input int edges);
+        qspi_drive = 0;
+        repeat (edges) begin
+            #(half_ps) qspi_sclk = 1;
+            #(half_ps) qspi_sclk = 0;
+        end
+    endtask
+
+    // One frame with CS_n low across a 20-cycle ctrl reset. With a head, CS_n
+    // falls and the head is clocked before the reset. Without one, CS_n falls
+    // just after the edge lead cycles before the release, so lead 2 is the
+    // first cycle after the reset at the synchronizer output and lead 3 the
+    // last cycle of the reset. The slave is watched from the second reset
+    // cycle until CS_n has been high for two SCLK periods.
+    task automatic qspi_frame_across_reset(input logic [63:0] head, input int head_count, input int head_listen,
+                                           input int lead,
+                                           input logic [63:0] tail, input int tail_count, input int tail_listen);
+        if (head_count > 0) begin
+            qspi_cs_n = 0;
+            #(half_ps);
+            qspi_nibbles_out(head, head_count);
+            qspi_listen(head_listen);
+        end
+
+        @(posedge ctrl_clk) ctrl_rst <= 1;
+        repeat (2) @(posedge ctrl_clk);
+        {watch_writes, watch_reads, watch_driven} = '0;
+        frame_watch = 1;
+        if (head_count > 0) begin
+            repeat (18) @(posedge ctrl_clk);
+        end else begin
+            repeat (18 - lead) @(posedge ctrl_clk);
+            #1000 qspi_cs_n = 0;
+            repeat (lead) @(posedge ctrl_clk);
+        end
+        ctrl_rst <= 0;
+
+        #(half_ps);
+        qspi_nibbles_out(tail, tail_count);
+        qspi_listen(tail_listen);
+        #(half_ps) qspi_cs_n = 1;
+        #(2 * half_ps);
+        frame_watch = 0;
+    endtask
+
+    // ========================================================================
     // Register map
     // ========================================================================
 
@@ -812,6 +875,42 @@ module tb_host_if;
         join
         qspi_read(NODE, value);
         check("ctrl_reset_first_cycle_frame", value == 6, $sformatf("node %0d", value));
+
+        // Frames with CS_n already low before the reset, cut after the address
+        // and in the answer. Each tail would read as a whole frame (a write
+        // of 0xC to NODE_ID, a read of IDENTITY) to a slave that did not wait
+        // for CS_n high.
+        qspi_frame_across_reset(64'h0210, 4, 0, 0, 64'h0201_0000_000C, 12, 0);
+        qspi_read(NODE, value);
+        check("ctrl_reset_held_frame_write", watch_writes == 0 && value === 32'h6 && node_id === 4'd6,
+              $sformatf("%0d strobes, read %h, node_id %h", watch_writes, value, node_id));
+        qspi_frame_across_reset(64'h0B00, 4, 5, 0, 64'h0B00, 4, 10);
+        check("ctrl_reset_held_frame_read", watch_reads == 0 && watch_driven == 0,
+              $sformatf("%0d strobes, qspi_io driven in %0d cycles", watch_reads, watch_driven));
+        qspi_write(NODE, 32'h9);
+        qspi_read(NODE, value);
+        qspi_read(IDENT, value_high);
+        check("ctrl_reset_held_frame_next", value === 32'h9 && value_high === 32'h4750_0100,
+              $sformatf("node %h, identity %h", value, value_high));
+
+        // Frames whose CS_n falls while the reset is held, low at the
+        // synchronizer output in the last cycle of the reset or well before
+        qspi_frame_across_reset(0, 0, 0, 3, 64'h0201_0000_000C, 12, 0);
+        qspi_read(NODE, value);
+        check("ctrl_reset_late_fall_write", watch_writes == 0 && value === 32'h9 && node_id === 4'd9,
+              $sformatf("%0d strobes, read %h, node_id %h", watch_writes, value, node_id));
+        qspi_frame_across_reset(0, 0, 0, 3, 64'h0B00, 4, 10);
+        check("ctrl_reset_late_fall_read", watch_reads == 0 && watch_driven == 0,
+              $sformatf("%0d strobes, qspi_io driven in %0d cycles", watch_reads, watch_driven));
+        qspi_frame_across_reset(0, 0, 0, 12, 64'h0201_0000_000C, 12, 0);
+        qspi_read(NODE, value);
+        check("ctrl_reset_early_fall_write", watch_writes == 0 && value === 32'h9 && node_id === 4'd9,
+              $sformatf("%0d strobes, read %h, node_id %h", watch_writes, value, node_id));
+        qspi_write(NODE, 32'hA);
+        qspi_read(NODE, value);
+        qspi_read(IDENT, value_high);
+        check("ctrl_reset_fall_frame_next", value === 32'hA && value_high === 32'h4750_0100,
+              $sformatf("node %h, identity %h", value, value_high));
 
         // Table writes and status still cross
         qspi_write(TABLE_ADDRESS, 32'h0000_0010);
