@@ -759,11 +759,12 @@ bus       The pins go quiet (pb_valid, pb_done and pb_abort low,      A load wor
           pb_data released) and the inputs are ignored. A running     by the processor three cycles earlier, is taken.
           unload is cut, the bus crossings are flushed and the bus
           counters cleared.
-ctrl      The registers except NODE_ID take their reset values, so    A frame whose CS_n is low at the synchronizer output in the
-          every soft reset request falls. A frame in progress is      first cycle is decoded. A frame cut by the reset is ignored
-          ignored up to the next CS_n high. The flash bridge raises   until CS_n rises.
-          flash_cs_n, and a program or erase already started runs
-          on inside the flash.
+ctrl      The registers except NODE_ID take their reset values, so    A frame is decoded when CS_n at the synchronizer output is
+          every soft reset request falls. A frame in progress is      still high in the last cycle of the reset, so a CS_n that
+          ignored up to the next CS_n high. The flash bridge raises   falls there in the first cycle is decoded. A frame whose CS_n
+          flash_cs_n, and a program or erase already started runs     is already low there in the last cycle, whether it fell
+          on inside the flash.                                        before the reset or while the reset was held, is ignored
+                                                                      until CS_n rises, and the next frame is decoded.
 ========  ==========================================================  ===============================================================
 
 After a bus or core reset the processor sees no more responses to a cut
@@ -780,14 +781,15 @@ bus at the delays of section 3.5, once with every minimum and once with every
 maximum. It checks that every word is captured exactly two bus_clk cycles
 after the edge that launched it. The runner tests/host/run.sh lints the RTL
 with Verilator and runs the testbench at both corners. It then runs 15
-planted faults in the testbench and its models, and 53 single-line bugs
+planted faults in the testbench and its models, and 58 single-line bugs
 planted in copies of the RTL, each of which must be reported by its named
 checks. With --full it adds six bugs in the flash path and the timestep
-scenario at the full size (N = 64). Of the 80 checks of the testbench, 77 are
+scenario at the full size (N = 64). Of the 91 checks of the testbench, 86 are
 named by at least one of these rows. No row reaches reg_soft_reset_ctrl,
-exponent_timestep_done or exponent_status_cleared, the last because both the
-next start and the next done clear STATUS [13]. The scenarios and their
-checks are listed below.
+exponent_timestep_done, abort_refused_start_counted,
+abort_refused_start_recovers or exponent_status_cleared, the last because
+both the next start and the next done clear STATUS [13]. The scenarios and
+their checks are listed below.
 
 ==============  ===================================================================================
 Scenario        Checks
@@ -809,8 +811,10 @@ flash           erase, page program, read back in two streamed frames, last prim
 reset_bus       bus reset in mid-unload, load word in the first cycle after the reset, recovery
 reset_core      core reset in mid-unload after a complete load, charges_valid and pb_abort after it,
                 start in the first cycle after the reset, recovery
-reset_ctrl      ctrl reset in mid-frame, frame in the first cycle after the reset, crossings recover,
-                NODE_ID kept through a CONTROL [2] soft reset and cleared by the power-up reset
+reset_ctrl      ctrl reset in mid-frame, frame in the first cycle after the reset, frames with CS_n
+                low before the reset or falling while it is held ignored (no register strobe,
+                qspi_io never driven) and the next frame decoded, crossings recover, NODE_ID kept
+                through a CONTROL [2] soft reset and cleared by the power-up reset
 ==============  ===================================================================================
 
 The capture phase was checked against the budget by a planted fault that
@@ -823,3 +827,12 @@ capture check reports both. The testbench runs
 with N = 16, and at N = 64 for the timestep scenario only. It does not model
 PLL jitter, the pads or the routed delays, so the budget of section 3.5 must
 be checked again with the routed figures of the full design.
+
+The frames across a ctrl reset hold the reset for 20 cycles. CS_n is either
+low from before the reset, cut after the address or in the slave's answer,
+or falls at the synchronizer output in the last or in the eleventh cycle of
+the reset. The tail of each frame is a whole write of NODE_ID or read of
+IDENTITY, so a slave that decodes it writes the register or drives qspi_io.
+CS_n that falls in the last cycle is one cycle ahead of the frame of the
+first cycle, which must be decoded, and a copy of the slave with a third
+synchronizer stage decodes it and is reported.
