@@ -416,7 +416,8 @@ Address  Name             Access  Reset       Meaning
 A write that sets CONTROL [2] resets the control registers for 20 ctrl_clk
 cycles, which clears the bit itself, while the links stay up. The next QSPI
 frame must not start within 1 us of the write's last SCLK edge, because a
-frame whose CS_n is low during the reset is ignored. NODE_ID keeps its value
+frame whose CS_n is low at the synchronizer output in the last cycle of the
+reset is ignored until CS_n rises (section 8.2). NODE_ID keeps its value
 through this reset, because only the power-up reset of the control domain
 (ctrl_power_rst, from reset_n and the core PLL lock) clears it. A node whose
 links stay up therefore goes on routing as itself, and the controller need
