@@ -224,6 +224,26 @@ module core_stores
     end
 
     // ========================================================================
+    // Recovery flush copies
+    // ========================================================================
+
+    // Each writer FIFO and store port takes the flush from a register of its
+    // own, a cycle behind RECOVER, so that the state decode drives twelve
+    // flip-flops instead of every pointer of the store side. A word pushed in
+    // the first RECOVER cycle is flushed in the next, and none is pushed in
+    // the first READY cycle, because the receive paths take local frames
+    // only in RUN.
+    localparam int FLUSH_COPIES = 12;
+
+    logic [FLUSH_COPIES-1:0] flush_copy;
+
+    for (genvar k = 0; k < FLUSH_COPIES; k++) begin : flush_register
+        (* keep *)
+        always_ff @(posedge clk)
+            flush_copy[k] <= recover;
+    end
+
+    // ========================================================================
     // Writer FIFOs
     // ========================================================================
 
@@ -241,7 +261,7 @@ module core_stores
                     .CLEAR_LSB(ENTRY_BANK_LSB), .CLEAR_WIDTH(4), .PUSH_STAGE(1'b1)) fifo (
             .clk         (clk),
             .rst         (rst),
-            .flush       (recover),
+            .flush       (flush_copy[w]),
             .push        (column_push[w]),
             .push_data   (column_push_entry[w]),
             .full        (column_full[w]),
@@ -267,7 +287,7 @@ module core_stores
                     .CLEAR_LSB(ENTRY_BANK_LSB), .CLEAR_WIDTH(4), .PUSH_STAGE(1'b1)) fifo (
             .clk         (clk),
             .rst         (rst),
-            .flush       (recover),
+            .flush       (flush_copy[5 + w]),
             .push        (plane_push[w]),
             .push_data   (plane_push_entry[w]),
             .full        (plane_full[w]),
@@ -411,7 +431,7 @@ module core_stores
     store_port #(.W(5), .L(4), .R(5), .AW(12), .LOCAL_OWN_BANK(1'b1)) column_port (
         .clk                  (clk),
         .rst                  (rst),
-        .flush                (recover),
+        .flush                (flush_copy[10]),
         .writer_request       (column_head_bank),
         .writer_next_request  (column_next_bank),
         .writer_third_request (column_third_bank),
@@ -437,7 +457,7 @@ module core_stores
     store_port #(.W(5), .L(2), .R(5), .AW(12)) plane_port (
         .clk                  (clk),
         .rst                  (rst),
-        .flush                (recover),
+        .flush                (flush_copy[11]),
         .writer_request       (plane_head_bank),
         .writer_next_request  (plane_next_bank),
         .writer_third_request (plane_third_bank),

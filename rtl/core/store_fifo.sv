@@ -148,8 +148,16 @@ module store_fifo #(
             else
                 stage_push <= push;
             stage_room <= ready;
-            stage_data <= push_data;
         end
+
+        // The column and plane FIFOs of one writer are pushed with the same
+        // entry, and yosys merged their staged words into one register,
+        // which then fed the column FIFO from the plane FIFO's place
+        // (seed 3 of runs/pnr-full, run 13). keep on the block holds one per
+        // FIFO.
+        (* keep *)
+        always_ff @(posedge clk)
+            stage_data <= push_data;
 
         assign take      = stage_push && stage_room;
         assign take_data = stage_data;
