@@ -93,8 +93,11 @@ The model resolves two points that the specification leaves open.
   (``row_error``, ``line_error``, ``zf_error``, ``mul_error``, ``zcol_error``,
   ``iline_error``, ``orow_error``). ``column_error`` is the flag that a z
   engine reports for a column, and ``exponent_error`` that of the timestep
-  (Reciprocal-Space FFT Node Specification, section 2.6). Charge and
-  influence exponents outside the range are refused with ``WidthError``.
+  (Reciprocal-Space FFT Node Specification, section 2.6).
+  ``node_exponent_error(machine, step, n)`` is the flag that node n keeps,
+  from the rows and lines of its own planes and the columns of its own kx.
+  Charge and influence exponents outside the range are refused with
+  ``WidthError``.
   ``gorget.cases`` runs the directed cases of tests/cases/exponent and
   compares each one's stated extreme and flag with the model's.
 * A block of zeros gets s = -17 as specified, so its exponent falls by 17 at
@@ -202,20 +205,27 @@ plus k, modulo 256. A testbench that aborts a timestep must either regenerate
 with the byte it expects or ignore H0[23:16]. The reduced machine takes about
 1 s for three timesteps, and the full machine about 5 s and 32 MB a timestep.
 
+``--case`` names a directed case of tests/cases/exponent and can be given
+more than once. Each case becomes one timestep, in the order given and ahead
+of the ``--timesteps`` random ones, which keep the seeds they have without
+cases. A case timestep is loaded as ``gorget.cases`` loads it, with the mean
+left in and every charge exponent moved by the case's offset. A case of
+another machine is refused.
+
 7.2 Folders
 ~~~~~~~~~~~
 
 The output folder holds ``machine.txt`` and one folder ``node<n>`` per node.
 ``machine.txt`` has one ``name value`` pair a line (machine, n, t, nodes, set,
 seed, timesteps, first_epoch) and a line ``ts k seed s epoch e`` for every
-timestep. The influence files lie in ``node<n>``. The files of a timestep lie
+timestep, or ``ts k case name epoch e`` for a case. The influence files lie in ``node<n>``. The files of a timestep lie
 in ``node<n>`` for a single timestep, or in ``node<n>/ts<k>`` for several.
 
 7.3 Word files
 ~~~~~~~~~~~~~~
 
 Every ``.hex`` file holds one value a line, in lower-case hexadecimal with a
-fixed number of digits (2 for 8 bits, 5 for 18 or 19 bits, 9 for 36 bits),
+fixed number of digits (1 for a flag, 2 for 8 bits, 5 for 18 or 19 bits, 9 for 36 bits),
 signed values in two's complement. The files are listed below, with l the local
 plane, kxl = kx - 4n the local kx and K = 4.
 
@@ -228,6 +238,7 @@ influence.hex          19         K * N * N           entry, (kxl * N + ky) * N 
 influence_exp.hex      8          K * N               Eg, kxl * N + ky
 potential_l<l>.hex     18         N * N               potential mantissa aligned to Ep(l), y * N + x
 potential_exp.hex      8          4                   Ep(l)
+exponent_error.hex     1          1                   range flag of the node's own engines (section 4)
 row_exp.hex            8          4 * N               forward row exponent Er(l, y), l * N + y
 lines_l<l>.hex         36         N * N               column-pass line points, kx * N + ky
 line_exp.hex           8          4 * N               El(l, kx), l * N + kx

@@ -30,15 +30,20 @@ def read_case(path):
     return fields
 
 
-def run_case(path):
+def case_charges(fields):
     """Quantized set of the case with every charge exponent moved by its
-    offset, and the timestep of the model on it."""
+    offset."""
+    n = MACHINES[fields["machine"]].n
+    mant, exp = quantize_planes(charge_set(fields["set"], n, int(fields["seed"])))
+    return mant, exp + int(fields["offset"])
+
+
+def run_case(path):
+    """Charges of the case and the timestep of the model on them."""
     fields = read_case(path)
     machine = MACHINES[fields["machine"]]
-    n = machine.n
-    mant, exp = quantize_planes(charge_set(fields["set"], n, int(fields["seed"])))
-    exp = exp + int(fields["offset"])
-    table, table_exp = quantize_table(influence(n))
+    mant, exp = case_charges(fields)
+    table, table_exp = quantize_table(influence(machine.n))
     step = run_timestep(machine, mant, exp, table, table_exp)
     return fields, machine, step, mant, exp, table, table_exp
 

@@ -190,6 +190,15 @@ STAGE_ERRORS = {"row_exp": "row_error", "line_exp": "line_error", "zf_exp": "zf_
 ERROR_KEYS = ("row_error", "line_error", "column_error", "iline_error", "orow_error")
 
 
+def node_exponent_error(machine, step, node):
+    """Flag of one node's own engines: its planes in the xy stages and its
+    owned kx in the z stages."""
+    planes = slice(machine.planes * node, machine.planes * (node + 1))
+    owned = slice(machine.kx_per_node * node, machine.kx_per_node * (node + 1))
+    xy = [step[key][planes].any() for key in ("row_error", "line_error", "iline_error", "orow_error")]
+    return bool(any(xy) or step["column_error"][owned].any())
+
+
 def potential_value(step):
     pot = step["potential"].astype(np.float64)
     return pot * np.exp2(step["potential_exp"].astype(np.float64))[:, None, None]

@@ -8,10 +8,11 @@ import sys
 
 import numpy as np
 
+from .cases import case_charges, read_case
 from .charges import KINDS, charge_set, host_load
 from .frames import Frame, pack_word, to_signed, x1_address, x2_address
 from .influence import TABLE_BITS, influence, quantize_table
-from .machine import MACHINES, kx_order, run_timestep
+from .machine import MACHINES, kx_order, node_exponent_error, run_timestep
 from .routing import route
 
 
@@ -139,6 +140,7 @@ def write_node_timestep(machine, step, charge, charge_exp, frames, routes, node,
         put(f"potential_l{plane}.hex", step["potential"][z], 18)
     put("charge_exp.hex", charge_exp[planes], 8)
     put("potential_exp.hex", step["potential_exp"][planes], 8)
+    put("exponent_error.hex", [int(node_exponent_error(machine, step, node))], 1)
 
     # Frames sent, received and passed on
     tx, rx, transit = [], [], []
@@ -188,24 +190,40 @@ def timestep_seed(seed, index):
     return seed + 7919 * index
 
 
-def generate(machine, kind, seed, timesteps, out, first_epoch=1, width=None):
+def timestep_loads(machine, kind, seed, timesteps, width, cases):
+    """(charges, exponents, machine.txt entry) of every timestep: the
+    directed cases in order, then the sets of the seed."""
+    loads = []
+    for path in cases:
+        fields = read_case(path)
+        if fields["machine"] != machine.name:
+            raise ValueError(f"{path}: case of the {fields['machine']} machine")
+        name = os.path.splitext(os.path.basename(path))[0]
+        loads.append(case_charges(fields) + (f"case {name}",))
+    for index in range(timesteps):
+        seed_of_step = timestep_seed(seed, index)
+        loads.append(host_load(charge_set(kind, machine.n, seed_of_step, width)) + (f"seed {seed_of_step}",))
+    return loads
+
+
+def generate(machine, kind, seed, timesteps, out, first_epoch=1, width=None, cases=()):
     n = machine.n
     table, table_exp = quantize_table(influence(n))
+    loads = timestep_loads(machine, kind, seed, timesteps, width, cases)
     steps = []
     lines = [f"machine {machine.name}", f"n {n}", f"t {machine.t}", f"nodes {machine.nodes}",
-             f"set {kind}", f"seed {seed}", f"timesteps {timesteps}", f"first_epoch {first_epoch}"]
-    for index in range(timesteps):
-        charge, charge_exp = host_load(charge_set(kind, n, timestep_seed(seed, index), width))
+             f"set {kind}", f"seed {seed}", f"timesteps {len(loads)}", f"first_epoch {first_epoch}"]
+    for index, (charge, charge_exp, source) in enumerate(loads):
         step = run_timestep(machine, charge, charge_exp, table, table_exp)
         frames = exchange_frames(machine, step)
         routes = frame_routes(machine, frames)
         epoch = (first_epoch + index) & 0xFF
         for node in range(machine.nodes):
             folder = os.path.join(out, f"node{node}")
-            if timesteps > 1:
+            if len(loads) > 1:
                 folder = os.path.join(folder, f"ts{index}")
             write_node_timestep(machine, step, charge, charge_exp, frames, routes, node, folder, epoch)
-        lines.append(f"ts {index} seed {timestep_seed(seed, index)} epoch {epoch}")
+        lines.append(f"ts {index} {source} epoch {epoch}")
         steps.append((charge, charge_exp, step, frames))
     for node in range(machine.nodes):
         write_table(machine, table, table_exp, node, os.path.join(out, f"node{node}"))
@@ -224,12 +242,18 @@ def main(argv=None):
     parser.add_argument("--width", type=float, help="cluster width in cells (clustered set)")
     parser.add_argument("--first-epoch", type=int, default=1,
                         help="epoch byte of the first timestep, 1 after a reset")
+    parser.add_argument("--case", dest="cases", action="append", default=[],
+                        help="directed case of tests/cases/exponent, run ahead of the random "
+                             "timesteps (repeatable)")
     parser.add_argument("--out", required=True)
     args = parser.parse_args(argv)
-    if args.timesteps < 1:
-        parser.error("--timesteps must be 1 or more")
-    generate(MACHINES[args.machine], args.kind, args.seed, args.timesteps, args.out,
-             args.first_epoch, args.width)
+    if args.timesteps < 0 or args.timesteps + len(args.cases) < 1:
+        parser.error("--timesteps must be 1 or more, or 0 with a --case")
+    try:
+        generate(MACHINES[args.machine], args.kind, args.seed, args.timesteps, args.out,
+                 args.first_epoch, args.width, args.cases)
+    except (OSError, ValueError) as error:
+        parser.error(str(error))
     return 0
 
 

@@ -12,7 +12,7 @@ from gorget.cases import check_case, read_case, run_case
 from gorget.charges import KINDS, charge_set, host_load
 from gorget.fixed import exp_wrap
 from gorget.influence import influence, quantize_table
-from gorget.machine import ERROR_KEYS, FULL, REDUCED, STAGE_ERRORS, run_timestep
+from gorget.machine import ERROR_KEYS, FULL, REDUCED, STAGE_ERRORS, node_exponent_error, run_timestep
 
 CASES = os.path.join(os.path.dirname(__file__), "..", "cases", "exponent")
 GOOD = sorted(glob.glob(os.path.join(CASES, "*.case")))
@@ -80,3 +80,29 @@ def test_full_random_set_never_flags():
     g_mant, g_exp = quantize_table(influence(n))
     mant, exp = host_load(charge_set("random", n, 0))
     assert not run_timestep(FULL, mant, exp, g_mant, g_exp)["exponent_error"]
+
+
+# ============================================================================
+# Flags of each node
+# ============================================================================
+
+@pytest.mark.parametrize("name, flags", [("high_limit", [0, 0, 0, 0]), ("high_over", [1, 1, 1, 1]),
+                                         ("low_limit", [0, 0, 0, 0]), ("low_over", [0, 0, 1, 0])])
+def test_node_flags_of_the_cases(name, flags):
+    _, machine, step, *_ = run_case(os.path.join(CASES, f"{name}.case"))
+    found = [int(node_exponent_error(machine, step, node)) for node in range(machine.nodes)]
+    assert found == flags
+    assert any(found) == step["exponent_error"]
+
+
+def test_node_flag_follows_its_own_engines():
+    _, machine, step, *_ = run_case(os.path.join(CASES, "high_limit.case"))
+    for key, node, index in (("row_error", 1, (5, 0)), ("line_error", 3, (15, 2)),
+                             ("iline_error", 0, (3, 9)), ("orow_error", 2, (8, 15)),
+                             ("column_error", 1, (4, 0)), ("column_error", 3, (15, 15))):
+        flags = np.zeros_like(step[key])
+        flags[index] = True
+        step.stages[key], saved = flags, step[key]
+        found = [node_exponent_error(machine, step, m) for m in range(machine.nodes)]
+        step.stages[key] = saved
+        assert found == [m == node for m in range(machine.nodes)], key

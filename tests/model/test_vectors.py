@@ -8,9 +8,11 @@ import numpy as np
 import pytest
 
 from gorget.frames import pack_word, parse_header
-from gorget.machine import FULL, REDUCED
+from gorget.machine import FULL, REDUCED, node_exponent_error
 from gorget.routing import route
 from gorget.vectors import generate, main, read_frames, read_hex
+
+CASES = os.path.join(os.path.dirname(__file__), "..", "cases", "exponent")
 
 
 @pytest.fixture(scope="module")
@@ -48,6 +50,7 @@ def check_node(machine, folder, table_folder, node, table, table_exp, run, epoch
                               pack_word(step["x2_re"][:, :, z], step["x2_im"][:, :, z]).reshape(-1))
     assert np.array_equal(get("charge_exp.hex", 8), charge_exp[planes])
     assert np.array_equal(get("potential_exp.hex", 8), step["potential_exp"][planes])
+    assert list(get("exponent_error.hex", 1, False)) == [int(node_exponent_error(machine, step, node))]
     for name, key, part in (("row_exp.hex", "row_exp", planes), ("line_exp.hex", "line_exp", planes),
                             ("iline_exp.hex", "iline_exp", planes), ("orow_exp.hex", "orow_exp", planes),
                             ("col_emax.hex", "col_emax", owned), ("zf_exp.hex", "zf_exp", owned),
@@ -162,6 +165,7 @@ def test_checker_rejects_bad_files(reduced_run, tmp_path):
 
     cases = [
         ("potential_l2.hex", flip_line),
+        ("exponent_error.hex", lambda t: "1\n"),
         ("col_exp.hex", flip_line),
         ("charge_exp.hex", lambda t: "0" + t),
         ("columns.hex", lambda t: t.upper()),
@@ -178,6 +182,35 @@ def test_checker_rejects_bad_files(reduced_run, tmp_path):
 def test_writer_rejects_bad_arguments(tmp_path):
     with pytest.raises(SystemExit):
         main(["--machine", "reduced", "--seed", "1", "--set", "nothing", "--out", str(tmp_path)])
+    with pytest.raises(SystemExit):
+        main(["--machine", "reduced", "--seed", "1", "--set", "random", "--timesteps", "0",
+              "--out", str(tmp_path)])
+
+
+def test_cases_ahead_of_random_timesteps(tmp_path):
+    cases = [os.path.join(CASES, f"{name}.case") for name in ("high_over", "low_over")]
+    main(["--machine", "reduced", "--seed", "3", "--set", "random", "--timesteps", "1",
+          "--case", cases[0], "--case", cases[1], "--out", str(tmp_path)])
+    flags = [[int(read_hex(os.path.join(tmp_path, f"node{node}", f"ts{index}", "exponent_error.hex"),
+                           1, False)[0]) for node in range(4)] for index in range(3)]
+    assert flags == [[1, 1, 1, 1], [0, 0, 1, 0], [0, 0, 0, 0]]
+    with open(os.path.join(tmp_path, "machine.txt")) as f:
+        text = f.read()
+    assert "timesteps 3\n" in text and "ts 1 case low_over epoch 2\n" in text
+    assert "ts 2 seed 3 epoch 3\n" in text
+
+    # The random timestep is the one written without cases
+    plain = tmp_path / "plain"
+    generate(REDUCED, "random", 3, 1, str(plain))
+    for name in ("charge_l0.hex", "potential_l3.hex", "potential_exp.hex", "exponent_error.hex"):
+        with open(os.path.join(tmp_path, "node2", "ts2", name)) as f, open(plain / "node2" / name) as g:
+            assert f.read() == g.read(), name
+
+
+def test_case_of_another_machine_refused(tmp_path):
+    with pytest.raises(SystemExit):
+        main(["--machine", "full", "--seed", "1", "--set", "random", "--timesteps", "0",
+              "--case", os.path.join(CASES, "high_over.case"), "--out", str(tmp_path)])
     with pytest.raises(SystemExit):
         main(["--machine", "reduced", "--seed", "1", "--set", "random", "--timesteps", "0",
               "--out", str(tmp_path)])
