@@ -190,6 +190,36 @@ of any node may take or offer a frame word on its router streams while its
 transmit, receive or core domain is in reset, with three core_clk cycles
 allowed for the reset request to cross.
 
+The exponent scenario (``+scenario=exponent``) follows the reset scenario in
+the same simulation slot. Its vectors hold three directed cases of
+tests/cases/exponent ahead of the first timestep of the random set, and the
+model's flag of each node is read from ``exponent_error.hex``. Every
+timestep is loaded with 10% bus stalls and must end with pb_done on every
+node. STATUS is read 3 us after the start, where [0] must be 1 and [13] must
+be 0 because the accepted start clears the flag. After done, STATUS [13]
+must equal the node's model flag and EXPONENT_ERRORS the node's count of
+flags so far. The timesteps are listed below.
+
+========  ==========  ================================  ==========  ======================================
+Timestep  Case        Extreme in the model              Node flags  Potential
+========  ==========  ================================  ==========  ======================================
+ts0       high_limit  output row exponent 127           0 0 0 0     compared on every node
+ts1       high_over   output row exponent 128           1 1 1 1     not compared
+ts2       low_over    product exponent -129, column     0 0 1 0     not compared
+                      (8, 8)
+ts3       seed 3      none                              0 0 0 0     compared on every node
+========  ==========  ================================  ==========  ======================================
+
+A potential is compared only in a timestep that the model flags on no node,
+because the potential of a flagged timestep has no meaning (Reciprocal-Space
+FFT Node Specification, section 2.6). The scenario also fails if the vectors
+flag no timestep, or if no unflagged timestep follows a flagged one.
+
+A planted run follows the windows scenario in the other slot. It runs
+high_over and low_over alone, with node 3's exponent_error net in gorget_top
+forced low and node 0 stated flagged in low_over. The runner requires both
+misses to be reported and the run to fail.
+
 The plusarg ``+no_flips`` leaves the lanes of step 1 alone, so that the
 effect of the flips can be told from other faults.
 
@@ -404,12 +434,13 @@ The runners are listed below with their outputs.
 ====================================  ===========================================================================
 Command                               Runs
 ====================================  ===========================================================================
-``tb/run_reduced.sh``                 endpoint pair, network self-test, reduced machine main and reset scenarios;
-                                      logs in build/tb
+``tb/run_reduced.sh``                 endpoint pair, network self-test, reduced machine main, windows, reset and
+                                      exponent scenarios, and the exponent planted run; logs in build/tb
 ``tb/run_reduced.sh --planted``       main scenario with one expected potential word flipped and one model frame
                                       moved to another port; passes only if the port count is reported, and
                                       notes whether the word is
 ``tb/run_reduced.sh --all-resets``    reset scenario with all ten domains
+``tb/run_reduced.sh --only exponent`` exponent scenario and its planted run alone
 ``tb/run_full.sh``                    the seven full-size cases of section 4.2, three simulations at once;
                                       logs in build/tb/full
 ``tb/run_full.sh --only CASES``       the cases of section 4.2 named, separated by commas

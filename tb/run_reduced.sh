@@ -4,6 +4,7 @@
 # ============================================================================
 #
 # Usage: tb/run_reduced.sh [--seed S] [--planted] [--only NAME] [--all-resets] [--reset-rounds N]
+#   --only NAME       pair, network, reduced, or exponent for that scenario alone
 #   --planted         corrupt one expected potential word, and expect the run to fail
 #   --all-resets      reset every port domain, not one of each kind
 #   --reset-rounds N  only the reduced machine, N port resets each followed by a checked timestep
@@ -114,7 +115,7 @@ fi
 # Reduced machine
 # ============================================================================
 
-if want reduced; then
+if want reduced || want exponent; then
     VECTORS=$BUILD/vectors/reduced-seed$SEED
     rm -rf "$VECTORS"
     echo "==== vectors seed $SEED"
@@ -124,6 +125,35 @@ if want reduced; then
         echo "run_reduced: FAIL vector generation"
         STATUS=1
     fi
+
+    # Exponent cases at the upper limit, over it and under the lower limit,
+    # then the random set's first timestep
+    EXPONENT_VECTORS=$BUILD/vectors/reduced-exponent-seed$SEED
+    rm -rf "$EXPONENT_VECTORS"
+    echo "==== exponent vectors"
+    if ! PYTHONPATH=model python3 -m gorget.vectors --machine reduced --seed "$SEED" --set random \
+            --case tests/cases/exponent/high_limit.case --case tests/cases/exponent/high_over.case \
+            --case tests/cases/exponent/low_over.case --timesteps 1 \
+            --out "$EXPONENT_VECTORS" > "$BUILD/exponent_vectors.log" 2>&1; then
+        cat "$BUILD/exponent_vectors.log"
+        echo "run_reduced: FAIL exponent vector generation"
+        STATUS=1
+    fi
+
+    # The planted run takes the two flagged cases alone, with node 0 stated
+    # flagged in low_over, which the model flags on node 2 alone
+    PLANTED_VECTORS=$BUILD/vectors/reduced-exponent-planted
+    rm -rf "$PLANTED_VECTORS"
+    if PYTHONPATH=model python3 -m gorget.vectors --machine reduced --seed "$SEED" --set random \
+            --case tests/cases/exponent/high_over.case --case tests/cases/exponent/low_over.case \
+            --timesteps 0 --out "$PLANTED_VECTORS" >> "$BUILD/exponent_vectors.log" 2>&1; then
+        echo 1 > "$PLANTED_VECTORS/node0/ts1/exponent_error.hex"
+    else
+        cat "$BUILD/exponent_vectors.log"
+        echo "run_reduced: FAIL planted exponent vector generation"
+        STATUS=1
+    fi
+
     if [ $PLANTED -eq 1 ]; then
         # Flip the low bit of one expected potential word of node 2, and move
         # the first frame of node 0 to the next port in the model's list
@@ -146,6 +176,35 @@ EOF
     build reduced tb_reduced $TB_COMMON tb/bfm/particle_bus_bfm.sv tb/bfm/qspi_master_bfm.sv \
         $RTL_PKG $SIM_MODELS $RTL tb/reduced/tb_reduced.sv || { STATUS=1; SUMMARY+=("FAIL  reduced build"); }
     SIM=$BUILD/reduced/obj_dir/tb_reduced
+
+    exponent_run() {
+        run "reduced exponent" "$BUILD/reduced/exponent.log" reduced \
+            "$SIM" +vectors="$EXPONENT_VECTORS" +scenario=exponent +timesteps=4 +seed=$SEED
+    }
+
+    # Node 3's flag held low and node 0's wrong expectation must both be
+    # reported, and the run must fail
+    exponent_planted_run() {
+        echo "==== run reduced exponent planted"
+        "$SIM" +vectors="$PLANTED_VECTORS" +scenario=exponent +timesteps=2 +seed=$SEED +planted_flag=3 \
+            > "$BUILD/reduced/exponent_planted.log" 2>&1
+        exponent_planted_caught
+    }
+    exponent_planted_caught() {
+        local log=$BUILD/reduced/exponent_planted.log
+        grep -q "exponent ts0: node 3 STATUS \[13\] 0, model flag 1" "$log" && \
+            grep -q "exponent ts1: node 0 STATUS \[13\] 0, model flag 1" "$log" && \
+            grep -q "^\[reduced\] FAIL" "$log"
+    }
+    planted_summary() {
+        if exponent_planted_caught; then
+            SUMMARY+=("PASS  reduced exponent planted flag and expectation caught")
+        else
+            SUMMARY+=("FAIL  reduced exponent planted flag or expectation not caught  (log $BUILD/reduced/exponent_planted.log)")
+            STATUS=1
+        fi
+    }
+
     if [ $PLANTED -eq 1 ]; then
         "$SIM" +vectors="$VECTORS" +scenario=main +seed=$SEED > "$BUILD/reduced/planted.log" 2>&1
         # The potential word is reported alone only while the rest of node
@@ -167,29 +226,41 @@ EOF
             "$SIM" +vectors="$VECTORS" +scenario=reset_rounds +rounds=$ROUNDS +seed=$SEED \
             +limit_us=$((ROUNDS * 300 + 1000)) || STATUS=1
         grep -E "^\[reduced\] (round|reset rounds)" "$BUILD/reduced/reset_rounds.log" | grep -v "node . "
+    elif [ "$ONLY" = exponent ]; then
+        exponent_run || STATUS=1
+        exponent_planted_run
+        planted_summary
     else
-        # Two simulations at once, one core each: main then the abort
-        # windows, and the resets
+        # Two simulations at once, one core each: main, the abort windows
+        # and the exponent planted run, and the resets then the exponent
+        # scenario
         ( run "reduced main" "$BUILD/reduced/main.log" reduced \
               "$SIM" +vectors="$VECTORS" +scenario=main +seed=$SEED
           main_status=$?
           run "reduced windows" "$BUILD/reduced/windows.log" reduced \
               "$SIM" +vectors="$VECTORS" +scenario=windows +seed=$SEED
           windows_status=$?
-          [ $main_status -eq 0 ] && [ $windows_status -eq 0 ] ) &
+          exponent_planted_run
+          planted_status=$?
+          [ $main_status -eq 0 ] && [ $windows_status -eq 0 ] && [ $planted_status -eq 0 ] ) &
         MAIN_PID=$!
-        run "reduced resets" "$BUILD/reduced/resets.log" reduced \
-            "$SIM" +vectors="$VECTORS" +scenario=resets +seed=$SEED $ALL_RESETS &
+        ( run "reduced resets" "$BUILD/reduced/resets.log" reduced \
+              "$SIM" +vectors="$VECTORS" +scenario=resets +seed=$SEED $ALL_RESETS
+          resets_status=$?
+          exponent_run
+          exponent_status=$?
+          [ $resets_status -eq 0 ] && [ $exponent_status -eq 0 ] ) &
         RESETS_PID=$!
         wait $MAIN_PID || STATUS=1
         wait $RESETS_PID || STATUS=1
-        for name in main windows resets; do
+        for name in main windows resets exponent; do
             if grep -q "^\[reduced\] PASS" "$BUILD/reduced/$name.log" && ! grep -q "ERROR" "$BUILD/reduced/$name.log"; then
                 SUMMARY+=("PASS  reduced $name")
             else
                 SUMMARY+=("FAIL  reduced $name  (log $BUILD/reduced/$name.log)")
             fi
         done
+        planted_summary
     fi
 fi
 

@@ -15,19 +15,20 @@ module tb_reduced;
   localparam int K = N / P;
 
   // QSPI registers
-  localparam logic [7:0] REG_IDENTITY      = 8'h00;
-  localparam logic [7:0] REG_NODE_ID       = 8'h01;
-  localparam logic [7:0] REG_CONTROL       = 8'h02;
-  localparam logic [7:0] REG_STATUS        = 8'h03;
-  localparam logic [7:0] REG_ABORTS        = 8'h04;
-  localparam logic [7:0] REG_START_REFUSED = 8'h05;
-  localparam logic [7:0] REG_LOAD_DROPPED  = 8'h07;
-  localparam logic [7:0] REG_CRC_FAIL_01   = 8'h09;
-  localparam logic [7:0] REG_CRC_FAIL_23   = 8'h0A;
-  localparam logic [7:0] REG_LATENCY       = 8'h0F;
-  localparam logic [7:0] REG_TABLE_ADDRESS = 8'h10;
-  localparam logic [7:0] REG_TABLE_DATA    = 8'h11;
-  localparam logic [7:0] REG_TABLE_WRITES  = 8'h12;
+  localparam logic [7:0] REG_IDENTITY        = 8'h00;
+  localparam logic [7:0] REG_NODE_ID         = 8'h01;
+  localparam logic [7:0] REG_CONTROL         = 8'h02;
+  localparam logic [7:0] REG_STATUS          = 8'h03;
+  localparam logic [7:0] REG_ABORTS          = 8'h04;
+  localparam logic [7:0] REG_START_REFUSED   = 8'h05;
+  localparam logic [7:0] REG_LOAD_DROPPED    = 8'h07;
+  localparam logic [7:0] REG_CRC_FAIL_01     = 8'h09;
+  localparam logic [7:0] REG_CRC_FAIL_23     = 8'h0A;
+  localparam logic [7:0] REG_LATENCY         = 8'h0F;
+  localparam logic [7:0] REG_TABLE_ADDRESS   = 8'h10;
+  localparam logic [7:0] REG_TABLE_DATA      = 8'h11;
+  localparam logic [7:0] REG_TABLE_WRITES    = 8'h12;
+  localparam logic [7:0] REG_EXPONENT_ERRORS = 8'h13;
 
   // Table words written over QSPI on every node, the rest go through the
   // node core's table port because the whole table at 5 MHz would take
@@ -73,6 +74,8 @@ module tb_reduced;
   int      node_result   [P];    // 1 done, 2 abort, 0 neither
   realtime node_end_time [P];
   int      node_mismatches [P];
+  logic [31:0] status_read [P];
+  logic [31:0] exponent_errors_read [P];
   int      tx_frames [P][4];
   int      transfers_in_reset [P];
   int      rx_frames [P][4];
@@ -351,6 +354,14 @@ module tb_reduced;
       reg_read(8'h08, bus_errors);
       $display("[reduced] node %0d %s: STATUS %08h START_REFUSED %08h LOAD_DROPPED %08h BUS_ERRORS %08h",
                n, why, status, refused, dropped, bus_errors);
+    endtask
+
+    task automatic read_exponent_state();
+      logic [31:0] status, count;
+      reg_read(REG_STATUS, status);
+      reg_read(REG_EXPONENT_ERRORS, count);
+      status_read[n] = status;
+      exponent_errors_read[n] = count;
     endtask
 
     // STATUS [1] is charges_valid
@@ -758,6 +769,7 @@ module tb_reduced;
     else if (scenario == "resets") run_resets();
     else if (scenario == "windows") run_windows();
     else if (scenario == "reset_rounds") run_reset_rounds();
+    else if (scenario == "exponent") run_exponent();
     else fail($sformatf("unknown scenario %s", scenario));
 
     report();
@@ -1116,6 +1128,115 @@ module tb_reduced;
              passed, rounds, restart_worst / 1.0e6);
     for (int n = 0; n < P; n++)
       if (transfers_in_reset[n] > 0) fail($sformatf("node %0d: %0d transfers while in reset", n, transfers_in_reset[n]));
+  endtask
+
+  // ==========================================================================
+  // Exponent range
+  // ==========================================================================
+
+  task automatic all_read_exponent_state();
+    fork
+      node[0].read_exponent_state();
+      node[1].read_exponent_state();
+      node[2].read_exponent_state();
+      node[3].read_exponent_state();
+    join
+  endtask
+
+  // +planted_flag=N holds node N's range flag low, as an RTL that wraps
+  // exponent sums without reporting them would
+  task automatic plant_flag_away(int m);
+    $display("[reduced] planted: exponent_error of node %0d held low", m);
+    case (m)
+      0:       force node[0].u.exponent_error = 1'b0;
+      1:       force node[1].u.exponent_error = 1'b0;
+      2:       force node[2].u.exponent_error = 1'b0;
+      default: force node[3].u.exponent_error = 1'b0;
+    endcase
+  endtask
+
+  // Every timestep of the vectors must end with done on every node. STATUS
+  // is read once while the timestep runs, where [13] must already be clear
+  // because the accepted start clears it, and again after done, where [13]
+  // and EXPONENT_ERRORS must follow the model's flag of the node. A
+  // potential is compared only if the model flags the timestep on no node,
+  // because a flagged timestep's potential has no meaning.
+  realtime busy_read_after = 3.0e6;
+
+  task automatic run_exponent();
+    int          timesteps, planted_node, flagged, cleared_after_flag;
+    int          expect_count [P];
+    bit          model_flag [P];
+    bit          step_flag, last_flag;
+    logic [35:0] words[$];
+    string       step, label;
+
+    if (!$value$plusargs("timesteps=%d", timesteps) || timesteps < 1) begin
+      fail("exponent scenario without +timesteps");
+      return;
+    end
+    if ($value$plusargs("planted_flag=%d", planted_node)) plant_flag_away(planted_node);
+    for (int n = 0; n < P; n++) expect_count[n] = 0;
+    flagged = 0;
+    cleared_after_flag = 0;
+    last_flag = 0;
+
+    for (int i = 0; i < timesteps; i++) begin
+      step = $sformatf("ts%0d", i);
+      label = {"exponent ", step};
+      step_flag = 0;
+      for (int n = 0; n < P; n++) begin
+        if (read_hex($sformatf("%s/node%0d/%s/exponent_error.hex", vectors, n, step), words) != 1) begin
+          fail($sformatf("node %0d exponent_error.hex of %s missing or not one line", n, step));
+          return;
+        end
+        model_flag[n] = words[0][0];
+        step_flag |= model_flag[n];
+      end
+
+      // Cleared by the accepted start
+      all_load_charges(step, 10);
+      fork
+        run_timestep(label, ts_limit);
+        begin
+          #(busy_read_after);
+          all_read_exponent_state();
+        end
+      join
+      for (int n = 0; n < P; n++) begin
+        $display("[reduced] %s: node %0d STATUS %08h while running", label, n, status_read[n]);
+        if (status_read[n][0] !== 1'b1)
+          fail($sformatf("%s: node %0d not busy %0.1f us after the start", label, n, busy_read_after / 1.0e6));
+        else if (status_read[n][13] !== 1'b0)
+          fail($sformatf("%s: node %0d STATUS [13] not cleared by the accepted start", label, n));
+      end
+      expect_all(1, label);
+
+      // Flag and count at done
+      all_read_exponent_state();
+      for (int n = 0; n < P; n++) begin
+        expect_count[n] += model_flag[n];
+        $display("[reduced] %s: node %0d STATUS %08h, exponent count %0d, model flag %0d", label, n,
+                 status_read[n], exponent_errors_read[n][15:0], model_flag[n]);
+        if (status_read[n][13] !== model_flag[n])
+          fail($sformatf("%s: node %0d STATUS [13] %b, model flag %0d", label, n, status_read[n][13], model_flag[n]));
+        if (exponent_errors_read[n] !== 32'(expect_count[n]))
+          fail($sformatf("%s: node %0d EXPONENT_ERRORS %0d, expected %0d", label, n,
+                         exponent_errors_read[n], expect_count[n]));
+      end
+
+      if (step_flag) begin
+        flagged++;
+        $display("[reduced] %s: flagged by the model, potential not compared", label);
+      end else begin
+        if (last_flag) cleared_after_flag++;
+        all_unload_compare(step);
+      end
+      last_flag = step_flag;
+    end
+
+    if (flagged == 0) fail("the model flags no timestep of the exponent vectors");
+    if (cleared_after_flag == 0) fail("no unflagged timestep follows a flagged one");
   endtask
 
   task automatic run_main();
