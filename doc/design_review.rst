@@ -299,8 +299,15 @@ The findings, their severity and their fixes are listed below.
        flag on three sets of every kind on the reduced machine and a random
        set on the full one (pass). FFT unit tests on the cases and on z lines
        at 120 and 126, flagged exactly where the model flags and bit-exact
-       (pass). Host testbench exponent scenario (pass). No flagged timestep
-       was run on the node core or the full design.
+       (pass). Host testbench exponent scenario (pass). Reduced-machine
+       exponent scenario: high_limit exact with no flag, high_over flagged
+       on all four nodes and low_over on node 2 alone, each ending with done
+       and with STATUS [13] and EXPONENT_ERRORS as the model flags each
+       node, then a random timestep exact with the flag cleared by its
+       start, and a planted run with node 3's flag held low that fails (pass
+       on 28f5593 with the scenario added, runs/sim-reduced, run AK and
+       section 10). No flagged timestep was
+       run on the full-size node.
    * - C7
      - Finding R7 left the inbound capture window 0.74 ns wide with nothing
        for PLL jitter, because the assumed processor clock-to-output of 2 to

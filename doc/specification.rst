@@ -194,8 +194,9 @@ The directed cases of tests/cases/exponent place the largest exponent at 127
 and at 128 in step 8, and the smallest at -128 and at -129 in step 4. Only
 the cases outside the range are flagged, in the model and in the xy and z
 engine unit tests, where the engines also match the model bit for bit on the
-flagged cases. A whole flagged timestep has not been run on the node core or
-the full design.
+flagged cases. Whole flagged timesteps run on the reduced machine, where
+every node flags exactly where the model does (Top-Level Testbenches,
+section 3.2). None has been run on the full-size node.
 
 3. Memories
 -----------

@@ -431,34 +431,34 @@ and is seen to fail with ``+planted``.
 
 The runners are listed below with their outputs.
 
-====================================  ===========================================================================
-Command                               Runs
-====================================  ===========================================================================
-``tb/run_reduced.sh``                 endpoint pair, network self-test, reduced machine main, windows, reset and
-                                      exponent scenarios, and the exponent planted run; logs in build/tb
-``tb/run_reduced.sh --planted``       main scenario with one expected potential word flipped and one model frame
-                                      moved to another port; passes only if the port count is reported, and
-                                      notes whether the word is
-``tb/run_reduced.sh --all-resets``    reset scenario with all ten domains
-``tb/run_reduced.sh --only exponent`` exponent scenario and its planted run alone
-``tb/run_full.sh``                    the seven full-size cases of section 4.2, three simulations at once;
-                                      logs in build/tb/full
-``tb/run_full.sh --only CASES``       the cases of section 4.2 named, separated by commas
-``tb/run_full.sh --planted``          six planted runs at nominal skew, which pass only if each fault is
-                                      reported and each run fails: an expected potential word, a point of one
-                                      of node 5's exchange-1 frames and the out port of one transit frame
-                                      changed (planted-frames); the table words of section 4.3 written before
-                                      the start instead of during busy, which must change the exchange-2
-                                      frames of column (4n, 1) (planted-table); a fault case with no fault
-                                      injected (planted-fault); the charges reloaded before the start that
-                                      must be refused (planted-refused); the ctrl_clk reset timing without
-                                      the reset (planted-ctrl); z engine 0 held not ready for 400 cycles
-                                      in the column pass (planted-zhold)
-``tb/run_gate.sh NETLIST``            gate-level smoke run
-``tb/run_coverage.sh``                line coverage of rtl/ over both reduced-machine scenarios, against a bar of
-                                      90%; RTL assertion failures are counted but do not stop these runs, so
-                                      that the coverage is written; logs and the lcov file in build/tb/coverage
-====================================  ===========================================================================
+=======================================  ===========================================================================
+Command                                  Runs
+=======================================  ===========================================================================
+``tb/run_reduced.sh``                    endpoint pair, network self-test, reduced machine main, windows, reset and
+                                         exponent scenarios, and the exponent planted run; logs in build/tb
+``tb/run_reduced.sh --planted``          main scenario with one expected potential word flipped and one model frame
+                                         moved to another port; passes only if the port count is reported, and
+                                         notes whether the word is
+``tb/run_reduced.sh --all-resets``       reset scenario with all ten domains
+``tb/run_reduced.sh --only exponent``    exponent scenario and its planted run alone
+``tb/run_full.sh``                       the seven full-size cases of section 4.2, three simulations at once;
+                                         logs in build/tb/full
+``tb/run_full.sh --only CASES``          the cases of section 4.2 named, separated by commas
+``tb/run_full.sh --planted``             six planted runs at nominal skew, which pass only if each fault is
+                                         reported and each run fails: an expected potential word, a point of one
+                                         of node 5's exchange-1 frames and the out port of one transit frame
+                                         changed (planted-frames); the table words of section 4.3 written before
+                                         the start instead of during busy, which must change the exchange-2
+                                         frames of column (4n, 1) (planted-table); a fault case with no fault
+                                         injected (planted-fault); the charges reloaded before the start that
+                                         must be refused (planted-refused); the ctrl_clk reset timing without
+                                         the reset (planted-ctrl); z engine 0 held not ready for 400 cycles
+                                         in the column pass (planted-zhold)
+``tb/run_gate.sh NETLIST``               gate-level smoke run
+``tb/run_coverage.sh``                   line coverage of rtl/ over both reduced-machine scenarios, against a bar of
+                                         90%; RTL assertion failures are counted but do not stop these runs, so
+                                         that the coverage is written; logs and the lcov file in build/tb/coverage
+=======================================  ===========================================================================
 
 Every runner returns nonzero on any mismatch, missing file, unparsed vector
 line, build failure or time-out. The endpoint pair and network self-tests are

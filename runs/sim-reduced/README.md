@@ -53,6 +53,7 @@ used the working tree at the commit named.
 | AH  | 07473aa without its tb_reduced.sv change | `make test-reduced` | FAIL: main and windows pass, resets fails with START_REFUSED 2 after the first-cycle start, because the released force left the now registered start high a second cycle |
 | AI  | tree of 07473aa | `make test-reduced`                                 | pass: pair, network, main, windows and resets, 27.9 min beside other runs |
 | AJ  | tree of cc876b6 | `tb/run_reduced.sh`                                | pass: pair, network, main, windows and resets, with the sequencer's limit-flag assertions live; ts0 done 28.1 to 29.6 us after start; about 30 min beside a release run |
+| AK  | 28f5593 with the exponent scenario | exponent scenario after the resets, its planted run after the windows (section 10) | pass: pair, network, main, windows, resets and exponent, planted run fails as it must; 36.0 min beside other runs |
 
 The wall times, on a machine shared with other builds, are listed below.
 
@@ -516,3 +517,75 @@ tb_full.sv was only elaborated, with `verilator --lint-only` at N = 64 and
 the sources of tb/run_full.sh, without error. link_endpoint.sv ran in the
 endpoint pair self-test of tb/run_reduced.sh. The full-size cases (make
 full) were not run.
+
+## 10. Exponent Range at Node Level
+
+The exponent scenario (`+scenario=exponent`) runs a timestep whose exponent
+sums leave the 8-bit range on all four nodes, end to end. Its vectors come
+from the vector writer with three cases of tests/cases/exponent ahead of the
+first timestep of the random set, seed 3. The model flags high_over on every
+node (output row exponents of 128 in 5 to 34 rows of each node's planes) and low_over on
+node 2 alone (a product exponent of -129 in column (8, 8), which node 2 owns).
+Run AK ran `tb/run_reduced.sh` on 28f5593 with the exponent scenario added, and every check passed. Every
+timestep ended with pb_done on all four nodes 28.1 to 28.5 us after the
+start, STATUS read 0x000000f1 on every node 3 us after every start, and the
+potentials of ts0 and ts3 matched the model on every node.
+
+```
+[reduced] exponent ts2: node 0 STATUS 000000f8, exponent count 1, model flag 0
+[reduced] exponent ts2: node 1 STATUS 000000f8, exponent count 1, model flag 0
+[reduced] exponent ts2: node 2 STATUS 000020f8, exponent count 2, model flag 1
+[reduced] exponent ts2: node 3 STATUS 000000f8, exponent count 1, model flag 0
+[reduced] exponent ts3: node 2 STATUS 000000f1 while running
+[reduced] exponent ts3: node 2 STATUS 000000f8, exponent count 2, model flag 0
+```
+
+The registers read after each done are listed below, for nodes 0 to 3.
+
+| Timestep | Case       | Model flags | STATUS [13] | EXPONENT_ERRORS | Potential          |
+|----------|------------|-------------|-------------|-----------------|--------------------|
+| ts0      | high_limit | 0 0 0 0     | 0 0 0 0     | 0 0 0 0         | exact              |
+| ts1      | high_over  | 1 1 1 1     | 1 1 1 1     | 1 1 1 1         | not compared       |
+| ts2      | low_over   | 0 0 1 0     | 0 0 1 0     | 1 1 2 1         | not compared       |
+| ts3      | seed 3     | 0 0 0 0     | 0 0 0 0     | 1 1 2 1         | exact              |
+
+The RTL agrees with the model in every node and timestep, so no departure is
+listed. The planted run took high_over and low_over alone, with node 3's
+exponent_error net in gorget_top forced low and node 0 stated flagged in
+low_over. It failed with both misses reported:
+
+```
+[reduced] ERROR 126550.0 ns exponent ts0: node 3 STATUS [13] 0, model flag 1
+[reduced] ERROR 176155.9 ns exponent ts1: node 0 STATUS [13] 0, model flag 1
+[reduced] FAIL 6 errors
+```
+
+The scenario adds simulations to both slots of the runner. The wall times
+of run AK, with a load average of about 10 on the shared machine, are listed
+below.
+
+| Slot          | Before                                 | Run AK                                        |
+|---------------|----------------------------------------|-----------------------------------------------|
+| main          | main 401 s, windows 471 s: 872 s       | the same, then the planted run 290 s: 1,162 s |
+| resets        | resets 666 s                           | the same, then exponent 493 s: 1,159 s        |
+| Longest slot  | 872 s                                  | 1,162 s, so 4.8 minutes more                  |
+
+The exponent scenario simulates 303 us and the planted run 176 us. Run T
+took main, windows and resets in 147, 143 and 224 s, about a third of the
+times of run AK. At that speed the exponent scenario would take about 2.7
+minutes and the planted run 1.6, and the longest slot would grow from 290 s
+to about 390 s, which is 1.7 minutes more. The whole runner took 36.0 minutes
+in run AK, build included, against the 10 minutes that CI allows
+test-reduced.
+
+The points below were not checked.
+
+- A flagged timestep was not run on the full-size node (N = 64).
+- The lower limit without a flag (low_limit, -128) was not run on the
+  reduced machine, only the upper one (high_limit, 127).
+- A flagged timestep that ends in an abort, and the clearing of STATUS [13]
+  by an abort or a core reset, were not run on the reduced machine. The host
+  testbench tests them against a node core stand-in.
+- The potential of a flagged timestep was not unloaded.
+- The scenario is not part of the line-coverage run (tb/run_coverage.sh).
+
