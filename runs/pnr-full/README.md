@@ -606,6 +606,39 @@ gate-units` passed on its tree (the node core netlist through a timestep of
 node 5). It was not placed in a release run. The xy engine's alignment sticky path is not
 changed.
 
+### Unit wiring of run 13, seed 3
+
+runs/pnr-full/unit_wires.py sums, over every sink of a placed design, the
+Manhattan distance in tiles from its driver when the two sit in different
+units, leaving out global and constant nets. On the routed seed 3 of run 13
+the total was 571,560 tiles. The largest pairs are listed below. The sum
+counts a high-fanout net once per sink, so it overstates the wire that a
+routed tree of such a net takes.
+
+| Tiles | Sinks | Source | Sink |
+|------:|------:|--------|------|
+| 25,375 | 656 | plane store port | plane banks |
+| 23,760 | 369 | ctrl_rst register | register block |
+| 22,108 | 237 | ctrl_rst register | ports |
+| 20,749 | 1,045 | column writer FIFOs | column store port |
+| 20,540 | 656 | column store port | column quarters |
+| 14,340 | 310 | sequencer | column writer FIFOs |
+| 13,943 | 1,045 | plane writer FIFOs | plane store port |
+| 11,572 | 310 | sequencer | plane writer FIFOs |
+| 11,533 | 817 | plane writer FIFOs | column writer FIFOs |
+
+Two of these rows are not in the design's plan. The sequencer's RECOVER
+decode, `sequence_state == RECOVER`, drove the flush of all ten writer FIFOs
+and both store ports directly, 620 inputs. And yosys had merged the staged
+push word of each column writer FIFO into that of the plane writer FIFO of
+the same writer, because the receive path pushes both with the same entry,
+so the column FIFO's memory and head were fed from the plane FIFO's place.
+43c44ac gives each FIFO and store port a kept flush register, a cycle behind
+RECOVER, and puts keep on the staged word's block. The core suite and the
+reduced machine were run on it (runs/sim-reduced). ctrl_rst runs at
+50 MHz, and the router2 heatmap of run 12 gave its net 73 of 75,733 counts,
+so it was left in fabric routing.
+
 ### Rounds of the restructured core
 
 The best routed core_clk figure of each round is listed below. Runs 7 to 10

@@ -49,6 +49,8 @@ named. The RTL is that of ad14c28 from run C on.
 | AG  | efe9c01  | all nine cases pass after the testbench's probe of the transmit bindings moved to the transmit multiplexer unit (section 13) |
 | AH  | def21da  | all nine cases pass in the release run; latency rises by about 20 us with the epoch frame repeats (section 13) |
 | AI  | 604730b  | all nine cases pass in the release run, 479.95 to 488.11 us, writer peaks at most 12 and 5, no lost launch slot (runs/pnr-full, run 10) |
+| AK  | cc876b6  | all nine cases pass in the release run (section 15) |
+| AL  | tree of 43c44ac | all nine cases pass with `tb/run_full.sh` (section 15) |
 
 ## 2. Cases of Runs F, H and U
 
@@ -697,4 +699,35 @@ stays below 600 us. The writer FIFO peaks were at most 5 (column store) and 6
 (plane store) in run AI and 6 and 5 in run AJ, with no overflow; no z
 engine lost a launch slot, and the longest start interval with a column
 waiting was 128 cycles in run AI and 130 cycles in run AJ (link-down). The
+planted runs were not repeated on these trees.
+
+## 15. Registered Alignment Input and Store Flush Copies (Runs AK and AL)
+
+Run AK ran the nine cases in the release run of a clean checkout of cc876b6
+(`make release`, step full, 21.8 minutes beside place and route), where the
+xy engines choose the bank or corner-turn word into a register before the
+alignment and the sequencer keeps its count limits as flags. Run AL ran them
+with `tb/run_full.sh` on the tree of 43c44ac, where every writer FIFO and
+store port takes the recovery flush from a register of its own, a cycle
+behind RECOVER. Every case passed in both, with the potential and every
+sent and transit frame equal to the model, and both runs gave the same
+latencies, listed below against run AJ.
+
+| Case | Run AJ (us) | Runs AK and AL (us) |
+|------|------------:|--------------------:|
+| random-0 | 486.88 | 486.88 |
+| random-5, 5 ns skew | 479.55 | 479.55 |
+| clustered-0, ts0 and ts1 | 483.68, 487.59 | 483.68, 487.59 |
+| clustered-5, ts0 and ts1, 5 ns skew | 485.95, 484.91 | 485.95, 485.44 |
+| fault-clock, ts1 | 487.20 | 487.20 |
+| fault-crc, ts1, 5 ns skew | 486.27 | 486.27 |
+| ctrl-reset, ts0 and ts1 | 486.88, 479.19 | 486.88, 479.19 |
+| link-down, ts1 | 480.27 | 480.27 |
+| fault-train, ts1, 5 ns skew | 488.67 | 488.67 |
+
+Against run AJ only the second timestep of clustered-5 moved, by 0.53 us,
+although each xy point now takes one cycle more to its core; why the other
+cases kept their figures to the 10 ns was not traced. The writer FIFO peaks were at most 6 (column
+store) and 5 (plane store), with no overflow, no z engine lost a launch slot,
+and the longest start interval with a column waiting was 130 cycles. The
 planted runs were not repeated on these trees.

@@ -54,6 +54,7 @@ used the working tree at the commit named.
 | AI  | tree of 07473aa | `make test-reduced`                                 | pass: pair, network, main, windows and resets, 27.9 min beside other runs |
 | AJ  | tree of cc876b6 | `tb/run_reduced.sh`                                | pass: pair, network, main, windows and resets, with the sequencer's limit-flag assertions live; ts0 done 28.1 to 29.6 us after start; about 30 min beside a release run |
 | AK  | 28f5593 with the exponent scenario | exponent scenario after the resets, its planted run after the windows (section 10) | pass: pair, network, main, windows, resets and exponent, planted run fails as it must; 36.0 min beside other runs |
+| AL  | tree of 43c44ac | `tb/run_reduced.sh`, before the exponent scenario was added | pass: pair, network, main, windows and resets, with the store side's flush a cycle behind RECOVER |
 
 The wall times, on a machine shared with other builds, are listed below.
 
