@@ -144,7 +144,7 @@ below with its reason.
 | 196 DP16KD against 134 planned | normalizer buffers, feedback lines, twiddle and exponent tables moved into EBR to cut fabric, and the 19-bit influence table takes 20 |
 | Non-neutral grids need the host to remove the mean | a nearly uniform grid loaded with its mean misses the bar (worst 3.14e-1), because its mean sets every block exponent (runs/error-figure) |
 | Reduced-machine error figure misses on layered sets | 4 of 10 layered sets on the 16-cubed grid reach 5.19e-4, because plane means fill the ky = 0 bin of line kx = 0. The 64-cubed grid is at 6.3e-5 on the same kind (runs/error-figure) |
-| No flagged exponent timestep at node level | the exponent range flag is tested in the model, the FFT unit tests and the host testbench; no full-size or reduced-machine run reaches the limit (Design Review Record, C6) |
+| Flagged exponent timestep only on the reduced machine | the reduced machine's exponent scenario runs a timestep flagged on all four nodes and one flagged on node 2 alone, each ending with done and STATUS [13] and EXPONENT_ERRORS as the model flags each node (runs/sim-reduced, run AK); no flagged timestep runs on the full-size node, the lower limit without a flag (-128) is not run on the reduced machine, the clear of STATUS [13] by an abort or a core reset is not run there, and the coverage run leaves the scenario out (Design Review Record, C6) |
 | CRC monitor trips below its threshold on random errors | two failures among 12 frames also occur by chance, about 0.36 flagged timesteps per timestep across the machine at a frame error rate of 1e-3 (Torus Link Protocol, section 8.2) |
 | ODDRX2F SCLK-to-ECLK transfer unmeasured | the transmit PLLs' CLKOS phase is adjustable by register (TX_PHASE_RIGHT and TX_PHASE_LEFT) and each port has a PRBS mode with per-lane counters, both tested in models only; nextpnr does not time the transfer, and the window stays unchecked until a board runs the procedure of Torus Link Port and I/O, section 11 |
 | Hold check rests on nextpnr's delay model | the SDF gives 0 ps on every global and edge clock net and no arc through ECLKSYNCB, CLKDIVF or the PLLs, so no clock skew or uncertainty is applied and the ECLK-to-SCLK transfers inside IDDRX2F and ODDRX2F are not checked; 121 register inputs fed only from pads are counted, not checked (runs/hold) |
@@ -159,6 +159,6 @@ below with its reason.
 | DELAYF tap of 25 ps assumed | the eye sweep timing and the models use an assumed tap delay |
 | Full-size testbench gaps | single-cell, plane and layered sets and nodes other than 5 and 10 were not run at full size, and the planted runs of tb/run_full.sh were not repeated after the core restructure |
 | Gate-level timestep on an older netlist | the whole timestep of the full netlist passed on efe9c01 only and takes about 2.3 hours; its gate build prints no z engine or writer figures (runs/gate-full); a run on the netlist of ce6c8d2 beside other runs hit the runner's 4-hour time-out and gave no result (runs/gate-full, section 5) |
-| CS_n low through a control reset | the External Interface Datasheet, section 8.2, can be read to include a CS_n already low during the reset, which the RTL ignores; only a CS_n that falls at the end is tested |
+| Register writes in the first cycle of a control reset | a QSPI word completed in the cycle before a control reset can still raise write_strobe in the reset's first cycle. The NODE_ID write is held off during the reset, but the table FIFO's write (host_regs.sv, table_word_valid) and the transmit phase stepper writes (tx_phase_write) are not; a whole word, never a partial frame, can land there. Found by reading; no test covers it |
 | CI steps over their budgets | in the run of 300e11d the unit tests took 9.4 minutes against 6, the reduced machine 12.9 against 10 and the planted faults 5.1 against 1.5, though the whole run took 12.9 minutes against 20; beside a release run the whole took 16.0 minutes; `.ci/run` with an empty HOME on a fresh clone of 1b8dfed, beside two place and route runs and a gate-level timestep, passed 14 of 14 steps in 28.7 minutes, with the unit tests at 20.7, the reduced machine at 28.7 and the planted faults at 12.0 minutes |
 | Requirement 5 not started | energy and virial accumulation are the field upgrade after release 1 |

@@ -606,6 +606,33 @@ gate-units` passed on its tree (the node core netlist through a timestep of
 node 5). It was not placed in a release run. The xy engine's alignment sticky path is not
 changed.
 
+### Run 14, release run of cc876b6, stopped
+
+cc876b6 is 07473aa with two changes. Each xy engine chooses the bank or
+corner-turn word into a register of its own before the alignment, which
+cuts the -115 ps and -11 ps paths of run 13's seed 3 at their start, and
+the sequencer keeps its watchdog, settle and give-up limits as flags, which
+takes the settle count's compare out of a 7.7 ns path into the sequence
+state. `make release` ran on a clean checkout of cc876b6 beside a gate-level
+timestep and test runs, and for its last 20 minutes beside run 15.
+
+| Figure | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|--------|-------:|-------:|-------:|-------:|
+| Placer estimate, core_clk (MHz) | 75.76 | 67.24 | 77.96 | 66.96 |
+| Arcs left when stopped, after 58 to 62 minutes of routing | 133,213 | 131,811 | 217,491 | 158,135 |
+| Time of the last 1,000 router iterations (s) | 352.56 | 522.95 | 14.59 | 32.87 |
+
+The placer estimates were 9 to 21 MHz below those of run 13 with the same
+fill (67,564 TRELLIS_COMB, 53,496 TRELLIS_FF, 196 DP16KD, 136 MULT18X18D).
+Run 13's seed 3, the one that routed, had 45,976 arcs left after 50 minutes
+of routing, and these seeds had three to five times as many, with seeds 1
+and 2 spending minutes per thousand iterations. The four routers were
+stopped by hand, so that a release run of the store side's change (run 16)
+could use their cores. The steps pnr, crossings, setup and
+bitstream failed for that reason. full (nine cases, runs/sim-full, run AK),
+coverage (94.0% of rtl/, 3,586 of 3,815 lines), gate, gate-units, xcheck and
+the hold probe passed.
+
 ### Unit wiring of run 13, seed 3
 
 runs/pnr-full/unit_wires.py sums, over every sink of a placed design, the
