@@ -630,8 +630,9 @@ and 2 spending minutes per thousand iterations. The four routers were
 stopped by hand, so that a release run of the store side's change (run 16)
 could use their cores. The steps pnr, crossings, setup and
 bitstream failed for that reason. full (nine cases, runs/sim-full, run AK),
-coverage (94.0% of rtl/, 3,586 of 3,815 lines), gate, gate-units, xcheck and
-the hold probe passed.
+coverage (94.0% of rtl/, 3,586 of 3,815 lines), gate, gate-units, xcheck,
+the hold probe and 20 of 20 reset rounds (next start at most 82.8 us after
+a reset, 95 minutes) passed, 8 of the 12 steps.
 
 ### Unit wiring of run 13, seed 3
 

@@ -55,6 +55,8 @@ used the working tree at the commit named.
 | AJ  | tree of cc876b6 | `tb/run_reduced.sh`                                | pass: pair, network, main, windows and resets, with the sequencer's limit-flag assertions live; ts0 done 28.1 to 29.6 us after start; about 30 min beside a release run |
 | AK  | 28f5593 with the exponent scenario | exponent scenario after the resets, its planted run after the windows (section 10) | pass: pair, network, main, windows, resets and exponent, planted run fails as it must; 36.0 min beside other runs |
 | AL  | tree of 43c44ac | `tb/run_reduced.sh`, before the exponent scenario was added | pass: pair, network, main, windows and resets, with the store side's flush a cycle behind RECOVER |
+| AM  | cc876b6  | reset rounds, 20 rounds, seed 3, in the release run of a clean checkout | pass: 20 of 20, next start at most 82.8 us after a reset, 79.9 min |
+| AN  | cc876b6  | both scenarios with line coverage (`make coverage` of the release run) | pass, 94.0% of rtl/ lines (3,586 of 3,815) at a bar of 90%, 18.3 min |
 
 The wall times, on a machine shared with other builds, are listed below.
 
