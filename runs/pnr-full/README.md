@@ -634,6 +634,68 @@ coverage (94.0% of rtl/, 3,586 of 3,815 lines), gate, gate-units, xcheck,
 the hold probe and 20 of 20 reset rounds (next start at most 82.8 us after
 a reset, 95 minutes) passed, 8 of the 12 steps.
 
+### Run 15, four seeds of 43c44ac
+
+43c44ac is cc876b6 with the store side's flush copies and the kept staged
+words (Unit wiring of run 13, below). `make release-pnr` ran on a clean
+checkout of 43c44ac beside run 14's last 20 minutes and run 16. A second
+synthesis of the same commit in another clean checkout gave a netlist JSON
+identical to the byte (MD5 3fc9f9d85410ea042f769aa4202c4437), so a release
+run of 43c44ac would place and route the same netlist.
+
+| Figure | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|--------|-------:|-------:|-------:|-------:|
+| Placer estimate, core_clk (MHz) | 84.18 | 87.71 | 81.62 | 90.16 |
+| core_clk (120 MHz) | not routed | 114.90 | not routed | 124.70 |
+| tx_clk_r, port_tx_clk[0] (150 MHz) | | 182.32 | | 173.46 |
+| tx_clk_l, port_tx_clk[2] (150 MHz) | | 178.38 | | 186.05 |
+| rx_clk0 to rx_clk3 (150 MHz) | | 166.00 to 177.53 | | 169.84 to 189.47 |
+| bus_clk (100 MHz) | | 132.56 | | 135.46 |
+| ctrl_clk (50 MHz) | | 73.06 | | 81.34 |
+| ref_clk (100 MHz) | | 215.94 | | 226.55 |
+| Hold, worst slack (ps) | | 317 | | 314 |
+| Routing time | 21,157 arcs left at the 150-minute time-out | 124 minutes | 106,973 arcs left at the time-out | 84 minutes |
+
+Seed 4 is the first full-chip run in which every clock meets its target,
+core_clk included, with hold met by the project's SDF check (314 ps over
+120,135 checks) and a textual configuration kept by the pnr rule. Its fill
+is 67,542 TRELLIS_COMB (80.8%), 53,753 TRELLIS_FF, 1,180 TRELLIS_RAMW, 196
+of 208 DP16KD and 136 of 156 MULT18X18D, which leaves 16,098 comb cells, 12
+DP16KD and 20 MULT18X18D for requirement 5 (about 5,900 cells and 12
+multipliers, Design Review Record, T4), a fill of 87.8% with it.
+`make setup-report`'s script found no failing core_clk endpoint among
+97,960, and scripts/crossing_delays.py passed all 43 pairs, the smallest
+slack 1.711 ns from ref_clk to tx_clk_r. nextpnr's worst core_clk path runs
+from a store port's registered writer_busy through the local and reader
+grants of one bank and the OR of the four banks into a read grant, with
+3.18 ns of its 6.72 ns of routing between two banks:
+
+```
+Info:   clk-to-q  0.40  0.40 Source core.stores.plane_port.writer_busy_TRELLIS_FF_Q_3.Q
+Info:    routing  3.18  5.09 Net core.stores.plane_port.local_granted_LUT4_Z_2_D_LUT4_D_Z[2] (44,20) -> (60,59)
+Info:      setup  0.00  8.02 Source core.stores.plane_port.read_grant_TRELLIS_FF_Q_1.M
+Info: 1.29 ns logic, 6.72 ns routing
+Info: Max frequency for clock '$glbnet$core_clk': 124.70 MHz (PASS at 120.00 MHz)
+```
+
+Seed 2 routed with two failing core_clk endpoints. The worst (-370 ps)
+starts at the header server's kx register, 4.24 ns of routing from the line
+exponent tables, and runs through the table read and the choice of the
+plane into header_line_exp_q. The other (-6 ps) is a z engine's alignment,
+from its registered shift through the sticky bit into the part register,
+the same logic as the xy engines' alignment after cc876b6:
+
+```
+Info:    routing  4.24  4.64 Net core.header_server.line_exponent[3].exponent_table.0.2_DO_TRELLIS_FF_Q_DI_TRELLIS_FF_DI_Q[1] (65,71) -> (68,14)
+Info:      setup  0.00  8.70 Source core.header_server.header_line_exp_q_TRELLIS_FF_Q_3.DI
+ERROR: Max frequency for clock '$glbnet$core_clk': 114.90 MHz (FAIL at 120.00 MHz)
+```
+
+The committed seed is 1, which did not route, so run 15 does not meet the
+bar of the committed seed and one other. The picture placement-run15.png
+shows seed 4 (flow/placement_png.py, depth 2), with the store side in the
+middle.
+
 ### Unit wiring of run 13, seed 3
 
 runs/pnr-full/unit_wires.py sums, over every sink of a placed design, the
