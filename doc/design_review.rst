@@ -435,10 +435,10 @@ The findings, their severity and their fixes are listed below.
      - Serious
      - Credit buffers in distributed RAM. Every full-chip record states the
        headroom left.
-     - Not met. The release run of ce6c8d2 takes 67,549 of 83,640
+     - Not met. The four seeds of 43c44ac take 67,542 of 83,640
        TRELLIS_COMB (80.8%), 196 of 208 DP16KD and 136 of 156 MULT18X18D, so
-       requirement 5 would bring the fill to 88% with 8 multipliers and 12
-       EBR to spare (runs/pnr-full, run 13).
+       requirement 5 would bring the fill to 87.8% with 8 multipliers and 12
+       EBR to spare (runs/pnr-full, run 15).
    * - W1
      - A node finishes epoch E, and a neighbor's repeated abort frame of E
        reaches its port in the cycle before the next start pulse. The port

@@ -70,14 +70,21 @@ module header_server
     end
 
     // Own line exponents
+    // Each table is read into a register of its own and the plane is chosen
+    // a cycle later, because the four tables sit with their engines and the
+    // read and choice in one cycle missed core_clk on seed 2 of run 15.
     for (genvar l = 0; l < 4; l++) begin : line_exponent
         logic [7:0] exponent_table [N];
+        logic [7:0] exponent_read;
 
         always_ff @(posedge clk)
             if (xy_line_done[l])
                 exponent_table[xy_line_kx[l][LN-1:0]] <= xy_line_exp[l];
 
-        assign header_line_exp[l] = exponent_table[header_kx[LN-1:0]];
+        always_ff @(posedge clk)
+            exponent_read <= exponent_table[header_kx[LN-1:0]];
+
+        assign header_line_exp[l] = exponent_read;
     end
 
     // ========================================================================
@@ -186,8 +193,10 @@ module header_server
             header_column_exp[j]     <= header_exp_even[j];
             header_column_exp[j + 4] <= header_exp_odd[j];
         end
-        header_line_exp_q <= header_line_exp[header_plane];
         header_second     <= header_pick_second;
+
+        // Step 1: line exponent of the plane
+        header_line_exp_q <= header_line_exp[header_plane];
 
         // Steps 1 to 3: largest column exponent of the block, as a tree
         for (int j = 0; j < 4; j++)

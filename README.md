@@ -12,25 +12,26 @@ is compared bit for bit with the Python model.
 
 The table below states what is met and what is open against the
 requirements. The release figures come from `make release` on a clean
-checkout of ce6c8d2 (runs/pnr-full, run 13), and the other figures from the
-runs that each row names. After ce6c8d2 the RTL changed once, in 07473aa
-(the start pulse and charges_valid from registers), which passed the unit
-tests of the core and the host, the reduced machine and the full-size cases
-but was not placed and routed. Release 1.0 is not met: core_clk misses
-120 MHz on the one seed that routed, and the committed seed did not finish
-routing.
+checkout of d82725d (runs/pnr-full, run 16), run 15 is the four release
+seeds of 43c44ac, which holds the same RTL, and the other figures come from
+the runs that each row names. After d82725d the RTL changed once, in the
+header server's line exponent read (RUN16_AFTER), which passed the core
+suite, the reduced machine and the nine full-size cases but was not placed.
+Release 1.0 is not met: core_clk met 120 MHz on one seed of run 15 (seed 4,
+124.70 MHz, every other clock and hold met too), but not on the committed
+seed, and RUN16_SUMMARY.
 
 | Requirement | State | Figure and record |
 |---|---|---|
-| Timestep within 600 us of start (Requirement 1) | met in simulation | full-size node among 15 modeled neighbors, nine cases in the release run of ce6c8d2: 480.80 to 490.24 us, the random set at 483.15 us nominal and 481.68 us at 5 ns lane skew (runs/pnr-full, run 13; runs/sim-full, run AI), and 479.19 to 488.67 us on the tree of 07473aa (runs/sim-full, run AJ) |
-| Bit-exact against the model | met in every case run | full-size node 5 and node 10 in nine cases, potential and every sent and transit frame equal to the model (runs/sim-full); reduced machine of four RTL nodes, main, windows, resets and 20 port reset rounds (runs/sim-reduced); the whole-timestep gate-level run of the full netlist of efe9c01 (runs/gate-full, section 5) |
+| Timestep within 600 us of start (Requirement 1) | met in simulation | full-size node among 15 modeled neighbors, nine cases in the release run of d82725d: 479.19 to 488.67 us, the random set at 486.88 us nominal and 479.55 us at 5 ns lane skew (runs/pnr-full, run 16; runs/sim-full), the same figures in the release run of cc876b6 and on the tree of 43c44ac (runs/sim-full, runs AK and AL) |
+| Bit-exact against the model | met in every case run | full-size node 5 and node 10 in nine cases, potential and every sent and transit frame equal to the model (runs/sim-full); reduced machine of four RTL nodes, main, windows, resets, exponent range and 20 port reset rounds (runs/sim-reduced); the whole-timestep gate-level run of the full netlist of efe9c01 (runs/gate-full, section 5) |
 | Error under 2e-4 over 200 charge sets | met | 220 sets, worst 1.27e-4, mean 7.0e-5 (runs/error-figure) |
 | Ports, pins and I/O standards (Requirement 2) | met in the LPF | 116 pins in constraints/top.lpf and constraints/links.lpf, checked by scripts/check_constraints.py |
 | Flag within 20 us, recovery within 2 ms (Requirement 3) | met in simulation | full size: lost clock, failed-check burst, a link that stays down over several starts, port training at the port's own timing and a control reset, each followed by an exact timestep; reduced machine: lost link, abort windows and 20 port reset rounds (runs/sim-full, runs/sim-reduced) |
 | Boot from flash with golden fallback (Requirement 4) | images built and checked, not booted | primary and golden images in fast-read mode with IMAGE_ID and IMAGE_SLOT readable over QSPI, jump table, each image parsed and its CRC checked, on f682913 (runs/flash, run 2); the release run packed no image because core_clk missed, and no device was used |
-| Fit on the LFE5U-85F | fits, above the plan | 67,549 TRELLIS_COMB (80.8%) against 61% planned, 196 of 208 DP16KD, 136 of 156 MULT18X18D (runs/pnr-full, run 13) |
+| Fit on the LFE5U-85F | fits, above the plan | 67,542 TRELLIS_COMB (80.8%) against 61% planned, 196 of 208 DP16KD, 136 of 156 MULT18X18D; 16,098 comb cells, 12 DP16KD and 20 multipliers left, so requirement 5 would bring the fill to 87.8% (runs/pnr-full, run 15) |
 | Every clock met, hold too | not met | core_clk 114.03 MHz on seed 3 against 120 MHz, and seeds 1, 2 and 4 not routed at the 150-minute time-out (seed 1 with 847 arcs left); every other clock met on seed 3, both transmit clocks at 176 MHz; hold met, worst slack 394 ps by the project's SDF check. Best figure 116.99 MHz on seed 1 of run 9 (def21da). Crossings: all 43 pairs within their bounds on seed 3, checked by hand because the release step reads the committed seed, smallest slack 0.101 ns (runs/pnr-full, run 13) |
-| Line coverage of 90% and gate-level smoke test | met | 94.3% of rtl/ lines (3,578 of 3,794) in the release run of ce6c8d2; smoke run passes on the full-size netlist, the full-size z engine and node core netlists pass a column and a timestep, and the full netlist of efe9c01 passes a whole timestep, bit for bit (runs/sim-reduced, runs/gate-full) |
+| Line coverage of 90% and gate-level smoke test | met | 94.0% of rtl/ lines (3,590 of 3,819) in the release run of d82725d; smoke run passes on the full-size netlist, the full-size z engine and node core netlists pass a column and a timestep, and the full netlist of efe9c01 passes a whole timestep, bit for bit (runs/sim-reduced, runs/gate-full) |
 | Four-state run, no unknown control output after reset | met | make xcheck passes in the release run |
 | Energy and virial accumulation (Requirement 5) | not started | field upgrade after release 1; it would bring the fill to 88% (Design Review Record, T4) |
 
@@ -73,9 +74,13 @@ with a line of the form `steps: N passed, N failed`. Every step runs even
 after another fails, and the logs and a summary with each step's time go to
 build/ci/. The aim is 20 minutes for the whole run. The measured times are
 from `.ci/run` with an empty HOME in a fresh clone of 300e11d, where the
-whole run took 12.9 minutes of wall time. A run on a fresh clone of 604730b,
-beside the release run of that commit, took 16.0 minutes. The unit tests and
-the reduced machine share the run's longest chain.
+whole run took 12.9 minutes of wall time. The reduced machine has since
+gained the exponent scenario, and the host tests four planted faults. A run
+on a fresh clone of 4fb93ba, beside two place and route runs of four seeds
+each and a gate-level timestep, passed 14 of 14 steps in 34.0 minutes, with
+the unit tests at 22.4, the reduced machine at 34.0 and the planted faults
+at 11.8 minutes. No run on an idle machine has been made since. The unit
+tests and the reduced machine share the run's longest chain.
 
 | Step | Make target | Budget (min) | Measured (min) | Result |
 |---|---|---|---|---|
@@ -149,7 +154,7 @@ below with its reason.
 | ODDRX2F SCLK-to-ECLK transfer unmeasured | the transmit PLLs' CLKOS phase is adjustable by register (TX_PHASE_RIGHT and TX_PHASE_LEFT) and each port has a PRBS mode with per-lane counters, both tested in models only; nextpnr does not time the transfer, and the window stays unchecked until a board runs the procedure of Torus Link Port and I/O, section 11 |
 | Hold check rests on nextpnr's delay model | the SDF gives 0 ps on every global and edge clock net and no arc through ECLKSYNCB, CLKDIVF or the PLLs, so no clock skew or uncertainty is applied and the ECLK-to-SCLK transfers inside IDDRX2F and ODDRX2F are not checked; 121 register inputs fed only from pads are counted, not checked (runs/hold) |
 | Crossing check limits | scripts/crossing_delays.py leaves out clock insertion delay, and words that a FIFO holds in distributed RAM cross inside the memory cell, which has no SDF arc (Pins and Clocks, section 4.2) |
-| Transmit reset crossing near its bound | on seed 3 of run 13 the right PLL's ready register reaches the asynchronous reset of port 1's transmit reset synchronizer in 6.566 ns against the 6.667 ns bound (0.101 ns of slack, against 3.973 ns in run 10), since the floorplan holds that synchronizer in the port's transmit region; the check passes, and only seed 3 was checked (runs/pnr-full, run 13) |
+| Transmit reset crossing near its bound | on seed 3 of run 13 the right PLL's ready register reached the asynchronous reset of port 1's transmit reset synchronizer in 6.566 ns against the 6.667 ns bound (0.101 ns of slack), since the floorplan holds that synchronizer in the port's transmit region; on seed 4 of run 15 the smallest slack of the same pair was 1.711 ns. The check passes on both, and only these seeds were checked (runs/pnr-full, runs 13 and 15) |
 | Golden-image fallback and PROGRAMN not exercised | the flash image is parsed and checked, but the fallback and PROGRAMN act in the device's configuration logic, which no simulation runs, and no device was used. The rules of the check follow the Project Trellis tools (runs/flash) |
 | IMAGE_ID of a dirty tree | a build from a tree with uncommitted changes carries IMAGE_ID 0 |
 | Particle-bus figures assumed | the inbound budget of the External Interface Datasheet closes with 0.5 ns margins on stated processor output limits and an assumed 0.25 ns PLL jitter, none measured |
@@ -160,5 +165,5 @@ below with its reason.
 | Full-size testbench gaps | single-cell, plane and layered sets and nodes other than 5 and 10 were not run at full size, and the planted runs of tb/run_full.sh were not repeated after the core restructure |
 | Gate-level timestep on an older netlist | the whole timestep of the full netlist passed on efe9c01 only and takes about 2.3 hours; its gate build prints no z engine or writer figures (runs/gate-full); a run on the netlist of ce6c8d2 beside other runs hit the runner's 4-hour time-out and gave no result (runs/gate-full, section 5) |
 | Register writes in the first cycle of a control reset | a QSPI word completed in the cycle before a control reset can still raise write_strobe in the reset's first cycle. The NODE_ID write is held off during the reset, but the table FIFO's write (host_regs.sv, table_word_valid) and the transmit phase stepper writes (tx_phase_write) are not; a whole word, never a partial frame, can land there. Found by reading; no test covers it |
-| CI steps over their budgets | in the run of 300e11d the unit tests took 9.4 minutes against 6, the reduced machine 12.9 against 10 and the planted faults 5.1 against 1.5, though the whole run took 12.9 minutes against 20; beside a release run the whole took 16.0 minutes; `.ci/run` with an empty HOME on a fresh clone of 1b8dfed, beside two place and route runs and a gate-level timestep, passed 14 of 14 steps in 28.7 minutes, with the unit tests at 20.7, the reduced machine at 28.7 and the planted faults at 12.0 minutes |
+| CI steps over their budgets | in the run of 300e11d the unit tests took 9.4 minutes against 6, the reduced machine 12.9 against 10 and the planted faults 5.1 against 1.5, though the whole run took 12.9 minutes against 20; `.ci/run` with an empty HOME on a fresh clone of 4fb93ba, beside two place and route runs of four seeds each and a gate-level timestep, passed 14 of 14 steps in 34.0 minutes, with the unit tests at 22.4, the reduced machine (now with the exponent scenario) at 34.0 and the planted faults at 11.8 minutes |
 | Requirement 5 not started | energy and virial accumulation are the field upgrade after release 1 |

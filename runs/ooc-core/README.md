@@ -624,8 +624,19 @@ failed 10 of its runs on the assertion:
 ```
 [4819] %Error: core_sequencer.sv:366: Assertion failed in tb_machine.node[0].core.sequencer: tb_machine.node[0].core.sequencer: settle_full 1 at count 2399
 ```
+
 The other units of the table above were not run again, and core_stores
 routed at 155.38 MHz on one of its three seeds at 1f7f8e6 (runs/ooc-stores).
+
+On seed 2 of the full chip's run 15 the header server's path from its kx
+register through a line exponent table read and the choice of the plane
+missed by 370 ps, with 4.24 ns of routing from the register to the tables
+(runs/pnr-full, run 15). Each table is
+now read into a register of its own and the plane is chosen in the next
+step, which the header's seven-cycle answer has room for. The unit alone
+(`UNITS=header_server runs/ooc-core/units.sh`, seed 1) reached 177.53 MHz
+with 1,176 comb cells and 380 flip-flops, against 167.20 MHz, 1,166 and 354
+at its last run alone. The full chip was not placed with this change.
 
 ### Assembled core
 

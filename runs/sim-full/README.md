@@ -51,6 +51,7 @@ named. The RTL is that of ad14c28 from run C on.
 | AI  | 604730b  | all nine cases pass in the release run, 479.95 to 488.11 us, writer peaks at most 12 and 5, no lost launch slot (runs/pnr-full, run 10) |
 | AK  | cc876b6  | all nine cases pass in the release run (section 15) |
 | AL  | tree of 43c44ac | all nine cases pass with `tb/run_full.sh` (section 15) |
+| AM  | tree of the header server's registered line exponent read | all nine cases pass with `tb/run_full.sh`, the latencies of runs AK and AL (section 15) |
 
 ## 2. Cases of Runs F, H and U
 
@@ -729,5 +730,7 @@ Against run AJ only the second timestep of clustered-5 moved, by 0.53 us,
 although each xy point now takes one cycle more to its core; why the other
 cases kept their figures to the 10 ns was not traced. The writer FIFO peaks were at most 6 (column
 store) and 5 (plane store), with no overflow, no z engine lost a launch slot,
-and the longest start interval with a column waiting was 130 cycles. The
-planted runs were not repeated on these trees.
+and the longest start interval with a column waiting was 130 cycles. Run AM,
+on the tree in which the header server reads each line exponent table into a
+register before it chooses the plane, gave the same latencies, peaks and
+intervals. The planted runs were not repeated on these trees.

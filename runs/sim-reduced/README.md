@@ -57,6 +57,7 @@ used the working tree at the commit named.
 | AL  | tree of 43c44ac | `tb/run_reduced.sh`, before the exponent scenario was added | pass: pair, network, main, windows and resets, with the store side's flush a cycle behind RECOVER |
 | AM  | cc876b6  | reset rounds, 20 rounds, seed 3, in the release run of a clean checkout | pass: 20 of 20, next start at most 82.8 us after a reset, 79.9 min |
 | AN  | cc876b6  | both scenarios with line coverage (`make coverage` of the release run) | pass, 94.0% of rtl/ lines (3,586 of 3,815) at a bar of 90%, 18.3 min |
+| AO  | tree of the header server's registered line exponent read | `tb/run_reduced.sh` | pass: pair, network, main, windows, resets, exponent and its planted run |
 
 The wall times, on a machine shared with other builds, are listed below.
 
