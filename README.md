@@ -15,11 +15,12 @@ requirements. The release figures come from `make release` on a clean
 checkout of d82725d (runs/pnr-full, run 16), run 15 is the four release
 seeds of 43c44ac, which holds the same RTL, and the other figures come from
 the runs that each row names. After d82725d the RTL changed once, in the
-header server's line exponent read (RUN16_AFTER), which passed the core
+header server's line exponent read (b86979a), which passed the core
 suite, the reduced machine and the nine full-size cases but was not placed.
 Release 1.0 is not met: core_clk met 120 MHz on one seed of run 15 (seed 4,
 124.70 MHz, every other clock and hold met too), but not on the committed
-seed, and RUN16_SUMMARY.
+seed, and no seed of the release run of d82725d finished routing within the
+150-minute time-out.
 
 | Requirement | State | Figure and record |
 |---|---|---|
@@ -30,7 +31,7 @@ seed, and RUN16_SUMMARY.
 | Flag within 20 us, recovery within 2 ms (Requirement 3) | met in simulation | full size: lost clock, failed-check burst, a link that stays down over several starts, port training at the port's own timing and a control reset, each followed by an exact timestep; reduced machine: lost link, abort windows and 20 port reset rounds (runs/sim-full, runs/sim-reduced) |
 | Boot from flash with golden fallback (Requirement 4) | images built and checked, not booted | primary and golden images in fast-read mode with IMAGE_ID and IMAGE_SLOT readable over QSPI, jump table, each image parsed and its CRC checked, on f682913 (runs/flash, run 2); the release run packed no image because core_clk missed, and no device was used |
 | Fit on the LFE5U-85F | fits, above the plan | 67,542 TRELLIS_COMB (80.8%) against 61% planned, 196 of 208 DP16KD, 136 of 156 MULT18X18D; 16,098 comb cells, 12 DP16KD and 20 multipliers left, so requirement 5 would bring the fill to 87.8% (runs/pnr-full, run 15) |
-| Every clock met, hold too | not met | core_clk 114.03 MHz on seed 3 against 120 MHz, and seeds 1, 2 and 4 not routed at the 150-minute time-out (seed 1 with 847 arcs left); every other clock met on seed 3, both transmit clocks at 176 MHz; hold met, worst slack 394 ps by the project's SDF check. Best figure 116.99 MHz on seed 1 of run 9 (def21da). Crossings: all 43 pairs within their bounds on seed 3, checked by hand because the release step reads the committed seed, smallest slack 0.101 ns (runs/pnr-full, run 13) |
+| Every clock met, hold too | not met | release run of d82725d: no seed finished routing in 150 minutes (26,949 to 51,739 arcs left). Four seeds of 43c44ac, the same RTL: seed 4 meets every clock, core_clk 124.70 MHz, both transmit clocks 173 and 186 MHz, every receive clock above 169 MHz, hold 314 ps by the project's SDF check, all 43 crossing pairs within their bounds with 1.711 ns of slack at least, and no failing setup endpoint; seed 2 routed at 114.90 MHz, and seeds 1 (the committed seed) and 3 did not finish (runs/pnr-full, runs 15 and 16) |
 | Line coverage of 90% and gate-level smoke test | met | 94.0% of rtl/ lines (3,590 of 3,819) in the release run of d82725d; smoke run passes on the full-size netlist, the full-size z engine and node core netlists pass a column and a timestep, and the full netlist of efe9c01 passes a whole timestep, bit for bit (runs/sim-reduced, runs/gate-full) |
 | Four-state run, no unknown control output after reset | met | make xcheck passes in the release run |
 | Energy and virial accumulation (Requirement 5) | not started | field upgrade after release 1; it would bring the fill to 88% (Design Review Record, T4) |
@@ -132,9 +133,9 @@ below with its reason.
 
 | Issue | Reason and state |
 |---|---|
-| core_clk misses 120 MHz | in the release run of ce6c8d2 core_clk routed at 114.03 MHz on seed 3, and seeds 1, 2 and 4 did not finish routing within the 150-minute time-out; the best figure is 116.99 MHz on seed 1 of def21da (runs/pnr-full, runs 9 to 13). Five structural rounds were placed after the core restructure: the credit streams, store unit and core split (87.73 MHz, one seed routed), the port status registered at both ends (80.91 to 98.20 MHz), the kept broadcast copies with engine, stream-end and store input registers (106.26 and 116.99 MHz), two tracker entries (104.93 and 114.08 MHz), and the register slices of the receive paths and transmit multiplexers with the carried sequencer compares (runs 11 to 13, 114.03 MHz on the one seed routed). What limits seed 3 of run 13: host_core's start pulse and charges_valid leave through logic, and core_rst off its global buffer gates the pulse, into the sequencer's start decision and the clear of inverse_done_seen (-436 ps by nextpnr, -41 ps by the SDF report, which has no arc through the global buffer); and an xy engine's alignment sticky path (-115 ps). 07473aa registers start and charges_valid in host_core and clears inverse_done_seen from the registered busy; it passes the core and host unit tests, the reduced machine and the nine full-size cases, but it was not placed in a release run, and the xy alignment path is not fixed. The assembled core with the real engines reaches only 101.04 to 111.22 MHz out of context against 160 MHz (runs/ooc-fft, section 7). No bitstream is packed while a clock misses |
+| core_clk misses 120 MHz on the committed seed | core_clk met 120 MHz on the full chip for the first time on seed 4 of 43c44ac (124.70 MHz, run 15), with every other clock and hold; the committed seed 1 did not finish routing there, seed 2 reached 114.90 MHz, and the release run of d82725d, the same RTL with another IMAGE_ID, routed no seed in 150 minutes (runs/pnr-full, runs 15 and 16). Earlier best figures: 116.99 MHz (run 9), 114.08 (run 10), 114.03 (run 13). What limits seed 2 of run 15: the header server's kx register 4.24 ns from its line exponent tables (-370 ps), cut in b86979a, which was not placed; a z engine's alignment from its registered shift through the sticky bit (-6 ps), not changed. Seed 4's worst path runs through a store port's writer_busy, the local and reader grants and the OR of the four banks into a read grant (8.02 ns). Because IMAGE_ID follows the commit hash, every commit, records alone included, gives a new netlist and new seed figures, so the passing seed of run 15 does not carry to a later commit. The assembled core with the real engines reaches only 101.04 to 111.22 MHz out of context against 160 MHz (runs/ooc-fft, section 7). No bitstream is packed while a clock misses on the committed seed |
 | Fabric fill above the plan, no room for requirement 5 | 67,514 TRELLIS_COMB (80.7%) against 61% planned. A z engine takes about 3,190 comb cells against 2,400 and the node core 20,830 with engine stubs before the last two rounds against 7,000, while an xy engine takes 2,847 against 5,200 (runs/ooc-fft, runs/ooc-core). Requirement 5 (about 5,900 cells and 12 multipliers) would bring the fill to 88% with 8 multipliers and 12 EBR to spare (Design Review Record, T4) |
-| Some seeds route slowly at this fill | at 81% fill one of four seeds routed within the 150-minute time-out in run 13 (in 81 minutes; seed 1 stopped with 847 arcs left), none of four in run 12 (stopped by hand after 51 to 68 minutes with 183,682 to 271,807 arcs left, and seed 2 stopped after 46 minutes in the static placer's legalisation), two of four in runs 9 and 10 and one of four in run 7. router2 did not converge on the netlist of run 12. Its heatmap puts the congestion in the middle of the core area, and by net the store unit's wide multiplexers take the largest share, 16,126 of 75,733 counts (runs/pnr-full, run 12, congestion-run12.png) |
+| Some seeds route slowly at this fill | at 81% fill two of four seeds of run 15 routed within the 150-minute time-out (in 84 and 124 minutes), none of four in run 16 (26,949 to 51,739 arcs left) and none in runs 12 and 14, whose routers were stopped by hand after about an hour with 131,811 to 271,807 arcs left; one of four in run 13, two of four in runs 9 and 10. router2 did not converge on the netlist of run 12. Its heatmap puts the congestion in the middle of the core area, and by net the store unit's wide multiplexers take the largest share, 16,126 of 75,733 counts (runs/pnr-full, run 12, congestion-run12.png). The placer estimates of one netlist vary by up to 15 MHz between seeds |
 | Node core units with outputs through logic | make check-unit-outputs (outside CI and the release) passes 12 of 14 units at ce6c8d2: rx_path drives 24 of 217 output bits through logic, its column and plane push and entry into the writer FIFOs, and core_stores 608 of 1,521 (the 36-bit bank words after core_ram's half select and the Eg exponent, which is read without a clock) (Design Review Record, T3) |
 | Register slice ready high in reset | stream_skid drives in_ready high while its reset is held, so a source on another reset could hand it a word that is lost; each slice shares its source's reset, as the file states, and tb_skid found the behaviour |
 | Units below 160 MHz out of context | the four ports with their stream ends reach 163.32 MHz on one seed and 143.60 and 145.18 MHz on others (runs/ooc-link), core_stores 155.38 MHz on one of three seeds (runs/ooc-stores), and the assembled core with the real engines 101.04 to 111.22 MHz (runs/ooc-fft, section 7) |

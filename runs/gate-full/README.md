@@ -172,9 +172,11 @@ netlist of their own synthesis and the full-size unit netlists of
 | 6 | c60dc7a | pass, 11.1 minutes | pass: the z engine at N = 64 and the node core at N = 64, T = 4 through one timestep on node 5, each failing on its bad input, 14.5 minutes |
 | 12 | b627106 | pass, 31.0 minutes | pass, 35.0 minutes |
 | 13 | ce6c8d2 | pass, 29.8 minutes | pass, 34.2 minutes |
+| 14 | cc876b6 | pass, 29.2 minutes | pass, 34.3 minutes |
+| 16 | d82725d | pass, 30.8 minutes | pass, 36.6 minutes |
 
 The gate steps of runs 7 to 11 are recorded with those runs in
-runs/pnr-full, section 10. The times of runs 12 and 13 were taken beside
+runs/pnr-full, section 10. The times of runs 12 to 16 were taken beside
 place and route and the other steps. `make gate-units` also passed on
 the tree of 07473aa, which was not placed (runs/pnr-full, run 13).
 

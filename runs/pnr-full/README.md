@@ -696,6 +696,30 @@ bar of the committed seed and one other. The picture placement-run15.png
 shows seed 4 (flow/placement_png.py, depth 2), with the store side in the
 middle.
 
+### Run 16, release run of d82725d
+
+d82725d holds the RTL of 43c44ac, with the exponent scenario of the reduced
+machine, the host tests of the control reset and records on top. Its netlist
+differs from that of run 15 only through IMAGE_ID, which carries the commit,
+and placement and routing are new. `make release` ran on a clean checkout
+of d82725d in 2 hours 48 minutes, beside run 15, CI and a gate-level
+timestep.
+
+| Figure | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|--------|-------:|-------:|-------:|-------:|
+| Placer estimate, core_clk (MHz) | 85.35 | 83.93 | 81.92 | 75.47 |
+| Arcs left at the 150-minute time-out | 26,949 | 51,739 | 49,385 | 27,307 |
+
+No seed finished routing, so pnr, crossings, setup and bitstream failed.
+full (nine cases, 479.19 to 488.67 us), coverage (94.0% of rtl/, 3,590 of
+3,819 lines), gate, gate-units, xcheck, the hold probe and 20 of 20 reset
+rounds (next start at most 82.8 us after a reset) passed, 8 of the 12 steps.
+Fill was 67,563 TRELLIS_COMB and 53,753 TRELLIS_FF. Runs 15 and 16 place the
+same logic, and of their eight seeds two finished routing in 150 minutes and
+one met every clock. What limits the routed seeds is listed under run 15.
+Because IMAGE_ID follows the commit, even a commit of records alone gives a
+new netlist, so a seed's figure does not carry from one commit to the next.
+
 ### Unit wiring of run 13, seed 3
 
 runs/pnr-full/unit_wires.py sums, over every sink of a placed design, the
@@ -737,7 +761,9 @@ are the structural rounds: the credit streams, store unit and core split
 copies, engine inputs, stream ends and store requests (run 9), the two
 tracker entries of run 9's seed 1 (run 10), and the register slices of the
 receive paths and transmit multiplexers with the carried sequencer compares
-(runs 11 to 13).
+(runs 11 to 13), the registered alignment input and count flags (run 14),
+and the store side's flush copies and kept staged words (runs 15 and 16,
+the same RTL).
 
 | Run | Tree | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
 |-----|------|-------:|-------:|-------:|-------:|
@@ -748,3 +774,6 @@ receive paths and transmit multiplexers with the carried sequencer compares
 | 11 | 9bc4da9 | stopped | stopped | stopped | stopped |
 | 12 | b627106 | not routed | not placed | not routed | not routed |
 | 13 | ce6c8d2 | not routed | not routed | 114.03 | not routed |
+| 14 | cc876b6 | stopped | stopped | stopped | stopped |
+| 15 | 43c44ac | not routed | 114.90 | not routed | 124.70 |
+| 16 | d82725d | not routed | not routed | not routed | not routed |
