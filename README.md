@@ -24,7 +24,7 @@ seed, and no seed of the release run of d82725d finished routing within the
 
 | Requirement | State | Figure and record |
 |---|---|---|
-| Timestep within 600 us of start (Requirement 1) | met in simulation | full-size node among 15 modeled neighbors, nine cases in the release run of d82725d: 479.19 to 488.67 us, the random set at 486.88 us nominal and 479.55 us at 5 ns lane skew (runs/pnr-full, run 16; runs/sim-full), the same figures in the release run of cc876b6 and on the tree of 43c44ac (runs/sim-full, runs AK and AL) |
+| Timestep within 600 us of start (Requirement 1) | met in simulation | full-size node among 15 modeled neighbors, nine cases in the release run of d82725d: 479.19 to 488.67 us, the random set at 486.88 us nominal and 479.55 us at 5 ns lane skew (runs/pnr-full, run 16; runs/sim-full, run AN), the same figures in the release run of cc876b6 and on the trees of 43c44ac and b86979a (runs/sim-full, runs AK, AL and AM) |
 | Bit-exact against the model | met in every case run | full-size node 5 and node 10 in nine cases, potential and every sent and transit frame equal to the model (runs/sim-full); reduced machine of four RTL nodes, main, windows, resets, exponent range and 20 port reset rounds (runs/sim-reduced); the whole-timestep gate-level run of the full netlist of efe9c01 (runs/gate-full, section 5) |
 | Error under 2e-4 over 200 charge sets | met | 220 sets, worst 1.27e-4, mean 7.0e-5 (runs/error-figure) |
 | Ports, pins and I/O standards (Requirement 2) | met in the LPF | 116 pins in constraints/top.lpf and constraints/links.lpf, checked by scripts/check_constraints.py |
@@ -32,7 +32,7 @@ seed, and no seed of the release run of d82725d finished routing within the
 | Boot from flash with golden fallback (Requirement 4) | images built and checked, not booted | primary and golden images in fast-read mode with IMAGE_ID and IMAGE_SLOT readable over QSPI, jump table, each image parsed and its CRC checked, on f682913 (runs/flash, run 2); the release run packed no image because core_clk missed, and no device was used |
 | Fit on the LFE5U-85F | fits, above the plan | 67,542 TRELLIS_COMB (80.8%) against 61% planned, 196 of 208 DP16KD, 136 of 156 MULT18X18D; 16,098 comb cells, 12 DP16KD and 20 multipliers left, so requirement 5 would bring the fill to 87.8% (runs/pnr-full, run 15) |
 | Every clock met, hold too | not met | release run of d82725d: no seed finished routing in 150 minutes (26,949 to 51,739 arcs left). Four seeds of 43c44ac, the same RTL: seed 4 meets every clock, core_clk 124.70 MHz, both transmit clocks 173 and 186 MHz, every receive clock above 169 MHz, hold 314 ps by the project's SDF check, all 43 crossing pairs within their bounds with 1.711 ns of slack at least, and no failing setup endpoint; seed 2 routed at 114.90 MHz, and seeds 1 (the committed seed) and 3 did not finish (runs/pnr-full, runs 15 and 16) |
-| Line coverage of 90% and gate-level smoke test | met | 94.0% of rtl/ lines (3,590 of 3,819) in the release run of d82725d; smoke run passes on the full-size netlist, the full-size z engine and node core netlists pass a column and a timestep, and the full netlist of efe9c01 passes a whole timestep, bit for bit (runs/sim-reduced, runs/gate-full) |
+| Line coverage of 90% and gate-level smoke test | met | 94.0% of rtl/ lines (3,590 of 3,819) in the release run of d82725d (runs/sim-reduced, run AQ); smoke run passes on the full-size netlist, the full-size z engine and node core netlists pass a column and a timestep, and the full netlist of efe9c01 passes a whole timestep, bit for bit (runs/sim-reduced, runs/gate-full) |
 | Four-state run, no unknown control output after reset | met | make xcheck passes in the release run |
 | Energy and virial accumulation (Requirement 5) | not started | field upgrade after release 1; it would bring the fill to 88% (Design Review Record, T4) |
 

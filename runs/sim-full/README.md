@@ -52,6 +52,7 @@ named. The RTL is that of ad14c28 from run C on.
 | AK  | cc876b6  | all nine cases pass in the release run (section 15) |
 | AL  | tree of 43c44ac | all nine cases pass with `tb/run_full.sh` (section 15) |
 | AM  | tree of the header server's registered line exponent read | all nine cases pass with `tb/run_full.sh`, the latencies of runs AK and AL (section 15) |
+| AN  | d82725d  | all nine cases pass in the release run (runs/pnr-full, run 16), the latencies of runs AK and AL |
 
 ## 2. Cases of Runs F, H and U
 

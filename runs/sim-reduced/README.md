@@ -58,6 +58,8 @@ used the working tree at the commit named.
 | AM  | cc876b6  | reset rounds, 20 rounds, seed 3, in the release run of a clean checkout | pass: 20 of 20, next start at most 82.8 us after a reset, 79.9 min |
 | AN  | cc876b6  | both scenarios with line coverage (`make coverage` of the release run) | pass, 94.0% of rtl/ lines (3,586 of 3,815) at a bar of 90%, 18.3 min |
 | AO  | tree of the header server's registered line exponent read | `tb/run_reduced.sh` | pass: pair, network, main, windows, resets, exponent and its planted run |
+| AP  | d82725d  | reset rounds, 20 rounds, seed 3, in the release run of a clean checkout | pass: 20 of 20, next start at most 82.8 us after a reset, 74.5 min |
+| AQ  | d82725d  | both scenarios with line coverage (`make coverage` of the release run) | pass, 94.0% of rtl/ lines (3,590 of 3,819) at a bar of 90%, 21.5 min |
 
 The wall times, on a machine shared with other builds, are listed below.
 
