@@ -157,8 +157,11 @@ one address by the order in which the simulator runs its port processes.
 A second run of `tb/run_gate.sh --timestep` on the netlist of ce6c8d2
 (release run 13's synthesis) ran beside place and route and CI and was
 stopped by the runner's 4-hour time-out of the simulation (exit 124) before
-the timestep ended; it printed no result, so the whole timestep has passed
-on the netlist of efe9c01 only.
+the timestep ended; it printed no result. A third run, on the netlist of
+cc876b6 (release run 14's synthesis), ran beside runs 14 to 16 and CI and
+ended the same way after 4 hours of simulation (4 hours 27 minutes with the
+build), with an empty simulation log. The whole timestep has passed on the
+netlist of efe9c01 only, which ran alone.
 
 ## 6. Release Runs
 
