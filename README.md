@@ -80,8 +80,12 @@ gained the exponent scenario, and the host tests four planted faults. A run
 on a fresh clone of 4fb93ba, beside two place and route runs of four seeds
 each and a gate-level timestep, passed 14 of 14 steps in 34.0 minutes, with
 the unit tests at 22.4, the reduced machine at 34.0 and the planted faults
-at 11.8 minutes. No run on an idle machine has been made since. The unit
-tests and the reduced machine share the run's longest chain.
+at 11.8 minutes. A run on a fresh clone of b86979a, beside the last ten
+minutes of a release run and a gate-level timestep, passed 14 of 14 steps
+in 32.7 minutes, with the unit tests at 21.3, the reduced machine at 32.7
+and the planted faults at 10.8 minutes. No run on an idle machine has been
+made since 300e11d. The unit tests and the reduced machine share the run's
+longest chain.
 
 | Step | Make target | Budget (min) | Measured (min) | Result |
 |---|---|---|---|---|
@@ -166,5 +170,5 @@ below with its reason.
 | Full-size testbench gaps | single-cell, plane and layered sets and nodes other than 5 and 10 were not run at full size, and the planted runs of tb/run_full.sh were not repeated after the core restructure |
 | Gate-level timestep on an older netlist | the whole timestep of the full netlist passed on efe9c01 only, alone, in about 2.3 hours; its gate build prints no z engine or writer figures (runs/gate-full); runs on the netlists of ce6c8d2 and cc876b6 beside place and route hit the runner's 4-hour time-out and gave no result (runs/gate-full, section 5) |
 | Register writes in the first cycle of a control reset | a QSPI word completed in the cycle before a control reset can still raise write_strobe in the reset's first cycle. The NODE_ID write is held off during the reset, but the table FIFO's write (host_regs.sv, table_word_valid) and the transmit phase stepper writes (tx_phase_write) are not; a whole word, never a partial frame, can land there. Found by reading; no test covers it |
-| CI steps over their budgets | in the run of 300e11d the unit tests took 9.4 minutes against 6, the reduced machine 12.9 against 10 and the planted faults 5.1 against 1.5, though the whole run took 12.9 minutes against 20; `.ci/run` with an empty HOME on a fresh clone of 4fb93ba, beside two place and route runs of four seeds each and a gate-level timestep, passed 14 of 14 steps in 34.0 minutes, with the unit tests at 22.4, the reduced machine (now with the exponent scenario) at 34.0 and the planted faults at 11.8 minutes |
+| CI steps over their budgets | in the run of 300e11d the unit tests took 9.4 minutes against 6, the reduced machine 12.9 against 10 and the planted faults 5.1 against 1.5, though the whole run took 12.9 minutes against 20; `.ci/run` with an empty HOME on a fresh clone of b86979a, beside the end of a release run and a gate-level timestep, passed 14 of 14 steps in 32.7 minutes against 20, with the unit tests at 21.3, the reduced machine (now with the exponent scenario) at 32.7 and the planted faults at 10.8 minutes |
 | Requirement 5 not started | energy and virial accumulation are the field upgrade after release 1 |
