@@ -91,6 +91,13 @@ package fft_pkg;
     return 5'(d);
   endfunction
 
+  // Mask of the bits below the one that fft_align keeps for rounding, for a
+  // shift of s: bits s-2 down to 0 of the 18-bit input. The engines register
+  // it beside the shift, so that the sticky bit starts from a flip-flop.
+  function automatic logic [17:0] align_below(input logic [4:0] shift);
+    return 18'(~(19'h7ffff << shift) >> 1);
+  endfunction
+
   // An exponent sum kept in 10 bits that an 8-bit exponent cannot hold
   function automatic logic exp_out_of_range(input logic [9:0] e);
     return $signed(e) > 10'sd127 || $signed(e) < -10'sd128;

@@ -486,15 +486,17 @@ module xy_engine
   // seed 3 in release run 13). Stage 5: alignment, two cycles.
   logic signed [17:0] s5_re, s5_im;
   logic [4:0]         s5_shift;
+  logic [17:0]        s5_below;
 
   always_ff @(posedge clk) begin
     s5_re    <= s4_from_bank ? $signed(bank_rdata_q[35:18]) : $signed(ct_q3[35:18]);
     s5_im    <= s4_real ? 18'sd0 : s4_from_bank ? $signed(bank_rdata_q[17:0]) : $signed(ct_q3[17:0]);
     s5_shift <= s4_shift;
+    s5_below <= align_below(s4_shift);
   end
 
-  fft_align align_re (.clk(clk), .in(s5_re), .shift(s5_shift), .out(core_re));
-  fft_align align_im (.clk(clk), .in(s5_im), .shift(s5_shift), .out(core_im));
+  fft_align align_re (.clk(clk), .in(s5_re), .shift(s5_shift), .below(s5_below), .out(core_re));
+  fft_align align_im (.clk(clk), .in(s5_im), .shift(s5_shift), .below(s5_below), .out(core_im));
 
   assign core_valid = core_valid_q;
   assign core_tag   = core_tag_q;

@@ -197,6 +197,7 @@ module z_engine
   logic signed [17:0] fwd_re, fwd_im, fwd_re_q, fwd_im_q;
   logic signed [8:0]  fwd_difference;
   logic [4:0]         fwd_shift;
+  logic [17:0]        fwd_below;
 
   always_ff @(posedge clk) begin
     fwd_valid  <= clear_read ? '0 : {fwd_valid[5:0], reading};
@@ -209,12 +210,13 @@ module z_engine
     fwd_re_q       <= fwd_re;
     fwd_im_q       <= fwd_im;
     fwd_shift      <= clamp_shift(fwd_difference);
+    fwd_below      <= align_below(clamp_shift(fwd_difference));
   end
 
   logic signed [17:0] aligned_re, aligned_im;
 
-  fft_align align_re (.clk(clk), .in(fwd_re_q), .shift(fwd_shift), .out(aligned_re));
-  fft_align align_im (.clk(clk), .in(fwd_im_q), .shift(fwd_shift), .out(aligned_im));
+  fft_align align_re (.clk(clk), .in(fwd_re_q), .shift(fwd_shift), .below(fwd_below), .out(aligned_re));
+  fft_align align_im (.clk(clk), .in(fwd_im_q), .shift(fwd_shift), .below(fwd_below), .out(aligned_im));
 
   // ==========================================================================
   // FFT core, shared by forward and inverse lines

@@ -179,6 +179,26 @@ build align tb_fft_align &&
 simulate align "$V/align" pass
 corrupt align "$V/align" align.txt
 
+# A mask that does not match its shift must be refused by the alignment's
+# assertion (the engines register the mask beside the shift)
+if [ -f "$OUT/align.vvp" ] || [ -x "$OUT/align.obj/sim" ]; then
+  if [ "$SIM" = icarus ]; then
+    set -- vvp -n "$OUT/align.vvp"
+  else
+    set -- "$OUT/align.obj/sim"
+  fi
+  timeout 600 "$@" "+vectors=$V/align" +bad_mask >"$OUT/align.bad_mask.log" 2>&1
+  if grep -q "mask .* for shift 7, expected" "$OUT/align.bad_mask.log"; then
+    note "pass  align with a wrong mask for shift 7: refused as it must be"
+  else
+    note "FAIL  align with a wrong mask for shift 7: not refused"
+    FAILED=1
+  fi
+else
+  note "FAIL  align with a wrong mask: no simulation to run"
+  FAILED=1
+fi
+
 # Widths and delays of the normalizers: the engines' shared ones, the z
 # product normalizer (6 at N = 16), and a second bank beyond N as at N = 64
 for cfg in "23 0 1" "23 3 1" "37 3 0" "37 6 0" "37 20 0"; do

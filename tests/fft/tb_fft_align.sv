@@ -15,6 +15,13 @@ module tb_fft_align;
 
   logic signed [17:0] in, out;
   logic [4:0]         shift;
+  logic [17:0]        below;
+
+  // The engines register the mask beside the shift; here both change at
+  // the same negative edge. +bad_mask plants a wrong mask for shift 7,
+  // which the alignment's assertion must refuse.
+  assign below = $test$plusargs("bad_mask") && shift == 5'd7 ? fft_pkg::align_below(5'd6)
+                                                            : fft_pkg::align_below(shift);
 
   fft_align dut (.*);
 

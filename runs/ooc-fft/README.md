@@ -565,3 +565,29 @@ The path that limits the engine alone runs from pending_emax through a carry
 chain into a clock enable (5.65 ns, 2.41 ns of logic), not through the
 alignment. `tests/fft/run.sh quick` passed at cc876b6, with fwd_start to the
 first line_done at 407 cycles for N = 16. Seeds 2 and 3 were not run.
+
+## 9. Registered Sticky Mask
+
+On seed 2 of Full-Size Place and Route run 15 a z engine's alignment failed
+by 6 ps, from its registered shift through the decode of the mask of the
+bits below the kept one and the OR of the masked bits into the sticky bit.
+The engines now register the mask beside the shift (fft_pkg::align_below),
+and fft_align takes it as an input, so the sticky bit is an AND-OR of two
+registers. A simulation-only assertion in fft_align holds the mask equal to
+the decode of its shift; `tests/fft/run.sh quick` runs the alignment once
+with a wrong mask for shift 7 (+bad_mask), and the assertion must refuse it
+(it did). Each engine adds 18 flip-flops.
+
+The engines alone, with `make -f tests/fft/fft.mk build/fft/ooc/xy.pnr.log`
+and `build/fft/ooc/z.pnr.log` (seed 1, 160 MHz target), on the tree of this
+change:
+
+| Tree | Engine | Placer | COMB | FF | Fmax, seed 1 (MHz) | Worst path |
+|------|--------|--------|-----:|-----:|-------------------:|------------|
+| cc876b6 | xy | heap | 2,838 | 3,160 | 177.09 | pending_emax carry chain into a clock enable |
+| this change | xy | heap | 2,830 | 3,177 | 182.12 | ready_write into the clock enable of fetch_slot (5.49 ns) |
+| 2a1caf7 | z | static | 3,191 | 3,823 | 161.00 | alignment sticky bit, seven LUT levels |
+| this change | z | static | 3,174 | 3,840 | 172.38 | fwd_difference through the clamp's compare into the mask register |
+
+`tests/fft/run.sh quick` (48 steps), `tests/core/run.sh`, `make lint` and
+`tb/run_reduced.sh` passed on the same tree. Seeds 2 and 3 were not run.
