@@ -40,7 +40,7 @@ lint:
 # ============================================================================
 
 pytest:
-	$(PYTHON) -m pytest -q tests/model
+	$(PYTHON) -m pytest -q tests/model tests/scripts
 
 test-units:
 	@status=0; \

@@ -342,7 +342,8 @@ The findings, their severity and their fixes are listed below.
        cannot tell whether the node runs it, fell back to the golden image
        on a CRC failure, or still runs the old build.
      - Serious
-     - IMAGE_ID (0x1D) holds the commit of the build, set at synthesis.
+     - IMAGE_ID (0x1D) names the design sources of the build's commit, set
+       at synthesis (External Interface Datasheet, section 7.3).
        IMAGE_SLOT (0x1E) and STATUS [14] read a kept LUT whose INIT only the
        golden configuration sets, so both images come from one routed
        design, and a check refuses any other difference.

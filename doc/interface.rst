@@ -397,7 +397,7 @@ Address  Name             Access  Reset       Meaning
 0x1B     FLASH_POSITION   RO      0x00000000  [23:0] flash address the bridge will read or program next
 0x1C     FLASH_ERRORS     RO      0x00000000  [15:0] program and erase commands refused for the golden slot,
                                               [31:16] flash words and commands dropped
-0x1D     IMAGE_ID         RO      build       [31:0] build identifier, the first eight hex digits of the commit,
+0x1D     IMAGE_ID         RO      build       [31:0] build identifier from the design sources of the commit,
                                               0 for a tree with uncommitted changes (section 7.3)
 0x1E     IMAGE_SLOT       RO      slot        [0] 1 in the golden image, 0 in the primary (section 7.3)
 0x20     TX_PHASE_RIGHT   RW      0x00000C00  phase steps of the right side PLL (ports 0 and 1): write [4:0]
@@ -564,13 +564,19 @@ STATUS (0x03) [14]       0                                   1
 IDENTITY (0x00)          version of its own build            version of its own build
 =======================  ==================================  ==================================
 
-IMAGE_ID holds the first eight hex digits of the commit that was
-synthesized, which scripts/image_id.py reads from git at synthesis. A tree
-with uncommitted changes in rtl/, constraints/, flow/ or the Makefile gives
-0x00000000, as does simulation, so an image whose identifier is not 0 was
-built from exactly that commit. The identifier is set before place and
-route, so the primary and a golden image packed from the same routed design
-carry the same IMAGE_ID.
+IMAGE_ID names the design sources that were synthesized: rtl/,
+constraints/, flow/, the Makefile and scripts/slot_marker.py, the files
+that decide the netlist, its placement and the two configurations.
+scripts/image_id.py takes the lines that `git ls-tree` prints for them in
+the commit, one object name each, and keeps the first eight hex digits of
+their SHA-1. Commits that differ only in records, tests or documents carry
+the same IMAGE_ID and build the same image, so a routed seed's figures hold
+for every such commit. `python3 scripts/image_id.py --commits ID` lists the
+commits of the history that carry an identifier. A tree with uncommitted
+changes in any design source gives 0x00000000, as does simulation, so an
+image whose identifier is not 0 was built from the design sources that it
+names. The identifier is set before place and route, so the primary and a
+golden image packed from the same routed design carry the same IMAGE_ID.
 
 The golden image is packed from the routed configuration of the primary (or
 from a kept configuration named by GOLDEN) with one change. A LUT4 in the

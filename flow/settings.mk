@@ -27,8 +27,12 @@ RELEASE_SEEDS := 1 2 3 4
 # The pre-place script holds each port's receive and transmit logic beside
 # its own link bank (runs/floorplan).
 PLACER       := --placer static --pre-place flow/floorplan.py
-# A seed whose routing has not converged by then is stopped and fails
-PNR_TIMEOUT  := 150m
+# A seed whose routing has not converged by then is stopped and fails. At
+# 150 minutes, six of the eight seeds of runs 15 and 16 were stopped with
+# 21,157 to 106,973 arcs left, five of them under 52,000 and still falling
+# by about 5,000 per 20,000 router iterations; seed 2 of run 15 routed its
+# last 27,000 arcs in 33 minutes (runs/pnr-full, run 17).
+PNR_TIMEOUT  := 240m
 
 # ============================================================================
 # Bitstream and flash image

@@ -1,16 +1,26 @@
 #!/usr/bin/env python3
 # ============================================================================
-# image_id.py  Build identifier of the image from git
+# image_id.py  Build identifier of the image from the design sources in git
 # ============================================================================
+#
+# The identifier is the first eight hex digits of the SHA-1 of the lines that
+# `git ls-tree HEAD` prints for the design sources below, each of which names
+# the object of one source directory or file. Every commit that holds the same
+# design sources gives the same identifier and builds the same image, so a
+# commit that changes only records, tests or documents keeps the identifier
+# and the netlist. --commits lists the commits of the history that carry a
+# given identifier.
 
 import argparse
+import hashlib
 import os
 import subprocess
 import sys
 
-# Files that change the bitstream. A change in any of them that is not
-# committed gives identifier 0, because the commit would not name the image.
-SOURCES = ["rtl", "constraints", "flow", "Makefile"]
+# Files that change the netlist, the placement or the configuration. A change
+# in any of them that is not committed gives identifier 0, because no commit
+# would name the image.
+SOURCES = ["rtl", "constraints", "flow", "Makefile", "scripts/slot_marker.py"]
 
 
 def git(*arguments):
@@ -20,24 +30,46 @@ def git(*arguments):
     return result.stdout
 
 
+def identifier_of(commit, strict=True):
+    listing = git("ls-tree", "--full-tree", commit, "--", *SOURCES)
+    named = {line.split("\t", 1)[1] for line in listing.splitlines() if "\t" in line}
+    missing = [source for source in SOURCES if source not in named]
+    if missing:
+        if not strict:
+            return None
+        raise RuntimeError(f"commit {commit[:12]} lacks {', '.join(missing)}")
+    return hashlib.sha1(listing.encode()).hexdigest()[:8]
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the IMAGE_ID of this tree for synthesis")
-    parser.add_argument("--output", required=True, help="file that receives the eight hex digits")
+    parser.add_argument("--output", help="file that receives the eight hex digits")
+    parser.add_argument("--commits", metavar="ID", help="list the commits of HEAD's history that carry ID (those that lack a design source are passed over)")
     args = parser.parse_args()
+    if bool(args.output) == bool(args.commits):
+        parser.error("give one of --output and --commits")
 
     try:
         commit = git("rev-parse", "--verify", "HEAD").strip()
+        if args.commits:
+            wanted = args.commits.lower().removeprefix("0x")
+            found = [line for line in git("rev-list", "HEAD").split() if identifier_of(line, strict=False) == wanted]
+            for line in found:
+                print(git("log", "-1", "--format=%h %s", line).strip()[:100])
+            if not found:
+                print(f"image_id: no commit of HEAD's history carries 0x{wanted}")
+                return 1
+            return 0
+        identifier = identifier_of(commit)
         changed = git("status", "--porcelain", "--untracked-files=all", "--", *SOURCES).splitlines()
     except (OSError, RuntimeError) as error:
-        print(f"image_id: FAIL, the tree is not a git checkout ({error})")
-        return 1
-    if len(commit) < 8 or any(digit not in "0123456789abcdef" for digit in commit):
-        print(f"image_id: FAIL, commit '{commit}' not understood")
+        print(f"image_id: FAIL ({error})")
         return 1
 
-    identifier = "00000000" if changed else commit[:8]
+    if changed:
+        identifier = "00000000"
     state = f"{len(changed)} uncommitted changes in {', '.join(SOURCES)}" if changed else "clean tree"
-    print(f"image_id: 0x{identifier} (commit {commit[:12]}, {state})")
+    print(f"image_id: 0x{identifier} (design sources of commit {commit[:12]}, {state})")
 
     # Rewritten only on a change, so an unchanged tree is not synthesized again
     text = identifier + "\n"
