@@ -247,7 +247,10 @@ check-setup-paths:
 	grep -q "the file is truncated" $(BUILD)/setup/truncated.log
 	! $(SETUP_PATHS) tests/cases/hold/clean.sdf --clock clk_none > $(BUILD)/setup/unknown.log
 	grep -q "no register launches on clk_none" $(BUILD)/setup/unknown.log
-	@echo "check-setup-paths: clean case passed, three bad cases refused"
+	$(SETUP_PATHS) tests/cases/hold/clean.sdf --clock clk_a --period 1000 > $(BUILD)/setup/arrival.log
+	! $(SETUP_PATHS) tests/cases/hold/setup_time.sdf --clock clk_a --period 1000 > $(BUILD)/setup/setup_time.log
+	grep -q "^ *1 *-155  ff_launch -> ff_capture" $(BUILD)/setup/setup_time.log
+	@echo "check-setup-paths: clean cases passed, four bad cases refused"
 
 # The check passes the clean case, then must refuse each bad one
 check-crossings:

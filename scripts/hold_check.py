@@ -86,6 +86,7 @@ class Design:
         self.fanout = collections.defaultdict(list)
         self.iopaths = []          # (instance, from port, to port, min, max)
         self.checks = {}           # (data pin, clock pin) -> (edge, hold in each corner)
+        self.setups = {}           # (data pin, clock pin) -> setup time, max corner
         self.interconnects = 0
         self.lines = 0
 
@@ -160,26 +161,34 @@ def read_sdf(path):
 
                 elif top == "TIMINGCHECK":
                     match = SETUPHOLD.match(line)
+                    setup_text = hold_text = None
                     if match:
                         kind, groups = "SETUPHOLD", match.groups()
-                        hold_text = groups[7]
+                        setup_text, hold_text = groups[6], groups[7]
                     else:
                         match = ONE_CHECK.match(line)
                         if match:
                             kind, groups = match.group(1), match.groups()[1:]
-                            hold_text = groups[6]
+                            if kind == "SETUP":
+                                setup_text = groups[6]
+                            else:
+                                hold_text = groups[6]
                     if match:
                         if not instance:
                             raise SdfError(f"{where}: timing check outside an instance")
                         _, data_port, data_bare, edge, clock, clock_bare = groups[:6]
                         if edge is None:
                             raise SdfError(f"{where}: {kind} without a clock edge")
+                        data, clock = unescape(data_port or data_bare), unescape(clock)
+                        key = (design.pin(f"{instance}/{data}"), design.pin(f"{instance}/{clock}"))
+                        # The setup time of the max corner, the largest over both data edges
+                        if setup_text is not None:
+                            setup = triple(setup_text, where)[2] * scale
+                            design.setups[key] = max(setup, design.setups.get(key, setup))
                         if kind == "SETUP":
                             continue
                         value = triple(hold_text, where)
                         hold = (value[0] * scale, value[2] * scale)
-                        data, clock = unescape(data_port or data_bare), unescape(clock)
-                        key = (design.pin(f"{instance}/{data}"), design.pin(f"{instance}/{clock}"))
                         previous = design.checks.get(key)
                         if previous and previous[0] != edge:
                             raise SdfError(f"{where}: '{instance}/{data}' checked on both edges of {clock}")

@@ -99,7 +99,9 @@ def main():
         if data not in arrival or not on_clock(clock):
             continue
         checked += 1
-        slack = args.period - arrival[data][0]
+        # The capture register's setup time counts against the period, as in
+        # nextpnr's report (up to 287 ps on an LSR input of this device)
+        slack = args.period - arrival[data][0] - design.setups.get((data, clock), 0.0)
         if slack < 0:
             failing.append((slack, data))
     failing.sort()

@@ -67,7 +67,7 @@ module credit_sender #(
     logic [CW-1:0] credits, credits_next;
     logic [QW-1:0] quiet;
     logic          running, in_frame, discard, ready;
-    logic          reset_seen, take, send, frame_open, discard_next, restore;
+    logic          reset_seen, take, send, frame_open, discard_next, restore, ready_next;
     logic [37:0]   word;
     logic          word_valid;
 
@@ -136,7 +136,28 @@ module credit_sender #(
         assign word       = head;
         assign word_valid = head_valid;
     end else begin : direct
-        assign in_ready   = ready && !reset_seen && !flush;
+        // The source's ready leaves a flip-flop of its own, loaded with the
+        // next value of ready && !reset_seen. Built from ready and the reset
+        // registers, the source's consume (valid && ready) and this end's
+        // take were one function of the same nets, and synthesis shared
+        // them: on seed 1 of run 17 the shared LUT sat at the port, so the
+        // core's transmit slice ran to the port and back within a cycle
+        // (-77 ps). The copy is kept so that it is not merged.
+        logic source_ready;
+
+        (* keep *)
+        always_ff @(posedge clk or posedge rst)
+            if (rst) source_ready <= 1'b0;
+            else     source_ready <= ready_next && !flush && !credit_reset;
+
+        assign in_ready   = source_ready && !flush;
+
+`ifndef SYNTHESIS
+        always_ff @(posedge clk)
+            if (!rst)
+                assert (source_ready == (ready && !reset_seen))
+                    else $error("%m: source ready %0b, ready %0b with reset seen %0b", source_ready, ready, reset_seen);
+`endif
         assign word       = {in_first, in_last, in_data};
         assign word_valid = in_valid;
     end
@@ -209,6 +230,8 @@ module credit_sender #(
     assign ready_after_last = restore || running && (spend_on_take ? frame_room_spent : frame_room_kept);
     assign ready_inside     = discard || restore || running && (spend_on_take ? room_spent : room_kept);
 
+    assign ready_next = take ? (word[36] ? ready_after_last : ready_inside) : ready_idle;
+
     always_ff @(posedge clk or posedge rst)
         if (rst) begin
             credits   <= '0;
@@ -227,7 +250,7 @@ module credit_sender #(
             if (reset_seen)   running <= 1'b0;
             else if (restore) running <= 1'b1;
 
-            ready <= take ? (word[36] ? ready_after_last : ready_inside) : ready_idle;
+            ready <= ready_next;
 
             out_valid <= send;
         end
