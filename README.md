@@ -11,28 +11,27 @@ is compared bit for bit with the Python model.
 ## 1. Status
 
 The table below states what is met and what is open against the
-requirements. The release figures come from `make release` on a clean
-checkout of d82725d (runs/pnr-full, run 16), run 15 is the four release
-seeds of 43c44ac, which holds the same RTL, and the other figures come from
-the runs that each row names. After d82725d the RTL changed once, in the
-header server's line exponent read (b86979a), which passed the core
-suite, the reduced machine and the nine full-size cases but was not placed.
-Release 1.0 is not met: core_clk met 120 MHz on one seed of run 15 (seed 4,
-124.70 MHz, every other clock and hold met too), but not on the committed
-seed, and no seed of the release run of d82725d finished routing within the
-150-minute time-out.
+requirements. The figures come from `make release` on clean checkouts of
+aa8ef6b (runs/pnr-full, run 17) and 8251658 (run 18), and from the runs
+that each row names. 8251658 is the last change to the design sources;
+later commits change records only and keep its IMAGE_ID and netlist.
+Release 1.0 is not met: in run 17 seed 4 met every clock and hold
+(core_clk 122.06 MHz), but the committed seed 1 missed core_clk by 77 ps
+(118.91 MHz) on a path that 8251658 cuts at its cause, and the routers of
+run 18 were stopped before they finished, so 8251658 has no place and
+route figure.
 
 | Requirement | State | Figure and record |
 |---|---|---|
-| Timestep within 600 us of start (Requirement 1) | met in simulation | full-size node among 15 modeled neighbors, nine cases in the release run of d82725d: 479.19 to 488.67 us, the random set at 486.88 us nominal and 479.55 us at 5 ns lane skew (runs/pnr-full, run 16; runs/sim-full, run AN), the same figures in the release run of cc876b6 and on the trees of 43c44ac and b86979a (runs/sim-full, runs AK, AL and AM) |
+| Timestep within 600 us of start (Requirement 1) | met in simulation | full-size node among 15 modeled neighbors, nine cases in the release runs of aa8ef6b and 8251658: 479.19 to 488.67 us, the random set at 486.88 us nominal and 479.55 us at 5 ns lane skew (runs/pnr-full, runs 17 and 18), the same figures in the release runs of cc876b6 and d82725d (runs/sim-full, runs AK and AN) |
 | Bit-exact against the model | met in every case run | full-size node 5 and node 10 in nine cases, potential and every sent and transit frame equal to the model (runs/sim-full); reduced machine of four RTL nodes, main, windows, resets, exponent range and 20 port reset rounds (runs/sim-reduced); the whole-timestep gate-level run of the full netlist of efe9c01 (runs/gate-full, section 5) |
 | Error under 2e-4 over 200 charge sets | met | 220 sets, worst 1.27e-4, mean 7.0e-5 (runs/error-figure) |
 | Ports, pins and I/O standards (Requirement 2) | met in the LPF | 116 pins in constraints/top.lpf and constraints/links.lpf, checked by scripts/check_constraints.py |
 | Flag within 20 us, recovery within 2 ms (Requirement 3) | met in simulation | full size: lost clock, failed-check burst, a link that stays down over several starts, port training at the port's own timing and a control reset, each followed by an exact timestep; reduced machine: lost link, abort windows and 20 port reset rounds (runs/sim-full, runs/sim-reduced) |
 | Boot from flash with golden fallback (Requirement 4) | images built and checked, not booted | primary and golden images in fast-read mode with IMAGE_ID and IMAGE_SLOT readable over QSPI, jump table, each image parsed and its CRC checked, on f682913 (runs/flash, run 2); the release run packed no image because core_clk missed, and no device was used |
-| Fit on the LFE5U-85F | fits, above the plan | 67,542 TRELLIS_COMB (80.8%) against 61% planned, 196 of 208 DP16KD, 136 of 156 MULT18X18D; 16,098 comb cells, 12 DP16KD and 20 multipliers left, so requirement 5 would bring the fill to 87.8% (runs/pnr-full, run 15) |
-| Every clock met, hold too | not met | release run of d82725d: no seed finished routing in 150 minutes (26,949 to 51,739 arcs left). Four seeds of 43c44ac, the same RTL: seed 4 meets every clock, core_clk 124.70 MHz, both transmit clocks 173 and 186 MHz, every receive clock above 169 MHz, hold 314 ps by the project's SDF check, all 43 crossing pairs within their bounds with 1.711 ns of slack at least, and no failing setup endpoint; seed 2 routed at 114.90 MHz, and seeds 1 (the committed seed) and 3 did not finish (runs/pnr-full, runs 15 and 16) |
-| Line coverage of 90% and gate-level smoke test | met | 94.0% of rtl/ lines (3,590 of 3,819) in the release run of d82725d (runs/sim-reduced, run AQ); smoke run passes on the full-size netlist, the full-size z engine and node core netlists pass a column and a timestep, and the full netlist of efe9c01 passes a whole timestep, bit for bit (runs/sim-reduced, runs/gate-full) |
+| Fit on the LFE5U-85F | fits, above the plan | 67,489 TRELLIS_COMB (80.7%) against 61% planned, 196 of 208 DP16KD, 136 of 156 MULT18X18D (runs/pnr-full, run 17); with requirement 5 (about 5,900 cells and 12 multipliers) the fill would be about 87.8% (run 15, Design Review Record, T4) |
+| Every clock met, hold too | not met | release run of aa8ef6b: seed 4 meets every clock, core_clk 122.06 MHz, both transmit clocks 179.0 and 182.4 MHz, every receive clock above 177 MHz, hold 314 ps by the project's SDF check; the committed seed 1 routed with every other clock and hold met but core_clk at 118.91 MHz (a transmit slice's handshake to its port and back, cut in 8251658); seeds 2 and 3 did not finish in 240 minutes (58 and 2,402 arcs left). 8251658 was not placed to the end (run 18 stopped). Earlier: seed 4 of 43c44ac at 124.70 MHz (run 15) (runs/pnr-full, runs 15 to 18) |
+| Line coverage of 90% and gate-level smoke test | met | 94.0% of rtl/ lines (3,601 of 3,831) in the release run of 8251658 (runs/pnr-full, run 18); smoke run passes on the full-size netlist, the full-size z engine and node core netlists pass a column and a timestep, and the full netlist of efe9c01 passes a whole timestep, bit for bit (runs/sim-reduced, runs/gate-full) |
 | Four-state run, no unknown control output after reset | met | make xcheck passes in the release run |
 | Energy and virial accumulation (Requirement 5) | not started | field upgrade after release 1; it would bring the fill to 88% (Design Review Record, T4) |
 
@@ -83,14 +82,17 @@ the unit tests at 22.4, the reduced machine at 34.0 and the planted faults
 at 11.8 minutes. A run on a fresh clone of b86979a, beside the last ten
 minutes of a release run and a gate-level timestep, passed 14 of 14 steps
 in 32.7 minutes, with the unit tests at 21.3, the reduced machine at 32.7
-and the planted faults at 10.8 minutes. No run on an idle machine has been
+and the planted faults at 10.8 minutes. A run on a fresh clone of 8251658 (the last
+change to the design sources), beside a release run, passed 14 of 14 steps
+in 30.5 minutes, with the unit tests at 20.4, the reduced machine at 30.5
+and the planted faults at 12.4 minutes. No run on an idle machine has been
 made since 300e11d. The unit tests and the reduced machine share the run's
 longest chain.
 
 | Step | Make target | Budget (min) | Measured (min) | Result |
 |---|---|---|---|---|
 | Lint, full design with the ECP5 models | lint | 0.5 | under 0.1 | pass |
-| Model tests | pytest | 0.5 | 0.2 | pass |
+| Model tests and the IMAGE_ID script in a scratch repository | pytest | 0.5 | 0.2 | pass |
 | Unit tests (fft, link, core, host) | test-units | 6 | 9.4 | pass, over its budget |
 | Reduced machine, short frames | test-reduced | 10 | 12.9 | pass, over its budget |
 | PLL settings, phase steppers and reset generators | check-clocks | 0.1 | under 0.1 | pass |
@@ -137,9 +139,9 @@ below with its reason.
 
 | Issue | Reason and state |
 |---|---|
-| core_clk misses 120 MHz on the committed seed | core_clk met 120 MHz on the full chip for the first time on seed 4 of 43c44ac (124.70 MHz, run 15), with every other clock and hold; the committed seed 1 did not finish routing there, seed 2 reached 114.90 MHz, and the release run of d82725d, the same RTL with another IMAGE_ID, routed no seed in 150 minutes (runs/pnr-full, runs 15 and 16). Earlier best figures: 116.99 MHz (run 9), 114.08 (run 10), 114.03 (run 13). What limits seed 2 of run 15: the header server's kx register 4.24 ns from its line exponent tables (-370 ps), cut in b86979a, which was not placed; a z engine's alignment from its registered shift through the sticky bit (-6 ps), not changed. Seed 4's worst path runs through a store port's writer_busy, the local and reader grants and the OR of the four banks into a read grant (8.02 ns). Because IMAGE_ID follows the commit hash, every commit, records alone included, gives a new netlist and new seed figures, so the passing seed of run 15 does not carry to a later commit. The assembled core with the real engines reaches only 101.04 to 111.22 MHz out of context against 160 MHz (runs/ooc-fft, section 7). No bitstream is packed while a clock misses on the committed seed |
+| core_clk misses 120 MHz on the committed seed | seed 4 met every clock in run 15 (43c44ac, 124.70 MHz) and in run 17 (aa8ef6b, 122.06 MHz), but the committed seed 1 did not finish routing in run 15 and routed at 118.91 MHz in run 17: its two failing paths (-77 and -43 ps) ran from a port's transmit slice in the core to the port's credit sender and back, because synthesis shared the slice's consume with the sender's take. 8251658 gives the sender a kept ready register; its release run (18) was stopped before routing finished, so the fix has no routed figure. Seed 4's worst paths: run 15, a store port's writer_busy through the grants and the OR of the four banks into a read grant (8.02 ns); run 17, port 3's rx_credit_reset register 4.58 ns of routing from the receive sender it feeds (8.19 ns). The assembled core with the real engines reaches only 101.04 to 111.22 MHz out of context against 160 MHz (runs/ooc-fft, section 7). No bitstream is packed while a clock misses on the committed seed |
 | Fabric fill above the plan, no room for requirement 5 | 67,514 TRELLIS_COMB (80.7%) against 61% planned. A z engine takes about 3,190 comb cells against 2,400 and the node core 20,830 with engine stubs before the last two rounds against 7,000, while an xy engine takes 2,847 against 5,200 (runs/ooc-fft, runs/ooc-core). Requirement 5 (about 5,900 cells and 12 multipliers) would bring the fill to 88% with 8 multipliers and 12 EBR to spare (Design Review Record, T4) |
-| Some seeds route slowly at this fill | at 81% fill two of four seeds of run 15 routed within the 150-minute time-out (in 84 and 124 minutes), none of four in run 16 (26,949 to 51,739 arcs left) and none in runs 12 and 14, whose routers were stopped by hand after about an hour with 131,811 to 271,807 arcs left; one of four in run 13, two of four in runs 9 and 10. router2 did not converge on the netlist of run 12. Its heatmap puts the congestion in the middle of the core area, and by net the store unit's wide multiplexers take the largest share, 16,126 of 75,733 counts (runs/pnr-full, run 12, congestion-run12.png). The placer estimates of one netlist vary by up to 15 MHz between seeds |
+| Some seeds route slowly at this fill | with the 240-minute time-out, two of four seeds of run 17 routed (in 79 and 99 minutes) and two stopped at it with 58 and 2,402 arcs left, seed 2 spending 1,676 s on its last 1,000 iterations; in run 18, beside CI and run 17, the routers had 32,197 to 91,031 arcs left after 92 to 96 minutes when they were stopped by hand. At 81% fill two of four seeds of run 15 routed within the 150-minute time-out (in 84 and 124 minutes), none of four in run 16 (26,949 to 51,739 arcs left) and none in runs 12 and 14, whose routers were stopped by hand after about an hour with 131,811 to 271,807 arcs left; one of four in run 13, two of four in runs 9 and 10. router2 did not converge on the netlist of run 12. Its heatmap puts the congestion in the middle of the core area, and by net the store unit's wide multiplexers take the largest share, 16,126 of 75,733 counts (runs/pnr-full, run 12, congestion-run12.png). The placer estimates of one netlist vary by up to 15 MHz between seeds |
 | Node core units with outputs through logic | make check-unit-outputs (outside CI and the release) passes 12 of 14 units at ce6c8d2: rx_path drives 24 of 217 output bits through logic, its column and plane push and entry into the writer FIFOs, and core_stores 608 of 1,521 (the 36-bit bank words after core_ram's half select and the Eg exponent, which is read without a clock) (Design Review Record, T3) |
 | Register slice ready high in reset | stream_skid drives in_ready high while its reset is held, so a source on another reset could hand it a word that is lost; each slice shares its source's reset, as the file states, and tb_skid found the behaviour |
 | Units below 160 MHz out of context | the four ports with their stream ends reach 163.32 MHz on one seed and 143.60 and 145.18 MHz on others (runs/ooc-link), core_stores 155.38 MHz on one of three seeds (runs/ooc-stores), and the assembled core with the real engines 101.04 to 111.22 MHz (runs/ooc-fft, section 7) |

@@ -720,6 +720,86 @@ one met every clock. What limits the routed seeds is listed under run 15.
 Because IMAGE_ID follows the commit, even a commit of records alone gives a
 new netlist, so a seed's figure does not carry from one commit to the next.
 
+### Run 17, release run of aa8ef6b
+
+aa8ef6b is b86979a with three changes: the engines register the alignment's
+sticky mask (the -6 ps z engine path of run 15's seed 2, FFT Out-of-Context
+Timing, section 9), IMAGE_ID taken from the design sources' objects in git
+instead of the commit hash, so that commits of records keep the netlist,
+and the place and route time-out raised from 150 to 240 minutes, because
+five of the six seeds stopped at 150 minutes in runs 15 and 16 had under
+52,000 arcs left and were still falling by about 5,000 per 20,000 router
+iterations. `make release` ran on a clean checkout of aa8ef6b, beside CI
+and, for its last two hours, run 18.
+
+| Figure | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|--------|-------:|-------:|-------:|-------:|
+| Placer estimate, core_clk (MHz) | 84.18 | 79.85 | 84.62 | 89.80 |
+| core_clk (120 MHz) | 118.91, fails | not routed | not routed | 122.06 |
+| tx_clk_r, port_tx_clk[0] (150 MHz) | 181.88 | | | 182.4 |
+| tx_clk_l, port_tx_clk[2] (150 MHz) | 186.19 | | | 179.0 |
+| rx_clk0 to rx_clk3 (150 MHz) | 175.69 to 191.31 | | | 177.9 to 189.2 |
+| bus_clk (100 MHz) | 126.18 | | | 122.4 |
+| ctrl_clk (50 MHz) | 104.72 | | | 114.2 |
+| ref_clk (100 MHz) | 173.70 | | | 224.3 |
+| Hold, worst slack (ps) | 314 | | | 314 |
+| Routing | 79 minutes | 58 arcs left at the 240-minute time-out, the last 1,000 iterations taking 1,676 s | 2,402 arcs left at the time-out | 99 minutes |
+
+Seed 4 meets every clock and hold, the second full-chip seed to do so
+after run 15's seed 4. The committed seed 1 misses core_clk by 77 ps, so
+pnr and bitstream failed. Fill: 67,489 TRELLIS_COMB (80.7%), 53,915
+TRELLIS_FF, 1,180 TRELLIS_RAMW, 196 DP16KD, 136 MULT18X18D. Seed 1's two
+failing paths run from a port's transmit slice in the core to that port's
+credit sender and back into the slice within one cycle:
+
+```
+Info:   clk-to-q  0.40  0.40 Source core.transmit.port[0].output_slice.out_valid_TRELLIS_FF_Q.Q
+Info:    routing  1.77  2.16 Net tx_valid[0] (96,37) -> (116,23)
+Info:    routing  2.90  5.80 Net stream[0].ends.tx_send.frame_open_LUT4_Z_B[2] (116,23) -> (82,45)
+Info:      setup  0.29  8.41 Source core.transmit.port[0].output_slice.in_ready_TRELLIS_FF_Q.LSR
+Info: 1.40 ns logic, 7.01 ns routing
+ERROR: Max frequency for clock              '$glbnet$core_clk': 118.91 MHz (FAIL at 120.00 MHz)
+```
+
+The sender's ready to the slice was ready && !reset_seen, all registers,
+so the slice's consume (valid && ready) and the sender's take were one
+function of the same nets, and synthesis built them as one LUT, which the
+placer put at the port. 8251658 gives the sender a kept flip-flop loaded
+with the next value of ready && !reset_seen, held equal to it by an
+assertion (a planted copy that misses credit_reset failed tb_credit). In
+8251658's netlist the cone of the slice's in_ready holds one register of the
+sender and no LUT that the sender also uses.
+
+The release step setup-report passed seed 1 with no failing endpoint,
+because scripts/setup_paths.py left out the capture register's setup time
+(287 ps on an LSR input). 8251658 counts it; on seed 1's SDF the script then
+finds the same two endpoints as nextpnr (-77 and -43 ps), and a bad case
+with a setup time is refused by make check-setup-paths. The step failed
+for seeds 2 and 3, which left no SDF. crossings passed on seed 1 (43 of 43,
+smallest slack 2.150 ns, ref_clk to tx_clk_l). full (nine cases, 479.19 to
+488.67 us, bit-exact), coverage (94.0%), gate, gate-units, xcheck, the hold
+probe and 20 of 20 reset rounds passed: 9 of the 12 steps. The picture
+placement-run17.png shows seed 1.
+
+### Run 18, release run of 8251658, stopped
+
+`make release` ran on a clean checkout of 8251658 beside CI and the last
+hour of run 17. synth, full (nine cases, 479.19 to 488.67 us, bit-exact),
+coverage (94.0% of rtl/, 3,601 of 3,831 lines), gate, gate-units, xcheck,
+the hold probe and 20 of 20 reset rounds (next start at most 82.8 us after
+a reset) passed. The four routers were stopped by hand after 92 to
+96 minutes of routing, long before the 240-minute time-out, with the arcs
+left in the table below, so that the records could be committed; pnr,
+crossings, setup and bitstream have no result. At the same point of
+routing, run 17's seeds 1 and 4 were close to done, so these placements
+route more slowly, beside CI and run 17 as they were.
+
+| Figure | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|--------|-------:|-------:|-------:|-------:|
+| Placer estimate, core_clk (MHz) | 82.34 | 82.30 | 89.66 | 81.06 |
+| Arcs left when stopped | 91,031 | 80,155 | 46,240 | 32,197 |
+| Minutes of routing when stopped | 96 | 96 | 92 | 93 |
+
 ### Unit wiring of run 13, seed 3
 
 runs/pnr-full/unit_wires.py sums, over every sink of a placed design, the
@@ -762,8 +842,9 @@ copies, engine inputs, stream ends and store requests (run 9), the two
 tracker entries of run 9's seed 1 (run 10), and the register slices of the
 receive paths and transmit multiplexers with the carried sequencer compares
 (runs 11 to 13), the registered alignment input and count flags (run 14),
-and the store side's flush copies and kept staged words (runs 15 and 16,
-the same RTL).
+the store side's flush copies and kept staged words (runs 15 and 16,
+the same RTL), the registered sticky mask (run 17) and the sender's kept
+ready (run 18).
 
 | Run | Tree | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
 |-----|------|-------:|-------:|-------:|-------:|
@@ -777,3 +858,5 @@ the same RTL).
 | 14 | cc876b6 | stopped | stopped | stopped | stopped |
 | 15 | 43c44ac | not routed | 114.90 | not routed | 124.70 |
 | 16 | d82725d | not routed | not routed | not routed | not routed |
+| 17 | aa8ef6b | 118.91 | not routed | not routed | 122.06 |
+| 18 | 8251658 | stopped | stopped | stopped | stopped |
