@@ -12,8 +12,7 @@ import time
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import check_constraints as tables
-from hold_check import (CLOCK_CELLS, INSTANCE, ONE_CHECK, SCALE, SETUPHOLD, TIMESCALE, Clocks, SdfError,
-                        read_sdf, triple, unescape)
+from hold_check import CLOCK_CELLS, Clocks, SdfError, read_sdf
 
 # Reset inputs are bounded like data and counted apart, because the SDF
 # does not say whether a flip-flop's LSR is synchronous
@@ -79,34 +78,11 @@ def read_tables(path):
     return clock_of, pairs
 
 
-def read_setup(path, design):
-    """Largest setup time of every data pin, from the SDF's max column."""
+def setup_of_pins(design):
+    """Largest setup time of every data pin, over its clocks, from the max column."""
     setup = {}
-    instance = None
-    scale = None
-    with open(path, encoding="ascii") as handle:
-        for number, line in enumerate(handle, 1):
-            if "(TIMESCALE" in line:
-                match = TIMESCALE.match(line)
-                scale = float(match.group(1)) * SCALE[match.group(2)]
-                continue
-            if "(INSTANCE" in line:
-                match = INSTANCE.match(line)
-                instance = unescape(match.group(1) or "") if match else None
-                continue
-            if "(SETUP" not in line:
-                continue
-            match = SETUPHOLD.match(line) or ONE_CHECK.match(line)
-            if not match:
-                raise SdfError(f"{path}:{number}: setup check not understood: {line.strip()[:100]}")
-            groups = match.groups() if match.re is SETUPHOLD else match.groups()[1:]
-            if match.re is ONE_CHECK and match.group(1) != "SETUP":
-                continue
-            data = unescape(groups[1] or groups[2])
-            value = triple(groups[6], f"{path}:{number}")[2] * scale
-            pin = design.pin_id.get(f"{instance}/{data}")
-            if pin is not None:
-                setup[pin] = max(value, setup.get(pin, value))
+    for (data, _), value in design.setups.items():
+        setup[data] = max(value, setup.get(data, value))
     return setup
 
 
@@ -218,7 +194,7 @@ def main():
     try:
         clock_of, pairs = read_tables(args.doc)
         design = read_sdf(args.sdf)
-        setup = read_setup(args.sdf, design)
+        setup = setup_of_pins(design)
         clocks = Clocks(design)
         result, arrival = analyse(design, clocks, setup)
     except (SdfError, OSError, UnicodeDecodeError) as error:
