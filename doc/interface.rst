@@ -350,12 +350,14 @@ master samples every data nibble on the next rising edge with at least
 ~~~~~~~~~~~~~~~~
 
 Registers are 32 bits wide, one to each address from 0x00 to 0xFF. The
-registers are listed below. Reads of an unlisted address return 0 and writes to it, or to
-a read-only register, are ignored. Counters are 16 bits, saturate at 0xFFFF
-and are cleared only by a reset of the domain that counts them. Registers
-that come from the core and bus domains are copied to ctrl_clk continuously
-and are less than 0.5 us old. Their reset values hold once the copy has
-refreshed after a reset, within 0.5 us.
+registers are listed below. Reads of an unlisted address return 0 and writes
+to it, or to a read-only register, are ignored. Counters are 16 bits,
+saturate at 0xFFFF and are cleared by a reset of the domain that counts
+them. The CRC failure and PRBS error counts of the ports are also cleared by
+the events given at the end of this section. Registers that come from the
+core and bus domains are copied to ctrl_clk continuously and are less than
+0.5 us old. Their reset values hold once the copy has refreshed after a
+reset, within 0.5 us.
 
 =======  ===============  ======  ==========  ==================================================================
 Address  Name             Access  Reset       Meaning
@@ -375,9 +377,11 @@ Address  Name             Access  Reset       Meaning
 0x04     ABORTS           RO      0x00000000  [15:0] aborted timesteps
 0x05     START_REFUSED    RO      0x00000000  [15:0] start pulses refused by the node core
 0x06     TABLE_REFUSED    RO      0x00000000  [15:0] table writes refused between start and done,
-                                              [31:16] table writes refused at the crossing (core in reset)
+                                              [31:16] table writes refused at the crossing (crossing full
+                                              or core in reset)
 0x07     LOAD_DROPPED     RO      0x00000000  [15:0] load words dropped while busy or with no open plane,
-                                              [31:16] load words and requests dropped while the core is in reset
+                                              [31:16] load words and requests refused at the crossing
+                                              (crossing full or core in reset)
 0x08     BUS_ERRORS       RO      0x00000000  [15:0] bus words ignored (write with read, or during an unload),
                                               [31:16] QSPI frames with an unknown command
 0x09     CRC_FAIL_01      RO      0x00000000  [15:0] crc_fail_count of port 0, [31:16] of port 1
@@ -389,14 +393,14 @@ Address  Name             Access  Reset       Meaning
 0x0F     LATENCY          RO      0x00000000  core_clk cycles from the last accepted start to its done
 0x10     TABLE_ADDRESS    RW      0x00000000  [14:0] table address of the next TABLE_DATA word
 0x11     TABLE_DATA       WO      0x00000000  [18:0] table entry, or exponent in [7:0], written at TABLE_ADDRESS
-0x12     TABLE_WRITES     RO      0x00000000  [15:0] table words passed to the node core
+0x12     TABLE_WRITES     RO      0x00000000  [15:0] table words taken into the crossing to the node core
 0x13     EXPONENT_ERRORS  RO      0x00000000  [15:0] timesteps with an exponent out of range
 0x18     FLASH_ADDRESS    RW      0x00000000  [23:0] flash byte address of the next command, [1:0] ignored
 0x19     FLASH_COMMAND    WO      0x00000000  [2:0] 1 read, 2 program page, 3 erase 64 KiB sector, 4 close
 0x1A     FLASH_DATA       RW      0x00000000  next program word when written, next flash word when read
 0x1B     FLASH_POSITION   RO      0x00000000  [23:0] flash address the bridge will read or program next
-0x1C     FLASH_ERRORS     RO      0x00000000  [15:0] program and erase commands refused for the golden slot,
-                                              [31:16] flash words and commands dropped
+0x1C     FLASH_ERRORS     RO      0x00000000  [15:0] program and erase commands refused outside the primary
+                                              slot, [31:16] flash words and commands dropped
 0x1D     IMAGE_ID         RO      build       [31:0] build identifier from the design sources of the commit,
                                               0 for a tree with uncommitted changes (section 7.3)
 0x1E     IMAGE_SLOT       RO      slot        [0] 1 in the golden image, 0 in the primary (section 7.3)
@@ -443,9 +447,21 @@ error three times, saturate at 0xFFFF, and are cleared by a write of [3] and
 by the port's receive reset. Torus Link Port and I/O, sections 4.4, 4.5 and
 11, gives the phase step, the PRBS test and the procedures that use them.
 
+Every write of PRBS_CONTROL sets the mode bits of all four ports. A clear
+must therefore repeat the mode of its port with [3] set, for example 0x0E
+for a port that checks PRBS31, and write back the other three bytes as
+they read. A clear written as [3] alone also clears check, which releases
+the lanes and ends the test. A soft reset of the control registers clears
+PRBS_CONTROL, which ends a running test, and it may clear the counts as
+well. The counts must be read before such a reset.
+
 The monitor_status and crc_fail_count of each port are read directly in
-ctrl_clk, and their meaning is set in the Torus Link Protocol. Flash words
-and data are big-endian, so bits [31:24] are the byte at the lowest address.
+ctrl_clk, and their meaning is set in the Torus Link Protocol. A port's CRC
+failure count is cleared by its receive reset, its transmit reset, a loss
+of lock of its side PLL and a core reset, because each of these flushes the
+port's receive link. A reset of the control registers does not clear it.
+Flash words and data are big-endian, so bits [31:24] are the byte at the
+lowest address.
 
 6. Influence-Table Load
 -----------------------
@@ -463,10 +479,13 @@ node's columns, entry ((kx - 4n) * N + ky) * N + kz, and addresses
 A word passes a four-entry crossing and reaches the node core within 0.1 us
 of its last nibble. The node core refuses and counts every word that reaches it
 between an accepted start and done or abort (TABLE_REFUSED [15:0]). A word
-written while the core domain is in reset is refused at the crossing
-(TABLE_REFUSED [31:16]). A word passed to the node core is counted in
-TABLE_WRITES, also when the core then refuses it, so the words taken are
-TABLE_WRITES less TABLE_REFUSED [15:0]. A complete table of 16,640 words
+that finds the crossing full, or the core domain in reset, is refused at the
+crossing (TABLE_REFUSED [31:16]). A word that enters the crossing is counted
+in TABLE_WRITES, also when the node core then refuses it, so the words taken
+are TABLE_WRITES less TABLE_REFUSED [15:0]. This holds only while no core
+reset has occurred since the last reset of the control registers, because a
+core reset clears TABLE_REFUSED [15:0] and flushes any word still in the
+crossing after TABLE_WRITES has counted it. A complete table of 16,640 words
 takes 27 ms at 5 MHz. The controller should load it while STATUS.busy is low
 and no start is due, and check TABLE_REFUSED afterwards.
 
@@ -494,8 +513,8 @@ and the flow takes its addresses from FLASH_MBIT, PRIMARY_ADDR and
 GOLDEN_ADDR in flow/settings.mk. An uncompressed LFE5U-85F image without EBR
 contents is 1,927,725 bytes, and each of the 208 EBR initialized adds 2,318
 bytes, so no image exceeds 2.41 MB and either slot holds three. The
-compressed primary image of the full-size design with its 196 EBR is
-1,735,452 bytes (runs/flash).
+compressed primary image of the full-size design with its 196 EBR runs to
+1,735,419 bytes from its preamble to DONE (runs/flash).
 
 7.2 Boot and fallback
 ~~~~~~~~~~~~~~~~~~~~~
@@ -625,8 +644,21 @@ a FLASH_DATA word that finds no open page or a full buffer, and a FLASH_DATA
 read that finds no word ready are dropped and counted in
 FLASH_ERRORS [31:16]. A dropped read returns the previous word.
 
+The bridge has no time-out. After a program or erase it polls the flash's
+status register and keeps STATUS [8] set until WIP reads 0, however long
+that takes. The expected and maximum program and erase times, and with them
+the limit on a poll, come from the data sheet of the flash fitted to the
+board. Close stops a poll and frees the bridge, but the program or erase
+goes on inside the flash, so the controller must then wait out the flash's
+maximum time before it issues the next command.
+
 7.5 Update procedure
 ~~~~~~~~~~~~~~~~~~~~
+
+The bridge cannot write the golden slot or the jump page, so it cannot fill
+a blank flash. A new board is programmed once with the whole flash image
+(build/bitstream/gorget_top-flash.bin, 16 MiB) by a programmer outside the
+design. From then on, the update below replaces only the primary image.
 
 The board controller replaces the primary image with the bytes of a new
 flash image (build/bitstream/gorget_top-flash.bin) from 0x000000 to the end
@@ -651,7 +683,9 @@ The update runs in the order below, and every step ends by reading STATUS
 A node that runs the primary image loads the golden image on the first
 PROGRAMN pulse, because the primary's BOOTADDR names it. The controller
 therefore pulses PROGRAMN, waits for DONE, reads IMAGE_SLOT, and pulses
-PROGRAMN a second time while IMAGE_SLOT reads 1. A node that already runs
+PROGRAMN a second time while IMAGE_SLOT reads 1. The board controller takes
+the least PROGRAMN pulse width and the longest wait for DONE from the
+device data sheet, and they are not given here. A node that already runs
 the golden image loads the new primary on the first pulse. A power cycle
 also loads the primary. The update has succeeded when IMAGE_SLOT reads 0 and
 IMAGE_ID holds the identifier of the new build. If IMAGE_SLOT still reads 1
@@ -659,10 +693,12 @@ after a pulse from the golden image, the new primary failed to configure
 and the device fell back through the jump table, so the controller repeats
 the update from step 2.
 
-A reconfiguration clears every register and the influence table, so the
-controller must write NODE_ID and load the table again before the next start
-pulse. A node that reconfigures leaves the torus, and its neighbors flag the
-running timestep and retrain as for a lost link.
+A reconfiguration clears every register and the influence table, and the new
+image starts both phase steppers at the count 0. The controller must
+therefore write TX_PHASE_RIGHT, TX_PHASE_LEFT and NODE_ID and load the table
+again before the next start pulse, as Torus Link Port and I/O, section 11.2,
+describes. A node that reconfigures leaves the torus, and its neighbors flag
+the running timestep and retrain as for a lost link.
 
 7.6 Image check
 ~~~~~~~~~~~~~~~
@@ -694,17 +730,19 @@ bitstream files           each image equal to the .bit file it was placed from
 ========================  ======================================================================
 
 Before packing, make bitstream runs the slot marker check of section 7.3 on
-the golden configuration. After packing it unpacks both bitstreams with
-ecpunpack and fails unless they differ only in BOOTADDR and in the marker's
-INIT. make check-flash builds a counter design that carries the same
-marker, packs it into both slots and runs the check on the good image,
-which must pass, and on each case in tests/cases/flash, which must fail
-with its stated message. It also compares the jump table with the one that
-ecpmulti --golden writes for the same images, and refuses six bad marker
-patches (a second LUT changed in the configuration and in the packed image,
-the marker left clear, the marker set in the primary, the marker word
-missing, and a routed design without the marker). The check cannot show that the device follows the jump table, nor
-that the images configure and run.
+the golden configuration. When the golden image comes from this tree's own
+configuration, it then unpacks both bitstreams with ecpunpack and fails
+unless they differ only in BOOTADDR and in the marker's INIT. When GOLDEN
+names a kept configuration, the packed images are not compared.
+make check-flash builds a counter design that carries the same marker, packs
+it into both slots and runs the check on the good image, which must pass,
+and on each case in tests/cases/flash, which must fail with its stated
+message. It also compares the jump table with the one that ecpmulti --golden
+writes for the same images, and refuses six bad marker patches (a second LUT
+changed in the configuration and in the packed image, the marker left clear,
+the marker set in the primary, the marker word missing, and a routed design
+without the marker). The check cannot show that the device follows the jump
+table, nor that the images configure and run.
 
 8. Collisions and Resets
 ------------------------
@@ -720,8 +758,9 @@ Case                                            Outcome
 ==============================================  =====================================================================
 load during busy                                every load word that reaches the node core while busy is dropped and
                                                 counted in LOAD_DROPPED [15:0], and the plane in progress is closed
-load word and start in the same core cycle      the word waits one cycle, and is then dropped if the start was accepted
-                                                and written if it was refused
+load word and start in the same core cycle      the word waits one cycle and is then dropped and counted in
+                                                LOAD_DROPPED [15:0], unless it is a first word and the start was
+                                                refused, in which case it opens its plane
 unload during busy                              the request waits until done or abort and is then served, so it
                                                 returns the new potential (or, after an abort, whatever the banks hold)
 table write during busy                         refused by the node core and counted in TABLE_REFUSED [15:0]
@@ -766,12 +805,15 @@ bus       The pins go quiet (pb_valid, pb_done and pb_abort low,      A load wor
           pb_data released) and the inputs are ignored. A running     by the processor three cycles earlier, is taken.
           unload is cut, the bus crossings are flushed and the bus
           counters cleared.
-ctrl      The registers except NODE_ID take their reset values, so    A frame is decoded when CS_n at the synchronizer output is
-          every soft reset request falls. A frame in progress is      still high in the last cycle of the reset, so a CS_n that
-          ignored up to the next CS_n high. The flash bridge raises   falls there in the first cycle is decoded. A frame whose CS_n
-          flash_cs_n, and a program or erase already started runs     is already low there in the last cycle, whether it fell
-          on inside the flash.                                        before the reset or while the reset was held, is ignored
-                                                                      until CS_n rises, and the next frame is decoded.
+ctrl      The control-domain registers take their reset values,       A frame is decoded when CS_n at the synchronizer output is
+          except NODE_ID, TX_PHASE_RIGHT and TX_PHASE_LEFT, so every  still high in the last cycle of the reset, so a CS_n that
+          soft reset request falls. Registers copied from the core,   falls there in the first cycle is decoded. A frame whose CS_n
+          bus and port domains read 0 until their copy refreshes,     is already low there in the last cycle, whether it fell
+          then show those domains' values again. CRC_FAIL_01 and      before the reset or while the reset was held, is ignored
+          CRC_FAIL_23 are not reset. A frame in progress is ignored   until CS_n rises, and the next frame is decoded.
+          up to the next CS_n high. The flash bridge raises
+          flash_cs_n, and a program or erase already started runs
+          on inside the flash.
 ========  ==========================================================  ===============================================================
 
 After a bus or core reset the processor sees no more responses to a cut

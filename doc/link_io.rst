@@ -13,8 +13,12 @@ the Torus Link Protocol document: training, framing with CRC-32, go-back-N
 retry, credits, epoch and abort frames, and the link monitors.
 
 The port spans the six clock domains listed below. Every crossing between
-them is a Gray-coded count, a request and acknowledge bundle or a two-clock
-EBR, and every crossing is reset from both sides (section 5).
+them is a Gray-coded count, a request and acknowledge bundle, a two-clock
+EBR or a flag on two flip-flops. Every crossing between the transmit,
+receive and core domains is reset from both sides (section 5). The CRC
+failure count and the clock monitor's count reach ctrl_clk as Gray-coded
+counts without a reset, and the clock monitor's flag reaches tx_clk on two
+flip-flops without a reset.
 
 ==================  =========  =================================================================
 Domain              Clock      Logic
@@ -127,10 +131,16 @@ Step                           Implementation
 Eye sweep                      taps 0 to 127, 8 cycles settle, up to two checks of 24 cycles
 Pass criterion                 every raw nibble equals the one three cycles earlier
 Centering                      middle of the longest passing run, at least 16 taps
-Bit slip                       fabric shifter over the last 8 bits, offsets 0 to 3, 8 cycles each
+Bit slip                       fabric shifter over the last 8 bits, offsets 0 to 3, 11 cycles each,
+                               of which the last 8 are searched
 Deskew                         a lane leading by one cycle is delayed by one register stage
 Check                          16 consecutive training words, each checked over two cycles after assembly
 =============================  ==========================================
+
+The tap and the eye width that a sweep finds cannot be read from the
+registers. The port shows only whether the receiver is aligned
+(``monitor_status`` [7]) and whether all three lanes are locked
+(``prbs_status`` [48]).
 
 4. Clocking
 -----------
@@ -224,14 +234,14 @@ CLKOP   2      1       0       1.25 ns later (ECLK, 300 MHz)
 CLKOS   4      2       2       0 (SCLK, 150 MHz)
 ======  =====  ======  ======  ==============================
 
-``make check-clocks`` measures a tx_eclk rising edge 1.250 ns after a
-tx_clk rising edge on both sides, through the PLL model, and fails with the
-former equal phases. The model stops on a CPHASE above 127 or an FPHASE
-above 7, the widths of the bitstream fields. The static phase rests on the
-assumed insertion delays of the table. The port testbench runs with SCLK and
-ECLK edges aligned. The reduced machine takes its clocks from the PLL model,
-so its ODDRX2F run at the set phase with no insertion delay, where ECLK
-falls 0.42 ns before SCLK and the model flags nothing closer than 0.2 ns.
+``make check-clocks`` measures a tx_eclk rising edge 1.250 ns after a tx_clk
+rising edge on both sides, through the PLL model. The model stops on a
+CPHASE above 127 or an FPHASE above 7, the widths of the bitstream fields.
+The static phase rests on the assumed insertion delays of the table. The
+port testbench runs with SCLK and ECLK edges aligned. The reduced machine
+takes its clocks from the PLL model, so its ODDRX2F run at the set phase
+with no insertion delay, where ECLK falls 0.42 ns before SCLK and the model
+flags nothing closer than 0.2 ns.
 
 The budget above is kept as the starting point. A board finds the real
 window by stepping the phase (section 4.4) with the PRBS test (section 4.5)
@@ -303,9 +313,11 @@ measures tx_clk_r in the PLL model. Counts of 5 and 20 move it by 1.042 ns
 and 4.167 ns, with ECLK 0.208 ns and 0.417 ns after it, while the left side
 stays at 1.25 ns. A soft reset of the control registers and a relock of
 every PLL each leave 20 steps in the model, and the transmit reset releases
-only with the steps in place. Each check fails on its bad input, which
-reverses the step direction, puts the stepper under the control reset or
-hides the loss of lock from the stepper.
+only with the steps in place. It also writes PRBS_CONTROL and reads each
+port's PRBS error registers. Each check fails on its bad input, which
+reverses the step direction, puts the stepper under the control reset,
+hides the loss of lock from the stepper, or swaps the PRBS counts of the
+ports.
 
 4.5 PRBS test
 ~~~~~~~~~~~~~
@@ -655,7 +667,11 @@ section 5.3.
 3. For each count c from 0 to 15, write c to the side's TX_PHASE register,
    wait until it reads settled ([10] set and [9:5] equal to c), clear the
    counts of both neighbors, wait 1 ms (600,000 bits a lane) and read the
-   six lane counts. The count c passes when all six are 0.
+   six lane counts. The count c passes when all six are 0. A neighbor's
+   counts are cleared by writing 0x0E (check, PRBS31 and clear) into the
+   byte of PRBS_CONTROL for the port that faces the node, with the other
+   three bytes written back as they read. Every write sets the mode of all
+   four ports, and a clear without check would end the test.
 4. The passing counts form a run modulo 16. Take the middle of the longest
    run as the setting. The side fails if the run is shorter than four
    counts (833 ps).
@@ -687,6 +703,13 @@ power-up, after the board reset pin and after a new image is loaded.
    CRC_FAIL_23 twice, 1 s apart. The links are ready when no count has
    moved.
 4. Write NODE_ID, load the influence table and start the timesteps.
+
+A link that stays down, or whose CRC failure count keeps moving, can be
+restarted alone between timesteps. Its receive and transmit sides are reset
+through CONTROL [11:8] and [7:4] (External Interface Datasheet, section
+5.3), with the effects of section 5. Each bit is held while set, so it is
+set and then cleared, and the other links of the node stay up. A receive or
+transmit reset of a port also clears its CRC failure count.
 
 The settings survive a soft reset of the control registers and any loss of
 lock of a PLL, so the controller writes them again only after the board

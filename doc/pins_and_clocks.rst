@@ -9,8 +9,10 @@ particle-bus, control and bus-capture clocks, and one PLL on each side of the
 device makes the 300 MHz edge clock and the 150 MHz fabric clock of the two
 torus ports on that side. Each receive direction makes its own 300 MHz edge
 clock and 150 MHz fabric clock from its forwarded clock pin. Every clock
-domain has its own reset, asserted without a clock and released on three
-edges of its own clock, and each port has its own transmit reset.
+domain has its own reset, which is asserted without a clock and released
+through a synchronizer in its own domain. The core, bus, control and
+transmit resets add a 16-cycle hold before they release (section 3), and
+each port has its own transmit reset.
 
 The torus links take the left and right banks at 2.5 V. The particle bus,
 QSPI, reset, start and reference clock take the two top banks at 1.8 V. The
@@ -138,11 +140,14 @@ which no budget of the design accounts for.
 3. Resets
 ---------
 
-Every domain reset is asserted asynchronously and released through a
-three-stage synchronizer in its own domain, then held for 16 more cycles. A
-soft request from the registers is a ctrl_clk level. It is synchronized by two
-flip-flops and asserts the reset on the next edges, and the reset is released
-16 cycles after the request falls. The reset of each domain is listed below.
+The core, bus, control and transmit resets come from reset_gen. Each is
+asserted asynchronously and released through a three-stage synchronizer in
+its own domain, then held for 16 more cycles. A soft request from the
+registers is a ctrl_clk level. It is synchronized by two flip-flops and
+asserts the reset on the next edges. The reset is released on the 19th edge
+after the request falls, which is two synchronizer edges, 16 edges of the
+hold count and the edge that releases it. The reset of each domain is
+listed below.
 
 ===============  =========  =============================================  ==========================================
 Reset            Clock      Asserted by                                    Notes
@@ -154,12 +159,17 @@ ctrl_rst         ctrl_clk   reset_n low, core PLL unlocked, soft_rst_ctrl  the r
 ctrl_power_rst   ctrl_clk   reset_n low, core PLL unlocked                 resets rx_rst_req and NODE_ID only, so the
                                                                            links stay up and the node keeps its
                                                                            number through a soft reset of ctrl_clk
+ctrl_pin_rst     ctrl_clk   reset_n low                                    phase register port of each transmit PLL
+                                                                           and its status copy, so phase writes
+                                                                           survive a soft reset of ctrl_clk
+                                                                           (tx_pll, three-stage synchronizer only)
 tx_rst[p]        tx_clk_r   reset_n low, right PLL unlocked or its phase   ports 0 and 1, one reset each
                             steps not yet applied, soft_rst_port_tx[p]
 tx_rst[p]        tx_clk_l   reset_n low, left PLL unlocked or its phase    ports 2 and 3, one reset each
                             steps not yet applied, soft_rst_port_tx[p]
 ref_rst          ref_clk    reset_n low                                    phase stepper of each transmit PLL,
                                                                            which also holds the PLL in reset
+                                                                           (tx_pll, three-stage synchronizer only)
 rx_rst_req[p]    ctrl_clk   ctrl_power_rst, soft_rst_port_rx[p]            registered level, the request of rx_rst[p]
 rx_rst[p]        rx_clk<p>  rx_rst_req[p]                                  asserted at once and released on the
                                                                            third rx_clk<p> edge after the request
@@ -196,24 +206,33 @@ of each port's receive reset synchronizer, which needs no bound.
 ==================================  ==================================  ======================================  ==========================================  ==========
 From                                To                                  Signals                                 Synchronizer                                Bound (ns)
 ==================================  ==================================  ======================================  ==========================================  ==========
-ctrl_clk                            core_clk                            soft_rst_core, registers, table writes  two flip-flops, handshake (host_if)         8.333
+ctrl_clk                            core_clk                            soft_rst_core, node number, table       two flip-flops (reset_gen), Gray-pointer    8.333
+                                                                        writes, reset handshake                 FIFO, snapshot FIFO, handshake (host_if)
 core_clk                            ctrl_clk                            status, epoch, counters                 handshake (host_if)                         8.333
-ctrl_clk                            bus_clk                             soft_rst_bus, bus settings              two flip-flops (reset_gen, host_if)         10.000
-bus_clk                             ctrl_clk                            bus status                              two flip-flops (host_if)                    10.000
+ctrl_clk                            bus_clk                             soft_rst_bus, snapshot read pointer,    two flip-flops (reset_gen), snapshot        10.000
+                                                                        reset handshake                         FIFO (host_if)
+bus_clk                             ctrl_clk                            bus status                              snapshot FIFO (host_if)                     10.000
 bus_clk                             core_clk                            charge words, unload requests           Gray-pointer FIFO (host_if)                 8.333
-core_clk                            bus_clk                             potential words                         Gray-pointer FIFO (host_if)                 8.333
+core_clk                            bus_clk                             potential words, done and abort flags   Gray-pointer FIFO, two flip-flops           8.333
+                                                                                                                (host_if)
 bus_capture_clk                     bus_clk                             inbound bus words                       none, same PLL at a fixed phase             9.375
-ctrl_clk                            tx_clk_r, tx_clk_l                  soft_rst_port_tx                        two flip-flops (reset_gen)                  6.667
-core_clk                            tx_clk_r, tx_clk_l                  transmit frames, freed slots            Gray-pointer FIFO, Gray count (torus_port)  6.667
-tx_clk_r, tx_clk_l                  core_clk                            read pointer, O count, reset handshake  Gray pointer, Gray count (torus_port)       6.667
+ctrl_clk                            tx_clk_r, tx_clk_l                  soft_rst_port_tx, receive clock bad     two flip-flops (reset_gen), two             6.667
+                                                                                                                flip-flops and a third register
+                                                                                                                (torus_port)
+core_clk                            tx_clk_r, tx_clk_l                  transmit frames, freed slots, epoch     Gray-pointer FIFO, Gray count, request      6.667
+                                                                        and abort, reset handshake              and acknowledge (torus_port)
+tx_clk_r, tx_clk_l                  core_clk                            released count, link status, reset      Gray count, request and acknowledge         6.667
+                                                                        handshake                               (torus_port)
 rx_clk0, rx_clk1, rx_clk2, rx_clk3  core_clk                            receive frames, link status             Gray-pointer FIFO, handshake (torus_port)   6.667
 core_clk                            rx_clk0, rx_clk1, rx_clk2, rx_clk3  read pointer, reset handshake           Gray pointer, handshake (torus_port)        6.667
 rx_clk0, rx_clk1                    tx_clk_r                            receive state bundle                    request and acknowledge (torus_port)        6.667
 rx_clk2, rx_clk3                    tx_clk_l                            receive state bundle                    request and acknowledge (torus_port)        6.667
-tx_clk_r                            rx_clk0, rx_clk1                    bundle acknowledge                      two flip-flops (torus_port)                 6.667
-tx_clk_l                            rx_clk2, rx_clk3                    bundle acknowledge                      two flip-flops (torus_port)                 6.667
+tx_clk_r                            rx_clk0, rx_clk1                    training level, realign count, bundle   request and acknowledge (torus_port)        6.667
+                                                                        acknowledge, reset handshake
+tx_clk_l                            rx_clk2, rx_clk3                    training level, realign count, bundle   request and acknowledge (torus_port)        6.667
+                                                                        acknowledge, reset handshake
 rx_clk0, rx_clk1, rx_clk2, rx_clk3  ctrl_clk                            clock monitor count, failed checks      Gray counter, two flip-flops (torus_port)   6.667
-tx_clk_r, tx_clk_l                  ctrl_clk                            transmit status, counters               two flip-flops, Gray count (torus_port)     6.667
+tx_clk_r, tx_clk_l                  ctrl_clk                            link state                              request and acknowledge (torus_port)        6.667
 ctrl_clk                            rx_clk0, rx_clk1, rx_clk2, rx_clk3  rx_rst_req                              reset synchronizer (torus_port)             6.667
 ctrl_clk                            ref_clk                             transmit phase writes                   request and acknowledge (tx_pll)            10.000
 ref_clk                             ctrl_clk                            stepper status, bundle acknowledge      request and acknowledge (tx_pll)            10.000
@@ -323,7 +342,10 @@ Bank  Edge    VCCIO  Use
 Every top-level port is listed below with its ball, bank and I/O standard.
 LVDS ports name the true pin of the pair, and the complement pin is taken
 with it. The pins of bank 8 are the dedicated master SPI pins, which stay
-usable after configuration, and the flash clock leaves through USRMCLK.
+usable after configuration, and the flash clock leaves through USRMCLK. The
+16 receive pairs use the 100 ohm on-chip termination (DIFFRESISTOR=100).
+reset_n and qspi_cs_n are pulled up and start_in is pulled down
+(PULLMODE), and no other port sets a pull mode.
 
 ================  ====  ====  ========  ===============================================
 Port              Site  Bank  Standard  Use
@@ -468,35 +490,43 @@ left    7       receive 2, 3    G3 (PCLKT7_1), F2 (PCLKT7_0)      receive 2 and 
 ~~~~~~~~~~~~~~~~
 
 The pre-place script flow/floorplan.py, passed to nextpnr through PLACER in
-flow/settings.mk, holds the logic of each port's receive and transmit clock
-domains in a rectangle beside its own pins. A rectangle starts at the pins,
-reaches 20 columns into the fabric and extends 6 rows beyond the first and
-last lane pin of its group. The receive clock pins are left out of the row
-span, because they drive only the edge clock. The rectangles are listed
-below in nextpnr's grid coordinates, as the script printed them on the
-netlist of e75f720 (runs/floorplan). They depend only on the pin sites,
-which have not changed since.
+flow/settings.mk together with the static placer (--placer static), holds
+the logic of each port's receive and transmit clock domains in a rectangle
+beside its own pins. A rectangle starts at the pins, reaches 20 columns into
+the fabric and extends 6 rows beyond the first and last lane pin of its
+group. The receive clock pins are left out of the row span, because they
+drive only the edge clock. The rectangles are listed below in nextpnr's grid
+coordinates, as the script printed them on the netlist of e75f720
+(runs/floorplan). They depend only on the pin sites, which have not changed
+since.
 
 ==========  ========  ========  ========================================================
 Region      Columns   Rows      Holds
 ==========  ========  ========  ========================================================
 port0_rx    106..125  8..26     port 0 receiver and receive_link, flops on rx_clk0
-port0_tx    106..125  41..62    port 0 transmitter and transmit_link, flops on tx_clk_r
+port0_tx    106..125  41..62    port 0 transmitter, transmit_link, clock_bad synchronizer
+                                and transmit reset, flops on tx_clk_r
 port1_rx    106..125  29..47    port 1 receiver and receive_link, flops on rx_clk1
-port1_tx    106..125  77..94    port 1 transmitter and transmit_link, flops on tx_clk_r
+port1_tx    106..125  77..94    port 1 transmitter, transmit_link, clock_bad synchronizer
+                                and transmit reset, flops on tx_clk_r
 port2_rx    1..20     29..47    port 2 receiver and receive_link, flops on rx_clk2
-port2_tx    1..20     41..62    port 2 transmitter and transmit_link, flops on tx_clk_l
+port2_tx    1..20     41..62    port 2 transmitter, transmit_link, clock_bad synchronizer
+                                and transmit reset, flops on tx_clk_l
 port3_rx    1..20     8..26     port 3 receiver and receive_link, flops on rx_clk3
-port3_tx    1..20     77..94    port 3 transmitter and transmit_link, flops on tx_clk_l
+port3_tx    1..20     77..94    port 3 transmitter, transmit_link, clock_bad synchronizer
+                                and transmit reset, flops on tx_clk_l
 ==========  ========  ========  ========================================================
 
 A region takes the flops of its block on its own clock and the block's
-combinational cells. The receive and replay buffers, every crossing, and the
-port's core_clk and ctrl_clk logic stay free, so that an EBR and its read
-register can sit between the port and the core. The script stops nextpnr
-when it finds fewer than eight pin groups, pins of one group on both edges,
-or a region without flops. The engines, stores, router and register block
-have no placement constraints.
+combinational cells. A transmit region also takes the clock_bad synchronizer
+with its third register, which feeds the training decision of transmit_link,
+and the port's transmit reset generator (port_reset[p].tx_reset), which
+resets the gearing cells at the pins. The receive and replay buffers, every
+other crossing of the port, and the port's core_clk and ctrl_clk logic stay
+free, so that an EBR and its read register can sit between the port and the
+core. The script stops nextpnr when it finds fewer than eight pin groups,
+pins of one group on both edges, or a region without flops. The engines,
+stores, router and register block have no placement constraints.
 
 6.3 Placement
 ~~~~~~~~~~~~~
