@@ -9,8 +9,9 @@ particle-bus, control and bus-capture clocks, and one PLL on each side of the
 device makes the 300 MHz edge clock and the 150 MHz fabric clock of the two
 torus ports on that side. Each receive direction makes its own 300 MHz edge
 clock and 150 MHz fabric clock from its forwarded clock pin. Every clock
-domain has its own reset, which is asserted without a clock and released
-through a synchronizer in its own domain. The core, bus, control and
+domain except the bus capture clock has its own reset, which is asserted
+without a clock and released through a synchronizer in its own domain. The
+bus capture registers need none, because they only sample the bus pins. The core, bus, control and
 transmit resets add a 16-cycle hold before they release (section 3), and
 each port has its own transmit reset.
 
@@ -208,7 +209,7 @@ From                                To                                  Signals 
 ==================================  ==================================  ======================================  ==========================================  ==========
 ctrl_clk                            core_clk                            soft_rst_core, node number, table       two flip-flops (reset_gen), Gray-pointer    8.333
                                                                         writes, reset handshake                 FIFO, snapshot FIFO, handshake (host_if)
-core_clk                            ctrl_clk                            status, epoch, counters                 handshake (host_if)                         8.333
+core_clk                            ctrl_clk                            status, epoch, counters                 snapshot FIFO (host_if)                     8.333
 ctrl_clk                            bus_clk                             soft_rst_bus, snapshot read pointer,    two flip-flops (reset_gen), snapshot        10.000
                                                                         reset handshake                         FIFO (host_if)
 bus_clk                             ctrl_clk                            bus status                              snapshot FIFO (host_if)                     10.000
