@@ -800,6 +800,72 @@ route more slowly, beside CI and run 17 as they were.
 | Arcs left when stopped | 91,031 | 80,155 | 46,240 | 32,197 |
 | Minutes of routing when stopped | 96 | 96 | 92 | 93 |
 
+### Wire use and logic cells of run 17, seed 1
+
+In the release runs that went to their time-out (runs 13, 15 and 16 at
+150 minutes, run 17 at 240), 5 of 16 seeds routed, and the placements of
+one netlist differ from those of the next by more than its RTL does: run 17's seeds 1 and 4 routed in 79 and 99 minutes, while
+8251658, which adds one kept register to each credit sender, left 32,197 to
+91,031 arcs after 92 to 96 minutes on all four seeds (run 18). Two reports
+of the routed seed 1 of run 17 show where the fabric goes.
+
+runs/pnr-full/wire_use.py counts the inter-tile routing wires (H00, H01,
+H02, H06 and their vertical twins) that each net holds, in the tile that
+names the wire, and leaves out clock, global and pin wires. It counted
+479,085 wires in 11,689 tiles, at most 63 in a tile. The picture
+wires-run17.png shows them, black for none and dark red to yellow for the
+most. The busiest tenth of the tiles lies in the middle of the core area, as
+in the router2 heatmap of run 12, and the units with the most wires there are
+listed below. A unit is the first two levels of the net name, and core alone
+stands for the nets between the node core's units.
+
+| Unit | Wires | Share | In the busiest tenth | Share |
+|------|------:|------:|------:|------:|
+| core.stores | 65,187 | 13.6% | 16,925 | 23.5% |
+| core | 35,518 | 7.4% | 8,298 | 11.5% |
+| core.z[1] | 25,990 | 5.4% | 5,705 | 7.9% |
+| core.xy[0] | 22,634 | 4.7% | 5,599 | 7.8% |
+| core.z[2] | 26,249 | 5.5% | 4,335 | 6.0% |
+| core.scheduler | 11,980 | 2.5% | 4,046 | 5.6% |
+| core.z[0] | 28,276 | 5.9% | 3,468 | 4.8% |
+| constants (GND and VCC) | 11,505 | 2.4% | 1,569 | 2.2% |
+
+The busiest buses are the column writer heads (core.column_head, 2,405
+wires in the busiest tenth), the constant 0 net (1,245), the column store
+port's registered writer picks (1,218), the injectors' column read
+addresses (931) and the stream scheduler's offer picks (841).
+
+runs/pnr-full/comb_cells.py counts the TRELLIS_COMB cells by unit and mode.
+Carry chains take 19,250 of the 67,489 cells (28.5%), and 4,268 of those
+are the feed cells that nextpnr adds where a chain starts from a carry
+input that is not another chain's, or ends in logic. The four ports hold
+14,085 cells.
+
+| Unit | Cells | LOGIC | CCU2 | DPRAM | RAMW_BLOCK |
+|------|------:|------:|-----:|------:|-----------:|
+| port[0] to port[3] | 14,085 | 10,845 | 2,304 | 624 | 312 |
+| core.z[0] to z[3] | 11,913 | 6,057 | 5,208 | 432 | 216 |
+| core.xy[0] to xy[3] | 10,977 | 6,001 | 4,376 | 400 | 200 |
+| core.stores | 9,966 | 6,970 | 518 | 1,652 | 826 |
+| nextpnr carry feed cells | 4,268 | 0 | 4,268 | 0 | 0 |
+| core.inject[0] to inject[4] | 3,149 | 2,439 | 410 | 200 | 100 |
+| stream[0] to stream[3] ends | 2,708 | 1,148 | 360 | 800 | 400 |
+| core.scheduler | 2,282 | 2,042 | 240 | 0 | 0 |
+| total | 67,489 | 41,159 | 19,250 | 4,720 | 2,360 |
+
+Two synthesis probes ran on the sources of 9121c8d, with the release
+script's read_slang command and `synth_ecp5 -nowidelut` plus one option,
+each packed by `nextpnr-ecp5 --pack-only`. With `-abc9` the netlist was the
+same to the byte, because yosys 0.69 already maps with abc9 in synth_ecp5.
+With `-cmp2softlogic`, which builds compares against constants from LUTs
+instead of carry chains, the pack held 66,802 TRELLIS_COMB against 67,478
+(676 fewer, 7,269 CCU2C against 7,491, 41,192 LUT4 against 41,102). Neither
+was placed, and neither option is in flow/settings.mk.
+
+Both scripts refuse a truncated or unparsed input (wire_use.py was run once
+on a cut file and once on a file with a bad wire name, comb_cells.py once on
+a file without the top module, and each failed).
+
 ### Unit wiring of run 13, seed 3
 
 runs/pnr-full/unit_wires.py sums, over every sink of a placed design, the
