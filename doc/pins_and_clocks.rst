@@ -261,59 +261,60 @@ cell, which has no arc in the SDF. They are covered by the Gray pointer that
 releases them, which reaches the reader two of its clock cycles after the
 write.
 
-The worst routed delay of every pair of clocks on seed 3 of release run 13
-(ce6c8d2) is listed below (runs/pnr-full, run 13). The committed seed did
-not finish routing in that run, so the check was run by hand on seed 3.
-Every pair is within its bound, and the smallest slack is 0.101 ns, from
-ref_clk to tx_clk_r, the right PLL's ready register into the asynchronous
-reset of port 1's transmit reset synchronizer.
+The worst routed delay of every pair of clocks on seed 3 of release run 19
+(9121c8d, the design sources of 8251658) is listed below (runs/pnr-full,
+run 19). The committed seed did not finish routing in that run, so the
+check was run by hand on seed 3, the seed that met every clock. Every pair
+is within its bound, and the smallest slack is 1.294 ns, from ref_clk to
+tx_clk_r, the right PLL's ready register into the asynchronous reset of
+port 1's transmit reset synchronizer.
 
 ================  ================  =========  ==========  ==========
 From              To                Endpoints  Worst (ns)  Bound (ns)
 ================  ================  =========  ==========  ==========
-bus_capture_clk   bus_clk                  39       1.352       9.375
-bus_clk           core_clk                 18       1.018       8.333
-bus_clk           ctrl_clk                  4       1.669      10.000
-core_clk          bus_clk                  20       1.446       8.333
-core_clk          ctrl_clk                 13       1.201       8.333
-core_clk          rx_clk0                   7       1.153       6.667
-core_clk          rx_clk1                   7       1.124       6.667
-core_clk          rx_clk2                   7       1.401       6.667
-core_clk          rx_clk3                   7       1.402       6.667
-core_clk          tx_clk_l                112       1.431       6.667
-core_clk          tx_clk_r                112       1.531       6.667
-ctrl_clk          bus_clk                   5       1.673      10.000
-ctrl_clk          core_clk                 14       1.404       8.333
-ctrl_clk          ref_clk                  18       1.397      10.000
-ctrl_clk          rx_clk0                   9       2.394       6.667
-ctrl_clk          rx_clk1                   9       1.634       6.667
-ctrl_clk          rx_clk2                   9       1.460       6.667
-ctrl_clk          rx_clk3                   9       1.432       6.667
-ctrl_clk          tx_clk_l                 12       1.630       6.667
-ctrl_clk          tx_clk_r                 12       1.935       6.667
-ref_clk           ctrl_clk                 36       1.375      10.000
-ref_clk           tx_clk_l                 19       4.211       6.667
-ref_clk           tx_clk_r                 19       6.566       6.667
-rx_clk0           core_clk                 59       1.873       6.667
-rx_clk0           ctrl_clk                 77       1.432       6.667
-rx_clk0           tx_clk_r                 40       1.626       6.667
-rx_clk1           core_clk                 59       1.335       6.667
-rx_clk1           ctrl_clk                 77       1.354       6.667
-rx_clk1           tx_clk_r                 40       2.163       6.667
-rx_clk2           core_clk                 59       1.454       6.667
-rx_clk2           ctrl_clk                 77       1.821       6.667
-rx_clk2           tx_clk_l                 40       1.536       6.667
-rx_clk3           core_clk                 59       1.399       6.667
+bus_capture_clk   bus_clk                  39       1.245       9.375
+bus_clk           core_clk                 18       1.142       8.333
+bus_clk           ctrl_clk                  4       0.941      10.000
+core_clk          bus_clk                  20       3.160       8.333
+core_clk          ctrl_clk                 13       1.845       8.333
+core_clk          rx_clk0                   7       1.361       6.667
+core_clk          rx_clk1                   7       1.167       6.667
+core_clk          rx_clk2                   7       1.227       6.667
+core_clk          rx_clk3                   7       1.161       6.667
+core_clk          tx_clk_l                112       1.381       6.667
+core_clk          tx_clk_r                112       1.694       6.667
+ctrl_clk          bus_clk                   5       1.806      10.000
+ctrl_clk          core_clk                 14       1.122       8.333
+ctrl_clk          ref_clk                  18       1.625      10.000
+ctrl_clk          rx_clk0                   9       1.859       6.667
+ctrl_clk          rx_clk1                   9       1.418       6.667
+ctrl_clk          rx_clk2                   9       2.168       6.667
+ctrl_clk          rx_clk3                   9       1.933       6.667
+ctrl_clk          tx_clk_l                 12       1.706       6.667
+ctrl_clk          tx_clk_r                 12       2.089       6.667
+ref_clk           ctrl_clk                 36       1.673      10.000
+ref_clk           tx_clk_l                 19       3.832       6.667
+ref_clk           tx_clk_r                 19       5.373       6.667
+rx_clk0           core_clk                 59       1.225       6.667
+rx_clk0           ctrl_clk                 77       1.955       6.667
+rx_clk0           tx_clk_r                 40       1.863       6.667
+rx_clk1           core_clk                 59       1.695       6.667
+rx_clk1           ctrl_clk                 77       1.926       6.667
+rx_clk1           tx_clk_r                 40       1.705       6.667
+rx_clk2           core_clk                 59       1.456       6.667
+rx_clk2           ctrl_clk                 77       1.840       6.667
+rx_clk2           tx_clk_l                 40       1.392       6.667
+rx_clk3           core_clk                 59       1.376       6.667
 rx_clk3           ctrl_clk                 77       1.861       6.667
-rx_clk3           tx_clk_l                 40       1.227       6.667
-tx_clk_l          core_clk                 18       1.130       6.667
-tx_clk_l          ctrl_clk                 26       2.163       6.667
-tx_clk_l          rx_clk2                   7       1.456       6.667
-tx_clk_l          rx_clk3                   7       1.248       6.667
-tx_clk_r          core_clk                 18       1.453       6.667
-tx_clk_r          ctrl_clk                 26       1.467       6.667
-tx_clk_r          rx_clk0                   7       1.151       6.667
-tx_clk_r          rx_clk1                   7       1.393       6.667
+rx_clk3           tx_clk_l                 40       2.066       6.667
+tx_clk_l          core_clk                 18       1.281       6.667
+tx_clk_l          ctrl_clk                 26       1.482       6.667
+tx_clk_l          rx_clk2                   7       1.119       6.667
+tx_clk_l          rx_clk3                   7       1.113       6.667
+tx_clk_r          core_clk                 18       2.131       6.667
+tx_clk_r          ctrl_clk                 26       1.568       6.667
+tx_clk_r          rx_clk0                   7       1.731       6.667
+tx_clk_r          rx_clk1                   7       1.131       6.667
 ================  ================  =========  ==========  ==========
 
 5. Pins and Banks

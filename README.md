@@ -12,26 +12,27 @@ is compared bit for bit with the Python model.
 
 The table below states what is met and what is open against the
 requirements. The figures come from `make release` on clean checkouts of
-aa8ef6b (runs/pnr-full, run 17) and 8251658 (run 18), and from the runs
+aa8ef6b (runs/pnr-full, run 17) and 9121c8d (run 19), and from the runs
 that each row names. 8251658 is the last change to the design sources;
-later commits change records only and keep its IMAGE_ID and netlist.
-Release 1.0 is not met: in run 17 seed 4 met every clock and hold
-(core_clk 122.06 MHz), but the committed seed 1 missed core_clk by 77 ps
-(118.91 MHz) on a path that 8251658 cuts at its cause, and the routers of
-run 18 were stopped before they finished, so 8251658 has no place and
-route figure.
+every later commit changes records, documents or scripts outside the
+design sources only, and keeps its IMAGE_ID (0xd58dab0b) and netlist.
+Release 1.0 is not met. Run 19 passed 8 of its 12 steps: seed 3 met every
+clock and hold (core_clk 120.42 MHz), seed 4 missed core_clk at
+116.97 MHz, and the committed seed 1 and seed 2 did not finish routing in
+the 240-minute time-out, so pnr, crossings, setup and bitstream failed and
+no image was packed.
 
 | Requirement | State | Figure and record |
 |---|---|---|
-| Timestep within 600 us of start (Requirement 1) | met in simulation | full-size node among 15 modeled neighbors, nine cases in the release runs of aa8ef6b and 8251658: 479.19 to 488.67 us, the random set at 486.88 us nominal and 479.55 us at 5 ns lane skew (runs/pnr-full, runs 17 and 18), the same figures in the release runs of cc876b6 and d82725d (runs/sim-full, runs AK and AN) |
+| Timestep within 600 us of start (Requirement 1) | met in simulation | full-size node among 15 modeled neighbors, nine cases in the release runs of aa8ef6b, 8251658 and 9121c8d: 479.19 to 488.67 us, the random set at 486.88 us nominal and 479.55 us at 5 ns lane skew (runs/pnr-full, runs 17 to 19), the same figures in the release runs of cc876b6 and d82725d (runs/sim-full, runs AK and AN) |
 | Bit-exact against the model | met in every case run | full-size node 5 and node 10 in nine cases, potential and every sent and transit frame equal to the model (runs/sim-full); reduced machine of four RTL nodes, main, windows, resets, exponent range and 20 port reset rounds (runs/sim-reduced); the whole-timestep gate-level run of the full netlist of efe9c01 (runs/gate-full, section 5) |
 | Error under 2e-4 over 200 charge sets | met | 220 sets, worst 1.27e-4, mean 7.0e-5 (runs/error-figure) |
 | Ports, pins and I/O standards (Requirement 2) | met in the LPF | 116 pins in constraints/top.lpf and constraints/links.lpf, checked by scripts/check_constraints.py |
 | Flag within 20 us, recovery within 2 ms (Requirement 3) | met in simulation | full size: lost clock, failed-check burst, a link that stays down over several starts, port training at the port's own timing and a control reset, each followed by an exact timestep; reduced machine: lost link, abort windows and 20 port reset rounds (runs/sim-full, runs/sim-reduced) |
-| Boot from flash with golden fallback (Requirement 4) | images built and checked, not booted | primary and golden images in fast-read mode with IMAGE_ID and IMAGE_SLOT readable over QSPI, jump table, each image parsed and its CRC checked, on f682913 (runs/flash, run 2); the release run packed no image because core_clk missed, and no device was used |
-| Fit on the LFE5U-85F | fits, above the plan | 67,489 TRELLIS_COMB (80.7%) against 61% planned, 196 of 208 DP16KD, 136 of 156 MULT18X18D (runs/pnr-full, run 17); with requirement 5 (about 5,900 cells and 12 multipliers) the fill would be about 87.8% (run 15, Design Review Record, T4) |
-| Every clock met, hold too | not met | release run of aa8ef6b: seed 4 meets every clock, core_clk 122.06 MHz, both transmit clocks 179.0 and 182.4 MHz, every receive clock above 177 MHz, hold 314 ps by the project's SDF check; the committed seed 1 routed with every other clock and hold met but core_clk at 118.91 MHz (a transmit slice's handshake to its port and back, cut in 8251658); seeds 2 and 3 did not finish in 240 minutes (58 and 2,402 arcs left). 8251658 was not placed to the end (run 18 stopped). Earlier: seed 4 of 43c44ac at 124.70 MHz (run 15) (runs/pnr-full, runs 15 to 18) |
-| Line coverage of 90% and gate-level smoke test | met | 94.0% of rtl/ lines (3,601 of 3,831) in the release run of 8251658 (runs/pnr-full, run 18); smoke run passes on the full-size netlist, the full-size z engine and node core netlists pass a column and a timestep, and the full netlist of efe9c01 passes a whole timestep, bit for bit (runs/sim-reduced, runs/gate-full) |
+| Boot from flash with golden fallback (Requirement 4) | images built and checked, not booted | primary and golden images in fast-read mode with IMAGE_ID and IMAGE_SLOT readable over QSPI, jump table, each image parsed and its CRC checked, on f682913 (runs/flash, run 2); the release runs packed no image because the committed seed did not route or missed core_clk, and no device was used |
+| Fit on the LFE5U-85F | fits, above the plan | 67,478 TRELLIS_COMB (80.7%) against 61% planned, 196 of 208 DP16KD, 136 of 156 MULT18X18D (runs/pnr-full, run 19); with requirement 5 (about 5,900 cells and 12 multipliers) the fill would be about 87.8% (run 15, Design Review Record, T4) |
+| Every clock met, hold too | not met | release run of 9121c8d (design sources of 8251658): seed 3 meets every clock, core_clk 120.42 MHz, both transmit clocks 180.73 and 188.82 MHz, every receive clock above 167 MHz, hold 314 ps by the project's SDF check; seed 4 routed with every other clock and hold met but core_clk at 116.97 MHz (the node number read across the die, -216 ps); the committed seed 1 and seed 2 did not finish in 240 minutes (15,473 and 15,515 arcs left). Earlier: seed 4 of aa8ef6b at 122.06 MHz with seed 1 at 118.91 MHz (run 17), seed 4 of 43c44ac at 124.70 MHz (run 15) (runs/pnr-full, runs 15 to 19) |
+| Line coverage of 90% and gate-level smoke test | met | 94.0% of rtl/ lines (3,601 of 3,831) in the release runs of 8251658 and 9121c8d (runs/pnr-full, runs 18 and 19); smoke run passes on the full-size netlist, the full-size z engine and node core netlists pass a column and a timestep, and the full netlist of efe9c01 passes a whole timestep, bit for bit (runs/sim-reduced, runs/gate-full) |
 | Four-state run, no unknown control output after reset | met | make xcheck passes in the release run |
 | Energy and virial accumulation (Requirement 5) | not started | field upgrade after release 1; it would bring the fill to 88% (Design Review Record, T4) |
 
@@ -139,9 +140,9 @@ below with its reason.
 
 | Issue | Reason and state |
 |---|---|
-| core_clk misses 120 MHz on the committed seed | seed 4 met every clock in run 15 (43c44ac, 124.70 MHz) and in run 17 (aa8ef6b, 122.06 MHz), but the committed seed 1 did not finish routing in run 15 and routed at 118.91 MHz in run 17: its two failing paths (-77 and -43 ps) ran from a port's transmit slice in the core to the port's credit sender and back, because synthesis shared the slice's consume with the sender's take. 8251658 gives the sender a kept ready register; its release run (18) was stopped before routing finished, so the fix has no routed figure. Seed 4's worst paths: run 15, a store port's writer_busy through the grants and the OR of the four banks into a read grant (8.02 ns); run 17, port 3's rx_credit_reset register 4.58 ns of routing from the receive sender it feeds (8.19 ns). The assembled core with the real engines reaches only 101.04 to 111.22 MHz out of context against 160 MHz (runs/ooc-fft, section 7). No bitstream is packed while a clock misses on the committed seed |
+| core_clk misses 120 MHz on the committed seed | one seed per release run meets every clock (run 15, seed 4 of 43c44ac, 124.70 MHz; run 17, seed 4 of aa8ef6b, 122.06 MHz; run 19, seed 3 of the design sources of 8251658, 120.42 MHz with 33 ps to spare), but the committed seed 1 routed only in run 17, at 118.91 MHz, on a transmit slice's round trip that 8251658 cut, and did not finish routing in runs 15, 16 and 19. The worst paths of the routed seeds of run 19 are single registers read across the die: host_core's start into the sequencer and its run_clear copies (seed 3, 8.30 ns), host_core's node number into the stream scheduler (seed 4, 6.22 ns of routing, -216 ps) and port 3's rx_credit_reset into its sender's kept ready (seed 4, -41 ps); earlier, a store port's writer_busy into a read grant (run 15, 8.02 ns). The assembled core with the real engines reaches only 101.04 to 111.22 MHz out of context against 160 MHz (runs/ooc-fft, section 7). No bitstream is packed while the committed seed misses a clock or does not route |
 | Fabric fill above the plan, no room for requirement 5 | 67,514 TRELLIS_COMB (80.7%) against 61% planned. A z engine takes about 3,190 comb cells against 2,400 and the node core 20,830 with engine stubs before the last two rounds against 7,000, while an xy engine takes 2,847 against 5,200 (runs/ooc-fft, runs/ooc-core). Requirement 5 (about 5,900 cells and 12 multipliers) would bring the fill to 88% with 8 multipliers and 12 EBR to spare (Design Review Record, T4) |
-| Some seeds route slowly at this fill | with the 240-minute time-out, two of four seeds of run 17 routed (in 79 and 99 minutes) and two stopped at it with 58 and 2,402 arcs left, seed 2 spending 1,676 s on its last 1,000 iterations; in run 18, beside CI and run 17, the routers had 32,197 to 91,031 arcs left after 92 to 96 minutes when they were stopped by hand. At 81% fill two of four seeds of run 15 routed within the 150-minute time-out (in 84 and 124 minutes), none of four in run 16 (26,949 to 51,739 arcs left) and none in runs 12 and 14, whose routers were stopped by hand after about an hour with 131,811 to 271,807 arcs left; one of four in run 13, two of four in runs 9 and 10. router2 did not converge on the netlist of run 12. Its heatmap puts the congestion in the middle of the core area, and by net the store unit's wide multiplexers take the largest share, 16,126 of 75,733 counts (runs/pnr-full, run 12, congestion-run12.png). The placer estimates of one netlist vary by up to 15 MHz between seeds |
+| Seeds do not route reliably at this fill | in the release runs that went to their time-out, 7 of 20 seeds routed: two of four in run 17 (in 79 and 99 minutes, two stopped with 58 and 2,402 arcs left at 240 minutes), two of four in run 19 (in 144 and 155 minutes, the committed seed 1 and seed 2 stopped with about 15,500 arcs left each at 240 minutes), two of four in run 15 and none in run 16 at 150 minutes, one of four in run 13. Placement and routing are deterministic for a netlist: run 19 repeated run 18's routers to the arc. A one-register change of the netlist (8251658) turned run 17's placements, whose seeds 1 and 4 routed, into ones whose seed 1 left 91,031 arcs after 96 minutes. The release rule fails pnr for any seed that does not route or misses a clock, so a release needs all four seeds to route. On run 17's routed seed 1 the store unit holds 23.5% of the inter-tile wires in the busiest tenth of the tiles, in the middle of the core area, carry chains take 28.5% of the logic cells, and nextpnr adds 4,268 carry feed cells (runs/pnr-full, Wire use and logic cells of run 17, seed 1); the router2 heatmap of run 12 gave the store unit's wide multiplexers the largest share. router2 did not converge on the netlist of run 12. Synthesis with -cmp2softlogic, not adopted, would save 676 cells. The fill has to come down, mainly in the ports (14,085 cells against 9,200 LUTs planned), the store unit (9,966 against 2,500) and the router and sequencer units (about 11,000 against 4,500) |
 | Node core units with outputs through logic | make check-unit-outputs (outside CI and the release) passes 12 of 14 units at ce6c8d2: rx_path drives 24 of 217 output bits through logic, its column and plane push and entry into the writer FIFOs, and core_stores 608 of 1,521 (the 36-bit bank words after core_ram's half select and the Eg exponent, which is read without a clock) (Design Review Record, T3) |
 | Register slice ready high in reset | stream_skid drives in_ready high while its reset is held, so a source on another reset could hand it a word that is lost; each slice shares its source's reset, as the file states, and tb_skid found the behaviour |
 | Units below 160 MHz out of context | the four ports with their stream ends reach 163.32 MHz on one seed and 143.60 and 145.18 MHz on others (runs/ooc-link), core_stores 155.38 MHz on one of three seeds (runs/ooc-stores), and the assembled core with the real engines 101.04 to 111.22 MHz (runs/ooc-fft, section 7) |
@@ -161,7 +162,7 @@ below with its reason.
 | ODDRX2F SCLK-to-ECLK transfer unmeasured | the transmit PLLs' CLKOS phase is adjustable by register (TX_PHASE_RIGHT and TX_PHASE_LEFT) and each port has a PRBS mode with per-lane counters, both tested in models only; nextpnr does not time the transfer, and the window stays unchecked until a board runs the procedure of Torus Link Port and I/O, section 11 |
 | Hold check rests on nextpnr's delay model | the SDF gives 0 ps on every global and edge clock net and no arc through ECLKSYNCB, CLKDIVF or the PLLs, so no clock skew or uncertainty is applied and the ECLK-to-SCLK transfers inside IDDRX2F and ODDRX2F are not checked; 121 register inputs fed only from pads are counted, not checked (runs/hold) |
 | Crossing check limits | scripts/crossing_delays.py leaves out clock insertion delay, and words that a FIFO holds in distributed RAM cross inside the memory cell, which has no SDF arc (Pins and Clocks, section 4.2) |
-| Transmit reset crossing near its bound | on seed 3 of run 13 the right PLL's ready register reached the asynchronous reset of port 1's transmit reset synchronizer in 6.566 ns against the 6.667 ns bound (0.101 ns of slack), since the floorplan holds that synchronizer in the port's transmit region; on seed 4 of run 15 the smallest slack of the same pair was 1.711 ns. The check passes on both, and only these seeds were checked (runs/pnr-full, runs 13 and 15) |
+| Transmit reset crossing near its bound | on seed 3 of run 13 the right PLL's ready register reached the asynchronous reset of port 1's transmit reset synchronizer in 6.566 ns against the 6.667 ns bound (0.101 ns of slack), since the floorplan holds that synchronizer in the port's transmit region; the smallest slack of the same pair was 1.711 ns on seed 4 of run 15, and 1.294 ns on seed 3 of run 19. The check passes on each, and only these seeds, seed 1 of run 17 and seed 4 of run 19 were checked (runs/pnr-full, runs 13, 15, 17 and 19) |
 | Golden-image fallback and PROGRAMN not exercised | the flash image is parsed and checked, but the fallback and PROGRAMN act in the device's configuration logic, which no simulation runs, and no device was used. The rules of the check follow the Project Trellis tools (runs/flash) |
 | IMAGE_ID of a dirty tree | a build from a tree with uncommitted changes carries IMAGE_ID 0 |
 | Particle-bus figures assumed | the inbound budget of the External Interface Datasheet closes with 0.5 ns margins on stated processor output limits and an assumed 0.25 ns PLL jitter, none measured |

@@ -800,6 +800,78 @@ route more slowly, beside CI and run 17 as they were.
 | Arcs left when stopped | 91,031 | 80,155 | 46,240 | 32,197 |
 | Minutes of routing when stopped | 96 | 96 | 92 | 93 |
 
+### Run 19, release run of 9121c8d
+
+9121c8d carries the design sources of 8251658 (IMAGE_ID 0xd58dab0b) and
+adds only a script change, so its placements are those of run 18, as the
+placer estimates show, and its routers followed run 18's to the arc at the
+same iteration. `make release` ran on a clean checkout of 9121c8d, alone on
+the machine apart from a gate-level timestep and two synthesis probes of
+one core each.
+
+| Figure | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|--------|-------:|-------:|-------:|-------:|
+| Placer estimate, core_clk (MHz) | 82.34 | 82.30 | 89.66 | 81.06 |
+| core_clk (120 MHz) | not routed | not routed | 120.42 | 116.97, fails |
+| tx_clk_r, port_tx_clk[0] (150 MHz) | | | 180.73 | 186.88 |
+| tx_clk_l, port_tx_clk[2] (150 MHz) | | | 188.82 | 181.98 |
+| rx_clk0 to rx_clk3 (150 MHz) | | | 167.79 to 189.36 | 161.86 to 195.54 |
+| bus_clk (100 MHz) | | | 149.43 | 128.65 |
+| ctrl_clk (50 MHz) | | | 79.35 | 87.15 |
+| ref_clk (100 MHz) | | | 218.29 | 184.47 |
+| Hold, worst slack (ps) | | | 314 | 317 |
+| Routing | 15,473 arcs left at the 240-minute time-out | 15,515 arcs left at the time-out | 155 minutes | 144 minutes |
+
+Seed 3 meets every clock and hold, the third full-chip seed to do so, with
+33 ps to spare on core_clk. Its worst path runs from host_core's registered
+start, placed at the top left, through the sequencer's epoch checks into a
+tracker's run_clear copy:
+
+```
+Info:   clk-to-q  0.40  0.40 Source host.u_core.start_TRELLIS_FF_Q.Q
+Info:    routing  2.76  3.15 Net start (8,12) -> (36,39)
+Info:    routing  1.57  8.30 Net core.sequencer.run_clear_TRELLIS_FF_Q_DI (43,51) -> (46,71)
+Info:      setup  0.00  8.30 Source core.own_line_tracker.run_clear_TRELLIS_FF_Q.M
+Info: 1.29 ns logic, 7.01 ns routing
+```
+
+Seed 4 misses core_clk by 216 ps on the node number, which host_core holds
+at the top left and the stream scheduler reads 6.22 ns of routing away at
+the bottom right, and by 41 ps on port 3's rx_credit_reset register into
+its credit sender's kept ready (scripts/setup_paths.py, four failing
+endpoints):
+
+```
+Info:   clk-to-q  0.40  0.40 Source host.u_core.node_id_TRELLIS_FF_Q_1.Q
+Info:    routing  6.22  6.62 Net node_id[1] (46,16) -> (110,89)
+Info:      setup  0.00  8.55 Source core.scheduler.stream_on_TRELLIS_FF_Q_22.M
+Info: 0.94 ns logic, 7.61 ns routing
+ERROR: Max frequency for clock              '$glbnet$core_clk': 116.97 MHz (FAIL at 120.00 MHz)
+```
+
+host_core passes the node number on only while the node is idle, yet it
+is timed as a one-cycle path, so a registered copy at the scheduler (or a multicycle with
+its proof) would take it off the core clock's critical set. The start
+pulse of seed 3 and the credit reset of seed 4 are the same kind of
+long single-register fan-out. By hand, scripts/crossing_delays.py passed
+seeds 3 and 4 (43 of 43 pairs each, smallest slack 1.294 ns on seed 3,
+ref_clk to tx_clk_r).
+
+Seeds 1 and 2 reached the 240-minute time-out with about 15,500 arcs left
+each, still falling by 4,300 and 8,400 arcs per 1,000 s over their last
+22 minutes, so pnr failed, and crossings, setup and bitstream failed for
+want of seed 1's SDF and configuration. synth, full (nine cases, 479.19 to 488.67 us, bit-exact),
+coverage (94.0%, 3,601 of 3,831 lines), gate, gate-units, xcheck, the hold
+probe and 20 of 20 reset rounds (next start at most 82.8 us after a reset)
+passed: 8 of the 12 steps. Even with seed 1 routed and met, pnr would have
+failed, because the release rule keeps no configuration from a seed that
+misses a clock and fails the step for any such seed, seed 4 here.
+
+The picture placement-run19.png shows seed 3. Fill is as in run 17: 67,478
+TRELLIS_COMB (80.7%), 53,919 TRELLIS_FF, 1,180 TRELLIS_RAMW, 196 DP16KD and
+136 MULT18X18D, so requirement 5 still has no room (Design Review Record,
+T4).
+
 ### Wire use and logic cells of run 17, seed 1
 
 In the release runs that went to their time-out (runs 13, 15 and 16 at
@@ -910,7 +982,7 @@ receive paths and transmit multiplexers with the carried sequencer compares
 (runs 11 to 13), the registered alignment input and count flags (run 14),
 the store side's flush copies and kept staged words (runs 15 and 16,
 the same RTL), the registered sticky mask (run 17) and the sender's kept
-ready (run 18).
+ready (runs 18 and 19).
 
 | Run | Tree | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
 |-----|------|-------:|-------:|-------:|-------:|
@@ -926,3 +998,4 @@ ready (run 18).
 | 16 | d82725d | not routed | not routed | not routed | not routed |
 | 17 | aa8ef6b | 118.91 | not routed | not routed | 122.06 |
 | 18 | 8251658 | stopped | stopped | stopped | stopped |
+| 19 | 9121c8d, design sources of 8251658 | not routed | not routed | 120.42 | 116.97 |
