@@ -86,8 +86,11 @@ in 32.7 minutes, with the unit tests at 21.3, the reduced machine at 32.7
 and the planted faults at 10.8 minutes. A run on a fresh clone of 8251658 (the last
 change to the design sources), beside a release run, passed 14 of 14 steps
 in 30.5 minutes, with the unit tests at 20.4, the reduced machine at 30.5
-and the planted faults at 12.4 minutes. No run on an idle machine has been
-made since 300e11d. The unit tests and the reduced machine share the run's
+and the planted faults at 12.4 minutes. A run on a fresh clone of 2f7b756
+(the records of release run 19), beside a gate-level timestep, passed 14
+of 14 steps in 28.2 minutes, with the unit tests at 18.0, the reduced
+machine at 28.2 and the planted faults at 8.8 minutes. No run on an idle
+machine has been made since 300e11d. The unit tests and the reduced machine share the run's
 longest chain.
 
 | Step | Make target | Budget (min) | Measured (min) | Result |
