@@ -25,14 +25,14 @@ no image was packed.
 | Requirement | State | Figure and record |
 |---|---|---|
 | Timestep within 600 us of start (Requirement 1) | met in simulation | full-size node among 15 modeled neighbors, nine cases in the release runs of aa8ef6b, 8251658 and 9121c8d: 479.19 to 488.67 us, the random set at 486.88 us nominal and 479.55 us at 5 ns lane skew (runs/pnr-full, runs 17 to 19), the same figures in the release runs of cc876b6 and d82725d (runs/sim-full, runs AK and AN) |
-| Bit-exact against the model | met in every case run | full-size node 5 and node 10 in nine cases, potential and every sent and transit frame equal to the model (runs/sim-full); reduced machine of four RTL nodes, main, windows, resets, exponent range and 20 port reset rounds (runs/sim-reduced); the whole-timestep gate-level run of the full netlist of efe9c01 (runs/gate-full, section 5) |
+| Bit-exact against the model | met in every case run | full-size node 5 and node 10 in nine cases, potential and every sent and transit frame equal to the model (runs/sim-full); reduced machine of four RTL nodes, main, windows, resets, exponent range and 20 port reset rounds (runs/sim-reduced); the whole-timestep gate-level runs of the full netlists of efe9c01 and 9121c8d (runs/gate-full, section 5) |
 | Error under 2e-4 over 200 charge sets | met | 220 sets, worst 1.27e-4, mean 7.0e-5 (runs/error-figure) |
 | Ports, pins and I/O standards (Requirement 2) | met in the LPF | 116 pins in constraints/top.lpf and constraints/links.lpf, checked by scripts/check_constraints.py |
 | Flag within 20 us, recovery within 2 ms (Requirement 3) | met in simulation | full size: lost clock, failed-check burst, a link that stays down over several starts, port training at the port's own timing and a control reset, each followed by an exact timestep; reduced machine: lost link, abort windows and 20 port reset rounds (runs/sim-full, runs/sim-reduced) |
 | Boot from flash with golden fallback (Requirement 4) | images built and checked, not booted | primary and golden images in fast-read mode with IMAGE_ID and IMAGE_SLOT readable over QSPI, jump table, each image parsed and its CRC checked, on f682913 (runs/flash, run 2); the release runs packed no image because the committed seed did not route or missed core_clk, and no device was used |
 | Fit on the LFE5U-85F | fits, above the plan | 67,478 TRELLIS_COMB (80.7%) against 61% planned, 196 of 208 DP16KD, 136 of 156 MULT18X18D (runs/pnr-full, run 19); with requirement 5 (about 5,900 cells and 12 multipliers) the fill would be about 87.8% (run 15, Design Review Record, T4) |
 | Every clock met, hold too | not met | release run of 9121c8d (design sources of 8251658): seed 3 meets every clock, core_clk 120.42 MHz, both transmit clocks 180.73 and 188.82 MHz, every receive clock above 167 MHz, hold 314 ps by the project's SDF check; seed 4 routed with every other clock and hold met but core_clk at 116.97 MHz (the node number read across the die, -216 ps); the committed seed 1 and seed 2 did not finish in 240 minutes (15,473 and 15,515 arcs left). Earlier: seed 4 of aa8ef6b at 122.06 MHz with seed 1 at 118.91 MHz (run 17), seed 4 of 43c44ac at 124.70 MHz (run 15) (runs/pnr-full, runs 15 to 19) |
-| Line coverage of 90% and gate-level smoke test | met | 94.0% of rtl/ lines (3,601 of 3,831) in the release runs of 8251658 and 9121c8d (runs/pnr-full, runs 18 and 19); smoke run passes on the full-size netlist, the full-size z engine and node core netlists pass a column and a timestep, and the full netlist of efe9c01 passes a whole timestep, bit for bit (runs/sim-reduced, runs/gate-full) |
+| Line coverage of 90% and gate-level smoke test | met | 94.0% of rtl/ lines (3,601 of 3,831) in the release runs of 8251658 and 9121c8d (runs/pnr-full, runs 18 and 19); smoke run passes on the full-size netlist, the full-size z engine and node core netlists pass a column and a timestep, and the full netlists of efe9c01 and 9121c8d pass a whole timestep, bit for bit (runs/sim-reduced, runs/gate-full) |
 | Four-state run, no unknown control output after reset | met | make xcheck passes in the release run |
 | Energy and virial accumulation (Requirement 5) | not started | field upgrade after release 1; it would bring the fill to 88% (Design Review Record, T4) |
 
@@ -174,7 +174,7 @@ below with its reason.
 | Protocol models at reduced sizes | sequence numbers modulo 4 or 5, two or three slots, one frame in flight per direction; all 13 scenarios are replayed by tb_scenarios |
 | DELAYF tap of 25 ps assumed | the eye sweep timing and the models use an assumed tap delay |
 | Full-size testbench gaps | single-cell, plane and layered sets and nodes other than 5 and 10 were not run at full size, and the planted runs of tb/run_full.sh were not repeated after the core restructure |
-| Gate-level timestep on an older netlist | the whole timestep of the full netlist passed on efe9c01 only, alone, in about 2.3 hours; its gate build prints no z engine or writer figures (runs/gate-full); runs on the netlists of ce6c8d2 and cc876b6 beside place and route hit the runner's 4-hour time-out and gave no result (runs/gate-full, section 5) |
+| Gate-level timestep took longer on the current netlist | the whole timestep of the full netlist passed on efe9c01 (135 minutes, alone) and on the netlist of 9121c8d, the current design sources (226 minutes, beside place and route and CI); its gate build prints no z engine or writer figures, and runs on the netlists of ce6c8d2 and cc876b6 hit the runner's 4-hour time-out (runs/gate-full, section 5) |
 | Phase register write in the first cycle of a control reset | a QSPI word completed in the cycle before a control reset can still raise write_strobe in the reset's first cycle. The NODE_ID write is held off during the reset, the table crossing refuses the word because its reset bridge holds w_ready low while the reset is asserted, and the flash bridge and the other registers are in reset, but a write of TX_PHASE_RIGHT or TX_PHASE_LEFT (host_regs.sv, tx_phase_write) reaches the stepper, which lies outside the control reset. It is a whole word that the host completed before the reset. Found by reading host_regs.sv, host_fifo.sv, host_reset_bridge.sv and host_flash.sv; no test covers it |
 | CI steps over their budgets | in the run of 300e11d the unit tests took 9.4 minutes against 6, the reduced machine 12.9 against 10 and the planted faults 5.1 against 1.5, though the whole run took 12.9 minutes against 20; `.ci/run` with an empty HOME on a fresh clone of b86979a, beside the end of a release run and a gate-level timestep, passed 14 of 14 steps in 32.7 minutes against 20, with the unit tests at 21.3, the reduced machine (now with the exponent scenario) at 32.7 and the planted faults at 10.8 minutes |
 | Requirement 5 not started | energy and virial accumulation are the field upgrade after release 1 |

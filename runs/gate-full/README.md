@@ -163,6 +163,20 @@ ended the same way after 4 hours of simulation (4 hours 27 minutes with the
 build), with an empty simulation log. The whole timestep has passed on the
 netlist of efe9c01 only, which ran alone.
 
+A fourth run, on the netlist that release run 19 synthesized from 9121c8d
+(the design sources of 8251658, IMAGE_ID 0xd58dab0b), ran beside that run's
+place and route for its first 2.5 hours and beside CI for half an hour.
+It passed in 226 minutes of wall time with the build (12,251 s in the
+simulation itself), bit for bit:
+
+```
+[full] ts0 latency from the start pulse to pb_done: 480.39 us at 0.0 ns lane skew
+[full] ts0 potential: 0 of 16384 words differ from the model
+[full] ts0 frames differing from the model: own exchange-1 0, own exchange-2 0, transit exchange-1 0, transit exchange-2 0
+[full] data frames of an ended epoch leaving after a start: 0
+[full] PASS
+```
+
 ## 6. Release Runs
 
 The release runs of runs/pnr-full, section 9, ran the smoke form on the
@@ -177,9 +191,10 @@ netlist of their own synthesis and the full-size unit netlists of
 | 13 | ce6c8d2 | pass, 29.8 minutes | pass, 34.2 minutes |
 | 14 | cc876b6 | pass, 29.2 minutes | pass, 34.3 minutes |
 | 16 | d82725d | pass, 30.8 minutes | pass, 36.6 minutes |
+| 19 | 9121c8d | pass, 24.3 minutes | pass, 29.0 minutes |
 
 The gate steps of runs 7 to 11 are recorded with those runs in
-runs/pnr-full, section 10. The times of runs 12 to 16 were taken beside
+runs/pnr-full, section 10. The times of runs 12 to 19 were taken beside
 place and route and the other steps. `make gate-units` also passed on
 the tree of 07473aa, which was not placed (runs/pnr-full, run 13).
 
