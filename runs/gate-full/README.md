@@ -150,7 +150,8 @@ simulation itself).
 The gate build prints 0 columns and 0 FIFO words for the z engines and the
 writers, because those probes are left out of it, so the writer peaks and
 launch slots of this run are not known. The netlist is that of efe9c01, not
-of the release commit, and the run was not repeated on the release netlist.
+of a release commit. The fourth run below repeats the timestep on a release
+netlist.
 The DP16KD model still picks the read-during-write outcome of two ports on
 one address by the order in which the simulator runs its port processes.
 
@@ -160,8 +161,7 @@ stopped by the runner's 4-hour time-out of the simulation (exit 124) before
 the timestep ended; it printed no result. A third run, on the netlist of
 cc876b6 (release run 14's synthesis), ran beside runs 14 to 16 and CI and
 ended the same way after 4 hours of simulation (4 hours 27 minutes with the
-build), with an empty simulation log. The whole timestep has passed on the
-netlist of efe9c01 only, which ran alone.
+build), with an empty simulation log.
 
 A fourth run, on the netlist that release run 19 synthesized from 9121c8d
 (the design sources of 8251658, IMAGE_ID 0xd58dab0b), ran beside that run's

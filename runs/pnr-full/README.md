@@ -850,8 +850,8 @@ ERROR: Max frequency for clock              '$glbnet$core_clk': 116.97 MHz (FAIL
 ```
 
 host_core passes the node number on only while the node is idle, yet it
-is timed as a one-cycle path, so a registered copy at the scheduler (or a multicycle with
-its proof) would take it off the core clock's critical set. The start
+is timed as a one-cycle path, so a registered copy at the scheduler (or a
+multicycle with its proof) would take it off the core clock's critical set. The start
 pulse of seed 3 and the credit reset of seed 4 are the same kind of
 long single-register fan-out. By hand, scripts/crossing_delays.py passed
 seeds 3 and 4 (43 of 43 pairs each, smallest slack 1.294 ns on seed 3,
@@ -860,17 +860,17 @@ ref_clk to tx_clk_r).
 Seeds 1 and 2 reached the 240-minute time-out with about 15,500 arcs left
 each, still falling by 4,300 and 8,400 arcs per 1,000 s over their last
 22 minutes, so pnr failed, and crossings, setup and bitstream failed for
-want of seed 1's SDF and configuration. synth, full (nine cases, 479.19 to 488.67 us, bit-exact),
-coverage (94.0%, 3,601 of 3,831 lines), gate, gate-units, xcheck, the hold
+want of seed 1's SDF and configuration. synth, full (nine cases, 479.19 to
+488.67 us, bit-exact), coverage (94.0%, 3,601 of 3,831 lines), gate, gate-units, xcheck, the hold
 probe and 20 of 20 reset rounds (next start at most 82.8 us after a reset)
 passed: 8 of the 12 steps. Even with seed 1 routed and met, pnr would have
 failed, because the release rule keeps no configuration from a seed that
 misses a clock and fails the step for any such seed, seed 4 here.
 
-The picture placement-run19.png shows seed 3. Fill is as in run 17: 67,478
-TRELLIS_COMB (80.7%), 53,919 TRELLIS_FF, 1,180 TRELLIS_RAMW, 196 DP16KD and
-136 MULT18X18D, so requirement 5 still has no room (Design Review Record,
-T4).
+The picture placement-run19.png shows seed 3. Fill is 67,478 TRELLIS_COMB
+(80.7%, 11 fewer than run 17), 53,919 TRELLIS_FF, 1,180 TRELLIS_RAMW,
+196 DP16KD and 136 MULT18X18D, so requirement 5 still has no room (Design
+Review Record, T4).
 
 ### Wire use and logic cells of run 17, seed 1
 
