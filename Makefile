@@ -123,14 +123,18 @@ $(IMAGE_ID_FILE): FORCE
 	mkdir -p $(BUILD)/synth
 	$(PYTHON) scripts/image_id.py --output $@
 
-$(BUILD)/synth/$(TOP).json: $(RTL) flow/settings.mk $(IMAGE_ID_FILE)
+# The netlist for nextpnr leaves unread carry outputs unconnected, which
+# saves a feed-out cell per chain. The Verilog netlist of the simulations
+# keeps them, and differs only in these unread outputs.
+$(BUILD)/synth/$(TOP).json: $(RTL) flow/settings.mk flow/drop_carry_outs.py $(IMAGE_ID_FILE)
 	mkdir -p $(BUILD)/synth
 	yosys -q -l $(BUILD)/synth/$(TOP).log -p "\
 	    read_slang $(YOSYS_DATA)/ecp5/cells_bb.v $(RTL) --top $(TOP) $(SYNTH_PARAMS) \
 	        -D GORGET_IMAGE_ID=32'h$$(cat $(IMAGE_ID_FILE)); \
-	    synth_ecp5 $(SYNTH_FLAGS) -json $@.tmp; \
+	    synth_ecp5 $(SYNTH_FLAGS) -json $@.yosys; \
 	    tee -o $(BUILD)/synth/stat.txt stat; \
 	    write_verilog -noattr $(BUILD)/synth/$(TOP)_netlist.v"
+	$(PYTHON) flow/drop_carry_outs.py $@.yosys --top $(TOP) --output $@.tmp
 	mv $@.tmp $@
 
 # ============================================================================
@@ -224,14 +228,21 @@ crossings:
 # unit, because nextpnr reports one path per clock
 SETUP_PATHS  := $(PYTHON) scripts/setup_paths.py
 
+# setup_paths.py exits 1 on a failing endpoint and 2 on an error. A failing
+# endpoint or a missing SDF fails the step on the committed seed, and on the
+# others is reported only, as the release bar asks of them.
 setup-report:
 	status=0; \
 	for seed in $(RELEASE_SEEDS); do \
 	    sdf=$(BUILD)/pnr/seed$$seed.sdf; \
 	    if test -f $$sdf; then \
-	        $(SETUP_PATHS) $$sdf --depth 4 --paths 10 > $(BUILD)/pnr/seed$$seed-setup.txt || status=1; \
+	        $(SETUP_PATHS) $$sdf --depth 4 --paths 10 > $(BUILD)/pnr/seed$$seed-setup.txt; code=$$?; \
 	        head -n 1 $(BUILD)/pnr/seed$$seed-setup.txt; \
-	    else echo "setup-report: seed $$seed has no SDF"; status=1; fi; \
+	        if test $$code -gt 1 || { test $$code -eq 1 && test $$seed = $(SEED); }; then status=1; fi; \
+	    else \
+	        echo "setup-report: seed $$seed has no SDF"; \
+	        if test $$seed = $(SEED); then status=1; fi; \
+	    fi; \
 	done; \
 	exit $$status
 
@@ -274,11 +285,22 @@ check-crossings:
 
 .PHONY: crossings check-crossings setup-report check-setup-paths
 
+# Every seed is reported. The step passes when the committed seed and at
+# least one other pass every check of the seed rule, clocks and hold alike,
+# which is the release bar of the specification.
 release-pnr: $(BUILD)/synth/$(TOP).json
-	$(MAKE) --no-print-directory -k -j4 $(foreach seed,$(RELEASE_SEEDS),$(BUILD)/pnr/seed$(seed).config); \
-	status=$$?; \
+	-$(MAKE) --no-print-directory -k -j4 $(foreach seed,$(RELEASE_SEEDS),$(BUILD)/pnr/seed$(seed).config)
+	status=0; \
 	$(PYTHON) scripts/seed_summary.py $(foreach seed,$(RELEASE_SEEDS),$(BUILD)/pnr/seed$(seed)-report.json) \
 	    --committed $(SEED) || status=1; \
+	passed=""; \
+	for seed in $(RELEASE_SEEDS); do \
+	    if test -f $(BUILD)/pnr/seed$$seed.config; then passed="$$passed $$seed"; \
+	    else echo "release-pnr: seed $$seed failed a check or did not finish"; fi; \
+	done; \
+	echo "release-pnr: seeds passing every check:$${passed:- none}"; \
+	test -f $(BUILD)/pnr/seed$(SEED).config || status=1; \
+	test -n "$$(echo $$passed | tr ' ' '\n' | grep -vx '$(SEED)')" || status=1; \
 	exit $$status
 
 # ============================================================================

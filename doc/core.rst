@@ -560,6 +560,14 @@ The trackers, the stream scheduler and the store side read the registered
 RUN flag, busy and the sequence state directly, and the engines read
 fwd_start and engine_abort.
 
+The node number comes from host_core in the same way, through 15 registered
+copies (the stream scheduler, each injector, each receive path and each xy
+engine), one cycle behind host_core's register. host_core changes the number
+only while the node is idle and not in the cycle of a start pulse, so every
+copy equals it from the cycle after the pulse, when the scheduler first reads
+it. The sequencer and the store side take the start pulse from a register of
+their own, loaded in the same cycle as host_core's.
+
 6.3 Aborts around the start pulse
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -779,6 +779,7 @@ pb_write and pb_read in one cycle               the cycle is ignored and counted
 bus word during an unload                       ignored and counted in BUS_ERRORS [15:0]
 new first word during a plane load              the plane in progress is abandoned and stays incomplete
 NODE_ID written during busy                     applied to the node core at the end of the timestep
+NODE_ID reaching the core with a start pulse    held for that cycle, so the timestep runs with the old number
 flash command while the bridge is busy          dropped and counted, except close
 FLASH_ADDRESS written while a command runs      taken by the next command, while the running one goes on at
                                                 FLASH_POSITION

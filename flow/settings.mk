@@ -14,7 +14,10 @@ IODB         := /usr/local/share/trellis/database/ECP5/LFE5U-85F/iodb.json
 # ============================================================================
 
 TOP          := gorget_top
-SYNTH_FLAGS  := -nowidelut -top $(TOP)
+# Compares against constants go to LUTs rather than carry chains, each of
+# which needs a feed cell to bring its carry out to logic (676 cells fewer
+# on the sources of 9121c8d, runs/pnr-full)
+SYNTH_FLAGS  := -nowidelut -cmp2softlogic -top $(TOP)
 
 # ============================================================================
 # Place and route

@@ -85,6 +85,34 @@ module node_core
 
 
     // ========================================================================
+    // Node number copies
+    // ========================================================================
+
+    // host_core holds the node number at the bus side of the device, and the
+    // scheduler, injectors, receive paths and xy engines read it across the
+    // die. Each takes a registered copy of its own. The number changes only
+    // while the node is idle and never in the cycle of a start pulse, so every
+    // copy has settled by the cycle after the start, before its first use.
+    localparam int ID_USERS = 15;              // scheduler, 5 injectors, 5 paths, 4 xy
+
+    logic [ID_USERS-1:0][3:0] node_id_copy;
+
+    for (genvar k = 0; k < ID_USERS; k++) begin : node_id_register
+        (* keep *)
+        always_ff @(posedge clk)
+            node_id_copy[k] <= node_id;
+    end
+
+`ifndef SYNTHESIS
+    always_ff @(posedge clk)
+        if (!rst && busy)
+            for (int k = 0; k < ID_USERS; k++)
+                assert (node_id_copy[k] == node_id)
+                    else $error("%m: node number copy %0d reads %0d while busy, node number %0d",
+                                k, node_id_copy[k], node_id);
+`endif
+
+    // ========================================================================
     // Exchange sequencer
     // ========================================================================
 
@@ -346,7 +374,7 @@ module node_core
         .rst                (rst),
         .run_clear          (run_clear[5]),
         .state_run          (state_run),
-        .node_id            (node_id),
+        .node_id            (node_id_copy[0]),
         .line_finished      (line_finished),
         .block_ready        (block_ready),
         .inject_valid       (inject_valid),
@@ -410,7 +438,7 @@ module node_core
         injector #(.N(N)) frame_source (
             .clk               (clk),
             .rst               (rst),
-            .node_id           (node_id),
+            .node_id           (node_id_copy[1 + i]),
             .epoch8            (inject_epoch[i]),
             .recover           (inject_recover[i]),
             .frame_valid       (inject_valid[i]),
@@ -484,7 +512,7 @@ module node_core
         rx_path #(.N(N), .T(T), .TRANSIT(w < 4)) path (
             .clk             (clk),
             .rst             (rst),
-            .node_id         (node_id),
+            .node_id         (node_id_copy[6 + w]),
             .epoch8          (sink_epoch[w]),
             .accept_local    (state_run),
             .accept_transit  (sink_live[w]),
@@ -577,8 +605,8 @@ module node_core
             .bank_we       (xy_bank_we[l]),
             .bank_wdata    (xy_bank_wdata[l]),
             .bank_rdata    (xy_bank_rdata[l]),
-            .node_x        (2'(int'(node_id) % T)),
-            .node_y        (2'(int'(node_id) / T)),
+            .node_x        (2'(int'(node_id_copy[11 + l]) % T)),
+            .node_y        (2'(int'(node_id_copy[11 + l]) / T)),
             .fwd_start     (fwd_start_copy),
             .charge_exp    (charge_exp[l]),
             .line_done     (xy_line_done[l]),

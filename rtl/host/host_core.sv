@@ -13,7 +13,7 @@ module host_core #(
 
     // Node core
     output logic [3:0]        node_id,
-    output logic              start,
+    output logic              core_start,
     output logic              charges_valid,
     input  logic              busy,
     input  logic              done,
@@ -81,7 +81,7 @@ module host_core #(
     // Start pulse
     // ========================================================================
 
-    logic start_sync, start_prev;
+    logic start_sync, start_prev, start_next, start;
 
     host_sync u_start (.clk(clk), .d(start_in), .q(start_sync));
 
@@ -91,18 +91,37 @@ module host_core #(
     // device, and core_rst, which gated it, comes off a global buffer
     // (runs/pnr-full, run 13). Every user of start sees the same register,
     // so the pulse is one cycle later for all of them.
+    assign start_next = start_sync & ~start_prev & ~rst;
+
+    // The node core takes a second register of the same pulse, so that it
+    // can be placed by the sequencer while this side's own stays with the
+    // load logic (runs/pnr-full, run 19). Both blocks are kept, because
+    // yosys would otherwise merge the two registers into one.
+    (* keep *)
     always_ff @(posedge clk) begin
         start_prev <= start_sync;
-        start      <= start_sync & ~start_prev & ~rst;
+        start      <= start_next;
     end
+
+    (* keep *)
+    always_ff @(posedge clk)
+        core_start <= start_next;
+
+`ifndef SYNTHESIS
+    always_ff @(posedge clk)
+        assert (core_start == start)
+            else $error("%m: the core's start copy differs from the pulse");
+`endif
 
     // ========================================================================
     // Node identity
     // ========================================================================
 
+    // Held through the start pulse as well, because the core's users read
+    // registered copies a cycle late
     always_ff @(posedge clk) begin
-        if (rst)        node_id <= '0;
-        else if (!busy) node_id <= node_id_request;
+        if (rst)                  node_id <= '0;
+        else if (!busy && !start) node_id <= node_id_request;
     end
 
     // ========================================================================

@@ -181,7 +181,7 @@ module host_if #(
         .rst              (core_rst),
         .start_in         (start_in),
         .node_id          (node_id),
-        .start            (start),
+        .core_start       (start),
         .charges_valid    (charges_valid),
         .busy             (busy),
         .done             (done),

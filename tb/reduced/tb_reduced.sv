@@ -266,15 +266,19 @@ module tb_reduced;
     // after the core reset ends must be refused, charges being invalid.
     // start leaves a register in host_core, and a released variable keeps
     // its forced value until its next assignment, so the pulse is ended by
-    // forcing 0 for a cycle before the release.
+    // forcing 0 for a cycle before the release. host_core's own start
+    // register is forced with the core's, as both take the same pulse.
     task automatic first_cycle_start();
       @(negedge node[n].u.core_rst);
       @(negedge node[n].u.core_clk);
       force node[n].u.start = 1'b1;
+      force node[n].u.host.u_core.start = 1'b1;
       @(negedge node[n].u.core_clk);
       force node[n].u.start = 1'b0;
+      force node[n].u.host.u_core.start = 1'b0;
       @(negedge node[n].u.core_clk);
       release node[n].u.start;
+      release node[n].u.host.u_core.start;
     endtask
 
     // Load words with pb_first, each with its own charge value, stream across
@@ -433,11 +437,14 @@ module tb_reduced;
         @(negedge node[n].u.core_clk);
         if (node[n].u.aborted === 1'b1) begin
           force node[n].u.start = 1'b1;
+          force node[n].u.host.u_core.start = 1'b1;
           forced_start_time = $realtime;
           @(negedge node[n].u.core_clk);
           force node[n].u.start = 1'b0;
+          force node[n].u.host.u_core.start = 1'b0;
           @(negedge node[n].u.core_clk);
           release node[n].u.start;
+          release node[n].u.host.u_core.start;
           break;
         end
       end

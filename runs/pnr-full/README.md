@@ -872,6 +872,42 @@ The picture placement-run19.png shows seed 3. Fill is 67,478 TRELLIS_COMB
 196 DP16KD and 136 MULT18X18D, so requirement 5 still has no room (Design
 Review Record, T4).
 
+### Carry feed cells and the copies read from run 19
+
+runs/pnr-full/feed_cells.py sorts the CCU2C that nextpnr adds at the ends of
+carry chains. On the netlist of 8251658, packed with `nextpnr-ecp5
+--pack-only`, every one of the 1,052 chains starts with a feed-in, 896 of
+them from a constant carry in, and 1,084 end in a feed-out, 935 of which
+drive nothing. yosys leaves the last COUT of a chain on a net even when no
+cell reads it, and nextpnr 0.11.1 ends any chain whose last COUT has a net
+with a feed-out. flow/drop_carry_outs.py now marks each unread CCU2C carry
+output as unconnected in the netlist that nextpnr reads, and synthesis takes
+-cmp2softlogic, which builds compares against constants from LUTs.
+
+| Pack of | TRELLIS_COMB | Feed-in | Feed-out, read | Feed-out, not read |
+|---------|-------------:|--------:|---------------:|-------------------:|
+| 8251658 | 67,478 (80.7%) | 1,052 | 149 | 935 |
+| this change | 64,942 (77.6%) | 973 | 71 | 0 |
+
+The script refuses a netlist without the top module, a cell port without a
+direction and a cut file (tests/scripts/test_drop_carry_outs.py, which also
+packs a small adder before and after and finds two cells fewer). A feed-in
+from a constant could be folded into the chain's first slice by a carry map
+of the project's own, which would save a cell pair on each chain of odd
+width; not done.
+
+Two of run 19's worst paths started at host_core, which sits by the bus at
+the top left. The node core now takes a second start register of its own,
+with the same input as host_core's, which can be placed by the sequencer,
+and fifteen registered copies of the node number, one for the scheduler,
+each injector, each receive path and each xy engine. host_core holds the
+node number through the start pulse as well as through busy, so every copy
+has settled before its first use, which an assertion in node_core checks
+whenever the node is busy (External Interface Datasheet, section 8.1, gives
+the rule). The top netlist holds the 60 copy flip-flops and both start
+registers. The rx_credit_reset path of seed 4 and host_core's charges_valid,
+which the sequencer reads with start, were left as they are.
+
 ### Wire use and logic cells of run 17, seed 1
 
 In the release runs that went to their time-out (runs 13, 15 and 16 at
