@@ -60,6 +60,8 @@ used the working tree at the commit named.
 | AO  | tree of the header server's registered line exponent read | `tb/run_reduced.sh` | pass: pair, network, main, windows, resets, exponent and its planted run |
 | AP  | d82725d  | reset rounds, 20 rounds, seed 3, in the release run of a clean checkout | pass: 20 of 20, next start at most 82.8 us after a reset, 74.5 min |
 | AQ  | d82725d  | both scenarios with line coverage (`make coverage` of the release run) | pass, 94.0% of rtl/ lines (3,590 of 3,819) at a bar of 90%, 21.5 min |
+| AR  | tree of 5dcc0a4, testbench before its fix | `tb/run_reduced.sh` | fail: windows and resets stopped on host_core's new assertion that the core's start register equals its own, because the testbench forced only the core's; pair, network, main, exponent and its planted run passed |
+| AS  | 5dcc0a4  | `tb/run_reduced.sh --only reduced`, the testbench forcing both start registers | pass: main, windows, resets, exponent and its planted run, with node_core's assertion on the node-number copies live |
 
 The wall times, on a machine shared with other builds, are listed below.
 
