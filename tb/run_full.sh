@@ -228,10 +228,10 @@ while read -r name set node skew args; do
     LOG=$BUILD/$name.log
     echo "==== $name"
     grep -E "latency|LATENCY|framing overhead|first frame|peak occupancy|start interval|potential:|flagged|after the fault|after the link|down start|TABLE_|START_REFUSED" "$LOG"
-    if grep -q "^\[full\] PASS" "$LOG" && ! grep -q "ERROR" "$LOG"; then
+    if grep -q "^\[full\] PASS" "$LOG" && ! grep -qw "ERROR" "$LOG"; then
         echo "$name: PASS"
     else
-        grep -E "ERROR|FAIL" "$LOG" | head -20
+        grep -Ew "ERROR|FAIL" "$LOG" | head -20
         echo "$name: FAIL"
         STATUS=1
     fi

@@ -71,11 +71,11 @@ run() {
     echo "==== run $name"
     "$@" > "$log" 2>&1
     local rc=$?
-    if [ $rc -eq 0 ] && grep -q "^\[$tag\] PASS" "$log" && ! grep -q "ERROR" "$log"; then
+    if [ $rc -eq 0 ] && grep -q "^\[$tag\] PASS" "$log" && ! grep -qw "ERROR" "$log"; then
         SUMMARY+=("PASS  $name  $((SECONDS - start)) s")
         return 0
     fi
-    grep -E "ERROR|FAIL" "$log" | head -20
+    grep -Ew "ERROR|FAIL" "$log" | head -20
     SUMMARY+=("FAIL  $name  $((SECONDS - start)) s  (log $log)")
     return 1
 }
@@ -254,7 +254,7 @@ EOF
         wait $MAIN_PID || STATUS=1
         wait $RESETS_PID || STATUS=1
         for name in main windows resets exponent; do
-            if grep -q "^\[reduced\] PASS" "$BUILD/reduced/$name.log" && ! grep -q "ERROR" "$BUILD/reduced/$name.log"; then
+            if grep -q "^\[reduced\] PASS" "$BUILD/reduced/$name.log" && ! grep -qw "ERROR" "$BUILD/reduced/$name.log"; then
                 SUMMARY+=("PASS  reduced $name")
             else
                 SUMMARY+=("FAIL  reduced $name  (log $BUILD/reduced/$name.log)")
