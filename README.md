@@ -134,7 +134,10 @@ The targets outside CI are listed below.
 | model | Murphi protocol models, `make -C model-check` |
 | release | synth, release-pnr, full, coverage, gate, gate-units, xcheck, check-hold-nextpnr, test-reset-rounds, crossings, setup-report and bitstream, side by side where they do not depend on each other |
 
-A release needs `make release` to pass from a clean checkout.
+A release needs `make release` to pass from a clean checkout. After it,
+`python3 scripts/crossing_table.py build/crossings/routed.txt --doc
+doc/pins_and_clocks.rst` writes the committed seed's routed crossing delays
+into the table of Pins and Clocks, section 4.2.
 
 ## 6. Known issues
 
