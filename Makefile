@@ -123,15 +123,24 @@ $(IMAGE_ID_FILE): FORCE
 	mkdir -p $(BUILD)/synth
 	$(PYTHON) scripts/image_id.py --output $@
 
-# The netlist for nextpnr leaves unread carry outputs unconnected, which
-# saves a feed-out cell per chain. The Verilog netlist of the simulations
-# keeps them, and differs only in these unread outputs.
-$(BUILD)/synth/$(TOP).json: $(RTL) flow/settings.mk flow/drop_carry_outs.py $(IMAGE_ID_FILE)
+# synth_ecp5 runs in two parts around its map_gates step, which is done
+# here with flow/carry_map.v in place of yosys's own adder map. The netlist
+# for nextpnr leaves unread carry outputs and the carry in of each chain that
+# the map starts in its own first half unconnected, which saves the feed
+# cells that nextpnr would add. The Verilog netlist of the simulations keeps
+# them, and differs only in these outputs and in a carry in that no output
+# depends on.
+$(BUILD)/synth/$(TOP).json: $(RTL) flow/settings.mk flow/carry_map.v flow/drop_carry_outs.py $(IMAGE_ID_FILE)
 	mkdir -p $(BUILD)/synth
 	yosys -q -l $(BUILD)/synth/$(TOP).log -p "\
 	    read_slang $(YOSYS_DATA)/ecp5/cells_bb.v $(RTL) --top $(TOP) $(SYNTH_PARAMS) \
 	        -D GORGET_IMAGE_ID=32'h$$(cat $(IMAGE_ID_FILE)); \
-	    synth_ecp5 $(SYNTH_FLAGS) -json $@.yosys; \
+	    synth_ecp5 $(SYNTH_FLAGS) -run :map_gates; \
+	    techmap -map +/techmap.v -map flow/carry_map.v; \
+	    attrmvcp -attr src -attr LOC t:OB %x:+[O] t:OBZ %x:+[O] t:BB %x:+[B]; \
+	    attrmvcp -attr src -attr LOC -driven t:IB %x:+[I]; \
+	    opt -fast; \
+	    synth_ecp5 $(SYNTH_FLAGS) -run map_ffs: -json $@.yosys; \
 	    tee -o $(BUILD)/synth/stat.txt stat; \
 	    write_verilog -noattr $(BUILD)/synth/$(TOP)_netlist.v"
 	$(PYTHON) flow/drop_carry_outs.py $@.yosys --top $(TOP) --output $@.tmp

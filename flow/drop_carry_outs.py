@@ -49,26 +49,50 @@ def main():
             if directions[port] != "output":
                 read.update(bit for bit in bits if isinstance(bit, int))
 
-    chains = dropped = 0
+    # Carry outputs that another CCU2C continues
+    continued = set()
+    for cell in module["cells"].values():
+        if cell["type"] == "CCU2C":
+            carry = cell["connections"].get("CIN", [])
+            if len(carry) == 1 and isinstance(carry[0], int):
+                continued.add(carry[0])
+
+    chains = dropped = started = 0
     for name, cell in module["cells"].items():
         if cell["type"] != "CCU2C":
             continue
         chains += 1
-        carry = cell["connections"].get("COUT")
-        if carry is None:
-            continue
-        if len(carry) != 1:
-            fail(f"cell {name} has a COUT of {len(carry)} bits")
+        connections = cell["connections"]
+        for port in ("CIN", "COUT", "S0"):
+            if len(connections.get(port, [])) != 1:
+                fail(f"cell {name} has no single-bit {port}")
+
+        carry = connections["COUT"]
         if isinstance(carry[0], int) and carry[0] not in read:
-            cell["connections"]["COUT"] = ["x"]
+            connections["COUT"] = ["x"]
             dropped += 1
+
+        # A chain that flow/carry_map.v starts in its own first half: its
+        # LUT4 is 0 with B0, C0 and D0 at 1, so neither the carry out nor
+        # S1 depends on CIN, and S0, which would, has no reader. Its CIN is
+        # left unconnected, which nextpnr takes as the start of a chain.
+        first_half = (int(str(cell["parameters"].get("INIT0", "0")), 2) == 0x000A
+                      and cell["parameters"].get("INJECT1_0") == "NO"
+                      and all(connections[port] == ["1"] for port in ("B0", "C0", "D0")))
+        carry_in = connections["CIN"][0]
+        if first_half and (not isinstance(carry_in, int) or carry_in not in continued):
+            if isinstance(connections["S0"][0], int) and connections["S0"][0] in read:
+                fail(f"cell {name} starts a chain but its S0 is read")
+            connections["CIN"] = ["x"]
+            started += 1
 
     if chains == 0:
         fail(f"{args.top} has no CCU2C cell")
 
     with open(args.output, "w") as handle:
         json.dump(design, handle)
-    print(f"drop_carry_outs: {dropped} of {chains} CCU2C carry outputs unread and unconnected")
+    print(f"drop_carry_outs: {dropped} of {chains} CCU2C carry outputs unread and unconnected, "
+          f"{started} chain starts without a carry in")
 
 
 if __name__ == "__main__":

@@ -90,7 +90,9 @@ synthesize() {
     sources=$(echo $FFT $CORE)
     # shellcheck disable=SC2086
     if ! yosys -q -l "$OUT/$name.yosys.log" -p "read_slang $BLACKBOXES $sources --top $top $params; \
-            synth_ecp5 -nowidelut -top $top; tee -q -o $OUT/$name.stat.txt stat; \
+            synth_ecp5 -nowidelut -cmp2softlogic -top $top -run :map_gates; \
+            techmap -map +/techmap.v -map flow/carry_map.v; opt -fast; \
+            synth_ecp5 -nowidelut -cmp2softlogic -top $top -run map_ffs: ; tee -q -o $OUT/$name.stat.txt stat; \
             write_verilog -noattr $OUT/$name.netlist.v" > /dev/null 2>&1; then
         tail -5 "$OUT/$name.yosys.log"
         note "FAIL  $name: synthesis"

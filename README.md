@@ -155,7 +155,7 @@ below with its reason.
 | Abort window tests at the machine level | window b of the reduced machine passed before the host fix as well, so only the host testbench (abort_refused_start_keeps_flag) tells the fixed host_core from the old one; machine16_early_abort models the neighbor's repeats in its testbench, so only the link scenario abort_frame_lost tests the port's own repeats |
 | Gearing reset from a register of its own breaks a port test | with the ODDRX2F resets taken from a register released one tx_clk cycle after tx_rst, tb_link short failed with a frame of epoch byte 15 delivered in epoch 16; the change was not kept and the cause was not traced |
 | Verilator lint accepts use before declaration | read_slang refuses it, so only the synth step of CI catches it |
-| Carry chains cost extra cells | nextpnr 0.11.1 starts every carry chain with a feed-in CCU2C (973 on the netlist of 5dcc0a4, 817 of them from a constant carry in) and ends a chain whose last carry reaches logic with a feed-out (71), two comb cells each, and times the carry through any joined chain (runs/ooc-fft). It also ended every chain whose last carry output had a net without a reader, which yosys leaves, with a feed-out (935 on 8251658); flow/drop_carry_outs.py now leaves those outputs unconnected. A carry map of the project's own could fold a feed-in into the first slice of each chain of odd width (468 chains, about 940 cells); not done (runs/pnr-full, Carry feed cells and the copies read from run 19) |
+| Carry chains cost extra cells | nextpnr 0.11.1 starts every carry chain with a feed-in CCU2C (973 on the netlist of 5dcc0a4, 817 of them from a constant carry in) and ends a chain whose last carry reaches logic with a feed-out (71), two comb cells each, and times the carry through any joined chain (runs/ooc-fft). It also ended every chain whose last carry output had a net without a reader, which yosys leaves, with a feed-out (935 on 8251658); flow/drop_carry_outs.py now leaves those outputs unconnected. flow/carry_map.v starts each adder's chain in its own first half, which leaves 216 feed-ins, those of the CCU2C that fft_bf2 and the normalizers instantiate, and 64,118 TRELLIS_COMB (runs/pnr-full, Carry feed cells and the copies read from run 19) |
 | 136 MULT18X18D against 104 planned | the revised arithmetic needs 25-bit z cores (16 multipliers each) to meet the error bar (Reciprocal-Space FFT Node Specification, section 2.3) |
 | 196 DP16KD against 134 planned | normalizer buffers, feedback lines, twiddle and exponent tables moved into EBR to cut fabric, and the 19-bit influence table takes 20 |
 | Non-neutral grids need the host to remove the mean | a nearly uniform grid loaded with its mean misses the bar (worst 3.14e-1), because its mean sets every block exponent (runs/error-figure) |

@@ -891,10 +891,25 @@ output as unconnected in the netlist that nextpnr reads, and synthesis takes
 
 The script refuses a netlist without the top module, a cell port without a
 direction and a cut file (tests/scripts/test_drop_carry_outs.py, which also
-packs a small adder before and after and finds two cells fewer). A feed-in
-from a constant could be folded into the chain's first slice by a carry map
-of the project's own, which would save a cell pair on each chain of odd
-width; not done.
+packs a small adder before and after and finds two cells fewer).
+
+flow/carry_map.v then takes the adders from yosys's own map. Its first half
+turns the carry in into the chain's carry (LUT4 0 for the tied inputs, LUT2
+passing A0), which is what nextpnr's feed-in does in a CCU2C of its own, and
+the bits follow one half up. A chain of odd width then fills its last slice,
+one of even width ends with a half whose sum is the final carry, and
+drop_carry_outs.py leaves the first CIN unconnected where the first half
+provably ignores it, so nextpnr adds no feed-in. yosys proves the mapped
+adders, subtractors and compares of tests/cases/carry/alus.v equal to their
+RTL with every unconnected carry in free, and the same proof fails on a map
+whose first half passes the carry from below (tests/scripts/test_carry_map.py).
+The chains of fft_bf2 and the normalizers, which instantiate CCU2C
+themselves, keep their feed-ins.
+
+| Pack of | TRELLIS_COMB | CCU2C | Feed-in | Feed-out, read |
+|---------|-------------:|------:|--------:|---------------:|
+| with the carry map | 64,118 (76.7%) | 7,620 | 216 | 49 |
+
 
 Two of run 19's worst paths started at host_core, which sits by the bus at
 the top left. The node core now takes a second start register of its own,
