@@ -261,60 +261,61 @@ cell, which has no arc in the SDF. They are covered by the Gray pointer that
 releases them, which reaches the reader two of its clock cycles after the
 write.
 
-The worst routed delay of every pair of clocks on seed 3 of release run 19
-(9121c8d, the design sources of 8251658) is listed below (runs/pnr-full,
-run 19). The committed seed did not finish routing in that run, so the
-check was run by hand on seed 3, the seed that met every clock. Every pair
-is within its bound, and the smallest slack is 1.294 ns, from ref_clk to
-tx_clk_r, the right PLL's ready register into the asynchronous reset of
-port 1's transmit reset synchronizer.
+The worst routed delay of every pair of clocks on the committed seed 1 of
+release run 20 (5dcc0a4) is listed below, as make crossings found it and
+scripts/crossing_table.py wrote it (runs/pnr-full, run 20). That seed
+missed core_clk, and the crossing delays of 0f9b7e5, whose carry map
+changes the netlist, have not been taken. Every pair is within its bound,
+and the smallest slack is 1.471 ns, from ref_clk to tx_clk_l, the left
+PLL's ready register into the asynchronous reset of port 3's transmit reset
+synchronizer.
 
 ================  ================  =========  ==========  ==========
 From              To                Endpoints  Worst (ns)  Bound (ns)
 ================  ================  =========  ==========  ==========
-bus_capture_clk   bus_clk                  39       1.245       9.375
-bus_clk           core_clk                 18       1.142       8.333
-bus_clk           ctrl_clk                  4       0.941      10.000
-core_clk          bus_clk                  20       3.160       8.333
-core_clk          ctrl_clk                 13       1.845       8.333
-core_clk          rx_clk0                   7       1.361       6.667
-core_clk          rx_clk1                   7       1.167       6.667
-core_clk          rx_clk2                   7       1.227       6.667
-core_clk          rx_clk3                   7       1.161       6.667
-core_clk          tx_clk_l                112       1.381       6.667
-core_clk          tx_clk_r                112       1.694       6.667
-ctrl_clk          bus_clk                   5       1.806      10.000
-ctrl_clk          core_clk                 14       1.122       8.333
-ctrl_clk          ref_clk                  18       1.625      10.000
-ctrl_clk          rx_clk0                   9       1.859       6.667
-ctrl_clk          rx_clk1                   9       1.418       6.667
-ctrl_clk          rx_clk2                   9       2.168       6.667
-ctrl_clk          rx_clk3                   9       1.933       6.667
-ctrl_clk          tx_clk_l                 12       1.706       6.667
-ctrl_clk          tx_clk_r                 12       2.089       6.667
-ref_clk           ctrl_clk                 36       1.673      10.000
-ref_clk           tx_clk_l                 19       3.832       6.667
-ref_clk           tx_clk_r                 19       5.373       6.667
-rx_clk0           core_clk                 59       1.225       6.667
-rx_clk0           ctrl_clk                 77       1.955       6.667
-rx_clk0           tx_clk_r                 40       1.863       6.667
-rx_clk1           core_clk                 59       1.695       6.667
-rx_clk1           ctrl_clk                 77       1.926       6.667
-rx_clk1           tx_clk_r                 40       1.705       6.667
-rx_clk2           core_clk                 59       1.456       6.667
-rx_clk2           ctrl_clk                 77       1.840       6.667
-rx_clk2           tx_clk_l                 40       1.392       6.667
-rx_clk3           core_clk                 59       1.376       6.667
-rx_clk3           ctrl_clk                 77       1.861       6.667
-rx_clk3           tx_clk_l                 40       2.066       6.667
-tx_clk_l          core_clk                 18       1.281       6.667
-tx_clk_l          ctrl_clk                 26       1.482       6.667
-tx_clk_l          rx_clk2                   7       1.119       6.667
-tx_clk_l          rx_clk3                   7       1.113       6.667
-tx_clk_r          core_clk                 18       2.131       6.667
-tx_clk_r          ctrl_clk                 26       1.568       6.667
-tx_clk_r          rx_clk0                   7       1.731       6.667
-tx_clk_r          rx_clk1                   7       1.131       6.667
+bus_capture_clk   bus_clk                  39       1.456       9.375
+bus_clk           core_clk                 18       1.167       8.333
+bus_clk           ctrl_clk                  4       0.918      10.000
+core_clk          bus_clk                  20       1.434       8.333
+core_clk          ctrl_clk                 13       1.196       8.333
+core_clk          rx_clk0                   7       1.370       6.667
+core_clk          rx_clk1                   7       1.437       6.667
+core_clk          rx_clk2                   7       0.971       6.667
+core_clk          rx_clk3                   7       0.990       6.667
+core_clk          tx_clk_l                112       1.802       6.667
+core_clk          tx_clk_r                112       1.630       6.667
+ctrl_clk          bus_clk                   5       1.141      10.000
+ctrl_clk          core_clk                 14       1.117       8.333
+ctrl_clk          ref_clk                  18       1.424      10.000
+ctrl_clk          rx_clk0                   9       1.807       6.667
+ctrl_clk          rx_clk1                   9       2.481       6.667
+ctrl_clk          rx_clk2                   9       1.684       6.667
+ctrl_clk          rx_clk3                   9       1.477       6.667
+ctrl_clk          tx_clk_l                 12       2.296       6.667
+ctrl_clk          tx_clk_r                 12       1.684       6.667
+ref_clk           ctrl_clk                 36       1.896      10.000
+ref_clk           tx_clk_l                 19       5.196       6.667
+ref_clk           tx_clk_r                 19       3.141       6.667
+rx_clk0           core_clk                 59       1.196       6.667
+rx_clk0           ctrl_clk                 77       1.737       6.667
+rx_clk0           tx_clk_r                 40       1.926       6.667
+rx_clk1           core_clk                 59       1.202       6.667
+rx_clk1           ctrl_clk                 77       1.975       6.667
+rx_clk1           tx_clk_r                 40       1.344       6.667
+rx_clk2           core_clk                 59       1.380       6.667
+rx_clk2           ctrl_clk                 77       1.902       6.667
+rx_clk2           tx_clk_l                 40       1.406       6.667
+rx_clk3           core_clk                 59       1.322       6.667
+rx_clk3           ctrl_clk                 77       1.532       6.667
+rx_clk3           tx_clk_l                 40       1.395       6.667
+tx_clk_l          core_clk                 18       1.363       6.667
+tx_clk_l          ctrl_clk                 26       1.775       6.667
+tx_clk_l          rx_clk2                   7       1.187       6.667
+tx_clk_l          rx_clk3                   7       1.454       6.667
+tx_clk_r          core_clk                 18       1.408       6.667
+tx_clk_r          ctrl_clk                 26       1.702       6.667
+tx_clk_r          rx_clk0                   7       1.897       6.667
+tx_clk_r          rx_clk1                   7       1.112       6.667
 ================  ================  =========  ==========  ==========
 
 5. Pins and Banks

@@ -923,6 +923,63 @@ the rule). The top netlist holds the 60 copy flip-flops and both start
 registers. The rx_credit_reset path of seed 4 and host_core's charges_valid,
 which the sequencer reads with start, were left as they are.
 
+### Run 20, release run of 5dcc0a4
+
+`make release` ran on a clean checkout of 5dcc0a4 (IMAGE_ID 0x3ed7e9ee),
+with the unread carry outputs unconnected, -cmp2softlogic, the core's own
+start register and node-number copies, and the release rule of the
+specification. All four seeds routed, the first release run in which every
+seed did, in 49 to 186 minutes against 144 minutes and more at 80.7%.
+
+| Figure | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|--------|-------:|-------:|-------:|-------:|
+| Placer estimate, core_clk (MHz) | 95.04 | 99.57 | 92.85 | 88.14 |
+| core_clk (120 MHz) | 112.64, fails | 114.81, fails | 123.89 | 114.22, fails |
+| tx_clk_r, port_tx_clk[0] (150 MHz) | 187.3 | 173.9 | 179.8 | 158.3 |
+| tx_clk_l, port_tx_clk[2] (150 MHz) | 176.8 | 175.3 | 189.4 | 177.7 |
+| rx_clk0 to rx_clk3 (150 MHz) | 176.6 to 181.2 | 178.3 to 197.0 | 176.5 to 196.7 | 166.1 to 187.5 |
+| bus_clk (100 MHz) | 127.0 | 122.4 | 127.6 | 146.4 |
+| ctrl_clk (50 MHz) | 92.5 | 100.8 | 93.3 | 92.6 |
+| Hold, worst slack (ps) | 314 | 314 | 394 | 314 |
+| Routing (minutes) | 186 | 102 | 49 | 142 |
+| Failing core_clk endpoints | 3 | 1 | 0 | 10 |
+
+Seed 3 meets every clock and hold. The committed seed 1 and seeds 2 and 4
+miss core_clk on one structural path, an injector's registered read request
+into the plane store port's read arbiter and out to the read grant
+registers, which sit by the injectors (scripts/setup_paths.py):
+
+```
+Info:   clk-to-q  0.40  0.40 Source core.inject[1].frame_source.read_valid_TRELLIS_FF_Q.Q
+Info:    routing  1.96  2.35 Net core.read_valid[1] (56,80) -> (56,50)
+Info:    routing  2.02  8.88 Net core.stores.plane_port.read_grant_next[3] (56,33) -> (56,66)
+Info:      setup  0.00  8.88 Source core.stores.plane_port.read_grant_TRELLIS_FF_Q_2.M
+Info: 1.48 ns logic, 7.40 ns routing
+ERROR: Max frequency for clock '$glbnet$core_clk': 112.64 MHz (FAIL at 120.00 MHz)
+```
+
+The request crosses half the core area into the bank's decision, and the
+OR of the four banks' picks crosses it back, in one cycle (-545 ps on
+seed 1, -377 ps on seed 2, -345 ps on seed 4). Seed 4 also misses on port
+3's credit reset into its sender's ready, as in run 19 (-422 ps), because
+the register that takes the reset was placed at (3,78), 4.14 ns from the
+rest of the sender. The store side decides writer requests from registers
+of its own at each bank, and its read requests need the same, with the
+injector asking for its next word before the grant of the last, so that it
+keeps one read per two cycles. Neither was done in this run.
+
+make crossings passed on seed 1 (43 of 43 pairs, smallest slack 1.471 ns,
+ref_clk to tx_clk_l), and scripts/crossing_table.py wrote its figures into
+Pins and Clocks, section 4.2. setup failed on the committed seed's three
+failing endpoints, pnr failed because seed 1 missed core_clk, and
+bitstream failed for want of seed 1's configuration. synth, full (nine
+cases, 479.19 to 488.67 us, bit-exact), coverage (94.0%, 3,609 of 3,839
+lines), gate, gate-units, xcheck, the hold probe, 20 of 20 reset rounds
+(next start at most 82.8 us after a reset) and crossings passed: 9 of the
+12 steps. Fill is 64,980 TRELLIS_COMB (77.7%), 53,980 TRELLIS_FF,
+1,180 TRELLIS_RAMW, 196 DP16KD and 136 MULT18X18D. The picture
+placement-run20.png shows seed 1.
+
 ### Wire use and logic cells of run 17, seed 1
 
 In the release runs that went to their time-out (runs 13, 15 and 16 at
@@ -1032,8 +1089,9 @@ tracker entries of run 9's seed 1 (run 10), and the register slices of the
 receive paths and transmit multiplexers with the carried sequencer compares
 (runs 11 to 13), the registered alignment input and count flags (run 14),
 the store side's flush copies and kept staged words (runs 15 and 16,
-the same RTL), the registered sticky mask (run 17) and the sender's kept
-ready (runs 18 and 19).
+the same RTL), the registered sticky mask (run 17), the sender's kept
+ready (runs 18 and 19), the unconnected carry outputs with the core's start
+and node-number copies (run 20) and the carry map (run 21).
 
 | Run | Tree | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
 |-----|------|-------:|-------:|-------:|-------:|
@@ -1050,3 +1108,4 @@ ready (runs 18 and 19).
 | 17 | aa8ef6b | 118.91 | not routed | not routed | 122.06 |
 | 18 | 8251658 | stopped | stopped | stopped | stopped |
 | 19 | 9121c8d, design sources of 8251658 | not routed | not routed | 120.42 | 116.97 |
+| 20 | 5dcc0a4 | 112.64 | 114.81 | 123.89 | 114.22 |
