@@ -439,7 +439,11 @@ The findings, their severity and their fixes are listed below.
      - Not met. The four seeds of 43c44ac take 67,542 of 83,640
        TRELLIS_COMB (80.8%), 196 of 208 DP16KD and 136 of 156 MULT18X18D, so
        requirement 5 would bring the fill to 87.8% with 8 multipliers and 12
-       EBR to spare (runs/pnr-full, run 15).
+       EBR to spare (runs/pnr-full, run 15). With the unread carry outputs
+       unconnected, -cmp2softlogic and the carry map, the pack of 0f9b7e5's
+       design sources takes 64,119 (76.7%), and requirement 5 would bring
+       it to about 83.7% (runs/pnr-full, Carry feed cells and the copies
+       read from run 19).
    * - W1
      - A node finishes epoch E, and a neighbor's repeated abort frame of E
        reaches its port in the cycle before the next start pulse. The port

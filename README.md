@@ -12,29 +12,30 @@ is compared bit for bit with the Python model.
 
 The table below states what is met and what is open against the
 requirements. The figures come from `make release` on clean checkouts of
-aa8ef6b (runs/pnr-full, run 17) and 9121c8d (run 19), and from the runs
-that each row names. 8251658 is the last change to the design sources;
-every later commit changes records, documents or scripts outside the
-design sources only, and keeps its IMAGE_ID (0xd58dab0b) and netlist.
-Release 1.0 is not met. Run 19 passed 8 of its 12 steps: seed 3 met every
-clock and hold (core_clk 120.42 MHz), seed 4 missed core_clk at
-116.97 MHz, and the committed seed 1 and seed 2 did not finish routing in
-the 240-minute time-out, so pnr, crossings, setup and bitstream failed and
-no image was packed.
+5dcc0a4 (runs/pnr-full, run 20) and 0f9b7e5 (run 21), and from the runs
+that each row names. 0f9b7e5 is the last change to the design sources
+(IMAGE_ID 0xf3459cc8); every later commit changes records, tests,
+documents or scripts outside the design sources only, and keeps its
+netlist. Release 1.0 is not met. Run 20 passed 9 of its 12 steps: all four
+seeds routed, seed 3 met every clock and hold (core_clk 123.89 MHz), and
+the committed seed 1 missed core_clk at 112.64 MHz, so pnr, setup and
+bitstream failed and no image was packed. CI (`.ci/run` with an empty
+HOME on a fresh clone of 27b1abd, which holds the design sources of
+0f9b7e5) passed 14 of 14 steps in 16.1 minutes.
 
 | Requirement | State | Figure and record |
 |---|---|---|
-| Timestep within 600 us of start (Requirement 1) | met in simulation | full-size node among 15 modeled neighbors, nine cases in the release runs of aa8ef6b, 8251658 and 9121c8d: 479.19 to 488.67 us, the random set at 486.88 us nominal and 479.55 us at 5 ns lane skew (runs/pnr-full, runs 17 to 19), the same figures in the release runs of cc876b6 and d82725d (runs/sim-full, runs AK and AN) |
+| Timestep within 600 us of start (Requirement 1) | met in simulation | full-size node among 15 modeled neighbors, nine cases in the release runs of 5dcc0a4 and 0f9b7e5: 479.19 to 488.67 us, the random set at 486.88 us nominal and 479.55 us at 5 ns lane skew (runs/pnr-full, runs 20 and 21), the same figures in the release runs of aa8ef6b, 8251658, 9121c8d, cc876b6 and d82725d (runs/pnr-full, runs 17 to 19; runs/sim-full, runs AK and AN) |
 | Bit-exact against the model | met in every case run | full-size node 5 and node 10 in nine cases, potential and every sent and transit frame equal to the model (runs/sim-full); reduced machine of four RTL nodes, main, windows, resets, exponent range and 20 port reset rounds (runs/sim-reduced); the whole-timestep gate-level runs of the full netlists of efe9c01 and 9121c8d (runs/gate-full, section 5) |
 | Error under 2e-4 over 200 charge sets | met | 220 sets, worst 1.27e-4, mean 7.0e-5 (runs/error-figure) |
 | Ports, pins and I/O standards (Requirement 2) | met in the LPF | 116 pins in constraints/top.lpf and constraints/links.lpf, checked by scripts/check_constraints.py |
 | Flag within 20 us, recovery within 2 ms (Requirement 3) | met in simulation | full size: lost clock, failed-check burst, a link that stays down over several starts, port training at the port's own timing and a control reset, each followed by an exact timestep; reduced machine: lost link, abort windows and 20 port reset rounds (runs/sim-full, runs/sim-reduced) |
 | Boot from flash with golden fallback (Requirement 4) | images built and checked, not booted | primary and golden images in fast-read mode with IMAGE_ID and IMAGE_SLOT readable over QSPI, jump table, each image parsed and its CRC checked, on f682913 (runs/flash, run 2); the release runs packed no image because the committed seed did not route or missed core_clk, and no device was used |
-| Fit on the LFE5U-85F | fits, above the plan | 67,478 TRELLIS_COMB (80.7%) against 61% planned, 196 of 208 DP16KD, 136 of 156 MULT18X18D (runs/pnr-full, run 19); with requirement 5 (about 5,900 cells and 12 multipliers) the fill would be about 87.8% (run 15, Design Review Record, T4) |
-| Every clock met, hold too | not met | release run of 9121c8d (design sources of 8251658): seed 3 meets every clock, core_clk 120.42 MHz, both transmit clocks 180.73 and 188.82 MHz, every receive clock above 167 MHz, hold 314 ps by the project's SDF check; seed 4 routed with every other clock and hold met but core_clk at 116.97 MHz (the node number read across the die, -216 ps); the committed seed 1 and seed 2 did not finish in 240 minutes (15,473 and 15,515 arcs left). Earlier: seed 4 of aa8ef6b at 122.06 MHz with seed 1 at 118.91 MHz (run 17), seed 4 of 43c44ac at 124.70 MHz (run 15) (runs/pnr-full, runs 15 to 19) |
-| Line coverage of 90% and gate-level smoke test | met | 94.0% of rtl/ lines (3,601 of 3,831) in the release runs of 8251658 and 9121c8d (runs/pnr-full, runs 18 and 19); smoke run passes on the full-size netlist, the full-size z engine and node core netlists pass a column and a timestep, and the full netlists of efe9c01 and 9121c8d pass a whole timestep, bit for bit (runs/sim-reduced, runs/gate-full) |
+| Fit on the LFE5U-85F | fits, above the plan | 64,119 TRELLIS_COMB (76.7%) on the pack of CI's synthesis of 27b1abd (the design sources of 0f9b7e5) and 64,980 (77.7%) in release run 20 of 5dcc0a4, against 61% planned, 196 of 208 DP16KD, 136 of 156 MULT18X18D (runs/pnr-full, Carry feed cells and the copies read from run 19, and run 20); with requirement 5 (about 5,900 cells and 12 multipliers) the fill would be about 83.7% (Design Review Record, T4) |
+| Every clock met, hold too | not met | release run 20 of 5dcc0a4: all four seeds routed with every clock but core_clk met and hold met (314 to 394 ps by the project's SDF check); seed 3 meets core_clk at 123.89 MHz, the committed seed 1 reaches 112.64 MHz, seeds 2 and 4 114.81 and 114.22 MHz, all three on the injectors' read request through the plane store port's read arbiter (-345 to -545 ps). Release run 21 of 0f9b7e5: see runs/pnr-full, run 21. Earlier: seed 3 of 9121c8d at 120.42 MHz (run 19), seed 4 of aa8ef6b at 122.06 MHz (run 17), seed 4 of 43c44ac at 124.70 MHz (run 15) (runs/pnr-full, runs 15 to 21) |
+| Line coverage of 90% and gate-level smoke test | met | 94.0% of rtl/ lines (3,609 of 3,839) in the release runs of 5dcc0a4 and 0f9b7e5 (runs/pnr-full, runs 20 and 21); smoke run passes on the full-size netlist, the full-size z engine and node core netlists pass a column and a timestep, and the full netlists of efe9c01 and 9121c8d pass a whole timestep, bit for bit (runs/sim-reduced, runs/gate-full) |
 | Four-state run, no unknown control output after reset | met | make xcheck passes in the release run |
-| Energy and virial accumulation (Requirement 5) | not started | field upgrade after release 1; it would bring the fill to 88% (Design Review Record, T4) |
+| Energy and virial accumulation (Requirement 5) | not started | field upgrade after release 1; it would bring the fill to about 83.7% (Design Review Record, T4) |
 
 ## 2. Repository
 
@@ -120,8 +121,8 @@ The targets outside CI are listed below.
 | test | pytest, unit tests, reduced machine and clock testbench |
 | test-reset-rounds | reduced machine, each port's transmit and receive reset alone 20 times during an exchange, each followed by a checked timestep (about 40 minutes) |
 | pnr | nextpnr place and route on the committed seed, the report and log check, and the hold check of its SDF |
-| release-pnr | place and route on the four release seeds in parallel, with a summary of every clock |
-| setup-report | every failing core_clk setup path of each routed release seed, grouped by unit (scripts/setup_paths.py) |
+| release-pnr | place and route on the four release seeds in parallel, with a summary of every clock; passes when the committed seed and at least one other pass every check |
+| setup-report | every failing core_clk setup path of each routed release seed, grouped by unit (scripts/setup_paths.py); fails on the committed seed's failing paths or missing SDF, and reports the other seeds' |
 | crossings | the routed delay of every clock crossing of the committed seed against its bound (scripts/crossing_delays.py) |
 | check-unit-outputs | each node core unit synthesized alone, every output bit from a flip-flop (scripts/check_unit_outputs.py) |
 | bitstream | ecppack of the primary and golden images with their boot addresses, scripts/flash_image.py for the flash image and its jump table, scripts/check_flash.py on the result |
@@ -146,9 +147,9 @@ below with its reason.
 
 | Issue | Reason and state |
 |---|---|
-| core_clk misses 120 MHz on the committed seed | one seed per release run meets every clock (run 15, seed 4 of 43c44ac, 124.70 MHz; run 17, seed 4 of aa8ef6b, 122.06 MHz; run 19, seed 3 of the design sources of 8251658, 120.42 MHz with 33 ps to spare), but the committed seed 1 routed only in run 17, at 118.91 MHz, on a transmit slice's round trip that 8251658 cut, and did not finish routing in runs 13, 15, 16 and 19. The worst paths of the routed seeds of run 19 are single registers read across the die: host_core's start into the sequencer and its run_clear copies (seed 3, 8.30 ns), host_core's node number into the stream scheduler (seed 4, 6.22 ns of routing, -216 ps) and port 3's rx_credit_reset into its sender's kept ready (seed 4, -41 ps); earlier, a store port's writer_busy into a read grant (run 15, 8.02 ns). The assembled core with the real engines reaches only 101.04 to 111.22 MHz out of context against 160 MHz (runs/ooc-fft, section 7). No bitstream is packed while the committed seed misses a clock or does not route |
-| Fabric fill above the plan, no room for requirement 5 | 67,514 TRELLIS_COMB (80.7%) against 61% planned. A z engine takes about 3,190 comb cells against 2,400 and the node core 20,830 with engine stubs before the last two rounds against 7,000, while an xy engine takes 2,847 against 5,200 (runs/ooc-fft, runs/ooc-core). Requirement 5 (about 5,900 cells and 12 multipliers) would bring the fill to 88% with 8 multipliers and 12 EBR to spare (Design Review Record, T4) |
-| Seeds do not route reliably at this fill | in the release runs that went to their time-out, 7 of 20 seeds routed: two of four in run 17 (in 79 and 99 minutes, two stopped with 58 and 2,402 arcs left at 240 minutes), two of four in run 19 (in 144 and 155 minutes, the committed seed 1 and seed 2 stopped with about 15,500 arcs left each at 240 minutes), two of four in run 15 and none in run 16 at 150 minutes, one of four in run 13. Placement and routing are deterministic for a netlist: run 19 repeated run 18's routers to the arc. A one-register change of the netlist (8251658) turned run 17's placements, whose seeds 1 and 4 routed, into ones whose seed 1 left 91,031 arcs after 96 minutes. Until 5dcc0a4 the release rule failed pnr for any seed that did not route or missed a clock, which is stricter than the release bar; release-pnr now passes when the committed seed and at least one other pass every check, and reports all four. On run 17's routed seed 1 the store unit holds 23.5% of the inter-tile wires in the busiest tenth of the tiles, in the middle of the core area, carry chains take 28.5% of the logic cells, and nextpnr adds 4,268 carry feed cells (runs/pnr-full, Wire use and logic cells of run 17, seed 1); the router2 heatmap of run 12 gave the store unit's wide multiplexers the largest share. router2 did not converge on the netlist of run 12. 5dcc0a4 takes -cmp2softlogic and leaves unread carry outputs unconnected, 2,536 cells fewer (64,942, 77.6%). The fill has to come down further, mainly in the ports (14,085 cells against 9,200 LUTs planned), the store unit (9,966 against 2,500) and the router and sequencer units (about 11,000 against 4,500) |
+| core_clk misses 120 MHz on the committed seed | one seed per release run meets every clock (run 15, seed 4 of 43c44ac, 124.70 MHz; run 17, seed 4 of aa8ef6b, 122.06 MHz; run 19, seed 3 of 8251658's design sources, 120.42 MHz; run 20, seed 3 of 5dcc0a4, 123.89 MHz), but the committed seed 1 has not: 118.91 MHz in run 17, not routed in runs 13, 15, 16 and 19, 112.64 MHz in run 20. In run 20 the committed seed and seeds 2 and 4 all miss on one path, an injector's registered read request into the plane store port's read arbiter and the OR of the four banks' picks back to the read grant registers by the injectors (-545, -377 and -345 ps), and seed 4 also on port 3's credit reset register, placed 4.14 ns from the rest of its sender (-422 ps, as in run 19). The next fixes are read requests registered at each bank, with the injector asking for its next word ahead of the grant so that it keeps one read per two cycles, and a kept copy of the credit reset inside the sender's logic; neither is done. host_core's start and node number, the worst paths of run 19, now reach the core through registers of its own (5dcc0a4). The assembled core with the real engines reaches only 101.04 to 111.22 MHz out of context against 160 MHz (runs/ooc-fft, section 7). No bitstream is packed while the committed seed misses a clock or does not route |
+| Fabric fill above the plan, no room for requirement 5 | 64,119 TRELLIS_COMB (76.7%) on the pack of the design sources of 0f9b7e5 against 61% planned, down from 67,514 (80.7%) through the carry changes alone (runs/pnr-full, Carry feed cells and the copies read from run 19). A z engine takes about 3,190 comb cells against 2,400 and the node core 20,830 with engine stubs before the last two rounds against 7,000, while an xy engine takes 2,847 against 5,200 (runs/ooc-fft, runs/ooc-core). Requirement 5 (about 5,900 cells and 12 multipliers) would bring the fill to about 83.7% with 8 multipliers and 12 EBR to spare (Design Review Record, T4) |
+| Seeds did not route reliably at 80.7% | in the release runs that went to their time-out at 80.7% fill, 7 of 20 seeds routed (runs 13, 15 to 17 and 19). At 77.7% (run 20) all four seeds routed, in 49 to 186 minutes. Placement and routing are deterministic for a netlist (run 19 repeated run 18's routers to the arc), and a one-register change of the netlist gives unrelated placements, so one run says little about the next. Until 5dcc0a4 the release rule failed pnr for any seed that did not route or missed a clock, which is stricter than the release bar; release-pnr now passes when the committed seed and at least one other pass every check, and reports all four. On run 17's routed seed 1 the store unit holds 23.5% of the inter-tile wires in the busiest tenth of the tiles (runs/pnr-full, Wire use and logic cells of run 17, seed 1). The static placer's strict legalisation did not finish on seed 3 of run 21 (and seed 2 of run 12), which then fails at the time-out. The fill is still above the plan, mainly in the ports (14,085 cells against 9,200 LUTs planned), the store unit (9,966 against 2,500) and the router and sequencer units (about 11,000 against 4,500) |
 | Node core units with outputs through logic | make check-unit-outputs (outside CI and the release) passes 12 of 14 units at ce6c8d2: rx_path drives 24 of 217 output bits through logic, its column and plane push and entry into the writer FIFOs, and core_stores 608 of 1,521 (the 36-bit bank words after core_ram's half select and the Eg exponent, which is read without a clock) (Design Review Record, T3) |
 | Register slice ready high in reset | stream_skid drives in_ready high while its reset is held, so a source on another reset could hand it a word that is lost; each slice shares its source's reset, as the file states, and tb_skid found the behaviour |
 | Units below 160 MHz out of context | the four ports with their stream ends reach 163.32 MHz on one seed and 143.60 and 145.18 MHz on others (runs/ooc-link), core_stores 155.38 MHz on one of three seeds (runs/ooc-stores), and the assembled core with the real engines 101.04 to 111.22 MHz (runs/ooc-fft, section 7) |
