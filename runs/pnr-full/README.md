@@ -980,6 +980,42 @@ lines), gate, gate-units, xcheck, the hold probe, 20 of 20 reset rounds
 1,180 TRELLIS_RAMW, 196 DP16KD and 136 MULT18X18D. The picture
 placement-run20.png shows seed 1.
 
+### Run 21, release run of 0f9b7e5
+
+`make release` ran on a clean checkout of 0f9b7e5 (IMAGE_ID 0xf3459cc8),
+which adds the carry map to 5dcc0a4, beside run 20 for its first 70
+minutes.
+
+| Figure | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|--------|-------:|-------:|-------:|-------:|
+| Placer estimate, core_clk (MHz) | 96.28 | 87.19 | none | 88.68 |
+| core_clk (120 MHz) | not routed | 113.90, fails | not placed | not routed |
+| Hold, worst slack (ps) | | 314 | | |
+| At the 240-minute time-out | 2,060 arcs left | routed | in strict legalisation | 266 arcs left |
+
+Seed 2 misses core_clk on the column store port's writer decision, a bank's
+registered writer request through its pick and the pop of the next cycle
+into another bank's writer_busy, 38 tiles away (7.49 ns of routing):
+
+```
+Info:   clk-to-q  0.40  0.40 Source core.stores.column_port.writer_want_TRELLIS_FF_Q_3.Q
+Info:    routing  2.23  2.63 Net core.stores.column_port.writer_want[2] (52,36) -> (90,38)
+Info:    routing  2.05  5.65 Net core.stores.column_port.writer_pop_next[2] (90,38) -> (53,36)
+Info:    routing  2.02  8.48 Net core.stores.column_port.writer_busy_TRELLIS_FF_Q_DI_LUT4_Z_D[0] (53,36) -> (90,36)
+Info: 1.29 ns logic, 7.49 ns routing
+```
+
+The static placer's strict legalisation of seed 3 started 4 minutes into
+the run and had not ended at the time-out, as on seed 2 of run 12. Seeds 1
+and 4 were still routing. pnr, crossings, setup and bitstream failed. synth,
+full (nine cases, 479.19 to 488.67 us, bit-exact), coverage (94.0%, 3,609 of
+3,839 lines), gate, gate-units (with the full-size z engine and node core
+synthesized through the carry map), xcheck, the hold probe and 20 of 20
+reset rounds passed: 8 of the 12 steps. With the routing of runs 20 and 21,
+the store unit's two cross-bank decisions (the read grant of run 20 and
+the writer pop of this run) are the paths that hold core_clk under 120 MHz
+on every routed seed but one.
+
 ### Wire use and logic cells of run 17, seed 1
 
 In the release runs that went to their time-out (runs 13, 15 and 16 at
@@ -1109,3 +1145,4 @@ and node-number copies (run 20) and the carry map (run 21).
 | 18 | 8251658 | stopped | stopped | stopped | stopped |
 | 19 | 9121c8d, design sources of 8251658 | not routed | not routed | 120.42 | 116.97 |
 | 20 | 5dcc0a4 | 112.64 | 114.81 | 123.89 | 114.22 |
+| 21 | 0f9b7e5 | not routed | 113.90 | not placed | not routed |
