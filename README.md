@@ -153,7 +153,7 @@ below with its reason.
 |---|---|
 | core_clk misses 120 MHz on the committed seed | one seed per release run meets every clock (run 15, seed 4 of 43c44ac, 124.70 MHz; run 17, seed 4 of aa8ef6b, 122.06 MHz; run 19, seed 3 of 8251658's design sources, 120.42 MHz; run 20, seed 3 of 5dcc0a4, 123.89 MHz), but the committed seed 1 has not: 118.91 MHz in run 17, not routed in runs 13, 15, 16 and 19, 112.64 MHz in run 20. In run 20 the committed seed and seeds 2 and 4 all miss on one path, an injector's registered read request into the plane store port's read arbiter and the OR of the four banks' picks back to the read grant registers by the injectors (-545, -377 and -345 ps), and seed 4 also on port 3's credit reset register, placed 4.14 ns from the rest of its sender (-422 ps, as in run 19). Seed 2 of run 21 misses on the column store port's writer decision, one bank's pick through the next pop into another bank's writer_busy (7.49 ns of routing). The next fixes are read requests registered at each bank, with the injector asking for its next word ahead of the grant so that it keeps one read per two cycles, a writer pop decided per bank without the cross-bank OR in the same cycle, and a kept copy of the credit reset inside the sender's logic; none is done. host_core's start and node number, the worst paths of run 19, now reach the core through registers of its own (5dcc0a4). The assembled core with the real engines reaches only 101.04 to 111.22 MHz out of context against 160 MHz (runs/ooc-fft, section 7). No bitstream is packed while the committed seed misses a clock or does not route |
 | Fabric fill above the plan, no room for requirement 5 | 64,119 TRELLIS_COMB (76.7%) on the pack of the design sources of 0f9b7e5 against 61% planned, down from 67,514 (80.7%) through the carry changes alone (runs/pnr-full, Carry feed cells and the copies read from run 19). A z engine takes about 3,190 comb cells against 2,400 and the node core 20,830 with engine stubs before the last two rounds against 7,000, while an xy engine takes 2,847 against 5,200 (runs/ooc-fft, runs/ooc-core). Requirement 5 (about 5,900 cells and 12 multipliers) would bring the fill to about 83.7% with 8 multipliers and 12 EBR to spare (Design Review Record, T4) |
-| Seeds did not route reliably at 80.7% | in the release runs that went to their time-out at 80.7% fill, 7 of 20 seeds routed (runs 13, 15 to 17 and 19). At 77.7% (run 20) all four seeds routed, in 49 to 186 minutes. Placement and routing are deterministic for a netlist (run 19 repeated run 18's routers to the arc), and a one-register change of the netlist gives unrelated placements, so one run says little about the next. Until 5dcc0a4 the release rule failed pnr for any seed that did not route or missed a clock, which is stricter than the release bar; release-pnr now passes when the committed seed and at least one other pass every check, and reports all four. On run 17's routed seed 1 the store unit holds 23.5% of the inter-tile wires in the busiest tenth of the tiles (runs/pnr-full, Wire use and logic cells of run 17, seed 1). The static placer's strict legalisation did not finish in 240 minutes on seed 3 of run 21 (and ran 46 minutes on seed 2 of run 12), and seeds 1 and 4 of run 21 were stopped with 2,060 and 266 arcs left. The fill is still above the plan, mainly in the ports (14,085 cells against 9,200 LUTs planned), the store unit (9,966 against 2,500) and the router and sequencer units (about 11,000 against 4,500) |
+| Seeds did not route reliably at 80.7% | in the release runs that went to their time-out at 80.7% fill, 7 of 20 seeds routed (runs 13, 15 to 17 and 19). At 77.7% (run 20) all four seeds routed, in 49 to 186 minutes, while at 76.7% (run 21) only one of four finished within the time-out. Placement and routing are deterministic for a netlist (run 19 repeated run 18's routers to the arc), and a one-register change of the netlist gives unrelated placements, so one run says little about the next. Until 5dcc0a4 the release rule failed pnr for any seed that did not route or missed a clock, which is stricter than the release bar; release-pnr now passes when the committed seed and at least one other pass every check, and reports all four. On run 17's routed seed 1 the store unit holds 23.5% of the inter-tile wires in the busiest tenth of the tiles (runs/pnr-full, Wire use and logic cells of run 17, seed 1). The static placer's strict legalisation did not finish in 240 minutes on seed 3 of run 21 (and ran 46 minutes on seed 2 of run 12), and seeds 1 and 4 of run 21 were stopped with 2,060 and 266 arcs left. The fill is still above the plan, mainly in the ports (14,085 cells against 9,200 LUTs planned), the store unit (9,966 against 2,500) and the router and sequencer units (about 11,000 against 4,500) |
 | Node core units with outputs through logic | make check-unit-outputs (outside CI and the release) passes 12 of 14 units at ce6c8d2: rx_path drives 24 of 217 output bits through logic, its column and plane push and entry into the writer FIFOs, and core_stores 608 of 1,521 (the 36-bit bank words after core_ram's half select and the Eg exponent, which is read without a clock) (Design Review Record, T3) |
 | Register slice ready high in reset | stream_skid drives in_ready high while its reset is held, so a source on another reset could hand it a word that is lost; each slice shares its source's reset, as the file states, and tb_skid found the behaviour |
 | Units below 160 MHz out of context | the four ports with their stream ends reach 163.32 MHz on one seed and 143.60 and 145.18 MHz on others (runs/ooc-link), core_stores 155.38 MHz on one of three seeds (runs/ooc-stores), and the assembled core with the real engines 101.04 to 111.22 MHz (runs/ooc-fft, section 7) |
