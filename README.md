@@ -25,7 +25,8 @@ seed 2 routed (core_clk 113.90 MHz), seeds 1 and 4 stopped at the
 placer's strict legalisation, so pnr, crossings, setup and bitstream
 failed. CI (`.ci/run` with an empty
 HOME on a fresh clone of 27b1abd, which holds the design sources of
-0f9b7e5) passed 14 of 14 steps in 16.1 minutes.
+0f9b7e5) passed 14 of 14 steps in 16.1 minutes, and on d163464, the last
+commit before this line, in 17.1 minutes.
 
 | Requirement | State | Figure and record |
 |---|---|---|
