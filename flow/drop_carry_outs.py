@@ -49,13 +49,14 @@ def main():
             if directions[port] != "output":
                 read.update(bit for bit in bits if isinstance(bit, int))
 
-    # Carry outputs that another CCU2C continues
-    continued = set()
+    # Nets that a CCU2C drives from its carry output, so that a CIN on one
+    # of them continues a chain
+    chain_carries = set()
     for cell in module["cells"].values():
         if cell["type"] == "CCU2C":
-            carry = cell["connections"].get("CIN", [])
+            carry = cell["connections"].get("COUT", [])
             if len(carry) == 1 and isinstance(carry[0], int):
-                continued.add(carry[0])
+                chain_carries.add(carry[0])
 
     chains = dropped = started = 0
     for name, cell in module["cells"].items():
@@ -80,7 +81,7 @@ def main():
                       and cell["parameters"].get("INJECT1_0") == "NO"
                       and all(connections[port] == ["1"] for port in ("B0", "C0", "D0")))
         carry_in = connections["CIN"][0]
-        if first_half and (not isinstance(carry_in, int) or carry_in not in continued):
+        if first_half and carry_in not in chain_carries:
             if isinstance(connections["S0"][0], int) and connections["S0"][0] in read:
                 fail(f"cell {name} starts a chain but its S0 is read")
             connections["CIN"] = ["x"]
