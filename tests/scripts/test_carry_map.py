@@ -4,24 +4,15 @@
 
 import pathlib
 import re
-import subprocess
 import sys
 
-import pytest
+from flow_tools import logic_cells, run
 
 ROOT  = pathlib.Path(__file__).resolve().parents[2]
 MAP   = ROOT / "flow" / "carry_map.v"
 DROP  = ROOT / "flow" / "drop_carry_outs.py"
 CASE  = ROOT / "tests" / "cases" / "carry" / "alus.v"
 FLAGS = "-nowidelut -cmp2softlogic -top alus"
-
-
-def run(*arguments, check=True):
-    result = subprocess.run([str(argument) for argument in arguments], text=True,
-                            stdout=subprocess.PIPE, stderr=subprocess.STDOUT)
-    if check and result.returncode:
-        raise AssertionError(f"{' '.join(map(str, arguments))} failed:\n{result.stdout}")
-    return result
 
 
 # The map_gates step as the Makefile's synth rule runs it
@@ -44,12 +35,6 @@ def proof(netlist, work):
                "read_verilog -lib -specify +/ecp5/cells_sim.v; techmap -autoproc -map +/ecp5/cells_sim.v gate; "
                "flatten; opt_clean; setundef -anyseq gate; miter -equiv -flatten -make_assert gold gate miter; "
                "sat -verify -prove-asserts miter", check=False)
-
-
-def logic_cells(netlist, work):
-    log = work / (netlist.stem + ".log")
-    run("nextpnr-ecp5", "--85k", "--package", "CABGA381", "--json", netlist, "--pack-only", "--log", log)
-    return int(re.search(r"TRELLIS_COMB:\s+(\d+)/", log.read_text()).group(1))
 
 
 def test_map_proved_and_smaller(tmp_path):

@@ -5,30 +5,15 @@
 import json
 import pathlib
 import re
-import subprocess
 import sys
 
 import pytest
 
+from flow_tools import logic_cells, run
+
 ROOT   = pathlib.Path(__file__).resolve().parents[2]
 SCRIPT = ROOT / "flow" / "drop_carry_outs.py"
 CASE   = ROOT / "tests" / "cases" / "carry" / "adder.v"
-
-
-def run(*arguments, check=True):
-    result = subprocess.run([str(argument) for argument in arguments], text=True,
-                            stdout=subprocess.PIPE, stderr=subprocess.STDOUT)
-    if check and result.returncode:
-        raise AssertionError(f"{' '.join(map(str, arguments))} failed:\n{result.stdout}")
-    return result
-
-
-def logic_cells(netlist, work):
-    log = work / (netlist.stem + ".log")
-    run("nextpnr-ecp5", "--85k", "--package", "CABGA381", "--json", netlist, "--pack-only", "--log", log)
-    match = re.search(r"TRELLIS_COMB:\s+(\d+)/", log.read_text())
-    assert match, f"{log} gives no TRELLIS_COMB count"
-    return int(match.group(1))
 
 
 @pytest.fixture(scope="module")
