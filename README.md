@@ -13,10 +13,12 @@ is compared bit for bit with the Python model.
 The table below states what is met and what is open against the
 requirements. The figures come from `make release` on clean checkouts of
 5dcc0a4 (runs/pnr-full, run 20) and 0f9b7e5 (run 21), and from the runs
-that each row names. 0f9b7e5 is the last change to the design sources
-(IMAGE_ID 0xf3459cc8); every later commit changes records, tests,
-documents or scripts outside the design sources only, and keeps its
-netlist. Release 1.0 is not met. Run 20 passed 9 of its 12 steps: all four
+that each row names. 341fd36 is the last change to the design sources
+(IMAGE_ID 0xf401baf4): it corrects the chain-start test of
+flow/drop_carry_outs.py, whose output on run 21's netlist is byte-identical,
+but the new IMAGE_ID changes the netlist's constants, so no placement of
+this commit has been run. Every later commit changes records, tests,
+documents or scripts outside the design sources only. Release 1.0 is not met. Run 20 passed 9 of its 12 steps: all four
 seeds routed, seed 3 met every clock and hold (core_clk 123.89 MHz), and
 the committed seed 1 missed core_clk at 112.64 MHz, so pnr, setup and
 bitstream failed and no image was packed. Run 21 passed 8 of 12: only
@@ -25,8 +27,7 @@ seed 2 routed (core_clk 113.90 MHz), seeds 1 and 4 stopped at the
 placer's strict legalisation, so pnr, crossings, setup and bitstream
 failed. CI (`.ci/run` with an empty
 HOME on a fresh clone of 27b1abd, which holds the design sources of
-0f9b7e5) passed 14 of 14 steps in 16.1 minutes, and on d163464, the last
-commit before this line, in 17.1 minutes.
+0f9b7e5) passed 14 of 14 steps in 16.1 minutes, and on d163464 in 17.1 minutes.
 
 | Requirement | State | Figure and record |
 |---|---|---|
