@@ -119,21 +119,31 @@ decoded from the registered count, so the pop only selects among ready
 values. A reader's request is the AND of its own registered read select and
 read valid.
 
-The writer FIFOs are placed apart from the port, so each bank keeps a
-request register per writer and decides from it. The register is loaded
-from the FIFO's bank fields, in which a pop of the current cycle is not yet
-seen. It therefore skips a word popped in that cycle, and one more word
-where a decision of the same cycle pops the writer again. The OR of a
-bank's writer requests is registered apart from them, so the local
-requesters and readers of that bank wait on one flip-flop. A flush of the
-writer FIFOs clears these registers. A word pushed into an empty writer FIFO
-reaches the decision one cycle later than a local requester's word.
+The writer FIFOs are placed apart from the port, so each bank keeps two
+request registers per writer and decides from them. They are loaded from
+the FIFO's bank fields, in which a pop of the current cycle is not yet seen:
+the first holds the word after last cycle's pop, the second the word after
+that one. In the next cycle the pick registers of all four banks say
+whether the writer was popped again, and select the second over the first.
+The OR of a bank's selected writer requests holds back its local requesters
+and readers. A flush of the writer FIFOs clears these registers. A word
+pushed into an empty writer FIFO reaches the decision one cycle later than a
+local requester's word.
 
-The pops and read grants are registered in parallel several times. One copy
-leaves for the sources and is placed with them, and each bank has its own
-copy for its decisions of the next cycle, so that no decision starts at a
-register placed beside a writer FIFO or beside another bank. The copies are
-kept apart in the netlist by a keep attribute on their always block.
+Every pop and read grant is the pick register of the bank that decided it,
+placed beside that bank's arbiter, and a source ORs the four banks' bits:
+a writer FIFO or queue for its pop, and node_core for each injector's read
+grant, over both stores. No bank decision reads another bank's decision of
+the same cycle, so no path runs from one bank's arbiter to another bank or
+to a source and back within a cycle. A bank learns the pops of the other
+banks from their pick registers, a cycle after the decision. A reader asks
+one bank until it sees its grant, so each bank masks a reader in the cycle
+of the reader's grant by its own pick register alone. In release run 20 the
+path from an injector's read request through the plane store's read
+arbiter and the OR of the four banks' picks to the read grant register
+beside the injector missed core_clk by up to 545 ps on three seeds, and in
+run 21 a bank's writer pick through the next pop into another bank's
+request register missed by the same kind of path (runs/pnr-full).
 
 The picks are registered beside the arbiters, and in the next cycle one
 AND-OR multiplexer per bank, shared by all writers, local requesters and
@@ -146,7 +156,7 @@ from the decision.
 Event                                        Cycles  Note
 ===========================================  ======  ======================================
 Decision from registered requests            0
-Pop, local pop, read grant at the source     1       registered
+Pop, local pop, read grant at the source     1       the deciding bank's pick register
 Access in the bank port registers            2       every source
 Frame recorded by its tracker                3       column_commit, plane_commit
 Read word on the bank output                 4       3 after the read grant

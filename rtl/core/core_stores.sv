@@ -46,12 +46,12 @@ module core_stores
     // ========================================================================
     input  logic [4:0][3:0]       column_read_request,
     input  logic [4:0][11:0]      column_read_addr,
-    output logic [4:0]            column_read_grant,
+    output logic [3:0][4:0]       column_read_grant,
     output logic [3:0][35:0]      column_b_rdata,
 
     input  logic [4:0][3:0]       plane_read_request,
     input  logic [4:0][11:0]      plane_read_addr,
-    output logic [4:0]            plane_read_grant,
+    output logic [3:0][4:0]       plane_read_grant,
     output logic [3:0][35:0]      plane_b_rdata,
 
     // ========================================================================
@@ -250,6 +250,11 @@ module core_stores
     logic [4:0][3:0]    column_next_bank, plane_next_bank;
     logic [4:0][3:0]    column_third_bank, plane_third_bank;
     logic [4:0]         column_pop, plane_pop;
+    logic [3:0][4:0]    column_bank_pop, plane_bank_pop;
+
+    // A pop comes from the pick register of the bank that took the word
+    assign column_pop = column_bank_pop[0] | column_bank_pop[1] | column_bank_pop[2] | column_bank_pop[3];
+    assign plane_pop  = plane_bank_pop[0] | plane_bank_pop[1] | plane_bank_pop[2] | plane_bank_pop[3];
 
     for (genvar w = 0; w < 5; w++) begin : column_writer
         // verilator lint_off UNUSEDSIGNAL
@@ -324,6 +329,7 @@ module core_stores
     // Entry: bank [51:48], address [47:36], word [35:0]
     logic [3:0][51:0]       writeback_head;
     logic [3:0]             writeback_pop;
+    logic [3:0][3:0]        writeback_bank_pop;
     logic [3:0][3:0]        writeback_bank, writeback_next_bank;
     logic [3:0][11:0]       writeback_addr;
     logic [3:0][35:0]       writeback_data;
@@ -354,6 +360,8 @@ module core_stores
             .peak        (peak)
         );
 
+        // Queue e writes bank e alone
+        assign writeback_pop[e]       = writeback_bank_pop[e][e];
         assign writeback_bank[e]      = writeback_head[e][51:48];
         assign writeback_addr[e]      = writeback_head[e][47:36];
         assign writeback_data[e]      = writeback_head[e][35:0];
@@ -372,6 +380,9 @@ module core_stores
     host_entry_t [1:0]  host_head;
     logic [1:0][3:0]    host_next_bank;
     logic [1:0]         host_pop, host_push;
+    logic [3:0][1:0]    host_bank_pop;
+
+    assign host_pop = host_bank_pop[0] | host_bank_pop[1] | host_bank_pop[2] | host_bank_pop[3];
     logic [1:0][2:0]    host_count;
     logic [1:0]         host_ready;
 
@@ -437,13 +448,13 @@ module core_stores
         .writer_third_request (column_third_bank),
         .writer_addr          (column_head_addr),
         .writer_data          (column_head_data),
-        .writer_pop           (column_pop),
+        .writer_pop           (column_bank_pop),
         .local_request        (writeback_bank),
         .local_next_request   (writeback_next_bank),
         .local_addr           (writeback_addr),
         .local_we             (4'hF),
         .local_wdata          (writeback_data),
-        .local_pop            (writeback_pop),
+        .local_pop            (writeback_bank_pop),
         .read_request         (column_read_request),
         .read_addr            (column_read_addr),
         .read_grant           (column_read_grant),
@@ -463,13 +474,13 @@ module core_stores
         .writer_third_request (plane_third_bank),
         .writer_addr          (plane_head_addr),
         .writer_data          (plane_head_data),
-        .writer_pop           (plane_pop),
+        .writer_pop           (plane_bank_pop),
         .local_request        ({host_head[1].bank, host_head[0].bank}),
         .local_next_request   (host_next_bank),
         .local_addr           ({host_head[1].addr, host_head[0].addr}),
         .local_we             (2'b01),
         .local_wdata          ({36'd0, host_head[0].data, 18'd0}),
-        .local_pop            (host_pop),
+        .local_pop            (host_bank_pop),
         .read_request         (plane_read_request),
         .read_addr            (plane_read_addr),
         .read_grant           (plane_read_grant),

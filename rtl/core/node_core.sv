@@ -190,7 +190,7 @@ module node_core
     logic [3:0][2:0]    column_writer_index, plane_writer_index;
 
     // Requesters: injectors 0-4 read, z engine e writes back into quarter e
-    logic [4:0]         column_read_grant, plane_read_grant;
+    logic [3:0][4:0]    column_read_grant, plane_read_grant;
     logic [4:0][3:0]    column_read_request, plane_read_request;
     logic [4:0][11:0]   column_read_addr, plane_read_addr;
     logic [3:0][35:0]   column_b_rdata, plane_b_rdata;
@@ -474,8 +474,12 @@ module node_core
         assign plane_read_request[i]  = read_select[i] & {4{read_valid[i] && !read_column[i]}};
         assign plane_read_addr[i]   = read_addr[i];
 
-        // A reader asks one store at a time, so the grants never meet
-        assign read_grant[i] = column_read_grant[i] | plane_read_grant[i];
+        // A reader asks one bank of one store at a time, so the grants,
+        // each from the pick register of its bank, never meet
+        assign read_grant[i] = column_read_grant[0][i] | column_read_grant[1][i]
+                               | column_read_grant[2][i] | column_read_grant[3][i]
+                               | plane_read_grant[0][i] | plane_read_grant[1][i]
+                               | plane_read_grant[2][i] | plane_read_grant[3][i];
     end
 
 

@@ -21,7 +21,7 @@ module store_port #(
     input  logic [W-1:0][3:0]    writer_third_request,
     input  logic [W-1:0][AW-1:0] writer_addr,
     input  logic [W-1:0][35:0]   writer_data,
-    output logic [W-1:0]         writer_pop,
+    output logic [3:0][W-1:0]    writer_pop,
 
     // Local requesters, in the same form
     input  logic [L-1:0][3:0]    local_request,
@@ -29,13 +29,13 @@ module store_port #(
     input  logic [L-1:0][AW-1:0] local_addr,
     input  logic [L-1:0]         local_we,
     input  logic [L-1:0][35:0]   local_wdata,
-    output logic [L-1:0]         local_pop,
+    output logic [3:0][L-1:0]    local_pop,
 
-    // Readers of any bank, one-hot requests. read_addr must hold until the
-    // grant, because the bank takes it in that cycle.
+    // Readers of any bank, one-hot requests. read_addr and the request must
+    // hold until the grant, because the bank takes the address in that cycle.
     input  logic [R-1:0][3:0]    read_request,
     input  logic [R-1:0][AW-1:0] read_addr,
-    output logic [R-1:0]         read_grant,
+    output logic [3:0][R-1:0]    read_grant,
 
     // Bank port B
     output logic [3:0][AW-1:0]   bank_addr,
@@ -53,63 +53,73 @@ module store_port #(
     // Requests of this cycle
     // ------------------------------------------------------------------------
 
-    // A source popped in this cycle asks with its next word, so that it can
-    // be served on consecutive cycles from registered grants. Each bank
-    // decides from its own copies of the pops and grants, because the
-    // outputs are placed with the sources and the banks with their RAMs.
-    logic [3:0][W-1:0] writer_popped;
-    logic [3:0][L-1:0] local_popped;
-    logic [3:0][R-1:0] read_granted;
+    // Every pop and read grant leaves from the register of the bank that
+    // decided it, beside that bank's arbiter, and a source ORs the four. No
+    // decision reads another bank's decision of the same cycle: a bank sees
+    // the sources popped in the cycle before from the other banks' pick
+    // registers.
+    logic [3:0][W-1:0] writer_chosen;
+    logic [3:0][L-1:0] local_chosen;
+    logic [3:0][R-1:0] read_chosen;
+    logic [W-1:0]      writer_popped;
+    logic [L-1:0]      local_popped;
+
+    always_comb begin
+        writer_popped = '0;
+        local_popped  = '0;
+        for (int b = 0; b < 4; b++) begin
+            writer_popped = writer_popped | writer_chosen[b];
+            local_popped  = local_popped | local_chosen[b];
+        end
+    end
 
     // Writer requests
     // The writer FIFOs are placed apart from the port, so each bank
-    // registers the writers' requests for itself and decides from them. The
-    // register takes the FIFO fields of this cycle, which are a cycle old
-    // when they are used. Last cycle's pop is not in them yet, so they are
-    // read from the word after it, and the pop decided in this cycle selects
-    // between that word and the one behind it. The requests are cleared on a
-    // flush of the FIFOs, which would otherwise leave them stale for a cycle.
-    logic [3:0][W-1:0] writer_want, writer_want_next;
+    // registers the writers' requests for itself. The register takes the
+    // FIFO fields of this cycle, in which last cycle's pop is not seen yet,
+    // so it holds two candidates: the word after that pop, and the word
+    // after it, which becomes the head if a bank picks the writer in this
+    // cycle. In the next cycle the pick registers of the four banks choose
+    // between them. The candidates are cleared on a flush of the FIFOs,
+    // which would otherwise leave them stale for a cycle.
+    logic [3:0][W-1:0] writer_want, writer_first, writer_second;
     logic [3:0]        writer_busy;
     logic [3:0][L-1:0] local_want;
     logic [3:0][R-1:0] read_want;
-    logic [W-1:0]      writer_pop_next;
 
     for (genvar b = 0; b < 4; b++) begin : want
         for (genvar k = 0; k < W; k++) begin : writer
-            logic after_pop, after_two_pops;
-
-            assign after_pop      = writer_popped[b][k] ? writer_next_request[k][b] : writer_request[k][b];
-            assign after_two_pops = writer_popped[b][k] ? writer_third_request[k][b] : writer_next_request[k][b];
-
-            assign writer_want_next[b][k] = writer_pop_next[k] ? after_two_pops : after_pop;
-
             always_ff @(posedge clk)
-                if (rst || flush)
-                    writer_want[b][k] <= 1'b0;
-                else
-                    writer_want[b][k] <= writer_want_next[b][k];
+                if (rst || flush) begin
+                    writer_first[b][k]  <= 1'b0;
+                    writer_second[b][k] <= 1'b0;
+                end else begin
+                    writer_first[b][k]  <= writer_popped[k] ? writer_next_request[k][b] : writer_request[k][b];
+                    writer_second[b][k] <= writer_popped[k] ? writer_third_request[k][b] : writer_next_request[k][b];
+                end
+
+            assign writer_want[b][k] = writer_popped[k] ? writer_second[b][k] : writer_first[b][k];
         end
 
-        // The OR of the bank's writer requests has a register of its own,
-        // because the local requesters and readers wait on it
-        always_ff @(posedge clk)
-            if (rst || flush)
-                writer_busy[b] <= 1'b0;
-            else
-                writer_busy[b] <= |writer_want_next[b];
+        // The local requesters and readers of the bank wait on any writer
+        assign writer_busy[b] = |writer_want[b];
 
         // With LOCAL_OWN_BANK local requester k writes bank k only, which
         // leaves one local source in each bank multiplexer
         for (genvar k = 0; k < L; k++) begin : requester
             if (LOCAL_OWN_BANK && k != b) begin : other
                 assign local_want[b][k] = 1'b0;
-            end else begin : own
-                assign local_want[b][k] = local_popped[b][k] ? local_next_request[k][b] : local_request[k][b];
+            end else if (LOCAL_OWN_BANK) begin : own
+                assign local_want[b][k] = local_chosen[b][k] ? local_next_request[k][b] : local_request[k][b];
+            end else begin : any
+                assign local_want[b][k] = local_popped[k] ? local_next_request[k][b] : local_request[k][b];
             end
         end
+
+        // A reader holds its request until it sees its grant, so it is
+        // masked in that cycle by the grant of this bank alone
         for (genvar k = 0; k < R; k++) begin : reader
-            assign read_want[b][k] = read_request[k][b] && !read_granted[b][k];
+            assign read_want[b][k] = read_request[k][b] && !read_chosen[b][k];
         end
     end
 
@@ -117,9 +127,9 @@ module store_port #(
     // Decisions
     // ------------------------------------------------------------------------
 
-    logic [3:0][W-1:0] writer_pick, writer_chosen;
-    logic [3:0][L-1:0] local_pick, local_chosen;
-    logic [3:0][R-1:0] read_pick, read_chosen;
+    logic [3:0][W-1:0] writer_pick;
+    logic [3:0][L-1:0] local_pick;
+    logic [3:0][R-1:0] read_pick;
     logic [3:0]        read_take;
     logic [3:0][L-1:0] local_granted;
     logic [3:0][R-1:0] read_taken;
@@ -185,7 +195,8 @@ module store_port #(
                 read_chosen[b]   <= read_taken[b];
             end
 
-        // Order copy of the read pick, without reset (see the grant copies)
+        // Order copy of the read pick, without reset, which keeps it apart
+        // from the grant register that the readers take
         always_ff @(posedge clk)
             read_served[b] <= read_taken[b];
 
@@ -257,39 +268,11 @@ module store_port #(
     // Grants back to the sources
     // ------------------------------------------------------------------------
 
-    // Every grant is registered, so a pop and a read grant come a cycle after
-    // the decision, in the cycle in which the bank register takes the word.
-    logic [L-1:0] local_pop_next;
-    logic [R-1:0] read_grant_next;
-
-    assign writer_pop_next = writer_pick[0] | writer_pick[1] | writer_pick[2] | writer_pick[3];
-    assign local_pop_next  = local_granted[0] | local_granted[1] | local_granted[2] | local_granted[3];
-    assign read_grant_next = read_taken[0] | read_taken[1] | read_taken[2] | read_taken[3];
-
-    always_ff @(posedge clk)
-        if (rst) begin
-            writer_pop <= '0;
-            local_pop  <= '0;
-            read_grant <= '0;
-        end else begin
-            writer_pop <= writer_pop_next;
-            local_pop  <= local_pop_next;
-            read_grant <= read_grant_next;
-        end
-
-    // The copies for the decisions carry no reset and keep sits on their
-    // always block, because yosys merges identical flip-flops unless the
-    // cells themselves are kept. After a reset they can differ from the
-    // outputs for one cycle, which at most holds a reader back for that
-    // cycle, since the same reset empties the sources.
-    for (genvar b = 0; b < 4; b++) begin : decision_copy
-        (* keep *)
-        always_ff @(posedge clk) begin
-            writer_popped[b] <= writer_pop_next;
-            local_popped[b]  <= local_pop_next;
-            read_granted[b]  <= read_grant_next;
-        end
-    end
+    // The pick registers are the grants, a cycle after the decision, in the
+    // cycle in which the bank register takes the word
+    assign writer_pop = writer_chosen;
+    assign local_pop  = local_chosen;
+    assign read_grant = read_chosen;
 
 `ifndef SYNTHESIS
     // A source is never picked on two banks in one cycle

@@ -48,13 +48,15 @@ module credit_receiver #(
     logic        arrival_valid, sender_reset, paused;
 
     always_ff @(posedge clk or posedge rst)
-        if (rst) begin
-            arrival_valid <= 1'b0;
-            paused        <= 1'b0;
-        end else begin
-            arrival_valid <= in_valid;
-            paused        <= flush;
-        end
+        if (rst) arrival_valid <= 1'b0;
+        else     arrival_valid <= in_valid;
+
+    // Kept, because a port's sending end registers the same pause for its
+    // own stream, and yosys merged the two into one flop placed by one end
+    (* keep *)
+    always_ff @(posedge clk or posedge rst)
+        if (rst) paused <= 1'b0;
+        else     paused <= flush;
 
     always_ff @(posedge clk)
         arrival <= {in_first, in_last, in_data};

@@ -44,8 +44,13 @@ module credit_sender #(
     // that the register adds, and the reset level leaves on the pause
     // itself, so the receiving end sees it no later than before. A word sent
     // in that cycle travels with the level and is dropped there.
+    // The registers are kept, because a port's receiving end registers the
+    // same pause for its own stream, and yosys merged the two: on seed 4 of
+    // run 20 the shared flop sat by the transmit stream's end at the pins,
+    // 4.14 ns from this end's ready.
     logic credit_seen, receiver_resetting, paused;
 
+    (* keep *)
     always_ff @(posedge clk or posedge rst)
         if (rst) begin
             credit_seen        <= 1'b0;

@@ -63,6 +63,14 @@ module tb_lockout;
             head_data[w] = head[w].data;
         end
 
+    // Each bank gives its own pops, and a source ORs the four
+    logic [3:0][4:0] bank_pop;
+    logic [3:0][0:0] bank_local_pop, bank_read_grant;
+
+    assign pop        = bank_pop[0] | bank_pop[1] | bank_pop[2] | bank_pop[3];
+    assign local_pop  = bank_local_pop[0] | bank_local_pop[1] | bank_local_pop[2] | bank_local_pop[3];
+    assign read_grant = bank_read_grant[0] | bank_read_grant[1] | bank_read_grant[2] | bank_read_grant[3];
+
     store_port #(.W(5), .L(1), .R(1), .AW(12)) port (
         .clk                  (clk),
         .rst                  (rst),
@@ -72,16 +80,16 @@ module tb_lockout;
         .writer_third_request (third_bank),
         .writer_addr          (head_addr),
         .writer_data          (head_data),
-        .writer_pop           (pop),
+        .writer_pop           (bank_pop),
         .local_request        ('0),
         .local_next_request   ('0),
         .local_addr           ('0),
         .local_we             ('0),
         .local_wdata          ('0),
-        .local_pop            (local_pop),
+        .local_pop            (bank_local_pop),
         .read_request         (4'b0000),
         .read_addr            ('0),
-        .read_grant           (read_grant),
+        .read_grant           (bank_read_grant),
         .bank_addr            (bank_addr),
         .bank_we              (bank_we),
         .bank_wdata           (bank_wdata),

@@ -41,7 +41,11 @@ module tb_rates;
     // verilator lint_on UNUSEDSIGNAL
     logic [4:0][3:0]    column_read_request, plane_read_request;
     logic [4:0][11:0]   column_read_addr, plane_read_addr;
-    logic [4:0]         column_read_grant, plane_read_grant;
+    logic [3:0][4:0]    column_read_grant, plane_read_grant;
+    logic [4:0]         column_grant;
+
+    // Each bank gives its own read grants, and a reader ORs the four
+    assign column_grant = column_read_grant[0] | column_read_grant[1] | column_read_grant[2] | column_read_grant[3];
     logic [3:0][35:0]   column_b_rdata, plane_b_rdata;
     logic [3:0]         z_out_valid, z_out_ready;
     logic [3:0][35:0]   z_out_data;
@@ -250,9 +254,9 @@ module tb_rates;
         logic [3:0][11:0] stage_addr;
 
         always @(posedge clk) begin
-            stage_valid <= {stage_valid[2:0], column_read_grant[r]};
+            stage_valid <= {stage_valid[2:0], column_grant[r]};
             stage_addr  <= {stage_addr[2:0], column_read_addr[r]};
-            if (column_read_grant[r]) begin
+            if (column_grant[r]) begin
                 if (read_first[r] < 0)
                     read_first[r] <= cycle;
                 read_last[r]  <= cycle;

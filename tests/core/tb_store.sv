@@ -124,6 +124,14 @@ module tb_store;
                     $display("writer %0d requests bank %b while empty", w, head_bank[w]);
                 end
 
+    // Each bank gives its own pops and grants, and a source ORs the four
+    logic [3:0][4:0] bank_pop;
+    logic [3:0][0:0] bank_local_pop, bank_read_grant;
+
+    assign pop              = bank_pop[0] | bank_pop[1] | bank_pop[2] | bank_pop[3];
+    assign local_pop        = |{bank_local_pop[0], bank_local_pop[1], bank_local_pop[2], bank_local_pop[3]};
+    assign request_grant[0] = |{bank_read_grant[0], bank_read_grant[1], bank_read_grant[2], bank_read_grant[3]};
+
     store_port #(.W(5), .L(1), .R(1), .AW(12)) port (
         .clk                  (clk),
         .rst                  (rst),
@@ -133,16 +141,16 @@ module tb_store;
         .writer_third_request (third_bank),
         .writer_addr          (head_addr),
         .writer_data          (head_data),
-        .writer_pop           (pop),
+        .writer_pop           (bank_pop),
         .local_request        (local_head.bank),
         .local_next_request   (local_next_bank),
         .local_addr           (local_head.addr),
         .local_we             (1'b1),
         .local_wdata          (local_head.data),
-        .local_pop            (local_pop),
+        .local_pop            (bank_local_pop),
         .read_request         (read_request),
         .read_addr            (request_addr[0]),
-        .read_grant           (request_grant[0]),
+        .read_grant           (bank_read_grant),
         .bank_addr            (bank_addr),
         .bank_we              (bank_we),
         .bank_wdata           (bank_wdata),
