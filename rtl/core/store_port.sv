@@ -57,9 +57,12 @@ module store_port #(
     // decided it, beside that bank's arbiter, and a source ORs the four. No
     // decision reads another bank's decision of the same cycle: a bank sees
     // the sources popped in the cycle before from the other banks' pick
-    // registers.
-    logic [3:0][W-1:0] writer_chosen;
-    logic [3:0][L-1:0] local_chosen;
+    // registers. The ORs read kept copies of those registers, because the
+    // OR of the pick registers themselves is each writer FIFO's pop, and
+    // synthesis shared it: the banks then read their pops through a LUT
+    // placed at the FIFO (core_stores alone, 155.59 MHz).
+    logic [3:0][W-1:0] writer_chosen, writer_seen;
+    logic [3:0][L-1:0] local_chosen, local_seen;
     logic [3:0][R-1:0] read_chosen;
     logic [W-1:0]      writer_popped;
     logic [L-1:0]      local_popped;
@@ -68,8 +71,8 @@ module store_port #(
         writer_popped = '0;
         local_popped  = '0;
         for (int b = 0; b < 4; b++) begin
-            writer_popped = writer_popped | writer_chosen[b];
-            local_popped  = local_popped | local_chosen[b];
+            writer_popped = writer_popped | writer_seen[b];
+            local_popped  = local_popped | local_seen[b];
         end
     end
 
@@ -110,7 +113,7 @@ module store_port #(
             if (LOCAL_OWN_BANK && k != b) begin : other
                 assign local_want[b][k] = 1'b0;
             end else if (LOCAL_OWN_BANK) begin : own
-                assign local_want[b][k] = local_chosen[b][k] ? local_next_request[k][b] : local_request[k][b];
+                assign local_want[b][k] = local_seen[b][k] ? local_next_request[k][b] : local_request[k][b];
             end else begin : any
                 assign local_want[b][k] = local_popped[k] ? local_next_request[k][b] : local_request[k][b];
             end
@@ -183,7 +186,10 @@ module store_port #(
         assign local_granted[b] = writer_busy[b] ? '0 : local_pick[b];
         assign read_taken[b]    = read_take[b] ? read_pick[b] : '0;
 
-        // Registered picks
+        // Registered picks, the grants. Kept, as are the copies below,
+        // because yosys merges a flop that is not kept into a kept one of the
+        // same function.
+        (* keep *)
         always_ff @(posedge clk)
             if (rst) begin
                 writer_chosen[b] <= '0;
@@ -193,6 +199,17 @@ module store_port #(
                 writer_chosen[b] <= writer_pick[b];
                 local_chosen[b]  <= local_granted[b];
                 read_chosen[b]   <= read_taken[b];
+            end
+
+        // Copies of the picks for the other banks' requests
+        (* keep *)
+        always_ff @(posedge clk)
+            if (rst) begin
+                writer_seen[b] <= '0;
+                local_seen[b]  <= '0;
+            end else begin
+                writer_seen[b] <= writer_pick[b];
+                local_seen[b]  <= local_granted[b];
             end
 
         // Order copy of the read pick, without reset, which keeps it apart
