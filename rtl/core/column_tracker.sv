@@ -178,9 +178,9 @@ module column_tracker
         logic [$clog2(G+1)-1:0]   list_read, list_read_plus, list_advanced, list_count_next;
         logic [$clog2(F/4+1)-1:0] step, step_advanced;
         logic                     step_last;
-        logic [GW-1:0]            group_held, group_advanced;
-        logic [7:0]               emax_held, emax_advanced;
-        logic                     taken;
+        logic [GW-1:0]            group_held, group_advanced, group_kept;
+        logic [7:0]               emax_held, emax_advanced, emax_kept;
+        logic                     taken, held_enter, advanced_enter;
         // verilator lint_off UNUSEDSIGNAL
         logic [11:0]              index_held, index_advanced;
         // verilator lint_on UNUSEDSIGNAL
@@ -194,14 +194,17 @@ module column_tracker
             step_advanced   = step_last ? '0 : step + 1'b1;
             list_count_next = group_enter ? list_count_plus : group_list_count;
 
-            if (group_enter && list_read[GW-1:0] == group_list_count[GW-1:0]) begin
+            held_enter     = group_enter && list_read[GW-1:0] == group_list_count[GW-1:0];
+            advanced_enter = group_enter && list_advanced[GW-1:0] == group_list_count[GW-1:0];
+
+            if (held_enter) begin
                 group_held = group_last_index;
                 emax_held  = entry_emax;
             end else begin
-                group_held = group_list[list_read[GW-1:0]];
-                emax_held  = emax_list[list_read[GW-1:0]];
+                group_held = group_kept;
+                emax_held  = emax_kept;
             end
-            if (group_enter && list_advanced[GW-1:0] == group_list_count[GW-1:0]) begin
+            if (advanced_enter) begin
                 group_advanced = group_last_index;
                 emax_advanced  = entry_emax;
             end else begin
@@ -229,6 +232,30 @@ module column_tracker
                 pending[e]     <= (list_advanced != list_count_next) && state_run;
             end else
                 pending[e] <= (list_read != list_count_next) && state_run;
+
+        // The list entry at the read pointer is held in registers, loaded
+        // with the advanced entry when the engine takes a column and with a
+        // group entering at the pointer. The list is then read once, at the
+        // advanced pointer, which comes from registers. With a read for each
+        // choice, yosys's resource sharing had made them one read whose
+        // address the engine's late ready selected (-183 ps on seed 4 of
+        // run 20).
+        always_ff @(posedge clk)
+            if (taken) begin
+                group_kept <= group_advanced;
+                emax_kept  <= emax_advanced;
+            end else if (held_enter) begin
+                group_kept <= group_last_index;
+                emax_kept  <= entry_emax;
+            end
+
+`ifndef SYNTHESIS
+        // The held entry equals the list once the pointer's entry is written
+        always_ff @(posedge clk)
+            if (!rst && !run_clear && list_read != group_list_count)
+                assert (group_kept == group_list[list_read[GW-1:0]] && emax_kept == emax_list[list_read[GW-1:0]])
+                    else $error("%m: held entry %0d/%0d differs from list entry %0d", group_kept, emax_kept, list_read);
+`endif
 
         always_ff @(posedge clk)
             if (taken) begin
