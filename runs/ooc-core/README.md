@@ -758,6 +758,69 @@ busy path above, and the later revisions were not placed with stubs. The
 gate-level node core of `tests/gate/run.sh` was not run on the split, so its
 reading of sequence_state, now kept in its binary codes, is untested there.
 
+## Per-Bank Grants
+
+Release run 20 missed core_clk on three seeds on an injector's read request
+through the plane store port's read arbiter and the OR of the four banks'
+picks back to the read grant register beside the injector, and run 21 on a
+bank's writer pick through the next pop into another bank's request register
+(runs/pnr-full). 94a552e makes every pop and read grant the pick register of
+the bank that decided it, ORed at the source, and has each bank choose its
+writer requests between two registered candidates by the other banks' pick
+registers. The cycle behaviour is unchanged. 8e3111b gives the banks kept
+copies of the pick registers for those ORs, because synthesis had shared
+the OR with each writer FIFO's pop, and 31e64cd holds each column
+dispatcher's list entry in registers (the -183 ps path of run 20, seed 4).
+Each unit was placed and routed alone with `runs/ooc-core/units.sh` (seed 1,
+160 MHz, static placer); the 0be056a rows ran in a worktree of that commit.
+
+| Unit | Revision | Fmax (MHz) | TRELLIS_COMB | TRELLIS_FF |
+|------|----------|-----------:|-------------:|-----------:|
+| store_port | 0be056a | 185.43 | 1,660 | 446 |
+| store_port | 94a552e | 189.61 | 1,682 | 392 |
+| store_port | 8e3111b | 185.49 | 1,712 | 428 |
+| core_stores | 0be056a | 169.87 | 9,689 | 4,787 |
+| core_stores | 94a552e | 155.59 | 9,721 | 4,699 |
+| core_stores | 8e3111b | 176.34 | 9,769 | 4,751 |
+| injector | 94a552e | 199.00 | 900 | 336 |
+| column_tracker | 0be056a | 163.67 | 643 | 371 |
+| column_tracker | 31e64cd | 164.02 | 647 | 375 |
+
+At 94a552e core_stores alone was held by a bank's pick register through a
+LUT placed at a plane writer FIFO and back into another bank's pick:
+
+```
+Info:   clk-to-q  0.40  0.40 Source plane_port.writer_chosen_TRELLIS_FF_Q_8.Q
+Info:    routing  0.69  1.08 Net plane_bank_pop[7] (85,49) -> (85,50)
+Info:      logic  0.18  1.26 Source plane_writer[2].fifo.give_LUT4_Z_D_LUT4_Z.F
+Info:    routing  2.02  4.95 Net plane_port.writer_pick_LUT4_Z_2_D[1] (85,51) -> (72,30)
+Info:      setup  0.29  6.43 Source plane_port.local_chosen_TRELLIS_FF_Q_4.LSR
+```
+
+A kept copy on the port's side alone did not help: yosys merged the unkept
+pick register into the kept copy (the flip-flop count stayed at 392), so
+8e3111b keeps both. Its worst path runs from a pick register into the
+writer FIFO's own flags, one wire and five LUTs.
+
+A first form of the column tracker change chose between the held and the
+advanced entry by an AND-OR instead of a multiplexer, which stopped the
+sharing (8 merges in yosys's share log before, none after) but kept two
+list reads per dispatcher: 173.37 MHz with 1,176 comb cells and 447
+flip-flops. It was not kept, for its 533 extra comb cells. In 31e64cd the
+list is read once per dispatcher, at the advanced pointer; the held entry
+comes from registers, and a simulation assertion holds it equal to the list
+entry. With the held entry's load on a group entering at the pointer
+planted away, the core suite failed 9 runs (four node16 and five
+machine16), each with the assertion in its log:
+
+```
+[12981] %Error: column_tracker.sv:257: Assertion failed in tb_machine.node[0].core.column_tracker.dispatch[0]: tb_machine.node[0].core.column_tracker.dispatch[0]: held entry 0/0 differs from list entry 0
+```
+
+The core suite (`tests/core/run.sh`) passed at 94a552e, 8e3111b and
+31e64cd, `make test-units` and `make test-reduced` at 94a552e, and
+`make lint` at 94a552e.
+
 ## Not checked
 
 No run used the committed top-level constraints. The engines' share of the
