@@ -119,16 +119,30 @@ decoded from the registered count, so the pop only selects among ready
 values. A reader's request is the AND of its own registered read select and
 read valid.
 
-The writer FIFOs are placed apart from the port, so each bank keeps two
-request registers per writer and decides from them. They are loaded from
-the FIFO's bank fields, in which a pop of the current cycle is not yet seen:
-the first holds the word after last cycle's pop, the second the word after
-that one. In the next cycle the pick registers of all four banks say
-whether the writer was popped again, and select the second over the first.
-The OR of a bank's selected writer requests holds back its local requesters
-and readers. A flush of the writer FIFOs clears these registers. A word
-pushed into an empty writer FIFO reaches the decision one cycle later than a
-local requester's word.
+The writer FIFOs and the local queues are placed apart from the port, so
+each bank keeps two request registers per writer and per local requester
+and decides from them. They are loaded from the source's bank fields, in
+which a pop of the current cycle is not yet seen: the first holds the word
+after last cycle's pop, the second the word after that one. In the next
+cycle the pick registers of all four banks say whether the source was
+popped again, and select the second over the first. The OR of a bank's
+selected writer requests holds back its local requesters. A flush of the
+writer FIFOs clears the writer registers. A word pushed into an empty
+writer FIFO or local queue reaches the decision one cycle later.
+
+The readers of a bank wait on a register of the bank, loaded with a flag
+that is set wherever a writer or local requester may ask for the bank in
+the next cycle: a source that the bank picks now asks with its second
+candidate, one whose first candidate is for this bank asks with it, since
+no other bank can take that word, and one whose first candidate is for
+another bank may ask with its second. The flag is therefore exact but for
+that last case, where it holds the readers back for a cycle in which the
+other bank does not take the word. A simulation assertion checks in every
+cycle that no writer or local request is present with the flag clear. The
+flag keeps the readers' decision, whose requests come from the injectors
+across the device, free of the other banks' pick registers: in release
+runs 22 and 23 the path from another bank's pick copy through the writer
+requests into the reader picks missed core_clk (runs/pnr-full).
 
 Every pop and read grant is the pick register of the bank that decided it,
 placed beside that bank's arbiter, and a source ORs the four banks' bits:
@@ -177,9 +191,9 @@ the store port checks that it does.
 
 A source that pops on a registered grant still shows the popped word in the
 cycle of the pop. In that cycle the bank decides from the source's next word
-instead, so a local requester with two words in hand is granted on
-consecutive cycles. A port writer, whose requests are a cycle older, is
-granted on consecutive cycles while it holds three words.
+instead. A writer or local requester, whose requests the bank registers a
+cycle before it decides, is granted on consecutive cycles while it holds
+three words.
 A reader has no next word and is masked in the cycle of its grant, so it
 reads at most every other cycle. The sustained rate of each requester on a
 free bank is given below, with the rate it needs.

@@ -330,7 +330,7 @@ module core_stores
     logic [3:0][51:0]       writeback_head;
     logic [3:0]             writeback_pop;
     logic [3:0][3:0]        writeback_bank_pop;
-    logic [3:0][3:0]        writeback_bank, writeback_next_bank;
+    logic [3:0][3:0]        writeback_bank, writeback_next_bank, writeback_third_bank;
     logic [3:0][11:0]       writeback_addr;
     logic [3:0][35:0]       writeback_data;
 
@@ -338,7 +338,6 @@ module core_stores
         // verilator lint_off UNUSEDSIGNAL
         logic [$clog2(HEAD_DEPTH+1)-1:0] count, peak;
         logic                            full, head_valid, next_valid;
-        logic [3:0]                      third_bank;
         // verilator lint_on UNUSEDSIGNAL
 
         store_fifo #(.WIDTH(52), .DEPTH(HEAD_DEPTH),
@@ -355,7 +354,7 @@ module core_stores
             .head_valid  (head_valid),
             .next_field  (writeback_next_bank[e]),
             .next_valid  (next_valid),
-            .third_field (third_bank),
+            .third_field (writeback_third_bank[e]),
             .count       (count),
             .peak        (peak)
         );
@@ -378,7 +377,7 @@ module core_stores
     } host_entry_t;
 
     host_entry_t [1:0]  host_head;
-    logic [1:0][3:0]    host_next_bank;
+    logic [1:0][3:0]    host_next_bank, host_third_bank;
     logic [1:0]         host_pop, host_push;
     logic [3:0][1:0]    host_bank_pop;
 
@@ -395,7 +394,6 @@ module core_stores
         // verilator lint_off UNUSEDSIGNAL
         logic [2:0]  peak;
         logic        full, ready, head_valid, next_valid;
-        logic [3:0]  third_bank;
         // verilator lint_on UNUSEDSIGNAL
 
         if (h == 0) begin : load
@@ -418,7 +416,7 @@ module core_stores
             .head_valid  (head_valid),
             .next_field  (host_next_bank[h]),
             .next_valid  (next_valid),
-            .third_field (third_bank),
+            .third_field (host_third_bank[h]),
             .count       (host_count[h]),
             .peak        (peak)
         );
@@ -451,6 +449,7 @@ module core_stores
         .writer_pop           (column_bank_pop),
         .local_request        (writeback_bank),
         .local_next_request   (writeback_next_bank),
+        .local_third_request  (writeback_third_bank),
         .local_addr           (writeback_addr),
         .local_we             (4'hF),
         .local_wdata          (writeback_data),
@@ -477,6 +476,7 @@ module core_stores
         .writer_pop           (plane_bank_pop),
         .local_request        ({host_head[1].bank, host_head[0].bank}),
         .local_next_request   (host_next_bank),
+        .local_third_request  (host_third_bank),
         .local_addr           ({host_head[1].addr, host_head[0].addr}),
         .local_we             (2'b01),
         .local_wdata          ({36'd0, host_head[0].data, 18'd0}),

@@ -26,6 +26,7 @@ module store_port #(
     // Local requesters, in the same form
     input  logic [L-1:0][3:0]    local_request,
     input  logic [L-1:0][3:0]    local_next_request,
+    input  logic [L-1:0][3:0]    local_third_request,
     input  logic [L-1:0][AW-1:0] local_addr,
     input  logic [L-1:0]         local_we,
     input  logic [L-1:0][35:0]   local_wdata,
@@ -76,17 +77,26 @@ module store_port #(
         end
     end
 
-    // Writer requests
-    // The writer FIFOs are placed apart from the port, so each bank
-    // registers the writers' requests for itself. The register takes the
+    // Writer and local requests
+    // The writer FIFOs and local queues are placed apart from the port, so
+    // each bank registers their requests for itself. The register takes the
     // FIFO fields of this cycle, in which last cycle's pop is not seen yet,
     // so it holds two candidates: the word after that pop, and the word
-    // after it, which becomes the head if a bank picks the writer in this
+    // after it, which becomes the head if a bank picks the source in this
     // cycle. In the next cycle the pick registers of the four banks choose
-    // between them. The candidates are cleared on a flush of the FIFOs,
-    // which would otherwise leave them stale for a cycle.
+    // between them. A word pushed into an empty source reaches the decision
+    // a cycle later. The writer candidates are cleared on a flush of the
+    // FIFOs, which would otherwise leave them stale for a cycle.
+    //
+    // The readers wait on a registered flag of the bank, set where a writer
+    // or local requester may ask for the bank in the next cycle. It is
+    // exact but for a source whose first candidate asks for another bank
+    // and whose second asks for this one: the flag is set although the
+    // other bank may not pick it, which holds the readers back for that
+    // cycle. The flag keeps the far readers' decision free of the pick
+    // registers of the other banks.
     logic [3:0][W-1:0] writer_want, writer_first, writer_second;
-    logic [3:0]        writer_busy;
+    logic [3:0]        writer_busy, read_blocked;
     logic [3:0][L-1:0] local_want;
     logic [3:0][R-1:0] read_want;
 
@@ -104,18 +114,30 @@ module store_port #(
             assign writer_want[b][k] = writer_popped[k] ? writer_second[b][k] : writer_first[b][k];
         end
 
-        // The local requesters and readers of the bank wait on any writer
+        // The local requesters of the bank wait on any writer
         assign writer_busy[b] = |writer_want[b];
 
         // With LOCAL_OWN_BANK local requester k writes bank k only, which
-        // leaves one local source in each bank multiplexer
+        // leaves one local source in each bank multiplexer, and only this
+        // bank pops it
         for (genvar k = 0; k < L; k++) begin : requester
             if (LOCAL_OWN_BANK && k != b) begin : other
                 assign local_want[b][k] = 1'b0;
-            end else if (LOCAL_OWN_BANK) begin : own
-                assign local_want[b][k] = local_seen[b][k] ? local_next_request[k][b] : local_request[k][b];
-            end else begin : any
-                assign local_want[b][k] = local_popped[k] ? local_next_request[k][b] : local_request[k][b];
+            end else begin : asks
+                logic popped, first, second;
+
+                assign popped = LOCAL_OWN_BANK ? local_seen[b][k] : local_popped[k];
+
+                always_ff @(posedge clk)
+                    if (rst) begin
+                        first  <= 1'b0;
+                        second <= 1'b0;
+                    end else begin
+                        first  <= popped ? local_next_request[k][b] : local_request[k][b];
+                        second <= popped ? local_third_request[k][b] : local_next_request[k][b];
+                    end
+
+                assign local_want[b][k] = popped ? second : first;
             end
         end
 
@@ -182,7 +204,7 @@ module store_port #(
             .grant       (read_pick[b])
         );
 
-        assign read_take[b]     = read_any && !writer_busy[b] && !local_any;
+        assign read_take[b]     = read_any && !read_blocked[b];
         assign local_granted[b] = writer_busy[b] ? '0 : local_pick[b];
         assign read_taken[b]    = read_take[b] ? read_pick[b] : '0;
 
@@ -200,6 +222,54 @@ module store_port #(
                 local_chosen[b]  <= local_granted[b];
                 read_chosen[b]   <= read_taken[b];
             end
+
+        // Reader flag of the next cycle. A source picked here asks with its
+        // second candidate. One that this bank did not pick asks with its
+        // first, if that is for this bank, since no other bank can take it,
+        // and otherwise perhaps with its second. A local requester of its
+        // own bank is popped by this bank alone.
+        logic [W-1:0] writer_may;
+        logic [L-1:0] local_may;
+        logic         blocked_next;
+
+        for (genvar k = 0; k < W; k++) begin : writer_flag
+            logic first_next, second_next;
+
+            assign first_next    = writer_popped[k] ? writer_next_request[k][b] : writer_request[k][b];
+            assign second_next   = writer_popped[k] ? writer_third_request[k][b] : writer_next_request[k][b];
+            assign writer_may[k] = writer_pick[b][k] ? second_next : (first_next | second_next);
+        end
+
+        for (genvar k = 0; k < L; k++) begin : local_flag
+            if (LOCAL_OWN_BANK && k != b) begin : other
+                assign local_may[k] = 1'b0;
+            end else begin : asks
+                logic popped, first_next, second_next;
+
+                assign popped      = LOCAL_OWN_BANK ? local_seen[b][k] : local_popped[k];
+                assign first_next  = popped ? local_next_request[k][b] : local_request[k][b];
+                assign second_next = popped ? local_third_request[k][b] : local_next_request[k][b];
+                assign local_may[k] = local_granted[b][k] ? second_next
+                                      : (LOCAL_OWN_BANK ? first_next : (first_next | second_next));
+            end
+        end
+
+        assign blocked_next = |writer_may || |local_may;
+
+        // Not cleared on a flush, which clears the writer candidates alone
+        always_ff @(posedge clk)
+            if (rst)
+                read_blocked[b] <= 1'b0;
+            else
+                read_blocked[b] <= blocked_next;
+
+`ifndef SYNTHESIS
+        // A reader is never taken while a writer or local requester asks
+        always_ff @(posedge clk)
+            if (!rst)
+                assert (read_blocked[b] || !(writer_busy[b] || local_any))
+                    else $error("%m: bank %0d: writer or local request with the readers' flag clear", b);
+`endif
 
         // Copies of the picks for the other banks' requests
         (* keep *)

@@ -83,6 +83,7 @@ module tb_lockout;
         .writer_pop           (bank_pop),
         .local_request        ('0),
         .local_next_request   ('0),
+        .local_third_request  ('0),
         .local_addr           ('0),
         .local_we             ('0),
         .local_wdata          ('0),

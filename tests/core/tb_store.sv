@@ -144,6 +144,7 @@ module tb_store;
         .writer_pop           (bank_pop),
         .local_request        (local_head.bank),
         .local_next_request   (local_next_bank),
+        .local_third_request  (local_third_bank),
         .local_addr           (local_head.addr),
         .local_we             (1'b1),
         .local_wdata          (local_head.data),
