@@ -443,7 +443,9 @@ The findings, their severity and their fixes are listed below.
        unconnected, -cmp2softlogic and the carry map, the pack of 0f9b7e5's
        design sources takes 64,119 (76.7%), and requirement 5 would bring
        it to about 83.7% (runs/pnr-full, Carry feed cells and the copies
-       read from run 19).
+       read from run 19). The netlist of d0b63b0 takes 64,265 (76.8%) in
+       run 24, so requirement 5 would bring it to about 83.9%
+       (runs/pnr-full, run 24).
    * - W1
      - A node finishes epoch E, and a neighbor's repeated abort frame of E
        reaches its port in the cycle before the next start pulse. The port

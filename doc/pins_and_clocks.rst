@@ -262,60 +262,60 @@ releases them, which reaches the reader two of its clock cycles after the
 write.
 
 The worst routed delay of every pair of clocks on the committed seed 1 of
-release run 20 (5dcc0a4) is listed below, as make crossings found it and
-scripts/crossing_table.py wrote it (runs/pnr-full, run 20). That seed
-missed core_clk, and the crossing delays of 0f9b7e5, whose carry map
-changes the netlist, have not been taken. Every pair is within its bound,
-and the smallest slack is 1.471 ns, from ref_clk to tx_clk_l, the left
-PLL's ready register into the asynchronous reset of port 3's transmit reset
-synchronizer.
+run 24 (`make release-pnr` on the design sources of d0b63b0, not a release
+run) is listed below, as make crossings found it and
+scripts/crossing_table.py wrote it (runs/pnr-full, run 24). That seed meets
+every clock and hold. Every pair is within its bound, and the smallest
+slack is 0.947 ns, from ref_clk to tx_clk_l, the left PLL's ready register
+into the asynchronous reset of port 3's transmit reset synchronizer (1.471
+ns on release run 20's seed 1).
 
 ================  ================  =========  ==========  ==========
 From              To                Endpoints  Worst (ns)  Bound (ns)
 ================  ================  =========  ==========  ==========
-bus_capture_clk   bus_clk                  39       1.456       9.375
-bus_clk           core_clk                 18       1.167       8.333
-bus_clk           ctrl_clk                  4       0.918      10.000
-core_clk          bus_clk                  20       1.434       8.333
-core_clk          ctrl_clk                 13       1.196       8.333
-core_clk          rx_clk0                   7       1.370       6.667
-core_clk          rx_clk1                   7       1.437       6.667
-core_clk          rx_clk2                   7       0.971       6.667
-core_clk          rx_clk3                   7       0.990       6.667
-core_clk          tx_clk_l                112       1.802       6.667
-core_clk          tx_clk_r                112       1.630       6.667
-ctrl_clk          bus_clk                   5       1.141      10.000
-ctrl_clk          core_clk                 14       1.117       8.333
+bus_capture_clk   bus_clk                  39       1.227       9.375
+bus_clk           core_clk                 18       0.941       8.333
+bus_clk           ctrl_clk                  4       0.971      10.000
+core_clk          bus_clk                  20       1.402       8.333
+core_clk          ctrl_clk                 13       1.675       8.333
+core_clk          rx_clk0                   7       1.104       6.667
+core_clk          rx_clk1                   7       1.104       6.667
+core_clk          rx_clk2                   7       1.196       6.667
+core_clk          rx_clk3                   7       1.209       6.667
+core_clk          tx_clk_l                112       1.381       6.667
+core_clk          tx_clk_r                112       2.108       6.667
+ctrl_clk          bus_clk                   5       1.327      10.000
+ctrl_clk          core_clk                 14       1.844       8.333
 ctrl_clk          ref_clk                  18       1.424      10.000
-ctrl_clk          rx_clk0                   9       1.807       6.667
-ctrl_clk          rx_clk1                   9       2.481       6.667
-ctrl_clk          rx_clk2                   9       1.684       6.667
-ctrl_clk          rx_clk3                   9       1.477       6.667
-ctrl_clk          tx_clk_l                 12       2.296       6.667
-ctrl_clk          tx_clk_r                 12       1.684       6.667
-ref_clk           ctrl_clk                 36       1.896      10.000
-ref_clk           tx_clk_l                 19       5.196       6.667
-ref_clk           tx_clk_r                 19       3.141       6.667
-rx_clk0           core_clk                 59       1.196       6.667
-rx_clk0           ctrl_clk                 77       1.737       6.667
-rx_clk0           tx_clk_r                 40       1.926       6.667
-rx_clk1           core_clk                 59       1.202       6.667
-rx_clk1           ctrl_clk                 77       1.975       6.667
-rx_clk1           tx_clk_r                 40       1.344       6.667
-rx_clk2           core_clk                 59       1.380       6.667
-rx_clk2           ctrl_clk                 77       1.902       6.667
-rx_clk2           tx_clk_l                 40       1.406       6.667
-rx_clk3           core_clk                 59       1.322       6.667
-rx_clk3           ctrl_clk                 77       1.532       6.667
-rx_clk3           tx_clk_l                 40       1.395       6.667
-tx_clk_l          core_clk                 18       1.363       6.667
-tx_clk_l          ctrl_clk                 26       1.775       6.667
-tx_clk_l          rx_clk2                   7       1.187       6.667
-tx_clk_l          rx_clk3                   7       1.454       6.667
-tx_clk_r          core_clk                 18       1.408       6.667
-tx_clk_r          ctrl_clk                 26       1.702       6.667
-tx_clk_r          rx_clk0                   7       1.897       6.667
-tx_clk_r          rx_clk1                   7       1.112       6.667
+ctrl_clk          rx_clk0                   9       1.361       6.667
+ctrl_clk          rx_clk1                   9       1.876       6.667
+ctrl_clk          rx_clk2                   9       1.382       6.667
+ctrl_clk          rx_clk3                   9       1.205       6.667
+ctrl_clk          tx_clk_l                 12       1.901       6.667
+ctrl_clk          tx_clk_r                 12       1.863       6.667
+ref_clk           ctrl_clk                 36       1.715      10.000
+ref_clk           tx_clk_l                 19       5.720       6.667
+ref_clk           tx_clk_r                 19       3.631       6.667
+rx_clk0           core_clk                 59       1.648       6.667
+rx_clk0           ctrl_clk                 77       1.590       6.667
+rx_clk0           tx_clk_r                 40       1.706       6.667
+rx_clk1           core_clk                 59       1.908       6.667
+rx_clk1           ctrl_clk                 77       1.572       6.667
+rx_clk1           tx_clk_r                 40       1.414       6.667
+rx_clk2           core_clk                 59       1.535       6.667
+rx_clk2           ctrl_clk                 77       1.800       6.667
+rx_clk2           tx_clk_l                 40       1.634       6.667
+rx_clk3           core_clk                 59       1.447       6.667
+rx_clk3           ctrl_clk                 77       1.630       6.667
+rx_clk3           tx_clk_l                 40       1.447       6.667
+tx_clk_l          core_clk                 18       1.353       6.667
+tx_clk_l          ctrl_clk                 26       1.258       6.667
+tx_clk_l          rx_clk2                   7       1.353       6.667
+tx_clk_l          rx_clk3                   7       1.368       6.667
+tx_clk_r          core_clk                 18       1.430       6.667
+tx_clk_r          ctrl_clk                 26       1.667       6.667
+tx_clk_r          rx_clk0                   7       1.459       6.667
+tx_clk_r          rx_clk1                   7       1.131       6.667
 ================  ================  =========  ==========  ==========
 
 5. Pins and Banks

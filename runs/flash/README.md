@@ -193,3 +193,23 @@ database that packs the images. The run's seed missed core_clk and tx_clk_r,
 so these images are not shippable. The host testbench of tests/host does not
 read 0x1D or 0x1E.
 
+
+## 7. Run 3: images from a seed that meets every clock
+
+`make -o build/pnr/seed1.config bitstream` ran in the checkout of run 24
+(runs/pnr-full), on the configuration of its committed seed 1, which meets
+every clock and hold; `-o` kept make from rebuilding the configuration. This
+is not a release: the run's time-out was 105 minutes and no second seed met
+every clock. The slot marker was patched at X90/Y60/SLICEC.K1 and no other
+line of the 1,609,488 differs; the packed images differ only in BOOTADDR and
+the marker; check_flash.py passed:
+
+```
+primary: preamble 0x00011D, end 0x1C06FC, IDCODE 0x41113043, control 0 0x4010003B, SPI mode fast-read, BOOTADDR 0x80, 13294 frames, 196 EBR writes, CRC good
+golden: preamble 0x80011D, end 0x9C06F7, IDCODE 0x41113043, control 0 0x4010003B, SPI mode fast-read, BOOTADDR 0x00, 13294 frames, 196 EBR writes, CRC good
+jump table: preamble 0xFFFF10, JUMP read opcode 0x03 to 0x800000
+check_flash: passed
+```
+
+The images carry IMAGE_ID 0x1908665a, the design sources of d0b63b0. No
+device was used, and the images are not committed.

@@ -782,6 +782,8 @@ Each unit was placed and routed alone with `runs/ooc-core/units.sh` (seed 1,
 | core_stores | 0be056a | 169.87 | 9,689 | 4,787 |
 | core_stores | 94a552e | 155.59 | 9,721 | 4,699 |
 | core_stores | 8e3111b | 176.34 | 9,769 | 4,751 |
+| store_port | d0b63b0 | 177.56 | 1,784 | 464 |
+| core_stores | d0b63b0 | 166.97 | 9,857 | 4,783 |
 | injector | 94a552e | 199.00 | 900 | 336 |
 | column_tracker | 0be056a | 163.67 | 643 | 371 |
 | column_tracker | 31e64cd | 164.02 | 647 | 375 |
@@ -817,9 +819,30 @@ machine16), each with the assertion in its log:
 [12981] %Error: column_tracker.sv:257: Assertion failed in tb_machine.node[0].core.column_tracker.dispatch[0]: tb_machine.node[0].core.column_tracker.dispatch[0]: held entry 0/0 differs from list entry 0
 ```
 
-The core suite (`tests/core/run.sh`) passed at 94a552e, 8e3111b and
-31e64cd, `make test-units` and `make test-reduced` at 94a552e, and
-`make lint` at 94a552e.
+In release runs 22 and 23 a bank's reader decision, which waited on the
+OR of its writer requests as selected by the other banks' pick copies,
+missed core_clk on three seeds (runs/pnr-full). d0b63b0 registers each
+bank's local requests as two candidates, as the writers' are, and lets the
+readers wait on a registered flag, set wherever a writer or local requester
+may ask for the bank in the next cycle. The d0b63b0 rows above ran on a
+worktree of 05e08ba, whose design sources are those of d0b63b0. Alone, the
+worst paths of both units now run from a bank's pick copy through its
+writer requests and pick into that bank's own flag or writer index
+registers (5.82 and 5.93 ns), inside one bank. The core suite's store_rates
+run still gave every requester its rate (unload and z write-back one word
+per cycle, each injector one read per two cycles). With the flag's third
+case planted away (a writer whose first word is for another bank no longer
+sets it), the core suite failed 13 runs (four store runs, four node16 and
+five machine16), each with the flag assertion's message in its log, as were
+four runs that fail by design:
+
+```
+[11047] %Error: store_port.sv:271: Assertion failed in tb_machine.node[0].core.stores.column_port.bank[1]: tb_machine.node[0].core.stores.column_port.bank[1]: bank 1: writer or local request with the readers' flag clear
+```
+
+The core suite (`tests/core/run.sh`) passed at 94a552e, 8e3111b, 31e64cd
+and 05e08ba, `make test-units` and `make test-reduced` at 94a552e,
+`make test-reduced` at 05e08ba, and `make lint` at 94a552e and 05e08ba.
 
 ## Not checked
 

@@ -1016,6 +1016,161 @@ the store unit's two cross-bank decisions (the read grant of run 20 and
 the writer pop of this run) are the paths that hold core_clk under 120 MHz
 on every routed seed but one.
 
+### Run 22, release run of 8e3111b
+
+`make release` ran on a clean checkout of 8e3111b (IMAGE_ID 0xe45e093a),
+which makes every pop and read grant the deciding bank's pick register,
+ORed at the source, lets each bank choose its writer requests between two
+registered candidates by the other banks' pick registers (kept copies), and
+keeps the pause registers of each port's credit sender and receiver apart
+(runs/ooc-core, Per-Bank Grants). The cycle behaviour is that of run 20: the
+nine full-size cases gave the same twelve latencies, 479.19 to 488.67 us.
+
+| Figure | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|--------|-------:|-------:|-------:|-------:|
+| Placer estimate, core_clk (MHz) | none | none | 86.48 | 90.16 |
+| core_clk (120 MHz) | not placed | not placed | 112.11, fails | not routed |
+| Ending | legaliser error after 52 minutes | legaliser error after 76 minutes | routed in about 95 minutes | 240-minute time-out, 3,714 arcs left |
+
+Seeds 1 and 2 stopped in the static placer's strict legalisation of all
+70,868 cells with `ERROR: Unable to find legal placement for all cells,
+design is probably at utilisation limit.`, the placer's own limit on
+legalisation attempts, at 76.7% fill. Seed 3 misses core_clk on a path
+that the change itself made: a bank's reader decision waits on its writer
+requests, which are now selected by the other banks' pick registers, so
+the path runs from another bank's kept pick copy through this bank's
+writer requests and a z write-back queue's head into the reader pick
+registers, which sit by the injectors 40 rows away (7.45 ns of routing):
+
+```
+Info:   clk-to-q  0.40  0.40 Source core.stores.column_port.writer_seen_TRELLIS_FF_Q_6.Q
+Info:    routing  1.24  2.43 Net core.stores.column_port.bank[1].port_pick_LUT4_Z_C_LUT4_Z_1_D[2] (80,41) -> (65,40)
+Info:    routing  1.44  4.05 Net core.stores.column_port.bank[3].port_pick_LUT4_Z_1_D[2] (65,40) -> (82,38)
+Info:    routing  1.57  6.29 Net core.stores.writeback_queue[3].fifo.head_field_LUT4_B_Z[1] (82,38) -> (71,56)
+Info:    routing  1.76  8.23 Net core.stores.column_port.read_taken_LUT4_Z_15_C[2] (71,56) -> (72,78)
+Info:      setup  0.00  8.92 Source core.stores.column_port.read_chosen_TRELLIS_FF_Q.M
+Info: 1.48 ns logic, 7.45 ns routing
+```
+
+Run 20 had kept that wait in a register of its own (writer_busy), loaded
+from the cross-bank pops of the same cycle, which was run 21's path. synth,
+full (nine cases, bit-exact), coverage (94.0%, 3,605 of 3,835 lines), gate,
+gate-units, xcheck, the hold probe and 20 of 20 reset rounds passed: 8 of
+the 12 steps. pnr, crossings, setup and bitstream failed for want of the
+committed seed. Fill is 64,183 TRELLIS_COMB (76.7%), 53,948 TRELLIS_FF,
+1,180 TRELLIS_RAMW, 196 DP16KD and 136 MULT18X18D.
+
+### Run 23, release run of 31e64cd
+
+`make release` ran on a clean checkout of 31e64cd (IMAGE_ID 0x20bcee4e),
+which adds to 8e3111b the column dispatchers' held list entries (the
+-183 ps path of run 20, seed 4), beside run 22.
+
+| Figure | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|--------|-------:|-------:|-------:|-------:|
+| Placer estimate, core_clk (MHz) | 97.59 | 93.68 | 83.23 | 91.70 |
+| core_clk (120 MHz) | not routed | 119.36, fails | 103.71, fails | 121.88 |
+| tx_clk_r, port_tx_clk[0] (150 MHz) | | 175.1 | 189.1 | 179.6 |
+| tx_clk_l, port_tx_clk[2] (150 MHz) | | 186.4 | 181.1 | 176.8 |
+| rx_clk0 to rx_clk3 (150 MHz) | | 173.1 to 188.0 | 182.2 to 196.0 | 185.6 to 189.5 |
+| bus_clk (100 MHz) | | 145.7 | 146.0 | 145.2 |
+| ctrl_clk (50 MHz) | | 78.9 | 69.7 | 71.0 |
+| Hold, worst slack (ps) | | 317 | 317 | 317 |
+| Routing (minutes, about) | 240-minute time-out, 125 arcs left | 152 | 92 | 99 |
+| Failing core_clk endpoints | | 1 | 13 | 0 |
+
+Seed 4 meets every clock and hold. Seeds 2 and 3 miss on the path of run
+22's seed 3: another bank's pick copy through this bank's writer requests
+into the reader picks by the injectors (-45 ps on seed 2, 3.04 ns of it the
+last wire; -1.31 ns on seed 3, 8.17 ns of routing):
+
+```
+Info:   clk-to-q  0.40  0.40 Source core.stores.plane_port.writer_seen_TRELLIS_FF_Q_13.Q
+Info:    routing  1.43  2.62 Net core.stores.plane_port.writer_first_TRELLIS_FF_Q_2_DI_LUT4_Z_D[2] (65,25) -> (45,24)
+Info:    routing  1.46  4.25 Net core.stores.plane_port.bank[3].port_pick_LUT4_Z_1_D[2] (45,24) -> (67,23)
+Info:    routing  2.01  8.92 Net core.stores.plane_port.read_taken_LUT4_Z_10_C_LUT4_Z_B_LUT4_D_Z_LUT4_Z_1_D_LUT4_D_2_Z_LUT4_Z_D_LUT4_D_2_Z_LUT4_Z_1_D_LUT4_D_Z_LUT4_Z_D_LUT4_D_Z_LUT4_Z_1_D_LUT4_D_Z[1] (58,42) -> (59,73)
+Info:      setup  0.00  9.64 Source core.stores.plane_port.read_chosen_TRELLIS_FF_Q.M
+Info: 1.48 ns logic, 8.17 ns routing
+```
+
+The committed seed 1 was still routing at the time-out with 125 arcs left,
+after 400 router iterations with between 125 and 200 left. pnr, crossings,
+setup (no SDF for seed 1) and bitstream failed; synth, full (nine cases,
+bit-exact, the latencies of run 20), coverage (94.0%, 3,616 of 3,846 lines),
+gate, gate-units, xcheck, the hold probe and 20 of 20 reset rounds passed:
+8 of the 12 steps. Fill is 64,194 TRELLIS_COMB (76.8%), 53,952 TRELLIS_FF,
+1,180 TRELLIS_RAMW, 196 DP16KD and 136 MULT18X18D. The picture
+placement-run23.png shows seed 4.
+
+The fix that follows from runs 22 and 23 is d0b63b0: each bank registers
+its local requests as two candidates as it does the writers', and its
+readers wait on a registered flag, set wherever a writer or local requester
+may ask for the bank in the next cycle (runs/ooc-core, Per-Bank Grants).
+
+### Run 24, four seeds of 05e08ba
+
+`make release-pnr PNR_TIMEOUT=105m` ran on a clean checkout of 05e08ba,
+whose design sources are those of d0b63b0 (IMAGE_ID 0x1908665a), beside the
+last hour of runs 22 and 23. The time-out was set to 105 minutes, not the
+release's 240, and the run is not a release run: full, coverage, the gate
+runs, xcheck and the reset rounds were not run on this tree by `make
+release` (the nine full-size cases and the reduced machine ran on a
+worktree of the same commit, runs/sim-full, run AP, and runs/sim-reduced,
+run AY).
+
+| Figure | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|--------|-------:|-------:|-------:|-------:|
+| Placer estimate, core_clk (MHz) | 93.44 | 86.35 | 88.49 | 96.13 |
+| core_clk (120 MHz) | 126.07 | 115.87, fails | not routed | not routed |
+| tx_clk_r, port_tx_clk[0] (150 MHz) | 166.3 | 158.8 | | |
+| tx_clk_l, port_tx_clk[2] (150 MHz) | 176.8 | 188.4 | | |
+| rx_clk0 to rx_clk3 (150 MHz) | 179.0 to 196.0 | 184.0 to 196.7 | | |
+| bus_clk (100 MHz) | 124.3 | 123.3 | | |
+| ctrl_clk (50 MHz) | 91.0 | 77.2 | | |
+| Hold, worst slack (ps) | 394 | 314 | | |
+| Routing (minutes, about) | 35 | 59 | 105-minute time-out, 3,718 arcs left | 105-minute time-out, 67,476 arcs left |
+
+The committed seed 1 meets every clock and hold, the first time it has in
+any run, and release-pnr kept its configuration. Its worst core_clk path,
+with 0.40 ns of slack, runs from a plane writer FIFO's nearly-full flag
+through a receive path's output word into the input slice of its sink:
+
+```
+Info:   clk-to-q  0.40  0.40 Source core.stores.plane_writer[1].fifo.nearly_full_TRELLIS_FF_Q.Q
+Info:    routing  2.14  2.53 Net core.plane_full[1] (69,23) -> (69,63)
+Info:    routing  1.83  5.67 Net core.sink[1].path.out_word_TRELLIS_FF_Q_DI_LUT4_D_Z[2] (69,63) -> (101,62)
+Info:      setup  0.00  7.93 Source core.sink[1].path.input_slice.spare_TRELLIS_FF_Q_9.CE
+Info: 1.29 ns logic, 6.64 ns routing
+```
+
+Seed 2 misses core_clk on host_core's refused-load count, whose enable
+comes from the load FIFO's read pointer through load_ready and the start
+decode, 3.84 ns across the device to the count (-297 ps). Its bus_clk
+path, the bus interface's dropped-load count enabled from the bus write
+decode 2.43 ns away, meets its clock at 123.27 MHz (the placer had
+estimated 92.81 MHz):
+
+```
+Info:   clk-to-q  0.40  0.40 Source host.u_load_fifo.r_gray_TRELLIS_FF_Q_3.Q
+Info:    routing  3.84  7.90 Net host.u_core.start_LUT4_C_Z[3] (51,8) -> (86,49)
+Info:      setup  0.00  8.63 Source host.u_core.refused_loads_TRELLIS_FF_Q.CE
+Info: 1.29 ns logic, 7.34 ns routing
+```
+
+Both counts are status counters read over QSPI, so each can take its
+increment from a register a cycle late; this is not done. On seed 1, `make
+crossings` passed (43 of 43 pairs, smallest slack 0.947 ns, ref_clk to
+tx_clk_l, written into Pins and Clocks, section 4.2, by
+scripts/crossing_table.py), and `make -o build/pnr/seed1.config bitstream`
+packed the primary, golden and flash images, which check_flash.py passed
+(runs/flash, run 3). Seeds 3 and 4 were still routing at the 105-minute
+time-out with 3,718 and 67,476 arcs left, so release-pnr failed: only the
+committed seed passed every check.
+Fill is 64,265 TRELLIS_COMB (76.8%), 53,984 TRELLIS_FF, 1,180 TRELLIS_RAMW,
+196 DP16KD and 136 MULT18X18D; with requirement 5 (about 5,900 cells and 12
+multipliers) the fill would be about 83.9%. No static placer legalisation
+failed on this netlist. The picture placement-run24.png shows seed 1.
+
 ### Wire use and logic cells of run 17, seed 1
 
 In the release runs that went to their time-out (runs 13, 15 and 16 at
@@ -1127,7 +1282,10 @@ receive paths and transmit multiplexers with the carried sequencer compares
 the store side's flush copies and kept staged words (runs 15 and 16,
 the same RTL), the registered sticky mask (run 17), the sender's kept
 ready (runs 18 and 19), the unconnected carry outputs with the core's start
-and node-number copies (run 20) and the carry map (run 21).
+and node-number copies (run 20), the carry map (run 21), the per-bank grants
+(run 22), the held list entries of the column dispatchers (run 23) and the
+registered local requests with the readers' flag (run 24, four seeds at a
+105-minute time-out, not a release run).
 
 | Run | Tree | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
 |-----|------|-------:|-------:|-------:|-------:|
@@ -1146,3 +1304,6 @@ and node-number copies (run 20) and the carry map (run 21).
 | 19 | 9121c8d, design sources of 8251658 | not routed | not routed | 120.42 | 116.97 |
 | 20 | 5dcc0a4 | 112.64 | 114.81 | 123.89 | 114.22 |
 | 21 | 0f9b7e5 | not routed | 113.90 | not placed | not routed |
+| 22 | 8e3111b | not placed | not placed | 112.11 | not routed |
+| 23 | 31e64cd | not routed | 119.36 | 103.71 | 121.88 |
+| 24 | 05e08ba, design sources of d0b63b0 | 126.07 | 115.87 | not routed | not routed |

@@ -735,3 +735,38 @@ and the longest start interval with a column waiting was 130 cycles. Run AM,
 on the tree in which the header server reads each line exponent table into a
 register before it chooses the plane, gave the same latencies, peaks and
 intervals. The planted runs were not repeated on these trees.
+
+## 16. Per-Bank Grants and the Readers' Flag (Runs AN to AP)
+
+Runs AN and AO ran the nine cases in the release runs of clean checkouts of
+8e3111b and 31e64cd (`make release`, step full, runs/pnr-full, runs 22 and
+23), where every store pop and read grant is the deciding bank's pick
+register and each bank selects its writer requests by the other banks' pick
+registers, and where each column dispatcher holds its list entry in
+registers. Both gave the twelve latencies of runs AK and AL to the 10 ns,
+as the changes keep the cycle behaviour. Run AP ran them with `make full`
+on a worktree of 05e08ba, whose design sources and testbenches are those of
+d0b63b0: each bank registers its local requests as two candidates and its
+readers wait on a registered flag, which can hold a reader back for a cycle
+and delays a local queue's first word by one cycle. Every case passed in
+all three runs, with the potential and every sent and transit frame equal
+to the model.
+
+| Case | Runs AK, AL, AN, AO (us) | Run AP (us) |
+|------|-------------------------:|------------:|
+| random-0 | 486.88 | 482.61 |
+| random-5, 5 ns skew | 479.55 | 480.08 |
+| clustered-0, ts0 and ts1 | 483.68, 487.59 | 486.88, 482.42 |
+| clustered-5, ts0 and ts1, 5 ns skew | 485.95, 485.44 | 491.81, 488.68 |
+| fault-clock, ts1 | 487.20 | 483.47 |
+| fault-crc, ts1, 5 ns skew | 486.27 | 485.73 |
+| ctrl-reset, ts0 and ts1 | 486.88, 479.19 | 482.61, 481.88 |
+| link-down, ts1 | 480.27 | 480.27 |
+| fault-train, ts1, 5 ns skew | 488.67 | 490.27 |
+
+In run AP the writer FIFO peaks were at most 5 (column store) and 6 (plane
+store), with no overflow, no z engine lost a launch slot, the longest start
+interval with a column waiting was 130 cycles, and the z write-back waited
+at most 871 cycles per engine and timestep. The largest latency, 491.81 us,
+is 3.14 us above the largest of run AO. The planted runs were not repeated on
+these trees.

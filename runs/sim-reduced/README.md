@@ -62,6 +62,12 @@ used the working tree at the commit named.
 | AQ  | d82725d  | both scenarios with line coverage (`make coverage` of the release run) | pass, 94.0% of rtl/ lines (3,590 of 3,819) at a bar of 90%, 21.5 min |
 | AR  | tree of 5dcc0a4, testbench before its fix | `tb/run_reduced.sh` | fail: windows and resets stopped on host_core's new assertion that the core's start register equals its own, because the testbench forced only the core's; pair, network, main, exponent and its planted run passed |
 | AS  | 5dcc0a4  | `tb/run_reduced.sh --only reduced`, the testbench forcing both start registers | pass: main, windows, resets, exponent and its planted run, with node_core's assertion on the node-number copies live |
+| AT  | tree of 94a552e | `make test-reduced` | pass: pair, network, main, windows, resets, exponent and its planted run, with every store pop and read grant from the deciding bank's pick register |
+| AU  | 8e3111b  | reset rounds, 20 rounds, seed 3, in the release run of a clean checkout | pass: 20 of 20, next start at most 82.8 us after a reset, 55.7 min |
+| AV  | 8e3111b  | both scenarios with line coverage (`make coverage` of the release run) | pass, 94.0% of rtl/ lines (3,605 of 3,835) at a bar of 90%, 8.8 min |
+| AW  | 31e64cd  | reset rounds, 20 rounds, seed 3, in the release run of a clean checkout | pass: 20 of 20, next start at most 82.8 us after a reset, 56.3 min |
+| AX  | 31e64cd  | both scenarios with line coverage (`make coverage` of the release run) | pass, 94.0% of rtl/ lines (3,616 of 3,846) at a bar of 90%, 10.3 min |
+| AY  | worktree of 05e08ba (the design sources and testbenches of d0b63b0) | `make test-reduced` | pass: pair, network, main, windows, resets, exponent and its planted run, with the store port's assertion on the readers' flag live |
 
 The wall times, on a machine shared with other builds, are listed below.
 
