@@ -79,14 +79,11 @@ module store_port #(
 
     // Writer and local requests
     // The writer FIFOs and local queues are placed apart from the port, so
-    // each bank registers their requests for itself. The register takes the
-    // FIFO fields of this cycle, in which last cycle's pop is not seen yet,
-    // so it holds two candidates: the word after that pop, and the word
-    // after it, which becomes the head if a bank picks the source in this
-    // cycle. In the next cycle the pick registers of the four banks choose
-    // between them. A word pushed into an empty source reaches the decision
-    // a cycle later. The writer candidates are cleared on a flush of the
-    // FIFOs, which would otherwise leave them stale for a cycle.
+    // each bank registers their requests for itself as two candidates
+    // (request_pair), chosen between by the pick registers of the four
+    // banks. A word pushed into an empty source reaches the decision a cycle
+    // later. The writer candidates are cleared on a flush of the FIFOs,
+    // which would otherwise leave them stale for a cycle.
     //
     // The readers wait on a registered flag of the bank, set where a writer
     // or local requester may ask for the bank in the next cycle. It is
@@ -95,23 +92,24 @@ module store_port #(
     // other bank may not pick it, which holds the readers back for that
     // cycle. The flag keeps the far readers' decision free of the pick
     // registers of the other banks.
-    logic [3:0][W-1:0] writer_want, writer_first, writer_second;
+    logic [3:0][W-1:0] writer_want, writer_first_next, writer_second_next;
     logic [3:0]        writer_busy, read_blocked;
-    logic [3:0][L-1:0] local_want;
+    logic [3:0][L-1:0] local_want, local_first_next, local_second_next;
     logic [3:0][R-1:0] read_want;
 
     for (genvar b = 0; b < 4; b++) begin : want
         for (genvar k = 0; k < W; k++) begin : writer
-            always_ff @(posedge clk)
-                if (rst || flush) begin
-                    writer_first[b][k]  <= 1'b0;
-                    writer_second[b][k] <= 1'b0;
-                end else begin
-                    writer_first[b][k]  <= writer_popped[k] ? writer_next_request[k][b] : writer_request[k][b];
-                    writer_second[b][k] <= writer_popped[k] ? writer_third_request[k][b] : writer_next_request[k][b];
-                end
-
-            assign writer_want[b][k] = writer_popped[k] ? writer_second[b][k] : writer_first[b][k];
+            request_pair candidates (
+                .clk           (clk),
+                .clear         (rst || flush),
+                .popped        (writer_popped[k]),
+                .request       (writer_request[k][b]),
+                .next_request  (writer_next_request[k][b]),
+                .third_request (writer_third_request[k][b]),
+                .want          (writer_want[b][k]),
+                .first_next    (writer_first_next[b][k]),
+                .second_next   (writer_second_next[b][k])
+            );
         end
 
         // The local requesters of the bank wait on any writer
@@ -119,25 +117,24 @@ module store_port #(
 
         // With LOCAL_OWN_BANK local requester k writes bank k only, which
         // leaves one local source in each bank multiplexer, and only this
-        // bank pops it
+        // bank pops it. The other banks see it as never asking.
         for (genvar k = 0; k < L; k++) begin : requester
             if (LOCAL_OWN_BANK && k != b) begin : other
-                assign local_want[b][k] = 1'b0;
+                assign local_want[b][k]         = 1'b0;
+                assign local_first_next[b][k]   = 1'b0;
+                assign local_second_next[b][k]  = 1'b0;
             end else begin : asks
-                logic popped, first, second;
-
-                assign popped = LOCAL_OWN_BANK ? local_seen[b][k] : local_popped[k];
-
-                always_ff @(posedge clk)
-                    if (rst) begin
-                        first  <= 1'b0;
-                        second <= 1'b0;
-                    end else begin
-                        first  <= popped ? local_next_request[k][b] : local_request[k][b];
-                        second <= popped ? local_third_request[k][b] : local_next_request[k][b];
-                    end
-
-                assign local_want[b][k] = popped ? second : first;
+                request_pair candidates (
+                    .clk           (clk),
+                    .clear         (rst),
+                    .popped        (LOCAL_OWN_BANK ? local_seen[b][k] : local_popped[k]),
+                    .request       (local_request[k][b]),
+                    .next_request  (local_next_request[k][b]),
+                    .third_request (local_third_request[k][b]),
+                    .want          (local_want[b][k]),
+                    .first_next    (local_first_next[b][k]),
+                    .second_next   (local_second_next[b][k])
+                );
             end
         end
 
@@ -232,27 +229,10 @@ module store_port #(
         logic [L-1:0] local_may;
         logic         blocked_next;
 
-        for (genvar k = 0; k < W; k++) begin : writer_flag
-            logic first_next, second_next;
-
-            assign first_next    = writer_popped[k] ? writer_next_request[k][b] : writer_request[k][b];
-            assign second_next   = writer_popped[k] ? writer_third_request[k][b] : writer_next_request[k][b];
-            assign writer_may[k] = writer_pick[b][k] ? second_next : (first_next | second_next);
-        end
-
-        for (genvar k = 0; k < L; k++) begin : local_flag
-            if (LOCAL_OWN_BANK && k != b) begin : other
-                assign local_may[k] = 1'b0;
-            end else begin : asks
-                logic popped, first_next, second_next;
-
-                assign popped      = LOCAL_OWN_BANK ? local_seen[b][k] : local_popped[k];
-                assign first_next  = popped ? local_next_request[k][b] : local_request[k][b];
-                assign second_next = popped ? local_third_request[k][b] : local_next_request[k][b];
-                assign local_may[k] = local_granted[b][k] ? second_next
-                                      : (LOCAL_OWN_BANK ? first_next : (first_next | second_next));
-            end
-        end
+        assign writer_may = writer_second_next[b] | ~writer_pick[b] & writer_first_next[b];
+        assign local_may  = LOCAL_OWN_BANK
+                          ? (local_granted[b] ? local_second_next[b] : local_first_next[b])
+                          : (local_second_next[b] | ~local_granted[b] & local_first_next[b]);
 
         assign blocked_next = |writer_may || |local_may;
 

@@ -85,7 +85,7 @@ module host_bus (
     // the processor may be driving pb_data against the responses.
     logic [14:0] outstanding;
     logic [15:0] dropped_loads, protocol_errors;
-    logic        conflict;
+    logic        conflict, dropped;
 
     assign conflict        = !rst && (bus_write || bus_read) && (outstanding != 0 || (bus_write && bus_read));
     assign load_word_valid = !rst && bus_write && !conflict;
@@ -109,14 +109,18 @@ module host_bus (
     always_ff @(posedge clk) begin
         if (rst) begin
             outstanding     <= '0;
+            dropped         <= 1'b0;
             dropped_loads   <= '0;
             protocol_errors <= '0;
             out_data        <= '0;
             out_enable      <= 1'b0;
             pb_valid        <= 1'b0;
         end else begin
-            dropped_loads   <= bump(dropped_loads,
-                                    (load_word_valid && !load_word_ready) || (command_valid && !command_ready));
+            // Counted a cycle late from a register, because the readies
+            // come from the FIFOs' gray compares (bus_clk at 8.11 ns on
+            // seed 2 of run 24)
+            dropped         <= (load_word_valid && !load_word_ready) || (command_valid && !command_ready);
+            dropped_loads   <= bump(dropped_loads, dropped);
             protocol_errors <= bump(protocol_errors, conflict);
 
             if (command_valid && command_ready) outstanding <= 15'(bus_data[29:16]) + 1'b1;

@@ -307,22 +307,29 @@ module host_core #(
 
     logic [15:0] aborts, refused_starts, refused_tables, refused_loads, exponent_errors;
     logic        exponent_flag;
+    logic        load_refused;
 
     function automatic logic [15:0] bump(input logic [15:0] count, input logic event_seen);
         return (event_seen && count != 16'hFFFF) ? count + 1'b1 : count;
     endfunction
 
+    // A refused load word is counted a cycle after it is seen, from a
+    // register beside the load FIFO's read side, because word_drop runs from
+    // the FIFO's gray compare and the counter's enable crossed the device
+    // from there (seed 2 of run 24, -297 ps).
     always_ff @(posedge clk) begin
         if (rst) begin
             aborts         <= '0;
             refused_starts <= '0;
             refused_tables <= '0;
             refused_loads  <= '0;
+            load_refused   <= 1'b0;
         end else begin
             aborts         <= bump(aborts, aborted);
             refused_starts <= bump(refused_starts, start_refused);
             refused_tables <= bump(refused_tables, table_refused);
-            refused_loads  <= bump(refused_loads, word_drop);
+            load_refused   <= word_drop;
+            refused_loads  <= bump(refused_loads, load_refused);
         end
     end
 
