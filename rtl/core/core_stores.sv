@@ -263,7 +263,7 @@ module core_stores
         // verilator lint_on UNUSEDSIGNAL
 
         store_fifo #(.WIDTH($bits(store_entry_t)), .DEPTH(WRITER_DEPTH),
-                    .CLEAR_LSB(ENTRY_BANK_LSB), .CLEAR_WIDTH(4), .PUSH_STAGE(1'b1)) fifo (
+                    .CLEAR_LSB(ENTRY_BANK_LSB), .CLEAR_WIDTH(4), .SOURCE_STAGE(1'b1)) fifo (
             .clk         (clk),
             .rst         (rst),
             .flush       (flush_copy[w]),
@@ -289,7 +289,7 @@ module core_stores
         // verilator lint_on UNUSEDSIGNAL
 
         store_fifo #(.WIDTH($bits(store_entry_t)), .DEPTH(WRITER_DEPTH),
-                    .CLEAR_LSB(ENTRY_BANK_LSB), .CLEAR_WIDTH(4), .PUSH_STAGE(1'b1)) fifo (
+                    .CLEAR_LSB(ENTRY_BANK_LSB), .CLEAR_WIDTH(4), .SOURCE_STAGE(1'b1)) fifo (
             .clk         (clk),
             .rst         (rst),
             .flush       (flush_copy[5 + w]),

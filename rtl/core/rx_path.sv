@@ -172,18 +172,20 @@ module rx_path
     logic [11:0] plane_ky;
     assign plane_ky = 12'(int'(payload[5:3]) * 8 + int'(point) / 4);
 
-    always_comb begin
-        column_entry.last     = (int'(point) == F - 1);
-        column_entry.exponent = frame_exponent;
-        column_entry.bank     = 4'b0001 << column_ky[1:0];
-        column_entry.addr     = 12'((column_index << LN) + column_z);
-        column_entry.data     = word_data;
+    store_entry_t column_word, plane_word;
 
-        plane_entry.last      = (point == 6'd31);
-        plane_entry.exponent  = frame_exponent;
-        plane_entry.bank      = 4'b0001 << point[1:0];
-        plane_entry.addr      = 12'((int'(payload[11:6]) << LN) + int'(plane_ky));
-        plane_entry.data      = word_data;
+    always_comb begin
+        column_word.last     = (int'(point) == F - 1);
+        column_word.exponent = frame_exponent;
+        column_word.bank     = 4'b0001 << column_ky[1:0];
+        column_word.addr     = 12'((column_index << LN) + column_z);
+        column_word.data     = word_data;
+
+        plane_word.last      = (point == 6'd31);
+        plane_word.exponent  = frame_exponent;
+        plane_word.bank      = 4'b0001 << point[1:0];
+        plane_word.addr      = 12'((int'(payload[11:6]) << LN) + int'(plane_ky));
+        plane_word.data      = word_data;
     end
 
     // ========================================================================
@@ -213,8 +215,24 @@ module rx_path
         end
 
     assign local_take   = (state == LOCAL) && word_valid && !target_full && !local_closed;
-    assign column_push  = local_take && to_column && payload_room;
-    assign plane_push   = local_take && !to_column && payload_room;
+
+    // The writer FIFOs take the push and word from registers here, their
+    // source stage (store_fifo, SOURCE_STAGE), so that the path's decision
+    // stays beside the path and only the FIFO's registered flag crosses to
+    // it. The FIFO drops a staged push of a flush cycle itself.
+    always_ff @(posedge clk)
+        if (rst) begin
+            column_push <= 1'b0;
+            plane_push  <= 1'b0;
+        end else begin
+            column_push <= local_take && to_column && payload_room;
+            plane_push  <= local_take && !to_column && payload_room;
+        end
+
+    always_ff @(posedge clk) begin
+        column_entry <= column_word;
+        plane_entry  <= plane_word;
+    end
 
     always_ff @(posedge clk)
         if (rst)

@@ -7,7 +7,7 @@ module store_fifo #(
     parameter int DEPTH       = 16,
     parameter int CLEAR_LSB   = 0,
     parameter int CLEAR_WIDTH = 0,
-    parameter bit PUSH_STAGE  = 1'b0,
+    parameter bit SOURCE_STAGE = 1'b0,
     localparam int AW   = $clog2(DEPTH),
     localparam int CW   = $clog2(DEPTH + 1)
 ) (
@@ -114,8 +114,8 @@ module store_fifo #(
             double      <= double_next;
             triple      <= triple_next;
             full_now    <= full_next;
-            nearly_full <= PUSH_STAGE ? nearly_next : full_next;
-            ready       <= !(PUSH_STAGE ? nearly_next : full_next);
+            nearly_full <= SOURCE_STAGE ? nearly_next : full_next;
+            ready       <= !(SOURCE_STAGE ? nearly_next : full_next);
             head_valid  <= !empty_next;
             next_valid  <= !empty_next && !single_next;
 
@@ -132,35 +132,27 @@ module store_fifo #(
     // Push stage
     // ------------------------------------------------------------------------
 
-    // With PUSH_STAGE the pushed word is registered before it is stored,
-    // to keep the source's decision and the FIFO's count in separate
-    // cycles. full then rises one word early, so that a push offered
-    // while the staged word is still on its way always fits. The push and
-    // ready are registered apart and joined after the registers, so that a
-    // late push from a far source meets no logic before its register.
-    if (PUSH_STAGE) begin : staged
-        logic             stage_push, stage_room;
-        logic [WIDTH-1:0] stage_data;
+    // With SOURCE_STAGE the source registers its push and word beside
+    // itself, and the FIFO takes the registered push, so that the source's
+    // decision and the FIFO's count are in separate cycles and the FIFO's
+    // flag reaches the source across the device once. full then rises one
+    // word early, so that a push offered while the staged word is still on
+    // its way always fits. The room register and a register of the flush
+    // are joined with the push here: a push staged in a cycle of reset or
+    // flush is not taken, as if the stage itself had been cleared. Until
+    // the stage moved to the source, the FIFO staged the push itself, and
+    // the source's decision crossed to it and the flag back within one
+    // cycle (seed 4 of run 26, -1.02 ns).
+    if (SOURCE_STAGE) begin : staged
+        logic stage_room, flushed;
 
         always_ff @(posedge clk) begin
-            if (rst || flush)
-                stage_push <= 1'b0;
-            else
-                stage_push <= push;
+            flushed    <= rst || flush;
             stage_room <= ready;
         end
 
-        // The column and plane FIFOs of one writer are pushed with the same
-        // entry, and yosys merged their staged words into one register,
-        // which then fed the column FIFO from the plane FIFO's place
-        // (seed 3 of runs/pnr-full, run 13). keep on the block holds one per
-        // FIFO.
-        (* keep *)
-        always_ff @(posedge clk)
-            stage_data <= push_data;
-
-        assign take      = stage_push && stage_room;
-        assign take_data = stage_data;
+        assign take      = push && stage_room && !flushed;
+        assign take_data = push_data;
         assign full      = nearly_full;
     end else begin : direct
         assign take      = push && !full_now;

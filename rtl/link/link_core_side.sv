@@ -9,6 +9,8 @@ module link_core_side (
     input  logic        hold,
     input  logic        link_up,
     output logic        pause,
+    // Equal to flush || hold, from a register beside the receive queue
+    input  logic        rx_pause,
 
     // Transmit stream into the replay buffer
     input  logic [35:0] tx_data,
@@ -183,7 +185,7 @@ module link_core_side (
     // whose epoch ends while it waits in the queue is dropped by the core
     // end of the stream.
     assign stale_head = queue_stale[queue_head];
-    assign rx_valid   = !flush && !hold && queue_fill != 3'd0 && !dropping && !stale_head;
+    assign rx_valid   = !rx_pause && queue_fill != 3'd0 && !dropping && !stale_head;
     assign rx_data  = queue_data[queue_head];
     assign rx_first = queue_first[queue_head];
     assign rx_last  = queue_last[queue_head];

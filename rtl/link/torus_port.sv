@@ -467,6 +467,26 @@ module torus_port #(
         .dest_data   ({abort_events_core, abort_epoch_core, epoch_events_core, epoch_value_core, protocol_errors_rx_core})
     );
 
+    // The receive stream's end and the core side's receive queue pause on a
+    // copy of their own, placed beside them. It equals flush_core ||
+    // hold_core in every cycle, because hold_core's next value includes
+    // flush_core's and both reset high. The shared pause ran from the flush
+    // and hold registers across the device into the receive handshake
+    // (port 0 on seed 3 of run 25, -0.19 ns).
+    logic rx_pause;
+
+    (* keep *)
+    always_ff @(posedge core_clk or posedge core_rst)
+        if (core_rst) rx_pause <= 1'b1;
+        else          rx_pause <= pending_core_tx | pending_core_rx | flush_core_tx | flush_core_rx;
+
+`ifndef SYNTHESIS
+    always_ff @(posedge core_clk)
+        if (!core_rst)
+            assert (rx_pause == (flush_core || hold_core))
+                else $error("%m: the receive pause copy differs from flush_core || hold_core");
+`endif
+
     // Port ends of the credit streams, which stop with the core side's
     // streams
     logic [35:0] side_tx_data, side_rx_data;
@@ -507,7 +527,7 @@ module torus_port #(
     ) rx_send (
         .clk          (core_clk),
         .rst          (core_rst),
-        .flush        (stream_pause),
+        .flush        (rx_pause),
         .in_data      (side_rx_data),
         .in_valid     (side_rx_valid),
         .in_first     (side_rx_first),
@@ -538,6 +558,7 @@ module torus_port #(
         .hold           (hold_core),
         .link_up        (link_up_core),
         .pause          (stream_pause),
+        .rx_pause       (rx_pause),
         .tx_data        (side_tx_data),
         .tx_valid       (side_tx_valid),
         .tx_first       (side_tx_first),

@@ -25,14 +25,23 @@ module tb_lockout;
     logic [4:0]         push, full, ready, head_valid, next_valid, pop;
     logic [4:0][5:0]    peak, count;
 
+    // The source stage that rx_path keeps for the writer FIFOs
+    store_entry_t [4:0] staged_entry;
+    logic [4:0]         staged_push;
+
+    always_ff @(posedge clk) begin
+        staged_push  <= rst ? '0 : push;
+        staged_entry <= push_entry;
+    end
+
     for (genvar w = 0; w < 5; w++) begin : writer
         store_fifo #(.WIDTH($bits(store_entry_t)), .DEPTH(DEPTH), .CLEAR_LSB(ENTRY_BANK_LSB),
-                    .CLEAR_WIDTH(4), .PUSH_STAGE(1'b1)) fifo (
+                    .CLEAR_WIDTH(4), .SOURCE_STAGE(1'b1)) fifo (
             .clk         (clk),
             .rst         (rst),
             .flush       (1'b0),
-            .push        (push[w]),
-            .push_data   (push_entry[w]),
+            .push        (staged_push[w]),
+            .push_data   (staged_entry[w]),
             .full        (full[w]),
             .ready       (ready[w]),
             .pop         (pop[w]),
