@@ -283,13 +283,16 @@ Writer FIFO overflows               0                      0
 Lost z launch slots                 0                      0
 ==================================  =====================  ====================
 
-A writer FIFO registers every pushed word before it stores it, to keep the
+Every word pushed into a writer FIFO passes a register first, to keep the
 decision of the receive path and the count of the FIFO in separate cycles.
-Its full output rises when 31 words are stored, so that a word still in the
-push register always fits, and a stored word becomes the head one cycle later
-than without the register. The push and the FIFO's ready are registered
-separately and joined after the registers, so a push from a receive path
-meets no logic of the FIFO before its register.
+The register is the receive path's own: it registers its column and plane
+push and word beside itself, so only the FIFO's registered full flag crosses
+the device to the path's decision. The FIFO (``store_fifo`` with
+SOURCE_STAGE) joins the registered push with its own registered room and a
+register of its flush, so a push staged in a cycle of reset or flush is not
+taken. Its full output rises when 31 words are stored, so that a word still
+in the push register always fits, and a stored word becomes the head one
+cycle later than without the register.
 
 5. Exchanges
 ------------
@@ -476,7 +479,7 @@ Module                  Function                                        Outputs 
 ``stream_scheduler``    stream pointers and next-frame offers           none
 ``header_server``       frame exponents, exchange-2 shifts, Ecol, El    none
 ``injector``            frame assembly, read pipeline, output FIFO      none
-``rx_path``             input slice, header decode, store writes        column and plane push
+``rx_path``             input slice, header decode, store writes        none
 ``transmit_mux``        per-port transit and injector multiplexers      none
 ``store_port``          bank arbiters of one store                      none
 ``store_fifo``          writer FIFO and store queues, registered heads  none
@@ -485,9 +488,9 @@ Module                  Function                                        Outputs 
 ``stream_skid``         two-entry register slice                        none
 ======================  ==============================================  ==================================
 
-The receive path's push and entry feed the push register of the writer FIFO,
-which counts the registered word against its space. They change with the store
-side and remain combinational outputs in this revision.
+The receive path's push and entry leave from its own registers, the push
+stage of the writer FIFOs, which count the registered word against their
+space.
 
 6. Sequencing, Epoch and Abort
 ------------------------------

@@ -409,11 +409,11 @@ The findings, their severity and their fixes are listed below.
        synthesized netlist confirms it. The assembled core with the real
        engines is placed and routed alone on four seeds, and its ratio to the
        chip's figure is recorded.
-     - make check-unit-outputs (fails on its bad case as it must; at ce6c8d2
-       12 of 14 units pass, rx_path with 24 of 217 output bits, its column
-       and plane push and entry, and core_stores with 608 of 1,521 through
-       logic do not). Assembled-core runs in runs/ooc-core, section Split
-       Core.
+     - make check-unit-outputs (fails on its bad case as it must; at
+       2c02b38 13 of 14 units pass, rx_path since it registers its column
+       and plane push and entry, and core_stores with 608 of 1,551 output
+       bits through logic does not). Assembled-core runs in runs/ooc-core,
+       section Split Core.
    * - T2
      - A one-port reset clears the replay slots while the core keeps its
        credit count, so the credits never return, or a restored count lets a

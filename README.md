@@ -160,7 +160,7 @@ below with its reason.
 | core_clk met on the committed seed only outside a release run | in run 24 (`make release-pnr` on the design sources of d0b63b0, 105-minute time-out) the committed seed 1 met every clock and hold, core_clk 126.07 MHz, but no second seed did: seed 2 missed core_clk at 115.87 MHz on host_core's refused-load count, enabled from the load FIFO's read pointer across the device (-297 ps), and seeds 3 and 4 were still routing at the time-out. The count can take its increment from a register a cycle late; not done. Seed 1's own worst path (+0.40 ns) runs from a plane writer FIFO's nearly-full flag through a receive path's output word into its input slice. No `make release` has run on d0b63b0, so the release bar (the committed seed and one more, in a release run) is not met. In release runs 22 and 23 (8e3111b, 31e64cd) the store port's reader decision waited on writer requests selected by the other banks' pick copies and missed on three seeds (103.71 to 119.36 MHz); d0b63b0 gives the readers a registered flag instead. The assembled core with the real engines reaches only 101.04 to 111.22 MHz out of context against 160 MHz (runs/ooc-fft, section 7). No bitstream is packed by a release run while the committed seed misses a clock or does not route |
 | Fabric fill above the plan, no room for requirement 5 | 64,265 TRELLIS_COMB (76.8%) on the netlist of d0b63b0 (runs/pnr-full, run 24) against 61% planned, down from 67,514 (80.7%) through the carry changes (runs/pnr-full, Carry feed cells and the copies read from run 19). A z engine takes about 3,190 comb cells against 2,400 and the node core 20,830 with engine stubs before the last two rounds against 7,000, while an xy engine takes 2,847 against 5,200 (runs/ooc-fft, runs/ooc-core). Requirement 5 (about 5,900 cells and 12 multipliers) would bring the fill to about 83.9% with 8 multipliers and 12 EBR to spare (Design Review Record, T4) |
 | Seeds do not place and route reliably | in the release runs that went to their time-out at 80.7% fill, 7 of 20 seeds routed (runs 13, 15 to 17 and 19). At 77.7% (run 20) all four seeds routed, in 49 to 186 minutes, while at 76.7% (run 21) only one of four finished within the time-out. Placement and routing are deterministic for a netlist (run 19 repeated run 18's routers to the arc), and a one-register change of the netlist gives unrelated placements, so one run says little about the next. Until 5dcc0a4 the release rule failed pnr for any seed that did not route or missed a clock, which is stricter than the release bar; release-pnr now passes when the committed seed and at least one other pass every check, and reports all four. On run 17's routed seed 1 the store unit holds 23.5% of the inter-tile wires in the busiest tenth of the tiles (runs/pnr-full, Wire use and logic cells of run 17, seed 1). The static placer's strict legalisation did not finish in 240 minutes on seed 3 of run 21 (and ran 46 minutes on seed 2 of run 12), and seeds 1 and 4 of run 21 were stopped with 2,060 and 266 arcs left. At 76.7% (run 22) seeds 1 and 2 ended in the legaliser's own error (`Unable to find legal placement for all cells, design is probably at utilisation limit.`) after 52 and 76 minutes, and seed 4 was stopped with 3,714 arcs left; in run 23 the committed seed was stopped with 125 arcs left after 400 router iterations between 125 and 200. In run 24 all four seeds placed, and seeds 1 and 2 routed in about 35 and 59 minutes. The fill is still above the plan, mainly in the ports (14,085 cells against 9,200 LUTs planned), the store unit (9,966 against 2,500) and the router and sequencer units (about 11,000 against 4,500) |
-| Node core units with outputs through logic | make check-unit-outputs (outside CI and the release) passes 12 of 14 units at ce6c8d2: rx_path drives 24 of 217 output bits through logic, its column and plane push and entry into the writer FIFOs, and core_stores 608 of 1,521 (the 36-bit bank words after core_ram's half select and the Eg exponent, which is read without a clock) (Design Review Record, T3) |
+| Node core units with outputs through logic | make check-unit-outputs (outside CI and the release) passes 13 of 14 units at 2c02b38: core_stores drives 608 of 1,551 output bits through logic (the 36-bit bank words after core_ram's half select and the Eg exponent, which is read without a clock); rx_path passes since it registers its writer FIFO push and word (runs/ooc-core) (Design Review Record, T3) |
 | Store readers held back by a conservative flag | since d0b63b0 each store bank's readers wait on a registered flag that is also set where a source's first word is for another bank and its second for this one, which holds the readers for a cycle in which the other bank may not take that word, and each local queue's first word reaches its bank a cycle later. The twelve full-size latencies moved by -5.2 to +5.9 us, the largest from 488.67 to 491.81 us (runs/sim-full, run AP); the core suite's rate test still gives each injector one read per two cycles on a free bank. The cost on a busy bank was not measured apart |
 | Register slice ready high in reset | stream_skid drives in_ready high while its reset is held, so a source on another reset could hand it a word that is lost; each slice shares its source's reset, as the file states, and tb_skid found the behaviour |
 | Units below 160 MHz out of context | the four ports with their stream ends reach 163.32 MHz on one seed and 143.60 and 145.18 MHz on others (runs/ooc-link), core_stores 155.38 MHz on one of three seeds (runs/ooc-stores), and the assembled core with the real engines 101.04 to 111.22 MHz (runs/ooc-fft, section 7) |

@@ -844,6 +844,50 @@ The core suite (`tests/core/run.sh`) passed at 94a552e, 8e3111b, 31e64cd
 and 05e08ba, `make test-units` and `make test-reduced` at 94a552e,
 `make test-reduced` at 05e08ba, and `make lint` at 94a552e and 05e08ba.
 
+## Store Port Candidates as One Module and Source-Staged Writer Pushes
+
+9bca68c writes the store port's two-candidate request register once, as
+the module request_pair, for writers and local requesters, and the readers'
+flag reads the module's next-candidate outputs instead of computing them a
+second time. The hardware is meant to stay the same, and
+`runs/ooc-core/equiv_store_port.sh` proves it with yosys (equiv_make,
+equiv_simple and equiv_induct over five cycles) against the store port of
+7a711f9, for the parameters of both ports of core_stores, and fails on a
+planted change of the flag (a writer not picked here counted as asking
+with its first candidate whatever its second):
+
+```
+PASS  store_port equals 7a711f9's, -G LOCAL_OWN_BANK=1: 1253 are proven
+PASS  store_port equals 7a711f9's, -G L=2: 1199 are proven
+PASS  the planted change of the readers' flag fails the proof
+```
+
+2c02b38 moves each writer FIFO's push stage into its source. Each receive
+path registers its column and plane push and word beside itself, and the
+FIFO (store_fifo with SOURCE_STAGE) joins the registered push with its room
+register and a register of its flush, which takes the same pushes in the
+same cycles as the FIFO's own stage did. Seed 4 of run 26 had missed by
+1.02 ns on the path that the old split made: the input slice's valid
+crossed to the plane writer FIFO, was joined there with its nearly-full
+flag, and came back to the slice's enable (runs/pnr-full, run 26). The core
+and link unit tests gave the same output as before, line for line, and the
+nine full-size cases every report line (runs/sim-full, run AS). With the
+push and word leaving from flip-flops, rx_path passes `make
+check-unit-outputs`, which now passes 13 of 14 units (core_stores still
+drives 608 of 1,551 output bits through logic). Each unit alone, `runs/ooc-core/units.sh`
+(seed 1, 160 MHz, static placer), on 2c02b38:
+
+| Unit | Revision | Fmax (MHz) | TRELLIS_COMB | TRELLIS_FF |
+|------|----------|-----------:|-------------:|-----------:|
+| rx_path | 2c02b38 | 216.45 | 344 | 396 |
+| store_port | 2c02b38 | 163.67 | 1,782 | 464 |
+| core_stores | 2c02b38 | 163.83 | 9,855 | 4,173 |
+
+store_port is the same hardware as at d0b63b0 (177.56 MHz there) by the
+proof above, so the 13.89 MHz between the two figures is the spread of one
+seed over a renamed netlist, not a change of logic. core_stores has 610
+fewer flip-flops, the staged words that moved into the receive paths.
+
 ## Not checked
 
 No run used the committed top-level constraints. The engines' share of the

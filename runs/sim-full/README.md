@@ -53,6 +53,11 @@ named. The RTL is that of ad14c28 from run C on.
 | AL  | tree of 43c44ac | all nine cases pass with `tb/run_full.sh` (section 15) |
 | AM  | tree of the header server's registered line exponent read | all nine cases pass with `tb/run_full.sh`, the latencies of runs AK and AL (section 15) |
 | AN  | d82725d  | all nine cases pass in the release run (runs/pnr-full, run 16), the latencies of runs AK and AL |
+| AO  | 31e64cd  | all nine cases pass in the release run (runs/pnr-full, run 23), the latencies of runs AK and AL (section 16) |
+| AP  | worktree of 05e08ba (design sources of d0b63b0) | all nine cases pass with `make full`, 480.08 to 491.81 us (section 16) |
+| AQ  | 7a711f9 (design sources of d0b63b0) | all nine cases pass in the release run (runs/pnr-full, run 25), the latencies of run AP (section 17) |
+| AR  | worktree of 9bca68c | all nine cases pass with `make full`, every report line as in AQ (section 17) |
+| AS  | worktree of 2c02b38 | all nine cases pass with `make full`, every report line as in AQ (section 17) |
 
 ## 2. Cases of Runs F, H and U
 
@@ -740,7 +745,9 @@ intervals. The planted runs were not repeated on these trees.
 
 Runs AN and AO ran the nine cases in the release runs of clean checkouts of
 8e3111b and 31e64cd (`make release`, step full, runs/pnr-full, runs 22 and
-23), where every store pop and read grant is the deciding bank's pick
+23; the table of section 1 also gives the label AN to the release run of
+d82725d, and here it names the run of 8e3111b), where every store pop and
+read grant is the deciding bank's pick
 register and each bank selects its writer requests by the other banks' pick
 registers, and where each column dispatcher holds its list entry in
 registers. Both gave the twelve latencies of runs AK and AL to the 10 ns,
@@ -770,3 +777,25 @@ interval with a column waiting was 130 cycles, and the z write-back waited
 at most 871 cycles per engine and timestep. The largest latency, 491.81 us,
 is 3.14 us above the largest of run AO. The planted runs were not repeated on
 these trees.
+
+## 17. Registered Counts, Source-Staged Writer Pushes (Runs AQ to AS)
+
+Run AQ ran the nine cases in the release run of a clean checkout of
+7a711f9, whose design sources are those of d0b63b0 (`make release`, step
+full, 13.6 minutes, runs/pnr-full, run 25). Runs AR and AS ran them with
+`make full` on worktrees of 9bca68c, where host_core and host_bus count
+refused and dropped load words a cycle late from a register and the store
+port's candidate registers became one module, and of 2c02b38, where each
+receive path registers its writer FIFO push and word and the writer FIFO
+takes them without a stage of its own, and where each port's receive end
+pauses on a copy of its own. Every case passed in all three runs, with the
+potential and every sent and transit frame equal to the model. Run AQ gave
+the twelve latencies of run AP (section 16) to the 10 ns, 480.08 to 491.81
+us, and runs AR and AS gave all 217 report lines of run AQ unchanged:
+latencies, LATENCY registers, frame counts and first-frame times, z engine
+latencies, write-back waits and start intervals, and writer FIFO peaks.
+Both changes keep the cycle behaviour, so this is the outcome they were
+written for; the full-size run compares the observable behaviour, and no
+proof of equal cycles was made for the core as a whole. The planted runs
+were not repeated on these trees.
+

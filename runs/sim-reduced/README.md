@@ -68,6 +68,10 @@ used the working tree at the commit named.
 | AW  | 31e64cd  | reset rounds, 20 rounds, seed 3, in the release run of a clean checkout | pass: 20 of 20, next start at most 82.8 us after a reset, 56.3 min |
 | AX  | 31e64cd  | both scenarios with line coverage (`make coverage` of the release run) | pass, 94.0% of rtl/ lines (3,616 of 3,846) at a bar of 90%, 10.3 min |
 | AY  | worktree of 05e08ba (the design sources and testbenches of d0b63b0) | `make test-reduced` | pass: pair, network, main, windows, resets, exponent and its planted run, with the store port's assertion on the readers' flag live |
+| AZ  | 7a711f9 (design sources of d0b63b0) | reset rounds, 20 rounds, seed 3, in the release run of a clean checkout (runs/pnr-full, run 25) | pass: 20 of 20, next start at most 82.6 us after a reset, 59.6 min |
+| BA  | 7a711f9 (design sources of d0b63b0) | both scenarios with line coverage (`make coverage` of the release run) | pass, 94.1% of rtl/ lines (3,641 of 3,869) at a bar of 90%, 9.4 min |
+| BB  | worktree of 9bca68c | `make test-reduced` | pass: pair, network, main, windows, resets, exponent and its planted run, with the load counts taken from registers |
+| BC  | worktree of 2c02b38 | `make test-reduced` | pass: pair, network, main, windows, resets, exponent and its planted run, with the assertion on each port's receive pause copy live |
 
 The wall times, on a machine shared with other builds, are listed below.
 
