@@ -231,7 +231,7 @@ module store_port #(
 
         assign writer_may = writer_second_next[b] | ~writer_pick[b] & writer_first_next[b];
         assign local_may  = LOCAL_OWN_BANK
-                          ? (local_granted[b] ? local_second_next[b] : local_first_next[b])
+                          ? (local_granted[b] & local_second_next[b] | ~local_granted[b] & local_first_next[b])
                           : (local_second_next[b] | ~local_granted[b] & local_first_next[b]);
 
         assign blocked_next = |writer_may || |local_may;
