@@ -11,35 +11,37 @@ is compared bit for bit with the Python model.
 ## 1. Status
 
 The table below states what is met and what is open against the
-requirements. The figures come from `make release` on clean checkouts of
-8e3111b and 31e64cd (runs/pnr-full, runs 22 and 23), from `make
-release-pnr` on a clean checkout of 05e08ba (run 24), whose design sources
-are those of d0b63b0, and from the runs that each row names. d0b63b0 is the
-last change to the design sources (IMAGE_ID 0x1908665a); every later commit
-changes records and documents only. Release 1.0 is not met: no `make
-release` has run on d0b63b0's design sources. In run 24, whose time-out was
-set to 105 minutes against the release's 240, the committed seed 1 met
-every clock and hold for the first time (core_clk 126.07 MHz, hold 394 ps),
-seed 2 routed at 115.87 MHz, and seeds 3 and 4 were still routing at the
-time-out.
-Runs 22 and 23 passed 8 of their 12 steps each: every simulation step
-passed, but the committed seed 1 failed the static placer's legalisation
-(run 22) or was still routing at the 240-minute time-out with 125 arcs left
-(run 23), so pnr, crossings, setup and bitstream failed; seed 4 of run 23
-met every clock (core_clk 121.88 MHz). CI (`.ci/run` with an empty HOME on
-a fresh clone of d0b63b0) passed 14 of 14 steps in 16.5 minutes.
+requirements. The figures come from `make release` on a clean checkout of
+7a711f9 (runs/pnr-full, run 25), whose design sources are those of d0b63b0,
+from `make release-pnr` on 9bca68c, 2c02b38 and a5fa137 (runs 26 to 28), and
+from the runs that each row names. a5fa137 is the last change to the design
+sources (IMAGE_ID 0x23d092ad); every later commit changes records and
+documents only. Release 1.0 is not met. Release run 25 passed 11 of its 12
+steps: every simulation step, crossings, setup and bitstream passed, and
+the primary, golden and flash images were packed and checked from the
+committed seed 1, which met every clock and hold (core_clk 126.07 MHz, hold
+394 ps); pnr failed because no second seed met every clock (seed 2 115.87 MHz,
+seed 3 118.86 MHz, seed 4 not routed at the 240-minute time-out). The
+changes since, 9bca68c, 2c02b38 and a5fa137, cut the worst paths of seeds 2
+and 3 of run 25 and of seed 4 of run 26 at their cause and keep the cycle
+behaviour but for the two load counts, which step a cycle later; no release
+has run on them. Runs 27 (2c02b38) and 28 (a5fa137) placed all eight seeds
+but were stopped before any seed routed, so the final design sources have no routed
+figure. CI (`.ci/run` with an empty HOME on a fresh clone of a5fa137)
+passed 14 of 14 steps in 18.9 minutes; on a59739d it had failed the lint
+step, which a5fa137 fixes.
 
 | Requirement | State | Figure and record |
 |---|---|---|
-| Timestep within 600 us of start (Requirement 1) | met in simulation | full-size node among 15 modeled neighbors, nine cases on the design sources of d0b63b0: 480.08 to 491.81 us, the random set at 482.61 us nominal and 480.08 us at 5 ns lane skew (runs/sim-full, run AP); 479.19 to 488.67 us in the release runs of 8e3111b and 31e64cd (runs/pnr-full, runs 22 and 23; runs/sim-full, runs AN and AO) and of 5dcc0a4 and 0f9b7e5 (runs 20 and 21) |
+| Timestep within 600 us of start (Requirement 1) | met in simulation | full-size node among 15 modeled neighbors, nine cases: 480.08 to 491.81 us, the random set at 482.61 us nominal and 480.08 us at 5 ns lane skew, in release run 25 on the design sources of d0b63b0 (runs/sim-full, run AQ), and every report line the same on 9bca68c and 2c02b38 (runs AR and AS); not run on a5fa137, whose one change yosys proves leaves the store port equal (runs/ooc-core); 479.19 to 488.67 us in earlier release runs (runs/sim-full, runs AN and AO) |
 | Bit-exact against the model | met in every case run | full-size node 5 and node 10 in nine cases, potential and every sent and transit frame equal to the model (runs/sim-full); reduced machine of four RTL nodes, main, windows, resets, exponent range and 20 port reset rounds (runs/sim-reduced); the whole-timestep gate-level runs of the full netlists of efe9c01 and 9121c8d (runs/gate-full, section 5) |
 | Error under 2e-4 over 200 charge sets | met | 220 sets, worst 1.27e-4, mean 7.0e-5 (runs/error-figure) |
 | Ports, pins and I/O standards (Requirement 2) | met in the LPF | 116 pins in constraints/top.lpf and constraints/links.lpf, checked by scripts/check_constraints.py |
 | Flag within 20 us, recovery within 2 ms (Requirement 3) | met in simulation | full size: lost clock, failed-check burst, a link that stays down over several starts, port training at the port's own timing and a control reset, each followed by an exact timestep; reduced machine: lost link, abort windows and 20 port reset rounds (runs/sim-full, runs/sim-reduced) |
-| Boot from flash with golden fallback (Requirement 4) | images built and checked, not booted | primary and golden images in fast-read mode with IMAGE_ID and IMAGE_SLOT readable over QSPI, jump table, each image parsed and its CRC checked, on f682913 (runs/flash, run 2), and from seed 1 of run 24, which meets every clock, on the design sources of d0b63b0 (runs/flash, run 3); no release run has packed an image, because the committed seed did not route or missed core_clk in each, and no device was used |
-| Fit on the LFE5U-85F | fits, above the plan | 64,265 TRELLIS_COMB (76.8%), 53,984 TRELLIS_FF, 196 of 208 DP16KD and 136 of 156 MULT18X18D on the netlist of d0b63b0 (runs/pnr-full, run 24), against 61% planned; with requirement 5 (about 5,900 cells and 12 multipliers) the fill would be about 83.9% (Design Review Record, T4) |
-| Every clock met, hold too | not met at release | run 24, `make release-pnr` with a 105-minute time-out on the design sources of d0b63b0: the committed seed 1 meets every clock and hold (core_clk 126.07 MHz, hold 394 ps), seed 2 misses core_clk at 115.87 MHz on a status count, and seeds 3 and 4 did not finish routing (3,718 and 67,476 arcs left). Release runs 22 and 23: the committed seed failed the placer's legalisation or did not finish routing; seed 4 of run 23 met every clock (121.88 MHz), seeds 2 and 3 missed on the store port's reader decision (119.36 and 103.71 MHz), which d0b63b0 changes. Earlier: seed 3 of 5dcc0a4 at 123.89 MHz (run 20), seed 4 of 43c44ac at 124.70 MHz (run 15) (runs/pnr-full, runs 15 to 24) |
-| Line coverage of 90% and gate-level smoke test | met on 31e64cd | 94.0% of rtl/ lines (3,616 of 3,846) in the release run of 31e64cd and 94.0% in that of 8e3111b (runs/pnr-full, runs 22 and 23); not measured on d0b63b0, which changes the store port alone; smoke run passes on the full-size netlist, the full-size z engine and node core netlists pass a column and a timestep, and the full netlists of efe9c01 and 9121c8d pass a whole timestep, bit for bit (runs/sim-reduced, runs/gate-full) |
+| Boot from flash with golden fallback (Requirement 4) | images built and checked, not booted | primary and golden images in fast-read mode with IMAGE_ID and IMAGE_SLOT readable over QSPI, jump table, each image parsed and its CRC checked: packed by the bitstream step of release run 25 from the committed seed 1, which meets every clock, on the design sources of d0b63b0 (runs/pnr-full, run 25), and before that on f682913 and from seed 1 of run 24 (runs/flash, runs 2 and 3); no image has been packed on a5fa137, and no device was used |
+| Fit on the LFE5U-85F | fits, above the plan | 64,246 TRELLIS_COMB (76.8%), 53,751 TRELLIS_FF, 196 of 208 DP16KD and 136 of 156 MULT18X18D on the netlist of a5fa137 (runs/pnr-full, run 28; 64,265 on that of d0b63b0, run 25), against 61% planned; with requirement 5 (about 5,900 cells and 12 multipliers) the fill would be about 83.9% (Design Review Record, T4) |
+| Every clock met, hold too | not met at release | release run 25 on the design sources of d0b63b0: the committed seed 1 meets every clock and hold (core_clk 126.07 MHz, hold 394 ps), seed 2 misses core_clk at 115.87 MHz on a status count, seed 3 at 118.86 MHz on a port's receive pause, and seed 4 did not finish routing in 240 minutes. Run 26 (9bca68c): seed 1 meets every clock at 133.94 MHz, seed 4 misses at 108.91 MHz on a receive path's push to its writer FIFO, seed 2 failed the placer's legalisation. Runs 27 (2c02b38) and 28 (a5fa137) were stopped before any seed routed. Earlier: seed 4 of run 23 at 121.88 MHz, seed 3 of run 20 at 123.89 MHz (runs/pnr-full, runs 15 to 28) |
+| Line coverage of 90% and gate-level smoke test | met on the design sources of d0b63b0 | 94.1% of rtl/ lines (3,641 of 3,869) in release run 25 (runs/sim-reduced, run BA); not measured on a5fa137; in the same release the gate step passed on the full-size netlist, and the full-size z engine and node core netlists passed a column and a timestep (gate-units); the full netlists of efe9c01 and 9121c8d passed a whole timestep, bit for bit (runs/gate-full) |
 | Four-state run, no unknown control output after reset | met | make xcheck passes in the release run |
 | Energy and virial accumulation (Requirement 5) | not started | field upgrade after release 1; it would bring the fill to about 83.7% (Design Review Record, T4) |
 
@@ -97,10 +99,14 @@ and the planted faults at 12.4 minutes. A run on a fresh clone of 2f7b756
 (the records of release run 19), beside a gate-level timestep, passed 14
 of 14 steps in 28.2 minutes, with the unit tests at 18.0, the reduced
 machine at 28.2 and the planted faults at 8.8 minutes. A run on a fresh
-clone of d0b63b0 (the last change to the design sources), beside place and
-route of four seeds, passed 14 of 14 steps in 16.5 minutes, with the unit
-tests at 11.7, the reduced machine at 16.5 and the planted faults at 6.1
-minutes. No run on an idle
+clone of d0b63b0, beside place and route of four seeds, passed 14 of 14
+steps in 16.5 minutes, with the unit tests at 11.7, the reduced machine at
+16.5 and the planted faults at 6.1 minutes. A run on a fresh clone of
+a5fa137 (the last change to the design sources), beside place and route of
+eight seeds, passed 14 of 14 steps in 18.9 minutes, with the unit tests at
+13.6, the reduced machine at 18.9 and the planted faults at 7.3 minutes; a
+run on a59739d had failed its lint step (Verilator's width warning on the
+store port's own-bank flag), which a5fa137 fixes. No run on an idle
 machine has been made since 300e11d. The unit tests and the reduced machine share the run's
 longest chain.
 
@@ -157,9 +163,9 @@ below with its reason.
 
 | Issue | Reason and state |
 |---|---|
-| core_clk met on the committed seed only outside a release run | in run 24 (`make release-pnr` on the design sources of d0b63b0, 105-minute time-out) the committed seed 1 met every clock and hold, core_clk 126.07 MHz, but no second seed did: seed 2 missed core_clk at 115.87 MHz on host_core's refused-load count, enabled from the load FIFO's read pointer across the device (-297 ps), and seeds 3 and 4 were still routing at the time-out. The count can take its increment from a register a cycle late; not done. Seed 1's own worst path (+0.40 ns) runs from a plane writer FIFO's nearly-full flag through a receive path's output word into its input slice. No `make release` has run on d0b63b0, so the release bar (the committed seed and one more, in a release run) is not met. In release runs 22 and 23 (8e3111b, 31e64cd) the store port's reader decision waited on writer requests selected by the other banks' pick copies and missed on three seeds (103.71 to 119.36 MHz); d0b63b0 gives the readers a registered flag instead. The assembled core with the real engines reaches only 101.04 to 111.22 MHz out of context against 160 MHz (runs/ooc-fft, section 7). No bitstream is packed by a release run while the committed seed misses a clock or does not route |
+| core_clk met on the committed seed only | release run 25 (7a711f9, the design sources of d0b63b0) passed 11 of 12 steps; its committed seed 1 met every clock and hold (core_clk 126.07 MHz), but no second seed did, so pnr failed and the release bar (the committed seed and one more, in a release run) is not met. Seed 2 missed core_clk at 115.87 MHz on host_core's refused-load count, enabled from the load FIFO's read pointer across the device (-297 ps), and seed 3 at 118.86 MHz on port 0's receive pause, the OR of the flush and hold registers carried across the device into the receive queue and the stream end's input skid (-0.19 ns). 9bca68c counts refused and dropped load words from a register, and 2c02b38 gives each port's receive end a pause copy of its own and each receive path its writer FIFO push stage, which also cuts the -1.02 ns path of seed 4 of run 26 (a receive path's push crossing to its writer FIFO and the FIFO's flag crossing back in one cycle); all three keep the cycle behaviour but for the load counts, which step a cycle later. Runs 27 and 28 on 2c02b38 and a5fa137 placed all eight seeds (placer estimates 76.85 to 103.82 MHz) and were stopped before any seed routed, so none of the three changes has a routed figure on its own netlist besides run 26's. No `make release` has run on a5fa137. The assembled core with the real engines reaches only 101.04 to 111.22 MHz out of context against 160 MHz (runs/ooc-fft, section 7) |
 | Fabric fill above the plan, no room for requirement 5 | 64,265 TRELLIS_COMB (76.8%) on the netlist of d0b63b0 (runs/pnr-full, run 24) against 61% planned, down from 67,514 (80.7%) through the carry changes (runs/pnr-full, Carry feed cells and the copies read from run 19). A z engine takes about 3,190 comb cells against 2,400 and the node core 20,830 with engine stubs before the last two rounds against 7,000, while an xy engine takes 2,847 against 5,200 (runs/ooc-fft, runs/ooc-core). Requirement 5 (about 5,900 cells and 12 multipliers) would bring the fill to about 83.9% with 8 multipliers and 12 EBR to spare (Design Review Record, T4) |
-| Seeds do not place and route reliably | in the release runs that went to their time-out at 80.7% fill, 7 of 20 seeds routed (runs 13, 15 to 17 and 19). At 77.7% (run 20) all four seeds routed, in 49 to 186 minutes, while at 76.7% (run 21) only one of four finished within the time-out. Placement and routing are deterministic for a netlist (run 19 repeated run 18's routers to the arc), and a one-register change of the netlist gives unrelated placements, so one run says little about the next. Until 5dcc0a4 the release rule failed pnr for any seed that did not route or missed a clock, which is stricter than the release bar; release-pnr now passes when the committed seed and at least one other pass every check, and reports all four. On run 17's routed seed 1 the store unit holds 23.5% of the inter-tile wires in the busiest tenth of the tiles (runs/pnr-full, Wire use and logic cells of run 17, seed 1). The static placer's strict legalisation did not finish in 240 minutes on seed 3 of run 21 (and ran 46 minutes on seed 2 of run 12), and seeds 1 and 4 of run 21 were stopped with 2,060 and 266 arcs left. At 76.7% (run 22) seeds 1 and 2 ended in the legaliser's own error (`Unable to find legal placement for all cells, design is probably at utilisation limit.`) after 52 and 76 minutes, and seed 4 was stopped with 3,714 arcs left; in run 23 the committed seed was stopped with 125 arcs left after 400 router iterations between 125 and 200. In run 24 all four seeds placed, and seeds 1 and 2 routed in about 35 and 59 minutes. The fill is still above the plan, mainly in the ports (14,085 cells against 9,200 LUTs planned), the store unit (9,966 against 2,500) and the router and sequencer units (about 11,000 against 4,500) |
+| Seeds do not place and route reliably | in the release runs that went to their time-out at 80.7% fill, 7 of 20 seeds routed (runs 13, 15 to 17 and 19). At 77.7% (run 20) all four seeds routed, in 49 to 186 minutes, while at 76.7% (run 21) only one of four finished within the time-out. Placement and routing are deterministic for a netlist (run 19 repeated run 18's routers to the arc), and a one-register change of the netlist gives unrelated placements, so one run says little about the next. Until 5dcc0a4 the release rule failed pnr for any seed that did not route or missed a clock, which is stricter than the release bar; release-pnr now passes when the committed seed and at least one other pass every check, and reports all four. On run 17's routed seed 1 the store unit holds 23.5% of the inter-tile wires in the busiest tenth of the tiles (runs/pnr-full, Wire use and logic cells of run 17, seed 1). The static placer's strict legalisation did not finish in 240 minutes on seed 3 of run 21 (and ran 46 minutes on seed 2 of run 12), and seeds 1 and 4 of run 21 were stopped with 2,060 and 266 arcs left. At 76.7% (run 22) seeds 1 and 2 ended in the legaliser's own error (`Unable to find legal placement for all cells, design is probably at utilisation limit.`) after 52 and 76 minutes, and seed 4 was stopped with 3,714 arcs left; in run 23 the committed seed was stopped with 125 arcs left after 400 router iterations between 125 and 200. In run 24 all four seeds placed, and seeds 1 and 2 routed in about 35 and 59 minutes. Placement and routing reproduce to the figure: seeds 1 and 2 of release run 25 gave run 24's figures on the same netlist. In run 26 seed 2 ended in the legaliser's error again, and seed 3 was stopped after 175 minutes with 41,847 arcs left; seed 4 of run 25 had 9,655 arcs left at its 240-minute time-out. The fill is still above the plan, mainly in the ports (14,085 cells against 9,200 LUTs planned), the store unit (9,966 against 2,500) and the router and sequencer units (about 11,000 against 4,500) |
 | Node core units with outputs through logic | make check-unit-outputs (outside CI and the release) passes 13 of 14 units at 2c02b38: core_stores drives 608 of 1,551 output bits through logic (the 36-bit bank words after core_ram's half select and the Eg exponent, which is read without a clock); rx_path passes since it registers its writer FIFO push and word (runs/ooc-core) (Design Review Record, T3) |
 | Store readers held back by a conservative flag | since d0b63b0 each store bank's readers wait on a registered flag that is also set where a source's first word is for another bank and its second for this one, which holds the readers for a cycle in which the other bank may not take that word, and each local queue's first word reaches its bank a cycle later. The twelve full-size latencies moved by -5.2 to +5.9 us, the largest from 488.67 to 491.81 us (runs/sim-full, run AP); the core suite's rate test still gives each injector one read per two cycles on a free bank. The cost on a busy bank was not measured apart |
 | Register slice ready high in reset | stream_skid drives in_ready high while its reset is held, so a source on another reset could hand it a word that is lost; each slice shares its source's reset, as the file states, and tb_skid found the behaviour |

@@ -888,6 +888,26 @@ proof above, so the 13.89 MHz between the two figures is the spread of one
 seed over a renamed netlist, not a change of logic. core_stores has 610
 fewer flip-flops, the staged words that moved into the receive paths.
 
+9bca68c's own-bank local flag chose between two vectors on the vector of
+grants, which gives the per-bit value there because only the bank's own
+requester can be granted, and the proof passed on it; Verilator's lint in
+the CI run of a59739d stopped on the width of that condition. a5fa137
+selects per bit, and the proof above was run again on it and passed, with
+the planted change failing. The core suite passed on a5fa137; the
+reduced machine and the full-size cases were not run again on it, since
+the proof shows the port unchanged against the one that they ran on.
+
+2c02b38 also gives each port's receive stream end and the core side's
+receive queue a kept copy of the streams' pause (runs/pnr-full, run 25,
+seed 3). A simulation assertion in torus_port holds the copy equal to
+flush_core || hold_core. With the copy's next value planted to leave out the
+receive side's request and flush, `tests/link/run.sh` failed 40 runs, each
+with the assertion's message in its log:
+
+```
+[162357] %Error: torus_port.sv:487: Assertion failed in tb_link.port_b: tb_link.port_b: the receive pause copy differs from flush_core || hold_core
+```
+
 ## Not checked
 
 No run used the committed top-level constraints. The engines' share of the

@@ -1171,6 +1171,147 @@ Fill is 64,265 TRELLIS_COMB (76.8%), 53,984 TRELLIS_FF, 1,180 TRELLIS_RAMW,
 multipliers) the fill would be about 83.9%. No static placer legalisation
 failed on this netlist. The picture placement-run24.png shows seed 1.
 
+### Run 25, release run of 7a711f9
+
+`make release` ran on a clean checkout of 7a711f9, whose design sources are
+those of d0b63b0 (IMAGE_ID 0x1908665a), beside run 26 and the unit and
+simulation runs of 9bca68c and 2c02b38. The netlist equals run 24's byte for
+byte, and seeds 1 and 2 routed to the same figures as there, seed 2 to the
+same worst path: placement and routing are deterministic for a netlist, and
+the wall time does not enter them. Seeds 3 and 4 ran to the release's
+240-minute time-out this time.
+
+| Figure | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|--------|-------:|-------:|-------:|-------:|
+| Placer estimate, core_clk (MHz) | 93.44 | 86.35 | 88.49 | 96.13 |
+| core_clk (120 MHz) | 126.07 | 115.87, fails | 118.86, fails | not routed |
+| tx_clk_r, port_tx_clk[0] (150 MHz) | 166.3 | 158.8 | 180.8 |  |
+| tx_clk_l, port_tx_clk[2] (150 MHz) | 176.8 | 188.4 | 179.5 |  |
+| rx_clk0 to rx_clk3 (150 MHz) | 179.0 to 196.0 | 184.0 to 196.7 | 176.2 to 181.8 |  |
+| bus_clk (100 MHz) | 124.3 | 123.3 | 121.4 |  |
+| ctrl_clk (50 MHz) | 91.0 | 77.2 | 84.0 |  |
+| Hold, worst slack (ps) | 394 | 314 | 314 |  |
+| Routing (minutes) | 47 | 66 | 105 | 240-minute time-out, 9,655 arcs left |
+
+Seed 2's worst core_clk path is run 24's: host_core's refused-load count,
+enabled from the load FIFO's read pointer across the device (-297 ps).
+Seed 3 misses by 0.19 ns on port 0's receive pause: the OR of the port's
+flush and hold registers, placed by those registers, crosses the device
+into the core side's receive queue and back into the receive stream end's
+input skid:
+
+```
+Info:   clk-to-q  0.40  0.40 Source port[0].link.rx_send.flush_LUT4_Z_C_TRELLIS_FF_Q.Q
+Info:      logic  0.18  1.24 Source port[0].link.rx_send.flush_LUT4_Z.F
+Info:    routing  3.14  4.38 Net port[0].link.rx_credit_reset_LUT4_C_Z_TRELLIS_FF_DI_Q[2] (124,61) -> (120,5)
+Info:    routing  1.27  7.52 Net port[0].link.rx_send.ready_next_TRELLIS_FF_DI_Q_TRELLIS_FF_Q_DI_LUT4_Z_D[1] (120,4) -> (110,8)
+Info:      setup  0.00  8.41 Source port[0].link.rx_send.input_skid.spare_TRELLIS_FF_Q_37.CE
+Info: 1.48 ns logic, 6.94 ns routing
+```
+
+The release passed 11 of its 12 steps: synth, full (nine cases, runs/sim-full,
+run AQ), coverage (94.1%, runs/sim-reduced, run BA), gate, gate-units,
+xcheck, the hold probe, the 20 reset rounds (runs/sim-reduced, run AZ),
+crossings (43 of 43 pairs on seed 1, smallest slack 0.947 ns, ref_clk to
+tx_clk_l, as in run 24), setup and bitstream. The bitstream step packed the
+primary, golden and flash images from seed 1, and check_flash.py passed
+them (primary from 0x00011D, golden from 0x80011D, jump table at 0xFFFF10,
+CRC good in each). pnr failed, because no seed besides the committed one
+met every clock. The run took about 4 hours 12 minutes. Fill is that of run 24,
+64,265 TRELLIS_COMB (76.8%). The placement is run 24's, shown in
+placement-run24.png.
+
+### Run 26, four seeds of 9bca68c
+
+`make release-pnr` ran on a worktree of 9bca68c (IMAGE_ID 0x9c6180c2),
+beside run 25: host_core and host_bus count refused and dropped load words
+from a register a cycle late, and the store port's two-candidate request
+register became one module, request_pair, which yosys proves equal to the
+port before (runs/ooc-core, Store Port Candidates as One Module). It is not
+a release run; the nine full-size cases (runs/sim-full, run AR), the
+reduced machine (runs/sim-reduced, run BB) and the unit tests ran on the
+same tree.
+
+| Figure | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|--------|-------:|-------:|-------:|-------:|
+| Placer estimate, core_clk (MHz) | 99.74 | not placed | 88.98 | 77.18 |
+| core_clk (120 MHz) | 133.94 | not placed | not routed | 108.91, fails |
+| tx_clk_r, port_tx_clk[0] (150 MHz) | 186.1 | | | 167.0 |
+| tx_clk_l, port_tx_clk[2] (150 MHz) | 187.3 | | | 190.4 |
+| rx_clk0 to rx_clk3 (150 MHz) | 178.9 to 185.8 | | | 181.4 to 191.2 |
+| bus_clk (100 MHz) | 164.0 | | | 151.4 |
+| ctrl_clk (50 MHz) | 88.5 | | | 79.3 |
+| Hold, worst slack (ps) | 317 | | | 314 |
+| Routing (minutes) | 75 | legaliser error | stopped at 175 minutes, 41,847 arcs left | 108 |
+
+The committed seed 1 met every clock and hold, with core_clk at 133.94
+MHz, and bus_clk rose from 124.3 to 164.0 MHz. Seed 2 ended in the static
+placer's legaliser error (`Unable to find legal placement for all cells,
+design is probably at utilisation limit.`), and seed 3 was stopped by hand
+when 2c02b38 superseded the netlist. Seed 4 misses core_clk by 1.02 ns on a
+receive path's local push: the input slice's valid crosses to the plane
+writer FIFO, is joined there with the FIFO's nearly-full flag, and comes
+back to the input slice's enable, so two crossings of the device fall into
+one cycle. It is the same pair as the worst path of run 24's seed 1
+(+0.40 ns):
+
+```
+Info:   clk-to-q  0.40  0.40 Source core.sink[0].path.input_slice.out_valid_TRELLIS_FF_Q.Q
+Info:    routing  2.88  3.28 Net core.sink[0].path.word_first_LUT4_A_Z_LUT4_Z_2_D[2] (98,25) -> (70,50)
+Info:    routing  2.92  6.90 Net core.stores.plane_writer[0].fifo.nearly_full_LUT4_C_Z[0] (70,50) -> (99,23)
+Info:    routing  1.28  9.18 Net core.sink[0].path.input_slice.accept_LUT4_C_Z (101,17) -> (97,27)
+Info:      setup  0.00  9.18 Source core.sink[0].path.input_slice.spare_TRELLIS_FF_Q_32.CE
+Info: 1.12 ns logic, 8.07 ns routing
+```
+
+Fill is 64,234 TRELLIS_COMB (76.8%), 196 DP16KD and 136 MULT18X18D. 2c02b38
+fixes both paths at their cause: each receive path registers its push and
+word, and each port's receive end pauses on a copy of its own (run 27).
+The picture placement-run26.png shows seed 1.
+
+### Run 27, four seeds of 2c02b38
+
+`make release-pnr` ran on a worktree of 2c02b38 (IMAGE_ID 0x36ba9517), which
+adds to 9bca68c the receive paths' source-staged pushes and the ports' own
+receive pause copies, both cycle-identical (runs/ooc-core, Store Port
+Candidates as One Module and Source-Staged Writer Pushes; runs/sim-full,
+run AS). It ran beside runs 25 and 28 and a CI run, not as a release run.
+All four seeds placed; no legaliser error.
+
+| Figure | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|--------|-------:|-------:|-------:|-------:|
+| Placer estimate, core_clk (MHz) | 90.52 | 87.84 | 103.82 | 97.81 |
+| Arcs left at about 97 minutes of routing | 64,926 | 101,571 | 4,849 | 1,674 |
+
+No seed had finished routing when this record was written, about 115
+minutes after the start, and the run was left running and then stopped
+with the other runs, so no routed figure exists for this netlist. The
+placer's estimates are above those of runs 24 to 26 on three seeds, and
+seeds 3 and 4 came closer to routing in this time than any seed of run 25
+but seed 1. Fill is 64,236 TRELLIS_COMB (76.8%), 53,751 TRELLIS_FF (610
+fewer: the writer FIFOs' staged words, now one register set per receive
+path), 196 DP16KD and 136 MULT18X18D.
+
+### Run 28, four seeds of a5fa137
+
+a5fa137 changes one expression of the store port for Verilator's lint (the
+CI run of a59739d failed its lint step on it), and yosys proves the port
+equal to 7a711f9's, so the logic is that of 2c02b38, but IMAGE_ID
+(0x23d092ad) and so the netlist and every placement differ. `make
+release-pnr` ran on a clean clone of a5fa137 beside run 27.
+
+| Figure | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|--------|-------:|-------:|-------:|-------:|
+| Placer estimate, core_clk (MHz) | 76.85 | 81.14 | 94.38 | 84.98 |
+| Arcs left at about 30 minutes of routing | 165,146 | 154,251 | 89,623 | 143,767 |
+
+All four seeds placed. None had finished routing when this record was
+written, and the run was stopped with the others, so no routed figure
+exists for a5fa137, the last change to the design sources. Fill is 64,246
+TRELLIS_COMB (76.8%), 53,751 TRELLIS_FF, 196 DP16KD and 136 MULT18X18D;
+with requirement 5 the fill would be about 83.9%. A release run on a5fa137
+or a later commit is the next step.
+
 ### Wire use and logic cells of run 17, seed 1
 
 In the release runs that went to their time-out (runs 13, 15 and 16 at
@@ -1283,9 +1424,12 @@ the store side's flush copies and kept staged words (runs 15 and 16,
 the same RTL), the registered sticky mask (run 17), the sender's kept
 ready (runs 18 and 19), the unconnected carry outputs with the core's start
 and node-number copies (run 20), the carry map (run 21), the per-bank grants
-(run 22), the held list entries of the column dispatchers (run 23) and the
+(run 22), the held list entries of the column dispatchers (run 23), the
 registered local requests with the readers' flag (run 24, four seeds at a
-105-minute time-out, not a release run).
+105-minute time-out, not a release run, and release run 25 on the same
+design sources), the registered load counts (run 26), and the receive
+paths' source-staged pushes with the ports' own receive pause (runs 27 and
+28, not release runs, stopped before any seed routed).
 
 | Run | Tree | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
 |-----|------|-------:|-------:|-------:|-------:|
@@ -1307,3 +1451,7 @@ registered local requests with the readers' flag (run 24, four seeds at a
 | 22 | 8e3111b | not placed | not placed | 112.11 | not routed |
 | 23 | 31e64cd | not routed | 119.36 | 103.71 | 121.88 |
 | 24 | 05e08ba, design sources of d0b63b0 | 126.07 | 115.87 | not routed | not routed |
+| 25 | 7a711f9, design sources of d0b63b0 | 126.07 | 115.87 | 118.86 | not routed |
+| 26 | 9bca68c | 133.94 | not placed | stopped | 108.91 |
+| 27 | 2c02b38 | stopped | stopped | stopped | stopped |
+| 28 | a5fa137 | stopped | stopped | stopped | stopped |

@@ -794,8 +794,9 @@ the twelve latencies of run AP (section 16) to the 10 ns, 480.08 to 491.81
 us, and runs AR and AS gave all 217 report lines of run AQ unchanged:
 latencies, LATENCY registers, frame counts and first-frame times, z engine
 latencies, write-back waits and start intervals, and writer FIFO peaks.
-Both changes keep the cycle behaviour, so this is the outcome they were
-written for; the full-size run compares the observable behaviour, and no
+Both changes keep the cycle behaviour, but for the load counts of 9bca68c,
+which step a cycle later and which no case reads in that cycle, so this is
+the outcome they were written for; the full-size run compares the observable behaviour, and no
 proof of equal cycles was made for the core as a whole. The planted runs
 were not repeated on these trees.
 
