@@ -1281,14 +1281,14 @@ All four seeds placed; no legaliser error.
 | Figure | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
 |--------|-------:|-------:|-------:|-------:|
 | Placer estimate, core_clk (MHz) | 90.52 | 87.84 | 103.82 | 97.81 |
-| Arcs left at about 97 minutes of routing | 64,926 | 101,571 | 4,849 | 1,674 |
+| Arcs left when stopped, after about 103 minutes of routing | 59,606 | 101,396 | 3,833 | 1,104 |
 
-No seed had finished routing when this record was written, about 115
-minutes after the start, and the run was left running and then stopped
-with the other runs, so no routed figure exists for this netlist. The
-placer's estimates are above those of runs 24 to 26 on three seeds, and
-seeds 3 and 4 came closer to routing in this time than any seed of run 25
-but seed 1. Fill is 64,236 TRELLIS_COMB (76.8%), 53,751 TRELLIS_FF (610
+No seed had finished routing when the run was stopped, about 2 hours after
+its start, so no routed figure exists for this netlist; seeds 3 and 4 were
+converging slowly (from 4,849 and 1,674 arcs left to 3,833 and 1,104 in the
+last 6 minutes), while seeds 1 to 3 of run 25 had routed in 47 to 105
+minutes on the machine beside more runs. The placer's estimates are above
+those of run 25 on seeds 2 to 4. Fill is 64,236 TRELLIS_COMB (76.8%), 53,751 TRELLIS_FF (610
 fewer: the writer FIFOs' staged words, now one register set per receive
 path), 196 DP16KD and 136 MULT18X18D.
 
@@ -1303,11 +1303,11 @@ release-pnr` ran on a clean clone of a5fa137 beside run 27.
 | Figure | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
 |--------|-------:|-------:|-------:|-------:|
 | Placer estimate, core_clk (MHz) | 76.85 | 81.14 | 94.38 | 84.98 |
-| Arcs left at about 30 minutes of routing | 165,146 | 154,251 | 89,623 | 143,767 |
+| Arcs left when stopped, after about 41 minutes of routing | 155,211 | 145,920 | 69,109 | 134,568 |
 
-All four seeds placed. None had finished routing when this record was
-written, and the run was stopped with the others, so no routed figure
-exists for a5fa137, the last change to the design sources. Fill is 64,246
+All four seeds placed. The run was stopped about an hour after its start,
+with run 27, before any seed had routed, so no routed figure exists for
+a5fa137, the last change to the design sources. Fill is 64,246
 TRELLIS_COMB (76.8%), 53,751 TRELLIS_FF, 196 DP16KD and 136 MULT18X18D;
 with requirement 5 the fill would be about 83.9%. A release run on a5fa137
 or a later commit is the next step.
