@@ -151,14 +151,14 @@ module store_fifo #(
             stage_room <= ready;
         end
 
-        assign take      = push && stage_room && !flushed;
-        assign take_data = push_data;
-        assign full      = nearly_full;
+        assign take = push && stage_room && !flushed;
+        assign full = nearly_full;
     end else begin : direct
-        assign take      = push && !full_now;
-        assign take_data = push_data;
-        assign full      = full_now;
+        assign take = push && !full_now;
+        assign full = full_now;
     end
+
+    assign take_data = push_data;
 
     // ------------------------------------------------------------------------
     // Head word and next field

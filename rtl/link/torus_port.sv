@@ -206,11 +206,13 @@ module torus_port #(
     // Both streams hold from the cycle after a flush is asked for until the
     // flush ends. The hold is registered like the flush, and it covers the
     // cycle in which the acknowledge rises before the flush does.
-    logic hold_core;
+    logic hold_core, hold_next;
+
+    assign hold_next = pending_core_tx | pending_core_rx | flush_core_tx | flush_core_rx;
 
     always_ff @(posedge core_clk or posedge core_rst)
         if (core_rst) hold_core <= 1'b1;
-        else          hold_core <= pending_core_tx | pending_core_rx | flush_core_tx | flush_core_rx;
+        else          hold_core <= hold_next;
 
     // ========================================================================
     // Receive link layer, rx_clk
@@ -468,9 +470,9 @@ module torus_port #(
     );
 
     // The receive stream's end and the core side's receive queue pause on a
-    // copy of their own, placed beside them. It equals flush_core ||
-    // hold_core in every cycle, because hold_core's next value includes
-    // flush_core's and both reset high. The shared pause ran from the flush
+    // copy of their own, placed beside them. It loads hold_next, as
+    // hold_core does, and equals flush_core || hold_core in every cycle,
+    // because hold_next includes flush_core's next value and both reset high. The shared pause ran from the flush
     // and hold registers across the device into the receive handshake
     // (port 0 on seed 3 of run 25, -0.19 ns).
     logic rx_pause;
@@ -478,7 +480,7 @@ module torus_port #(
     (* keep *)
     always_ff @(posedge core_clk or posedge core_rst)
         if (core_rst) rx_pause <= 1'b1;
-        else          rx_pause <= pending_core_tx | pending_core_rx | flush_core_tx | flush_core_rx;
+        else          rx_pause <= hold_next;
 
 `ifndef SYNTHESIS
     always_ff @(posedge core_clk)
