@@ -59,6 +59,8 @@ module host_core #(
     output logic              response_valid,
     output logic [27:0]       response,
     input  logic [4:0]        response_level,
+    // The response FIFO's hold from its registers only, without the core
+    // reset's own term (host_reset_bridge, a_held)
     input  logic              response_hold,
 
     // Table writes from the registers
@@ -209,6 +211,11 @@ module host_core #(
         credit    <= occupancy < 6'(DEPTH - 5);
     end
 
+    // response_hold leaves out the core reset, which clears this side and the
+    // store's unload queue in the same cycle, so that a request offered in a
+    // reset cycle is dropped at both ends. With the reset's term the request
+    // ran from the reset's global buffer through the hold across the device
+    // into the unload queue's next state (seed 1 of run 29, -0.21 ns).
     assign unload_req    = unload_active && credit && !response_hold;
     assign unload_plane  = request_index[AW+1:AW];
     assign unload_addr   = 12'(request_index[AW-1:0]);

@@ -13,6 +13,7 @@ module host_fifo #(
     input  logic [WIDTH-1:0]      w_data,
     output logic [DEPTH_LOG2:0]   w_level,
     output logic                  w_hold,
+    output logic                  w_held,
 
     input  logic                  r_clk,
     input  logic                  r_rst,
@@ -32,7 +33,7 @@ module host_fifo #(
     initial {w_bin, w_gray, r_bin, r_gray} = '0;
 
     host_reset_bridge u_bridge (
-        .a_clk(w_clk), .a_rst(w_rst), .a_hold(w_hold), .a_clear(w_clear),
+        .a_clk(w_clk), .a_rst(w_rst), .a_hold(w_hold), .a_held(w_held), .a_clear(w_clear),
         .b_clk(r_clk), .b_rst(r_rst), .b_hold(r_hold), .b_clear(r_clear)
     );
 

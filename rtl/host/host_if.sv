@@ -140,28 +140,28 @@ module host_if #(
     logic [28:0] load_word_core;
     logic        command_valid_core, command_ready_core;
     logic [27:0] command_core;
-    logic        response_valid_core, response_hold_core;
+    logic        response_valid_core, response_held_core;
     logic [27:0] response_core;
     logic [4:0]  response_level_core;
 
     /* verilator lint_off PINCONNECTEMPTY */
     host_fifo #(.WIDTH(29), .DEPTH_LOG2(4)) u_load_fifo (
         .w_clk(bus_clk),  .w_rst(bus_rst),  .w_valid(load_word_valid_bus), .w_ready(load_word_ready_bus),
-        .w_data(load_word_bus), .w_level(), .w_hold(),
+        .w_data(load_word_bus), .w_level(), .w_hold(), .w_held(),
         .r_clk(core_clk), .r_rst(core_rst), .r_valid(load_word_valid_core), .r_ready(load_word_ready_core),
         .r_data(load_word_core), .r_hold()
     );
 
     host_fifo #(.WIDTH(28), .DEPTH_LOG2(1)) u_command_fifo (
         .w_clk(bus_clk),  .w_rst(bus_rst),  .w_valid(command_valid_bus), .w_ready(command_ready_bus),
-        .w_data(command_bus), .w_level(), .w_hold(),
+        .w_data(command_bus), .w_level(), .w_hold(), .w_held(),
         .r_clk(core_clk), .r_rst(core_rst), .r_valid(command_valid_core), .r_ready(command_ready_core),
         .r_data(command_core), .r_hold()
     );
 
     host_fifo #(.WIDTH(28), .DEPTH_LOG2(4)) u_response_fifo (
         .w_clk(core_clk), .w_rst(core_rst), .w_valid(response_valid_core), .w_ready(),
-        .w_data(response_core), .w_level(response_level_core), .w_hold(response_hold_core),
+        .w_data(response_core), .w_level(response_level_core), .w_hold(), .w_held(response_held_core),
         .r_clk(bus_clk),  .r_rst(bus_rst),  .r_valid(response_valid_bus), .r_ready(response_ready_bus),
         .r_data(response_bus), .r_hold(response_hold_bus)
     );
@@ -217,7 +217,7 @@ module host_if #(
         .response_valid   (response_valid_core),
         .response         (response_core),
         .response_level   (response_level_core),
-        .response_hold    (response_hold_core),
+        .response_hold    (response_held_core),
         .table_word_valid (table_word_valid_core),
         .table_word_ready (table_word_ready_core),
         .table_word       (table_word_core),
@@ -240,7 +240,7 @@ module host_if #(
     /* verilator lint_off PINCONNECTEMPTY */
     host_fifo #(.WIDTH(34), .DEPTH_LOG2(2)) u_table_fifo (
         .w_clk(ctrl_clk), .w_rst(ctrl_rst), .w_valid(table_word_valid_ctrl), .w_ready(table_word_ready_ctrl),
-        .w_data(table_word_ctrl), .w_level(), .w_hold(),
+        .w_data(table_word_ctrl), .w_level(), .w_hold(), .w_held(),
         .r_clk(core_clk), .r_rst(core_rst), .r_valid(table_word_valid_core), .r_ready(table_word_ready_core),
         .r_data(table_word_core), .r_hold()
     );

@@ -12,6 +12,7 @@ module host_reset_bridge (
     input  logic a_clk,
     input  logic a_rst,
     output logic a_hold,
+    output logic a_held,
     output logic a_clear,
     input  logic b_clk,
     input  logic b_rst,
@@ -53,7 +54,10 @@ module host_reset_bridge (
     end
 
     assign a_clear = (a_req & a_seen & ~a_done) | a_echo;
-    assign a_hold  = a_rst | (a_req & ~a_done) | a_pending | a_echo;
+    // a_held is the hold without the side's own reset, from registers only,
+    // for logic that the same reset clears in the same cycle.
+    assign a_held  = (a_req & ~a_done) | a_pending | a_echo;
+    assign a_hold  = a_rst | a_held;
 
     // B side
     host_sync #(.STAGES(3)) u_b_echo (.clk(b_clk), .d(a_req), .q(b_echo));

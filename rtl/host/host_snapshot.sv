@@ -21,7 +21,7 @@ module host_snapshot #(
     /* verilator lint_off PINCONNECTEMPTY */
     host_fifo #(.WIDTH(WIDTH), .DEPTH_LOG2(1)) u_fifo (
         .w_clk(src_clk), .w_rst(src_rst), .w_valid(1'b1), .w_ready(),
-        .w_data(src_data), .w_level(), .w_hold(),
+        .w_data(src_data), .w_level(), .w_hold(), .w_held(),
         .r_clk(dst_clk), .r_rst(dst_rst), .r_valid(r_valid), .r_ready(1'b1),
         .r_data(r_data), .r_hold()
     );
