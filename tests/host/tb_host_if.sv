@@ -197,7 +197,7 @@ module tb_host_if;
     int response_drops = 0;
 
     always @(posedge core_clk)
-        if (dut.response_valid_core && !dut.u_response_fifo.w_ready && !dut.response_hold_core) response_drops++;
+        if (dut.response_valid_core && !dut.u_response_fifo.w_ready && !dut.u_response_fifo.w_hold) response_drops++;
 
     task automatic idle_cycles(input int count);
         repeat (count) begin
