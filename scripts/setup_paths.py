@@ -59,6 +59,15 @@ def main():
                     arrival[target_pin] = (high, None)
         elif kind not in hold_check.CLOCK_CELLS:
             graph[source_pin].append((target_pin, high))
+        elif hold_check.BUFFER_INPUT.get(kind) == source:
+            # A clock buffer passes data too: the core reset leaves its
+            # register through a DCCA onto a global net, and nextpnr times
+            # the logic that it feeds from the register through the buffer.
+            # Without this arc the report left out the worst core_clk path of
+            # seed 1 of run 29, from the reset through a host hold into the
+            # store's unload queue (-0.21 ns). A buffer driven by a clock is
+            # never reached from a register, so its arc adds no path.
+            graph[source_pin].append((target_pin, high))
     if not arrival:
         print(f"setup_paths: FAIL, no register launches on {args.clock}")
         return 2
