@@ -3,6 +3,7 @@
 # ============================================================================
 
 include flow/settings.mk
+include committed_seed.mk
 
 SHELL        := /bin/bash
 BUILD        := build
@@ -298,6 +299,8 @@ check-crossings:
 # least one other pass every check of the seed rule, clocks and hold alike,
 # which is the release bar of the specification.
 release-pnr: $(BUILD)/synth/$(TOP).json
+	@echo " $(RELEASE_SEEDS) " | grep -q " $(SEED) " \
+	    || { echo "release-pnr: committed seed $(SEED) is not one of the release seeds $(RELEASE_SEEDS)"; exit 1; }
 	-$(MAKE) --no-print-directory -k -j4 $(foreach seed,$(RELEASE_SEEDS),$(BUILD)/pnr/seed$(seed).config)
 	status=0; \
 	$(PYTHON) scripts/seed_summary.py $(foreach seed,$(RELEASE_SEEDS),$(BUILD)/pnr/seed$(seed)-report.json) \

@@ -23,9 +23,9 @@ SYNTH_FLAGS  := -nowidelut -cmp2softlogic -top $(TOP)
 # Place and route
 # ============================================================================
 
-# The committed seed must meet timing, and at release at least one of the
-# other three must too.
-SEED         := 1
+# The release seeds. The committed seed, one of them, is set in
+# committed_seed.mk, outside the design sources; at release it must meet
+# timing, and at least one of the other three must too.
 RELEASE_SEEDS := 1 2 3 4
 # The pre-place script holds each port's receive and transmit logic beside
 # its own link bank (runs/floorplan).

@@ -19,7 +19,9 @@ import sys
 
 # Files that change the netlist, the placement or the configuration. A change
 # in any of them that is not committed gives identifier 0, because no commit
-# would name the image.
+# would name the image. The committed seed (committed_seed.mk) is left out:
+# the identifier is part of the netlist, so a seed among these sources would
+# change the placement of the very seed that it names.
 SOURCES = ["rtl", "constraints", "flow", "Makefile", "scripts/slot_marker.py"]
 
 

@@ -56,7 +56,8 @@ The folders are listed below.
 | rtl/ | SystemVerilog of the node: fft, core, link, host, top |
 | sim/ecp5/ | simulation models of the ECP5 primitives |
 | constraints/ | LPF files, top.lpf for clocks and non-link pins, links.lpf for the 32 link pairs |
-| flow/ | device, seed and flash settings, port region script, placement picture |
+| flow/ | device, release seeds and flash settings, port region script, placement picture |
+| committed_seed.mk | the committed place-and-route seed, kept outside the design sources that IMAGE_ID names (scripts/image_id.py) |
 | scripts/ | constraint, hold and flash image checks, flash image writer, step runner, seed summary, clock and four-state testbenches |
 | tests/ | unit tests, unit netlist runs (gate/), test inputs (cases/), outside files (fixtures/), planted faults (mutants/) |
 | tb/ | reduced-machine and full-size node testbenches |
