@@ -439,6 +439,11 @@ def analyse(design, clocks, uncertainty, path_count):
                 entry[0][corner] = min(entry[0][corner], pin_delay + out_delay)
         elif kind not in CLOCK_CELLS:
             graph[source_pin].append((target_pin, cell_delays(low, high)))
+        elif BUFFER_INPUT.get(kind) == source:
+            # Data through a clock buffer: the core reset leaves its register
+            # through a DCCA onto a global net (scripts/setup_paths.py). A
+            # buffer driven by a clock is never reached from a register.
+            graph[source_pin].append((target_pin, cell_delays(low, high)))
 
     # Pad inputs reach registers without a launching clock
     starts = {pin: {leaf: value[0] for leaf, value in labels.items()} for pin, labels in launch.items()}

@@ -1,5 +1,5 @@
 # ============================================================================
-# test_setup_paths.py  Setup paths through a clock buffer that carries a reset
+# test_setup_paths.py  Setup and hold paths through a clock buffer that carries a reset
 # ============================================================================
 
 import pathlib
@@ -27,3 +27,11 @@ def test_reset_buffer_path_fails():
     assert "1 endpoints, 1 failing" in result.stdout
     assert "-375  ff_reset -> ff_capture" in result.stdout
     assert "reset_buffer/CLKO" in result.stdout
+
+
+# The hold check follows the same path through the buffer: one check, whose
+# slack is the min arrival (329 + 1700 + 153 = 2182 ps) less the hold time
+# (213 ps); a check that stops at the buffer finds no path at all
+def test_reset_buffer_path_hold_checked():
+    result = run(sys.executable, ROOT / "scripts" / "hold_check.py", CASE)
+    assert "hold_check: PASS, worst slack 1969 ps over 1 checks" in result.stdout
