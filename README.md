@@ -11,37 +11,36 @@ is compared bit for bit with the Python model.
 ## 1. Status
 
 The table below states what is met and what is open against the
-requirements. The figures come from `make release` on a clean checkout of
-7a711f9 (runs/pnr-full, run 25), whose design sources are those of d0b63b0,
-from `make release-pnr` on 9bca68c, 2c02b38 and a5fa137 (runs 26 to 28), and
-from the runs that each row names. a5fa137 is the last change to the design
-sources (IMAGE_ID 0x23d092ad); every later commit changes records and
-documents only. Release 1.0 is not met. Release run 25 passed 11 of its 12
-steps: every simulation step, crossings, setup and bitstream passed, and
-the primary, golden and flash images were packed and checked from the
-committed seed 1, which met every clock and hold (core_clk 126.07 MHz, hold
-394 ps); pnr failed because no second seed met every clock (seed 2 115.87 MHz,
-seed 3 118.86 MHz, seed 4 not routed at the 240-minute time-out). The
-changes since, 9bca68c, 2c02b38 and a5fa137, cut the worst paths of seeds 2
-and 3 of run 25 and of seed 4 of run 26 at their cause and keep the cycle
-behaviour but for the two load counts, which step a cycle later; no release
-has run on them. Runs 27 (2c02b38) and 28 (a5fa137) placed all eight seeds
-but were stopped before any seed routed, so the final design sources have no routed
-figure. CI (`.ci/run` with an empty HOME on a fresh clone of a5fa137)
-passed 14 of 14 steps in 18.9 minutes; on a59739d it had failed the lint
-step, which a5fa137 fixes.
+requirements. The figures come from `make release` on clean checkouts of
+54fbb5f, 9f43005 and 2fcd5dc (runs/pnr-full, runs 29 to 31), from release
+run 25 on the design sources of d0b63b0, and from the runs that each row
+names. 2fcd5dc is the last change to the design sources (IMAGE_ID
+0x407934ba); every later commit changes records, tests, scripts outside
+those sources and documents only. Release 1.0 is not met: no release run has
+had the committed seed and a second seed meet every clock. Release run 29
+(54fbb5f) passed 10 of its 12 steps; its seed 4 met every clock and hold at
+129.70 MHz, but the committed seed 1 missed core_clk at 117.14 MHz on a path
+from the core reset's global buffer through the host's response hold into
+the store's unload queue, so pnr and bitstream failed. 9f43005 takes that
+hold without the reset's own term. In release run 30 (9f43005) seed 4 met
+every clock at 122.96 MHz, while the committed seed 1 was not placed: the static placer's strict legalisation had not ended when it was stopped after 2 hours 56 minutes. Seeds 2 and 3 met too (124.98 and 123.62 MHz), three seeds of one netlist for the first time, but release run 30 passed 8 of 12 steps, since pnr, crossings, setup and bitstream failed for want of seed 1. 2fcd5dc moves the
+committed seed out of the design sources into committed_seed.mk, so that a
+seed can be committed from a run of the netlist that ships; release run 31
+on it (IMAGE_ID 0x407934ba, the final design sources) was stopped after 1 hour 22 minutes of place and route with no seed routed (seed 4 ended in the legaliser's error), after synth and every simulation step had passed. CI (`.ci/run` with an empty HOME on a fresh clone) passed 14 of 14 steps on 2fcd5dc
+in 22.3 minutes, and on 82a6077, which changes only checks and their tests, in 18.6 minutes; on 9f43005 it had failed the unit step on a
+testbench reference to a signal that 9f43005 removed, which 1c77bc0 mends.
 
 | Requirement | State | Figure and record |
 |---|---|---|
-| Timestep within 600 us of start (Requirement 1) | met in simulation | full-size node among 15 modeled neighbors, nine cases: 480.08 to 491.81 us, the random set at 482.61 us nominal and 480.08 us at 5 ns lane skew, in release run 25 on the design sources of d0b63b0 (runs/sim-full, run AQ), and every report line the same on 9bca68c and 2c02b38 (runs AR and AS); not run on a5fa137, whose one change yosys proves leaves the store port equal (runs/ooc-core); 479.19 to 488.67 us in earlier release runs (runs/sim-full, runs AN and AO) |
-| Bit-exact against the model | met in every case run | full-size node 5 and node 10 in nine cases, potential and every sent and transit frame equal to the model (runs/sim-full); reduced machine of four RTL nodes, main, windows, resets, exponent range and 20 port reset rounds (runs/sim-reduced); the whole-timestep gate-level runs of the full netlists of efe9c01 and 9121c8d (runs/gate-full, section 5) |
+| Timestep within 600 us of start (Requirement 1) | met in simulation | full-size node among 15 modeled neighbors, nine cases: 480.08 to 491.81 us, the random set at 482.61 us nominal and 480.08 us at 5 ns lane skew, in release run 25 on the design sources of d0b63b0 (runs/sim-full, run AQ), and every report line the same on 9bca68c, 2c02b38 and in release runs 29 and 30 on 54fbb5f and 9f43005 (runs AR to AU) and in release run 31 on 2fcd5dc (run AV); 479.19 to 488.67 us in earlier release runs (runs/sim-full, runs AN and AO) |
+| Bit-exact against the model | met in every case run | full-size node 5 and node 10 in nine cases, potential and every sent and transit frame equal to the model (runs/sim-full); reduced machine of four RTL nodes, main, windows, resets, exponent range and 20 port reset rounds (runs/sim-reduced); the whole-timestep gate-level runs of the full netlists of efe9c01, 9121c8d and 54fbb5f (runs/gate-full, section 5) |
 | Error under 2e-4 over 200 charge sets | met | 220 sets, worst 1.27e-4, mean 7.0e-5 (runs/error-figure) |
 | Ports, pins and I/O standards (Requirement 2) | met in the LPF | 116 pins in constraints/top.lpf and constraints/links.lpf, checked by scripts/check_constraints.py |
 | Flag within 20 us, recovery within 2 ms (Requirement 3) | met in simulation | full size: lost clock, failed-check burst, a link that stays down over several starts, port training at the port's own timing and a control reset, each followed by an exact timestep; reduced machine: lost link, abort windows and 20 port reset rounds (runs/sim-full, runs/sim-reduced) |
-| Boot from flash with golden fallback (Requirement 4) | images built and checked, not booted | primary and golden images in fast-read mode with IMAGE_ID and IMAGE_SLOT readable over QSPI, jump table, each image parsed and its CRC checked: packed by the bitstream step of release run 25 from the committed seed 1, which meets every clock, on the design sources of d0b63b0 (runs/pnr-full, run 25), and before that on f682913 and from seed 1 of run 24 (runs/flash, runs 2 and 3); no image has been packed on a5fa137, and no device was used |
-| Fit on the LFE5U-85F | fits, above the plan | 64,246 TRELLIS_COMB (76.8%), 53,751 TRELLIS_FF, 196 of 208 DP16KD and 136 of 156 MULT18X18D on the netlist of a5fa137 (runs/pnr-full, run 28; 64,265 on that of d0b63b0, run 25), against 61% planned; with requirement 5 (about 5,900 cells and 12 multipliers) the fill would be about 83.9% (Design Review Record, T4) |
-| Every clock met, hold too | not met at release | release run 25 on the design sources of d0b63b0: the committed seed 1 meets every clock and hold (core_clk 126.07 MHz, hold 394 ps), seed 2 misses core_clk at 115.87 MHz on a status count, seed 3 at 118.86 MHz on a port's receive pause, and seed 4 did not finish routing in 240 minutes. Run 26 (9bca68c): seed 1 meets every clock at 133.94 MHz, seed 4 misses at 108.91 MHz on a receive path's push to its writer FIFO, seed 2 failed the placer's legalisation. Runs 27 (2c02b38) and 28 (a5fa137) were stopped before any seed routed. Earlier: seed 4 of run 23 at 121.88 MHz, seed 3 of run 20 at 123.89 MHz (runs/pnr-full, runs 15 to 28) |
-| Line coverage of 90% and gate-level smoke test | met on the design sources of d0b63b0 | 94.1% of rtl/ lines (3,641 of 3,869) in release run 25 (runs/sim-reduced, run BA); not measured on a5fa137; in the same release the gate step passed on the full-size netlist, and the full-size z engine and node core netlists passed a column and a timestep (gate-units); the full netlists of efe9c01 and 9121c8d passed a whole timestep, bit for bit (runs/gate-full) |
+| Boot from flash with golden fallback (Requirement 4) | images built and checked, not booted | primary and golden images in fast-read mode with IMAGE_ID and IMAGE_SLOT readable over QSPI, jump table, each image parsed and its CRC checked: packed by the bitstream step of release run 25 from the committed seed 1, which meets every clock, on the design sources of d0b63b0 (runs/pnr-full, run 25), and before that on f682913 and from seed 1 of run 24 (runs/flash, runs 2 and 3); no image has been packed on a later netlist (the committed seed of run 29 missed, and run 30's had not placed), and no device was used |
+| Fit on the LFE5U-85F | fits, above the plan | 64,267 TRELLIS_COMB (76.8%), 53,751 TRELLIS_FF, 196 of 208 DP16KD and 136 of 156 MULT18X18D on the netlist of 9f43005 (runs/pnr-full, run 30, seed 4; 64,212 on that of 54fbb5f, run 29), against 61% planned; with requirement 5 (about 5,900 cells and 12 multipliers) the fill would be about 83.9% (Design Review Record, T4) |
+| Every clock met, hold too | not met at release | release run 29 (54fbb5f): seed 4 meets every clock and hold (core_clk 129.70 MHz, hold 314 ps), the committed seed 1 misses core_clk at 117.14 MHz on the reset path that 9f43005 cuts, seed 3 did not route in 240 minutes and seed 2 was stopped. Release run 30 (9f43005): seed 4 meets every clock at 122.96 MHz, hold 314 ps; seeds 2 and 3 meet too (124.98 and 123.62 MHz), and the committed seed 1 was never placed (the static placer's legalisation did not end). Release run 31 (2fcd5dc): stopped with no seed routed; seed 4 ended in the legaliser's error. Earlier: release run 25's committed seed 1 at 126.07 MHz with no second seed, seed 1 of run 26 at 133.94 MHz (runs/pnr-full, runs 15 to 31) |
+| Line coverage of 90% and gate-level smoke test | met on 9f43005 | 94.1% of rtl/ lines (3,637 of 3,865) in release runs 29 and 30 (runs/sim-reduced, runs BE and BG); the same in release run 31 on 2fcd5dc (run BI); in the same releases the gate step passed on the full-size netlist, and the full-size z engine and node core netlists passed a column and a timestep (gate-units); the full netlists of efe9c01, 9121c8d and 54fbb5f passed a whole timestep, bit for bit (runs/gate-full) |
 | Four-state run, no unknown control output after reset | met | make xcheck passes in the release run |
 | Energy and virial accumulation (Requirement 5) | not started | field upgrade after release 1; it would bring the fill to about 83.7% (Design Review Record, T4) |
 
@@ -164,9 +163,9 @@ below with its reason.
 
 | Issue | Reason and state |
 |---|---|
-| core_clk met on the committed seed only | release run 25 (7a711f9, the design sources of d0b63b0) passed 11 of 12 steps; its committed seed 1 met every clock and hold (core_clk 126.07 MHz), but no second seed did, so pnr failed and the release bar (the committed seed and one more, in a release run) is not met. Seed 2 missed core_clk at 115.87 MHz on host_core's refused-load count, enabled from the load FIFO's read pointer across the device (-297 ps), and seed 3 at 118.86 MHz on port 0's receive pause, the OR of the flush and hold registers carried across the device into the receive queue and the stream end's input skid (-0.19 ns). 9bca68c counts refused and dropped load words from a register, and 2c02b38 gives each port's receive end a pause copy of its own and each receive path its writer FIFO push stage, which also cuts the -1.02 ns path of seed 4 of run 26 (a receive path's push crossing to its writer FIFO and the FIFO's flag crossing back in one cycle); all three keep the cycle behaviour but for the load counts, which step a cycle later. Runs 27 and 28 on 2c02b38 and a5fa137 placed all eight seeds (placer estimates 76.85 to 103.82 MHz) and were stopped before any seed routed, so none of the three changes has a routed figure on its own netlist besides run 26's. No `make release` has run on a5fa137. The assembled core with the real engines reaches only 101.04 to 111.22 MHz out of context against 160 MHz (runs/ooc-fft, section 7) |
+| core_clk not met on two seeds of one release | no release run has had the committed seed and a second seed meet every clock and hold, the release bar. Release run 25 (design sources of d0b63b0): the committed seed 1 met at 126.07 MHz, no second seed did. Release run 29 (54fbb5f): seed 4 met at 129.70 MHz, the committed seed 1 missed at 117.14 MHz on the core reset's path through the response FIFO's hold and host_core's unload request across the device into the store's unload queue (-0.21 ns), which 9f43005 cuts; seed 3 did not route in 240 minutes. Release run 30 (9f43005): seed 4 met at 122.96 MHz, and seeds 2 and 3 met too (124.98 and 123.62 MHz), the first netlist with more than one seed meeting, but the committed seed 1 never left the static placer's strict legalisation (stopped after 2 hours 56 minutes), and the seed was among the design sources, so no seed that met could be committed without a new netlist. Release run 31 (2fcd5dc, committed seed out of the design sources): stopped after 1 hour 22 minutes with no seed routed (seed 4 ended in the legaliser's error); the next step is a run of the four seeds on the final design sources, a seed that meets committed in committed_seed.mk, and `make release` on that commit. Before run 30 no netlist had two seeds meet core_clk; the routed seeds of runs 20 to 30 reach 103.71 to 133.94 MHz. The assembled core with the real engines reaches only 101.04 to 111.22 MHz out of context against 160 MHz (runs/ooc-fft, section 7) |
 | Fabric fill above the plan, no room for requirement 5 | 64,265 TRELLIS_COMB (76.8%) on the netlist of d0b63b0 (runs/pnr-full, run 24) against 61% planned, down from 67,514 (80.7%) through the carry changes (runs/pnr-full, Carry feed cells and the copies read from run 19). A z engine takes about 3,190 comb cells against 2,400 and the node core 20,830 with engine stubs before the last two rounds against 7,000, while an xy engine takes 2,847 against 5,200 (runs/ooc-fft, runs/ooc-core). Requirement 5 (about 5,900 cells and 12 multipliers) would bring the fill to about 83.9% with 8 multipliers and 12 EBR to spare (Design Review Record, T4) |
-| Seeds do not place and route reliably | in the release runs that went to their time-out at 80.7% fill, 7 of 20 seeds routed (runs 13, 15 to 17 and 19). At 77.7% (run 20) all four seeds routed, in 49 to 186 minutes, while at 76.7% (run 21) only one of four finished within the time-out. Placement and routing are deterministic for a netlist (run 19 repeated run 18's routers to the arc), and a one-register change of the netlist gives unrelated placements, so one run says little about the next. Until 5dcc0a4 the release rule failed pnr for any seed that did not route or missed a clock, which is stricter than the release bar; release-pnr now passes when the committed seed and at least one other pass every check, and reports all four. On run 17's routed seed 1 the store unit holds 23.5% of the inter-tile wires in the busiest tenth of the tiles (runs/pnr-full, Wire use and logic cells of run 17, seed 1). The static placer's strict legalisation did not finish in 240 minutes on seed 3 of run 21 (and ran 46 minutes on seed 2 of run 12), and seeds 1 and 4 of run 21 were stopped with 2,060 and 266 arcs left. At 76.7% (run 22) seeds 1 and 2 ended in the legaliser's own error (`Unable to find legal placement for all cells, design is probably at utilisation limit.`) after 52 and 76 minutes, and seed 4 was stopped with 3,714 arcs left; in run 23 the committed seed was stopped with 125 arcs left after 400 router iterations between 125 and 200. In run 24 all four seeds placed, and seeds 1 and 2 routed in about 35 and 59 minutes. Placement and routing reproduce to the figure: seeds 1 and 2 of release run 25 gave run 24's figures on the same netlist. In run 26 seed 2 ended in the legaliser's error again, and seed 3 was stopped after 175 minutes with 41,847 arcs left; seed 4 of run 25 had 9,655 arcs left at its 240-minute time-out. The fill is still above the plan, mainly in the ports (14,085 cells against 9,200 LUTs planned), the store unit (9,966 against 2,500) and the router and sequencer units (about 11,000 against 4,500) |
+| Seeds do not place and route reliably | in the release runs that went to their time-out at 80.7% fill, 7 of 20 seeds routed (runs 13, 15 to 17 and 19). At 77.7% (run 20) all four seeds routed, in 49 to 186 minutes, while at 76.7% (run 21) only one of four finished within the time-out. Placement and routing are deterministic for a netlist (run 19 repeated run 18's routers to the arc), and a one-register change of the netlist gives unrelated placements, so one run says little about the next. Until 5dcc0a4 the release rule failed pnr for any seed that did not route or missed a clock, which is stricter than the release bar; release-pnr now passes when the committed seed and at least one other pass every check, and reports all four. On run 17's routed seed 1 the store unit holds 23.5% of the inter-tile wires in the busiest tenth of the tiles (runs/pnr-full, Wire use and logic cells of run 17, seed 1). The static placer's strict legalisation did not finish in 240 minutes on seed 3 of run 21 (and ran 46 minutes on seed 2 of run 12), and seeds 1 and 4 of run 21 were stopped with 2,060 and 266 arcs left. At 76.7% (run 22) seeds 1 and 2 ended in the legaliser's own error (`Unable to find legal placement for all cells, design is probably at utilisation limit.`) after 52 and 76 minutes, and seed 4 was stopped with 3,714 arcs left; in run 23 the committed seed was stopped with 125 arcs left after 400 router iterations between 125 and 200. In run 24 all four seeds placed, and seeds 1 and 2 routed in about 35 and 59 minutes. Placement and routing reproduce to the figure: seeds 1 and 2 of release run 25 gave run 24's figures on the same netlist. In run 26 seed 2 ended in the legaliser's error again, and seed 3 was stopped after 175 minutes with 41,847 arcs left; seed 4 of run 25 had 9,655 arcs left at its 240-minute time-out. The fill is still above the plan, mainly in the ports (14,085 cells against 9,200 LUTs planned), the store unit (9,966 against 2,500) and the router and sequencer units (about 11,000 against 4,500). In release run 29 seed 4 routed in 161 minutes and seed 3 had 2,125 arcs left at the 240-minute time-out. The static placer's strict legalisation did not end on the committed seed 1 of run 30 (stopped after 2 hours 56 minutes), and seed 4 of run 31 ended in the legaliser's error after 69 minutes; a seed stuck in legalisation holds the release step until its time-out |
 | Node core units with outputs through logic | make check-unit-outputs (outside CI and the release) passes 13 of 14 units at 2c02b38: core_stores drives 608 of 1,551 output bits through logic (the 36-bit bank words after core_ram's half select and the Eg exponent, which is read without a clock); rx_path passes since it registers its writer FIFO push and word (runs/ooc-core) (Design Review Record, T3) |
 | Store readers held back by a conservative flag | since d0b63b0 each store bank's readers wait on a registered flag that is also set where a source's first word is for another bank and its second for this one, which holds the readers for a cycle in which the other bank may not take that word, and each local queue's first word reaches its bank a cycle later. The twelve full-size latencies moved by -5.2 to +5.9 us, the largest from 488.67 to 491.81 us (runs/sim-full, run AP); the core suite's rate test still gives each injector one read per two cycles on a free bank. The cost on a busy bank was not measured apart |
 | Register slice ready high in reset | stream_skid drives in_ready high while its reset is held, so a source on another reset could hand it a word that is lost; each slice shares its source's reset, as the file states, and tb_skid found the behaviour |
@@ -196,7 +195,7 @@ below with its reason.
 | Protocol models at reduced sizes | sequence numbers modulo 4 or 5, two or three slots, one frame in flight per direction; all 13 scenarios are replayed by tb_scenarios |
 | DELAYF tap of 25 ps assumed | the eye sweep timing and the models use an assumed tap delay |
 | Full-size testbench gaps | single-cell, plane and layered sets and nodes other than 5 and 10 were not run at full size, and the planted runs of tb/run_full.sh were not repeated after the core restructure |
-| Gate-level timestep took longer on the current netlist | the whole timestep of the full netlist passed on efe9c01 (135 minutes, alone) and on the netlist of 9121c8d, the current design sources (226 minutes, beside place and route and CI); its gate build prints no z engine or writer figures, and runs on the netlists of ce6c8d2 and cc876b6 hit the runner's 4-hour time-out (runs/gate-full, section 5) |
+| Gate-level timestep only on earlier netlists | the whole timestep of the full netlist passed on efe9c01 (135 minutes, alone), on the netlist of 9121c8d (226 minutes) and on that of 54fbb5f (188 minutes, beside two release runs and CI), bit for bit; it was not run on the netlists of 9f43005 and 2fcd5dc, which differ from 54fbb5f's in host_core's unload request in reset cycles and in IMAGE_ID. Its gate build prints no z engine or writer figures, and runs on the netlists of ce6c8d2 and cc876b6 hit the runner's 4-hour time-out (runs/gate-full, section 5) |
 | Phase register write in the first cycle of a control reset | a QSPI word completed in the cycle before a control reset can still raise write_strobe in the reset's first cycle. The NODE_ID write is held off during the reset, the table crossing refuses the word because its reset bridge holds w_ready low while the reset is asserted, and the flash bridge and the other registers are in reset, but a write of TX_PHASE_RIGHT or TX_PHASE_LEFT (host_regs.sv, tx_phase_write) reaches the stepper, which lies outside the control reset. It is a whole word that the host completed before the reset. Found by reading host_regs.sv, host_fifo.sv, host_reset_bridge.sv and host_flash.sv; no test covers it |
 | CI steps over their budgets | in the run of 300e11d the unit tests took 9.4 minutes against 6, the reduced machine 12.9 against 10 and the planted faults 5.1 against 1.5, though the whole run took 12.9 minutes against 20; `.ci/run` with an empty HOME on a fresh clone of b86979a, beside the end of a release run and a gate-level timestep, passed 14 of 14 steps in 32.7 minutes against 20, with the unit tests at 21.3, the reduced machine (now with the exponent scenario) at 32.7 and the planted faults at 10.8 minutes |
 | Requirement 5 not started | energy and virial accumulation are the field upgrade after release 1 |

@@ -177,6 +177,25 @@ simulation itself), bit for bit:
 [full] PASS
 ```
 
+A fifth run, on the netlist that release run 29 synthesized from 54fbb5f
+(IMAGE_ID 0x76dbce78; runs/pnr-full, run 29), ran from a copy of that
+netlist on a clean clone of the same commit, beside release runs 29 and 30
+and two CI runs. It passed in 188 minutes of wall time with the build
+(10,481 s in the simulation itself), bit for bit:
+
+```
+[full] ts0 latency from the start pulse to pb_done: 484.66 us at 0.0 ns lane skew
+[full] ts0 LATENCY register: 58152 core_clk cycles, 484.60 us
+[full] ts0 potential: 0 of 16384 words differ from the model
+[full] ts0 frames differing from the model: own exchange-1 0, own exchange-2 0, transit exchange-1 0, transit exchange-2 0
+[full] data frames of an ended epoch leaving after a start: 0
+[full] PASS
+```
+
+Its netlist differs from that of 9f43005 and 2fcd5dc, the later design
+sources, in host_core's unload request in reset cycles (9f43005) and in
+IMAGE_ID; the timestep was not run on their netlists.
+
 ## 6. Release Runs
 
 The release runs of runs/pnr-full, section 9, ran the smoke form on the
@@ -192,10 +211,19 @@ netlist of their own synthesis and the full-size unit netlists of
 | 14 | cc876b6 | pass, 29.2 minutes | pass, 34.3 minutes |
 | 16 | d82725d | pass, 30.8 minutes | pass, 36.6 minutes |
 | 19 | 9121c8d | pass, 24.3 minutes | pass, 29.0 minutes |
+| 22 | 8e3111b | pass, 16.4 minutes | pass, 19.8 minutes |
+| 23 | 31e64cd | pass, 15.7 minutes | pass, 20.5 minutes |
+| 25 | 7a711f9 | pass, 18.3 minutes | pass, 21.3 minutes |
+| 29 | 54fbb5f | pass, 15.8 minutes | pass, 19.1 minutes |
+| 30 | 9f43005 | pass, 16.8 minutes | pass, 21.2 minutes |
+| 31 | 2fcd5dc | pass, 18.0 minutes | pass, 23.5 minutes |
 
 The gate steps of runs 7 to 11 are recorded with those runs in
-runs/pnr-full, section 10. The times of runs 12 to 19 were taken beside
-place and route and the other steps. `make gate-units` also passed on
+runs/pnr-full, section 10. The gate steps of release runs 17, 20 and 21
+passed, as runs/pnr-full records; their step times were not kept and are
+not listed. The times of runs 12 to 31 were taken beside place and route
+and the other steps; those of runs 22 to 31 are the step times that
+scripts/run_steps.sh wrote for the gate and gate-units steps. `make gate-units` also passed on
 the tree of 07473aa, which was not placed (runs/pnr-full, run 13).
 
 The runner now takes its FFT and core file lists from the folders.

@@ -1312,6 +1312,139 @@ TRELLIS_COMB (76.8%), 53,751 TRELLIS_FF, 196 DP16KD and 136 MULT18X18D;
 with requirement 5 the fill would be about 83.9%. A release run on a5fa137
 or a later commit is the next step.
 
+### Run 29, release run of 54fbb5f
+
+`make release` ran on a clean checkout of 54fbb5f (IMAGE_ID 0x76dbce78),
+which adds to a5fa137 only two rewrites of the review that keep the
+hardware: the torus port's hold value named once for hold_core and the
+receive pause copy, and the writer FIFO's word assignment written once. It
+ran beside a gate-level timestep of its own netlist, run 30 and two CI runs.
+
+| Figure | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|--------|-------:|-------:|-------:|-------:|
+| Placer estimate, core_clk (MHz) | 88.05 | 97.65 | 100.07 | 107.67 |
+| core_clk (120 MHz) | 117.14, fails | stopped | not routed | 129.70 |
+| tx_clk_r, port_tx_clk[0] (150 MHz) | 177.8 | | | 169.7 |
+| tx_clk_l, port_tx_clk[2] (150 MHz) | 168.0 | | | 190.5 |
+| rx_clk0 to rx_clk3 (150 MHz) | 176.8 to 193.8 | | | 179.1 to 193.7 |
+| bus_clk (100 MHz) | 143.1 | | | 136.5 |
+| ctrl_clk (50 MHz) | 90.7 | | | 93.2 |
+| Hold, worst slack (ps) | 394 | | | 314 |
+| Routing (minutes) | 59 | stopped by hand 104 minutes after the start, 86,926 arcs left | 240-minute time-out, 2,125 arcs left | 161 |
+
+Seed 4 meets every clock and hold at 129.70 MHz; its worst core_clk path
+(+0.62 ns) runs from the column port's writer pick into a column writer
+FIFO's count. The committed seed 1 misses by 0.21 ns on a path that starts
+at the core reset: the reset register drives core_reset_buffer, a DCCA onto
+a global net, and the reset enters the response FIFO's hold, which
+host_core's unload request reads, so that the request crossed the device
+into the store's unload queue and its next-state logic:
+
+```
+Info:   clk-to-q  0.40  0.40 Source core_reset.rst_TRELLIS_FF_Q.Q
+Info:    routing  1.89  2.29 Net core_reset_local (103,3) -> (67,0)
+Info:      logic  0.00  2.29 Source core_reset_buffer.CLKO
+Info:      logic  0.18  2.47 Source host.u_response_fifo.u_bridge.a_pending_LUT4_C.F
+Info:      logic  0.18  3.51 Source host.u_core.credit_LUT4_C.F
+Info:    routing  2.10  5.60 Net host.u_core.credit_LUT4_C_Z[1] (112,3) -> (81,11)
+Info:      setup  0.00  8.54 Source core.stores.host_queue[1].fifo.single_TRELLIS_FF_Q.DI
+Info: 1.65 ns logic, 6.88 ns routing
+```
+
+Seed 2 was stopped by hand to give the machine to run 30 once seed 1 had
+failed, which decides the step. pnr failed, and with it bitstream (seed 1
+left no configuration); synth, full (runs/sim-full, run AT), coverage
+(94.1%, runs/sim-reduced, run BE), gate, gate-units, xcheck, the hold
+probe, the 20 reset rounds (run BD), crossings (43 of 43 pairs on seed 1)
+and setup passed: 10 of the 12 steps. The setup step passed seed 1 with no
+failing endpoint, because scripts/setup_paths.py did not follow data
+through a clock buffer and so left out every path from the reset's DCCA;
+e75e01c makes it follow them, and on seed 1's SDF it then finds this path
+at -204 ps among 101,558 endpoints instead of 98,019. 82a6077 does the
+same for the hold and crossing checks, which on this SDF then give the same
+worst hold slack (394 ps, over 123,735 checks instead of 120,196) and the
+same 43 crossing pairs and delays. Fill is 64,212
+TRELLIS_COMB (76.8%), 53,751 TRELLIS_FF, 196 DP16KD and 136 MULT18X18D. The
+whole timestep of this run's netlist passed at gate level (runs/gate-full,
+section 5). The picture placement-run29.png shows seed 1.
+
+The fix that follows is 9f43005: host_core's unload request waits on the
+hold of the response FIFO's bridge without the reset's own term (a_held),
+since the same reset clears the request side and the unload queue in that
+cycle.
+
+### Run 30, release run of 9f43005
+
+`make release` ran on a clean checkout of 9f43005 (IMAGE_ID 0x1a4a214a),
+beside runs 29 and 31 and three CI runs.
+
+| Figure | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|--------|-------:|-------:|-------:|-------:|
+| Placer estimate, core_clk (MHz) | none, not placed | 85.56 | 90.16 | 96.53 |
+| core_clk (120 MHz) | not placed | 124.98 | 123.62 | 122.96 |
+| tx_clk_r, port_tx_clk[0] (150 MHz) | | 172.0 | 165.3 | 180.9 |
+| tx_clk_l, port_tx_clk[2] (150 MHz) | | 177.1 | 193.8 | 189.2 |
+| rx_clk0 to rx_clk3 (150 MHz) | | 161.1 to 183.1 | 169.6 to 192.2 | 152.7 to 201.7 |
+| bus_clk (100 MHz) | | 159.7 | 155.3 | 152.9 |
+| ctrl_clk (50 MHz) | | 72.3 | 69.6 | 70.5 |
+| Hold, worst slack (ps) | | 314 | 314 | 314 |
+| Routing (minutes) | | 158 | 160 | 63 |
+
+Seeds 2, 3 and 4 meet every clock and hold, the first netlist on which
+more than one seed has: release-pnr reported `seeds passing every check:
+2 3 4`. Their worst core_clk paths (+0.33, +0.24 and +0.20 ns) run from a
+plane writer FIFO's nearly-full flag into a receive path's input slice
+(seed 2) and within an xy engine, from its ready read register to its fetch
+state (seeds 3 and 4). The committed seed 1 entered the static placer's
+strict legalisation about six minutes after the start of place and route
+and was still in it (`Strict legalising 70717 cells...`, the last line of
+its log) when it was stopped by hand after 2 hours 56 minutes, once the
+other three had routed; so pnr failed, and crossings, setup and bitstream
+failed for want of seed 1's SDF and configuration. synth, full
+(runs/sim-full, run AU), coverage (94.1%, runs/sim-reduced, run BG), gate,
+gate-units, xcheck, the hold probe and the 20 reset rounds (run BF) passed:
+8 of the 12 steps. setup_paths.py of 82a6077, which follows the reset's
+buffer, finds no failing core_clk endpoint on seeds 2, 3 and 4 (101,558
+endpoints each). Fill is 64,267 TRELLIS_COMB (76.8%), 53,751 TRELLIS_FF,
+196 DP16KD and 136 MULT18X18D. The picture placement-run30.png shows seed 4.
+
+The committed seed was part of the design sources, so none of the three
+seeds that met could be committed without a new IMAGE_ID, and with it a new
+netlist and new placements; 2fcd5dc moves it out of them (run 31).
+
+### Run 31, release run of 2fcd5dc
+
+2fcd5dc moves the committed seed into committed_seed.mk, outside the
+design sources that IMAGE_ID names. IMAGE_ID is a constant of the
+netlist, so with the seed among the design sources a change of the seed
+changed every placement, and a seed could not be committed from a run of
+the netlist that ships; since placement and routing reproduce to the
+figure for a netlist (runs 24 and 25), a seed committed after a run of the
+release seeds routes the same in the release run. The seed stays 1, and
+the release bar (the committed seed and one more meeting every clock and
+hold) is unchanged. The move changes the Makefile, so the netlist
+(IMAGE_ID 0x407934ba) is new, and `make release` ran on a clean checkout
+of 2fcd5dc beside run 30 and two CI runs.
+
+| Figure | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|--------|-------:|-------:|-------:|-------:|
+| Placer estimate, core_clk (MHz) | 90.16 | 101.50 | 86.72 | none, not placed |
+| Arcs left when stopped, after about an hour of routing | 74,553 | 150,565 | 258,046 | legaliser error after 69 minutes |
+
+Seed 4 ended in the static placer's legaliser error (`Unable to find legal
+placement for all cells, design is probably at utilisation limit.`). The
+three other seeds routed slowly, seed 3 hardly at all (258,325 arcs left
+after 15 minutes of routing, 258,046 after an hour), and the run was
+stopped by hand about 1 hour 22 minutes after the start of place and route
+so that these records could be written; no seed of the final design sources
+has a routed figure. synth, full (runs/sim-full, run AV), coverage (94.1%,
+runs/sim-reduced, run BI), gate, gate-units, xcheck, the hold probe and the
+20 reset rounds (run BH) passed before the stop. Fill is 64,258
+TRELLIS_COMB (76.8%). The next step is a run of the four release seeds on
+these design sources (or on a later change), a seed that meets committed
+into committed_seed.mk, which leaves IMAGE_ID and the netlist as they are,
+and `make release` on that commit.
+
 ### Wire use and logic cells of run 17, seed 1
 
 In the release runs that went to their time-out (runs 13, 15 and 16 at
@@ -1429,7 +1562,10 @@ registered local requests with the readers' flag (run 24, four seeds at a
 105-minute time-out, not a release run, and release run 25 on the same
 design sources), the registered load counts (run 26), and the receive
 paths' source-staged pushes with the ports' own receive pause (runs 27 and
-28, not release runs, stopped before any seed routed).
+28, not release runs, stopped before any seed routed), the named hold value
+(release run 29), the host unload request without the reset's own term
+(release run 30, three seeds met, the committed one not placed), and the
+committed seed outside the design sources (release run 31, stopped).
 
 | Run | Tree | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
 |-----|------|-------:|-------:|-------:|-------:|
@@ -1455,3 +1591,6 @@ paths' source-staged pushes with the ports' own receive pause (runs 27 and
 | 26 | 9bca68c | 133.94 | not placed | stopped | 108.91 |
 | 27 | 2c02b38 | stopped | stopped | stopped | stopped |
 | 28 | a5fa137 | stopped | stopped | stopped | stopped |
+| 29 | 54fbb5f | 117.14 | stopped | not routed | 129.70 |
+| 30 | 9f43005 | not placed | 124.98 | 123.62 | 122.96 |
+| 31 | 2fcd5dc | stopped | stopped | stopped | not placed |

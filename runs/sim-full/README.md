@@ -58,6 +58,9 @@ named. The RTL is that of ad14c28 from run C on.
 | AQ  | 7a711f9 (design sources of d0b63b0) | all nine cases pass in the release run (runs/pnr-full, run 25), the latencies of run AP (section 17) |
 | AR  | worktree of 9bca68c | all nine cases pass with `make full`, every report line as in AQ (section 17) |
 | AS  | worktree of 2c02b38 | all nine cases pass with `make full`, every report line as in AQ (section 17) |
+| AT  | 54fbb5f | all nine cases pass in the release run (runs/pnr-full, run 29), every report line as in AQ (section 18) |
+| AU  | 9f43005 | all nine cases pass in the release run (runs/pnr-full, run 30), every report line as in AQ (section 18) |
+| AV  | 2fcd5dc | all nine cases pass in the release run (runs/pnr-full, run 31), every report line as in AQ (section 18) |
 
 ## 2. Cases of Runs F, H and U
 
@@ -800,3 +803,21 @@ the outcome they were written for; the full-size run compares the observable beh
 proof of equal cycles was made for the core as a whole. The planted runs
 were not repeated on these trees.
 
+## 18. Release Runs 29 to 31 (Runs AT to AV)
+
+Runs AT and AU ran the nine cases in the release runs of clean checkouts of
+54fbb5f (`make release`, step full, 12.4 minutes, runs/pnr-full, run 29)
+and 9f43005 (14.0 minutes, run 30), and run AV in that of 2fcd5dc (15.7
+minutes, run 31), which changes only where the committed seed is set.
+54fbb5f names the torus port's hold
+value once for its two registers and writes the writer FIFO's word
+assignment once, and a5fa137 before it changed one store port expression
+that yosys proves equal (runs/ooc-core); 9f43005 lets host_core's unload
+request wait on the response FIFO's hold without the core reset's own term,
+which differs only in reset cycles. Every case passed in all three runs, with
+the potential and every sent and transit frame equal to the model, and
+each run's 217 lines that begin with `[full]` equal those of run AQ line
+for line (compared with diff): latencies of 480.08 to 491.81 us, the random
+set at 482.61 us nominal and 480.08 us at 5 ns lane skew, LATENCY registers,
+frame counts, z engine figures, write-back waits and writer FIFO peaks. The
+planted runs were not repeated.

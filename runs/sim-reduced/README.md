@@ -72,6 +72,12 @@ used the working tree at the commit named.
 | BA  | 7a711f9 (design sources of d0b63b0) | both scenarios with line coverage (`make coverage` of the release run) | pass, 94.1% of rtl/ lines (3,641 of 3,869) at a bar of 90%, 9.4 min |
 | BB  | worktree of 9bca68c | `make test-reduced` | pass: pair, network, main, windows, resets, exponent and its planted run, with the load counts taken from registers |
 | BC  | worktree of 2c02b38 | `make test-reduced` | pass: pair, network, main, windows, resets, exponent and its planted run, with the assertion on each port's receive pause copy live |
+| BD  | 54fbb5f | reset rounds, 20 rounds, seed 3, in the release run of a clean checkout (runs/pnr-full, run 29) | pass: 20 of 20, next start at most 82.6 us after a reset, 61.0 min |
+| BE  | 54fbb5f | both scenarios with line coverage (`make coverage` of the release run) | pass, 94.1% of rtl/ lines (3,637 of 3,865) at a bar of 90%, 8.6 min |
+| BF  | 9f43005 | reset rounds, 20 rounds, seed 3, in the release run of a clean checkout (runs/pnr-full, run 30) | pass: 20 of 20, next start at most 82.6 us after a reset, 58.4 min |
+| BG  | 9f43005 | both scenarios with line coverage (`make coverage` of the release run) | pass, 94.1% of rtl/ lines (3,637 of 3,865) at a bar of 90%, 10.4 min |
+| BH  | 2fcd5dc | reset rounds, 20 rounds, seed 3, in the release run of a clean checkout (runs/pnr-full, run 31) | pass: 20 of 20, next start at most 82.6 us after a reset, 59.5 min |
+| BI  | 2fcd5dc | both scenarios with line coverage (`make coverage` of the release run) | pass, 94.1% of rtl/ lines (3,637 of 3,865) at a bar of 90%, 11.6 min |
 
 The wall times, on a machine shared with other builds, are listed below.
 
