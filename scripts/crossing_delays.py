@@ -12,7 +12,7 @@ import time
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import check_constraints as tables
-from hold_check import BUFFER_INPUT, CLOCK_CELLS, Clocks, SdfError, read_sdf
+from hold_check import Clocks, SdfError, data_arc, read_sdf
 
 # Reset inputs are bounded like data and counted apart, because the SDF
 # does not say whether a flip-flop's LSR is synchronous
@@ -116,11 +116,7 @@ def analyse(design, clocks, setup):
                 leaf = wire[0]
                 if high > labels.get(leaf, (-1.0, None))[0]:
                     labels[leaf] = (high, None)
-        elif kind not in CLOCK_CELLS:
-            graph[source_pin].append((target_pin, high))
-        elif BUFFER_INPUT.get(kind) == source:
-            # Data through a clock buffer, such as the core reset on its DCCA
-            # (scripts/setup_paths.py)
+        elif data_arc(kind, source):
             graph[source_pin].append((target_pin, high))
 
     reached = set(arrival)

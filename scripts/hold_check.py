@@ -309,6 +309,16 @@ BUFFER_INPUT = {
 CLOCK_CELLS = set(BUFFER_INPUT) | {"EHXPLLL", "DCSC", "ECLKBRIDGECS"}
 
 
+def data_arc(kind, source):
+    """Whether a cell arc from input port source carries data. Clock cells
+    carry none, but for a clock buffer's own input: the core reset leaves its
+    register through a DCCA onto a global net, and nextpnr times the logic
+    that it feeds through the buffer (seed 1 of release run 29). A buffer
+    driven by a clock is never reached from a register, so the arc adds no
+    path there."""
+    return kind not in CLOCK_CELLS or BUFFER_INPUT.get(kind) == source
+
+
 class Clocks:
     def __init__(self, design):
         self.design = design
@@ -437,12 +447,7 @@ def analyse(design, clocks, uncertainty, path_count):
             for corner, (pin_delay, out_delay) in enumerate(zip(net_delays(wire[1], wire[2]),
                                                                 cell_delays(low, high))):
                 entry[0][corner] = min(entry[0][corner], pin_delay + out_delay)
-        elif kind not in CLOCK_CELLS:
-            graph[source_pin].append((target_pin, cell_delays(low, high)))
-        elif BUFFER_INPUT.get(kind) == source:
-            # Data through a clock buffer: the core reset leaves its register
-            # through a DCCA onto a global net (scripts/setup_paths.py). A
-            # buffer driven by a clock is never reached from a register.
+        elif data_arc(kind, source):
             graph[source_pin].append((target_pin, cell_delays(low, high)))
 
     # Pad inputs reach registers without a launching clock

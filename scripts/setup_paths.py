@@ -57,16 +57,7 @@ def main():
             if on_clock(source_pin):
                 if high > arrival.get(target_pin, (-1.0, None))[0]:
                     arrival[target_pin] = (high, None)
-        elif kind not in hold_check.CLOCK_CELLS:
-            graph[source_pin].append((target_pin, high))
-        elif hold_check.BUFFER_INPUT.get(kind) == source:
-            # A clock buffer passes data too: the core reset leaves its
-            # register through a DCCA onto a global net, and nextpnr times
-            # the logic that it feeds from the register through the buffer.
-            # Without this arc the report left out the worst core_clk path of
-            # seed 1 of run 29, from the reset through a host hold into the
-            # store's unload queue (-0.21 ns). A buffer driven by a clock is
-            # never reached from a register, so its arc adds no path.
+        elif hold_check.data_arc(kind, source):
             graph[source_pin].append((target_pin, high))
     if not arrival:
         print(f"setup_paths: FAIL, no register launches on {args.clock}")
