@@ -246,5 +246,20 @@ for ((j = 0; j < ${#MUTATIONS[@]}; j++)); do
     fi
 done
 
+# ============================================================================
+# Core resets across an unload
+# ============================================================================
+
+# Runs after the jobs above, because it holds two cores of its own
+log=$OUT/unload_reset.log
+bash "$ROOT/tests/host/unload_reset.sh" "$OUT/unload_reset" > "$log" 2>&1
+status=$?
+grep -E '^(PASS|FAIL) |^  resets' "$log"
+passed=$((passed + $(grep -c '^PASS ' "$log")))
+failed=$((failed + $(grep -c '^FAIL ' "$log")))
+if [ "$status" -ne 0 ] && ! grep -q '^FAIL ' "$log"; then
+    fail "unload_reset.sh ended with status $status (see $log)"
+fi
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
