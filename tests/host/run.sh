@@ -192,16 +192,24 @@ for ((j = 0; j < ${#MUTATIONS[@]}; j++)); do
     spawn "mutation_$j" "$scenario" max "" "$file" "${old//$'\x01'/|}" "${new//$'\x01'/|}"
 done
 
+# An assertion that fires at every start pulse, which no check of the
+# testbench sees, so only the error count can catch it
+spawn assertion_plant timestep max "" host_core.sv "        assert (core_start == start)" "        assert (!start)"
+
 wait
 
 # ============================================================================
 # Results
 # ============================================================================
 
+# An assertion of the RTL that fires after the power-up reset fails the run
+late_errors() { awk -f "$ROOT/tests/host/late_errors.awk" "$1"; }
+
 for corner in max min; do
     log=$OUT/nominal_$corner/run.log
     grep '^FAIL' "$log"
-    if grep -Eq "^all $corner: [1-9][0-9]* passed, 0 failed$" "$log"; then
+    grep -A1 '^ERROR' "$log" | head -n 4
+    if grep -Eq "^all $corner: [1-9][0-9]* passed, 0 failed$" "$log" && [ "$(late_errors "$log")" -eq 0 ]; then
         pass "testbench at the $corner corner: $(grep -E "^all $corner:" "$log")"
     else
         fail "testbench at the $corner corner (see $log)"
@@ -211,11 +219,18 @@ done
 if [ "${1:-}" = "--full" ]; then
     log=$OUT/full_size/run.log
     grep '^FAIL' "$log"
-    if grep -Eq "^timestep max: [1-9][0-9]* passed, 0 failed$" "$log"; then
+    if grep -Eq "^timestep max: [1-9][0-9]* passed, 0 failed$" "$log" && [ "$(late_errors "$log")" -eq 0 ]; then
         pass "full-size node, N = 64: $(grep -E "^timestep max:" "$log")"
     else
         fail "full-size node, N = 64 (see $log)"
     fi
+fi
+
+log=$OUT/assertion_plant/run.log
+if [ "$(late_errors "$log")" -gt 0 ]; then
+    pass "planted assertion caught by the error count: $(late_errors "$log") errors after reset"
+else
+    fail "planted assertion not caught by the error count (see $log)"
 fi
 
 # Every named check must report the fault, and the run must not pass.

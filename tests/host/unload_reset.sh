@@ -93,13 +93,7 @@ wait
 # Results
 # ============================================================================
 
-# Assertions of the RTL count after the power-up reset only, because
-# host_core compares its two start registers before they are first loaded
-late_errors() {
-    awk '/^ERROR/ { error = 1; next }
-         error && /Time:/ { if ($2 + 0 >= 100000) late++; error = 0 }
-         END { print late + 0 }' "$1"
-}
+late_errors() { awk -f "$ROOT/tests/host/late_errors.awk" "$1"; }
 
 log=$OUT/real.log
 grep -E '^(FAIL|resets)' "$log" | sed 's/^/  /'
