@@ -168,7 +168,8 @@ below with its reason.
 | Seeds do not place and route reliably | in the release runs that went to their time-out at 80.7% fill, 7 of 20 seeds routed (runs 13, 15 to 17 and 19). At 77.7% (run 20) all four seeds routed, in 49 to 186 minutes, while at 76.7% (run 21) only one of four finished within the time-out. Placement and routing are deterministic for a netlist (run 19 repeated run 18's routers to the arc), and a one-register change of the netlist gives unrelated placements, so one run says little about the next. Until 5dcc0a4 the release rule failed pnr for any seed that did not route or missed a clock, which is stricter than the release bar; release-pnr now passes when the committed seed and at least one other pass every check, and reports all four. On run 17's routed seed 1 the store unit holds 23.5% of the inter-tile wires in the busiest tenth of the tiles (runs/pnr-full, Wire use and logic cells of run 17, seed 1). The static placer's strict legalisation did not finish in 240 minutes on seed 3 of run 21 (and ran 46 minutes on seed 2 of run 12), and seeds 1 and 4 of run 21 were stopped with 2,060 and 266 arcs left. At 76.7% (run 22) seeds 1 and 2 ended in the legaliser's own error (`Unable to find legal placement for all cells, design is probably at utilisation limit.`) after 52 and 76 minutes, and seed 4 was stopped with 3,714 arcs left; in run 23 the committed seed was stopped with 125 arcs left after 400 router iterations between 125 and 200. In run 24 all four seeds placed, and seeds 1 and 2 routed in about 35 and 59 minutes. Placement and routing reproduce to the figure: seeds 1 and 2 of release run 25 gave run 24's figures on the same netlist. In run 26 seed 2 ended in the legaliser's error again, and seed 3 was stopped after 175 minutes with 41,847 arcs left; seed 4 of run 25 had 9,655 arcs left at its 240-minute time-out. The fill is still above the plan, mainly in the ports (14,085 cells against 9,200 LUTs planned), the store unit (9,966 against 2,500) and the router and sequencer units (about 11,000 against 4,500). In release run 29 seed 4 routed in 161 minutes and seed 3 had 2,125 arcs left at the 240-minute time-out. The static placer's strict legalisation did not end on the committed seed 1 of run 30 (stopped after 2 hours 56 minutes), and seed 4 of run 31 ended in the legaliser's error after 69 minutes; a seed stuck in legalisation holds the release step until its time-out |
 | Node core units with outputs through logic | make check-unit-outputs (outside CI and the release) passes 13 of 14 units at 2c02b38: core_stores drives 608 of 1,551 output bits through logic (the 36-bit bank words after core_ram's half select and the Eg exponent, which is read without a clock); rx_path passes since it registers its writer FIFO push and word (runs/ooc-core) (Design Review Record, T3) |
 | Store readers held back by a conservative flag | since d0b63b0 each store bank's readers wait on a registered flag that is also set where a source's first word is for another bank and its second for this one, which holds the readers for a cycle in which the other bank may not take that word, and each local queue's first word reaches its bank a cycle later. The twelve full-size latencies moved by -5.2 to +5.9 us, the largest from 488.67 to 491.81 us (runs/sim-full, run AP); the core suite's rate test still gives each injector one read per two cycles on a free bank. The cost on a busy bank was not measured apart |
-| Unload request offered in a core reset cycle | since 9f43005 host_core's unload request waits on the response FIFO's hold without the core reset's own term, so in the first cycle of a core reset a request still active can be offered to the store's unload queue; the same reset clears the queue, its ready register and host_core's counts in that cycle, so the request is dropped at both ends (host_core.sv, host_if.sv, core_stores.sv, read for this). The host suite (76 of 76), the reduced machine and the nine full-size cases pass, but no test asserts that such a request is dropped |
+| Unload request offered in a core reset cycle | since 9f43005 host_core's unload request waits on the response FIFO's hold without the core reset's own term, so in the first cycle of a core reset a request still active can be offered to the store's unload queue. The same reset clears the queue, its ready register and host_core's counts in that cycle, so the request is dropped at both ends. tests/host/tb_unload_reset.sv joins the real host_if and core_stores and asserts the core reset at 64 offsets into an unload, for 17 cycles (the shortest that reset_gen gives) and for one cycle: 81 of the 128 resets land with unload_req high, and every drop check and the following unload pass (tests/host, 79 of 79 at a5b46bf). A planted queue whose reset spares a push is caught only by the single-cycle resets, because a longer reset clears the kept request on its second edge. In the reset cycle the queue's memory and head word are still written, and host_core's level, occupancy and credit registers have no reset, so credit follows the old occupancy for three cycles after a reset; neither had an effect in these runs, since no request is active and the hold is high then |
+| Start-copy assertion not held off in reset | host_core compares its two start registers from the first clock edge, before either is loaded, so every Icarus run of the host suites prints one assertion error at 4,166 ps. tests/host/late_errors.awk leaves out errors before the resets release at 100 ns and fails a run on any later one, which a planted assertion shows |
 | Register slice ready high in reset | stream_skid drives in_ready high while its reset is held, so a source on another reset could hand it a word that is lost; each slice shares its source's reset, as the file states, and tb_skid found the behaviour |
 | Units below 160 MHz out of context | the four ports with their stream ends reach 163.32 MHz on one seed and 143.60 and 145.18 MHz on others (runs/ooc-link), core_stores 155.38 MHz on one of three seeds (runs/ooc-stores), and the assembled core with the real engines 101.04 to 111.22 MHz (runs/ooc-fft, section 7) |
 | Yosys merges kept copies unless keep is on the block | `(* keep *)` on a variable does not stop opt_merge; the copies of the sequencer, the trackers, the engines and the port status stages now carry keep on their always_ff blocks, and tests/fft/check_copies.py counts the engine copies. No check counts the other copies in the top-level netlist |
