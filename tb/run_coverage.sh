@@ -57,7 +57,7 @@ fi
 
 # A scenario that fails still counts its lines, and its log is kept. RTL
 # assertions would stop the run before the coverage is written, so they are
-# allowed to continue here and stay reported in the logs.
+# allowed to continue here, and the step fails on them after the report.
 echo "==== run both scenarios"
 CONTINUE=+verilator+error+limit+1000000
 (cd "$BUILD" && ./obj_dir/tb_reduced +vectors="$VECTORS" +scenario=main $CONTINUE \
@@ -76,7 +76,8 @@ verilator_coverage --write-info "$BUILD/coverage.info" "$BUILD/main.dat" "$BUILD
     > "$BUILD/merge.log" 2>&1 || { echo "run_coverage: FAIL merge"; exit 1; }
 
 # Lines found and hit per RTL file, from the lcov records
-python3 - "$BUILD/coverage.info" "$BAR" "$ROOT" <<'EOF'
+STATUS=0
+python3 - "$BUILD/coverage.info" "$BAR" "$ROOT" <<'EOF' || STATUS=1
 import sys
 path, bar, root = sys.argv[1], float(sys.argv[2]), sys.argv[3]
 files = {}
@@ -110,3 +111,14 @@ if total < bar:
     sys.exit(1)
 print(f"run_coverage: PASS {total:.1f}% at a bar of {bar:.0f}%")
 EOF
+
+# RTL assertions
+for name in main resets; do
+    errors=$(awk -f tests/late_errors.awk "$BUILD/$name.log") || errors=unknown
+    if [ "$errors" != 0 ]; then
+        grep -m 5 '%Error:' "$BUILD/$name.log"
+        echo "run_coverage: FAIL $name: $errors RTL assertion errors (log $BUILD/$name.log)"
+        STATUS=1
+    fi
+done
+exit $STATUS

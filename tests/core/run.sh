@@ -27,10 +27,13 @@ build_machine() {
         || { echo "FAIL build $name (see $BUILD/build_$name.log)"; failed=1; return 1; }
 }
 
+# An RTL assertion stops a Verilator run, while Icarus prints it and goes on
+late_errors() { awk -f "$ROOT/tests/late_errors.awk" "$1"; }
+
 run() {
     name=$1; shift
     log="$BUILD/run_$name.log"
-    if "$@" > "$log" 2>&1 && grep -q '^PASS' "$log"; then
+    if "$@" > "$log" 2>&1 && grep -q '^PASS' "$log" && [ "$(late_errors "$log")" -eq 0 ]; then
         echo "PASS $name"
     else
         echo "FAIL $name (see $log)"
@@ -138,6 +141,46 @@ then
     run_bad reset_epoch_unknown vvp -n "$BUILD/reset.vvp" +epoch_unknown
 else
     echo "FAIL build reset (see $BUILD/build_reset.log)"; failed=1
+fi
+
+# An inverted skid assertion fires in every idle cycle after reset and
+# changes no logic. Only the error count can fail the Icarus run, and
+# Verilator must stop tb_skid on it.
+PLANTED="$BUILD/planted"
+mkdir -p "$PLANTED"
+sed 's/assert (in_ready || out_valid)/assert (!in_ready || out_valid)/' "$ROOT/rtl/core/stream_skid.sv" \
+    > "$PLANTED/stream_skid.sv"
+PLANTED_RTL=$(echo $RTL | sed "s#$ROOT/rtl/core/stream_skid.sv#$PLANTED/stream_skid.sv#")
+if cmp -s "$ROOT/rtl/core/stream_skid.sv" "$PLANTED/stream_skid.sv"; then
+    echo "FAIL planted assertion not applied"; failed=1
+elif iverilog -g2012 -o "$BUILD/reset_planted.vvp" -s tb_reset $FFT $PLANTED_RTL "$ROOT/tests/core/tb_reset.sv" \
+        > "$BUILD/build_reset_planted.log" 2>&1
+then
+    log="$BUILD/run_reset_planted.log"
+    vvp -n "$BUILD/reset_planted.vvp" > "$log" 2>&1 || true
+    if grep -q '^PASS' "$log" && [ "$(late_errors "$log")" -gt 0 ]; then
+        echo "PASS reset_planted_assertion caught by the error count ($(late_errors "$log") errors)"
+    else
+        echo "FAIL reset_planted_assertion not caught by the error count (see $log)"
+        failed=1
+    fi
+else
+    echo "FAIL build reset_planted (see $BUILD/build_reset_planted.log)"; failed=1
+fi
+
+if verilator $VFLAGS --top-module tb_skid -GWIDTH=38 "$PLANTED/stream_skid.sv" "$ROOT/tests/core/tb_skid.sv" \
+        --Mdir "$BUILD/obj_skid_planted" -o tb > "$BUILD/build_skid_planted.log" 2>&1
+then
+    log="$BUILD/run_skid_planted.log"
+    if ! "$BUILD/obj_skid_planted/tb" +seed=1 > "$log" 2>&1 && ! grep -q '^PASS' "$log" \
+            && grep -q 'spare word held without a head word' "$log"; then
+        echo "PASS skid_planted_assertion stops the Verilator run"
+    else
+        echo "FAIL skid_planted_assertion did not stop the Verilator run (see $log)"
+        failed=1
+    fi
+else
+    echo "FAIL build skid_planted (see $BUILD/build_skid_planted.log)"; failed=1
 fi
 
 # One node with the real engines against the model, every frame and the potential

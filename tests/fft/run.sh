@@ -39,6 +39,12 @@ note() {
 # Steps
 # ============================================================================
 
+# Icarus prints a failed RTL assertion and goes on, so every run that must
+# pass also counts the error messages in its log
+late_errors() {
+  awk -f "$ROOT/tests/late_errors.awk" "$1"
+}
+
 gen() {
   PYTHONPATH=$ROOT/model python3 tests/fft/gen_vectors.py "$@" >"$OUT/gen.log" 2>&1 || {
     cat "$OUT/gen.log"
@@ -89,11 +95,12 @@ simulate() {
   rc=$?
   line=$(grep -E "^tb_[a-z_]+ (PASS|FAIL)|FATAL|Fatal" "$OUT/$name.$expect.log" | head -1)
   if [ "$expect" = pass ]; then
-    if [ $rc -eq 0 ] && grep -q "^tb_[a-z_]* PASS" "$OUT/$name.$expect.log"; then
+    errors=$(late_errors "$OUT/$name.$expect.log")
+    if [ $rc -eq 0 ] && grep -q "^tb_[a-z_]* PASS" "$OUT/$name.$expect.log" && [ "$errors" -eq 0 ]; then
       note "pass  $name: $line"
     else
       grep -v "^\s*$" "$OUT/$name.$expect.log" | tail -8
-      note "FAIL  $name (rc $rc): $line"
+      note "FAIL  $name (rc $rc, $errors assertion errors): $line"
       FAILED=1
     fi
   else
@@ -180,7 +187,8 @@ simulate align "$V/align" pass
 corrupt align "$V/align" align.txt
 
 # A mask that does not match its shift must be refused by the alignment's
-# assertion (the engines register the mask beside the shift)
+# assertion (the engines register the mask beside the shift). The testbench
+# still passes on its own counts, so only the error count fails the run.
 if [ -f "$OUT/align.vvp" ] || [ -x "$OUT/align.obj/sim" ]; then
   if [ "$SIM" = icarus ]; then
     set -- vvp -n "$OUT/align.vvp"
@@ -188,8 +196,9 @@ if [ -f "$OUT/align.vvp" ] || [ -x "$OUT/align.obj/sim" ]; then
     set -- "$OUT/align.obj/sim"
   fi
   timeout 600 "$@" "+vectors=$V/align" +bad_mask >"$OUT/align.bad_mask.log" 2>&1
-  if grep -q "mask .* for shift 7, expected" "$OUT/align.bad_mask.log"; then
-    note "pass  align with a wrong mask for shift 7: refused as it must be"
+  if grep -q "mask .* for shift 7, expected" "$OUT/align.bad_mask.log" &&
+     [ "$(late_errors "$OUT/align.bad_mask.log")" -gt 0 ]; then
+    note "pass  align with a wrong mask for shift 7: refused as it must be, $(late_errors "$OUT/align.bad_mask.log") errors counted"
   else
     note "FAIL  align with a wrong mask for shift 7: not refused"
     FAILED=1
@@ -305,7 +314,7 @@ bf2_netlist() {
   }
   timeout 600 vvp -n "$OUT/$name.vvp" >"$OUT/$name.log" 2>&1
   rc=$?
-  if [ $rc -eq 0 ] && grep -q "^tb_fft_bf2 PASS" "$OUT/$name.log"; then
+  if [ $rc -eq 0 ] && grep -q "^tb_fft_bf2 PASS" "$OUT/$name.log" && [ "$(late_errors "$OUT/$name.log")" -eq 0 ]; then
     echo "pass  $name netlist: $(grep "^tb_fft_bf2 PASS" "$OUT/$name.log")" >"$result"
   else
     echo "FAIL  $name netlist (rc $rc): $(grep -m1 "FAIL" "$OUT/$name.log")" >"$result"
