@@ -169,7 +169,8 @@ below with its reason.
 | Node core units with outputs through logic | make check-unit-outputs (outside CI and the release) passes 13 of 14 units at 2c02b38: core_stores drives 608 of 1,551 output bits through logic (the 36-bit bank words after core_ram's half select and the Eg exponent, which is read without a clock); rx_path passes since it registers its writer FIFO push and word (runs/ooc-core) (Design Review Record, T3) |
 | Store readers held back by a conservative flag | since d0b63b0 each store bank's readers wait on a registered flag that is also set where a source's first word is for another bank and its second for this one, which holds the readers for a cycle in which the other bank may not take that word, and each local queue's first word reaches its bank a cycle later. The twelve full-size latencies moved by -5.2 to +5.9 us, the largest from 488.67 to 491.81 us (runs/sim-full, run AP); the core suite's rate test still gives each injector one read per two cycles on a free bank. The cost on a busy bank was not measured apart |
 | Unload request offered in a core reset cycle | since 9f43005 host_core's unload request waits on the response FIFO's hold without the core reset's own term, so in the first cycle of a core reset a request still active can be offered to the store's unload queue. The same reset clears the queue, its ready register and host_core's counts in that cycle, so the request is dropped at both ends. tests/host/tb_unload_reset.sv joins the real host_if and core_stores and asserts the core reset at 64 offsets into an unload, for 17 cycles (the shortest that reset_gen gives) and for one cycle: 81 of the 128 resets land with unload_req high, and every drop check and the following unload pass (tests/host, 79 of 79 at a5b46bf). A planted queue whose reset spares a push is caught only by the single-cycle resets, because a longer reset clears the kept request on its second edge. In the reset cycle the queue's memory and head word are still written, and host_core's level, occupancy and credit registers have no reset, so credit follows the old occupancy for three cycles after a reset; neither had an effect in these runs, since no request is active and the hold is high then |
-| Start-copy assertion not held off in reset | host_core compares its two start registers from the first clock edge, before either is loaded, so every Icarus run of the host suites prints one assertion error at 4,166 ps. tests/host/late_errors.awk leaves out errors before the resets release at 100 ns and fails a run on any later one, which a planted assertion shows |
+| Start-copy assertion not held off in reset | host_core compares its two start registers from the first clock edge, before either is loaded, so every Icarus run of the host suites prints one assertion error at 4,166 ps. tests/late_errors.awk, called by the host scripts with a start of 100 ns, leaves out errors before the resets release and fails a run on any later one, which a planted assertion shows |
+| Receive pause copy unknown in the four-state run | make xcheck passes on the top-level pins, but its Icarus log holds 9,364 errors of torus_port's assertion that the receive pause copy equals flush_core or hold_core, 2,341 per port, in every core_clk cycle from 5.49 us to the end of the run at 25.0 us (the xcheck step of release run 33 and a run on d1b6411). A probe traced them to the receive-to-core reset bridge of each port: its receive side is never reset before its clock runs, because the receive reset is high from time zero with no edge, and the core side leaves reset at about 3.2 us reading unknown values, after which two registers of the handshake hold each other unknown, and with them flush_core, hold_core and rx_pause. In the device every flip-flop takes its reset value at configuration, so this is read as an artefact of the four-state run, from the probe alone. The xcheck target does not count RTL assertion errors, and the line that would (tests/late_errors.awk from 3.0 us) changes the Makefile, which is among the design sources that IMAGE_ID names, so it was not added. The core, FFT and coverage runners and the host scripts fail on any such error |
 | Register slice ready high in reset | stream_skid drives in_ready high while its reset is held, so a source on another reset could hand it a word that is lost; each slice shares its source's reset, as the file states, and tb_skid found the behaviour |
 | Units below 160 MHz out of context | the four ports with their stream ends reach 163.32 MHz on one seed and 143.60 and 145.18 MHz on others (runs/ooc-link), core_stores 155.38 MHz on one of three seeds (runs/ooc-stores), and the assembled core with the real engines 101.04 to 111.22 MHz (runs/ooc-fft, section 7) |
 | Yosys merges kept copies unless keep is on the block | `(* keep *)` on a variable does not stop opt_merge; the copies of the sequencer, the trackers, the engines and the port status stages now carry keep on their always_ff blocks, and tests/fft/check_copies.py counts the engine copies. No check counts the other copies in the top-level netlist |

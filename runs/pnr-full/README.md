@@ -1445,6 +1445,34 @@ these design sources (or on a later change), a seed that meets committed
 into committed_seed.mk, which leaves IMAGE_ID and the netlist as they are,
 and `make release` on that commit.
 
+### Run 32, release runs of 7ce5151 with seeds 1, 2 and 3 committed
+
+Three release runs started side by side on the final design sources
+(IMAGE_ID 0x407934ba, the netlist of run 31 to the byte): a clean checkout
+of 7ce5151 with the committed seed 1, and two checkouts of it with a commit
+that sets SEED to 2 and to 3 in committed_seed.mk, so that whichever pair
+of seeds met, a release run of a committed seed that meets would already be
+under way. The run with seed 3 committed was stopped by hand after about 20
+minutes, because the three runs and a gate-level timestep held 43 of the
+machine's 47 GB during the gate builds, and because a committed seed 3
+could only pass with seed 1 or 2 also meeting, which one of the other two
+runs would show.
+
+| Figure | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|--------|-------:|-------:|-------:|-------:|
+| Placer estimate, core_clk (MHz) | 90.16 | 101.50 | 86.72 | none, not placed |
+| Placer estimate, bus_clk (MHz) | 86.72 | 84.90 | | |
+| Arcs left, about 53 to 56 minutes into routing | 74,168 | 157,712 and 161,384 | about 258,000 | legaliser error |
+
+The placer's figures are those of run 31, as the netlist is. In both
+remaining runs synth, full, coverage, gate, gate-units, xcheck, the hold
+probe and the 20 reset rounds passed; their logs were lost with the
+machine, so their figures are not recorded here. Seed 4 ended in the
+legaliser's error again, and seed 3 routed as slowly as in run 31. Both
+runs ended with no seed routed when the machine they ran on was stopped,
+and the table holds the last figures read from their logs. Run 33 repeats
+them from clean checkouts.
+
 ### Wire use and logic cells of run 17, seed 1
 
 In the release runs that went to their time-out (runs 13, 15 and 16 at

@@ -213,7 +213,12 @@ The flash bridge is not driven by these testbenches. The figure counts lines
 reached while the RTL was failing its own checks (334 assertion messages in
 the main scenario and 240 in the reset scenario), so it must be taken again
 on passing RTL. The check was seen to fail with a bar of 95% and with the
-file names removed from the lcov data.
+file names removed from the lcov data. Since 068759f the coverage step also
+fails on any RTL assertion error in either scenario's log, which it still
+lets run on: on the tree of d1b6411 it gave 94.1% with no error, and with
+host_core's start assertion planted to fire at every start pulse it failed
+on 12 errors in the main scenario and 17 in the reset scenario, where the
+step had passed at 94.1% before.
 
 In run F the reset scenario also failed: in the last timestep (epoch 4),
 after the receive reset of node 3 port 1, node 2's port 2 delivered 16
