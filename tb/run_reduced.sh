@@ -126,28 +126,65 @@ if want reduced || want exponent; then
         STATUS=1
     fi
 
-    # Exponent cases at the upper limit, over it and under the lower limit,
-    # then the random set's first timestep
+    # The flag line of each case against the model's node flags in the
+    # vectors: a timestep of a flagged case must be flagged on some node,
+    # and one of an unflagged case on none
+    case_flags() {
+        PYTHONPATH=model python3 - "$@" <<'EOF'
+import os
+import sys
+
+from gorget.cases import read_case
+
+folder, cases = sys.argv[1], sys.argv[2:]
+nodes = sorted(name for name in os.listdir(folder) if name.startswith("node"))
+failed = 0
+for index, path in enumerate(cases):
+    stated = int(read_case(path)["flag"])
+    flags = []
+    for node in nodes:
+        with open(os.path.join(folder, node, f"ts{index}", "exponent_error.hex")) as src:
+            flags.append(int(src.read().split()[0], 16))
+    line = f"ts{index} {os.path.basename(path)}: node flags {' '.join(map(str, flags))}, case flag {stated}"
+    if any(flags) == bool(stated):
+        print(line)
+    else:
+        print(f"run_reduced: FAIL exponent vectors {line}")
+        failed = 1
+sys.exit(failed)
+EOF
+    }
+
+    # Exponent cases at the upper limit, under the lower limit, over the
+    # upper limit and at the lower limit. The random set's timestep is left
+    # out, because low_limit is the exact timestep after the flagged ones.
+    EXPONENT_CASES=$(printf "tests/cases/exponent/%s.case " high_limit low_over high_over low_limit)
     EXPONENT_VECTORS=$BUILD/vectors/reduced-exponent-seed$SEED
     rm -rf "$EXPONENT_VECTORS"
     echo "==== exponent vectors"
     if ! PYTHONPATH=model python3 -m gorget.vectors --machine reduced --seed "$SEED" --set random \
-            --case tests/cases/exponent/high_limit.case --case tests/cases/exponent/high_over.case \
-            --case tests/cases/exponent/low_over.case --timesteps 1 \
+            $(printf -- "--case %s " $EXPONENT_CASES) --timesteps 0 \
             --out "$EXPONENT_VECTORS" > "$BUILD/exponent_vectors.log" 2>&1; then
         cat "$BUILD/exponent_vectors.log"
         echo "run_reduced: FAIL exponent vector generation"
         STATUS=1
+    elif ! case_flags "$EXPONENT_VECTORS" $EXPONENT_CASES >> "$BUILD/exponent_vectors.log" 2>&1; then
+        grep -E "FAIL|Error" "$BUILD/exponent_vectors.log"
+        echo "run_reduced: FAIL exponent vector flags"
+        STATUS=1
     fi
 
-    # The planted run takes the two flagged cases alone, with node 0 stated
-    # flagged in low_over, which the model flags on node 2 alone
+    # The planted run takes low_limit, with node 0 stated flagged, and
+    # high_over, with the core reset and abort after it. The flag check
+    # must report the low_limit vectors.
+    PLANTED_CASES=$(printf "tests/cases/exponent/%s.case " low_limit high_over)
     PLANTED_VECTORS=$BUILD/vectors/reduced-exponent-planted
     rm -rf "$PLANTED_VECTORS"
     if PYTHONPATH=model python3 -m gorget.vectors --machine reduced --seed "$SEED" --set random \
-            --case tests/cases/exponent/high_over.case --case tests/cases/exponent/low_over.case \
+            $(printf -- "--case %s " $PLANTED_CASES) \
             --timesteps 0 --out "$PLANTED_VECTORS" >> "$BUILD/exponent_vectors.log" 2>&1; then
-        echo 1 > "$PLANTED_VECTORS/node0/ts1/exponent_error.hex"
+        echo 1 > "$PLANTED_VECTORS/node0/ts0/exponent_error.hex"
+        case_flags "$PLANTED_VECTORS" $PLANTED_CASES > "$BUILD/exponent_planted_vectors.log" 2>&1
     else
         cat "$BUILD/exponent_vectors.log"
         echo "run_reduced: FAIL planted exponent vector generation"
@@ -177,30 +214,46 @@ EOF
         $RTL_PKG $SIM_MODELS $RTL tb/reduced/tb_reduced.sv || { STATUS=1; SUMMARY+=("FAIL  reduced build"); }
     SIM=$BUILD/reduced/obj_dir/tb_reduced
 
+    # The core reset and abort follow high_over, and the machine recovers
+    # before low_limit
     exponent_run() {
         run "reduced exponent" "$BUILD/reduced/exponent.log" reduced \
-            "$SIM" +vectors="$EXPONENT_VECTORS" +scenario=exponent +timesteps=4 +seed=$SEED
+            "$SIM" +vectors="$EXPONENT_VECTORS" +scenario=exponent +timesteps=4 +clear_after=2 +seed=$SEED
     }
 
-    # Node 3's flag held low and node 0's wrong expectation must both be
-    # reported, and the run must fail
+    # Node 0's wrong expectation, node 3's flag held low and every planted
+    # clear fault must be reported, and the run must fail. It ends after the
+    # clears, with no recovery.
     exponent_planted_run() {
         echo "==== run reduced exponent planted"
-        "$SIM" +vectors="$PLANTED_VECTORS" +scenario=exponent +timesteps=2 +seed=$SEED +planted_flag=3 \
-            > "$BUILD/reduced/exponent_planted.log" 2>&1
-        exponent_planted_caught
+        "$SIM" +vectors="$PLANTED_VECTORS" +scenario=exponent +timesteps=2 +clear_after=1 +seed=$SEED \
+            +planted_flag=3 +planted_clear > "$BUILD/reduced/exponent_planted.log" 2>&1
+        exponent_planted_caught > /dev/null
     }
+    PLANTED_REPORTS=(
+        "exponent ts0: node 0 STATUS \[13\] 0, model flag 1"
+        "exponent ts1: node 3 STATUS \[13\] 0, model flag 1"
+        "node 0 STATUS \[13\] 1 after its core reset"
+        "node 0 EXPONENT_ERRORS [1-9][0-9]* after its core reset, expected 0"
+        "node 1 STATUS \[13\] 1 after the abort"
+        "node 2 EXPONENT_ERRORS [0-9]* after the abort, expected"
+        "node 3 STATUS \[3:2\] 11 after the abort"
+        "^\[reduced\] FAIL"
+    )
     exponent_planted_caught() {
-        local log=$BUILD/reduced/exponent_planted.log
-        grep -q "exponent ts0: node 3 STATUS \[13\] 0, model flag 1" "$log" && \
-            grep -q "exponent ts1: node 0 STATUS \[13\] 0, model flag 1" "$log" && \
-            grep -q "^\[reduced\] FAIL" "$log"
+        local log=$BUILD/reduced/exponent_planted.log caught=0
+        for pattern in "${PLANTED_REPORTS[@]}"; do
+            grep -q "$pattern" "$log" || { echo "not reported: $pattern"; caught=1; }
+        done
+        grep -q "FAIL exponent vectors ts0 low_limit.case: node flags 1 0 0 0, case flag 0" \
+            "$BUILD/exponent_planted_vectors.log" || { echo "not reported: low_limit stated flagged"; caught=1; }
+        return $caught
     }
     planted_summary() {
-        if exponent_planted_caught; then
-            SUMMARY+=("PASS  reduced exponent planted flag and expectation caught")
+        if exponent_planted_caught > "$BUILD/reduced/exponent_planted_missed.log"; then
+            SUMMARY+=("PASS  reduced exponent planted flags, expectations and clear faults caught")
         else
-            SUMMARY+=("FAIL  reduced exponent planted flag or expectation not caught  (log $BUILD/reduced/exponent_planted.log)")
+            SUMMARY+=("FAIL  reduced exponent planted faults not all caught  (list $BUILD/reduced/exponent_planted_missed.log)")
             STATUS=1
         fi
     }

@@ -1150,6 +1150,73 @@ module tb_reduced;
     join
   endtask
 
+  // +planted_clear breaks the clears inside host_core. Node 0 keeps its flag
+  // and count through its core reset, node 1 keeps its flag through the
+  // abort, node 2 counts the abort as a range error, and node 3 reports its
+  // last timestep done as well as aborted. The forced counts are held in
+  // variables of their own, because a force follows its expression.
+  logic [15:0] planted_count [P];
+
+  task automatic plant_clear_faults();
+    $display("[reduced] planted: flags and counts held through the core reset and the abort");
+    for (int n = 0; n < P; n++) planted_count[n] = exponent_errors_read[n][15:0];
+    planted_count[2] = planted_count[2] + 16'd1;
+    force node[0].u.host.u_core.exponent_flag   = 1'b1;
+    force node[0].u.host.u_core.exponent_errors = planted_count[0];
+    force node[1].u.host.u_core.exponent_flag   = 1'b1;
+    force node[2].u.host.u_core.exponent_errors = planted_count[2];
+    force node[3].u.host.u_core.done_flag       = 1'b1;
+  endtask
+
+  task automatic release_clear_faults();
+    release node[0].u.host.u_core.exponent_flag;
+    release node[0].u.host.u_core.exponent_errors;
+    release node[1].u.host.u_core.exponent_flag;
+    release node[2].u.host.u_core.exponent_errors;
+    release node[3].u.host.u_core.done_flag;
+  endtask
+
+  // Core reset of node 0 after a timestep flagged on every node. The reset
+  // takes node 0's links down, so the other nodes abort. Node 0 must clear
+  // its flag and count with the other core counters, and every other node
+  // must clear its flag at the abort and keep its count, since an aborted
+  // timestep is never counted. STATUS [3:2] reads aborted and not done on
+  // every node, which also shows that nodes 1 to 3 took an abort.
+  task automatic clear_flags(string label, int expect_count [P]);
+    realtime t0;
+    string   cause;
+    int      expect_after;
+    bit      planted;
+
+    planted = $test$plusargs("planted_clear");
+    if (planted) plant_clear_faults();
+
+    // Registers copied from the core hold their reset values 0.5 us after
+    // the reset ends, which the 1 us wait covers
+    node[0].soft_reset(32'h1, 0.0);
+    t0 = $realtime;
+    #(1.0e6);
+    while (pb_abort !== '1 && $realtime - t0 < 20.0e6) #(0.1e6);
+
+    all_read_exponent_state();
+    for (int n = 0; n < P; n++) begin
+      cause = n == 0 ? "its core reset" : "the abort";
+      expect_after = n == 0 ? 0 : expect_count[n];
+      $display("[reduced] %s: node %0d STATUS %08h, exponent count %0d, pb_done %b pb_abort %b", label, n,
+               status_read[n], exponent_errors_read[n][15:0], pb_done[n], pb_abort[n]);
+      if (status_read[n][13] !== 1'b0)
+        fail($sformatf("%s: node %0d STATUS [13] %b after %s", label, n, status_read[n][13], cause));
+      if (status_read[n][3:2] !== 2'b01)
+        fail($sformatf("%s: node %0d STATUS [3:2] %b after %s, not aborted", label, n, status_read[n][3:2], cause));
+      if (pb_done[n] !== 1'b0 || pb_abort[n] !== 1'b1)
+        fail($sformatf("%s: node %0d pb_done %b pb_abort %b after %s", label, n, pb_done[n], pb_abort[n], cause));
+      if (exponent_errors_read[n] !== 32'(expect_after))
+        fail($sformatf("%s: node %0d EXPONENT_ERRORS %0d after %s, expected %0d", label, n,
+                       exponent_errors_read[n], cause, expect_after));
+    end
+    if (planted) release_clear_faults();
+  endtask
+
   // +planted_flag=N holds node N's range flag low, as an RTL that wraps
   // exponent sums without reporting them would
   task automatic plant_flag_away(int m);
@@ -1167,14 +1234,16 @@ module tb_reduced;
   // because the accepted start clears it, and again after done, where [13]
   // and EXPONENT_ERRORS must follow the model's flag of the node. A
   // potential is compared only if the model flags the timestep on no node,
-  // because a flagged timestep's potential has no meaning.
+  // because a flagged timestep's potential has no meaning. +clear_after=I
+  // runs the core reset and abort after timestep I, which the model must
+  // flag on every node, and the machine recovers before the next one.
   realtime busy_read_after = 3.0e6;
 
   task automatic run_exponent();
-    int          timesteps, planted_node, flagged, cleared_after_flag;
+    int          timesteps, planted_node, flagged, cleared_after_flag, clear_after;
     int          expect_count [P];
     bit          model_flag [P];
-    bit          step_flag, last_flag;
+    bit          step_flag, last_flag, loaded;
     logic [35:0] words[$];
     string       step, label;
 
@@ -1182,11 +1251,14 @@ module tb_reduced;
       fail("exponent scenario without +timesteps");
       return;
     end
+    if (!$value$plusargs("clear_after=%d", clear_after)) clear_after = -1;
+    if (clear_after >= timesteps) fail($sformatf("clears after timestep %0d of %0d", clear_after, timesteps));
     if ($value$plusargs("planted_flag=%d", planted_node)) plant_flag_away(planted_node);
     for (int n = 0; n < P; n++) expect_count[n] = 0;
     flagged = 0;
     cleared_after_flag = 0;
     last_flag = 0;
+    loaded = 0;
 
     for (int i = 0; i < timesteps; i++) begin
       step = $sformatf("ts%0d", i);
@@ -1202,7 +1274,8 @@ module tb_reduced;
       end
 
       // Cleared by the accepted start
-      all_load_charges(step, 10);
+      if (!loaded) all_load_charges(step, 10);
+      loaded = 0;
       fork
         run_timestep(label, ts_limit);
         begin
@@ -1240,6 +1313,25 @@ module tb_reduced;
         all_unload_compare(step);
       end
       last_flag = step_flag;
+
+      // Clears by a core reset and an abort
+      if (i == clear_after) begin
+        for (int n = 0; n < P; n++)
+          if (!model_flag[n]) fail($sformatf("%s: node %0d not flagged by the model before the clears", label, n));
+        clear_flags({label, " clears"}, expect_count);
+        expect_count[0] = 0;
+
+        // The next charges are loaded during the settle time, since the
+        // node serves loads in RECOVER
+        if (i + 1 < timesteps) begin
+          wait_links_up(2000.0e6, {label, " clears: retraining"});
+          fork
+            #(settle_time);
+            all_load_charges($sformatf("ts%0d", i + 1), 10);
+          join
+          loaded = 1;
+        end
+      end
     end
 
     if (flagged == 0) fail("the model flags no timestep of the exponent vectors");
