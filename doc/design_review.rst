@@ -300,14 +300,17 @@ The findings, their severity and their fixes are listed below.
        set on the full one (pass). FFT unit tests on the cases and on z lines
        at 120 and 126, flagged exactly where the model flags and bit-exact
        (pass). Host testbench exponent scenario (pass). Reduced-machine
-       exponent scenario: high_limit exact with no flag, high_over flagged
-       on all four nodes and low_over on node 2 alone, each ending with done
-       and with STATUS [13] and EXPONENT_ERRORS as the model flags each
-       node, then a random timestep exact with the flag cleared by its
-       start, and a planted run with node 3's flag held low that fails (pass
-       on 28f5593 with the scenario added, runs/sim-reduced, run AK and
-       section 10). No flagged timestep was
-       run on the full-size node.
+       exponent scenario: high_limit and low_limit exact with no flag,
+       low_over flagged on node 2 alone and high_over on all four nodes,
+       each ending with done and with STATUS [13] and EXPONENT_ERRORS as the
+       model flags each node, then a core reset of node 0 that clears its
+       flag and count while nodes 1 to 3 abort and clear their flags with
+       their counts kept, and low_limit exact after the retraining. A
+       planted run with a stated flag, node 3's flag held low and
+       host_core's flag, count and done registers forced fails with every
+       fault reported (pass on 28f5593 with the first form of the scenario,
+       runs/sim-reduced, run AK and section 10, and on 8577cbc, run BL). No
+       flagged timestep was run on the full-size node.
    * - C7
      - Finding R7 left the inbound capture window 0.74 ns wide with nothing
        for PLL jitter, because the assumed processor clock-to-output of 2 to

@@ -801,7 +801,9 @@ Reset     Effect                                                      First acce
 core      The load, unload and table crossings are flushed on both    A start edge at the synchronizer output in the first cycle is
           sides. A running unload is cut and its missing words are    taken, and the node core refuses it because the charges are
           never sent. charges_valid falls, pb_abort rises, and the    invalid. Load words and requests that reach the bus side while
-          core counters, LATENCY and the flags are cleared.           the core is held are dropped and counted in LOAD_DROPPED [31:16].
+          core counters, LATENCY and the flags are cleared. The       the core is held are dropped and counted in LOAD_DROPPED [31:16].
+          node's four links go down and retrain, so every other
+          node aborts its epoch, even from idle after done.
 bus       The pins go quiet (pb_valid, pb_done and pb_abort low,      A load word that reaches the decode in the first cycle, launched
           pb_data released) and the inputs are ignored. A running     by the processor three cycles earlier, is taken.
           unload is cut, the bus crossings are flushed and the bus

@@ -191,9 +191,10 @@ transmit, receive or core domain is in reset, with three core_clk cycles
 allowed for the reset request to cross.
 
 The exponent scenario (``+scenario=exponent``) follows the reset scenario in
-the same simulation slot. Its vectors hold three directed cases of
-tests/cases/exponent ahead of the first timestep of the random set, and the
-model's flag of each node is read from ``exponent_error.hex``. Every
+the same simulation slot. Its vectors hold the four directed cases of
+tests/cases/exponent, and the model's flag of each node is read from
+``exponent_error.hex``. The runner first checks each case's flag line
+against the model's node flags in the vectors. Every
 timestep is loaded with 10% bus stalls and must end with pb_done on every
 node. STATUS is read 3 us after the start, where [0] must be 1 and [13] must
 be 0 because the accepted start clears the flag. After done, STATUS [13]
@@ -204,10 +205,10 @@ flags so far. The timesteps are listed below.
 Timestep  Case        Extreme in the model              Node flags  Potential
 ========  ==========  ================================  ==========  ======================================
 ts0       high_limit  output row exponent 127           0 0 0 0     compared on every node
-ts1       high_over   output row exponent 128           1 1 1 1     not compared
-ts2       low_over    product exponent -129, column     0 0 1 0     not compared
+ts1       low_over    product exponent -129, column     0 0 1 0     not compared
                       (8, 8)
-ts3       seed 3      none                              0 0 0 0     compared on every node
+ts2       high_over   output row exponent 128           1 1 1 1     not compared
+ts3       low_limit   product exponent -128             0 0 0 0     compared on every node
 ========  ==========  ================================  ==========  ======================================
 
 A potential is compared only in a timestep that the model flags on no node,
@@ -215,10 +216,18 @@ because the potential of a flagged timestep has no meaning (Reciprocal-Space
 FFT Node Specification, section 2.6). The scenario also fails if the vectors
 flag no timestep, or if no unflagged timestep follows a flagged one.
 
+After ts2 node 0 is given a core reset through CONTROL [0], which takes its
+links down, so nodes 1 to 3 abort. STATUS must then read [13] 0 and [3:2] 01
+on every node, with pb_done low and pb_abort high, and EXPONENT_ERRORS must
+read 0 on node 0 and keep its count on the others. ts3 is loaded during the
+25 us settle time that follows.
+
 A planted run follows the windows scenario in the other slot. It runs
-high_over and low_over alone, with node 3's exponent_error net in gorget_top
-forced low and node 0 stated flagged in low_over. The runner requires both
-misses to be reported and the run to fail.
+low_limit with node 0 stated flagged, then high_over with node 3's
+exponent_error net in gorget_top forced low, then the core reset with
+host_core's flag, count and done registers forced on nodes 0 to 3. The
+runner requires the flag-line check to fail on low_limit, every miss to be
+reported and the run to fail.
 
 The plusarg ``+no_flips`` leaves the lanes of step 1 alone, so that the
 effect of the flips can be told from other faults.

@@ -184,7 +184,7 @@ below with its reason.
 | 196 DP16KD against 134 planned | normalizer buffers, feedback lines, twiddle and exponent tables moved into EBR to cut fabric, and the 19-bit influence table takes 20 |
 | Non-neutral grids need the host to remove the mean | a nearly uniform grid loaded with its mean misses the bar (worst 3.14e-1), because its mean sets every block exponent (runs/error-figure) |
 | Reduced-machine error figure misses on layered sets | 4 of 10 layered sets on the 16-cubed grid reach 5.19e-4, because plane means fill the ky = 0 bin of line kx = 0. The 64-cubed grid is at 6.3e-5 on the same kind (runs/error-figure) |
-| Flagged exponent timestep only on the reduced machine | the reduced machine's exponent scenario runs a timestep flagged on all four nodes and one flagged on node 2 alone, each ending with done and STATUS [13] and EXPONENT_ERRORS as the model flags each node (runs/sim-reduced, run AK); no flagged timestep runs on the full-size node, the lower limit without a flag (-128) is not run on the reduced machine, the clear of STATUS [13] by an abort or a core reset is not run there, and the coverage run leaves the scenario out (Design Review Record, C6) |
+| Flagged exponent timestep only on the reduced machine | the reduced machine's exponent scenario runs high_limit and low_limit exact and unflagged, low_over flagged on node 2 alone and high_over on all four nodes, each ending with done and STATUS [13] and EXPONENT_ERRORS as the model flags each node. After high_over a core reset of node 0 clears its flag and count, nodes 1 to 3 abort as its links go down and clear their flags with their counts kept, and low_limit then runs exact (runs/sim-reduced, run BL). No flagged timestep runs on the full-size node, the coverage run leaves the scenario out, the ABORTS counter is not read there, and the check that every node is flagged before the clears was not seen to fail (Design Review Record, C6) |
 | CRC monitor trips below its threshold on random errors | two failures among 12 frames also occur by chance, about 0.36 flagged timesteps per timestep across the machine at a frame error rate of 1e-3 (Torus Link Protocol, section 8.2) |
 | ODDRX2F SCLK-to-ECLK transfer unmeasured | the transmit PLLs' CLKOS phase is adjustable by register (TX_PHASE_RIGHT and TX_PHASE_LEFT) and each port has a PRBS mode with per-lane counters, both tested in models only; nextpnr does not time the transfer, and the window stays unchecked until a board runs the procedure of Torus Link Port and I/O, section 11 |
 | Hold check rests on nextpnr's delay model | the SDF gives 0 ps on every global and edge clock net and no arc through ECLKSYNCB, CLKDIVF or the PLLs, so no clock skew or uncertainty is applied and the ECLK-to-SCLK transfers inside IDDRX2F and ODDRX2F are not checked; 121 register inputs fed only from pads are counted, not checked (runs/hold) |

@@ -78,6 +78,9 @@ used the working tree at the commit named.
 | BG  | 9f43005 | both scenarios with line coverage (`make coverage` of the release run) | pass, 94.1% of rtl/ lines (3,637 of 3,865) at a bar of 90%, 10.4 min |
 | BH  | 2fcd5dc | reset rounds, 20 rounds, seed 3, in the release run of a clean checkout (runs/pnr-full, run 31) | pass: 20 of 20, next start at most 82.6 us after a reset, 59.5 min |
 | BI  | 2fcd5dc | both scenarios with line coverage (`make coverage` of the release run) | pass, 94.1% of rtl/ lines (3,637 of 3,865) at a bar of 90%, 11.6 min |
+| BJ  | d1b6411 (design sources of 2fcd5dc) | reset rounds, 20 rounds, seed 3, in the release run of a clean checkout (runs/pnr-full, run 33) | pass: 20 of 20, next start at most 82.6 us after a reset, 58.1 min |
+| BK  | d1b6411 (design sources of 2fcd5dc) | both scenarios with line coverage (`make coverage` of the release run) | pass, 94.1% of rtl/ lines (3,637 of 3,865) at a bar of 90%, 14.9 min |
+| BL  | 8577cbc | `tb/run_reduced.sh` | pass: pair, network, main, windows, resets, exponent (high_limit, low_over, high_over, then node 0's core reset, then low_limit) and its planted run, in which every planted fault is reported; 20.4 min beside two release runs. `--only exponent` took 16.0 min against 14.7 min before, the scenario 356 us simulated against 305 us |
 
 The wall times, on a machine shared with other builds, are listed below.
 
