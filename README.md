@@ -198,7 +198,7 @@ below with its reason.
 | Protocol models at reduced sizes | sequence numbers modulo 4 or 5, two or three slots, one frame in flight per direction; all 13 scenarios are replayed by tb_scenarios |
 | DELAYF tap of 25 ps assumed | the eye sweep timing and the models use an assumed tap delay |
 | Full-size testbench gaps | single-cell, plane and layered sets and nodes other than 5 and 10 were not run at full size, and the planted runs of tb/run_full.sh were not repeated after the core restructure |
-| Gate-level timestep only on earlier netlists | the whole timestep of the full netlist passed on efe9c01 (135 minutes, alone), on the netlist of 9121c8d (226 minutes) and on that of 54fbb5f (188 minutes, beside two release runs and CI), bit for bit; it was not run on the netlists of 9f43005 and 2fcd5dc, which differ from 54fbb5f's in host_core's unload request in reset cycles and in IMAGE_ID. Its gate build prints no z engine or writer figures, and runs on the netlists of ce6c8d2 and cc876b6 hit the runner's 4-hour time-out (runs/gate-full, section 5) |
+| Gate-level timestep figures | the whole timestep of the full netlist passed bit for bit on efe9c01 (135 minutes, alone), on the netlists of 9121c8d (226 minutes) and 54fbb5f (188 minutes), and on the final netlist of 2fcd5dc's design sources (187 minutes, beside two release runs and CI; runs/gate-full, section 5). Its gate build prints no z engine or writer figures, so the writer peaks and launch slots at gate level are not known, and runs on the netlists of ce6c8d2 and cc876b6 hit the runner's 4-hour time-out |
 | Phase register write in the first cycle of a control reset | a QSPI word completed in the cycle before a control reset can still raise write_strobe in the reset's first cycle. The NODE_ID write is held off during the reset, the table crossing refuses the word because its reset bridge holds w_ready low while the reset is asserted, and the flash bridge and the other registers are in reset, but a write of TX_PHASE_RIGHT or TX_PHASE_LEFT (host_regs.sv, tx_phase_write) reaches the stepper, which lies outside the control reset. It is a whole word that the host completed before the reset. Found by reading host_regs.sv, host_fifo.sv, host_reset_bridge.sv and host_flash.sv; no test covers it |
 | CI steps over their budgets | in the run of 300e11d the unit tests took 9.4 minutes against 6, the reduced machine 12.9 against 10 and the planted faults 5.1 against 1.5, though the whole run took 12.9 minutes against 20; `.ci/run` with an empty HOME on a fresh clone of b86979a, beside the end of a release run and a gate-level timestep, passed 14 of 14 steps in 32.7 minutes against 20, with the unit tests at 21.3, the reduced machine (now with the exponent scenario) at 32.7 and the planted faults at 10.8 minutes |
 | Requirement 5 not started | energy and virial accumulation are the field upgrade after release 1 |

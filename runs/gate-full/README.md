@@ -194,7 +194,25 @@ and two CI runs. It passed in 188 minutes of wall time with the build
 
 Its netlist differs from that of 9f43005 and 2fcd5dc, the later design
 sources, in host_core's unload request in reset cycles (9f43005) and in
-IMAGE_ID; the timestep was not run on their netlists.
+IMAGE_ID.
+
+A sixth run took the netlist that release run 33 synthesized from d1b6411
+(the design sources of 2fcd5dc, IMAGE_ID 0x407934ba, the final netlist;
+runs/pnr-full, run 33), copied onto a clean clone of the same commit, beside
+the two release runs of run 33 and a CI run. It passed in 187 minutes of
+wall time with the build (9,744 s in the simulation itself), bit for bit,
+with the latency and LATENCY register of the fifth run:
+
+```
+[full] ts0 latency from the start pulse to pb_done: 484.66 us at 0.0 ns lane skew
+[full] ts0 LATENCY register: 58152 core_clk cycles, 484.60 us
+[full] ts0 potential: 0 of 16384 words differ from the model
+[full] ts0 frames differing from the model: own exchange-1 0, own exchange-2 0, transit exchange-1 0, transit exchange-2 0
+[full] data frames of an ended epoch leaving after a start: 0
+[full] PASS
+```
+
+The netlist of 9f43005 was not run.
 
 ## 6. Release Runs
 
