@@ -438,6 +438,7 @@ xcheck:
 	    scripts/xcheck_tb.sv $(SIM_MODELS) $(RTL)
 	vvp -n $(BUILD)/xcheck/xcheck.vvp | tee $(BUILD)/xcheck/xcheck.log
 	grep -q "^xcheck_tb: 1 passed, 0 failed" $(BUILD)/xcheck/xcheck.log
+	test "$$(awk -f tests/late_errors.awk $(BUILD)/xcheck/xcheck.log)" -eq 0
 
 gate:
 	@test -f tb/run_gate.sh || { echo "gate: tb/run_gate.sh missing"; exit 1; }

@@ -111,8 +111,9 @@ module host_core #(
 
 `ifndef SYNTHESIS
     always_ff @(posedge clk)
-        assert (core_start == start)
-            else $error("%m: the core's start copy differs from the pulse");
+        if (!rst)
+            assert (core_start == start)
+                else $error("%m: the core's start copy differs from the pulse");
 `endif
 
     // ========================================================================

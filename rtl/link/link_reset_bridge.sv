@@ -22,7 +22,13 @@ module link_reset_bridge (
     // then on stays flushed until the request falls. The requester stays
     // flushed until the acknowledge falls, so both sides leave the flush
     // with their crossing state at its reset value.
-    logic request_a, ack_a, request_b, ack_b;
+    // Power-up values equal to the reset values, which the device loads at
+    // configuration, because a side whose clock has not run yet never sees
+    // its reset edge in simulation
+    /* verilator lint_off PROCASSINIT */
+    logic request_a = 1'b1, request_b = 1'b1;
+    logic ack_a     = 1'b0, ack_b     = 1'b0;
+    /* verilator lint_on PROCASSINIT */
     logic request_a_seen, ack_a_seen, request_b_seen, ack_b_seen;
 
     link_sync a_req_sync (.clk(clk_b), .in(request_a), .out(request_a_seen));

@@ -202,10 +202,8 @@ wait
 # Results
 # ============================================================================
 
-# An assertion of the RTL that fires after the power-up reset fails the run.
-# host_core compares its two start registers at the first clock edge, before
-# either is loaded, so errors before the resets release at 100 ns are left out.
-late_errors() { awk -v after=100000 -f "$ROOT/tests/late_errors.awk" "$1"; }
+# Any assertion error of the RTL fails the run
+late_errors() { awk -f "$ROOT/tests/late_errors.awk" "$1"; }
 
 for corner in max min; do
     log=$OUT/nominal_$corner/run.log

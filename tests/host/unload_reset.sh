@@ -93,9 +93,8 @@ wait
 # Results
 # ============================================================================
 
-# Errors before the resets release at 100 ns are host_core's start compare
-# at the first clock edge
-late_errors() { awk -v after=100000 -f "$ROOT/tests/late_errors.awk" "$1"; }
+# Any assertion error of the RTL fails the run
+late_errors() { awk -f "$ROOT/tests/late_errors.awk" "$1"; }
 
 log=$OUT/real.log
 grep -E '^(FAIL|resets)' "$log" | sed 's/^/  /'
