@@ -356,7 +356,9 @@ until the other side acknowledges. The other side acknowledges at once,
 flushes its end of every crossing and stays flushed until the request
 falls, and the requester stays flushed until the acknowledge falls. Each
 domain's flush is the registered OR of its bridges, asserted at once by its
-own reset.
+own reset. The request and acknowledge registers start at their reset
+values, which the device loads at configuration, because a side whose clock
+has not yet run never sees the edge of a reset that is high from power-up.
 
 No side waits for a frame in progress. Both router streams pause from the
 cycle after the core side sees a flush request until the flush ends, so that

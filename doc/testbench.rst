@@ -421,7 +421,8 @@ synth_ecp5) and runs the full-size testbench with ``+smoke``: reset,
 register access, training of all four links against the endpoints, and the
 charge load with charges_valid read back. The hierarchical checks of node_core
 are left out of that build. The four-state check that no control output of
-gorget_top is unknown after reset is the Icarus run of ``make xcheck``.
+gorget_top is unknown after reset is the Icarus run of ``make xcheck``. It
+also fails on any RTL assertion error in its log.
 
 The testbenches need Verilator. They pass queues and strings by reference and
 use associative arrays, which Icarus Verilog 13 does not support, so only the

@@ -1473,6 +1473,42 @@ runs ended with no seed routed when the machine they ran on was stopped,
 and the table holds the last figures read from their logs. Run 33 repeats
 them from clean checkouts.
 
+### Run 33, release runs of d1b6411 with seeds 1 and 2 committed
+
+Run 32 was repeated from clean checkouts: `make release` on d1b6411 with
+the committed seed 1, and on a checkout of it with a commit that sets SEED
+to 2, side by side, beside a gate-level timestep of the same netlist and
+two CI runs. Synthesis gave run 31's netlist to the byte (IMAGE_ID
+0x407934ba). Both runs routed every seed alike, and each passed 8 of its
+12 steps: synth, full (runs/sim-full, run AW), coverage (94.1%,
+runs/sim-reduced, run BK), gate, gate-units, xcheck, the hold probe and the
+20 reset rounds (run BJ). pnr failed, and with it crossings, setup and
+bitstream.
+
+| Figure | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|--------|-------:|-------:|-------:|-------:|
+| Placer estimate, core_clk (MHz) | 90.16 | 101.50 | 86.72 | none, not placed |
+| Arcs left at the end | 88 | 98,522 | 258,402 | |
+| End | 240-minute time-out, after 216 minutes of routing | 240-minute time-out | stopped by hand after 114 minutes | legaliser error after 78 minutes |
+
+Seed 1 came down to a few hundred arcs after about 2.5 hours of routing
+and then held between 67 and 207 for the last hour, with router batches of
+up to 12 minutes, as the committed seed of run 23 did at 125 arcs. Seed 2
+routed about 13,000 arcs per 25 minutes, too slowly to finish. Seed 3 stayed
+near 258,000 arcs from its first minutes of routing, as in runs 31 and 32,
+and was stopped to free the machine for a CI run. The placement picture
+placement-run33.png (flow/svg_density_png.py on seed 1's placed SVG)
+shows the fabric filled evenly with no free region.
+
+No seed of the final design sources (2fcd5dc) has routed in runs 31 to 33.
+Placement and routing are deterministic for a netlist, so this netlist
+cannot meet the release bar on the release seeds, and the next release
+needs a new netlist. 11a4010 gives one: the link reset bridge's handshake
+registers take their reset values at power-up, as the device does at
+configuration, which removes the 9,364 assertion errors of the four-state
+run, and xcheck now fails on any assertion error. No placement of 11a4010
+has been run.
+
 ### Wire use and logic cells of run 17, seed 1
 
 In the release runs that went to their time-out (runs 13, 15 and 16 at

@@ -62,6 +62,7 @@ named. The RTL is that of ad14c28 from run C on.
 | AU  | 9f43005 | all nine cases pass in the release run (runs/pnr-full, run 30), every report line as in AQ (section 18) |
 | AV  | 2fcd5dc | all nine cases pass in the release run (runs/pnr-full, run 31), every report line as in AQ (section 18) |
 | AW  | d1b6411 (design sources of 2fcd5dc) | all nine cases pass in the release run (runs/pnr-full, run 33), 21.1 min; the latencies are those of AQ (480.08 to 491.81 us, the random set at 482.61 us nominal and 480.08 us at 5 ns lane skew), and the other report lines were not compared, because AQ's logs are not on the machine that ran it |
+| AX  | 11a4010 | `make full` on a clone: all nine cases pass, every `[full]` report line the same as in AW (compared with diff), 11.8 min |
 
 ## 2. Cases of Runs F, H and U
 
