@@ -34,8 +34,8 @@ testbench reference to a signal that 9f43005 removed, which 1c77bc0 mends. The f
 
 | Requirement | State | Figure and record |
 |---|---|---|
-| Timestep within 600 us of start (Requirement 1) | met in simulation | full-size node among 15 modeled neighbors, nine cases: 480.08 to 491.81 us, the random set at 482.61 us nominal and 480.08 us at 5 ns lane skew, in release run 25 on the design sources of d0b63b0 (runs/sim-full, run AQ), and every report line the same on 9bca68c, 2c02b38 and in release runs 29 and 30 on 54fbb5f and 9f43005 (runs AR to AU) and in release run 31 on 2fcd5dc (run AV); 479.19 to 488.67 us in earlier release runs (runs/sim-full, runs AN and AO) |
-| Bit-exact against the model | met in every case run | full-size node 5 and node 10 in nine cases, potential and every sent and transit frame equal to the model (runs/sim-full); reduced machine of four RTL nodes, main, windows, resets, exponent range and 20 port reset rounds (runs/sim-reduced); the whole-timestep gate-level runs of the full netlists of efe9c01, 9121c8d and 54fbb5f (runs/gate-full, section 5) |
+| Timestep within 600 us of start (Requirement 1) | met in simulation | full-size node among 15 modeled neighbors, nine cases: 480.08 to 491.81 us, the random set at 482.61 us nominal and 480.08 us at 5 ns lane skew, in release run 25 on the design sources of d0b63b0 (runs/sim-full, run AQ), and every report line the same on 9bca68c, 2c02b38 and in release runs 29 and 30 on 54fbb5f and 9f43005 (runs AR to AU) and in release run 31 on 2fcd5dc (run AV); the same latencies in release run 33 (run AW) and every report line of AW on 11a4010 (run AX); 479.19 to 488.67 us in earlier release runs (runs/sim-full, runs AN and AO) |
+| Bit-exact against the model | met in every case run | full-size node 5 and node 10 in nine cases, potential and every sent and transit frame equal to the model (runs/sim-full); reduced machine of four RTL nodes, main, windows, resets, exponent range and 20 port reset rounds (runs/sim-reduced); the whole-timestep gate-level runs of the full netlists of efe9c01, 9121c8d, 54fbb5f and 2fcd5dc's design sources (runs/gate-full, section 5) |
 | Error under 2e-4 over 200 charge sets | met | 220 sets, worst 1.27e-4, mean 7.0e-5 (runs/error-figure) |
 | Ports, pins and I/O standards (Requirement 2) | met in the LPF | 116 pins in constraints/top.lpf and constraints/links.lpf, checked by scripts/check_constraints.py |
 | Flag within 20 us, recovery within 2 ms (Requirement 3) | met in simulation | full size: lost clock, failed-check burst, a link that stays down over several starts, port training at the port's own timing and a control reset, each followed by an exact timestep; reduced machine: lost link, abort windows and 20 port reset rounds (runs/sim-full, runs/sim-reduced) |
