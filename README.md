@@ -16,8 +16,9 @@ requirements. The figures come from `make release` on clean checkouts of
 release run 25 on the design sources of d0b63b0, and from the runs that
 each row names. 11a4010 is the last change to the design sources: it gives
 the link reset bridge's handshake registers their reset values at power-up
-and makes xcheck fail on any RTL assertion error. Its netlist has not been
-placed, so every place-and-route figure below belongs to an earlier
+and makes xcheck fail on any RTL assertion error. Its netlist (IMAGE_ID
+0x5ee0b6e9) was placed on all four seeds in run 34, which was stopped
+before any seed routed, so every routed figure below belongs to an earlier
 netlist; CI passed on it (section 4). Release 1.0 is not met: no release run has
 had the committed seed and a second seed meet every clock. Release run 29
 (54fbb5f) passed 10 of its 12 steps; its seed 4 met every clock and hold at
@@ -28,7 +29,7 @@ hold without the reset's own term. In release run 30 (9f43005) seed 4 met
 every clock at 122.96 MHz, while the committed seed 1 was not placed: the static placer's strict legalisation had not ended when it was stopped after 2 hours 56 minutes. Seeds 2 and 3 met too (124.98 and 123.62 MHz), three seeds of one netlist for the first time, but release run 30 passed 8 of 12 steps, since pnr, crossings, setup and bitstream failed for want of seed 1. 2fcd5dc moves the
 committed seed out of the design sources into committed_seed.mk, so that a
 seed can be committed from a run of the netlist that ships; release run 31
-on it (IMAGE_ID 0x407934ba) was stopped after 1 hour 22 minutes of place and route with no seed routed (seed 4 ended in the legaliser's error), after synth and every simulation step had passed. Release run 33 (d1b6411, the same netlist, with seed 1 committed and again with seed 2) passed 8 of 12 steps: no seed routed, seed 1 holding at 67 to 207 arcs for the last hour before its 240-minute time-out, seed 2 at 98,522 arcs, seed 3 stopped near 258,000 and seed 4 in the legaliser's error, so that netlist cannot meet the release bar. CI (`.ci/run` with an empty HOME on a fresh clone) passed 14 of 14 steps on 11a4010
+on it (IMAGE_ID 0x407934ba) was stopped after 1 hour 22 minutes of place and route with no seed routed (seed 4 ended in the legaliser's error), after synth and every simulation step had passed. Release run 33 (d1b6411, the same netlist, with seed 1 committed and again with seed 2) passed 8 of 12 steps: no seed routed, seed 1 holding at 67 to 207 arcs for the last hour before its 240-minute time-out, seed 2 at 98,522 arcs, seed 3 stopped near 258,000 and seed 4 in the legaliser's error, so that netlist cannot meet the release bar. CI (`.ci/run` with an empty HOME on a fresh clone) passed 14 of 14 steps on 6a5be57 (the records after 11a4010) in 19.1 minutes beside run 34, on 11a4010
 in 17.3 minutes, beside the full-size cases and the last minutes of two release runs, and on 7d5b1b2 in 21.4 minutes, beside the same release runs and a gate-level timestep; on 9f43005 it had failed the unit step on a
 testbench reference to a signal that 9f43005 removed, which 1c77bc0 mends. The full-size cases on 11a4010 give every report line of release run 33 (runs/sim-full, run AX).
 
@@ -41,7 +42,7 @@ testbench reference to a signal that 9f43005 removed, which 1c77bc0 mends. The f
 | Flag within 20 us, recovery within 2 ms (Requirement 3) | met in simulation | full size: lost clock, failed-check burst, a link that stays down over several starts, port training at the port's own timing and a control reset, each followed by an exact timestep; reduced machine: lost link, abort windows and 20 port reset rounds (runs/sim-full, runs/sim-reduced) |
 | Boot from flash with golden fallback (Requirement 4) | images built and checked, not booted | primary and golden images in fast-read mode with IMAGE_ID and IMAGE_SLOT readable over QSPI, jump table, each image parsed and its CRC checked: packed by the bitstream step of release run 25 from the committed seed 1, which meets every clock, on the design sources of d0b63b0 (runs/pnr-full, run 25), and before that on f682913 and from seed 1 of run 24 (runs/flash, runs 2 and 3); no image has been packed on a later netlist (the committed seed of run 29 missed, and run 30's had not placed), and no device was used |
 | Fit on the LFE5U-85F | fits, above the plan | 64,267 TRELLIS_COMB (76.8%), 53,751 TRELLIS_FF, 196 of 208 DP16KD and 136 of 156 MULT18X18D on the netlist of 9f43005 (runs/pnr-full, run 30, seed 4; 64,212 on that of 54fbb5f, run 29), against 61% planned; with requirement 5 (about 5,900 cells and 12 multipliers) the fill would be about 83.9% (Design Review Record, T4) |
-| Every clock met, hold too | not met at release | release run 29 (54fbb5f): seed 4 meets every clock and hold (core_clk 129.70 MHz, hold 314 ps), the committed seed 1 misses core_clk at 117.14 MHz on the reset path that 9f43005 cuts, seed 3 did not route in 240 minutes and seed 2 was stopped. Release run 30 (9f43005): seed 4 meets every clock at 122.96 MHz, hold 314 ps; seeds 2 and 3 meet too (124.98 and 123.62 MHz), and the committed seed 1 was never placed (the static placer's legalisation did not end). Release run 31 (2fcd5dc): stopped with no seed routed; seed 4 ended in the legaliser's error. Release run 33 (d1b6411, the same netlist): no seed routed, seed 1 timed out with 88 arcs left. No placement of 11a4010 has been run. Earlier: release run 25's committed seed 1 at 126.07 MHz with no second seed, seed 1 of run 26 at 133.94 MHz (runs/pnr-full, runs 15 to 31) |
+| Every clock met, hold too | not met at release | release run 29 (54fbb5f): seed 4 meets every clock and hold (core_clk 129.70 MHz, hold 314 ps), the committed seed 1 misses core_clk at 117.14 MHz on the reset path that 9f43005 cuts, seed 3 did not route in 240 minutes and seed 2 was stopped. Release run 30 (9f43005): seed 4 meets every clock at 122.96 MHz, hold 314 ps; seeds 2 and 3 meet too (124.98 and 123.62 MHz), and the committed seed 1 was never placed (the static placer's legalisation did not end). Release run 31 (2fcd5dc): stopped with no seed routed; seed 4 ended in the legaliser's error. Release run 33 (d1b6411, the same netlist): no seed routed, seed 1 timed out with 88 arcs left. Run 34 placed all four seeds of 11a4010 (IMAGE_ID 0x5ee0b6e9) and was stopped about 45 minutes into routing with none routed. Earlier: release run 25's committed seed 1 at 126.07 MHz with no second seed, seed 1 of run 26 at 133.94 MHz (runs/pnr-full, runs 15 to 31) |
 | Line coverage of 90% and gate-level smoke test | met on the design sources of 2fcd5dc | 94.1% of rtl/ lines (3,637 of 3,865) in release runs 29 and 30 (runs/sim-reduced, runs BE and BG), and in release runs 31 and 33 on the design sources of 2fcd5dc (runs BI and BK); in the same releases the gate step passed on the full-size netlist, and the full-size z engine and node core netlists passed a column and a timestep (gate-units); the full netlists of efe9c01, 9121c8d, 54fbb5f and 2fcd5dc's design sources passed a whole timestep, bit for bit (runs/gate-full). Not yet taken on 11a4010 |
 | Four-state run, no unknown control output after reset | met | make xcheck passes in the release run. Its log held 9,364 errors of torus_port's receive pause assertion (release run 33), because each port's receive-to-core reset bridge was left unknown when its receive clock had not run while the receive reset was high; since 11a4010 the bridge's registers start at their reset values, as the device loads them at configuration, and xcheck fails on any RTL assertion error: none on 11a4010, 9,364 with the old bridge |
 | Energy and virial accumulation (Requirement 5) | not started | field upgrade after release 1; it would bring the fill to about 83.7% (Design Review Record, T4) |

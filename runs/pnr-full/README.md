@@ -1506,8 +1506,25 @@ cannot meet the release bar on the release seeds, and the next release
 needs a new netlist. 11a4010 gives one: the link reset bridge's handshake
 registers take their reset values at power-up, as the device does at
 configuration, which removes the 9,364 assertion errors of the four-state
-run, and xcheck now fails on any assertion error. No placement of 11a4010
-has been run.
+run, and xcheck now fails on any assertion error. Run 34 places it.
+
+### Run 34, four seeds of 11a4010
+
+`make release-pnr` ran on a clean checkout of 11a4010 (IMAGE_ID
+0x5ee0b6e9), the first netlist after run 33, beside a CI run. All four
+seeds placed, seed 4 among them, which had ended in the legaliser's error
+on the previous netlist. The run was stopped by hand about 45 minutes into
+routing, so that these records could land, with no seed routed.
+
+| Figure | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|--------|-------:|-------:|-------:|-------:|
+| Placer estimate, core_clk (MHz) | 93.24 | 95.50 | 93.34 | 87.70 |
+| Arcs left after about 43 minutes of routing | 79,531 | 218,909 | 171,947 | 156,546 |
+
+Seed 1 had 74,168 arcs left after 56 minutes of routing in run 33 and came
+to 88 arcs at its time-out, so these figures do not tell whether any seed
+of this netlist will route. The next step is the same target run to its
+end, and then a seed that meets committed in committed_seed.mk.
 
 ### Wire use and logic cells of run 17, seed 1
 
