@@ -142,6 +142,28 @@ registers. The port shows only whether the receiver is aligned
 (``monitor_status`` [7]) and whether all three lanes are locked
 (``prbs_status`` [48]).
 
+The frame CRC is stepped half a word a cycle, high half first, in both
+directions. Two 18-bit steps give the whole-word rule of the specification
+because the step is linear and runs most significant bit first. The CRC
+returns to all ones between frames, so the first step of a frame needs no
+start value. The steps fit the three-cycle word slot as listed below, where
+cycle 0 is the cycle in which the word is first held in the link layer's
+word register.
+
+=========  ==========  =========  ====================================================
+Direction  High half   Low half   CRC read
+=========  ==========  =========  ====================================================
+transmit   cycle 1     cycle 2    cycle 3, as the CRC word is composed
+receive    cycle 1     cycle 2    cycle 3, as the CRC word is compared at the earliest
+=========  ==========  =========  ====================================================
+
+The receive compare has no cycle to spare at one word every three cycles,
+which is the only spacing while the receiver is aligned. ``link_rx_link``
+asserts that no half step is pending when the CRC word is compared, that no
+two words are in the steps at once and that a frame starts on all ones, and
+``link_tx_link`` asserts the same where it composes the CRC word and the
+first header word.
+
 4. Clocking
 -----------
 
@@ -502,7 +524,9 @@ LUT4, 229 CCU2C and 1,988 flip-flops. Its LUT4 count meets the estimate of
 the Reciprocal-Space FFT Node Architecture, section 3, but the carry chains,
 which nextpnr counts as two LUT4 each, bring it to about 2,700, a sixth above
 the estimate. The flat CRC parities of both directions and the 36-bit compose
-and assembly multiplexers are the largest parts.
+and assembly multiplexers were the largest parts. The half-word CRC steps of
+section 3 later took each of the eight CRC engines of the node from about
+317 LUT4 to about 110 (``runs/ooc-link``).
 
 Every clock passes on every seed with four ports, but the worst link clocks
 keep 10 to 23% over 150 MHz out of context, short of the third that a unit
@@ -525,9 +549,14 @@ Check                                      Content
 =========================================  =================================================================
 primitives, Verilator and Icarus           loopback through ODDRX2F, DELAYF, IDDRX2F at constant latency, bit
                                            order D0 first, DELAYF limits and LOADN, ECLKSYNCB STOP
-CRC-32                                     both CRC forms against a bit-serial reference of the
-                                           specification's rule, and the generated mask package
-                                           against its generator
+CRC-32                                     the whole-word step and two half-word steps against a
+                                           bit-serial reference of the specification's rule, and a
+                                           SAT proof (yosys) that the two half steps equal the
+                                           whole step for every CRC and word
+receive CRC timing                         ``link_rx_link`` alone, 600 control, epoch and exchange-1
+                                           frames at one word every three cycles and once with gaps,
+                                           one in eight corrupted: failed checks, committed frames,
+                                           last epoch and acknowledge
 tb_link                                    two ports through their pins, 5 ns lane skew, B side 100 ppm fast,
                                            300 ps wander; training, traffic both ways with stalls, abort,
                                            CRC errors 1 in 12 (no flag) and 1 in 11 (flag within 20 us),
@@ -559,8 +588,10 @@ bad inputs                                 each check above run once on an input
 =========================================  =================================================================
 
 Each planted fault is caught: the reversed bit order in a copy of ODDRX2F, a
-wrong polynomial in a copy of the package, and the twenty-four bad inputs of
-the port testbench. The scenario last_state_two_lost also failed, as it
+wrong polynomial in a copy of the package, the halves swapped in the SAT
+proof, a copy of ``link_rx_link`` whose low half step comes a cycle late
+(stopped by its assertion), and the twenty-four bad inputs of the port
+testbench. The scenario last_state_two_lost also failed, as it
 should, on a copy of the port that needs P = 2 before it comes up on an idle
 word. On the port before the fixes of section 10, the quiet-timer check
 failed with 10 go-backs, and the duplicate-delivery check failed with 32

@@ -4,8 +4,6 @@
 
 package link_pkg;
 
-    import link_crc_pkg::*;
-
     // ========================================================================
     // Word classes
     // ========================================================================
@@ -40,9 +38,10 @@ package link_pkg;
     localparam logic [3:0] TYPE_CONTROL   = 4'd5;
 
     // ========================================================================
-    // CRC-32, polynomial 0x04C11DB7, 36 bits a step, MSB first
+    // CRC-32, polynomial 0x04C11DB7, MSB first
     // ========================================================================
 
+    // Reference step over a whole word
     function automatic logic [31:0] crc32_step(input logic [31:0] crc, input logic [35:0] word);
         logic [31:0] value;
         value = crc;
@@ -51,25 +50,14 @@ package link_pkg;
         return value;
     endfunction
 
-    // The step is linear, so crc32_step(c, w) = crc32_step(c, 0) ^ crc32_step(0, w).
-    // The pipelines compute the two halves in separate cycles, each bit as a
-    // flat parity over a constant mask, which maps to a balanced tree of
-    // three LUT levels where the shift loop mapped to seven. The masks are
-    // tabulated because evaluating them here exceeds the unroll limit of
-    // the synthesis front end.
-    function automatic logic [31:0] crc32_word_part(input logic [35:0] word);
-        logic [31:0] part;
-        for (int i = 0; i < 32; i++)
-            part[i] = ^(word & crc32_word_mask(i));
-        return part;
+    // The links step the CRC by half a word a cycle, high half first, which
+    // gives crc32_step(c, w) = crc32_half(crc32_half(c, w[35:18]), w[17:0])
+    function automatic logic [31:0] crc32_half(input logic [31:0] crc, input logic [17:0] half);
+        logic [31:0] value;
+        value = crc;
+        for (int i = 17; i >= 0; i--)
+            value = {value[30:0], 1'b0} ^ ((value[31] ^ half[i]) ? 32'h04C11DB7 : 32'h0);
+        return value;
     endfunction
-
-    function automatic logic [31:0] crc32_state_part(input logic [31:0] crc);
-        logic [31:0] part;
-        for (int i = 0; i < 32; i++)
-            part[i] = ^(crc & crc32_state_mask(i));
-        return part;
-    endfunction
-
 
 endpackage

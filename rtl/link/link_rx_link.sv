@@ -163,11 +163,13 @@ module link_rx_link (
     logic [13:3] header1_fields;
     logic        crc_good;
 
-    // CRC over two stages, word part then state part, done before the next
-    // word arrives three cycles later
-    typedef enum logic [1:0] {CRC_HOLD, CRC_START, CRC_STEP} crc_op_t;
-    crc_op_t     crc_op;
-    logic [31:0] crc_word_part;
+    // CRC in two half-word steps, high half first, in the two cycles after
+    // the word. It returns to all ones between frames, so the first step
+    // needs no start value. The CRC word is compared a cycle after the low
+    // half of the word before it, which holds only at three cycles a word
+    // (asserted below).
+    logic        crc_step, crc_step_late;
+    logic [17:0] crc_half, crc_low;
     logic [8:0]  slot_base;
     logic [3:0]  slot;
     logic [5:0]  word_index;
@@ -219,8 +221,10 @@ module link_rx_link (
             hunt_words          <= '0;
             payload_left        <= '0;
             crc                 <= '1;
-            crc_op              <= CRC_HOLD;
-            crc_word_part       <= '0;
+            crc_step            <= 1'b0;
+            crc_step_late       <= 1'b0;
+            crc_half            <= '0;
+            crc_low             <= '0;
             crc_good            <= 1'b0;
             header_type         <= '0;
             header_epoch        <= '0;
@@ -257,13 +261,14 @@ module link_rx_link (
             window_fail         <= 1'b0;
             fail_saturated      <= 1'b0;
         end else begin
-            crc_op        <= CRC_HOLD;
-            crc_word_part <= crc32_word_part(word_data);
-            case (crc_op)
-                CRC_START: crc <= crc32_state_part('1) ^ crc_word_part;
-                CRC_STEP:  crc <= crc32_state_part(crc) ^ crc_word_part;
-                default: ;
-            endcase
+            crc_step      <= 1'b0;
+            crc_step_late <= crc_step;
+            crc_low       <= word_data[17:0];
+            crc_half      <= crc_step ? crc_low : word_data[35:18];
+            if (crc_step || crc_step_late)
+                crc <= crc32_half(crc, crc_half);
+            else if (state == HUNT || state == BOUNDARY)
+                crc <= '1;
 
             window_fail    <= window != 11'd0;
             fail_saturated <= fail_total == 16'hFFFF;
@@ -303,7 +308,7 @@ module link_rx_link (
                         if (is_start) begin
                             header_type  <= word_data[35:32];
                             header_epoch <= word_data[23:16];
-                            crc_op     <= CRC_START;
+                            crc_step   <= 1'b1;
                             word_index <= 6'd1;
                             state      <= HEADER;
                         end else if (!is_idle && !is_train) begin
@@ -314,7 +319,7 @@ module link_rx_link (
                     HEADER: begin
                         header1_fields <= word_data[13:3];
                         sequence_match <= word_data[17:14] == expected;
-                        crc_op         <= CRC_STEP;
+                        crc_step       <= 1'b1;
                         word_index     <= 6'd2;
                         case (header_type)
                             TYPE_EXCHANGE1, TYPE_EXCHANGE2: payload_left <= word_data[23:18] + 6'd1;
@@ -329,7 +334,7 @@ module link_rx_link (
                     end
 
                     PAYLOAD: begin
-                        crc_op       <= CRC_STEP;
+                        crc_step     <= 1'b1;
                         word_index   <= word_index + 6'd1;
                         payload_left <= payload_left - 6'd1;
                         if (payload_left == 6'd2) epoch_frame[39:32] <= word_data[7:0];
@@ -410,6 +415,20 @@ module link_rx_link (
                 epoch_value  <= epoch_frame;
             end
         end
+
+`ifndef SYNTHESIS
+    always_ff @(posedge rx_clk)
+        if (!flush) begin
+            if (word_valid && state == CHECK)
+                assert (!crc_step && !crc_step_late)
+                    else $error("%m: CRC word compared before the last half step");
+            if (word_valid && state == BOUNDARY && is_start)
+                assert (crc == '1)
+                    else $error("%m: frame started on a CRC other than all ones");
+            assert (!(crc_step && crc_step_late))
+                else $error("%m: two words in the CRC steps at once");
+        end
+`endif
 
     // Frame words go to the open slot as they arrive, and only the commit
     // makes them visible to the reader. The write is registered, which the

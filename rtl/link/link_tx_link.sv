@@ -177,9 +177,7 @@ module link_tx_link #(
     logic [3:0]  frame_slot;
     logic [31:0] crc;
 
-    typedef enum logic [1:0] {CRC_HOLD, CRC_START, CRC_STEP} crc_op_t;
-    crc_op_t     crc_op, crc_op_late;
-    logic [31:0] crc_word_part;
+    logic        crc_step, crc_step_late;
     logic [6:0]  quiet_words;
     logic        epoch_pending, idle_pending;
     logic [5:0]  repeat_words;
@@ -342,9 +340,8 @@ module link_tx_link #(
             word_index        <= '0;
             frame_slot        <= '0;
             crc               <= '1;
-            crc_op            <= CRC_HOLD;
-            crc_op_late       <= CRC_HOLD;
-            crc_word_part     <= '0;
+            crc_step          <= 1'b0;
+            crc_step_late     <= 1'b0;
             quiet_words       <= '0;
             epoch_pending     <= 1'b0;
             idle_pending      <= 1'b0;
@@ -521,28 +518,26 @@ module link_tx_link #(
 
             // Compose the word decided one slot earlier as the output gearing
             // takes the previous one, and fold it into the CRC over the next
-            // two cycles
+            // two cycles, high half first, from the word register, which
+            // holds for the whole slot. The CRC returns to all ones between
+            // frames, so the first step needs no start value.
             if (word_ready) begin
                 word_valid <= 1'b1;
                 word_data  <= compose;
-                if (kind == SEND_H0)                              crc_op <= CRC_START;
-                else if (kind == SEND_H1 || kind == SEND_PAYLOAD) crc_op <= CRC_STEP;
-                else                                              crc_op <= CRC_HOLD;
+                crc_step   <= kind == SEND_H0 || kind == SEND_H1 || kind == SEND_PAYLOAD;
                 if (kind == SEND_H1) begin
                     fields_last_sent  <= {4'd0, fields[13:0]};
                     reject_count_sent <= reject_count;
                 end
             end else begin
-                crc_op <= CRC_HOLD;
+                crc_step <= 1'b0;
             end
 
-            crc_word_part <= crc32_word_part(word_data);
-            crc_op_late   <= crc_op;
-            case (crc_op_late)
-                CRC_START: crc <= crc32_state_part('1) ^ crc_word_part;
-                CRC_STEP:  crc <= crc32_state_part(crc) ^ crc_word_part;
-                default: ;
-            endcase
+            crc_step_late <= crc_step;
+            if (crc_step || crc_step_late)
+                crc <= crc32_half(crc, crc_step_late ? word_data[17:0] : word_data[35:18]);
+            else if (kind == SEND_IDLE || kind == SEND_TRAIN)
+                crc <= '1;
 
             // Link fields that would move O backward are ignored and counted,
             // in two stages
@@ -592,5 +587,17 @@ module link_tx_link #(
                 end
             end
         end
+
+`ifndef SYNTHESIS
+    always_ff @(posedge tx_clk)
+        if (!flush && word_ready) begin
+            if (kind == SEND_CRC)
+                assert (!crc_step && !crc_step_late)
+                    else $error("%m: CRC word composed before the last half step");
+            if (kind == SEND_H0)
+                assert (crc == '1)
+                    else $error("%m: frame started on a CRC other than all ones");
+        end
+`endif
 
 endmodule

@@ -19,7 +19,7 @@ cd "$root"
 export TMPDIR=/tmp
 
 # Synthesis
-sources="rtl/link/link_crc_pkg.sv rtl/link/link_pkg.sv rtl/link/link_sync.sv rtl/link/link_reset_sync.sv rtl/link/link_reset_bridge.sv
+sources="rtl/link/link_pkg.sv rtl/link/link_sync.sv rtl/link/link_reset_sync.sv rtl/link/link_reset_bridge.sv
          rtl/link/link_gray_sync.sv rtl/link/link_bundle_sync.sv rtl/link/link_dual_ram.sv rtl/link/prbs_generator.sv rtl/link/prbs_checker.sv rtl/link/link_tx_phy.sv
          rtl/link/link_rx_lane.sv rtl/link/link_rx_phy.sv rtl/link/link_rx_link.sv rtl/link/link_tx_link.sv
          rtl/link/link_core_side.sv rtl/link/link_clock_monitor.sv rtl/link/credit_pkg.sv rtl/link/credit_sender.sv

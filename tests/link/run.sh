@@ -14,7 +14,7 @@ mkdir -p "$build"
 cd "$root"
 
 models="sim/ecp5/ECLKSYNCB.v sim/ecp5/CLKDIVF.v sim/ecp5/DELAYF.v sim/ecp5/ODDRX2F.v sim/ecp5/IDDRX2F.v"
-rtl="rtl/link/link_crc_pkg.sv rtl/link/link_pkg.sv rtl/link/link_sync.sv rtl/link/link_reset_sync.sv rtl/link/link_reset_bridge.sv
+rtl="rtl/link/link_pkg.sv rtl/link/link_sync.sv rtl/link/link_reset_sync.sv rtl/link/link_reset_bridge.sv
      rtl/link/link_gray_sync.sv rtl/link/link_bundle_sync.sv rtl/link/link_dual_ram.sv rtl/link/prbs_generator.sv rtl/link/prbs_checker.sv rtl/link/link_tx_phy.sv
      rtl/link/link_rx_lane.sv rtl/link/link_rx_phy.sv rtl/link/link_rx_link.sv rtl/link/link_tx_link.sv
      rtl/link/link_core_side.sv rtl/link/link_clock_monitor.sv rtl/link/credit_pkg.sv rtl/link/credit_sender.sv
@@ -55,19 +55,51 @@ fi
 # CRC functions against a bit-serial reference, and one planted fault
 # ============================================================================
 
-python3 rtl/link/gen_crc_masks.py > "$build/link_crc_pkg.sv"
-cmp -s "$build/link_crc_pkg.sv" rtl/link/link_crc_pkg.sv && report "CRC mask package matches its generator" pass \
-    || report "CRC mask package matches its generator" FAIL
-
 python3 tests/link/crc_vectors.py "$build/crc.hex"
-verilator $vflags --top-module tb_crc -Mdir "$build/crc_vl" rtl/link/link_crc_pkg.sv rtl/link/link_pkg.sv tests/link/tb_crc.sv \
+verilator $vflags --top-module tb_crc -Mdir "$build/crc_vl" rtl/link/link_pkg.sv tests/link/tb_crc.sv \
     > "$build/crc.log" 2>&1 && "$build/crc_vl/Vtb_crc" "+vectors=$build/crc.hex" >> "$build/crc.log" 2>&1
 grep -q "^PASS tb_crc" "$build/crc.log" && report "CRC-32 against the reference" pass || report "CRC-32 against the reference" FAIL
 
 sed 's/32.h04C11DB7/32'"'"'h04C11DB6/' rtl/link/link_pkg.sv > "$build/mutant/link_pkg.sv"
-verilator $vflags --top-module tb_crc -Mdir "$build/crc_mut_vl" rtl/link/link_crc_pkg.sv "$build/mutant/link_pkg.sv" tests/link/tb_crc.sv \
+verilator $vflags --top-module tb_crc -Mdir "$build/crc_mut_vl" "$build/mutant/link_pkg.sv" tests/link/tb_crc.sv \
     > "$build/crc_mut.log" 2>&1 && "$build/crc_mut_vl/Vtb_crc" "+vectors=$build/crc.hex" >> "$build/crc_mut.log" 2>&1
 grep -q "^FAIL tb_crc" "$build/crc_mut.log" && report "CRC-32, wrong polynomial caught" pass || report "CRC-32, wrong polynomial caught" FAIL
+
+# Two half-word steps equal the whole-word step for every CRC and word, and
+# the proof fails with the halves swapped
+for swapped in 0 1; do
+    yosys -p "read_slang rtl/link/link_pkg.sv tests/link/crc_halves.sv --top crc_halves -G SWAPPED=$swapped;
+              hierarchy -top crc_halves; proc; flatten; sat -prove same 1 -verify" > "$build/crc_halves_$swapped.log" 2>&1
+    echo $? > "$build/crc_halves_$swapped.status"
+done
+grep -q "SUCCESS" "$build/crc_halves_0.log" && [ "$(cat "$build/crc_halves_0.status")" = 0 ] \
+    && report "CRC half steps equal the word step" pass || report "CRC half steps equal the word step" FAIL
+grep -q "proof did fail" "$build/crc_halves_1.log" && [ "$(cat "$build/crc_halves_1.status")" != 0 ] \
+    && report "CRC half steps, swapped halves caught" pass || report "CRC half steps, swapped halves caught" FAIL
+
+# Receive frame checks at three cycles a word, and with the low half step a
+# cycle late, where the receive link's assertion must stop the run
+verilator $vflags --top-module tb_rx_crc -Mdir "$build/rx_crc_vl" rtl/link/link_pkg.sv rtl/link/link_rx_link.sv \
+    tests/link/tb_rx_crc.sv > "$build/rx_crc_build.log" 2>&1
+for option in tight spread; do
+    timeout 300 "$build/rx_crc_vl/Vtb_rx_crc" "+$option" > "$build/rx_crc_$option.log" 2>&1
+    grep -q "^PASS tb_rx_crc" "$build/rx_crc_$option.log" && report "receive CRC checks, $option" pass \
+        || report "receive CRC checks, $option" FAIL
+done
+
+sed -e 's/logic        crc_step, crc_step_late;/logic        crc_step, crc_step_late, crc_step_wait;/' \
+    -e 's/crc_step_late <= crc_step;/crc_step_wait <= crc_step; crc_step_late <= crc_step_wait;/' \
+    rtl/link/link_rx_link.sv > "$build/mutant/link_rx_link.sv"
+if [ "$(diff rtl/link/link_rx_link.sv "$build/mutant/link_rx_link.sv" | grep -c '^>')" != 2 ]; then
+    report "receive CRC assertion, late step caught" FAIL
+else
+    verilator $vflags --top-module tb_rx_crc -Mdir "$build/rx_crc_mut_vl" rtl/link/link_pkg.sv \
+        "$build/mutant/link_rx_link.sv" tests/link/tb_rx_crc.sv > "$build/rx_crc_mut_build.log" 2>&1
+    timeout 300 "$build/rx_crc_mut_vl/Vtb_rx_crc" > "$build/rx_crc_mut.log" 2>&1
+    grep -q "CRC word compared before the last half step" "$build/rx_crc_mut.log" \
+        && ! grep -q "^PASS tb_rx_crc" "$build/rx_crc_mut.log" \
+        && report "receive CRC assertion, late step caught" pass || report "receive CRC assertion, late step caught" FAIL
+fi
 
 # ============================================================================
 # Credit stream ends, and the planted faults that their checks must catch

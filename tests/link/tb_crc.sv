@@ -30,7 +30,7 @@ module tb_crc;
             split  = '1;
             for (int i = 0; i < length; i++) begin
                 direct = crc32_step(direct, vectors[index + i]);
-                split  = crc32_state_part(split) ^ crc32_word_part(vectors[index + i]);
+                split  = crc32_half(crc32_half(split, vectors[index + i][35:18]), vectors[index + i][17:0]);
             end
             if ({4'h0, direct} !== vectors[index + length] || {4'h0, split} !== vectors[index + length]) begin
                 errors++;

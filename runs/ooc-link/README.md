@@ -345,6 +345,71 @@ across the device here, because the runs without regions place the core
 ends beside the ports. The full-chip place and route of the credit streams
 was not run.
 
+## Half-word CRC steps
+
+### Cause
+
+The full design packed into 64,218 TRELLIS_COMB (76.8%) against the 61% of
+the plan. Each of the eight CRC engines of the node stepped the CRC a whole
+word at a time as two flat parity networks, a word part of 36 inputs and a
+state part of 32, about 317 LUT4 per engine.
+
+### Fix
+
+Both directions now step the CRC 18 bits a cycle, high half first, in the
+two cycles after each word, and return it to all ones between frames, so
+that the first step takes no start value (Torus Link Port and I/O,
+section 3). The step is the shift loop of the specification's rule, which
+ABC maps with shared terms. In a small harness the step with its enable maps
+to 109 LUT4 at four levels (114 and five levels with the transmit side's
+half select), against 317 at three levels for the old parts. The flat parity
+form of the half step took 157 to 177 LUT4 at three or four levels and was
+not kept. The receive CRC is complete one cycle later than before, in the
+cycle in which the CRC word can first be compared.
+
+The figures below are from `CORE_MHZ=160 runs/ooc-link/run.sh 4 1` on the
+base commit 756ab8e and on the change, one run each (MHz after routing).
+
+| Figure | 756ab8e | Half-word steps |
+|---|---:|---:|
+| LUT4 (yosys) | 12,548 | 11,032 |
+| CCU2C | 1,404 | 1,404 |
+| TRELLIS_FF | 12,704 | 12,584 |
+| rx_clk0 to rx_clk3 | 186.01, 189.83, 201.21, 175.38 | 183.12, 182.25, 195.01, 184.57 |
+| tx_clk[0], tx_clk[1] | 176.46, 173.94 | 169.43, 168.66 |
+| core_clk | 158.40 (fail at 160) | 163.53 |
+| ctrl_clk | 183.59 | 182.35 |
+
+Every link clock passes. The worst transmit path is now a CRC step, from a
+CRC register through six LUTs back into the CRC, named by ABC after the
+compose multiplexer that reads it:
+
+```
+Info:   clk-to-q  0.40  0.40 Source port[3].link.transmit_link.compose_LUT4_Z_21_D_LUT4_Z_B_TRELLIS_FF_Q_1.Q
+Info:      setup  0.00  5.93 Source port[3].link.transmit_link.compose_LUT4_Z_27_D_TRELLIS_FF_Q.DI
+Info: 1.48 ns logic, 4.45 ns routing
+```
+
+Its input cone holds 47 registers, among them both step flags, which only
+the CRC reads. On 756ab8e the worst transmit path ran from the clock
+monitor's flag in tx_clk into a register of the transmit link, also through
+six LUTs. The transmit clocks keep
+12 to 13% over 150 MHz, inside the 154 to 171 MHz of the earlier runs but
+short of the third that a unit needs in the full chip. core_clk logic is
+unchanged, and its 5 MHz gain is placement.
+
+The full design (`make synth`, `make pack`) gives the counts below.
+
+| Netlist | LUT4 | CCU2C | TRELLIS_DPR16X4 | TRELLIS_FF | TRELLIS_COMB packed |
+|---|---:|---:|---:|---:|---:|
+| 756ab8e | 41,324 | 7,621 | 1,180 | 53,751 | 64,218 (76.8%) |
+| half-word CRC steps | 39,832 | 7,621 | 1,180 | 53,631 | 62,726 (75.0%) |
+
+### Not checked
+
+One seed of each. The full chip was not placed and routed with the change.
+The transmit CRC path of six LUTs was not compared on other seeds.
+
 ## Not checked
 
 The out-of-context runs use no region script. The wrapper's side PLLs carry
