@@ -342,6 +342,16 @@ and the registered RUN flag, so it stays high for one cycle after RUN ends. An
 injector that takes a frame in that cycle sees RECOVER a cycle later and
 drops the frame before it reaches a port (section 6).
 
+One multiplexer forms the offer for all five injectors. An injector latches
+its offer in the cycle after its load, and at most one injector loads in a
+cycle, so the multiplexer reads the grant of the previous cycle and the
+streams of the injector it went to, both from registers. In simulation the
+scheduler asserts, in every cycle in which an offer is latched, that no other
+injector latches and that this grant and these streams equal the pick and
+streams of the injector that latches. The offer is then the one that a
+multiplexer for each injector would give, because the multiplexer reads
+nothing else but the stream state of the same cycle.
+
 5.2 Frame assembly
 ~~~~~~~~~~~~~~~~~~
 

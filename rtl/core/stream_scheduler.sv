@@ -59,8 +59,8 @@ module stream_scheduler
     logic [3:0]    next_half_1 [P][C];
     logic [2:0]    next_block_2 [P][C];
 
-    logic [4:0][15:0] offer_fields;
-    logic [5*P*C-1:0] offer_pick;
+    logic [15:0]      offer_fields;
+    logic [P*C-1:0]   offer_pick;
 
     always_comb
         for (int d = 0; d < P; d++)
@@ -234,8 +234,71 @@ module stream_scheduler
             take_later <= take_after;
     end
 
+    // An injector latches its offer in the cycle after its load, and at most
+    // one injector loads in a cycle, so one multiplexer serves all five. It
+    // reads the grant of the last cycle and the streams of the injector that
+    // it went to (asserted below).
+    logic [P-1:0]   pick;
+    logic [P*C-1:0] pick_owned;
+
+    always_ff @(posedge clk) begin
+        pick <= chosen;
+        for (int i = 0; i < 5; i++)
+            if (chosen_turn == 3'(i))
+                pick_owned <= stream_on[i * P * C +: P * C];
+    end
+
+    // Exchange 1 ahead of exchange 2 within a destination
+    always_comb begin
+        logic [P*C-1:0]      stream;
+        logic [P-1:0]        second;
+        // verilator lint_off UNUSEDSIGNAL
+        logic [3:0]          destination;
+        // verilator lint_on UNUSEDSIGNAL
+        logic [1:0]          round, plane;
+        logic [3:0]          half;
+        logic [2:0]          block;
+        logic                exchange_2;
+        for (int d = 0; d < P; d++) begin
+            int k;
+            k         = 0;
+            second[d] = 1'b1;
+            for (int c = C - 1; c >= 0; c--)
+                if (pick_owned[d * C + c] && ready_2[d][c])
+                    k = c;
+            for (int c = C - 1; c >= 0; c--)
+                if (pick_owned[d * C + c] && ready_1[d][c]) begin
+                    k         = c;
+                    second[d] = 1'b0;
+                end
+            for (int c = 0; c < C; c++)
+                stream[d * C + c] = (c == k);
+        end
+
+        destination = '0;
+        round       = '0;
+        plane       = '0;
+        half        = '0;
+        block       = '0;
+        exchange_2  = 1'b0;
+        for (int d = 0; d < P; d++)
+            for (int c = 0; c < C; c++)
+                if (pick[d] && stream[d * C + c]) begin
+                    destination = destination | 4'(d);
+                    exchange_2  = exchange_2 | second[d];
+                    round       = round | (second[d] ? next_round_2[d][c] : next_round_1[d][c]);
+                    plane       = plane | next_plane_1[d][c];
+                    half        = half | next_half_1[d][c];
+                    block       = block | next_block_2[d][c];
+                end
+
+        offer_fields = {exchange_2, destination, round, plane, half, block};
+        for (int d = 0; d < P; d++)
+            for (int c = 0; c < C; c++)
+                offer_pick[d * C + c] = pick[d] && stream[d * C + c];
+    end
+
     for (genvar i = 0; i < 5; i++) begin : schedule
-        logic [P-1:0]   pick;
         logic [P*C-1:0] owned;
 
         assign owned = stream_on[i * P * C +: P * C];
@@ -258,58 +321,6 @@ module stream_scheduler
                 pick_held[i] <= 1'b1;
             else if (!offer_valid[i])
                 pick_held[i] <= 1'b0;
-            if (load[i])
-                pick <= chosen;
-        end
-
-        // Exchange 1 ahead of exchange 2 within a destination
-        always_comb begin
-            logic [P*C-1:0]      stream;
-            logic [P-1:0]        second;
-            // verilator lint_off UNUSEDSIGNAL
-            logic [3:0]          destination;
-            // verilator lint_on UNUSEDSIGNAL
-            logic [1:0]          round, plane;
-            logic [3:0]          half;
-            logic [2:0]          block;
-            logic                exchange_2;
-            for (int d = 0; d < P; d++) begin
-                int k;
-                k         = 0;
-                second[d] = 1'b1;
-                for (int c = C - 1; c >= 0; c--)
-                    if (owned[d * C + c] && ready_2[d][c])
-                        k = c;
-                for (int c = C - 1; c >= 0; c--)
-                    if (owned[d * C + c] && ready_1[d][c]) begin
-                        k         = c;
-                        second[d] = 1'b0;
-                    end
-                for (int c = 0; c < C; c++)
-                    stream[d * C + c] = (c == k);
-            end
-
-            destination = '0;
-            round       = '0;
-            plane       = '0;
-            half        = '0;
-            block       = '0;
-            exchange_2  = 1'b0;
-            for (int d = 0; d < P; d++)
-                for (int c = 0; c < C; c++)
-                    if (pick[d] && stream[d * C + c]) begin
-                        destination = destination | 4'(d);
-                        exchange_2  = exchange_2 | second[d];
-                        round       = round | (second[d] ? next_round_2[d][c] : next_round_1[d][c]);
-                        plane       = plane | next_plane_1[d][c];
-                        half        = half | next_half_1[d][c];
-                        block       = block | next_block_2[d][c];
-                    end
-
-            offer_fields[i] = {exchange_2, destination, round, plane, half, block};
-            for (int d = 0; d < P; d++)
-                for (int c = 0; c < C; c++)
-                    offer_pick[(i * P + d) * C + c] = pick[d] && stream[d * C + c];
         end
 
         // The offer leaves from a register gated by the registered RUN
@@ -332,11 +343,34 @@ module stream_scheduler
                 inject_valid[i] <= offer_valid_next[i] && state_run;
             end
             if (pick_held[i] && !offer_valid[i]) begin
-                offer_stream[i * P * C +: P * C] <= offer_pick[i * P * C +: P * C];
+                offer_stream[i * P * C +: P * C] <= offer_pick;
                 {inject_exchange_2[i], inject_destination[i], inject_round[i], inject_plane[i],
-                 inject_half[i], inject_block[i]} <= offer_fields[i];
+                 inject_half[i], inject_block[i]} <= offer_fields;
             end
         end
     end
+
+`ifndef SYNTHESIS
+    // Each injector's own pick, loaded as before the multiplexer was shared
+    logic [P-1:0] pick_reference [5];
+
+    always_ff @(posedge clk)
+        for (int i = 0; i < 5; i++)
+            if (load[i])
+                pick_reference[i] <= chosen;
+
+    always_ff @(posedge clk)
+        for (int i = 0; i < 5; i++)
+            if (pick_held[i] && !offer_valid[i]) begin
+                assert ($onehot(pick_held))
+                    else $error("%m: offers of injectors %b latched in one cycle", pick_held);
+                assert (pick === pick_reference[i])
+                    else $error("%m: shared offer of injector %0d from pick %h, its own pick %h",
+                                i, pick, pick_reference[i]);
+                assert (pick_owned === stream_on[i * P * C +: P * C])
+                    else $error("%m: shared offer of injector %0d from streams %h, its own streams %h",
+                                i, pick_owned, stream_on[i * P * C +: P * C]);
+            end
+`endif
 
 endmodule

@@ -908,6 +908,68 @@ with the assertion's message in its log:
 [162357] %Error: torus_port.sv:487: Assertion failed in tb_link.port_b: tb_link.port_b: the receive pause copy differs from flush_core || hold_core
 ```
 
+## Shared Offer Multiplexer
+
+### Cause
+
+The stream scheduler built an offer for each of the five injectors, a
+16-way multiplexer of the frame fields of every destination behind each
+injector's own pick register, although loads come one per cycle. With the
+full design at 76.8% of the comb cells the five multiplexers were worth
+sharing.
+
+### Fix
+
+An injector latches its offer in the cycle after its load, because a load
+needs the injector's offer register empty and its held pick clear, and the
+pick is held for that one cycle only. Loads go to the injector in turn of
+the shared arbiter, so at most one injector loads in a cycle. One
+multiplexer therefore reads the registered grant and the registered streams
+of the injector in turn, and every injector latches from it (Node Core,
+section 5.1). The scheduler keeps each injector's own pick in simulation and
+asserts in every latch cycle that only one injector latches and that the
+multiplexer's grant and streams equal that injector's pick and streams.
+With the multiplexer's other inputs shared, this makes every latched offer
+the one of the old design.
+
+The assertion was seen to fail once on a copy whose stream register follows
+the arbiter's current turn instead of the granted one. tb_machine at
+N = 16, T = 2, seed 1 stopped on it:
+
+```
+[10841] %Error: stream_scheduler.sv:371: Assertion failed in tb_machine.node[0].core.scheduler.unnamedblk32: tb_machine.node[0].core.scheduler.unnamedblk32: shared offer of injector 0 from streams 10, its own streams 44
+```
+
+The unit alone (`UNITS=stream_scheduler runs/ooc-core/units.sh`, N = 64,
+T = 4, 160 MHz, seed 1) and the full design give the figures below.
+
+| Figure | 756ab8e | Shared multiplexer |
+|---|---:|---:|
+| stream_scheduler LUT4 (yosys, flow flags) | 2,050 | 1,528 |
+| stream_scheduler LUT4 at N = 16, T = 2 | 739 | 522 |
+| stream_scheduler TRELLIS_COMB (nextpnr) | 2,426 | 1,908 |
+| stream_scheduler TRELLIS_FF | 729 | 681 |
+| stream_scheduler Fmax | 194.10 MHz | 186.78 MHz |
+| full design LUT4, with the half-word CRC steps | 39,832 | 39,345 |
+| full design CCU2C | 7,621 | 7,620 |
+| full design TRELLIS_COMB packed | 62,726 (75.0%) | 62,235 (74.4%) |
+
+Both worst paths run from a stream pointer through five LUTs into the reset
+of all_injected, which the change does not touch, so the 7 MHz between them
+is placement:
+
+```
+Info:   clk-to-q  0.40  0.40 Source pointer_2[1]_TRELLIS_FF_Q_12.Q
+Info:      setup  0.29  5.35 Source all_injected_TRELLIS_FF_Q.LSR
+Info: 1.58 ns logic, 3.77 ns routing
+```
+
+### Not checked
+
+One seed of the unit. The assembled core and the full chip were not placed
+and routed with the change. The equality rests on the assertion in the
+simulations that ran, not on a proof over every state.
+
 ## Not checked
 
 No run used the committed top-level constraints. The engines' share of the
