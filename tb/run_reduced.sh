@@ -175,8 +175,9 @@ EOF
     fi
 
     # The planted run takes low_limit, with node 0 stated flagged, and
-    # high_over, with the core reset and abort after it. The flag check
-    # must report the low_limit vectors.
+    # high_over, with node 0 stated unflagged and the core reset and abort
+    # after it. The flag check must report the low_limit vectors, and the
+    # check before the clears must report high_over on node 0.
     PLANTED_CASES=$(printf "tests/cases/exponent/%s.case " low_limit high_over)
     PLANTED_VECTORS=$BUILD/vectors/reduced-exponent-planted
     rm -rf "$PLANTED_VECTORS"
@@ -184,6 +185,7 @@ EOF
             $(printf -- "--case %s " $PLANTED_CASES) \
             --timesteps 0 --out "$PLANTED_VECTORS" >> "$BUILD/exponent_vectors.log" 2>&1; then
         echo 1 > "$PLANTED_VECTORS/node0/ts0/exponent_error.hex"
+        echo 0 > "$PLANTED_VECTORS/node0/ts1/exponent_error.hex"
         case_flags "$PLANTED_VECTORS" $PLANTED_CASES > "$BUILD/exponent_planted_vectors.log" 2>&1
     else
         cat "$BUILD/exponent_vectors.log"
@@ -221,23 +223,28 @@ EOF
             "$SIM" +vectors="$EXPONENT_VECTORS" +scenario=exponent +timesteps=4 +clear_after=2 +seed=$SEED
     }
 
-    # Node 0's wrong expectation, node 3's flag held low and every planted
-    # clear fault must be reported, and the run must fail. It ends after the
-    # clears, with no recovery.
+    # Node 0's wrong expectations, node 3's flag held low, node 2's abort
+    # counted at done and every planted clear fault must be reported, and
+    # the run must fail. It ends after the clears, with no recovery.
     exponent_planted_run() {
         echo "==== run reduced exponent planted"
         "$SIM" +vectors="$PLANTED_VECTORS" +scenario=exponent +timesteps=2 +clear_after=1 +seed=$SEED \
-            +planted_flag=3 +planted_clear > "$BUILD/reduced/exponent_planted.log" 2>&1
+            +planted_flag=3 +planted_done_abort=2 +planted_clear > "$BUILD/reduced/exponent_planted.log" 2>&1
         exponent_planted_caught > /dev/null
     }
     PLANTED_REPORTS=(
         "exponent ts0: node 0 STATUS \[13\] 0, model flag 1"
         "exponent ts1: node 3 STATUS \[13\] 0, model flag 1"
+        "exponent ts1: node 2 ABORTS [0-9]* at done, expected"
+        "exponent ts1: node 0 not flagged by the model before the clears"
+        "exponent ts1: node 3 STATUS \[13\] 0 before the clears"
         "node 0 STATUS \[13\] 1 after its core reset"
         "node 0 EXPONENT_ERRORS [1-9][0-9]* after its core reset, expected 0"
+        "node 0 ABORTS [1-9][0-9]* after its core reset, expected 0"
         "node 1 STATUS \[13\] 1 after the abort"
         "node 2 EXPONENT_ERRORS [0-9]* after the abort, expected"
         "node 3 STATUS \[3:2\] 11 after the abort"
+        "node 3 ABORTS [0-9]* after the abort, expected"
         "^\[reduced\] FAIL"
     )
     exponent_planted_caught() {
@@ -251,7 +258,7 @@ EOF
     }
     planted_summary() {
         if exponent_planted_caught > "$BUILD/reduced/exponent_planted_missed.log"; then
-            SUMMARY+=("PASS  reduced exponent planted flags, expectations and clear faults caught")
+            SUMMARY+=("PASS  reduced exponent planted flags, expectations, abort counts and clear faults caught")
         else
             SUMMARY+=("FAIL  reduced exponent planted faults not all caught  (list $BUILD/reduced/exponent_planted_missed.log)")
             STATUS=1

@@ -76,6 +76,7 @@ module tb_reduced;
   int      node_mismatches [P];
   logic [31:0] status_read [P];
   logic [31:0] exponent_errors_read [P];
+  logic [31:0] aborts_read [P];
   int      tx_frames [P][4];
   int      transfers_in_reset [P];
   int      rx_frames [P][4];
@@ -361,11 +362,31 @@ module tb_reduced;
     endtask
 
     task automatic read_exponent_state();
-      logic [31:0] status, count;
+      logic [31:0] status, count, aborts;
       reg_read(REG_STATUS, status);
       reg_read(REG_EXPONENT_ERRORS, count);
+      reg_read(REG_ABORTS, aborts);
       status_read[n] = status;
       exponent_errors_read[n] = count;
+      aborts_read[n] = aborts;
+    endtask
+
+    // Planted: one abort counted in the cycle of done
+    logic [15:0] planted_aborts;
+
+    task automatic count_abort_at_done(realtime limit);
+      realtime t0;
+      t0 = $realtime;
+      while ($realtime - t0 < limit) begin
+        @(negedge node[n].u.core_clk);
+        if (node[n].u.host.u_core.done === 1'b1) begin
+          planted_aborts = node[n].u.host.u_core.aborts + 16'd1;
+          force node[n].u.host.u_core.aborts = planted_aborts;
+          @(negedge node[n].u.core_clk);
+          release node[n].u.host.u_core.aborts;
+          break;
+        end
+      end
     endtask
 
     // STATUS [1] is charges_valid
@@ -1151,43 +1172,57 @@ module tb_reduced;
   endtask
 
   // +planted_clear breaks the clears inside host_core. Node 0 keeps its flag
-  // and count through its core reset, node 1 keeps its flag through the
-  // abort, node 2 counts the abort as a range error, and node 3 reports its
-  // last timestep done as well as aborted. The forced counts are held in
-  // variables of their own, because a force follows its expression.
+  // and count through its core reset and counts the reset as an abort, node
+  // 1 keeps its flag through the abort, node 2 counts the abort as a range
+  // error, and node 3 reports its last timestep done as well as aborted and
+  // does not count the abort. The forced counts are held in variables of
+  // their own, because a force follows its expression.
   logic [15:0] planted_count [P];
+  logic [15:0] planted_abort_count [P];
 
   task automatic plant_clear_faults();
     $display("[reduced] planted: flags and counts held through the core reset and the abort");
-    for (int n = 0; n < P; n++) planted_count[n] = exponent_errors_read[n][15:0];
+    for (int n = 0; n < P; n++) begin
+      planted_count[n] = exponent_errors_read[n][15:0];
+      planted_abort_count[n] = aborts_read[n][15:0];
+    end
     planted_count[2] = planted_count[2] + 16'd1;
+    planted_abort_count[0] = planted_abort_count[0] + 16'd1;
     force node[0].u.host.u_core.exponent_flag   = 1'b1;
     force node[0].u.host.u_core.exponent_errors = planted_count[0];
+    force node[0].u.host.u_core.aborts          = planted_abort_count[0];
     force node[1].u.host.u_core.exponent_flag   = 1'b1;
     force node[2].u.host.u_core.exponent_errors = planted_count[2];
     force node[3].u.host.u_core.done_flag       = 1'b1;
+    force node[3].u.host.u_core.aborts          = planted_abort_count[3];
   endtask
 
   task automatic release_clear_faults();
     release node[0].u.host.u_core.exponent_flag;
     release node[0].u.host.u_core.exponent_errors;
+    release node[0].u.host.u_core.aborts;
     release node[1].u.host.u_core.exponent_flag;
     release node[2].u.host.u_core.exponent_errors;
     release node[3].u.host.u_core.done_flag;
+    release node[3].u.host.u_core.aborts;
   endtask
 
   // Core reset of node 0 after a timestep flagged on every node. The reset
   // takes node 0's links down, so the other nodes abort. Node 0 must clear
-  // its flag and count with the other core counters, and every other node
-  // must clear its flag at the abort and keep its count, since an aborted
-  // timestep is never counted. STATUS [3:2] reads aborted and not done on
-  // every node, which also shows that nodes 1 to 3 took an abort.
+  // its flag and both counts with the other core counters, and every other
+  // node must clear its flag at the abort and keep its range count, since an
+  // aborted timestep is never counted. STATUS [3:2] reads aborted and not
+  // done on every node, and ABORTS rises by one on nodes 1 to 3. The abort
+  // counts taken at done are the reference, so the caller must not read
+  // the registers in between.
   task automatic clear_flags(string label, int expect_count [P]);
     realtime t0;
     string   cause;
-    int      expect_after;
+    int      expect_after, expect_aborts;
+    int      aborts_at_done [P];
     bit      planted;
 
+    for (int n = 0; n < P; n++) aborts_at_done[n] = aborts_read[n][15:0];
     planted = $test$plusargs("planted_clear");
     if (planted) plant_clear_faults();
 
@@ -1202,8 +1237,10 @@ module tb_reduced;
     for (int n = 0; n < P; n++) begin
       cause = n == 0 ? "its core reset" : "the abort";
       expect_after = n == 0 ? 0 : expect_count[n];
-      $display("[reduced] %s: node %0d STATUS %08h, exponent count %0d, pb_done %b pb_abort %b", label, n,
-               status_read[n], exponent_errors_read[n][15:0], pb_done[n], pb_abort[n]);
+      expect_aborts = n == 0 ? 0 : aborts_at_done[n] + 1;
+      $display("[reduced] %s: node %0d STATUS %08h, exponent count %0d, abort count %0d, pb_done %b pb_abort %b",
+               label, n, status_read[n], exponent_errors_read[n][15:0], aborts_read[n][15:0], pb_done[n],
+               pb_abort[n]);
       if (status_read[n][13] !== 1'b0)
         fail($sformatf("%s: node %0d STATUS [13] %b after %s", label, n, status_read[n][13], cause));
       if (status_read[n][3:2] !== 2'b01)
@@ -1213,6 +1250,9 @@ module tb_reduced;
       if (exponent_errors_read[n] !== 32'(expect_after))
         fail($sformatf("%s: node %0d EXPONENT_ERRORS %0d after %s, expected %0d", label, n,
                        exponent_errors_read[n], cause, expect_after));
+      if (aborts_read[n] !== 32'(expect_aborts))
+        fail($sformatf("%s: node %0d ABORTS %0d after %s, expected %0d", label, n, aborts_read[n], cause,
+                       expect_aborts));
     end
     if (planted) release_clear_faults();
   endtask
@@ -1229,19 +1269,36 @@ module tb_reduced;
     endcase
   endtask
 
+  // +planted_done_abort=N makes node N count an abort at the done of every
+  // timestep that the model flags on it
+  task automatic plant_done_abort(int m, realtime limit);
+    $display("[reduced] planted: node %0d counts an abort at done", m);
+    case (m)
+      0:       node[0].count_abort_at_done(limit);
+      1:       node[1].count_abort_at_done(limit);
+      2:       node[2].count_abort_at_done(limit);
+      default: node[3].count_abort_at_done(limit);
+    endcase
+  endtask
+
   // Every timestep of the vectors must end with done on every node. STATUS
   // is read once while the timestep runs, where [13] must already be clear
   // because the accepted start clears it, and again after done, where [13]
-  // and EXPONENT_ERRORS must follow the model's flag of the node. A
+  // and EXPONENT_ERRORS must follow the model's flag of the node. ABORTS
+  // must hold from one done to the next, flagged or not. The read after the
+  // clears is not compared, because it is not specified whether node 0
+  // counts the epoch that it adopts while retraining as an abort. A
   // potential is compared only if the model flags the timestep on no node,
   // because a flagged timestep's potential has no meaning. +clear_after=I
-  // runs the core reset and abort after timestep I, which the model must
-  // flag on every node, and the machine recovers before the next one.
+  // runs the core reset and abort after timestep I, which the model and
+  // STATUS [13] must flag on every node, and the machine recovers before
+  // the next one.
   realtime busy_read_after = 3.0e6;
 
   task automatic run_exponent();
-    int          timesteps, planted_node, flagged, cleared_after_flag, clear_after;
+    int          timesteps, planted_node, done_abort_node, flagged, cleared_after_flag, clear_after;
     int          expect_count [P];
+    int          last_aborts [P];
     bit          model_flag [P];
     bit          step_flag, last_flag, loaded;
     logic [35:0] words[$];
@@ -1251,9 +1308,13 @@ module tb_reduced;
       fail("exponent scenario without +timesteps");
       return;
     end
-    if (!$value$plusargs("clear_after=%d", clear_after)) clear_after = -1;
+    if (!$value$plusargs("clear_after=%d", clear_after)) begin
+      fail("exponent scenario without +clear_after");
+      clear_after = -1;
+    end
     if (clear_after >= timesteps) fail($sformatf("clears after timestep %0d of %0d", clear_after, timesteps));
     if ($value$plusargs("planted_flag=%d", planted_node)) plant_flag_away(planted_node);
+    if (!$value$plusargs("planted_done_abort=%d", done_abort_node)) done_abort_node = -1;
     for (int n = 0; n < P; n++) expect_count[n] = 0;
     flagged = 0;
     cleared_after_flag = 0;
@@ -1282,27 +1343,37 @@ module tb_reduced;
           #(busy_read_after);
           all_read_exponent_state();
         end
+        if (done_abort_node >= 0 && model_flag[done_abort_node]) plant_done_abort(done_abort_node, ts_limit);
       join
       for (int n = 0; n < P; n++) begin
-        $display("[reduced] %s: node %0d STATUS %08h while running", label, n, status_read[n]);
+        $display("[reduced] %s: node %0d STATUS %08h, abort count %0d while running", label, n, status_read[n],
+                 aborts_read[n][15:0]);
         if (status_read[n][0] !== 1'b1)
           fail($sformatf("%s: node %0d not busy %0.1f us after the start", label, n, busy_read_after / 1.0e6));
         else if (status_read[n][13] !== 1'b0)
           fail($sformatf("%s: node %0d STATUS [13] not cleared by the accepted start", label, n));
+        if (i > 0 && i - 1 != clear_after && aborts_read[n] !== 32'(last_aborts[n]))
+          fail($sformatf("%s: node %0d ABORTS %0d while running, %0d at the last done", label, n,
+                         aborts_read[n], last_aborts[n]));
+        last_aborts[n] = aborts_read[n][15:0];
       end
       expect_all(1, label);
 
-      // Flag and count at done
+      // Flag and counts at done
       all_read_exponent_state();
       for (int n = 0; n < P; n++) begin
         expect_count[n] += model_flag[n];
-        $display("[reduced] %s: node %0d STATUS %08h, exponent count %0d, model flag %0d", label, n,
-                 status_read[n], exponent_errors_read[n][15:0], model_flag[n]);
+        $display("[reduced] %s: node %0d STATUS %08h, exponent count %0d, abort count %0d, model flag %0d", label,
+                 n, status_read[n], exponent_errors_read[n][15:0], aborts_read[n][15:0], model_flag[n]);
         if (status_read[n][13] !== model_flag[n])
           fail($sformatf("%s: node %0d STATUS [13] %b, model flag %0d", label, n, status_read[n][13], model_flag[n]));
         if (exponent_errors_read[n] !== 32'(expect_count[n]))
           fail($sformatf("%s: node %0d EXPONENT_ERRORS %0d, expected %0d", label, n,
                          exponent_errors_read[n], expect_count[n]));
+        if (aborts_read[n] !== 32'(last_aborts[n]))
+          fail($sformatf("%s: node %0d ABORTS %0d at done, expected %0d", label, n, aborts_read[n],
+                         last_aborts[n]));
+        last_aborts[n] = aborts_read[n][15:0];
       end
 
       if (step_flag) begin
@@ -1316,8 +1387,11 @@ module tb_reduced;
 
       // Clears by a core reset and an abort
       if (i == clear_after) begin
-        for (int n = 0; n < P; n++)
+        for (int n = 0; n < P; n++) begin
           if (!model_flag[n]) fail($sformatf("%s: node %0d not flagged by the model before the clears", label, n));
+          if (status_read[n][13] !== 1'b1)
+            fail($sformatf("%s: node %0d STATUS [13] %b before the clears", label, n, status_read[n][13]));
+        end
         clear_flags({label, " clears"}, expect_count);
         expect_count[0] = 0;
 
