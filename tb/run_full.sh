@@ -56,7 +56,7 @@ planted-frames  main           5     0          -
 planted-table   clustered      10    0          +timesteps=1,+table_write_ts=0,+planted_table
 planted-fault   two            5     0          +fault=none,+fault_port=1
 planted-refused clustered      10    0          +timesteps=2,+refused_start,+planted_reload
-planted-ctrl    main           5     0          +ctrl_reset,+planted_no_reset
+planted-ctrl    main           5     0          +ctrl_reset,+planted_no_reset,+planted_node_clear
 planted-zhold   main           5     0          +planted_z_hold
 planted-late    two            5     0          +fault=clock,+fault_port=1,+planted_bind
 planted-quiet   two            5     0          +fault=down,+fault_port=1,+planted_quiet
@@ -203,12 +203,12 @@ if [ $PLANTED -eq 1 ]; then
     if echo "$CASES" | grep -q "^planted-ctrl"; then
         expect planted-ctrl "TABLE_ADDRESS kept" "TABLE_ADDRESS 0000000c after a ctrl_clk reset"
         expect planted-ctrl "cut write taken" "TABLE_ADDRESS 00001234 after a ctrl_clk reset that cut its write"
-        expect planted-ctrl "NODE_ID kept" "NODE_ID 00000005 after a ctrl_clk reset"
+        expect planted-ctrl "NODE_ID cleared" "NODE_ID 00000000 after the soft reset of ctrl_clk"
         expect planted-ctrl "soft reset request kept" "CONTROL 00000002 after a ctrl_clk reset"
         run_failed planted-ctrl
     fi
     if echo "$CASES" | grep -q "^planted-late"; then
-        expect planted-late "frame of the ended epoch" "frame H0 .* of epoch byte 1 left the node"
+        expect planted-late "frame of the ended epoch" "frame H0 .* of epoch byte 1 left the node .* after the start of epoch 2"
         run_failed planted-late
     fi
     if echo "$CASES" | grep -q "^planted-quiet"; then

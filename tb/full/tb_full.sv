@@ -692,6 +692,7 @@ module tb_full;
   bit      planted_table;
   bit      planted_reload;
   bit      planted_no_reset;
+  bit      planted_node_clear;
   bit      planted_bind;
   bit      planted_quiet;
   realtime fault_after;
@@ -732,6 +733,7 @@ module tb_full;
     planted_table = $test$plusargs("planted_table");
     planted_reload = $test$plusargs("planted_reload");
     planted_no_reset = $test$plusargs("planted_no_reset");
+    planted_node_clear = $test$plusargs("planted_node_clear");
     planted_z_hold = $test$plusargs("planted_z_hold");
     planted_bind = $test$plusargs("planted_bind");
     planted_quiet = $test$plusargs("planted_quiet");
@@ -835,14 +837,18 @@ module tb_full;
     set_neighbors_epoch(epoch, 1, 0);
   endtask
 
-  // With +planted_z_hold the core sees z engine 0 not ready for 400 cycles
-  // in the middle of the column pass, so the lost-slot check must fail
+  // With +planted_z_hold z engine 0 is held not ready for 400 cycles in the
+  // middle of the column pass, so the lost-slot check must fail. The hold
+  // starts with a column waiting, because engine 0 is often empty for longer
+  // than the hold. The engine's own col_ready register is forced, since the
+  // engine takes a column on its registered copy of that register.
   task automatic hold_z_engine();
 `ifndef GATE
     #(200.0e6 - ($realtime - start_time));
-    force dut.core.z_col_ready[0] = 1'b0;
+    do @(negedge dut.core_clk); while (dut.core.column_tracker.pending[0] !== 1'b1);
+    force dut.core.z[0].engine.col_ready = 1'b0;
     repeat (400) @(posedge dut.core_clk);
-    release dut.core.z_col_ready[0];
+    release dut.core.z[0].engine.col_ready;
 `endif
   endtask
 
@@ -1176,30 +1182,43 @@ module tb_full;
     set_neighbors_epoch(dut_epoch, 1, 1);
   endtask
 
-  // With +planted_quiet the node core's aborted is held low for 1 us from the
-  // first start with the link down, as before the start in RECOVER raised
-  // it, so the flag check of that start must fail
+  // With +planted_quiet the first start with the link down is taken as
+  // accepted by the host side and raises no aborted in the node core, for
+  // 1 us from the pulse, as before a start in RECOVER was flagged. The flag
+  // check of that start must then fail. Both signals are forced, because
+  // either one alone keeps pb_abort high.
   task automatic quiet_abort();
 `ifndef GATE
     force dut.core.aborted = 1'b0;
+    force dut.core.start_refused = 1'b0;
     #(1.0e6);
     release dut.core.aborted;
+    release dut.core.start_refused;
 `endif
   endtask
 
   // With +planted_bind port 0 stays bound to its injector from the fault to
   // 40 us into the next timestep, as it did before the multiplexer was
-  // released on a dropped frame, so the late-frame check must fail
+  // released on a dropped frame, so the late-frame check must fail.
+  // The multiplexer's next source is forced, not tx_from, because its ready
+  // to the injector is registered from that value, and a forced tx_from
+  // takes a word that the injector does not pop. The port's stream end
+  // would drop the late frame on its epoch byte, so that compare is forced
+  // to match until 10 us after the release.
   task automatic bind_port_zero();
 `ifndef GATE
-    do @(negedge dut.core_clk); while (dut.core.transmit.tx_from[0] != '0);
-    force dut.core.transmit.tx_from[0] = 5'b10000;
+    do @(negedge dut.core_clk);
+    while (dut.core.transmit.tx_from[0] != '0 && dut.core.transmit.tx_from[0] != 5'b10000);
+    force dut.core.transmit.port[0].from_next = 5'b10000;
+    force dut.port[0].link.core_side.first_mismatch = 1'b0;
 `endif
   endtask
 
   task automatic unbind_port_zero();
 `ifndef GATE
-    release dut.core.transmit.tx_from[0];
+    release dut.core.transmit.port[0].from_next;
+    #(10.0e6);
+    release dut.port[0].link.core_side.first_mismatch;
 `endif
   endtask
 
@@ -1258,6 +1277,21 @@ module tb_full;
     release dut.ctrl_rst;
 `endif
   endtask
+
+  // With +planted_node_clear NODE_ID is held at 0 while ctrl_rst is high, as
+  // when it was reset with the other control registers, so the checks that
+  // a ctrl_clk reset keeps the node number must fail
+`ifndef GATE
+  initial begin
+    #1;
+    if (planted_node_clear) forever begin
+      wait (dut.ctrl_rst === 1'b1);
+      force dut.host.u_regs.node_id = '0;
+      wait (dut.ctrl_rst !== 1'b1);
+      release dut.host.u_regs.node_id;
+    end
+  end
+`endif
 
   task automatic ctrl_reset_rounds(string label);
 `ifndef GATE
