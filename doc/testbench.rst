@@ -199,7 +199,9 @@ timestep is loaded with 10% bus stalls and must end with pb_done on every
 node. STATUS is read 3 us after the start, where [0] must be 1 and [13] must
 be 0 because the accepted start clears the flag. After done, STATUS [13]
 must equal the node's model flag and EXPONENT_ERRORS the node's count of
-flags so far. The timesteps are listed below.
+flags so far. ABORTS is read at both points and must not change from one
+done to the next, because a timestep that is flagged still ends with done.
+The timesteps are listed below.
 
 ========  ==========  ================================  ==========  ======================================
 Timestep  Case        Extreme in the model              Node flags  Potential
@@ -216,18 +218,24 @@ because the potential of a flagged timestep has no meaning (Reciprocal-Space
 FFT Node Specification, section 2.6). The scenario also fails if the vectors
 flag no timestep, or if no unflagged timestep follows a flagged one.
 
-After ts2 node 0 is given a core reset through CONTROL [0], which takes its
-links down, so nodes 1 to 3 abort. STATUS must then read [13] 0 and [3:2] 01
-on every node, with pb_done low and pb_abort high, and EXPONENT_ERRORS must
-read 0 on node 0 and keep its count on the others. ts3 is loaded during the
-25 us settle time that follows.
+Before the clears every node must be flagged by the model and read STATUS
+[13] 1. After ts2 node 0 is given a core reset through CONTROL [0], which
+takes its links down, so nodes 1 to 3 abort. STATUS must then read [13] 0
+and [3:2] 01 on every node, with pb_done low and pb_abort high,
+EXPONENT_ERRORS must read 0 on node 0 and keep its count on the others, and
+ABORTS must read 0 on node 0 and one more than at done on the others. ts3 is
+loaded during the 25 us settle time that follows. The read of ABORTS after
+the retraining is printed but not compared, because the External Interface
+Datasheet does not state whether node 0 counts the epoch that it adopts as
+an abort.
 
 A planted run follows the windows scenario in the other slot. It runs
-low_limit with node 0 stated flagged, then high_over with node 3's
-exponent_error net in gorget_top forced low, then the core reset with
-host_core's flag, count and done registers forced on nodes 0 to 3. The
-runner requires the flag-line check to fail on low_limit, every miss to be
-reported and the run to fail.
+low_limit with node 0 stated flagged, then high_over with node 0 stated
+unflagged, node 3's exponent_error net in gorget_top forced low and node 2's
+abort counter raised at done, then the core reset with host_core's flag,
+count, done and abort counter registers forced on nodes 0 to 3. The runner
+requires the flag-line check to fail on low_limit, every miss to be reported
+and the run to fail.
 
 The plusarg ``+no_flips`` leaves the lanes of step 1 alone, so that the
 effect of the flips can be told from other faults.
@@ -281,6 +289,11 @@ fault-clock    random     5     0      the forwarded clock of port 1 into the DU
 fault-crc      random     10    5 ns   the neighbor on port 2 corrupts the CRC of its next three frames,
                                        50 us after the start of ts0, then recovery and ts1
 ctrl-reset     random     5     0      two resets of ctrl_clk alone during ts0 (section 4.4)
+link-down      random     5     0      the forwarded clock of port 1 stops 50 us after the start of ts0
+                                       and returns 1,750 us later, three start pulses while it is down,
+                                       each flagged and refused, then recovery and ts1, with neighbors
+                                       that train like the port
+fault-train    random     10    5 ns   as fault-clock on port 2, with neighbors that train like the port
 =============  =========  ====  =====  ===================================================================
 
 Node 10 sits at (2, 2) on the torus, so its displacements of two are
@@ -451,10 +464,10 @@ Command                                  Runs
                                          notes whether the word is
 ``tb/run_reduced.sh --all-resets``       reset scenario with all ten domains
 ``tb/run_reduced.sh --only exponent``    exponent scenario and its planted run alone
-``tb/run_full.sh``                       the seven full-size cases of section 4.2, three simulations at once;
+``tb/run_full.sh``                       the nine full-size cases of section 4.2, three simulations at once;
                                          logs in build/tb/full
 ``tb/run_full.sh --only CASES``          the cases of section 4.2 named, separated by commas
-``tb/run_full.sh --planted``             six planted runs at nominal skew, which pass only if each fault is
+``tb/run_full.sh --planted``             eight planted runs at nominal skew, which pass only if each fault is
                                          reported and each run fails: an expected potential word, a point of one
                                          of node 5's exchange-1 frames and the out port of one transit frame
                                          changed (planted-frames); the table words of section 4.3 written before
@@ -462,8 +475,12 @@ Command                                  Runs
                                          frames of column (4n, 1) (planted-table); a fault case with no fault
                                          injected (planted-fault); the charges reloaded before the start that
                                          must be refused (planted-refused); the ctrl_clk reset timing without
-                                         the reset (planted-ctrl); z engine 0 held not ready for 400 cycles
-                                         in the column pass (planted-zhold)
+                                         the reset, and NODE_ID held at 0 in the reset (planted-ctrl); z engine
+                                         0's own col_ready held low for 400 cycles from a cycle with a column
+                                         waiting (planted-zhold); port 0's transmit multiplexer kept bound to
+                                         its injector from the fault into the next epoch, with the stream end's
+                                         epoch compare held off (planted-late); a start in RECOVER taken as
+                                         accepted and not aborted (planted-quiet)
 ``tb/run_gate.sh NETLIST``               gate-level smoke run
 ``tb/run_coverage.sh``                   line coverage of rtl/ over both reduced-machine scenarios, against a bar of
                                          90%; RTL assertion failures are counted but do not stop these runs, so
