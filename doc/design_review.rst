@@ -309,8 +309,14 @@ The findings, their severity and their fixes are listed below.
        planted run with a stated flag, node 3's flag held low and
        host_core's flag, count and done registers forced fails with every
        fault reported (pass on 28f5593 with the first form of the scenario,
-       runs/sim-reduced, run AK and section 10, and on 8577cbc, run BL). No
-       flagged timestep was run on the full-size node.
+       runs/sim-reduced, run AK and section 10, and on 8577cbc, run BL).
+       Since c0b79a0 the scenario also reads ABORTS, which must hold from
+       one done to the next and after the clears read 0 on node 0 and one
+       more on nodes 1 to 3, and requires STATUS [13] on every node before
+       the clears. Four more planted faults (node 0 stated unflagged before
+       the clears, an abort counted at a flagged done, node 0 counting its
+       own reset and node 3 missing the abort) are each reported (pass,
+       run BO). No flagged timestep was run on the full-size node.
    * - C7
      - Finding R7 left the inbound capture window 0.74 ns wide with nothing
        for PLL jitter, because the assumed processor clock-to-output of 2 to

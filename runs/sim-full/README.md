@@ -15,7 +15,7 @@ three cores of a shared machine. The simulations took 34 to 224 s each.
 ```sh
 tb/run_full.sh              # vectors, one build, nine cases
 tb/run_full.sh --only A,B   # the cases named
-tb/run_full.sh --planted    # seven planted runs, nominal skew
+tb/run_full.sh --planted    # eight planted runs, nominal skew
 ```
 
 The runs below decided something. Each used the working tree at the commit
@@ -63,6 +63,10 @@ named. The RTL is that of ad14c28 from run C on.
 | AV  | 2fcd5dc | all nine cases pass in the release run (runs/pnr-full, run 31), every report line as in AQ (section 18) |
 | AW  | d1b6411 (design sources of 2fcd5dc) | all nine cases pass in the release run (runs/pnr-full, run 33), 21.1 min; the latencies are those of AQ (480.08 to 491.81 us, the random set at 482.61 us nominal and 480.08 us at 5 ns lane skew), and the other report lines were not compared, because AQ's logs are not on the machine that ran it |
 | AX  | 11a4010 | `make full` on a clone: all nine cases pass, every `[full]` report line the same as in AW (compared with diff), 11.8 min |
+| AY  | 756ab8e | all nine cases pass in release run 35 (runs/pnr-full), every `[full]` line the same as in AX but the vectors path (compared with diff), 16.7 min |
+| AZ  | 756ab8e | `tb/run_full.sh --planted`: FAIL, four of the eight planted runs not caught (section 19), 15.0 min |
+| BA  | c625c6b's testbench on the RTL of 756ab8e | `tb/run_full.sh --planted`: every planted fault caught, 7.2 min; `tb/run_full.sh`: all nine cases pass, every `[full]` line the same as before the testbench change, 9.1 min |
+| BB  | e0ecea1 (half-word CRC steps, one offer multiplexer) | `make full`: all nine cases pass, every `[full]` line the same as in AY but the vectors path |
 
 ## 2. Cases of Runs F, H and U
 
@@ -823,3 +827,31 @@ for line (compared with diff): latencies of 480.08 to 491.81 us, the random
 set at 482.61 us nominal and 480.08 us at 5 ns lane skew, LATENCY registers,
 frame counts, z engine figures, write-back waits and writer FIFO peaks. The
 planted runs were not repeated.
+
+## 19. Planted Runs at 756ab8e (Runs AZ and BA)
+
+`tb/run_full.sh --planted` had not run since the node core was split into
+units. In run AZ four of its eight planted runs were not caught, although
+the checks behind them still worked. Each plant had stopped reaching its
+fault.
+
+| Run | Cause in AZ | Fix in BA |
+|-----|-------------|-----------|
+| planted-zhold | the net held low at 200 us had no column waiting (engine 0 takes its columns between 94.2 and 286.6 us with gaps), and the engine takes a column on its own registered col_ready, so the force on the core's net never reached it; lost launch slots 0 | the hold waits for a column pending at engine 0 and forces the engine's own col_ready, which loses 3 launch slots |
+| planted-late | forcing tx_from took a word that the injector did not pop, because the multiplexer's ready is registered from its next source; a broken frame of epoch byte 0 went out, and the late frame of epoch 1 was dropped at port 0's stream end by its epoch compare (added since) | the multiplexer's next source is forced from a bound or idle cycle, and the stream end's compare is held off until 10 us after the release |
+| planted-quiet | holding aborted low no longer lowers pb_abort, since host_core takes a start as accepted only when the core does not refuse it | start_refused is forced low with aborted, and pb_abort falls |
+| planted-ctrl, NODE_ID | NODE_ID is kept through a ctrl_clk reset since C5, so leaving the reset out is no fault | NODE_ID is held at 0 while ctrl_rst is high, as before C5, and round 3 reports it |
+
+```
+[full] ERROR 1094301.0 ns z engine 0 stalled: 3 launch slots lost with a column waiting
+[full] ERROR 673960.0 ns port 0: frame H0 14601f200 of epoch byte 1 left the node 41.72 us after the start of epoch 2
+[full] ERROR 849060.0 ns down start 0: not flagged within 20 us with port 1 down (pb_abort 0, pb_done seen 0)
+[full] ERROR 559860.0 ns ts0: NODE_ID 00000000 after the soft reset of ctrl_clk, which must keep it
+run_full: every planted fault caught
+```
+
+No RTL fault was found. The late transit frame of an ended epoch now meets
+two guards, the transmit multiplexer's release and the stream end's epoch
+compare, and planted-late tests the first alone. The planted runs do not
+run in CI or in the release.
+

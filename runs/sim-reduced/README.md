@@ -81,6 +81,10 @@ used the working tree at the commit named.
 | BJ  | d1b6411 (design sources of 2fcd5dc) | reset rounds, 20 rounds, seed 3, in the release run of a clean checkout (runs/pnr-full, run 33) | pass: 20 of 20, next start at most 82.6 us after a reset, 58.1 min |
 | BK  | d1b6411 (design sources of 2fcd5dc) | both scenarios with line coverage (`make coverage` of the release run) | pass, 94.1% of rtl/ lines (3,637 of 3,865) at a bar of 90%, 14.9 min |
 | BL  | 8577cbc | `tb/run_reduced.sh` | pass: pair, network, main, windows, resets, exponent (high_limit, low_over, high_over, then node 0's core reset, then low_limit) and its planted run, in which every planted fault is reported; 20.4 min beside two release runs. `--only exponent` took 16.0 min against 14.7 min before, the scenario 356 us simulated against 305 us |
+| BM  | 756ab8e | reset rounds, 20 rounds, seed 3, in release run 35 (runs/pnr-full) | pass: 20 of 20, next start at most 82.6 us after a reset, 44.8 min |
+| BN  | 756ab8e | both scenarios with line coverage (`make coverage` of release run 35) | pass, 94.1% of rtl/ lines (3,641 of 3,869) at a bar of 90%, 11.5 min |
+| BO  | c0b79a0's testbench on the RTL of 756ab8e | `tb/run_reduced.sh --only exponent`, with ABORTS read and four more planted faults | pass, and every planted fault reported (18 errors in the planted run, all expected); with the check of STATUS [13] before the clears and the ABORTS check after them disabled, the runner failed with three faults not reported |
+| BP  | e0ecea1 (half-word CRC steps, one offer multiplexer) | `tb/run_reduced.sh` | pass, 14.6 min |
 
 The wall times, on a machine shared with other builds, are listed below.
 
