@@ -185,7 +185,7 @@ below with its reason.
 | 196 DP16KD against 134 planned | normalizer buffers, feedback lines, twiddle and exponent tables moved into EBR to cut fabric, and the 19-bit influence table takes 20 |
 | Non-neutral grids need the host to remove the mean | a nearly uniform grid loaded with its mean misses the bar (worst 3.14e-1), because its mean sets every block exponent (runs/error-figure) |
 | Reduced-machine error figure misses on layered sets | 4 of 10 layered sets on the 16-cubed grid reach 5.19e-4, because plane means fill the ky = 0 bin of line kx = 0. The 64-cubed grid is at 6.3e-5 on the same kind (runs/error-figure) |
-| Flagged exponent timestep only on the reduced machine | the reduced machine's exponent scenario runs high_limit and low_limit exact and unflagged, low_over flagged on node 2 alone and high_over on all four nodes, each ending with done and STATUS [13] and EXPONENT_ERRORS as the model flags each node. After high_over a core reset of node 0 clears its flag and count, nodes 1 to 3 abort as its links go down and clear their flags with their counts kept, and low_limit then runs exact (runs/sim-reduced, run BL). No flagged timestep runs on the full-size node, the coverage run leaves the scenario out, the ABORTS counter is not read there, and the check that every node is flagged before the clears was not seen to fail (Design Review Record, C6) |
+| Flagged exponent timestep only on the reduced machine | the reduced machine's exponent scenario runs high_limit and low_limit exact and unflagged, low_over flagged on node 2 alone and high_over on all four nodes, each ending with done and STATUS [13] and EXPONENT_ERRORS as the model flags each node. After high_over a core reset of node 0 clears its flag and count, nodes 1 to 3 abort as its links go down and clear their flags with their counts kept, and low_limit then runs exact (runs/sim-reduced, run BL). Since c0b79a0 the scenario also reads ABORTS and requires STATUS [13] on every node before the clears, and four more planted faults are each reported (run BO). No flagged timestep runs on the full-size node, and the coverage run leaves the scenario out (Design Review Record, C6) |
 | CRC monitor trips below its threshold on random errors | two failures among 12 frames also occur by chance, about 0.36 flagged timesteps per timestep across the machine at a frame error rate of 1e-3 (Torus Link Protocol, section 8.2) |
 | ODDRX2F SCLK-to-ECLK transfer unmeasured | the transmit PLLs' CLKOS phase is adjustable by register (TX_PHASE_RIGHT and TX_PHASE_LEFT) and each port has a PRBS mode with per-lane counters, both tested in models only; nextpnr does not time the transfer, and the window stays unchecked until a board runs the procedure of Torus Link Port and I/O, section 11 |
 | Hold check rests on nextpnr's delay model | the SDF gives 0 ps on every global and edge clock net and no arc through ECLKSYNCB, CLKDIVF or the PLLs, so no clock skew or uncertainty is applied and the ECLK-to-SCLK transfers inside IDDRX2F and ODDRX2F are not checked; 121 register inputs fed only from pads are counted, not checked (runs/hold) |
@@ -198,7 +198,7 @@ below with its reason.
 | Port departures from the protocol | listed in Torus Link Port and I/O, section 10, for example link frames carry 0 as source and neighbor node |
 | Protocol models at reduced sizes | sequence numbers modulo 4 or 5, two or three slots, one frame in flight per direction; all 13 scenarios are replayed by tb_scenarios |
 | DELAYF tap of 25 ps assumed | the eye sweep timing and the models use an assumed tap delay |
-| Full-size testbench gaps | single-cell, plane and layered sets and nodes other than 5 and 10 were not run at full size, and the planted runs of tb/run_full.sh were not repeated after the core restructure |
+| Full-size testbench gaps | single-cell, plane and layered sets and nodes other than 5 and 10 were not run at full size, and the planted runs of tb/run_full.sh, repeated at 756ab8e for the first time since the core restructure, missed four of their eight faults, because the plants no longer reached them (runs/sim-full, run AZ and section 19); c625c6b moves the four plants, and every fault is caught (run BA). The planted runs are outside CI and the release |
 | Gate-level timestep figures | the whole timestep of the full netlist passed bit for bit on efe9c01 (135 minutes, alone), on the netlists of 9121c8d (226 minutes) and 54fbb5f (188 minutes), and on the final netlist of 2fcd5dc's design sources (187 minutes, beside two release runs and CI; runs/gate-full, section 5). Its gate build prints no z engine or writer figures, so the writer peaks and launch slots at gate level are not known, and runs on the netlists of ce6c8d2 and cc876b6 hit the runner's 4-hour time-out |
 | Phase register write in the first cycle of a control reset | a QSPI word completed in the cycle before a control reset can still raise write_strobe in the reset's first cycle. The NODE_ID write is held off during the reset, the table crossing refuses the word because its reset bridge holds w_ready low while the reset is asserted, and the flash bridge and the other registers are in reset, but a write of TX_PHASE_RIGHT or TX_PHASE_LEFT (host_regs.sv, tx_phase_write) reaches the stepper, which lies outside the control reset. It is a whole word that the host completed before the reset. Found by reading host_regs.sv, host_fifo.sv, host_reset_bridge.sv and host_flash.sv; no test covers it |
 | CI steps over their budgets | in the run of 300e11d the unit tests took 9.4 minutes against 6, the reduced machine 12.9 against 10 and the planted faults 5.1 against 1.5, though the whole run took 12.9 minutes against 20; `.ci/run` with an empty HOME on a fresh clone of b86979a, beside the end of a release run and a gate-level timestep, passed 14 of 14 steps in 32.7 minutes against 20, with the unit tests at 21.3, the reduced machine (now with the exponent scenario) at 32.7 and the planted faults at 10.8 minutes |

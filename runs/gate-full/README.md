@@ -212,7 +212,24 @@ with the latency and LATENCY register of the fifth run:
 [full] PASS
 ```
 
-The netlist of 9f43005 was not run.
+A seventh run took the netlist that release run 35 synthesized from
+756ab8e (the design sources of 11a4010, IMAGE_ID 0x5ee0b6e9; runs/pnr-full,
+run 35), copied onto a clean clone of the same commit, beside two release
+runs and the simulations of another tree. It passed in 147 minutes of wall
+time with the build (8,104 s in the simulation itself), bit for bit, with
+the latency and LATENCY register of the fifth and sixth runs:
+
+```
+[full] ts0 latency from the start pulse to pb_done: 484.66 us at 0.0 ns lane skew
+[full] ts0 LATENCY register: 58152 core_clk cycles, 484.60 us
+[full] ts0 potential: 0 of 16384 words differ from the model
+[full] ts0 frames differing from the model: own exchange-1 0, own exchange-2 0, transit exchange-1 0, transit exchange-2 0
+[full] data frames of an ended epoch leaving after a start: 0
+[full] PASS
+```
+
+The netlists of 9f43005 and of e0ecea1 (the half-word CRC steps and one
+offer multiplexer, IMAGE_ID 0x800f6798) were not run.
 
 ## 6. Release Runs
 
@@ -235,6 +252,9 @@ netlist of their own synthesis and the full-size unit netlists of
 | 29 | 54fbb5f | pass, 15.8 minutes | pass, 19.1 minutes |
 | 30 | 9f43005 | pass, 16.8 minutes | pass, 21.2 minutes |
 | 31 | 2fcd5dc | pass, 18.0 minutes | pass, 23.5 minutes |
+| 33 | d1b6411 | pass, 28.5 minutes | pass, 34.5 minutes |
+| 35 | 756ab8e | pass, 22.1 minutes | pass, 27.1 minutes |
+| 36 | c625c6b | pass, 17.1 minutes | pass, 21.4 minutes |
 
 The gate steps of runs 7 to 11 are recorded with those runs in
 runs/pnr-full, section 10. The gate steps of release runs 17, 20 and 21
