@@ -1526,6 +1526,64 @@ to 88 arcs at its time-out, so these figures do not tell whether any seed
 of this netlist will route. The next step is the same target run to its
 end, and then a seed that meets committed in committed_seed.mk.
 
+### Run 35, release runs of 756ab8e with seeds 1 and 4 committed
+
+`make release` ran on a clean checkout of 756ab8e (the design sources of
+11a4010, IMAGE_ID 0x5ee0b6e9), and on a checkout of it with a commit that
+sets SEED to 4, side by side. Both synthesized run 34's netlist to the byte
+and placed every seed as run 34 did. The release with seed 1 committed
+passed 11 of its 12 steps: synth, full (runs/sim-full, run AY), coverage
+(94.1%, runs/sim-reduced, run BN), gate, gate-units, xcheck, the hold probe,
+the 20 reset rounds (run BM), crossings, setup and bitstream. pnr failed,
+because no second seed routed.
+
+| Figure | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|--------|-------:|-------:|-------:|-------:|
+| Placer estimate, core_clk (MHz) | 93.24 | 95.50 | 93.34 | 87.70 |
+| core_clk (120 MHz) | 121.71 | | | |
+| tx_clk_r, port_tx_clk[0] (150 MHz) | 172.24 | | | |
+| tx_clk_l, port_tx_clk[2] (150 MHz) | 179.24 | | | |
+| rx_clk0 to rx_clk3 (150 MHz) | 186.53 to 198.57 | | | |
+| bus_clk (100 MHz) | 147.89 | | | |
+| ctrl_clk (50 MHz) | 87.01 | | | |
+| Hold, worst slack (ps) | 314 | | | |
+| Arcs left at the end | 0, routed in 178 minutes | 102,604 | 46,952 | 67,289 |
+| End | met every clock and hold | 240-minute time-out | 240-minute time-out | 240-minute time-out |
+
+Seed 1 came below 1,000 arcs after 102 minutes of routing, as seed 1 of
+the previous netlist did in run 33, and took 76 minutes more for the last
+thousand, with router batches of up to 18 minutes, where run 33's seed 1
+held between 67 and 207 arcs until its time-out. Its worst core_clk path runs within port 1's receive credit stream
+end at the core, from head_load through move and back, 1.29 ns of logic and
+6.92 ns of routing, the first net spanning from tile (101, 40) to (122,
+61). setup_paths.py finds no failing core_clk endpoint of 101,558, the hold
+check passes at 314 ps over 123,735 checks, and the 43 crossing pairs are
+within their bounds. The bitstream step packed the primary and golden
+images in fast-read mode from seed 1 and check_flash.py passed them, the
+first images since release run 25. Fill is 64,218 TRELLIS_COMB (76.8%),
+53,751 TRELLIS_FF, 196 DP16KD and 136 MULT18X18D. The picture
+placement-run35.png shows seed 1.
+
+```
+committed seed 1: met, other seeds meeting timing: none
+release-pnr: seeds passing every check: 1
+setup_paths: core_clk at 8333 ps, 101558 endpoints, 0 failing
+crossing_delays: PASS, 43 crossing pairs within their bounds
+hold_check: PASS, worst slack 314 ps over 123735 checks
+```
+
+In the release with seed 4 committed, the nextpnr run of seed 1 was stopped
+by hand after about 50 minutes of routing, because it repeats the first
+release's seed 1 to the arc, and seeds 2 to 4 were stopped by hand after
+about 135 minutes, with 144,407, 98,380 and 99,454 arcs left, once they had
+fallen behind seed 1's pace. Its simulation steps passed as in the first.
+
+Placement and routing are deterministic for a netlist, so this netlist has
+exactly one release seed that routes within the time-out, and it cannot
+meet the release bar. Seed 1 shows that the netlist meets every clock where
+it routes, with 1.7 MHz to spare on core_clk. e0ecea1 cuts 1,983 comb cells
+(run 36).
+
 ### Wire use and logic cells of run 17, seed 1
 
 In the release runs that went to their time-out (runs 13, 15 and 16 at

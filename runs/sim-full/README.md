@@ -67,6 +67,7 @@ named. The RTL is that of ad14c28 from run C on.
 | AZ  | 756ab8e | `tb/run_full.sh --planted`: FAIL, four of the eight planted runs not caught (section 19), 15.0 min |
 | BA  | c625c6b's testbench on the RTL of 756ab8e | `tb/run_full.sh --planted`: every planted fault caught, 7.2 min; `tb/run_full.sh`: all nine cases pass, every `[full]` line the same as before the testbench change, 9.1 min |
 | BB  | e0ecea1 (half-word CRC steps, one offer multiplexer) | `make full`: all nine cases pass, every `[full]` line the same as in AY but the vectors path |
+| BC  | c625c6b (design sources of e0ecea1) | all nine cases pass in release run 36 (runs/pnr-full), every `[full]` line the same as in AY but the vectors path (compared with diff), 13.5 min |
 
 ## 2. Cases of Runs F, H and U
 

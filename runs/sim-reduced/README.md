@@ -85,6 +85,8 @@ used the working tree at the commit named.
 | BN  | 756ab8e | both scenarios with line coverage (`make coverage` of release run 35) | pass, 94.1% of rtl/ lines (3,641 of 3,869) at a bar of 90%, 11.5 min |
 | BO  | c0b79a0's testbench on the RTL of 756ab8e | `tb/run_reduced.sh --only exponent`, with ABORTS read and four more planted faults | pass, and every planted fault reported (18 errors in the planted run, all expected); with the check of STATUS [13] before the clears and the ABORTS check after them disabled, the runner failed with three faults not reported |
 | BP  | e0ecea1 (half-word CRC steps, one offer multiplexer) | `tb/run_reduced.sh` | pass, 14.6 min |
+| BQ  | c625c6b (design sources of e0ecea1) | reset rounds, 20 rounds, seed 3, in release run 36 (runs/pnr-full) | pass: 20 of 20, next start at most 82.6 us after a reset, 49.0 min |
+| BR  | c625c6b (design sources of e0ecea1) | both scenarios with line coverage (`make coverage` of release run 36) | pass, 94.1% of rtl/ lines (3,659 of 3,887) at a bar of 90%, 9.8 min |
 
 The wall times, on a machine shared with other builds, are listed below.
 
