@@ -454,7 +454,10 @@ The findings, their severity and their fixes are listed below.
        it to about 83.7% (runs/pnr-full, Carry feed cells and the copies
        read from run 19). The netlist of d0b63b0 takes 64,265 (76.8%) in
        run 24, so requirement 5 would bring it to about 83.9%
-       (runs/pnr-full, run 24).
+       (runs/pnr-full, run 24). The netlist of e0ecea1, with the half-word
+       link CRC steps and one offer multiplexer in the stream scheduler,
+       takes 62,256 (74.4%), so requirement 5 would bring it to about 81.5%
+       (runs/pnr-full, run 36).
    * - W1
      - A node finishes epoch E, and a neighbor's repeated abort frame of E
        reaches its port in the cycle before the next start pulse. The port

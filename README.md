@@ -11,41 +11,41 @@ is compared bit for bit with the Python model.
 ## 1. Status
 
 The table below states what is met and what is open against the
-requirements. The figures come from `make release` on clean checkouts of
-54fbb5f, 9f43005, 2fcd5dc and d1b6411 (runs/pnr-full, runs 29 to 33), from
-release run 25 on the design sources of d0b63b0, and from the runs that
-each row names. 11a4010 is the last change to the design sources: it gives
-the link reset bridge's handshake registers their reset values at power-up
-and makes xcheck fail on any RTL assertion error. Its netlist (IMAGE_ID
-0x5ee0b6e9) was placed on all four seeds in run 34, which was stopped
-before any seed routed, so every routed figure below belongs to an earlier
-netlist; CI passed on it (section 4). Release 1.0 is not met: no release run has
-had the committed seed and a second seed meet every clock. Release run 29
-(54fbb5f) passed 10 of its 12 steps; its seed 4 met every clock and hold at
-129.70 MHz, but the committed seed 1 missed core_clk at 117.14 MHz on a path
-from the core reset's global buffer through the host's response hold into
-the store's unload queue, so pnr and bitstream failed. 9f43005 takes that
-hold without the reset's own term. In release run 30 (9f43005) seed 4 met
-every clock at 122.96 MHz, while the committed seed 1 was not placed: the static placer's strict legalisation had not ended when it was stopped after 2 hours 56 minutes. Seeds 2 and 3 met too (124.98 and 123.62 MHz), three seeds of one netlist for the first time, but release run 30 passed 8 of 12 steps, since pnr, crossings, setup and bitstream failed for want of seed 1. 2fcd5dc moves the
-committed seed out of the design sources into committed_seed.mk, so that a
-seed can be committed from a run of the netlist that ships; release run 31
-on it (IMAGE_ID 0x407934ba) was stopped after 1 hour 22 minutes of place and route with no seed routed (seed 4 ended in the legaliser's error), after synth and every simulation step had passed. Release run 33 (d1b6411, the same netlist, with seed 1 committed and again with seed 2) passed 8 of 12 steps: no seed routed, seed 1 holding at 67 to 207 arcs for the last hour before its 240-minute time-out, seed 2 at 98,522 arcs, seed 3 stopped near 258,000 and seed 4 in the legaliser's error, so that netlist cannot meet the release bar. CI (`.ci/run` with an empty HOME on a fresh clone) passed 14 of 14 steps on 6a5be57 (the records after 11a4010) in 19.1 minutes beside run 34, on 11a4010
-in 17.3 minutes, beside the full-size cases and the last minutes of two release runs, and on 7d5b1b2 in 21.4 minutes, beside the same release runs and a gate-level timestep; on 9f43005 it had failed the unit step on a
-testbench reference to a signal that 9f43005 removed, which 1c77bc0 mends. The full-size cases on 11a4010 give every report line of release run 33 (runs/sim-full, run AX).
+requirements. The figures come from `make release` on clean checkouts
+(runs/pnr-full, runs 29 to 36), from release run 25 on the design sources
+of d0b63b0, and from the runs that each row names. e0ecea1 is the last
+change to the design sources: each link CRC steps half a word a cycle, and
+the stream scheduler has one offer multiplexer instead of five. This takes
+the fill from 64,218 to 62,256 TRELLIS_COMB (76.8% to 74.4%), with every
+full-size report line unchanged (runs/sim-full, runs BB and BC). Its netlist
+carries IMAGE_ID 0x800f6798.
+
+Release 1.0 is not met, because no release run has had the committed seed
+and a second seed meet every clock. Release run 35 on 756ab8e (the netlist
+of 11a4010) passed 11 of its 12 steps. Its committed seed 1 met every clock
+and hold (core_clk 121.71 MHz, hold 314 ps), and crossings, the setup report
+and the flash images passed on it, but seeds 2 to 4 were still routing at
+the 240-minute time-out. Placement and routing are deterministic for a
+netlist, so that netlist cannot meet the release bar. Release run 36 on c625c6b (the netlist of e0ecea1) passed every simulation step and placed every seed; seed 2 routed in 97 minutes and missed core_clk at 112.69 MHz on the start decode from host_core into the stream scheduler, and seeds 1, 3 and 4 were still routing when it was stopped by hand for these records to land, so whether this netlist meets the bar is not known. Release
+run 30 (9f43005) had three seeds meet every clock with its committed seed
+unplaced, and release runs 31 and 33 routed no seed. CI (`.ci/run` with an
+empty HOME on a fresh clone) passed 14 of 14 steps on d52c069 (the records
+after c625c6b) in 18.9 minutes, beside release run 36, and on 11a4010 in
+17.3 minutes.
 
 | Requirement | State | Figure and record |
 |---|---|---|
-| Timestep within 600 us of start (Requirement 1) | met in simulation | full-size node among 15 modeled neighbors, nine cases: 480.08 to 491.81 us, the random set at 482.61 us nominal and 480.08 us at 5 ns lane skew, in release run 25 on the design sources of d0b63b0 (runs/sim-full, run AQ), and every report line the same on 9bca68c, 2c02b38 and in release runs 29 and 30 on 54fbb5f and 9f43005 (runs AR to AU) and in release run 31 on 2fcd5dc (run AV); the same latencies in release run 33 (run AW) and every report line of AW on 11a4010 (run AX); 479.19 to 488.67 us in earlier release runs (runs/sim-full, runs AN and AO) |
-| Bit-exact against the model | met in every case run | full-size node 5 and node 10 in nine cases, potential and every sent and transit frame equal to the model (runs/sim-full); reduced machine of four RTL nodes, main, windows, resets, exponent range and 20 port reset rounds (runs/sim-reduced); the whole-timestep gate-level runs of the full netlists of efe9c01, 9121c8d, 54fbb5f and 2fcd5dc's design sources (runs/gate-full, section 5) |
+| Timestep within 600 us of start (Requirement 1) | met in simulation | full-size node among 15 modeled neighbors, nine cases: 480.08 to 491.81 us, the random set at 482.61 us nominal and 480.08 us at 5 ns lane skew, in release run 25 on the design sources of d0b63b0 (runs/sim-full, run AQ), and every report line the same on 9bca68c, 2c02b38 and in release runs 29 and 30 on 54fbb5f and 9f43005 (runs AR to AU) and in release run 31 on 2fcd5dc (run AV); the same latencies in release run 33 (run AW), and every report line of AW on 11a4010 (run AX), in release run 35 (run AY), on e0ecea1 (run BB) and in release run 36 (run BC); 479.19 to 488.67 us in earlier release runs (runs/sim-full, runs AN and AO) |
+| Bit-exact against the model | met in every case run | full-size node 5 and node 10 in nine cases, potential and every sent and transit frame equal to the model (runs/sim-full); reduced machine of four RTL nodes, main, windows, resets, exponent range and 20 port reset rounds (runs/sim-reduced); the whole-timestep gate-level runs of the full netlists of efe9c01, 9121c8d, 54fbb5f, 2fcd5dc's and 11a4010's design sources (runs/gate-full, section 5) |
 | Error under 2e-4 over 200 charge sets | met | 220 sets, worst 1.27e-4, mean 7.0e-5 (runs/error-figure) |
 | Ports, pins and I/O standards (Requirement 2) | met in the LPF | 116 pins in constraints/top.lpf and constraints/links.lpf, checked by scripts/check_constraints.py |
 | Flag within 20 us, recovery within 2 ms (Requirement 3) | met in simulation | full size: lost clock, failed-check burst, a link that stays down over several starts, port training at the port's own timing and a control reset, each followed by an exact timestep; reduced machine: lost link, abort windows and 20 port reset rounds (runs/sim-full, runs/sim-reduced) |
-| Boot from flash with golden fallback (Requirement 4) | images built and checked, not booted | primary and golden images in fast-read mode with IMAGE_ID and IMAGE_SLOT readable over QSPI, jump table, each image parsed and its CRC checked: packed by the bitstream step of release run 25 from the committed seed 1, which meets every clock, on the design sources of d0b63b0 (runs/pnr-full, run 25), and before that on f682913 and from seed 1 of run 24 (runs/flash, runs 2 and 3); no image has been packed on a later netlist (the committed seed of run 29 missed, and run 30's had not placed), and no device was used |
-| Fit on the LFE5U-85F | fits, above the plan | 64,267 TRELLIS_COMB (76.8%), 53,751 TRELLIS_FF, 196 of 208 DP16KD and 136 of 156 MULT18X18D on the netlist of 9f43005 (runs/pnr-full, run 30, seed 4; 64,212 on that of 54fbb5f, run 29), against 61% planned; with requirement 5 (about 5,900 cells and 12 multipliers) the fill would be about 83.9% (Design Review Record, T4) |
-| Every clock met, hold too | not met at release | release run 29 (54fbb5f): seed 4 meets every clock and hold (core_clk 129.70 MHz, hold 314 ps), the committed seed 1 misses core_clk at 117.14 MHz on the reset path that 9f43005 cuts, seed 3 did not route in 240 minutes and seed 2 was stopped. Release run 30 (9f43005): seed 4 meets every clock at 122.96 MHz, hold 314 ps; seeds 2 and 3 meet too (124.98 and 123.62 MHz), and the committed seed 1 was never placed (the static placer's legalisation did not end). Release run 31 (2fcd5dc): stopped with no seed routed; seed 4 ended in the legaliser's error. Release run 33 (d1b6411, the same netlist): no seed routed, seed 1 timed out with 88 arcs left. Run 34 placed all four seeds of 11a4010 (IMAGE_ID 0x5ee0b6e9) and was stopped about 45 minutes into routing with none routed. Earlier: release run 25's committed seed 1 at 126.07 MHz with no second seed, seed 1 of run 26 at 133.94 MHz (runs/pnr-full, runs 15 to 31) |
-| Line coverage of 90% and gate-level smoke test | met on the design sources of 2fcd5dc | 94.1% of rtl/ lines (3,637 of 3,865) in release runs 29 and 30 (runs/sim-reduced, runs BE and BG), and in release runs 31 and 33 on the design sources of 2fcd5dc (runs BI and BK); in the same releases the gate step passed on the full-size netlist, and the full-size z engine and node core netlists passed a column and a timestep (gate-units); the full netlists of efe9c01, 9121c8d, 54fbb5f and 2fcd5dc's design sources passed a whole timestep, bit for bit (runs/gate-full). Not yet taken on 11a4010 |
+| Boot from flash with golden fallback (Requirement 4) | images built and checked, not booted | primary and golden images in fast-read mode with IMAGE_ID and IMAGE_SLOT readable over QSPI, jump table, each image parsed and its CRC checked: packed by the bitstream step of release run 35 from the committed seed 1, which meets every clock, on the netlist of 11a4010 (runs/pnr-full, run 35), and before that in release run 25 on the design sources of d0b63b0 and from seed 1 of run 24 (runs/flash, runs 2 and 3); no image has been packed on the netlist of e0ecea1, and no device was used |
+| Fit on the LFE5U-85F | fits, above the plan | 62,256 TRELLIS_COMB (74.4%), 53,583 TRELLIS_FF, 196 of 208 DP16KD and 136 of 156 MULT18X18D on the netlist of e0ecea1 (runs/pnr-full, run 36), against 61% planned; 64,218 (76.8%) on the netlist of 11a4010 (run 35); with requirement 5 (about 5,900 cells and 12 multipliers) the fill would be about 81.5% (Design Review Record, T4) |
+| Every clock met, hold too | not met at release | Release run 36 (c625c6b, the netlist of e0ecea1): seed 2 meets every clock but core_clk (112.69 MHz, two failing endpoints, the worst from host_core's start register through the sequencer's start decode into the stream scheduler's run_clear, -541 ps), hold 314 ps, and seeds 1, 3 and 4 were stopped by hand while routing. Release run 35 (756ab8e, the netlist of 11a4010): the committed seed 1 meets every clock and hold (core_clk 121.71 MHz, hold 314 ps, no failing setup endpoint, every crossing within its bound), and seeds 2 to 4 had 46,952 to 102,604 arcs left at the 240-minute time-out. Release run 29 (54fbb5f): seed 4 meets every clock and hold (core_clk 129.70 MHz, hold 314 ps), the committed seed 1 misses core_clk at 117.14 MHz on the reset path that 9f43005 cuts, seed 3 did not route in 240 minutes and seed 2 was stopped. Release run 30 (9f43005): seed 4 meets every clock at 122.96 MHz, hold 314 ps; seeds 2 and 3 meet too (124.98 and 123.62 MHz), and the committed seed 1 was never placed (the static placer's legalisation did not end). Release run 31 (2fcd5dc): stopped with no seed routed; seed 4 ended in the legaliser's error. Release run 33 (d1b6411, the same netlist): no seed routed, seed 1 timed out with 88 arcs left. Run 34 placed all four seeds of 11a4010 (IMAGE_ID 0x5ee0b6e9) and was stopped about 45 minutes into routing with none routed. Earlier: release run 25's committed seed 1 at 126.07 MHz with no second seed, seed 1 of run 26 at 133.94 MHz (runs/pnr-full, runs 15 to 31) |
+| Line coverage of 90% and gate-level smoke test | met on the design sources of e0ecea1 | 94.1% of rtl/ lines (3,659 of 3,887) in release run 36 (runs/sim-reduced, run BR) and 94.1% (3,641 of 3,869) in release run 35 on 756ab8e (run BN); 94.1% (3,637 of 3,865) in release runs 29 and 30 (runs/sim-reduced, runs BE and BG), and in release runs 31 and 33 on the design sources of 2fcd5dc (runs BI and BK); in the same releases the gate step passed on the full-size netlist, and the full-size z engine and node core netlists passed a column and a timestep (gate-units); the full netlists of efe9c01, 9121c8d, 54fbb5f, 2fcd5dc's and 11a4010's design sources passed a whole timestep, bit for bit (runs/gate-full); the gate and gate-units steps passed in release runs 35 and 36 |
 | Four-state run, no unknown control output after reset | met | make xcheck passes in the release run. Its log held 9,364 errors of torus_port's receive pause assertion (release run 33), because each port's receive-to-core reset bridge was left unknown when its receive clock had not run while the receive reset was high; since 11a4010 the bridge's registers start at their reset values, as the device loads them at configuration, and xcheck fails on any RTL assertion error: none on 11a4010, 9,364 with the old bridge |
-| Energy and virial accumulation (Requirement 5) | not started | field upgrade after release 1; it would bring the fill to about 83.7% (Design Review Record, T4) |
+| Energy and virial accumulation (Requirement 5) | not started | field upgrade after release 1; it would bring the fill to about 81.5% (Design Review Record, T4) |
 
 ## 2. Repository
 
@@ -109,7 +109,7 @@ a5fa137 (the last change to the design sources), beside place and route of
 eight seeds, passed 14 of 14 steps in 18.9 minutes, with the unit tests at
 13.6, the reduced machine at 18.9 and the planted faults at 7.3 minutes; a
 run on a59739d had failed its lint step (Verilator's width warning on the
-store port's own-bank flag), which a5fa137 fixes. A run on a fresh clone of 11a4010, beside the full-size cases, passed 14 of 14 steps in 17.3 minutes, with the unit tests at 13.1, the reduced machine at 17.3 and the planted faults at 6.2 minutes. No run on an idle
+store port's own-bank flag), which a5fa137 fixes. A run on a fresh clone of 11a4010, beside the full-size cases, passed 14 of 14 steps in 17.3 minutes, with the unit tests at 13.1, the reduced machine at 17.3 and the planted faults at 6.2 minutes. A run on a fresh clone of d52c069, beside release run 36, passed 14 of 14 steps in 18.9 minutes, with the unit tests at 15.3, the reduced machine at 18.9 and the planted faults at 7.1 minutes. No run on an idle
 machine has been made since 300e11d. The unit tests and the reduced machine share the run's
 longest chain.
 
@@ -166,14 +166,15 @@ below with its reason.
 
 | Issue | Reason and state |
 |---|---|
-| core_clk not met on two seeds of one release | no release run has had the committed seed and a second seed meet every clock and hold, the release bar. Release run 25 (design sources of d0b63b0): the committed seed 1 met at 126.07 MHz, no second seed did. Release run 29 (54fbb5f): seed 4 met at 129.70 MHz, the committed seed 1 missed at 117.14 MHz on the core reset's path through the response FIFO's hold and host_core's unload request across the device into the store's unload queue (-0.21 ns), which 9f43005 cuts; seed 3 did not route in 240 minutes. Release run 30 (9f43005): seed 4 met at 122.96 MHz, and seeds 2 and 3 met too (124.98 and 123.62 MHz), the first netlist with more than one seed meeting, but the committed seed 1 never left the static placer's strict legalisation (stopped after 2 hours 56 minutes), and the seed was among the design sources, so no seed that met could be committed without a new netlist. Release run 31 (2fcd5dc, committed seed out of the design sources): stopped after 1 hour 22 minutes with no seed routed (seed 4 ended in the legaliser's error). Release run 33 (d1b6411, the same netlist): no seed routed in 240 minutes (seed 1 with 88 arcs left, seed 2 with 98,522, seed 3 stopped near 258,000, seed 4 in the legaliser's error), so that netlist is given up. The next step is a run of the four release seeds on the netlist of 11a4010, a seed that meets committed in committed_seed.mk, and `make release` on that commit. Before run 30 no netlist had two seeds meet core_clk; the routed seeds of runs 20 to 30 reach 103.71 to 133.94 MHz. The assembled core with the real engines reaches only 101.04 to 111.22 MHz out of context against 160 MHz (runs/ooc-fft, section 7) |
-| Fabric fill above the plan, no room for requirement 5 | 64,265 TRELLIS_COMB (76.8%) on the netlist of d0b63b0 (runs/pnr-full, run 24) against 61% planned, down from 67,514 (80.7%) through the carry changes (runs/pnr-full, Carry feed cells and the copies read from run 19). A z engine takes about 3,190 comb cells against 2,400 and the node core 20,830 with engine stubs before the last two rounds against 7,000, while an xy engine takes 2,847 against 5,200 (runs/ooc-fft, runs/ooc-core). Requirement 5 (about 5,900 cells and 12 multipliers) would bring the fill to about 83.9% with 8 multipliers and 12 EBR to spare (Design Review Record, T4) |
-| Seeds do not place and route reliably | in the release runs that went to their time-out at 80.7% fill, 7 of 20 seeds routed (runs 13, 15 to 17 and 19). At 77.7% (run 20) all four seeds routed, in 49 to 186 minutes, while at 76.7% (run 21) only one of four finished within the time-out. Placement and routing are deterministic for a netlist (run 19 repeated run 18's routers to the arc), and a one-register change of the netlist gives unrelated placements, so one run says little about the next. Until 5dcc0a4 the release rule failed pnr for any seed that did not route or missed a clock, which is stricter than the release bar; release-pnr now passes when the committed seed and at least one other pass every check, and reports all four. On run 17's routed seed 1 the store unit holds 23.5% of the inter-tile wires in the busiest tenth of the tiles (runs/pnr-full, Wire use and logic cells of run 17, seed 1). The static placer's strict legalisation did not finish in 240 minutes on seed 3 of run 21 (and ran 46 minutes on seed 2 of run 12), and seeds 1 and 4 of run 21 were stopped with 2,060 and 266 arcs left. At 76.7% (run 22) seeds 1 and 2 ended in the legaliser's own error (`Unable to find legal placement for all cells, design is probably at utilisation limit.`) after 52 and 76 minutes, and seed 4 was stopped with 3,714 arcs left; in run 23 the committed seed was stopped with 125 arcs left after 400 router iterations between 125 and 200. In run 24 all four seeds placed, and seeds 1 and 2 routed in about 35 and 59 minutes. Placement and routing reproduce to the figure: seeds 1 and 2 of release run 25 gave run 24's figures on the same netlist. In run 26 seed 2 ended in the legaliser's error again, and seed 3 was stopped after 175 minutes with 41,847 arcs left; seed 4 of run 25 had 9,655 arcs left at its 240-minute time-out. The fill is still above the plan, mainly in the ports (14,085 cells against 9,200 LUTs planned), the store unit (9,966 against 2,500) and the router and sequencer units (about 11,000 against 4,500). In release run 29 seed 4 routed in 161 minutes and seed 3 had 2,125 arcs left at the 240-minute time-out. The static placer's strict legalisation did not end on the committed seed 1 of run 30 (stopped after 2 hours 56 minutes), and seed 4 of run 31 ended in the legaliser's error after 69 minutes; a seed stuck in legalisation holds the release step until its time-out |
+| core_clk not met on two seeds of one release | no release run has had the committed seed and a second seed meet every clock and hold, the release bar. Release run 25 (design sources of d0b63b0): the committed seed 1 met at 126.07 MHz, no second seed did. Release run 29 (54fbb5f): seed 4 met at 129.70 MHz, the committed seed 1 missed at 117.14 MHz on the core reset's path through the response FIFO's hold and host_core's unload request across the device into the store's unload queue (-0.21 ns), which 9f43005 cuts; seed 3 did not route in 240 minutes. Release run 30 (9f43005): seed 4 met at 122.96 MHz, and seeds 2 and 3 met too (124.98 and 123.62 MHz), the first netlist with more than one seed meeting, but the committed seed 1 never left the static placer's strict legalisation (stopped after 2 hours 56 minutes), and the seed was among the design sources, so no seed that met could be committed without a new netlist. Release run 31 (2fcd5dc, committed seed out of the design sources): stopped after 1 hour 22 minutes with no seed routed (seed 4 ended in the legaliser's error). Release run 33 (d1b6411, the same netlist): no seed routed in 240 minutes (seed 1 with 88 arcs left, seed 2 with 98,522, seed 3 stopped near 258,000, seed 4 in the legaliser's error), so that netlist is given up. Release run 35 (756ab8e, the netlist of 11a4010): the committed seed 1 met every clock at 121.71 MHz with hold at 314 ps, and no other seed routed in 240 minutes. Release run 36 (c625c6b, the netlist of e0ecea1, 74.4% fill): seed 2 routed in 97 minutes and missed core_clk at 112.69 MHz on the start decode from host_core into the stream scheduler's run_clear (-541 ps) and a column store port decision (-215 ps), and the other seeds were stopped by hand while routing. The next step is that release run to its end, or a release run per committed seed where its evidence points. Before run 30 no netlist had two seeds meet core_clk; the routed seeds of runs 20 to 30 reach 103.71 to 133.94 MHz. The assembled core with the real engines reaches only 101.04 to 111.22 MHz out of context against 160 MHz (runs/ooc-fft, section 7) |
+| Fabric fill above the plan, no room for requirement 5 | 62,256 TRELLIS_COMB (74.4%) on the netlist of e0ecea1 (runs/pnr-full, run 36) against 61% planned, after the half-word CRC steps (1,492 cells) and the stream scheduler's one offer multiplexer (491 cells), and 64,265 (76.8%) on the netlist of d0b63b0 (run 24), down from 67,514 (80.7%) through the carry changes (runs/pnr-full, Carry feed cells and the copies read from run 19). A z engine takes about 3,190 comb cells against 2,400 and the node core 20,830 with engine stubs before the last two rounds against 7,000, while an xy engine takes 2,847 against 5,200 (runs/ooc-fft, runs/ooc-core). Requirement 5 (about 5,900 cells and 12 multipliers) would bring the fill to about 81.5% with 8 multipliers and 12 EBR to spare (Design Review Record, T4) |
+| Seeds do not place and route reliably | in the release runs that went to their time-out at 80.7% fill, 7 of 20 seeds routed (runs 13, 15 to 17 and 19). At 77.7% (run 20) all four seeds routed, in 49 to 186 minutes, while at 76.7% (run 21) only one of four finished within the time-out. Placement and routing are deterministic for a netlist (run 19 repeated run 18's routers to the arc), and a one-register change of the netlist gives unrelated placements, so one run says little about the next. Until 5dcc0a4 the release rule failed pnr for any seed that did not route or missed a clock, which is stricter than the release bar; release-pnr now passes when the committed seed and at least one other pass every check, and reports all four. On run 17's routed seed 1 the store unit holds 23.5% of the inter-tile wires in the busiest tenth of the tiles (runs/pnr-full, Wire use and logic cells of run 17, seed 1). The static placer's strict legalisation did not finish in 240 minutes on seed 3 of run 21 (and ran 46 minutes on seed 2 of run 12), and seeds 1 and 4 of run 21 were stopped with 2,060 and 266 arcs left. At 76.7% (run 22) seeds 1 and 2 ended in the legaliser's own error (`Unable to find legal placement for all cells, design is probably at utilisation limit.`) after 52 and 76 minutes, and seed 4 was stopped with 3,714 arcs left; in run 23 the committed seed was stopped with 125 arcs left after 400 router iterations between 125 and 200. In run 24 all four seeds placed, and seeds 1 and 2 routed in about 35 and 59 minutes. Placement and routing reproduce to the figure: seeds 1 and 2 of release run 25 gave run 24's figures on the same netlist. In run 26 seed 2 ended in the legaliser's error again, and seed 3 was stopped after 175 minutes with 41,847 arcs left; seed 4 of run 25 had 9,655 arcs left at its 240-minute time-out. The fill is still above the plan, mainly in the ports (14,085 cells against 9,200 LUTs planned), the store unit (9,966 against 2,500) and the router and sequencer units (about 11,000 against 4,500). In release run 29 seed 4 routed in 161 minutes and seed 3 had 2,125 arcs left at the 240-minute time-out. The static placer's strict legalisation did not end on the committed seed 1 of run 30 (stopped after 2 hours 56 minutes), and seed 4 of run 31 ended in the legaliser's error after 69 minutes; a seed stuck in legalisation holds the release step until its time-out. In release run 35 (76.8%) seed 1 routed in 178 minutes and met every clock, and seeds 2 to 4 had 46,952 to 102,604 arcs left at the time-out |
 | Node core units with outputs through logic | make check-unit-outputs (outside CI and the release) passes 13 of 14 units at 2c02b38: core_stores drives 608 of 1,551 output bits through logic (the 36-bit bank words after core_ram's half select and the Eg exponent, which is read without a clock); rx_path passes since it registers its writer FIFO push and word (runs/ooc-core) (Design Review Record, T3) |
 | Store readers held back by a conservative flag | since d0b63b0 each store bank's readers wait on a registered flag that is also set where a source's first word is for another bank and its second for this one, which holds the readers for a cycle in which the other bank may not take that word, and each local queue's first word reaches its bank a cycle later. The twelve full-size latencies moved by -5.2 to +5.9 us, the largest from 488.67 to 491.81 us (runs/sim-full, run AP); the core suite's rate test still gives each injector one read per two cycles on a free bank. The cost on a busy bank was not measured apart |
 | Unload request offered in a core reset cycle | since 9f43005 host_core's unload request waits on the response FIFO's hold without the core reset's own term, so in the first cycle of a core reset a request still active can be offered to the store's unload queue. The same reset clears the queue, its ready register and host_core's counts in that cycle, so the request is dropped at both ends. tests/host/tb_unload_reset.sv joins the real host_if and core_stores and asserts the core reset at 64 offsets into an unload, for 17 cycles (the shortest that reset_gen gives) and for one cycle: 81 of the 128 resets land with unload_req high, and every drop check and the following unload pass (tests/host, 79 of 79 at a5b46bf). A planted queue whose reset spares a push is caught only by the single-cycle resets, because a longer reset clears the kept request on its second edge. In the reset cycle the queue's memory and head word are still written, and host_core's level, occupancy and credit registers have no reset, so credit follows the old occupancy for three cycles after a reset; neither had an effect in these runs, since no request is active and the hold is high then |
 | Register slice ready high in reset | stream_skid drives in_ready high while its reset is held, so a source on another reset could hand it a word that is lost; each slice shares its source's reset, as the file states, and tb_skid found the behaviour |
 | Units below 160 MHz out of context | the four ports with their stream ends reach 163.32 MHz on one seed and 143.60 and 145.18 MHz on others (runs/ooc-link), core_stores 155.38 MHz on one of three seeds (runs/ooc-stores), and the assembled core with the real engines 101.04 to 111.22 MHz (runs/ooc-fft, section 7) |
+| Transmit clock margin with the half-word CRC | since d714369 a CRC half step is the worst tx_clk path, six logic levels: the four ports with their stream ends reach 168.66 and 169.43 MHz on tx_clk out of context against 173.94 and 176.46 MHz before (runs/ooc-link), 12% over 150 MHz where a third is the aim. The placer's tx_clk estimates of release run 36 were 144.15 to 175.78 MHz, and seed 1 of release run 35, on the earlier CRC, routed at 172.24 and 179.24 MHz. A flat-parity half step would take about 60 LUT4 more per transmit engine and one level less; it was not built |
 | Yosys merges kept copies unless keep is on the block | `(* keep *)` on a variable does not stop opt_merge; the copies of the sequencer, the trackers, the engines and the port status stages now carry keep on their always_ff blocks, and tests/fft/check_copies.py counts the engine copies. No check counts the other copies in the top-level netlist |
 | Latency margin smaller with the epoch repeats | every up port sends an epoch frame every 64 words while node_ready is low, which includes RUN (Torus Link Protocol, section 4.4), so the framing overhead rose from 1.165 to 1.274 and the latency from about 463 us to about 483 us (runs/sim-full, section 13). Registering the start pulse, one cycle, moved the nine cases by up to 6.4 us either way (runs/sim-full, section 14); the cause was not traced |
 | An abort sent once by a node that refused its start | a neighbor that refused its start for want of charges stays in READY and sends its abort once; a node whose own start falls between that abort and the neighbor's next epoch frame learns of it only from other nodes' repeats or its watchdog (Torus Link Protocol, section 7.5) |

@@ -1584,6 +1584,61 @@ meet the release bar. Seed 1 shows that the netlist meets every clock where
 it routes, with 1.7 MHz to spare on core_clk. e0ecea1 cuts 1,983 comb cells
 (run 36).
 
+### Run 36, release run of c625c6b
+
+`make release` ran on a clean checkout of c625c6b (the design sources of
+e0ecea1, IMAGE_ID 0x800f6798), the netlist with the half-word link CRC
+steps and one offer multiplexer in the stream scheduler, beside the end of
+run 35 and a CI run. synth, full (runs/sim-full, run BC), coverage (94.1%,
+runs/sim-reduced, run BR), gate, gate-units, xcheck, the hold probe and the
+20 reset rounds (run BQ) passed. Every seed placed. Seed 2 routed and missed
+core_clk, and seeds 1, 3 and 4 were stopped by hand, still routing, when
+these records landed, so pnr, crossings, setup and bitstream have no result.
+
+| Figure | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|--------|-------:|-------:|-------:|-------:|
+| Placer estimate, core_clk (MHz) | 94.94 | 86.30 | 89.76 | 100.88 |
+| Placer estimate, tx_clk_r and tx_clk_l (MHz) | 155.45, 168.38 | 163.32, 173.88 | 166.47, 175.78 | 150.90, 144.15 |
+| core_clk (120 MHz) | | 112.69 | | |
+| tx_clk_r, port_tx_clk[0] (150 MHz) | | 180.15 | | |
+| tx_clk_l, port_tx_clk[2] (150 MHz) | | 181.29 | | |
+| rx_clk0 to rx_clk3 (150 MHz) | | 171.88 to 196.23 | | |
+| bus_clk (100 MHz) | | 142.84 | | |
+| ctrl_clk (50 MHz) | | 85.82 | | |
+| Hold, worst slack (ps) | | 314 | | |
+| Arcs left at the end | 37,726 after 132 minutes of routing | 0, routed in 97 minutes | 7,031 after 134 minutes | 18,154 after 134 minutes |
+| End | stopped by hand | missed core_clk | stopped by hand | stopped by hand |
+
+Fill is 62,256 TRELLIS_COMB (74.4%) against 64,218 (76.8%) in run 35,
+53,583 TRELLIS_FF, 196 DP16KD and 136 MULT18X18D. Routing went faster than
+on the previous netlist: seed 2 routed in 97 minutes, and after about two
+hours the three other seeds had fewer arcs left than any seed of run 35 but
+its seed 1 at the same point. The picture placement-run36.png shows seed 2.
+
+setup_paths.py finds two failing core_clk endpoints on seed 2 (101,431
+endpoints). The worst starts at host_core's start register, at tile (37, 9)
+beside the host pins, and runs through four LUT levels of the sequencer's
+start decode at (37, 57) into the stream scheduler's run_clear at (85, 41),
+with 7.58 ns of routing in 8.87 ns. The second is a column store port
+decision, from a writer's seen register through the candidate chains and
+the z write-back queue's pop into the port's read_blocked, the kind of path
+of runs 20 to 23.
+
+```
+setup_paths: core_clk at 8333 ps, 101431 endpoints, 2 failing
+endpoints  worst ps  start unit -> end unit
+        1      -541  host.u_core.core_start_TRELLIS_FF_Q -> core.scheduler.run_clear_TRELLIS_FF_Q
+        1      -215  core.stores.column_port.writer_seen_TRELLIS_FF_Q_10 -> core.stores.column_port.read_blocked_TRELLIS_FF_Q_1
+```
+
+The tx_clk figures of seed 2 (180.15 and 181.29 MHz) are above those of
+run 35's seed 1 (172.24 and 179.24 MHz) on the earlier CRC, so the half
+step's six levels did not limit the transmit clocks on this seed. Whether a
+second seed of this netlist meets every clock is not known. The next step
+is the same release run to its end, or a release run per committed seed
+where the evidence of this run points, and the start decode into run_clear
+is the cause to take up if the committed seed misses on it.
+
 ### Wire use and logic cells of run 17, seed 1
 
 In the release runs that went to their time-out (runs 13, 15 and 16 at
