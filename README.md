@@ -29,9 +29,9 @@ the 240-minute time-out. Placement and routing are deterministic for a
 netlist, so that netlist cannot meet the release bar. Release run 36 on c625c6b (the netlist of e0ecea1) passed every simulation step and placed every seed; seed 2 routed in 97 minutes and missed core_clk at 112.69 MHz on the start decode from host_core into the stream scheduler, and seeds 1, 3 and 4 were still routing when it was stopped by hand for these records to land, so whether this netlist meets the bar is not known. Release
 run 30 (9f43005) had three seeds meet every clock with its committed seed
 unplaced, and release runs 31 and 33 routed no seed. CI (`.ci/run` with an
-empty HOME on a fresh clone) passed 14 of 14 steps on d52c069 (the records
-after c625c6b) in 18.9 minutes, beside release run 36, and on 11a4010 in
-17.3 minutes.
+empty HOME on a fresh clone) passed 14 of 14 steps on 9762354 (the records
+of run 36) in 24.2 minutes and on d52c069 in 18.9 minutes, each beside
+release run 36, and on 11a4010 in 17.3 minutes.
 
 | Requirement | State | Figure and record |
 |---|---|---|
@@ -175,6 +175,7 @@ below with its reason.
 | Register slice ready high in reset | stream_skid drives in_ready high while its reset is held, so a source on another reset could hand it a word that is lost; each slice shares its source's reset, as the file states, and tb_skid found the behaviour |
 | Units below 160 MHz out of context | the four ports with their stream ends reach 163.32 MHz on one seed and 143.60 and 145.18 MHz on others (runs/ooc-link), core_stores 155.38 MHz on one of three seeds (runs/ooc-stores), and the assembled core with the real engines 101.04 to 111.22 MHz (runs/ooc-fft, section 7) |
 | Transmit clock margin with the half-word CRC | since d714369 a CRC half step is the worst tx_clk path, six logic levels: the four ports with their stream ends reach 168.66 and 169.43 MHz on tx_clk out of context against 173.94 and 176.46 MHz before (runs/ooc-link), 12% over 150 MHz where a third is the aim. The placer's tx_clk estimates of release run 36 were 144.15 to 175.78 MHz, and seed 1 of release run 35, on the earlier CRC, routed at 172.24 and 179.24 MHz. A flat-parity half step would take about 60 LUT4 more per transmit engine and one level less; it was not built |
+| Shared offer multiplexer rests on simulation | since e0ecea1 the stream scheduler latches every injector's offer from one multiplexer, on the rule that at most one injector loads in a cycle and latches its offer in the next. The equality with the old per-injector offers rests on an assertion checked in the core suite's machine runs and seen to fail once on a multiplexer that follows the arbiter's current turn (machine16); no formal proof was made |
 | Yosys merges kept copies unless keep is on the block | `(* keep *)` on a variable does not stop opt_merge; the copies of the sequencer, the trackers, the engines and the port status stages now carry keep on their always_ff blocks, and tests/fft/check_copies.py counts the engine copies. No check counts the other copies in the top-level netlist |
 | Latency margin smaller with the epoch repeats | every up port sends an epoch frame every 64 words while node_ready is low, which includes RUN (Torus Link Protocol, section 4.4), so the framing overhead rose from 1.165 to 1.274 and the latency from about 463 us to about 483 us (runs/sim-full, section 13). Registering the start pulse, one cycle, moved the nine cases by up to 6.4 us either way (runs/sim-full, section 14); the cause was not traced |
 | An abort sent once by a node that refused its start | a neighbor that refused its start for want of charges stays in READY and sends its abort once; a node whose own start falls between that abort and the neighbor's next epoch frame learns of it only from other nodes' repeats or its watchdog (Torus Link Protocol, section 7.5) |
@@ -186,7 +187,7 @@ below with its reason.
 | 196 DP16KD against 134 planned | normalizer buffers, feedback lines, twiddle and exponent tables moved into EBR to cut fabric, and the 19-bit influence table takes 20 |
 | Non-neutral grids need the host to remove the mean | a nearly uniform grid loaded with its mean misses the bar (worst 3.14e-1), because its mean sets every block exponent (runs/error-figure) |
 | Reduced-machine error figure misses on layered sets | 4 of 10 layered sets on the 16-cubed grid reach 5.19e-4, because plane means fill the ky = 0 bin of line kx = 0. The 64-cubed grid is at 6.3e-5 on the same kind (runs/error-figure) |
-| Flagged exponent timestep only on the reduced machine | the reduced machine's exponent scenario runs high_limit and low_limit exact and unflagged, low_over flagged on node 2 alone and high_over on all four nodes, each ending with done and STATUS [13] and EXPONENT_ERRORS as the model flags each node. After high_over a core reset of node 0 clears its flag and count, nodes 1 to 3 abort as its links go down and clear their flags with their counts kept, and low_limit then runs exact (runs/sim-reduced, run BL). Since c0b79a0 the scenario also reads ABORTS and requires STATUS [13] on every node before the clears, and four more planted faults are each reported (run BO). No flagged timestep runs on the full-size node, and the coverage run leaves the scenario out (Design Review Record, C6) |
+| Flagged exponent timestep only on the reduced machine | the reduced machine's exponent scenario runs high_limit and low_limit exact and unflagged, low_over flagged on node 2 alone and high_over on all four nodes, each ending with done and STATUS [13] and EXPONENT_ERRORS as the model flags each node. After high_over a core reset of node 0 clears its flag and count, nodes 1 to 3 abort as its links go down and clear their flags with their counts kept, and low_limit then runs exact (runs/sim-reduced, run BL). Since c0b79a0 the scenario also reads ABORTS and requires STATUS [13] on every node before the clears, and four more planted faults are each reported (run BO). The read of ABORTS after the retraining is printed but not compared, because the External Interface Datasheet does not state whether node 0 counts the epoch that it adopts as an abort. No flagged timestep runs on the full-size node, and the coverage run leaves the scenario out (Design Review Record, C6) |
 | CRC monitor trips below its threshold on random errors | two failures among 12 frames also occur by chance, about 0.36 flagged timesteps per timestep across the machine at a frame error rate of 1e-3 (Torus Link Protocol, section 8.2) |
 | ODDRX2F SCLK-to-ECLK transfer unmeasured | the transmit PLLs' CLKOS phase is adjustable by register (TX_PHASE_RIGHT and TX_PHASE_LEFT) and each port has a PRBS mode with per-lane counters, both tested in models only; nextpnr does not time the transfer, and the window stays unchecked until a board runs the procedure of Torus Link Port and I/O, section 11 |
 | Hold check rests on nextpnr's delay model | the SDF gives 0 ps on every global and edge clock net and no arc through ECLKSYNCB, CLKDIVF or the PLLs, so no clock skew or uncertainty is applied and the ECLK-to-SCLK transfers inside IDDRX2F and ODDRX2F are not checked; 121 register inputs fed only from pads are counted, not checked (runs/hold) |

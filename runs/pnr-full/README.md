@@ -1606,7 +1606,7 @@ these records landed, so pnr, crossings, setup and bitstream have no result.
 | bus_clk (100 MHz) | | 142.84 | | |
 | ctrl_clk (50 MHz) | | 85.82 | | |
 | Hold, worst slack (ps) | | 314 | | |
-| Arcs left at the end | 37,726 after 132 minutes of routing | 0, routed in 97 minutes | 7,031 after 134 minutes | 18,154 after 134 minutes |
+| Arcs left at the end | 25,570 after 159 minutes of routing | 0, routed in 97 minutes | 3,827 after 161 minutes | 3,898 after 160 minutes |
 | End | stopped by hand | missed core_clk | stopped by hand | stopped by hand |
 
 Fill is 62,256 TRELLIS_COMB (74.4%) against 64,218 (76.8%) in run 35,
