@@ -126,6 +126,50 @@ run     outputs_registered python3 "$CHECK_OUTPUTS" "$BUILD/registered_output.js
 run_bad outputs_comb       python3 "$CHECK_OUTPUTS" "$BUILD/comb_output.json" --top comb_output
 run_bad outputs_missing    python3 "$CHECK_OUTPUTS" "$BUILD/missing.json" --top comb_output
 
+# Shared offer multiplexer of the stream scheduler, proved by induction from
+# a reset in the first cycle, at the node size and the reduced size
+prove_offer() {
+    name=$1; scheduler=$2; n=$3; t=$4
+    sources="$ROOT/rtl/core/core_pkg.sv $ROOT/rtl/core/rr_arbiter.sv $scheduler $ROOT/tests/core/offer_proof.sv"
+    mkdir -p "$BUILD/$name"
+    ( cd "$BUILD/$name" && timeout 600 yosys -p "read_slang $sources --top stream_scheduler -G N=$n -G T=$t;
+          script $ROOT/tests/core/offer_proof.ys" ) > "$BUILD/$name.log" 2>&1
+}
+
+if ! command -v yosys > /dev/null; then
+    echo "FAIL offer_proof yosys not found"; failed=1
+else
+    for size in 64:4 16:2; do
+        n=${size%:*}; t=${size#*:}
+        log="$BUILD/offer_proof_$n.log"
+        if prove_offer offer_proof_$n "$ROOT/rtl/core/stream_scheduler.sv" $n $t \
+                && grep -q 'Induction step proven: SUCCESS!' "$log" \
+                && grep -q 'SAT proof finished - model found: FAIL!' "$log"; then
+            depth=$(sed -n 's/^\*\* Trying induction with length \([0-9]*\) \*\*$/\1/p' "$log" | tail -n 1)
+            echo "PASS offer_proof_$n induction length $depth"
+        else
+            echo "FAIL offer_proof_$n (see $log)"; failed=1
+        fi
+    done
+
+    # The planted copy loads pick_owned from the arbiter's current turn, one
+    # ahead of the turn of its grant
+    mkdir -p "$BUILD/planted"
+    sed 's/if (chosen_turn \(== 3.(i))\)$/if (turn \1/' "$ROOT/rtl/core/stream_scheduler.sv" \
+        > "$BUILD/planted/stream_scheduler.sv"
+    log="$BUILD/offer_planted.log"
+    if [ "$(diff "$ROOT/rtl/core/stream_scheduler.sv" "$BUILD/planted/stream_scheduler.sv" | grep -c '^>')" != 1 ]; then
+        echo "FAIL offer_planted fault not applied"; failed=1
+    elif prove_offer offer_planted "$BUILD/planted/stream_scheduler.sv" 64 4; then
+        echo "FAIL offer_planted proved on a bad design (see $log)"; failed=1
+    elif grep -q 'model found for base case: FAIL!' "$log"; then
+        step=$(sed -n '/model found for base case/,$p' "$log" | awk '$1 ~ /^[0-9]+$/ { step = $1 } END { print step }')
+        echo "PASS offer_planted counterexample at step $step"
+    else
+        echo "FAIL offer_planted no counterexample (see $log)"; failed=1
+    fi
+fi
+
 # Four-state run with the real engines: no unknown control output after reset
 FFT="$ROOT/rtl/fft/fft_pkg.sv $ROOT/rtl/fft/fft_align.sv $ROOT/rtl/fft/fft_bf2.sv
      $ROOT/rtl/fft/fft_delay.sv $ROOT/rtl/fft/fft_twiddle_rom.sv $ROOT/rtl/fft/fft_mult18.sv
