@@ -686,6 +686,11 @@ reset_four_state            Icarus, real engines, no unknown control output in t
 node16                      one node (N = 16, T = 2) with real engines on the model's vectors, each of the
                             four nodes in turn, every frame sent and the potential compared bit for bit
 node64 (FULL=1)             node 5 of the full machine (N = 64, T = 4), the same checks
+offer_proof_64, _16         yosys SAT induction on the stream scheduler from a reset, for any inputs: the
+                            injector that latches an offer is the only one, and the shared multiplexer's
+                            pick and streams equal that injector's own grant and streams
+offer_planted               the same proof on a copy whose multiplexer takes the arbiter's current turn,
+                            which must give a counterexample
 ==========================  ===============================================================================
 
 Each check is also run on a bad input (a corrupted vector, expected word or

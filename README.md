@@ -175,7 +175,6 @@ below with its reason.
 | Register slice ready high in reset | stream_skid drives in_ready high while its reset is held, so a source on another reset could hand it a word that is lost; each slice shares its source's reset, as the file states, and tb_skid found the behaviour |
 | Units below 160 MHz out of context | the four ports with their stream ends reach 163.32 MHz on one seed and 143.60 and 145.18 MHz on others (runs/ooc-link), core_stores 155.38 MHz on one of three seeds (runs/ooc-stores), and the assembled core with the real engines 101.04 to 111.22 MHz (runs/ooc-fft, section 7) |
 | Transmit clock margin with the half-word CRC | since d714369 a CRC half step is the worst tx_clk path, six logic levels: the four ports with their stream ends reach 168.66 and 169.43 MHz on tx_clk out of context against 173.94 and 176.46 MHz before (runs/ooc-link), 12% over 150 MHz where a third is the aim. The placer's tx_clk estimates of release run 36 were 144.15 to 175.78 MHz, and seed 1 of release run 35, on the earlier CRC, routed at 172.24 and 179.24 MHz. A flat-parity half step would take about 60 LUT4 more per transmit engine and one level less; it was not built |
-| Shared offer multiplexer rests on simulation | since e0ecea1 the stream scheduler latches every injector's offer from one multiplexer, on the rule that at most one injector loads in a cycle and latches its offer in the next. The equality with the old per-injector offers rests on an assertion checked in the core suite's machine runs and seen to fail once on a multiplexer that follows the arbiter's current turn (machine16); no formal proof was made |
 | Yosys merges kept copies unless keep is on the block | `(* keep *)` on a variable does not stop opt_merge; the copies of the sequencer, the trackers, the engines and the port status stages now carry keep on their always_ff blocks, and tests/fft/check_copies.py counts the engine copies. No check counts the other copies in the top-level netlist |
 | Latency margin smaller with the epoch repeats | every up port sends an epoch frame every 64 words while node_ready is low, which includes RUN (Torus Link Protocol, section 4.4), so the framing overhead rose from 1.165 to 1.274 and the latency from about 463 us to about 483 us (runs/sim-full, section 13). Registering the start pulse, one cycle, moved the nine cases by up to 6.4 us either way (runs/sim-full, section 14); the cause was not traced |
 | An abort sent once by a node that refused its start | a neighbor that refused its start for want of charges stays in READY and sends its abort once; a node whose own start falls between that abort and the neighbor's next epoch frame learns of it only from other nodes' repeats or its watchdog (Torus Link Protocol, section 7.5) |
