@@ -591,3 +591,6 @@ change:
 
 `tests/fft/run.sh quick` (48 steps), `tests/core/run.sh`, `make lint` and
 `tb/run_reduced.sh` passed on the same tree. Seeds 2 and 3 were not run.
+
+`SIM=verilator sh tests/fft/run.sh full` passed all 60 steps on 687953e,
+whose rtl/fft is that of e0ecea1, in about 6 minutes beside other runs.
