@@ -457,7 +457,7 @@ The findings, their severity and their fixes are listed below.
        (runs/pnr-full, run 24). The netlist of e0ecea1, with the half-word
        link CRC steps and one offer multiplexer in the stream scheduler,
        takes 62,256 (74.4%), so requirement 5 would bring it to about 81.5%
-       (runs/pnr-full, run 36).
+       (runs/pnr-full, runs 36 and 37, the latter the release run).
    * - W1
      - A node finishes epoch E, and a neighbor's repeated abort frame of E
        reaches its port in the cycle before the next start pulse. The port

@@ -12,7 +12,7 @@ is compared bit for bit with the Python model.
 
 The table below states what is met and what is open against the
 requirements. The figures come from `make release` on clean checkouts
-(runs/pnr-full, runs 29 to 36), from release run 25 on the design sources
+(runs/pnr-full, runs 29 to 38), from release run 25 on the design sources
 of d0b63b0, and from the runs that each row names. e0ecea1 is the last
 change to the design sources: each link CRC steps half a word a cycle, and
 the stream scheduler has one offer multiplexer instead of five. This takes
@@ -20,30 +20,38 @@ the fill from 64,218 to 62,256 TRELLIS_COMB (76.8% to 74.4%), with every
 full-size report line unchanged (runs/sim-full, runs BB and BC). Its netlist
 carries IMAGE_ID 0x800f6798.
 
-Release 1.0 is not met, because no release run has had the committed seed
-and a second seed meet every clock. Release run 35 on 756ab8e (the netlist
-of 11a4010) passed 11 of its 12 steps. Its committed seed 1 met every clock
-and hold (core_clk 121.71 MHz, hold 314 ps), and crossings, the setup report
-and the flash images passed on it, but seeds 2 to 4 were still routing at
-the 240-minute time-out. Placement and routing are deterministic for a
-netlist, so that netlist cannot meet the release bar. Release run 36 on c625c6b (the netlist of e0ecea1) passed every simulation step and placed every seed; seed 2 routed in 97 minutes and missed core_clk at 112.69 MHz on the start decode from host_core into the stream scheduler, and seeds 1, 3 and 4 were still routing when it was stopped by hand for these records to land, so whether this netlist meets the bar is not known. Release
-run 30 (9f43005) had three seeds meet every clock with its committed seed
-unplaced, and release runs 31 and 33 routed no seed. CI (`.ci/run` with an
-empty HOME on a fresh clone) passed 14 of 14 steps on 9762354 (the records
-of run 36) in 24.2 minutes and on d52c069 in 18.9 minutes, each beside
-release run 36, and on 11a4010 in 17.3 minutes.
+Release 1.0 is met on f056e10, which commits seed 4 on the design sources of
+e0ecea1. Release run 37, `make release` on a clean checkout of f056e10,
+passed all 12 steps: the committed seed 4 meets every clock and hold
+(core_clk 131.63 MHz, hold 314 ps, no failing setup endpoint, every
+crossing within its bound, primary and golden flash images packed and
+checked), and seed 1 meets every clock and hold too (core_clk 122.25 MHz).
+Seed 2 misses core_clk at 112.69 MHz and seed 3 had 513 arcs left at the
+240-minute time-out. The whole timestep of the same netlist passed bit for
+bit at gate level (runs/gate-full). The commits after f056e10 change tests,
+documents and records only, so they build the same netlist.
+
+A variant with two start registers on each side of host_core, which cuts
+the start decode path that limited run 36's seed 2, passed a release run
+as well (run 38, IMAGE_ID 0xafc19b0c, seeds 1 and 3 at 128.67 and 125.79
+MHz). It is kept as runs/pnr-full/start-registers.patch and is not on main.
+Earlier release runs met every clock on one seed at most, or left the
+committed seed unplaced (runs 25 to 36). CI (`.ci/run` with an empty HOME
+on a fresh clone) passed 14 of 14 steps on 9762354 in 24.2 minutes and on
+d52c069 in 18.9 minutes, each beside release run 36, and on 11a4010 in 17.3
+minutes.
 
 | Requirement | State | Figure and record |
 |---|---|---|
-| Timestep within 600 us of start (Requirement 1) | met in simulation | full-size node among 15 modeled neighbors, nine cases: 480.08 to 491.81 us, the random set at 482.61 us nominal and 480.08 us at 5 ns lane skew, in release run 25 on the design sources of d0b63b0 (runs/sim-full, run AQ), and every report line the same on 9bca68c, 2c02b38 and in release runs 29 and 30 on 54fbb5f and 9f43005 (runs AR to AU) and in release run 31 on 2fcd5dc (run AV); the same latencies in release run 33 (run AW), and every report line of AW on 11a4010 (run AX), in release run 35 (run AY), on e0ecea1 (run BB) and in release run 36 (run BC); 479.19 to 488.67 us in earlier release runs (runs/sim-full, runs AN and AO) |
-| Bit-exact against the model | met in every case run | full-size node 5 and node 10 in nine cases, potential and every sent and transit frame equal to the model (runs/sim-full); reduced machine of four RTL nodes, main, windows, resets, exponent range and 20 port reset rounds (runs/sim-reduced); the whole-timestep gate-level runs of the full netlists of efe9c01, 9121c8d, 54fbb5f, 2fcd5dc's and 11a4010's design sources (runs/gate-full, section 5) |
+| Timestep within 600 us of start (Requirement 1) | met in simulation | full-size node among 15 modeled neighbors, nine cases: 480.08 to 491.81 us, the random set at 482.61 us nominal and 480.08 us at 5 ns lane skew, in release run 37 on f056e10 (runs/sim-full, run BD), the same report lines as in release run 36 (run BC), on e0ecea1 (run BB), in release run 35 (run AY), on 11a4010 (run AX) and in release run 33 (run AW), and the same latencies in release run 25 on the design sources of d0b63b0 (run AQ) and in release runs 29 to 31 (runs AT to AV); 479.19 to 488.67 us in earlier release runs (runs AN and AO) |
+| Bit-exact against the model | met in every case run | full-size node 5 and node 10 in nine cases, potential and every sent and transit frame equal to the model (runs/sim-full); reduced machine of four RTL nodes, main, windows, resets, exponent range and 20 port reset rounds (runs/sim-reduced); the whole-timestep gate-level runs of the full netlists of efe9c01, 9121c8d, 54fbb5f, 2fcd5dc's, 11a4010's and e0ecea1's design sources, the last being the netlist of release run 37 (runs/gate-full, section 5) |
 | Error under 2e-4 over 200 charge sets | met | 220 sets, worst 1.27e-4, mean 7.0e-5 (runs/error-figure) |
 | Ports, pins and I/O standards (Requirement 2) | met in the LPF | 116 pins in constraints/top.lpf and constraints/links.lpf, checked by scripts/check_constraints.py |
 | Flag within 20 us, recovery within 2 ms (Requirement 3) | met in simulation | full size: lost clock, failed-check burst, a link that stays down over several starts, port training at the port's own timing and a control reset, each followed by an exact timestep; reduced machine: lost link, abort windows and 20 port reset rounds (runs/sim-full, runs/sim-reduced) |
-| Boot from flash with golden fallback (Requirement 4) | images built and checked, not booted | primary and golden images in fast-read mode with IMAGE_ID and IMAGE_SLOT readable over QSPI, jump table, each image parsed and its CRC checked: packed by the bitstream step of release run 35 from the committed seed 1, which meets every clock, on the netlist of 11a4010 (runs/pnr-full, run 35), and before that in release run 25 on the design sources of d0b63b0 and from seed 1 of run 24 (runs/flash, runs 2 and 3); no image has been packed on the netlist of e0ecea1, and no device was used |
-| Fit on the LFE5U-85F | fits, above the plan | 62,256 TRELLIS_COMB (74.4%), 53,583 TRELLIS_FF, 196 of 208 DP16KD and 136 of 156 MULT18X18D on the netlist of e0ecea1 (runs/pnr-full, run 36), against 61% planned; 64,218 (76.8%) on the netlist of 11a4010 (run 35); with requirement 5 (about 5,900 cells and 12 multipliers) the fill would be about 81.5% (Design Review Record, T4) |
-| Every clock met, hold too | not met at release | Release run 36 (c625c6b, the netlist of e0ecea1): seed 2 meets every clock but core_clk (112.69 MHz, two failing endpoints, the worst from host_core's start register through the sequencer's start decode into the stream scheduler's run_clear, -541 ps), hold 314 ps, and seeds 1, 3 and 4 were stopped by hand while routing. Release run 35 (756ab8e, the netlist of 11a4010): the committed seed 1 meets every clock and hold (core_clk 121.71 MHz, hold 314 ps, no failing setup endpoint, every crossing within its bound), and seeds 2 to 4 had 46,952 to 102,604 arcs left at the 240-minute time-out. Release run 29 (54fbb5f): seed 4 meets every clock and hold (core_clk 129.70 MHz, hold 314 ps), the committed seed 1 misses core_clk at 117.14 MHz on the reset path that 9f43005 cuts, seed 3 did not route in 240 minutes and seed 2 was stopped. Release run 30 (9f43005): seed 4 meets every clock at 122.96 MHz, hold 314 ps; seeds 2 and 3 meet too (124.98 and 123.62 MHz), and the committed seed 1 was never placed (the static placer's legalisation did not end). Release run 31 (2fcd5dc): stopped with no seed routed; seed 4 ended in the legaliser's error. Release run 33 (d1b6411, the same netlist): no seed routed, seed 1 timed out with 88 arcs left. Run 34 placed all four seeds of 11a4010 (IMAGE_ID 0x5ee0b6e9) and was stopped about 45 minutes into routing with none routed. Earlier: release run 25's committed seed 1 at 126.07 MHz with no second seed, seed 1 of run 26 at 133.94 MHz (runs/pnr-full, runs 15 to 31) |
-| Line coverage of 90% and gate-level smoke test | met on the design sources of e0ecea1 | 94.1% of rtl/ lines (3,659 of 3,887) in release run 36 (runs/sim-reduced, run BR) and 94.1% (3,641 of 3,869) in release run 35 on 756ab8e (run BN); 94.1% (3,637 of 3,865) in release runs 29 and 30 (runs/sim-reduced, runs BE and BG), and in release runs 31 and 33 on the design sources of 2fcd5dc (runs BI and BK); in the same releases the gate step passed on the full-size netlist, and the full-size z engine and node core netlists passed a column and a timestep (gate-units); the full netlists of efe9c01, 9121c8d, 54fbb5f, 2fcd5dc's and 11a4010's design sources passed a whole timestep, bit for bit (runs/gate-full); the gate and gate-units steps passed in release runs 35 and 36 |
+| Boot from flash with golden fallback (Requirement 4) | images built and checked, not booted | primary and golden images in fast-read mode with IMAGE_ID and IMAGE_SLOT readable over QSPI, jump table, each image parsed and its CRC checked: packed by the bitstream step of release run 37 from the committed seed 4, which meets every clock, on the netlist of e0ecea1 (runs/pnr-full, run 37), and before that in release run 35 on the netlist of 11a4010, in release run 25 on the design sources of d0b63b0 and from seed 1 of run 24 (runs/flash, runs 2 and 3); no device was used |
+| Fit on the LFE5U-85F | fits, above the plan | 62,256 TRELLIS_COMB (74.4%), 53,583 TRELLIS_FF, 196 of 208 DP16KD and 136 of 156 MULT18X18D on the netlist of e0ecea1 (runs/pnr-full, runs 36 and 37), against 61% planned; 64,218 (76.8%) on the netlist of 11a4010 (run 35); with requirement 5 (about 5,900 cells and 12 multipliers) the fill would be about 81.5% (Design Review Record, T4) |
+| Every clock met, hold too | met at release | Release run 37 (f056e10, the netlist of e0ecea1): the committed seed 4 meets every clock and hold (core_clk 131.63 MHz, tx_clk 173.07 and 177.34 MHz, rx_clk 174.25 to 183.02 MHz, bus_clk 138.85 MHz, ctrl_clk 82.15 MHz, hold 314 ps, no failing setup endpoint, 43 crossing pairs within their bounds), and so does seed 1 (core_clk 122.25 MHz, hold 314 ps); seed 2 misses core_clk at 112.69 MHz and seed 3 timed out with 513 arcs left (runs/pnr-full, run 37). Earlier release runs are listed in runs/pnr-full, runs 15 to 36: run 30 had three seeds meet every clock with its committed seed unplaced, and run 35 had its committed seed meet with no second seed routed |
+| Line coverage of 90% and gate-level smoke test | met on the design sources of e0ecea1 | 94.1% of rtl/ lines (3,659 of 3,887) in release runs 37 and 36 (runs/sim-reduced, runs BT and BR) and 94.1% (3,641 of 3,869) in release run 35 on 756ab8e (run BN); in the same releases the gate step passed on the full-size netlist, and the full-size z engine and node core netlists passed a column and a timestep (gate-units); the full netlists of efe9c01, 9121c8d, 54fbb5f, 2fcd5dc's, 11a4010's and e0ecea1's design sources passed a whole timestep, bit for bit (runs/gate-full) |
 | Four-state run, no unknown control output after reset | met | make xcheck passes in the release run. Its log held 9,364 errors of torus_port's receive pause assertion (release run 33), because each port's receive-to-core reset bridge was left unknown when its receive clock had not run while the receive reset was high; since 11a4010 the bridge's registers start at their reset values, as the device loads them at configuration, and xcheck fails on any RTL assertion error: none on 11a4010, 9,364 with the old bridge |
 | Energy and virial accumulation (Requirement 5) | not started | field upgrade after release 1; it would bring the fill to about 81.5% (Design Review Record, T4) |
 
@@ -166,15 +174,15 @@ below with its reason.
 
 | Issue | Reason and state |
 |---|---|
-| core_clk not met on two seeds of one release | no release run has had the committed seed and a second seed meet every clock and hold, the release bar. Release run 25 (design sources of d0b63b0): the committed seed 1 met at 126.07 MHz, no second seed did. Release run 29 (54fbb5f): seed 4 met at 129.70 MHz, the committed seed 1 missed at 117.14 MHz on the core reset's path through the response FIFO's hold and host_core's unload request across the device into the store's unload queue (-0.21 ns), which 9f43005 cuts; seed 3 did not route in 240 minutes. Release run 30 (9f43005): seed 4 met at 122.96 MHz, and seeds 2 and 3 met too (124.98 and 123.62 MHz), the first netlist with more than one seed meeting, but the committed seed 1 never left the static placer's strict legalisation (stopped after 2 hours 56 minutes), and the seed was among the design sources, so no seed that met could be committed without a new netlist. Release run 31 (2fcd5dc, committed seed out of the design sources): stopped after 1 hour 22 minutes with no seed routed (seed 4 ended in the legaliser's error). Release run 33 (d1b6411, the same netlist): no seed routed in 240 minutes (seed 1 with 88 arcs left, seed 2 with 98,522, seed 3 stopped near 258,000, seed 4 in the legaliser's error), so that netlist is given up. Release run 35 (756ab8e, the netlist of 11a4010): the committed seed 1 met every clock at 121.71 MHz with hold at 314 ps, and no other seed routed in 240 minutes. Release run 36 (c625c6b, the netlist of e0ecea1, 74.4% fill): seed 2 routed in 97 minutes and missed core_clk at 112.69 MHz on the start decode from host_core into the stream scheduler's run_clear (-541 ps) and a column store port decision (-215 ps), and the other seeds were stopped by hand while routing. The next step is that release run to its end, or a release run per committed seed where its evidence points. Before run 30 no netlist had two seeds meet core_clk; the routed seeds of runs 20 to 30 reach 103.71 to 133.94 MHz. The assembled core with the real engines reaches only 101.04 to 111.22 MHz out of context against 160 MHz (runs/ooc-fft, section 7) |
+| core_clk margin at release | the release bar is met by release run 37 (runs/pnr-full, run 37), but with little to spare: its second seed meets core_clk at 122.25 MHz (1.9% over 120 MHz) and routed 20 minutes before the 240-minute time-out, seed 2 misses at 112.69 MHz on the start decode from host_core into the stream scheduler's run_clear (-541 ps) and a column store port decision (-215 ps), and seed 3 timed out. Any change of the netlist gives unrelated placements, and no netlist before it had the committed seed and a second seed meet (runs 25 to 36); the routed seeds of runs 20 to 38 reach 103.71 to 133.94 MHz. The start-register variant of run 38 removes the first of seed 2's paths and met on two seeds, and its seed 4 missed at 118.13 MHz on a transit handshake through the transmit multiplexer (-132 ps) and the start decode (-55 ps). The assembled core with the real engines reaches only 101.04 to 111.22 MHz out of context against 160 MHz (runs/ooc-fft, section 7) |
 | Fabric fill above the plan, no room for requirement 5 | 62,256 TRELLIS_COMB (74.4%) on the netlist of e0ecea1 (runs/pnr-full, run 36) against 61% planned, after the half-word CRC steps (1,492 cells) and the stream scheduler's one offer multiplexer (491 cells), and 64,265 (76.8%) on the netlist of d0b63b0 (run 24), down from 67,514 (80.7%) through the carry changes (runs/pnr-full, Carry feed cells and the copies read from run 19). A z engine takes about 3,190 comb cells against 2,400 and the node core 20,830 with engine stubs before the last two rounds against 7,000, while an xy engine takes 2,847 against 5,200 (runs/ooc-fft, runs/ooc-core). Requirement 5 (about 5,900 cells and 12 multipliers) would bring the fill to about 81.5% with 8 multipliers and 12 EBR to spare (Design Review Record, T4) |
-| Seeds do not place and route reliably | in the release runs that went to their time-out at 80.7% fill, 7 of 20 seeds routed (runs 13, 15 to 17 and 19). At 77.7% (run 20) all four seeds routed, in 49 to 186 minutes, while at 76.7% (run 21) only one of four finished within the time-out. Placement and routing are deterministic for a netlist (run 19 repeated run 18's routers to the arc), and a one-register change of the netlist gives unrelated placements, so one run says little about the next. Until 5dcc0a4 the release rule failed pnr for any seed that did not route or missed a clock, which is stricter than the release bar; release-pnr now passes when the committed seed and at least one other pass every check, and reports all four. On run 17's routed seed 1 the store unit holds 23.5% of the inter-tile wires in the busiest tenth of the tiles (runs/pnr-full, Wire use and logic cells of run 17, seed 1). The static placer's strict legalisation did not finish in 240 minutes on seed 3 of run 21 (and ran 46 minutes on seed 2 of run 12), and seeds 1 and 4 of run 21 were stopped with 2,060 and 266 arcs left. At 76.7% (run 22) seeds 1 and 2 ended in the legaliser's own error (`Unable to find legal placement for all cells, design is probably at utilisation limit.`) after 52 and 76 minutes, and seed 4 was stopped with 3,714 arcs left; in run 23 the committed seed was stopped with 125 arcs left after 400 router iterations between 125 and 200. In run 24 all four seeds placed, and seeds 1 and 2 routed in about 35 and 59 minutes. Placement and routing reproduce to the figure: seeds 1 and 2 of release run 25 gave run 24's figures on the same netlist. In run 26 seed 2 ended in the legaliser's error again, and seed 3 was stopped after 175 minutes with 41,847 arcs left; seed 4 of run 25 had 9,655 arcs left at its 240-minute time-out. The fill is still above the plan, mainly in the ports (14,085 cells against 9,200 LUTs planned), the store unit (9,966 against 2,500) and the router and sequencer units (about 11,000 against 4,500). In release run 29 seed 4 routed in 161 minutes and seed 3 had 2,125 arcs left at the 240-minute time-out. The static placer's strict legalisation did not end on the committed seed 1 of run 30 (stopped after 2 hours 56 minutes), and seed 4 of run 31 ended in the legaliser's error after 69 minutes; a seed stuck in legalisation holds the release step until its time-out. In release run 35 (76.8%) seed 1 routed in 178 minutes and met every clock, and seeds 2 to 4 had 46,952 to 102,604 arcs left at the time-out |
+| Seeds do not place and route reliably | in the release runs that went to their time-out at 80.7% fill, 7 of 20 seeds routed (runs 13, 15 to 17 and 19). At 77.7% (run 20) all four seeds routed, in 49 to 186 minutes, while at 76.7% (run 21) only one of four finished within the time-out. Placement and routing are deterministic for a netlist (run 19 repeated run 18's routers to the arc), and a one-register change of the netlist gives unrelated placements, so one run says little about the next. Until 5dcc0a4 the release rule failed pnr for any seed that did not route or missed a clock, which is stricter than the release bar; release-pnr now passes when the committed seed and at least one other pass every check, and reports all four. On run 17's routed seed 1 the store unit holds 23.5% of the inter-tile wires in the busiest tenth of the tiles (runs/pnr-full, Wire use and logic cells of run 17, seed 1). The static placer's strict legalisation did not finish in 240 minutes on seed 3 of run 21 (and ran 46 minutes on seed 2 of run 12), and seeds 1 and 4 of run 21 were stopped with 2,060 and 266 arcs left. At 76.7% (run 22) seeds 1 and 2 ended in the legaliser's own error (`Unable to find legal placement for all cells, design is probably at utilisation limit.`) after 52 and 76 minutes, and seed 4 was stopped with 3,714 arcs left; in run 23 the committed seed was stopped with 125 arcs left after 400 router iterations between 125 and 200. In run 24 all four seeds placed, and seeds 1 and 2 routed in about 35 and 59 minutes. Placement and routing reproduce to the figure: seeds 1 and 2 of release run 25 gave run 24's figures on the same netlist. In run 26 seed 2 ended in the legaliser's error again, and seed 3 was stopped after 175 minutes with 41,847 arcs left; seed 4 of run 25 had 9,655 arcs left at its 240-minute time-out. The fill is still above the plan, mainly in the ports (14,085 cells against 9,200 LUTs planned), the store unit (9,966 against 2,500) and the router and sequencer units (about 11,000 against 4,500). In release run 29 seed 4 routed in 161 minutes and seed 3 had 2,125 arcs left at the 240-minute time-out. The static placer's strict legalisation did not end on the committed seed 1 of run 30 (stopped after 2 hours 56 minutes), and seed 4 of run 31 ended in the legaliser's error after 69 minutes; a seed stuck in legalisation holds the release step until its time-out. In release run 35 (76.8%) seed 1 routed in 178 minutes and met every clock, and seeds 2 to 4 had 46,952 to 102,604 arcs left at the time-out. In release run 37 (74.4%) seeds 4, 2 and 1 routed in 168, 87 and 206 minutes and seed 3 timed out with 513 arcs left; in run 38 seed 2 of the start-register variant timed out with 33 arcs left |
 | Node core units with outputs through logic | make check-unit-outputs (outside CI and the release) passes 13 of 14 units at 2c02b38: core_stores drives 608 of 1,551 output bits through logic (the 36-bit bank words after core_ram's half select and the Eg exponent, which is read without a clock); rx_path passes since it registers its writer FIFO push and word (runs/ooc-core) (Design Review Record, T3) |
 | Store readers held back by a conservative flag | since d0b63b0 each store bank's readers wait on a registered flag that is also set where a source's first word is for another bank and its second for this one, which holds the readers for a cycle in which the other bank may not take that word, and each local queue's first word reaches its bank a cycle later. The twelve full-size latencies moved by -5.2 to +5.9 us, the largest from 488.67 to 491.81 us (runs/sim-full, run AP); the core suite's rate test still gives each injector one read per two cycles on a free bank. The cost on a busy bank was not measured apart |
 | Unload request offered in a core reset cycle | since 9f43005 host_core's unload request waits on the response FIFO's hold without the core reset's own term, so in the first cycle of a core reset a request still active can be offered to the store's unload queue. The same reset clears the queue, its ready register and host_core's counts in that cycle, so the request is dropped at both ends. tests/host/tb_unload_reset.sv joins the real host_if and core_stores and asserts the core reset at 64 offsets into an unload, for 17 cycles (the shortest that reset_gen gives) and for one cycle: 81 of the 128 resets land with unload_req high, and every drop check and the following unload pass (tests/host, 79 of 79 at a5b46bf). A planted queue whose reset spares a push is caught only by the single-cycle resets, because a longer reset clears the kept request on its second edge. In the reset cycle the queue's memory and head word are still written, and host_core's level, occupancy and credit registers have no reset, so credit follows the old occupancy for three cycles after a reset; neither had an effect in these runs, since no request is active and the hold is high then |
 | Register slice ready high in reset | stream_skid drives in_ready high while its reset is held, so a source on another reset could hand it a word that is lost; each slice shares its source's reset, as the file states, and tb_skid found the behaviour |
 | Units below 160 MHz out of context | the four ports with their stream ends reach 163.32 MHz on one seed and 143.60 and 145.18 MHz on others (runs/ooc-link), core_stores 155.38 MHz on one of three seeds (runs/ooc-stores), and the assembled core with the real engines 101.04 to 111.22 MHz (runs/ooc-fft, section 7) |
-| Transmit clock margin with the half-word CRC | since d714369 a CRC half step is the worst tx_clk path, six logic levels: the four ports with their stream ends reach 168.66 and 169.43 MHz on tx_clk out of context against 173.94 and 176.46 MHz before (runs/ooc-link), 12% over 150 MHz where a third is the aim. The placer's tx_clk estimates of release run 36 were 144.15 to 175.78 MHz, and seed 1 of release run 35, on the earlier CRC, routed at 172.24 and 179.24 MHz. A flat-parity half step would take about 60 LUT4 more per transmit engine and one level less; it was not built |
+| Transmit clock margin with the half-word CRC | since d714369 a CRC half step is the worst tx_clk path, six logic levels: the four ports with their stream ends reach 168.66 and 169.43 MHz on tx_clk out of context against 173.94 and 176.46 MHz before (runs/ooc-link), 12% over 150 MHz where a third is the aim. The placer's tx_clk estimates of release run 36 were 144.15 to 175.78 MHz, and seed 1 of release run 35, on the earlier CRC, routed at 172.24 and 179.24 MHz. A flat-parity half step would take about 60 LUT4 more per transmit engine and one level less; it was not built. The committed seed 4 of release run 37 routed tx_clk at 173.07 and 177.34 MHz, and seed 1 at 178.3 and 182.4 MHz |
 | Yosys merges kept copies unless keep is on the block | `(* keep *)` on a variable does not stop opt_merge; the copies of the sequencer, the trackers, the engines and the port status stages now carry keep on their always_ff blocks, and tests/fft/check_copies.py counts the engine copies. No check counts the other copies in the top-level netlist |
 | Latency margin smaller with the epoch repeats | every up port sends an epoch frame every 64 words while node_ready is low, which includes RUN (Torus Link Protocol, section 4.4), so the framing overhead rose from 1.165 to 1.274 and the latency from about 463 us to about 483 us (runs/sim-full, section 13). Registering the start pulse, one cycle, moved the nine cases by up to 6.4 us either way (runs/sim-full, section 14); the cause was not traced |
 | An abort sent once by a node that refused its start | a neighbor that refused its start for want of charges stays in READY and sends its abort once; a node whose own start falls between that abort and the neighbor's next epoch frame learns of it only from other nodes' repeats or its watchdog (Torus Link Protocol, section 7.5) |
@@ -191,7 +199,7 @@ below with its reason.
 | ODDRX2F SCLK-to-ECLK transfer unmeasured | the transmit PLLs' CLKOS phase is adjustable by register (TX_PHASE_RIGHT and TX_PHASE_LEFT) and each port has a PRBS mode with per-lane counters, both tested in models only; nextpnr does not time the transfer, and the window stays unchecked until a board runs the procedure of Torus Link Port and I/O, section 11 |
 | Hold check rests on nextpnr's delay model | the SDF gives 0 ps on every global and edge clock net and no arc through ECLKSYNCB, CLKDIVF or the PLLs, so no clock skew or uncertainty is applied and the ECLK-to-SCLK transfers inside IDDRX2F and ODDRX2F are not checked; 121 register inputs fed only from pads are counted, not checked (runs/hold) |
 | Crossing check limits | scripts/crossing_delays.py leaves out clock insertion delay, and words that a FIFO holds in distributed RAM cross inside the memory cell, which has no SDF arc (Pins and Clocks, section 4.2) |
-| Transmit reset crossing near its bound | on seed 3 of run 13 the right PLL's ready register reached the asynchronous reset of port 1's transmit reset synchronizer in 6.566 ns against the 6.667 ns bound (0.101 ns of slack), since the floorplan holds that synchronizer in the port's transmit region; the smallest slack of the same pair was 1.711 ns on seed 4 of run 15, and 1.294 ns on seed 3 of run 19. The check passes on each, and only these seeds, seed 1 of run 17 and seed 4 of run 19 were checked (runs/pnr-full, runs 13, 15, 17 and 19) |
+| Transmit reset crossing near its bound | on seed 3 of run 13 the right PLL's ready register reached the asynchronous reset of port 1's transmit reset synchronizer in 6.566 ns against the 6.667 ns bound (0.101 ns of slack), since the floorplan holds that synchronizer in the port's transmit region; the smallest slack of the same pair was 1.711 ns on seed 4 of run 15, and 1.294 ns on seed 3 of run 19. The check passes on each, and only these seeds, seed 1 of run 17 and seed 4 of run 19 were checked (runs/pnr-full, runs 13, 15, 17 and 19). On the committed seed 4 of release run 37 the same pair took 6.422 ns (0.245 ns of slack), the smallest slack of every crossing of the release (Pins and Clocks, section 4.2) |
 | Golden-image fallback and PROGRAMN not exercised | the flash image is parsed and checked, but the fallback and PROGRAMN act in the device's configuration logic, which no simulation runs, and no device was used. The rules of the check follow the Project Trellis tools (runs/flash) |
 | IMAGE_ID of a dirty tree | a build from a tree with uncommitted changes carries IMAGE_ID 0 |
 | Particle-bus figures assumed | the inbound budget of the External Interface Datasheet closes with 0.5 ns margins on stated processor output limits and an assumed 0.25 ns PLL jitter, none measured |
@@ -200,7 +208,7 @@ below with its reason.
 | Protocol models at reduced sizes | sequence numbers modulo 4 or 5, two or three slots, one frame in flight per direction; all 13 scenarios are replayed by tb_scenarios |
 | DELAYF tap of 25 ps assumed | the eye sweep timing and the models use an assumed tap delay |
 | Full-size testbench gaps | single-cell, plane and layered sets and nodes other than 5 and 10 were not run at full size, and the planted runs of tb/run_full.sh, repeated at 756ab8e for the first time since the core restructure, missed four of their eight faults, because the plants no longer reached them (runs/sim-full, run AZ and section 19); c625c6b moves the four plants, and every fault is caught (run BA). The planted runs are outside CI and the release |
-| Gate-level timestep figures | the whole timestep of the full netlist passed bit for bit on efe9c01 (135 minutes, alone), on the netlists of 9121c8d (226 minutes) and 54fbb5f (188 minutes), and on the final netlist of 2fcd5dc's design sources (187 minutes, beside two release runs and CI; runs/gate-full, section 5). Its gate build prints no z engine or writer figures, so the writer peaks and launch slots at gate level are not known, and runs on the netlists of ce6c8d2 and cc876b6 hit the runner's 4-hour time-out |
+| Gate-level timestep figures | the whole timestep of the full netlist passed bit for bit on efe9c01 (135 minutes, alone), on the netlists of 9121c8d (226 minutes) and 54fbb5f (188 minutes), on the final netlist of 2fcd5dc's design sources (187 minutes), and on the netlists of 11a4010 (147 minutes) and of e0ecea1, the release netlist (155 minutes beside three release runs; runs/gate-full, section 5). Its gate build prints no z engine or writer figures, so the writer peaks and launch slots at gate level are not known, and runs on the netlists of ce6c8d2 and cc876b6 hit the runner's 4-hour time-out. The netlist of the start-register variant (run 38) was not run through a whole timestep |
 | Phase register write in the first cycle of a control reset | a QSPI word completed in the cycle before a control reset can still raise write_strobe in the reset's first cycle. The NODE_ID write is held off during the reset, the table crossing refuses the word because its reset bridge holds w_ready low while the reset is asserted, and the flash bridge and the other registers are in reset, but a write of TX_PHASE_RIGHT or TX_PHASE_LEFT (host_regs.sv, tx_phase_write) reaches the stepper, which lies outside the control reset. It is a whole word that the host completed before the reset. Found by reading host_regs.sv, host_fifo.sv, host_reset_bridge.sv and host_flash.sv; no test covers it |
 | CI steps over their budgets | in the run of 300e11d the unit tests took 9.4 minutes against 6, the reduced machine 12.9 against 10 and the planted faults 5.1 against 1.5, though the whole run took 12.9 minutes against 20; `.ci/run` with an empty HOME on a fresh clone of b86979a, beside the end of a release run and a gate-level timestep, passed 14 of 14 steps in 32.7 minutes against 20, with the unit tests at 21.3, the reduced machine (now with the exponent scenario) at 32.7 and the planted faults at 10.8 minutes |
 | Requirement 5 not started | energy and virial accumulation are the field upgrade after release 1 |

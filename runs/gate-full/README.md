@@ -228,8 +228,26 @@ the latency and LATENCY register of the fifth and sixth runs:
 [full] PASS
 ```
 
-The netlists of 9f43005 and of e0ecea1 (the half-word CRC steps and one
-offer multiplexer, IMAGE_ID 0x800f6798) were not run.
+An eighth run took the netlist that release run 37 synthesized from
+f056e10 (the design sources of e0ecea1, the half-word CRC steps and one
+offer multiplexer, IMAGE_ID 0x800f6798; runs/pnr-full, run 37), copied onto
+a clean clone of the same commit, beside three release runs. It passed in
+155 minutes of wall time with the build (8,582 s in the simulation itself),
+bit for bit, with the latency and LATENCY register of the fifth to seventh
+runs:
+
+```
+[full] ts0 latency from the start pulse to pb_done: 484.66 us at 0.0 ns lane skew
+[full] ts0 LATENCY register: 58152 core_clk cycles, 484.60 us
+[full] ts0 potential: 0 of 16384 words differ from the model
+[full] ts0 frames differing from the model: own exchange-1 0, own exchange-2 0, transit exchange-1 0, transit exchange-2 0
+[full] data frames of an ended epoch leaving after a start: 0
+[full] PASS
+```
+
+The netlists of 9f43005 and of the start-register variant of release run
+38 (IMAGE_ID 0xafc19b0c, runs/pnr-full, start-registers.patch) were not run
+through a whole timestep.
 
 ## 6. Release Runs
 
@@ -255,6 +273,8 @@ netlist of their own synthesis and the full-size unit netlists of
 | 33 | d1b6411 | pass, 28.5 minutes | pass, 34.5 minutes |
 | 35 | 756ab8e | pass, 22.1 minutes | pass, 27.1 minutes |
 | 36 | c625c6b | pass, 17.1 minutes | pass, 21.4 minutes |
+| 37 | f056e10 | pass, 16.6 minutes | pass, 22.0 minutes |
+| 38 | start-register variant | pass, 19.9 minutes | pass, 31.6 minutes |
 
 The gate steps of runs 7 to 11 are recorded with those runs in
 runs/pnr-full, section 10. The gate steps of release runs 17, 20 and 21

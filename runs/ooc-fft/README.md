@@ -592,5 +592,5 @@ change:
 `tests/fft/run.sh quick` (48 steps), `tests/core/run.sh`, `make lint` and
 `tb/run_reduced.sh` passed on the same tree. Seeds 2 and 3 were not run.
 
-`SIM=verilator sh tests/fft/run.sh full` passed all 60 steps on 687953e,
-whose rtl/fft is that of e0ecea1, in about 6 minutes beside other runs.
+`SIM=verilator sh tests/fft/run.sh full` passed all 60 steps on the engine
+RTL of e0ecea1, unchanged since, in about 6 minutes beside other runs.

@@ -1639,6 +1639,88 @@ is the same release run to its end, or a release run per committed seed
 where the evidence of this run points, and the start decode into run_clear
 is the cause to take up if the committed seed misses on it.
 
+### Run 37, release run of f056e10
+
+`make release` ran on a clean checkout of f056e10, which commits seed 4 on
+the design sources of e0ecea1 (IMAGE_ID 0x800f6798), the seed whose
+placement had the highest core_clk estimate in run 36. It ran beside run 38
+and, from its second hour, run 39. All 12 steps passed, so this is the first
+release run that meets the release bar: the committed seed 4 and seed 1 meet
+every clock and hold. Every seed placed as in run 36, to the estimate.
+
+| Figure | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|--------|-------:|-------:|-------:|-------:|
+| Placer estimate, core_clk (MHz) | 94.94 | 86.30 | 89.76 | 100.88 |
+| core_clk (120 MHz) | 122.25 | 112.69 | | 131.63 |
+| tx_clk_r, port_tx_clk[0] (150 MHz) | 178.3 | 180.15 | | 173.07 |
+| tx_clk_l, port_tx_clk[2] (150 MHz) | 182.4 | 181.29 | | 177.34 |
+| rx_clk0 to rx_clk3 (150 MHz) | 183.2 to 187.7 | 171.9 to 196.2 | | 174.25 to 183.02 |
+| bus_clk (100 MHz) | 139.4 | 142.84 | | 138.85 |
+| ctrl_clk (50 MHz) | 89.7 | 85.82 | | 82.15 |
+| Hold, worst slack (ps) | 314 | 314 | | 314 |
+| Failing core_clk endpoints | 0 | 2 | | 0 |
+| Routing time (minutes) | 206 | 87 | 513 arcs left at the time-out | 168 |
+| End | met | missed core_clk | timed out | met, committed |
+
+Seed 2 repeats run 36's seed 2 with the same two failing endpoints. Seed 1
+routed 20 minutes before its time-out, so a slower machine could lose it.
+The setup report, the crossings and the flash images passed on seed 4:
+
+```
+committed seed 4: met, other seeds meeting timing: [1]
+release-pnr: seeds passing every check: 1 4
+setup_paths: core_clk at 8333 ps, 101431 endpoints, 0 failing
+crossing_delays: PASS, 43 crossing pairs within their bounds
+hold_check: PASS, worst slack 314 ps over 123368 checks
+primary: preamble 0x00011D, end 0x1BB341, IDCODE 0x41113043, control 0 0x4010003B, SPI mode fast-read, BOOTADDR 0x80, 13294 frames, 196 EBR writes, CRC good
+golden: preamble 0x80011D, end 0x9BB33C, IDCODE 0x41113043, control 0 0x4010003B, SPI mode fast-read, BOOTADDR 0x00, 13294 frames, 196 EBR writes, CRC good
+check_flash: passed
+```
+
+The smallest crossing slack is 0.245 ns, from ref_clk to tx_clk_r, the
+right PLL's ready register into the asynchronous reset of port 1's transmit
+reset synchronizer (6.422 ns against 6.667 ns). The table of Pins and
+Clocks, section 4.2, now lists this seed. The simulation steps passed
+(runs/sim-full, run BD; runs/sim-reduced, runs BS and BT; runs/gate-full),
+and the whole-timestep gate-level run of this netlist passed bit for bit
+(runs/gate-full, eighth run). The picture placement-run37.png shows seed 4.
+
+### Run 38, release run of a start-register variant
+
+Run 36's worst core_clk path started at host_core's start register, placed
+by the start pin, and crossed the device into the sequencer's start decode.
+The variant in start-registers.patch (`git diff 4b86475 3c907bb`) passes the
+start pulse through two registers on each side, so that the core's second
+copy can be placed by the sequencer. The pulse reaches the core a cycle
+later, 4 to 5 cycles after the pin edge. `make release` ran on a clean
+checkout of 3c907bb (IMAGE_ID 0xafc19b0c, seed 1 committed), beside run 37,
+and all 12 steps passed: seeds 1 and 3 meet every clock and hold.
+
+| Figure | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|--------|-------:|-------:|-------:|-------:|
+| Placer estimate, core_clk (MHz) | 96.64 | 90.16 | 92.55 | 89.57 |
+| core_clk (120 MHz) | 128.67 | | 125.79 | 118.13 |
+| tx_clk_r and tx_clk_l (150 MHz) | 182.0, 180.3 | | 162.5, 173.2 | 168.7, 174.2 |
+| Hold, worst slack (ps) | 314 | | 314 | 314 |
+| Routing time (minutes) | 183 | 33 arcs left at the time-out | 47 | 42 |
+| End | met, committed | timed out | met | missed core_clk |
+
+Seed 4 has five failing endpoints, the worst a transit handshake of a
+receive path through the transmit multiplexer (-132 ps), then the start
+decode into fwd_start and a line tracker's run_clear (-55 and -52 ps), where
+the core's start copy now sits 1.7 ns from the decode. Fill is 62,285
+TRELLIS_COMB (74.5%) and 53,585 TRELLIS_FF. The simulation steps passed,
+with every case exact and the latencies moved by the later start
+(runs/sim-full, run BE; runs/sim-reduced, runs BU and BV). The smallest
+crossing slack on seed 1 is 0.591 ns, from ref_clk to tx_clk_l.
+
+The variant is not on main, because the release was taken from run 37,
+whose netlist also passed the whole-timestep gate-level run. Run 39 was a
+release run of the variant with seed 3 committed, started before seed 1 of
+run 38 had routed. Its placements matched run 38's to the estimate and its
+seeds 3 and 4 routed to the same figures (125.79 and 118.13 MHz). It was
+stopped by hand once run 38 had passed, with seeds 1 and 2 still routing.
+
 ### Wire use and logic cells of run 17, seed 1
 
 In the release runs that went to their time-out (runs 13, 15 and 16 at

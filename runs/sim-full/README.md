@@ -68,6 +68,8 @@ named. The RTL is that of ad14c28 from run C on.
 | BA  | c625c6b's testbench on the RTL of 756ab8e | `tb/run_full.sh --planted`: every planted fault caught, 7.2 min; `tb/run_full.sh`: all nine cases pass, every `[full]` line the same as before the testbench change, 9.1 min |
 | BB  | e0ecea1 (half-word CRC steps, one offer multiplexer) | `make full`: all nine cases pass, every `[full]` line the same as in AY but the vectors path |
 | BC  | c625c6b (design sources of e0ecea1) | all nine cases pass in release run 36 (runs/pnr-full), every `[full]` line the same as in AY but the vectors path (compared with diff), 13.5 min |
+| BD  | f056e10 (design sources of e0ecea1) | all nine cases pass in release run 37 (runs/pnr-full), every `[full]` line the same as in BC but the vectors path (compared with diff), 14.3 min |
+| BE  | start-register variant of 4b86475 (runs/pnr-full, start-registers.patch) | all nine cases pass in release run 38 (runs/pnr-full), potential and every frame exact; the start pulse reaches the core a cycle later, which moves every case's latency: 480.27 to 488.40 us against 480.08 to 491.81 us, the random set at 481.55 us nominal and 483.81 us at 5 ns lane skew, no lost launch slot, writer FIFO peaks of 2 to 5 words, 23.8 min beside three release runs |
 
 ## 2. Cases of Runs F, H and U
 

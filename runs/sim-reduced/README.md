@@ -87,6 +87,10 @@ used the working tree at the commit named.
 | BP  | e0ecea1 (half-word CRC steps, one offer multiplexer) | `tb/run_reduced.sh` | pass, 14.6 min |
 | BQ  | c625c6b (design sources of e0ecea1) | reset rounds, 20 rounds, seed 3, in release run 36 (runs/pnr-full) | pass: 20 of 20, next start at most 82.6 us after a reset, 49.0 min |
 | BR  | c625c6b (design sources of e0ecea1) | both scenarios with line coverage (`make coverage` of release run 36) | pass, 94.1% of rtl/ lines (3,659 of 3,887) at a bar of 90%, 9.8 min |
+| BS  | f056e10 (design sources of e0ecea1) | reset rounds, 20 rounds, seed 3, in release run 37 (runs/pnr-full) | pass: 20 of 20, next start at most 82.6 us after a reset, 47.5 min |
+| BT  | f056e10 (design sources of e0ecea1) | both scenarios with line coverage (`make coverage` of release run 37) | pass, 94.1% of rtl/ lines (3,659 of 3,887) at a bar of 90%, 11.6 min |
+| BU  | start-register variant of 4b86475 (runs/pnr-full, start-registers.patch) | reset rounds, 20 rounds, seed 3, in release run 38 (runs/pnr-full) | pass: 20 of 20, next start at most 82.8 us after a reset, 56.5 min |
+| BV  | start-register variant of 4b86475 (runs/pnr-full, start-registers.patch) | both scenarios with line coverage (`make coverage` of release run 38) | pass, 94.4% of rtl/ lines (3,670 of 3,889) at a bar of 90%, 21.1 min |
 
 The wall times, on a machine shared with other builds, are listed below.
 
