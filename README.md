@@ -37,9 +37,10 @@ as well (run 38, IMAGE_ID 0xafc19b0c, seeds 1 and 3 at 128.67 and 125.79
 MHz). It is kept as runs/pnr-full/start-registers.patch and is not on main.
 Earlier release runs met every clock on one seed at most, or left the
 committed seed unplaced (runs 25 to 36). CI (`.ci/run` with an empty HOME
-on a fresh clone) passed 14 of 14 steps on 9762354 in 24.2 minutes and on
-d52c069 in 18.9 minutes, each beside release run 36, and on 11a4010 in 17.3
-minutes.
+on a fresh clone) passed 14 of 14 steps in 15.5 minutes on f20a497, the
+records of release run 37, whose synthesis gave IMAGE_ID 0x800f6798 as the
+release did, and before that on 9762354 in 24.2 minutes beside release run
+36.
 
 | Requirement | State | Figure and record |
 |---|---|---|
@@ -117,7 +118,7 @@ a5fa137 (the last change to the design sources), beside place and route of
 eight seeds, passed 14 of 14 steps in 18.9 minutes, with the unit tests at
 13.6, the reduced machine at 18.9 and the planted faults at 7.3 minutes; a
 run on a59739d had failed its lint step (Verilator's width warning on the
-store port's own-bank flag), which a5fa137 fixes. A run on a fresh clone of 11a4010, beside the full-size cases, passed 14 of 14 steps in 17.3 minutes, with the unit tests at 13.1, the reduced machine at 17.3 and the planted faults at 6.2 minutes. A run on a fresh clone of d52c069, beside release run 36, passed 14 of 14 steps in 18.9 minutes, with the unit tests at 15.3, the reduced machine at 18.9 and the planted faults at 7.1 minutes. No run on an idle
+store port's own-bank flag), which a5fa137 fixes. A run on a fresh clone of f20a497 (the records of release run 37), with no other run on the machine, passed 14 of 14 steps in 15.5 minutes, with the unit tests, now with the offer multiplexer proof, at 11.7, the reduced machine at 15.5 and the planted faults at 4.9 minutes. A run on a fresh clone of 11a4010, beside the full-size cases, passed 14 of 14 steps in 17.3 minutes, with the unit tests at 13.1, the reduced machine at 17.3 and the planted faults at 6.2 minutes. A run on a fresh clone of d52c069, beside release run 36, passed 14 of 14 steps in 18.9 minutes, with the unit tests at 15.3, the reduced machine at 18.9 and the planted faults at 7.1 minutes. No run on an idle
 machine has been made since 300e11d. The unit tests and the reduced machine share the run's
 longest chain.
 
