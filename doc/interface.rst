@@ -102,8 +102,11 @@ crossing full is dropped and counted in LOAD_DROPPED [31:16].
 A plane is complete when its last word (address N x N - 1) has been written.
 charges_valid rises when all four planes have been completed since the last
 start, abort or core reset. A new first word of plane l abandons any plane
-in progress and marks plane l incomplete until its last word. A word without
-pb_first that follows no open plane, or follows a completed plane, is
+in progress and marks plane l incomplete until its last word, and
+charges_valid falls when that plane was complete. A word without pb_first
+that follows no open plane, or follows a completed plane, is dropped and
+counted in LOAD_DROPPED [15:0]. Every start pulse, accepted or refused, also
+closes a plane in progress, and the words without pb_first that follow are
 dropped and counted in LOAD_DROPPED [15:0].
 
 The cycle-by-cycle view of the start of a load is given below.
@@ -151,22 +154,23 @@ pb_write or pb_read. Words that arrive in that time are ignored and counted
 in BUS_ERRORS, so that two requests can never overlap on the bus. The
 processor may drive pb_data again from the cycle after the last response.
 
-The first response comes about 13 cycles after the request. The node then
-sends up to one word per cycle, with gaps when the node core stalls its
-reads. The testbench, whose node core stand-in stalls a quarter of its read
-cycles, measured 1,024 words in 11.2 us. The cycle-by-cycle view of an
-unload of three words is given below.
+On an idle node the first response comes in cycle 18 or 19 after the
+request. The node then sends up to one word per cycle, with gaps set by the
+credit of its response crossing, so 1,024 words take about 1,480 cycles
+(14.8 us, 0.69 words a cycle). These figures are from the reduced machine's
+testbench (runs/sim-reduced, run BW). The cycle-by-cycle view of an unload
+of three words is given below.
 
 =======  ========  ========  =============================================
 Cycle    pb_read   pb_valid  pb_data
 =======  ========  ========  =============================================
 0        1         0         request, driven by the processor
 1        0         0         released
-13       0         1         response i
-14       0         0         not driven
-15       0         1         response i + 1
-16       0         1         response i + 2
-17       0         0         free, the processor may drive again
+19       0         1         response i
+20       0         0         not driven
+21       0         1         response i + 1
+22       0         1         response i + 2
+23       0         0         free, the processor may drive again
 =======  ========  ========  =============================================
 
 3.4 Start, done and abort
@@ -277,7 +281,10 @@ start_in is asynchronous. It passes two flip-flops in core_clk, and its
 rising edge makes one start pulse toward the node core, from a register of
 its own, 3 to 4 core_clk cycles after the edge at the pin. The pulse must stay high for at least
 25 ns and low for at least 25 ns before the next pulse, three core_clk
-periods each, or it may be missed. An edge that reaches the synchronizer
+periods each, or it may be missed. The start pulses must reach every node
+of the machine within 0.1 us of each other, because a node that starts
+later than about 0.3 us after a neighbor adopts that neighbor's new epoch
+first and refuses its own start (Torus Link Protocol, section 7.5). An edge that reaches the synchronizer
 output while the core domain is in reset is ignored, and a level held high
 across a reset does not make a new start.
 
@@ -351,7 +358,8 @@ master samples every data nibble on the next rising edge with at least
 
 Registers are 32 bits wide, one to each address from 0x00 to 0xFF. The
 registers are listed below. Reads of an unlisted address return 0 and writes
-to it, or to a read-only register, are ignored. Counters are 16 bits,
+to it, or to a read-only register, are ignored. Bits that a register does
+not list read 0. Counters are 16 bits,
 saturate at 0xFFFF and are cleared by a reset of the domain that counts
 them. The CRC failure and PRBS error counts of the ports are also cleared by
 the events given at the end of this section. Registers that come from the
@@ -374,7 +382,9 @@ Address  Name             Access  Reset       Meaning
                                               [11] flash read word ready, [12] last flash command refused,
                                               [13] exponent range error in the last timestep
                                               [14] golden image (a copy of IMAGE_SLOT [0])
-0x04     ABORTS           RO      0x00000000  [15:0] aborted timesteps
+0x04     ABORTS           RO      0x00000000  [15:0] entries into RECOVER, an adopted larger count included,
+                                              and start pulses taken in RECOVER with charges loaded,
+                                              pb_abort rising at each
 0x05     START_REFUSED    RO      0x00000000  [15:0] start pulses refused by the node core
 0x06     TABLE_REFUSED    RO      0x00000000  [15:0] table writes refused between start and done,
                                               [31:16] table writes refused at the crossing (crossing full
@@ -386,8 +396,10 @@ Address  Name             Access  Reset       Meaning
                                               [31:16] QSPI frames with an unknown command
 0x09     CRC_FAIL_01      RO      0x00000000  [15:0] crc_fail_count of port 0, [31:16] of port 1
 0x0A     CRC_FAIL_23      RO      0x00000000  [15:0] crc_fail_count of port 2, [31:16] of port 3
-0x0B     MONITOR_01       RO      0x00000000  [15:0] monitor_status of port 0, [31:16] of port 1
-0x0C     MONITOR_23       RO      0x00000000  [15:0] monitor_status of port 2, [31:16] of port 3
+0x0B     MONITOR_01       RO      0x00040000  [15:0] monitor_status of port 0, [31:16] of port 1, whose
+                                              PORT fields read 0 in [3:2] and 1 in [19:18] (other fields live)
+0x0C     MONITOR_23       RO      0x000C0008  [15:0] monitor_status of port 2, [31:16] of port 3, whose
+                                              PORT fields read 2 in [3:2] and 3 in [19:18] (other fields live)
 0x0D     EPOCH_LOW        RO      0x00000000  epoch [31:0], and copies epoch [39:32] into EPOCH_HIGH
 0x0E     EPOCH_HIGH       RO      0x00000000  [7:0] epoch [39:32] as copied by the last read of EPOCH_LOW
 0x0F     LATENCY          RO      0x00000000  core_clk cycles from the last accepted start to its done
@@ -395,7 +407,8 @@ Address  Name             Access  Reset       Meaning
 0x11     TABLE_DATA       WO      0x00000000  [18:0] table entry, or exponent in [7:0], written at TABLE_ADDRESS
 0x12     TABLE_WRITES     RO      0x00000000  [15:0] table words taken into the crossing to the node core
 0x13     EXPONENT_ERRORS  RO      0x00000000  [15:0] timesteps with an exponent out of range
-0x18     FLASH_ADDRESS    RW      0x00000000  [23:0] flash byte address of the next command, [1:0] ignored
+0x18     FLASH_ADDRESS    RW      0x00000000  [23:0] flash byte address of the next command, [1:0] read back
+                                              as written and ignored by the bridge
 0x19     FLASH_COMMAND    WO      0x00000000  [2:0] 1 read, 2 program page, 3 erase 64 KiB sector, 4 close
 0x1A     FLASH_DATA       RW      0x00000000  next program word when written, next flash word when read
 0x1B     FLASH_POSITION   RO      0x00000000  [23:0] flash address the bridge will read or program next
@@ -487,7 +500,8 @@ reset has occurred since the last reset of the control registers, because a
 core reset clears TABLE_REFUSED [15:0] and flushes any word still in the
 crossing after TABLE_WRITES has counted it. A complete table of 16,640 words
 takes 27 ms at 5 MHz. The controller should load it while STATUS.busy is low
-and no start is due, and check TABLE_REFUSED afterwards.
+and no start is due, and check TABLE_REFUSED afterwards. The table keeps its
+contents through every reset, and only a reconfiguration clears it.
 
 7. Flash Bridge and Boot
 ------------------------
@@ -620,9 +634,8 @@ failed to configure and the device fell back to the golden image.
 ~~~~~~~~~~~~
 
 The bridge drives the flash in SPI mode 0 at 25 MHz (ctrl_clk / 2) and
-issues only the opcodes listed below. It samples flash_miso on the falling
-edge of the flash clock, half a bit after the flash launched it, because the
-USRMCLK path delays the clock by several ns.
+issues only the opcodes listed below. Its timing is given at the end of this
+section.
 
 =======  ===========  ===========================================================================
 Value    Command      Sequence
@@ -642,7 +655,9 @@ the end of its 256-byte page, so a program that starts in the primary slot
 never reaches the golden slot. A command written while the bridge is busy,
 a FLASH_DATA word that finds no open page or a full buffer, and a FLASH_DATA
 read that finds no word ready are dropped and counted in
-FLASH_ERRORS [31:16]. A dropped read returns the previous word.
+FLASH_ERRORS [31:16]. A dropped read returns the last word that the bridge
+fetched, which after a close is the word beyond the last one read, and
+FLASH_POSITION counts that word.
 
 The bridge has no time-out. After a program or erase it polls the flash's
 status register and keeps STATUS [8] set until WIP reads 0, however long
@@ -650,7 +665,53 @@ that takes. The expected and maximum program and erase times, and with them
 the limit on a poll, come from the data sheet of the flash fitted to the
 board. Close stops a poll and frees the bridge, but the program or erase
 goes on inside the flash, so the controller must then wait out the flash's
-maximum time before it issues the next command.
+maximum time before it issues the next command. A close that meets a word
+fetch or a status poll can leave SCLK high, and the flash then takes the
+next command one bit short.
+
+The bridge's registers run on ctrl_clk (period T = 20 ns). flash_cs_n falls
+on a ctrl_clk edge and SCLK rises one cycle later. flash_mosi changes on the
+edges where SCLK falls, so each bit is held for 2T from half a bit before
+its rising edge. flash_miso is sampled on the edge where SCLK falls, a whole
+bit after the flash launched the bit on the previous falling edge, because
+SCLK leaves through USRMCLK, whose delay is larger than that of the other
+flash pins. flash_cs_n rises on the ctrl_clk edge of the last SCLK falling
+edge or later. The figures of the budget are listed below. Every figure is assumed,
+because the flash registers are fabric flip-flops that the flow does not
+time against pins, and the flash and board are outside the design. Board
+flight is included in the device figures.
+
+==============================================================  ==========  =============
+Figure                                                          Value (ns)  Source
+==============================================================  ==========  =============
+ctrl_clk edge to SCLK at the flash, through USRMCLK (t_ck)      3 to 12     assumed
+ctrl_clk edge to flash_cs_n and flash_mosi at the flash (t_o)   2 to 8      assumed
+flash_miso at the flash to its register, with setup (t_i)       1 to 8      assumed
+flash CS_n setup to SCLK rising (t_slch)                        5 min       assumed flash
+flash CS_n hold after SCLK rising (t_chsh)                      5 min       assumed flash
+flash data setup to SCLK rising (t_dvch)                        2 min       assumed flash
+flash data hold after SCLK rising (t_chdx)                      5 min       assumed flash
+flash SCLK falling to output valid (t_clqv)                     7 max       assumed flash
+flash output hold after SCLK falling (t_clqx)                   0 min       assumed flash
+==============================================================  ==========  =============
+
+The margins follow from these figures as listed below. Each is the worst
+case of the minimum and maximum figures.
+
+==============================  ====================================  ===========
+Path                            Margin                                Value (ns)
+==============================  ====================================  ===========
+flash_cs_n setup                T + t_ck - t_o - t_slch               10
+flash_cs_n hold                 T + t_o - t_ck - t_chsh               5
+flash_mosi setup                T + t_ck - t_o - t_dvch               13
+flash_mosi hold                 T + t_o - t_ck - t_chdx               5
+flash_miso setup                2T - t_ck - t_clqv - t_i              13
+flash_miso hold                 t_ck + t_clqx + t_i                   4
+==============================  ====================================  ===========
+
+The hold margins of flash_cs_n and flash_mosi shrink one for one with the
+USRMCLK delay, so with the other figures as listed t_ck may be at most
+17 ns.
 
 7.5 Update procedure
 ~~~~~~~~~~~~~~~~~~~~
@@ -762,7 +823,10 @@ load word and start in the same core cycle      the word waits one cycle and is 
                                                 LOAD_DROPPED [15:0], unless it is a first word and the start was
                                                 refused, in which case it opens its plane
 unload during busy                              the request waits until done or abort and is then served, so it
-                                                returns the new potential (or, after an abort, whatever the banks hold)
+                                                returns the new potential, or after an abort words without meaning
+unload with no done since the last start        served, but after power-up, a core reset or an abort the words are
+                                                the banks' contents aligned to whatever row exponents the engines
+                                                hold, so they have no meaning
 table write during busy                         refused by the node core and counted in TABLE_REFUSED [15:0]
 table write near a start                        the order is free, and a word is refused exactly when it reaches the
                                                 node core after the start

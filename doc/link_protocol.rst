@@ -535,9 +535,36 @@ abort_out raised in cycle S + 1               sent at S + 3   E + 1
 An abort of E that meets the start pulse, START or the first RUN cycles
 therefore leaves E + 1 alone. This covers an abort frame of E that a
 neighbor sends again, which can reach the node in the cycle of its start
-pulse. An abort of E + 1 from a neighbor takes at least one hop (0.96 us)
-after that neighbor's start pulse and arrives after S + 7 whenever the start
-pulses of the machine lie within 0.9 us of each other.
+pulse.
+
+The spread of the start pulses over the machine is limited by the epoch
+frames. A neighbor in RUN sends an epoch frame of E + 1 as soon as its
+64-word repeat is due (section 4.4, entry 5), which can be the first frame
+boundary after its port holds E + 1. A node that is still in READY at E
+adopts the larger count as an aborted epoch and then refuses its own start
+pulse (section 7.2), so the timestep is flagged on every node. The shortest
+time from a neighbor's start pulse at its pin to that adoption is listed
+below.
+
+=====================================================  =========
+Step                                                   Time
+=====================================================  =========
+Start synchronizer to the sequencer (3 cycles)         0.025 us
+Sequencer to epoch_local at the port (3 cycles)        0.025 us
+Epoch count from core_clk to tx_clk                    0.02 us
+Epoch frame, H0 to the CRC word (5 words)              0.10 us
+Gearing, cable, deskew                                 0.10 us
+Check, crossing to core_clk, sequencer                 0.06 us
+Neighbor's start pulse to adoption                     0.33 us
+=====================================================  =========
+
+The node's own start pulse reaches its sequencer 3 to 4 cycles after its
+pin, so it is refused when it reaches the pin more than about 0.3 us after a
+neighbor's. The start pulses must therefore reach every node of the machine
+within 0.1 us of each other, which leaves 0.2 us for the assumed gearing,
+cable and deskew figure. An abort of E + 1 from a neighbor takes longer
+still, at least one hop (0.96 us), and arrives after S + 7 within the same
+limit.
 
 A frame of E + 1 passes the receive paths' checks from S + 4 on and the
 transmit check of a port from S + 5 on. No neighbor or injector sends one

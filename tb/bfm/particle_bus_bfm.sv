@@ -97,23 +97,44 @@ module particle_bus_bfm #(
 
   initial response_timeouts = 0;
 
+  // Unload timing in processor cycles, the request being cycle 0 and a word
+  // sampled at the end of its cycle
+  realtime first_sample, last_sample, last_edge, period;
+  int      first_response_cycle, last_response_cycle;
+
   // Responses are sampled at the processor's clock edge as the pins were
   // one flight time earlier, which is well inside the data eye
-  always @(posedge proc_clk) if (pb_valid === 1'b1 && unloading) response.push_back(pb_data);
+  always @(posedge proc_clk) if (pb_valid === 1'b1 && unloading) begin
+    if (response.size() == 0) first_sample = $realtime;
+    last_sample = $realtime;
+    response.push_back(pb_data);
+  end
 
   bit unloading = 0;
 
+  always @(posedge proc_clk) begin
+    period = $realtime - last_edge;
+    last_edge = $realtime;
+  end
+
   task automatic unload(int start, int count, ref logic [35:0] words[$], input realtime limit);
-    realtime t0;
+    realtime t0, request_edge;
     response.delete();
     unloading = 1;
     cycle(1'b0, 1'b1, 1'b0, {6'h0, 14'(count - 1), 2'b00, 14'(start)}, 1'b1);
+    request_edge = $realtime - t_co - t_flight;
     idle();
     t0 = $realtime;
     while (response.size() < count && $realtime - t0 < limit && pb_abort !== 1'b1) @(posedge proc_clk);
     @(posedge proc_clk);
     unloading = 0;
     if (response.size() < count) response_timeouts++;
+    if (response.size() > 0) begin
+      first_response_cycle = int'((first_sample - request_edge) / period) - 1;
+      last_response_cycle  = int'((last_sample - request_edge) / period) - 1;
+      $display("[pb] unload of %0d words: first response in cycle %0d, last in cycle %0d",
+               response.size(), first_response_cycle, last_response_cycle);
+    end
     words = response;
   endtask
 

@@ -195,7 +195,7 @@ below with its reason.
 | 196 DP16KD against 134 planned | normalizer buffers, feedback lines, twiddle and exponent tables moved into EBR to cut fabric, and the 19-bit influence table takes 20 |
 | Non-neutral grids need the host to remove the mean | a nearly uniform grid loaded with its mean misses the bar (worst 3.14e-1), because its mean sets every block exponent (runs/error-figure) |
 | Reduced-machine error figure misses on layered sets | 4 of 10 layered sets on the 16-cubed grid reach 5.19e-4, because plane means fill the ky = 0 bin of line kx = 0. The 64-cubed grid is at 6.3e-5 on the same kind (runs/error-figure) |
-| Flagged exponent timestep only on the reduced machine | the reduced machine's exponent scenario runs high_limit and low_limit exact and unflagged, low_over flagged on node 2 alone and high_over on all four nodes, each ending with done and STATUS [13] and EXPONENT_ERRORS as the model flags each node. After high_over a core reset of node 0 clears its flag and count, nodes 1 to 3 abort as its links go down and clear their flags with their counts kept, and low_limit then runs exact (runs/sim-reduced, run BL). Since c0b79a0 the scenario also reads ABORTS and requires STATUS [13] on every node before the clears, and four more planted faults are each reported (run BO). The read of ABORTS after the retraining is printed but not compared, because the External Interface Datasheet does not state whether node 0 counts the epoch that it adopts as an abort. No flagged timestep runs on the full-size node, and the coverage run leaves the scenario out (Design Review Record, C6) |
+| Flagged exponent timestep only on the reduced machine | the reduced machine's exponent scenario runs high_limit and low_limit exact and unflagged, low_over flagged on node 2 alone and high_over on all four nodes, each ending with done and STATUS [13] and EXPONENT_ERRORS as the model flags each node. After high_over a core reset of node 0 clears its flag and count, nodes 1 to 3 abort as its links go down and clear their flags with their counts kept, and low_limit then runs exact (runs/sim-reduced, run BL). Since c0b79a0 the scenario also reads ABORTS and requires STATUS [13] on every node before the clears, and four more planted faults are each reported (run BO). The read of ABORTS after the retraining is printed but not compared with the rule of the External Interface Datasheet, section 5.3, under which an adopted larger count is counted. No flagged timestep runs on the full-size node, and the coverage run leaves the scenario out (Design Review Record, C6) |
 | CRC monitor trips below its threshold on random errors | two failures among 12 frames also occur by chance, about 0.36 flagged timesteps per timestep across the machine at a frame error rate of 1e-3 (Torus Link Protocol, section 8.2) |
 | ODDRX2F SCLK-to-ECLK transfer unmeasured | the transmit PLLs' CLKOS phase is adjustable by register (TX_PHASE_RIGHT and TX_PHASE_LEFT) and each port has a PRBS mode with per-lane counters, both tested in models only; nextpnr does not time the transfer, and the window stays unchecked until a board runs the procedure of Torus Link Port and I/O, section 11 |
 | Hold check rests on nextpnr's delay model | the SDF gives 0 ps on every global and edge clock net and no arc through ECLKSYNCB, CLKDIVF or the PLLs, so no clock skew or uncertainty is applied and the ECLK-to-SCLK transfers inside IDDRX2F and ODDRX2F are not checked; 121 register inputs fed only from pads are counted, not checked (runs/hold) |
@@ -204,6 +204,8 @@ below with its reason.
 | Golden-image fallback and PROGRAMN not exercised | the flash image is parsed and checked, but the fallback and PROGRAMN act in the device's configuration logic, which no simulation runs, and no device was used. The rules of the check follow the Project Trellis tools (runs/flash) |
 | IMAGE_ID of a dirty tree | a build from a tree with uncommitted changes carries IMAGE_ID 0 |
 | Particle-bus figures assumed | the inbound budget of the External Interface Datasheet closes with 0.5 ns margins on stated processor output limits and an assumed 0.25 ns PLL jitter, none measured |
+| Flash pin timing assumed | the flash budget of the External Interface Datasheet, section 7.4, closes with at least 4 ns on every path, but every figure in it is assumed: flash_cs_n, flash_mosi and flash_miso come from fabric flip-flops that no check of the flow times against their pins, and the USRMCLK delay is taken as 3 to 12 ns without a data-sheet figure |
+| Flash close during a fetch or poll | found by reading host_flash, not simulated: a close written while the bridge shifts (the word fetch of an open read, or a status poll) clears the bit count in a cycle in which SCLK toggles, so SCLK can stay high after it. The next command then starts with SCLK high, the bit engine shifts its first bit out on the first falling edge, and the flash takes the command one bit short. The External Interface Datasheet, section 7.4, states it, and the bridge was not changed |
 | Flash IO2 and IO3 unused | both images read in fast-read mode on one data line, so a boot reads about four times slower than in quad mode |
 | Port departures from the protocol | listed in Torus Link Port and I/O, section 10, for example link frames carry 0 as source and neighbor node |
 | Protocol models at reduced sizes | sequence numbers modulo 4 or 5, two or three slots, one frame in flight per direction; all 13 scenarios are replayed by tb_scenarios |

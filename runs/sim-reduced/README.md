@@ -91,6 +91,7 @@ used the working tree at the commit named.
 | BT  | f056e10 (design sources of e0ecea1) | both scenarios with line coverage (`make coverage` of release run 37) | pass, 94.1% of rtl/ lines (3,659 of 3,887) at a bar of 90%, 11.6 min |
 | BU  | start-register variant of 4b86475 (runs/pnr-full, start-registers.patch) | reset rounds, 20 rounds, seed 3, in release run 38 (runs/pnr-full) | pass: 20 of 20, next start at most 82.8 us after a reset, 56.5 min |
 | BV  | start-register variant of 4b86475 (runs/pnr-full, start-registers.patch) | both scenarios with line coverage (`make coverage` of release run 38) | pass, 94.4% of rtl/ lines (3,670 of 3,889) at a bar of 90%, 21.1 min |
+| BW  | cea2b17 with a timing line in the particle-bus BFM | `tb/run_reduced.sh --only reduced` | pass, every scenario; 28 unloads of 1,024 words, first response in cycle 18 or 19, last in cycle 1,458 to 1,479 (section 11) |
 
 The wall times, on a machine shared with other builds, are listed below.
 
@@ -631,3 +632,21 @@ The points below were not checked.
 - The potential of a flagged timestep was not unloaded.
 - The scenario is not part of the line-coverage run (tb/run_coverage.sh).
 
+## 11. Unload Timing (Run BW)
+
+The particle-bus BFM prints, for every unload, the processor cycle of the
+first and last response, the request being cycle 0 and a word counted in
+the cycle before the edge that samples it. Run BW ran the reduced machine's
+scenarios on the RTL of cea2b17 with that line added, and every scenario
+passed. The figures of the 29 unloads are listed below.
+
+| Unload                   | Count | First response (cycle) | Last response (cycle) |
+|--------------------------|------:|-----------------------:|----------------------:|
+| 1,024 words, idle node   | 27    | 18 or 19               | 1,478 or 1,479        |
+| 1,024 words, idle node   | 1     | 19                     | 1,458                 |
+| 375 words, cut by a bus reset | 1 | 19                     | 549                   |
+
+An idle node therefore returns 1,024 words in about 1,480 cycles, 0.69
+words a cycle, and the first word 18 or 19 cycles after the request. The
+External Interface Datasheet, section 3.3, takes its figures from this run.
+The full-size node was not run with the timing line in this run.
