@@ -321,6 +321,12 @@ Transit frames                     each frame the DUT forwards is in the model's
                                    seen once
 Delivery                           every frame of the network reaches its modeled destination
 Epoch count                        EPOCH_LOW equals the number of start pulses so far
+Latency (Requirement 1)            pb_done rises within 600 us of the start pulse, timed as in section
+                                   4.5, and LATENCY then reads 1 to 72,000 core_clk cycles (600 us at
+                                   120 MHz). The wait for pb_done ends after 1,200 us as a hang
+                                   time-out. A timestep that ends with pb_abort, as ts0 of every fault
+                                   case does, has no latency and is held to the flag time of the fault
+                                   checks instead
 z engines (R5)                     no launch slot of a z engine (one in every 2N = 128 core_clk cycles)
                                    passes with the engine empty while the core has held a complete
                                    column for it over the two cycles before. The longest start interval
@@ -467,7 +473,7 @@ Command                                  Runs
 ``tb/run_full.sh``                       the nine full-size cases of section 4.2, three simulations at once;
                                          logs in build/tb/full
 ``tb/run_full.sh --only CASES``          the cases of section 4.2 named, separated by commas
-``tb/run_full.sh --planted``             eight planted runs at nominal skew, which pass only if each fault is
+``tb/run_full.sh --planted``             nine planted runs at nominal skew, which pass only if each fault is
                                          reported and each run fails: an expected potential word, a point of one
                                          of node 5's exchange-1 frames and the out port of one transit frame
                                          changed (planted-frames); the table words of section 4.3 written before
@@ -480,7 +486,9 @@ Command                                  Runs
                                          waiting (planted-zhold); port 0's transmit multiplexer kept bound to
                                          its injector from the fault into the next epoch, with the stream end's
                                          epoch compare held off (planted-late); a start in RECOVER taken as
-                                         accepted and not aborted (planted-quiet)
+                                         accepted and not aborted (planted-quiet); no data frame sent to node 5
+                                         from 100 to 350 us after the start, which must break both latency
+                                         bars (planted-slow)
 ``tb/run_gate.sh NETLIST``               gate-level smoke run
 ``tb/run_coverage.sh``                   line coverage of rtl/ over both reduced-machine scenarios, against a bar of
                                          90%; RTL assertion failures are counted but do not stop these runs, so

@@ -60,6 +60,7 @@ planted-ctrl    main           5     0          +ctrl_reset,+planted_no_reset,+p
 planted-zhold   main           5     0          +planted_z_hold
 planted-late    two            5     0          +fault=clock,+fault_port=1,+planted_bind
 planted-quiet   two            5     0          +fault=down,+fault_port=1,+planted_quiet
+planted-slow    main           5     0          +planted_slow
 "
 [ $PLANTED -eq 1 ] && CASES=$PLANTED_CASES
 if [ -n "$ONLY" ]; then
@@ -218,6 +219,11 @@ if [ $PLANTED -eq 1 ]; then
     if echo "$CASES" | grep -q "^planted-zhold"; then
         expect planted-zhold "lost launch slots" "z engine 0 stalled: [1-9][0-9]* launch slots lost"
         run_failed planted-zhold
+    fi
+    if echo "$CASES" | grep -q "^planted-slow"; then
+        expect planted-slow "latency over 600 us" "^\[full\] ERROR .*ts0: latency [0-9.]+ us from the start pulse to pb_done, above the bar of 600 us"
+        expect planted-slow "LATENCY over 72000 cycles" "^\[full\] ERROR .*ts0: LATENCY register [0-9]+ core_clk cycles, above the bar of 72000"
+        run_failed planted-slow
     fi
     [ $STATUS -eq 0 ] && echo "run_full: every planted fault caught" || echo "run_full: FAIL planted faults missed"
     exit $STATUS

@@ -26,6 +26,7 @@ module tb_full;
 
   logic [39:0] epoch_now = '0;
   bit          exchange_open = 0;
+  bit          frames_held = 0;
   bit          checking_frames = 0;
   int          sent_to_dut [4];
   int          own_frames [4];
@@ -160,7 +161,7 @@ module tb_full;
       logic [35:0] body[$];
       int id;
       #(20000);
-      while (exchange_open && ep.can_send() && net.frame_toward_dut(p)) begin
+      while (exchange_open && !frames_held && ep.can_send() && net.frame_toward_dut(p)) begin
         id = net.pull_toward_dut(p, longint'($realtime));
         net.frame_body(id, int'(epoch_now[7:0]), body);
         ep.push_frame(body);
@@ -695,6 +696,7 @@ module tb_full;
   bit      planted_node_clear;
   bit      planted_bind;
   bit      planted_quiet;
+  bit      planted_slow;
   realtime fault_after;
   realtime step_limit;
   logic [39:0] dut_epoch;
@@ -725,6 +727,7 @@ module tb_full;
     if (!$value$plusargs("fault=%s", fault_kind)) fault_kind = "";
     if (!$value$plusargs("fault_port=%d", fault_port)) fault_port = 1;
     if (!$value$plusargs("fault_us=%f", fault_after)) fault_after = 50.0;
+    // Hang time-out of a timestep, not its latency bar
     if (!$value$plusargs("timestep_us=%f", step_limit)) step_limit = 1200.0;
     if ($value$plusargs("down_us=%f", down_time)) down_time = down_time * 1.0e6;
     port_training = $test$plusargs("port_training");
@@ -737,6 +740,7 @@ module tb_full;
     planted_z_hold = $test$plusargs("planted_z_hold");
     planted_bind = $test$plusargs("planted_bind");
     planted_quiet = $test$plusargs("planted_quiet");
+    planted_slow = $test$plusargs("planted_slow");
     ts_folders = file_exists($sformatf("%s/node%0d/ts0/charge_exp.hex", vectors, dut_node));
     if (fault_kind != "" && !ts_folders) fail("a fault case needs vectors of two timesteps");
     $display("[full] node %0d, %0d timesteps, lane skew %0.1f ns, vectors %s", dut_node, timesteps,
@@ -852,6 +856,21 @@ module tb_full;
 `endif
   endtask
 
+  // With +planted_slow no neighbor sends the DUT a data frame from 100 to
+  // 350 us after the start. The timestep then ends with done after 600 us
+  // but before the core's watchdog at 1,000 us, so both latency checks must
+  // fail.
+  task automatic hold_frames();
+    #(100.0e6 - ($realtime - start_time));
+    frames_held = 1;
+    #(250.0e6);
+    frames_held = 0;
+  endtask
+
+  // Latency bar of Requirement 1, and the same in core_clk cycles at 120 MHz
+  localparam real LATENCY_LIMIT_US     = 600.0;
+  localparam int  LATENCY_LIMIT_CYCLES = 72_000;
+
   task automatic run_timestep(int index, logic [39:0] epoch);
     string label, folder;
     label = $sformatf("ts%0d", index);
@@ -870,6 +889,7 @@ module tb_full;
         end
         if (ctrl_reset && index == 0) ctrl_reset_rounds(label);
         if (planted_z_hold && index == 0) hold_z_engine();
+        if (planted_slow && index == 0) hold_frames();
         if (planted_bind && index == 1) begin
           #(40.0e6);
           unbind_port_zero();
@@ -885,6 +905,9 @@ module tb_full;
     end
     $display("[full] %s latency from the start pulse to pb_done: %0.2f us at %0.1f ns lane skew", label,
              (end_time - start_time) / 1.0e6, skew_ps / 1000.0);
+    if (end_time - start_time > LATENCY_LIMIT_US * 1.0e6)
+      fail($sformatf("%s: latency %0.2f us from the start pulse to pb_done, above the bar of %0.0f us", label,
+                     (end_time - start_time) / 1.0e6, LATENCY_LIMIT_US));
 
     // Modeled nodes finish their deliveries, then all report ready. The link
     // figures end here, so that the idle links of the unload do not count.
@@ -897,6 +920,11 @@ module tb_full;
 
     u_qspi.read(REG_LATENCY, reg_value);
     $display("[full] %s LATENCY register: %0d core_clk cycles, %0.2f us", label, reg_value, real'(reg_value) / 120.0);
+    if ($isunknown(reg_value) || reg_value == 32'h0)
+      fail($sformatf("%s: LATENCY register %08h after done", label, reg_value));
+    else if (reg_value > 32'(LATENCY_LIMIT_CYCLES))
+      fail($sformatf("%s: LATENCY register %0d core_clk cycles, above the bar of %0d", label, reg_value,
+                     LATENCY_LIMIT_CYCLES));
     u_qspi.read(REG_EPOCH_LOW, reg_value);
     if (reg_value !== epoch[31:0]) fail($sformatf("%s: EPOCH_LOW %0d, start pulses so far %0d", label, reg_value, epoch));
 
