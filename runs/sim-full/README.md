@@ -70,6 +70,7 @@ named. The RTL is that of ad14c28 from run C on.
 | BC  | c625c6b (design sources of e0ecea1) | all nine cases pass in release run 36 (runs/pnr-full), every `[full]` line the same as in AY but the vectors path (compared with diff), 13.5 min |
 | BD  | f056e10 (design sources of e0ecea1) | all nine cases pass in release run 37 (runs/pnr-full), every `[full]` line the same as in BC but the vectors path (compared with diff), 14.3 min |
 | BE  | start-register variant of 4b86475 (runs/pnr-full, start-registers.patch) | all nine cases pass in release run 38 (runs/pnr-full), potential and every frame exact; the start pulse reaches the core a cycle later, which moves every case's latency: 480.27 to 488.40 us against 480.08 to 491.81 us, the random set at 481.55 us nominal and 483.81 us at 5 ns lane skew, no lost launch slot, writer FIFO peaks of 2 to 5 words, 23.8 min beside three release runs |
+| BF  | 603c943 | `tb/run_full.sh`: all nine cases pass with the latency bars in force (600 us and 72,000 core_clk cycles), 480.08 to 491.81 us and 57,603 to 59,011 cycles, 9.3 min with the build; `tb/run_full.sh --planted --only planted-slow`: both bars reported at 736.99 us and 88,432 cycles, and the run fails (section 20) |
 
 ## 2. Cases of Runs F, H and U
 
@@ -858,3 +859,68 @@ two guards, the transmit multiplexer's release and the stream end's epoch
 compare, and planted-late tests the first alone. The planted runs do not
 run in CI or in the release.
 
+## 20. Latency Bars (Run BF)
+
+Before 603c943 the full-size testbench printed the latency of every
+timestep but failed a case only when pb_done had not risen 1,200 us after
+the start pulse, so a timestep of 700 us would have passed `make full` and
+the release. Every timestep that ends with done now fails when the time
+from the start pulse to pb_done exceeds 600 us (Requirement 1), or when
+LATENCY exceeds 72,000 core_clk cycles (600 us at 120 MHz) or reads zero or
+unknown. The 1,200 us wait is kept as the hang time-out only. The faulted
+ts0 of fault-clock, fault-crc, link-down and fault-train ends with pb_abort,
+has no latency, and is held to the 20 us flag time as before; the check
+applies to their ts1 and to both timesteps of clustered-0, clustered-5 and
+ctrl-reset.
+
+Run BF ran `tb/run_full.sh` on 603c943, 9.3 minutes with the build, three
+simulations at once. All nine cases pass, with the potential and every sent
+and transit frame equal to the model. The twelve latencies are those of
+runs AP to BD, listed below with the LATENCY register of each timestep.
+
+| Case | Latency, run BD (us) | Latency, run BF (us) | LATENCY, run BF (cycles) |
+|------|---------------------:|---------------------:|-------------------------:|
+| random-0 | 482.61 | 482.61 | 57,907 |
+| random-5, 5 ns skew | 480.08 | 480.08 | 57,603 |
+| clustered-0, ts0 and ts1 | 486.88, 482.42 | 486.88, 482.42 | 58,419, 57,884 |
+| clustered-5, ts0 and ts1, 5 ns skew | 491.81, 488.68 | 491.81, 488.68 | 59,011, 58,635 |
+| fault-clock, ts1 | 483.47 | 483.47 | 58,009 |
+| fault-crc, ts1, 5 ns skew | 485.73 | 485.73 | 58,281 |
+| ctrl-reset, ts0 and ts1 | 482.61, 481.88 | 482.61, 481.88 | 57,907, 57,819 |
+| link-down, ts1 | 480.27 | 480.27 | 57,625 |
+| fault-train, ts1, 5 ns skew | 490.27 | 490.27 | 58,825 |
+
+No case misses a bar. The worst, ts0 of clustered-5 at 5 ns lane skew, is
+108.19 us and 12,989 cycles inside them. The register reads 0.05 to 0.06 us
+below the pin figure in every timestep.
+
+The planted case planted-slow runs the random set on node 5 at nominal skew
+with `+planted_slow`, which stops the four neighbors' data frames to the
+node from 100 to 350 us after the start. The 250 us hold moved pb_done by
+254.38 us, inside the core's watchdog of 1,000 us. The potential and every
+frame stayed exact and no z engine lost a launch slot, so the two latency
+checks are the only errors of the run. The lines of
+`tb/run_full.sh --planted --only planted-slow` (3.3 minutes with the build)
+are below.
+
+```
+[full] ts0 latency from the start pulse to pb_done: 736.99 us at 0.0 ns lane skew
+[full] ERROR 1109650.0 ns ts0: latency 736.99 us from the start pulse to pb_done, above the bar of 600 us
+[full] ts0 LATENCY register: 88432 core_clk cycles, 736.93 us
+[full] ERROR 1124850.0 ns ts0: LATENCY register 88432 core_clk cycles, above the bar of 72000
+[full] FAIL 2 errors
+planted-slow: caught latency over 600 us
+planted-slow: caught LATENCY over 72000 cycles
+run_full: every planted fault caught
+```
+
+The planted case does not reach the check of a zero or unknown LATENCY. It
+was seen to fail once in random-0 on an uncommitted copy of 603c943 that
+sets the value read to x, which Verilator's two-state values make 0:
+
+```
+[full] ERROR 858470.0 ns ts0: LATENCY register 00000000 after done
+```
+
+The other eight planted runs, `make full`, the release run and the
+gate-level run were not made on 603c943.
