@@ -15,7 +15,7 @@ three cores of a shared machine. The simulations took 34 to 224 s each.
 ```sh
 tb/run_full.sh              # vectors, one build, nine cases
 tb/run_full.sh --only A,B   # the cases named
-tb/run_full.sh --planted    # eight planted runs, nominal skew
+tb/run_full.sh --planted    # nine planted runs, nominal skew
 ```
 
 The runs below decided something. Each used the working tree at the commit
