@@ -283,7 +283,7 @@ its own, 3 to 4 core_clk cycles after the edge at the pin. The pulse must stay h
 25 ns and low for at least 25 ns before the next pulse, three core_clk
 periods each, or it may be missed. The start pulses must reach every node
 of the machine within 0.1 us of each other, because a node that starts
-later than about 0.3 us after a neighbor adopts that neighbor's new epoch
+later than about 0.4 us after a neighbor adopts that neighbor's new epoch
 first and refuses its own start (Torus Link Protocol, section 7.5). An edge that reaches the synchronizer
 output while the core domain is in reset is ignored, and a level held high
 across a reset does not make a new start.
@@ -359,7 +359,8 @@ master samples every data nibble on the next rising edge with at least
 Registers are 32 bits wide, one to each address from 0x00 to 0xFF. The
 registers are listed below. Reads of an unlisted address return 0 and writes
 to it, or to a read-only register, are ignored. Bits that a register does
-not list read 0. Counters are 16 bits,
+not list read 0, except CONTROL [3], which has no function and reads back as
+written. Counters are 16 bits,
 saturate at 0xFFFF and are cleared by a reset of the domain that counts
 them. The CRC failure and PRBS error counts of the ports are also cleared by
 the events given at the end of this section. Registers that come from the
@@ -383,8 +384,7 @@ Address  Name             Access  Reset       Meaning
                                               [13] exponent range error in the last timestep
                                               [14] golden image (a copy of IMAGE_SLOT [0])
 0x04     ABORTS           RO      0x00000000  [15:0] entries into RECOVER, an adopted larger count included,
-                                              and start pulses taken in RECOVER with charges loaded,
-                                              pb_abort rising at each
+                                              and start pulses taken in RECOVER with charges loaded
 0x05     START_REFUSED    RO      0x00000000  [15:0] start pulses refused by the node core
 0x06     TABLE_REFUSED    RO      0x00000000  [15:0] table writes refused between start and done,
                                               [31:16] table writes refused at the crossing (crossing full
@@ -429,6 +429,14 @@ Address  Name             Access  Reset       Meaning
 0x29+2p  PRBS_ERRORS_B    RO      0x00000000  port p: [15:0] PRBS errors of lane 2, [16] all three lanes
                                               locked
 =======  ===============  ======  ==========  ==================================================================
+
+The reset values of MONITOR_01 and MONITOR_23 are read only while a port's
+transmit reset is held, and for a few cycles after a reset of the control
+registers. Once the transmit reset ends, a training port reads [13] set and
+cause 6 in [12:10] (MONITOR_01 0x38043800, MONITOR_23 0x380C3808), and [15]
+as well when its receive clock is missing. pb_abort rises at the first count
+of ABORTS after an accepted start or a done, and stays high through the
+counts that follow.
 
 A write that sets CONTROL [2] resets the control registers for 20 ctrl_clk
 cycles, which clears the bit itself, while the links stay up. The next QSPI
@@ -656,8 +664,10 @@ never reaches the golden slot. A command written while the bridge is busy,
 a FLASH_DATA word that finds no open page or a full buffer, and a FLASH_DATA
 read that finds no word ready are dropped and counted in
 FLASH_ERRORS [31:16]. A dropped read returns the last word that the bridge
-fetched, which after a close is the word beyond the last one read, and
-FLASH_POSITION counts that word.
+fetched. After a close that follows the read of at least one word, this is
+the word beyond the last one read, and FLASH_POSITION counts it. A close
+before the first word of a read command has been fetched leaves the previous
+word, and FLASH_POSITION at the command's address.
 
 The bridge has no time-out. After a program or erase it polls the flash's
 status register and keeps STATUS [8] set until WIP reads 0, however long
@@ -676,7 +686,8 @@ its rising edge. flash_miso is sampled on the edge where SCLK falls, a whole
 bit after the flash launched the bit on the previous falling edge, because
 SCLK leaves through USRMCLK, whose delay is larger than that of the other
 flash pins. flash_cs_n rises on the ctrl_clk edge of the last SCLK falling
-edge or later. The figures of the budget are listed below. Every figure is assumed,
+edge or later, except at a close of a read or a status poll, which raises it
+at once. The figures of the budget are listed below. Every figure is assumed,
 because the flash registers are fabric flip-flops that the flow does not
 time against pins, and the flash and board are outside the design. Board
 flight is included in the device figures.

@@ -552,16 +552,17 @@ Step                                                   Time
 Start synchronizer to the sequencer (3 cycles)         0.025 us
 Sequencer to epoch_local at the port (3 cycles)        0.025 us
 Epoch count from core_clk to tx_clk                    0.02 us
+Frame choice and compose (2 words)                     0.04 us
 Epoch frame, H0 to the CRC word (5 words)              0.10 us
 Gearing, cable, deskew                                 0.10 us
-Check, crossing to core_clk, sequencer                 0.06 us
-Neighbor's start pulse to adoption                     0.33 us
+Idle word, check, crossing to core_clk, sequencer      0.13 us
+Neighbor's start pulse to adoption                     0.44 us
 =====================================================  =========
 
 The node's own start pulse reaches its sequencer 3 to 4 cycles after its
-pin, so it is refused when it reaches the pin more than about 0.3 us after a
+pin, so it is refused when it reaches the pin more than about 0.4 us after a
 neighbor's. The start pulses must therefore reach every node of the machine
-within 0.1 us of each other, which leaves 0.2 us for the assumed gearing,
+within 0.1 us of each other, which leaves 0.3 us for the assumed gearing,
 cable and deskew figure. An abort of E + 1 from a neighbor takes longer
 still, at least one hop (0.96 us), and arrives after S + 7 within the same
 limit.
