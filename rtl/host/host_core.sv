@@ -199,7 +199,7 @@ module host_core #(
     // four entries in hand for the requests taken while it updates.
     logic              unload_active;
     logic [AW+1:0]     request_index, response_index;
-    logic [AW+1:0]     requests_left;
+    logic [13:0]       requests_left;
     logic [5:0]        in_flight;
     logic              credit, request_taken;
 
@@ -235,7 +235,7 @@ module host_core #(
                 unload_active  <= 1'b1;
                 request_index  <= command[AW+1:0];
                 response_index <= command[AW+1:0];
-                requests_left  <= command[AW+15:14];
+                requests_left  <= command[27:14];
             end else if (request_taken) begin
                 request_index <= request_index + 1'b1;
                 requests_left <= requests_left - 1'b1;
