@@ -124,7 +124,7 @@ module host_regs #(
     logic [14:0] table_address;
     logic [15:0] table_writes, table_crossing_refused;
     logic [23:0] flash_address;
-    logic [7:0]  epoch_high;
+    logic [7:0]  epoch_high, epoch_high_read;
     logic [11:0] control;
 
     function automatic logic [15:0] bump(input logic [15:0] count);
@@ -142,6 +142,7 @@ module host_regs #(
             table_crossing_refused <= '0;
             flash_address          <= '0;
             epoch_high             <= '0;
+            epoch_high_read        <= '0;
         end else begin
             if (write_strobe) begin
                 case (address)
@@ -156,7 +157,12 @@ module host_regs #(
                     default: ;
                 endcase
             end
+
+            // The high byte is taken beside each low word that the slave
+            // loads, and reaches EPOCH_HIGH only when the master clocks that
+            // word, because the last load of a frame is never clocked.
             if (read_strobe && address == EPOCH_LOW) epoch_high <= epoch[39:32];
+            if (read_commit && address == EPOCH_LOW) epoch_high_read <= epoch_high;
         end
     end
 
@@ -279,7 +285,7 @@ module host_regs #(
             MONITOR_01:     read_data = {monitor_status[1], monitor_status[0]};
             MONITOR_23:     read_data = {monitor_status[3], monitor_status[2]};
             EPOCH_LOW:      read_data = epoch[31:0];
-            EPOCH_HIGH:     read_data = {24'h0, epoch_high};
+            EPOCH_HIGH:     read_data = {24'h0, epoch_high_read};
             LATENCY:        read_data = latency;
             TABLE_ADDRESS:  read_data = {17'h0, table_address};
             TABLE_WRITES:   read_data = {16'h0, table_writes};
