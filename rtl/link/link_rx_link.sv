@@ -209,7 +209,7 @@ module link_rx_link (
     // A data frame with a word left unwritten, for training or for want of
     // a slot, is refused like one without a slot, so that a slot never
     // commits a header left from an older frame.
-    logic accept, sequence_match, window_fail, fail_saturated, slot_free, frame_whole;
+    logic accept, sequence_match, window_fail, slot_free, frame_whole;
     logic stored_whole;
     logic check_fail, check_pass, check_accept, check_refuse, link_abort, link_epoch;
     assign stored_whole = slot_free && frame_whole;
@@ -244,7 +244,6 @@ module link_rx_link (
             fields_credit       <= '0;
             trip_events         <= '0;
             lock_lost_events    <= '0;
-            fail_total          <= '0;
             protocol_errors     <= '0;
             abort_events        <= '0;
             abort_epoch         <= '0;
@@ -259,7 +258,6 @@ module link_rx_link (
             link_abort          <= 1'b0;
             link_epoch          <= 1'b0;
             window_fail         <= 1'b0;
-            fail_saturated      <= 1'b0;
         end else begin
             crc_step      <= 1'b0;
             crc_step_late <= crc_step;
@@ -271,7 +269,6 @@ module link_rx_link (
                 crc <= '1;
 
             window_fail    <= window != 11'd0;
-            fail_saturated <= fail_total == 16'hFFFF;
 
             // Receive state restarts with every training
             if (training) begin
@@ -378,7 +375,6 @@ module link_rx_link (
             if (check_fail) begin
                 reject       <= 1'b1;
                 reject_count <= reject_count + 2'd1;
-                if (!fail_saturated) fail_total <= fail_total + 16'd1;
                 window <= {window[9:0], 1'b1};
                 if (window_fail) begin
                     trip_events <= trip_events + 2'd1;
@@ -415,6 +411,43 @@ module link_rx_link (
                 epoch_value  <= epoch_frame;
             end
         end
+
+    // ========================================================================
+    // Failed-check count
+    // ========================================================================
+
+    // The count reaches ctrl_clk as a Gray count (torus_port), so a flush
+    // steps it down to 0 one per cycle instead of clearing it in one edge.
+    // Checks are counted only outside the countdown, which for a count
+    // below 4,096 ends before the port can leave training.
+    // The receive reset raises the flush asynchronously, so the flush and
+    // the failed check each pass a flop of their own before the counter.
+    /* verilator lint_off PROCASSINIT */
+    logic [15:0] fail_count     = '0;
+    logic        flush_first    = 1'b0;
+    logic        flush_seen     = 1'b0;
+    logic        fail_seen      = 1'b0;
+    logic        fail_saturated = 1'b0;
+    logic        fail_clearing  = 1'b0;
+    /* verilator lint_on PROCASSINIT */
+    logic        fail_step;
+
+    // One adder steps both ways
+    assign fail_step = fail_clearing ? fail_count != '0 : fail_seen && !fail_saturated;
+
+    always_ff @(posedge rx_clk) begin
+        flush_first    <= flush;
+        flush_seen     <= flush_first;
+        fail_seen      <= check_fail;
+        fail_saturated <= fail_count == 16'hFFFF;
+
+        if (flush_seen)            fail_clearing <= 1'b1;
+        else if (fail_count == '0) fail_clearing <= 1'b0;
+
+        if (fail_step) fail_count <= fail_count + {{15{fail_clearing}}, 1'b1};
+    end
+
+    assign fail_total = fail_count;
 
 `ifndef SYNTHESIS
     always_ff @(posedge rx_clk)
