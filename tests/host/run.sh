@@ -276,5 +276,19 @@ if [ "$status" -ne 0 ] && ! grep -q '^FAIL ' "$log"; then
     fail "unload_reset.sh ended with status $status (see $log)"
 fi
 
+# ============================================================================
+# Unload count and epoch read
+# ============================================================================
+
+log=$OUT/read_back.log
+bash "$ROOT/tests/host/read_back.sh" "$OUT/read_back" > "$log" 2>&1
+status=$?
+grep -E '^(PASS|FAIL) |^  ' "$log"
+passed=$((passed + $(grep -c '^PASS ' "$log")))
+failed=$((failed + $(grep -c '^FAIL ' "$log")))
+if [ "$status" -ne 0 ] && ! grep -q '^FAIL ' "$log"; then
+    fail "read_back.sh ended with status $status (see $log)"
+fi
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
