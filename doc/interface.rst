@@ -963,3 +963,16 @@ IDENTITY, so a slave that decodes it writes the register or drives qspi_io.
 CS_n that falls in the last cycle is one cycle ahead of the frame of the
 first cycle, which must be decoded, and a copy of the slave with a third
 synchronizer stage decodes it and is reported.
+
+Two further testbenches run under Verilator from tests/host/read_back.sh,
+which run.sh calls. tb_unload_count joins host_if to the node's core_stores
+with the node idle, loads four planes and requests count 1,281 and then
+count 16,384 from start index 5, at N = 16 and at N = 64. Every word must
+come back once and in index order, wrapping from the last word of plane 3 to
+the first word of plane 0, and no word may follow the last. A reload of
+plane 0 and an unload across the wrap must then be taken, with BUS_ERRORS
+[15:0] and LOAD_DROPPED at 0. tb_epoch_read reads EPOCH_LOW and then
+EPOCH_HIGH with the QSPI master of tb/bfm while the epoch moves from
+0x01FFFFFFFF to 0x0200000000. The change is placed after each of the 14
+SCLK rising edges of the EPOCH_LOW frame, and after CS_n falls, in steps of
+20 ns, and every pair read must be one of the two counts.

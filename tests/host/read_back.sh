@@ -78,5 +78,12 @@ for size in 16 64; do
     done
 done
 
+# ============================================================================
+# Epoch read
+# ============================================================================
+
+build epoch_read tb_epoch_read "${HOST[@]}" "${MODELS[@]}" "${BFM[@]}" "$ROOT"/tests/host/tb_epoch_read.sv
+run_case epoch_read "$OUT/epoch_read/tb_epoch_read" epoch_read
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
