@@ -261,6 +261,9 @@ module link_tx_link #(
 
     assign replay_address = slot_base(frame_slot) + 9'(word_index);
 
+    // Epoch count of the frame, taken once at its boundary
+    logic [39:0] epoch_frame;
+
     logic [35:0] compose;
 
     always_comb
@@ -270,8 +273,8 @@ module link_tx_link #(
             SEND_H0:
                 case (frame)
                     FRAME_DATA:  compose = replay_data;
-                    FRAME_ABORT: compose = {TYPE_ABORT, 8'h00, epoch_local[7:0], 16'h0};
-                    FRAME_EPOCH: compose = {TYPE_EPOCH, 8'h00, epoch_local[7:0], 16'h0};
+                    FRAME_ABORT: compose = {TYPE_ABORT, 8'h00, epoch_frame[7:0], 16'h0};
+                    FRAME_EPOCH: compose = {TYPE_EPOCH, 8'h00, epoch_frame[7:0], 16'h0};
                     default:     compose = {TYPE_CONTROL, 32'h0};
                 endcase
             SEND_H1:
@@ -282,8 +285,8 @@ module link_tx_link #(
                 endcase
             SEND_PAYLOAD:
                 if (frame != FRAME_EPOCH)     compose = replay_data;
-                else if (payload_left == 6'd2) compose = {28'h0, epoch_local[39:32]};
-                else                           compose = {4'h0, epoch_local[31:0]};
+                else if (payload_left == 6'd2) compose = {28'h0, epoch_frame[39:32]};
+                else                           compose = {4'h0, epoch_frame[31:0]};
             default:    compose = {4'h0, crc};
         endcase
 
@@ -339,6 +342,7 @@ module link_tx_link #(
             payload_left      <= '0;
             word_index        <= '0;
             frame_slot        <= '0;
+            epoch_frame       <= '0;
             crc               <= '1;
             crc_step          <= 1'b0;
             crc_step_late     <= 1'b0;
@@ -467,7 +471,8 @@ module link_tx_link #(
                     end
                     default: begin
                         // Frame boundary, chosen a cycle ahead
-                        word_index <= '0;
+                        word_index  <= '0;
+                        epoch_frame <= epoch_local;
                         if (quiet_words != 7'd127) quiet_words <= quiet_words + 7'd1;
                         case (choice)
                             CHOOSE_TRAIN: kind <= SEND_TRAIN;
