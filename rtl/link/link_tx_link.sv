@@ -204,11 +204,12 @@ module link_tx_link #(
     logic [3:0] plan_next, plan_slot, early_next;
     logic       go_back_set;
 
-    // The boundary takes the plan that its choice was made from, one cycle
-    // older than the current plan. An acknowledge that passes N moves the
-    // plan to O in that cycle, and O can equal T, whose slot is not written
-    // yet, or a new frame that has no credit.
-    logic       take_go_back, take_grows;
+    // The boundary takes the plan that its choice was made from, made from O
+    // three cycles earlier. An acknowledge in between can pass the planned N,
+    // whose slot may then be refilled, or be the slot of T and never written.
+    // Such a plan is marked stale against O as the boundary sees it, and the
+    // boundary sends an idle word instead, so the next plan starts from O.
+    logic       take_go_back, take_grows, take_stale;
     logic [3:0] take_next, take_slot;
 
     assign next_after_goback = (go_back || (next - oldest) > high_distance) ? oldest : next;
@@ -244,7 +245,7 @@ module link_tx_link #(
         else if (quiet_words >= 7'd63)              choice <= CHOOSE_KEEPALIVE;
         else                                        choice <= CHOOSE_IDLE;
 
-    assign take_data = word_ready && (kind == SEND_IDLE || kind == SEND_TRAIN) && choice == CHOOSE_DATA;
+    assign take_data = word_ready && (kind == SEND_IDLE || kind == SEND_TRAIN) && choice == CHOOSE_DATA && !take_stale;
 
     assign go_back_set = !training && (reject_new
                          || oldest != highest && replay_timer == 11'(REPLAY_CYCLES - 1));
@@ -324,6 +325,7 @@ module link_tx_link #(
             take_slot         <= '0;
             take_grows        <= 1'b0;
             take_go_back      <= 1'b0;
+            take_stale        <= 1'b0;
             early_next        <= '0;
             early_go_back     <= 1'b0;
             credit_now        <= '0;
@@ -506,15 +508,18 @@ module link_tx_link #(
                                 frame        <= FRAME_CONTROL;
                                 payload_left <= 6'd0;
                             end
-                            CHOOSE_DATA: begin
-                                kind          <= SEND_H0;
-                                frame         <= FRAME_DATA;
-                                frame_slot    <= take_slot;
-                                sequence_sent <= take_next - base;
-                                next          <= take_next + 4'd1;
-                                if (take_grows) highest <= take_next + 4'd1;
-                                if (take_go_back) replay_timer <= '0;
-                            end
+                            CHOOSE_DATA:
+                                if (take_stale) begin
+                                    kind <= SEND_IDLE;
+                                end else begin
+                                    kind          <= SEND_H0;
+                                    frame         <= FRAME_DATA;
+                                    frame_slot    <= take_slot;
+                                    sequence_sent <= take_next - base;
+                                    next          <= take_next + 4'd1;
+                                    if (take_grows) highest <= take_next + 4'd1;
+                                    if (take_go_back) replay_timer <= '0;
+                                end
                             default: kind <= SEND_IDLE;
                         endcase
                     end
@@ -565,6 +570,10 @@ module link_tx_link #(
             take_slot     <= plan_slot;
             take_grows    <= plan_grows;
             take_go_back  <= plan_go_back;
+            // Stale against the O that the next cycle holds, so that an
+            // acknowledge moving O in this cycle is seen by the boundary
+            take_stale    <= 4'(plan_next - oldest) > high_distance
+                          || ack_move && 4'(plan_next - ack_target) > 4'(highest - ack_target);
             credit_now   <= freed - freed_base;
 
             if (training)
