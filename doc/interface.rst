@@ -401,7 +401,7 @@ Address  Name             Access  Reset       Meaning
 0x0C     MONITOR_23       RO      0x000C0008  [15:0] monitor_status of port 2, [31:16] of port 3, whose
                                               PORT fields read 2 in [3:2] and 3 in [19:18] (other fields live)
 0x0D     EPOCH_LOW        RO      0x00000000  epoch [31:0], and copies epoch [39:32] into EPOCH_HIGH
-0x0E     EPOCH_HIGH       RO      0x00000000  [7:0] epoch [39:32] as copied by the last read of EPOCH_LOW
+0x0E     EPOCH_HIGH       RO      0x00000000  [7:0] epoch [39:32] as copied with the last EPOCH_LOW word read
 0x0F     LATENCY          RO      0x00000000  core_clk cycles from the last accepted start to its done
 0x10     TABLE_ADDRESS    RW      0x00000000  [14:0] table address of the next TABLE_DATA word
 0x11     TABLE_DATA       WO      0x00000000  [18:0] table entry, or exponent in [7:0], written at TABLE_ADDRESS
@@ -478,9 +478,13 @@ well. The counts must be read before such a reset.
 
 The monitor_status and crc_fail_count of each port are read directly in
 ctrl_clk, and their meaning is set in the Torus Link Protocol. A port's CRC
-failure count is cleared by its receive reset, its transmit reset, a loss
-of lock of its side PLL and a core reset, because each of these flushes the
-port's receive link. A reset of the control registers does not clear it.
+failure count returns to 0 after its receive reset, its transmit reset, a
+loss of lock of its side PLL and a core reset, because each of these flushes
+the port's receive link. The flush steps the count down by one each rx_clk
+cycle, so CRC_FAIL reads the old count, a smaller one or 0, and reads 0
+within the count times 6.67 ns plus 0.1 us. Failed checks during this
+countdown are not counted. A reset of the control registers does not clear
+it.
 Flash words and data are big-endian, so bits [31:24] are the byte at the
 lowest address.
 

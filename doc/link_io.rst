@@ -742,7 +742,7 @@ restarted alone between timesteps. Its receive and transmit sides are reset
 through CONTROL [11:8] and [7:4] (External Interface Datasheet, section
 5.3), with the effects of section 5. Each bit is held while set, so it is
 set and then cleared, and the other links of the node stay up. A receive or
-transmit reset of a port also clears its CRC failure count.
+transmit reset of a port also steps its CRC failure count down to 0.
 
 The settings survive a soft reset of the control registers and any loss of
 lock of a PLL, so the controller writes them again only after the board

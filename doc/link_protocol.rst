@@ -350,9 +350,14 @@ The longest time from sending a frame to receiving its acknowledge is two
 frame times and the pipeline, about 1.8 us, so the timer fires only after a
 lost reject or a lost run of frames.
 
-Note that a replayed frame can be torn: its slot may be freed by an
-acknowledge and refilled by the router while it is read. Such a frame carries
-a sequence number below exp, so the receiver discards it.
+The scheduler plans each data frame three cycles before the boundary that
+sends it. If an acknowledge moves O past the planned frame in that time, the
+boundary sends an idle word in its place, and the next boundary plans again
+from O. A frame therefore always starts at or above O and is read from its
+own slot. Note that a replayed frame can still be torn by an acknowledge that
+arrives after its boundary: its slot may then be freed and refilled by the
+router while it is read. Such a frame carries a sequence number below exp, so
+the receiver discards it.
 
 6. Credits
 ----------
@@ -693,7 +698,9 @@ acknowledge handshake. A new bundle is launched when the previous one is
 acknowledged and always carries the newest values. Freed receive slots cross
 from core_clk to tx_clk, and freed replay slots from tx_clk to core_clk, as
 Gray counts that step by one. An acknowledge that frees several replay slots
-is released into its count one slot per cycle.
+is released into its count one slot per cycle. The failed-check count crosses
+from rx_clk to ctrl_clk as a Gray count as well, and a flush steps it down to
+0 one count per rx_clk cycle instead of clearing it.
 
 10. Port Status Signals
 -----------------------
