@@ -584,6 +584,23 @@ PRBS test                                  A sends PRBS31 and then PRBS7 to B, w
                                            inverted on the wire of lane 2 and then lane 0: three errors on
                                            that lane and none on the others, the link down during the test
                                            and up again after it
+epoch frames while the count changes      tb_frame_timing, A not ready: its count moved from 0x16FFFFFFFF
+                                           to 0x1700000000 and from 0x1F00000000 to 0x21FFFFFFFF, and
+                                           back, one core_clk cycle later in each repeat period, until the
+                                           change has reached every tx_clk cycle from 6 before to 18 after
+                                           an epoch frame's start; every epoch frame decoded at B's lanes
+                                           must carry a count that A held
+go-back race                               tb_frame_timing, 16- and 32-point frames: from power-up, nine
+                                           frames sent, B fails a link frame of A before it takes frame 8,
+                                           and B's link fields reach A's transmit link through a gate that
+                                           lets the reject from O = 8 in at the start of A's next frame and
+                                           the acknowledge to 9 from 11 cycles before to 13 after the
+                                           boundary that ends it; no failed check at B besides the planted
+                                           one, no frame start missing, only sequence 8 sent, every data
+                                           frame equal to the frame of its sequence number, links up
+failed-check count cleared                 tb_frame_timing: five failed checks at A, then a transmit reset
+                                           of A; the Gray word of the count moves one bit at a time, and
+                                           no mix of its old and new bits reads as a count A never held
 bad inputs                                 each check above run once on an input on which it must fail
 =========================================  =================================================================
 

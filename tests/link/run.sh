@@ -171,6 +171,26 @@ else
     report "tb_scenarios build" FAIL
 fi
 
+# Epoch frames while the count changes, the go-back race with 16- and
+# 32-point frames, and the failed-check count cleared by a transmit reset
+timing_cases="epoch goback_16 goback_32 failcount"
+run_timing() {
+    local points=32
+    [ "${1#goback_}" != "$1" ] && points=${1#goback_}
+    timeout 600 "$build/timing_vl/Vtb_frame_timing" "+test=${1%_*}" "+points=$points" > "$build/timing_$1.log" 2>&1
+}
+if verilator $vflags --top-module tb_frame_timing -Mdir "$build/timing_vl" $rtl $models tests/link/tb_link.sv \
+        tests/link/tb_frame_timing.sv > "$build/timing_build.log" 2>&1; then
+    run_timing epoch & run_timing goback_16 & wait
+    run_timing goback_32 & run_timing failcount & wait
+    for case in $timing_cases; do
+        grep -q "^PASS tb_frame_timing" "$build/timing_$case.log" && report "frame timing $case" pass \
+            || report "frame timing $case" FAIL
+    done
+else
+    report "tb_frame_timing build" FAIL
+fi
+
 # abort_frame_lost must fail on a port that never repeats its abort frame
 sed 's/if (repeat_words == 6.d63 \&\& !node_ready) begin/if (1'"'"'b0) begin/' rtl/link/link_tx_link.sv \
     > "$build/mutant/link_tx_link.sv"
