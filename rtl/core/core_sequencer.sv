@@ -57,7 +57,7 @@ module core_sequencer
     logic [39:0] adopt_epoch, start_epoch;
     logic [16:0] watchdog_count, settle_count;
     logic [3:0][16:0] down_count;
-    logic [3:0]  link_up_last, port_settled;
+    logic [3:0]  link_up_last, port_settled, port_rising;
     logic        watchdog_expired, settle_full;
     logic [3:0]  down_given_up;
     logic [3:0]  inverse_done_seen;
@@ -172,9 +172,20 @@ module core_sequencer
     // Transitions
     // ========================================================================
 
+    // A link down leaves READY whether or not the epoch is aborted. An abort
+    // frame of the current epoch is taken only while the epoch is live,
+    // because nodes still in RECOVER repeat theirs and an aborted epoch has
+    // nothing left to abort.
+    //
+    // A port coming up clears settle_full only at the next edge, so
+    // leave_recover also waits out the cycle in which a port rises. A node
+    // that had settled with the port down would otherwise leave in it.
+
     always_comb
         for (int p = 0; p < 4; p++)
             port_settled[p] = link_up[p] || down_given_up[p];
+
+    assign port_rising = link_up & ~link_up_last;
 
     assign run_start      = (sequence_state == READY) && start && charges_valid && (&link_up) && !adopt;
     assign run_fault      = ((sequence_state == RUN) || (sequence_state == START))
@@ -183,10 +194,10 @@ module core_sequencer
     assign charge_refusal = (sequence_state == READY) && start && !charges_valid && (&link_up) && !adopt;
     assign ready_fault    = (sequence_state == READY) && !charge_refusal
                             && ((start && !run_start) || adopt
-                                || (!epoch_dead && (link_down_seen || abort_now)));
+                                || link_down_seen || (!epoch_dead && abort_now));
     assign enter_recover  = run_fault || ready_fault;
     assign leave_recover  = (sequence_state == RECOVER) && !aborted && !start && !adopt && injectors_idle
-                            && settle_full && (&port_settled);
+                            && settle_full && (&port_settled) && (port_rising == '0);
     assign done_now       = (sequence_state == RUN) && !run_fault && (&inverse_done_seen)
                             && all_injected && injectors_idle;
 
@@ -272,8 +283,10 @@ module core_sequencer
             end
 
             // The settle count restarts a cycle after the entry into RECOVER,
-            // from aborted, and aborted keeps the node in RECOVER meanwhile
-            if (aborted || adopt || (link_up & ~link_up_last) != '0) begin
+            // from aborted, and aborted keeps the node in RECOVER meanwhile.
+            // A start restarts it in every state, which matters only in
+            // RECOVER, where a start without charges pulses no aborted.
+            if (aborted || adopt || start || port_rising != '0) begin
                 settle_count <= '0;
                 settle_full  <= 1'b0;
             end else if (!settle_full) begin
