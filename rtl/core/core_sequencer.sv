@@ -18,6 +18,7 @@ module core_sequencer
 
     input  logic              all_injected,
     input  logic              injectors_idle,
+    input  logic [3:0]        port_drained,
     input  logic [3:0]        inverse_done,
 
     // Kept in its binary codes, which the gate-level testbenches read
@@ -58,7 +59,7 @@ module core_sequencer
     logic [16:0] watchdog_count, settle_count;
     logic [3:0][16:0] down_count;
     logic [3:0]  link_up_last, port_settled, port_rising;
-    logic        watchdog_expired, settle_full;
+    logic        watchdog_expired, settle_full, node_drained;
     logic [3:0]  down_given_up;
     logic [3:0]  inverse_done_seen;
 
@@ -196,10 +197,10 @@ module core_sequencer
                             && ((start && !run_start) || adopt
                                 || link_down_seen || (!epoch_dead && abort_now));
     assign enter_recover  = run_fault || ready_fault;
-    assign leave_recover  = (sequence_state == RECOVER) && !aborted && !start && !adopt && injectors_idle
+    assign leave_recover  = (sequence_state == RECOVER) && !aborted && !start && !adopt && node_drained
                             && settle_full && (&port_settled) && (port_rising == '0);
     assign done_now       = (sequence_state == RUN) && !run_fault && (&inverse_done_seen)
-                            && all_injected && injectors_idle;
+                            && all_injected && node_drained;
 
     always_comb begin
         next_state = sequence_state;
@@ -234,6 +235,7 @@ module core_sequencer
             down_count        <= '0;
             watchdog_expired  <= 1'b0;
             settle_full       <= 1'b0;
+            node_drained      <= 1'b0;
             down_given_up     <= '0;
             link_up_last      <= '0;
             inverse_done_seen <= '0;
@@ -249,6 +251,7 @@ module core_sequencer
             start_refused     <= start && !run_start;
             engine_abort      <= run_fault;
             link_up_last      <= link_up;
+            node_drained      <= (&port_drained) && injectors_idle;
             // Cleared outside START and RUN from the registered busy, not
             // from run_start, whose start and charge inputs cross the device
             // (runs/pnr-full, run 13). Within START and RUN it is the same.

@@ -39,6 +39,10 @@ module node_core
     input  logic [3:0][39:0]      epoch_remote,
     input  logic [3:0]            epoch_remote_valid,
 
+    // Tied low where a stand-in link keeps no replay buffer
+    input  logic [3:0]            tx_unacked = '0,
+    input  logic [3:0]            tx_credit = '0,
+
     // ========================================================================
     // Host side
     // ========================================================================
@@ -120,6 +124,7 @@ module node_core
     logic [5:0]       run_clear;
     logic             state_run, fwd_start, engine_abort;
     logic             all_injected, injectors_idle;
+    logic [3:0]       port_drained;
     logic [31:0]      timestep_cycle;
     logic [4:0][7:0]  inject_epoch, sink_epoch;
     logic [4:0]       inject_recover, sink_live;
@@ -140,6 +145,7 @@ module node_core
         .epoch_remote_valid (epoch_remote_valid),
         .all_injected       (all_injected),
         .injectors_idle     (injectors_idle),
+        .port_drained       (port_drained),
         .inverse_done       (xy_inv_done),
         .sequence_state     (sequence_state),
         .run_clear          (run_clear),
@@ -580,6 +586,35 @@ module node_core
         .tx_last       (tx_last),
         .tx_ready      (tx_ready)
     );
+
+    // ========================================================================
+    // Port drain watch
+    // ========================================================================
+
+    // A port is drained once its replay buffer is empty and nothing has gone
+    // towards it for DRAIN_QUIET cycles: no injector busy, no word offered
+    // and no credit back from its transmit queue. A frame reaches the replay
+    // buffer a few cycles after its last credit and shows in tx_unacked some
+    // 20 cycles later, through the port's crossings of its stored count and
+    // of drained, and the quiet time covers both. A port that is down is not
+    // waited for.
+    localparam int DRAIN_QUIET = 64;
+
+    logic [3:0]                           port_active;
+    logic [3:0][$clog2(DRAIN_QUIET)-1:0] quiet_count;
+
+    always_ff @(posedge clk)
+        if (rst) begin
+            port_active  <= '1;
+            quiet_count  <= '0;
+            port_drained <= '0;
+        end else
+            for (int p = 0; p < 4; p++) begin
+                port_active[p]  <= tx_unacked[p] || tx_credit[p] || tx_valid[p] || !inject_idle[p];
+                quiet_count[p]  <= port_active[p] ? '0
+                                 : quiet_count[p] == '1 ? quiet_count[p] : quiet_count[p] + 1'b1;
+                port_drained[p] <= !link_up[p] || quiet_count[p] == '1;
+            end
 
     // ========================================================================
     // Engines

@@ -223,9 +223,10 @@ module gorget_top #(
     // Port diagnostics that neither node_core nor host_if takes yet
     /* verilator lint_off UNUSEDSIGNAL */
     logic [3:0][2:0]  link_down_cause;
-    logic [3:0]       drained;
     logic [3:0][7:0]  protocol_errors;
     /* verilator lint_on UNUSEDSIGNAL */
+
+    logic [3:0]       drained;
 
     for (genvar p = 0; p < 4; p++) begin : port
         torus_port #(
@@ -286,11 +287,17 @@ module gorget_top #(
     // sequencer counts these cycles. keep is put on the block, not on the
     // variables, because only a kept cell stops yosys from merging the four
     // ports' identical epoch and abort copies into one.
+    //
+    // A port's drained and link_up come out of one crossing bundle into
+    // core_clk and pass the same number of stages here, so tx_unacked reads
+    // both from the same moment of the port.
     logic [3:0]       core_link_up, core_link_down_event, core_abort_in, core_epoch_remote_valid;
+    logic [3:0]       core_tx_unacked, core_tx_credit;
     logic [3:0][39:0] core_epoch_remote;
 
     for (genvar p = 0; p < 4; p++) begin : status
-        logic [1:0]       up, down, abort, remote_valid;
+        logic [1:0]       up, down, abort, remote_valid, credit;
+        logic             drained_near, unacked;
         logic [1:0][39:0] remote;
         logic             abort_send, aborted_send, ready_send;
         logic [39:0]      epoch_send;
@@ -303,6 +310,9 @@ module gorget_top #(
                 abort        <= '0;
                 remote_valid <= '0;
                 remote       <= '0;
+                credit       <= '0;
+                drained_near <= 1'b1;
+                unacked      <= 1'b0;
                 abort_send   <= 1'b0;
                 aborted_send <= 1'b1;
                 ready_send   <= 1'b0;
@@ -313,6 +323,9 @@ module gorget_top #(
                 abort        <= {abort[0], abort_in[p]};
                 remote_valid <= {remote_valid[0], epoch_remote_valid[p]};
                 remote       <= {remote[0], epoch_remote[p]};
+                credit       <= {credit[0], port_tx_credit[p]};
+                drained_near <= drained[p];
+                unacked      <= up[0] && !drained_near;
                 abort_send   <= abort_out[p];
                 aborted_send <= epoch_aborted[p];
                 ready_send   <= node_ready[p];
@@ -324,6 +337,8 @@ module gorget_top #(
         assign core_abort_in[p]           = abort[1];
         assign core_epoch_remote_valid[p] = remote_valid[1];
         assign core_epoch_remote[p]       = remote[1];
+        assign core_tx_unacked[p]         = unacked;
+        assign core_tx_credit[p]          = credit[1];
         assign port_abort_out[p]          = abort_send;
         assign port_epoch_local[p]        = epoch_send;
         assign port_epoch_aborted[p]      = aborted_send;
@@ -460,6 +475,8 @@ module gorget_top #(
         .node_ready         (node_ready),
         .epoch_remote       (core_epoch_remote),
         .epoch_remote_valid (core_epoch_remote_valid),
+        .tx_unacked         (core_tx_unacked),
+        .tx_credit          (core_tx_credit),
         .node_id            (node_id),
         .start              (start),
         .charges_valid      (charges_valid),
