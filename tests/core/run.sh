@@ -101,6 +101,19 @@ else
     echo "FAIL build lockout (see $BUILD/build_lockout.log)"; failed=1
 fi
 
+# Sequencer around a port that goes down and comes back, in READY with the
+# epoch aborted and after a timestep that ended with done. A sequencer input
+# left unconnected here must stop the build, not read as 0.
+if verilator $VFLAGS -Werror-PINMISSING --top-module tb_settle "$ROOT/rtl/core/core_pkg.sv" \
+        "$ROOT/rtl/core/core_sequencer.sv" "$ROOT/tests/core/tb_settle.sv" \
+        --Mdir "$BUILD/obj_settle" -o tb > "$BUILD/build_settle.log" 2>&1
+then
+    run settle_aborted "$BUILD/obj_settle/tb" +case=aborted
+    run settle_done    "$BUILD/obj_settle/tb" +case=done
+else
+    echo "FAIL build settle (see $BUILD/build_settle.log)"; failed=1
+fi
+
 # Register slice at the design width and a narrow one
 for width in 38 4; do
     if verilator $VFLAGS --top-module tb_skid -GWIDTH=$width "$ROOT/rtl/core/stream_skid.sv" \
