@@ -4,7 +4,7 @@
 # ============================================================================
 #
 # Usage: tb/run_reduced.sh [--seed S] [--planted] [--only NAME] [--all-resets] [--reset-rounds N]
-#   --only NAME       pair, network, reduced, or exponent for that scenario alone
+#   --only NAME       pair, network, reduced, exponent or drain for that scenario alone
 #   --planted         corrupt one expected potential word, and expect the run to fail
 #   --all-resets      reset every port domain, not one of each kind
 #   --reset-rounds N  only the reduced machine, N port resets each followed by a checked timestep
@@ -115,7 +115,7 @@ fi
 # Reduced machine
 # ============================================================================
 
-if want reduced || want exponent; then
+if want reduced || want exponent || want drain; then
     VECTORS=$BUILD/vectors/reduced-seed$SEED
     rm -rf "$VECTORS"
     echo "==== vectors seed $SEED"
@@ -290,10 +290,13 @@ EOF
         exponent_run || STATUS=1
         exponent_planted_run
         planted_summary
+    elif [ "$ONLY" = drain ]; then
+        run "reduced drain" "$BUILD/reduced/drain.log" reduced \
+            "$SIM" +vectors="$VECTORS" +scenario=drain +seed=$SEED || STATUS=1
     else
         # Two simulations at once, one core each: main, the abort windows
-        # and the exponent planted run, and the resets then the exponent
-        # scenario
+        # and the exponent planted run, and the resets, the exponent
+        # scenario and the drain before READY
         ( run "reduced main" "$BUILD/reduced/main.log" reduced \
               "$SIM" +vectors="$VECTORS" +scenario=main +seed=$SEED
           main_status=$?
@@ -309,11 +312,14 @@ EOF
           resets_status=$?
           exponent_run
           exponent_status=$?
-          [ $resets_status -eq 0 ] && [ $exponent_status -eq 0 ] ) &
+          run "reduced drain" "$BUILD/reduced/drain.log" reduced \
+              "$SIM" +vectors="$VECTORS" +scenario=drain +seed=$SEED
+          drain_status=$?
+          [ $resets_status -eq 0 ] && [ $exponent_status -eq 0 ] && [ $drain_status -eq 0 ] ) &
         RESETS_PID=$!
         wait $MAIN_PID || STATUS=1
         wait $RESETS_PID || STATUS=1
-        for name in main windows resets exponent; do
+        for name in main windows resets exponent drain; do
             if grep -q "^\[reduced\] PASS" "$BUILD/reduced/$name.log" && ! grep -qw "ERROR" "$BUILD/reduced/$name.log"; then
                 SUMMARY+=("PASS  reduced $name")
             else

@@ -798,6 +798,7 @@ module tb_reduced;
     else if (scenario == "windows") run_windows();
     else if (scenario == "reset_rounds") run_reset_rounds();
     else if (scenario == "exponent") run_exponent();
+    else if (scenario == "drain") run_drain();
     else fail($sformatf("unknown scenario %s", scenario));
 
     report();
@@ -836,6 +837,110 @@ module tb_reduced;
     if (start_time - fault_time > 2000.0e6) fail("restart later than 2 ms after the fault");
     expect_all(1, "ts1 repeated");
     all_unload_compare("ts1");
+  endtask
+
+  // ==========================================================================
+  // Drain before READY
+  // ==========================================================================
+
+  // Acknowledges to node 0 are held at their value from the cycle in which
+  // its injectors have taken their last frame, so its last frames wait in
+  // the replay buffers while its engines finish. Credit still flows. The
+  // node must stay busy until they are acknowledged, and refuse and count a
+  // start pulse in that time.
+  logic [3:0][3:0] held_ack;
+  logic [3:0]      inverse_seen;
+
+  task automatic hold_acknowledges();
+    held_ack[0] = node[0].u.port[0].link.transmit_link.fields_ack;
+    held_ack[1] = node[0].u.port[1].link.transmit_link.fields_ack;
+    held_ack[2] = node[0].u.port[2].link.transmit_link.fields_ack;
+    held_ack[3] = node[0].u.port[3].link.transmit_link.fields_ack;
+    force node[0].u.port[0].link.transmit_link.fields_ack = held_ack[0];
+    force node[0].u.port[1].link.transmit_link.fields_ack = held_ack[1];
+    force node[0].u.port[2].link.transmit_link.fields_ack = held_ack[2];
+    force node[0].u.port[3].link.transmit_link.fields_ack = held_ack[3];
+  endtask
+
+  task automatic release_acknowledges();
+    release node[0].u.port[0].link.transmit_link.fields_ack;
+    release node[0].u.port[1].link.transmit_link.fields_ack;
+    release node[0].u.port[2].link.transmit_link.fields_ack;
+    release node[0].u.port[3].link.transmit_link.fields_ack;
+  endtask
+
+  // Engines of node 0 finished: every inverse pass done, every frame
+  // injected and the injectors idle
+  function automatic bit engines_finished();
+    return inverse_seen == 4'hF && node[0].u.core.all_injected === 1'b1
+           && node[0].u.core.injectors_idle === 1'b1;
+  endfunction
+
+  task automatic run_drain();
+    logic [31:0] status, refused_before, refused_after;
+    realtime     t0, held_time;
+    string       label;
+    label = "drain";
+
+    all_load_charges("ts0", 0);
+    pulse_start();
+    t0 = $realtime;
+    inverse_seen = '0;
+    repeat (16) @(posedge node[0].u.core_clk);
+    while (node[0].u.core.all_injected !== 1'b1 && $realtime - t0 < ts_limit) begin
+      @(posedge node[0].u.core_clk);
+      inverse_seen |= node[0].u.core.xy_inv_done;
+    end
+    if (node[0].u.core.all_injected !== 1'b1) begin
+      fail({label, ": node 0 never injected all its frames"});
+      return;
+    end
+    hold_acknowledges();
+    held_time = $realtime;
+    $display("[reduced] %s: acknowledges to node 0 held from %0.1f us after start", label,
+             (held_time - start_time) / 1.0e6);
+
+    while (!engines_finished() && $realtime - t0 < ts_limit) begin
+      @(posedge node[0].u.core_clk);
+      inverse_seen |= node[0].u.core.xy_inv_done;
+    end
+    if (!engines_finished()) begin
+      fail({label, ": node 0 engines did not finish with the acknowledges held"});
+      release_acknowledges();
+      return;
+    end
+    $display("[reduced] %s: node 0 engines finished %0.1f us after start", label, ($realtime - start_time) / 1.0e6);
+    #(2.0e6);
+
+    node[0].reg_read(REG_STATUS, status);
+    $display("[reduced] %s: node 0 STATUS %08h, pb_done %b, ports drained %b", label, status, pb_done[0],
+             node[0].u.drained);
+    if (node[0].u.drained === 4'hF)
+      fail({label, ": every port of node 0 drained when its engines finished, case not reached"});
+    if (status[0] !== 1'b1 || pb_done[0] === 1'b1)
+      fail($sformatf("%s: node 0 reports done with its own frames unacknowledged (ports drained %b)", label,
+                     node[0].u.drained));
+
+    // A node that left RUN takes a load, and a start with charges loaded
+    // would then be accepted
+    if (status[0] !== 1'b1) node[0].load_charges({vectors, "/node0/ts1"}, 0);
+    node[0].reg_read(REG_START_REFUSED, refused_before);
+    start_in = 4'b0001;
+    #(50.0e3);
+    start_in = '0;
+    #(1.0e6);
+    node[0].reg_read(REG_START_REFUSED, refused_after);
+    $display("[reduced] %s: node 0 START_REFUSED %0d before, %0d after a start with its frames unacknowledged",
+             label, refused_before[15:0], refused_after[15:0]);
+    if (refused_after[15:0] !== refused_before[15:0] + 16'd1)
+      fail({label, ": start while node 0's own frames wait for acknowledges not refused and counted"});
+
+    release_acknowledges();
+    recover_and_check(label);
+    all_load_charges("ts0", 0);
+    run_timestep({label, ", next timestep"}, ts_limit);
+    expect_all(1, {label, ", next timestep"});
+    all_unload_compare("ts0");
   endtask
 
   // ==========================================================================
