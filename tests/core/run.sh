@@ -104,7 +104,7 @@ fi
 # Sequencer around a port that goes down and comes back, in READY with the
 # epoch aborted and after a timestep that ended with done. A sequencer input
 # left unconnected here must stop the build, not read as 0.
-if verilator $VFLAGS -Werror-PINMISSING --top-module tb_settle "$ROOT/rtl/core/core_pkg.sv" \
+if verilator $VFLAGS -Wwarn-PINMISSING -Werror-PINMISSING --top-module tb_settle "$ROOT/rtl/core/core_pkg.sv" \
         "$ROOT/rtl/core/core_sequencer.sv" "$ROOT/tests/core/tb_settle.sv" \
         --Mdir "$BUILD/obj_settle" -o tb > "$BUILD/build_settle.log" 2>&1
 then
