@@ -520,19 +520,30 @@ State      Event                                                             Nex
 =========  ================================================================  ===========
 READY      start, charges_valid high, every port up                          START
 READY      start, charges_valid low (start_refused, abort sent, no flag)     READY
-READY      start with a port down, larger epoch heard, or (epoch live)
-           link_down_event or a current abort                                RECOVER
+READY      start with a port down, larger epoch heard, link_down_event, or
+           (epoch live) a current abort                                      RECOVER
 START      link_down_event, start, larger epoch                              RECOVER
 START      otherwise, after one cycle                                        RUN
-RUN        done: every inv_done seen and every own frame handed to a port    READY
+RUN        done: every inv_done seen, every own frame handed to a port, and
+           the node drained                                                  READY
 RUN        link_down_event, current abort, start, larger epoch, watchdog     RECOVER
-RECOVER    injectors idle, 20 us settled, every port up or down for 1 ms     READY
+RECOVER    drained, 20 us settled, every port up or down for 1 ms, and no
+           port coming up in that cycle                                      READY
 =========  ================================================================  ===========
 
-The checks that every frame has been taken and that every injector is idle
-are registered, so done and the exit from RECOVER come one or two cycles
-after them. This is safe because no frame can be taken once every stream
-pointer is at its end, nor while the node is in RECOVER.
+The node is drained when every injector is idle and every up port is
+drained. A port counts as drained when its link is down, or after 64
+core_clk cycles in which its replay buffer held no unacknowledged frame, no
+transmit credit came back, no word was offered to it and its injector was
+idle. The port's own drained output crosses from tx_clk with link_up and
+lags a frame that enters its replay buffer by about 20 cycles, which the 64
+cycles cover. The settle time restarts on entry to RECOVER, on every start
+pulse, on a port coming up and on an adopted count.
+
+The checks that every frame has been taken and that the node is drained are
+registered, so done and the exit from RECOVER come one or two cycles after
+them. This is safe because no frame can be taken once every stream pointer
+is at its end, nor while the node is in RECOVER.
 
 Every start pulse increments the epoch, in every state. The largest
 epoch_remote heard is found over four register stages, with its successor
@@ -735,12 +746,12 @@ leave them free, as they leave every core_clk cell of the port, so the placer
 sets them between the port's buffers and the stream wires. The ends are
 listed below.
 
-==========  ============================  ============================  ==================================
-Stream      Sending end                   Receiving end                 Taken by
-==========  ============================  ============================  ==================================
-Transmit    ``stream[p].ends.tx_send``    ``port[p].link.tx_receive``   replay buffer writes of the port
-Receive     ``port[p].link.rx_send``      ``stream[p].ends.rx_receive`` receive path p of the core
-==========  ============================  ============================  ==================================
+==========  ============================  =============================  ==================================
+Stream      Sending end                   Receiving end                  Taken by
+==========  ============================  =============================  ==================================
+Transmit    ``stream[p].ends.tx_send``    ``port[p].link.tx_receive``    replay buffer writes of the port
+Receive     ``port[p].link.rx_send``      ``stream[p].ends.rx_receive``  receive path p of the core
+==========  ============================  =============================  ==================================
 
 Data, valid, first and last are registered at the sender's output, in one
 middle stage (``credit_pipe``, one stage for each half-width crossed) and at

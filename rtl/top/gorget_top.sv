@@ -383,6 +383,12 @@ module gorget_top #(
         );
 
 `ifndef SYNTHESIS
+        // The drain watch must not let done pass a frame still held by the port
+        always_ff @(posedge core_clk)
+            if (!core_rst && core.sequencer.done && link_up[p])
+                assert (port[p].link.transmit_link.drained && port[p].link.tx_receive.used == 0)
+                    else $error("%m: done with port %0d holding frames", p);
+
         // Credit conservation of both streams
         credit_ledger #(.DEPTH(credit_pkg::TRANSMIT_DEPTH), .NAME("transmit")) tx_ledger (
             .clk               (core_clk),

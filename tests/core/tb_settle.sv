@@ -52,6 +52,7 @@ module tb_settle;
         .epoch_remote_valid (4'h0),
         .all_injected       (all_injected),
         .injectors_idle     (injectors_idle),
+        .port_drained       (4'hF),
         .inverse_done       (inverse_done),
         .sequence_state     (sequence_state),
         .run_clear          (run_clear),
