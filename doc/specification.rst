@@ -496,6 +496,7 @@ abort_out           1      in      core_clk     pulse: send abort on this port
 epoch_local         40     in      core_clk     node epoch, flooded by the port after link-up
 epoch_remote        40     out     core_clk     largest epoch heard on this port
 epoch_remote_valid  1      out     core_clk     pulse: epoch_remote updated
+drained             1      out     core_clk     replay buffer empty and no data frame in transmission
 monitor_status      16     out     ctrl_clk     clock monitor and training state for the registers
 crc_fail_count      16     out     ctrl_clk     CRC failures since reset, saturating
 ==================  =====  ======  ===========  ===============================================================
