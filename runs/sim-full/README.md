@@ -71,6 +71,7 @@ named. The RTL is that of ad14c28 from run C on.
 | BD  | f056e10 (design sources of e0ecea1) | all nine cases pass in release run 37 (runs/pnr-full), every `[full]` line the same as in BC but the vectors path (compared with diff), 14.3 min |
 | BE  | start-register variant of 4b86475 (runs/pnr-full, start-registers.patch) | all nine cases pass in release run 38 (runs/pnr-full), potential and every frame exact; the start pulse reaches the core a cycle later, which moves every case's latency: 480.27 to 488.40 us against 480.08 to 491.81 us, the random set at 481.55 us nominal and 483.81 us at 5 ns lane skew, no lost launch slot, writer FIFO peaks of 2 to 5 words, 23.8 min beside three release runs |
 | BF  | 603c943 | `tb/run_full.sh`: all nine cases pass with the latency bars in force (600 us and 72,000 core_clk cycles), 480.08 to 491.81 us and 57,603 to 59,011 cycles, 9.3 min with the build; `tb/run_full.sh --planted --only planted-slow`: both bars reported at 736.99 us and 88,432 cycles, and the run fails (section 20) |
+| BG  | 1a4b9c3 | `tb/run_full.sh` on the port and sequencer fixes (epoch count per frame, stale replay plan, failed-check countdown, settle and drain rules, unload counter, EPOCH_HIGH copy) before the particle-bus pin change: all nine cases pass, every latency and LATENCY figure as in BF, 16,384-word unloads first response in cycle 18 or 19, last in cycle 22,766 to 23,421 (section 21) |
 
 ## 2. Cases of Runs F, H and U
 
@@ -924,3 +925,30 @@ sets the value read to x, which Verilator's two-state values make 0:
 
 The other eight planted runs, `make full`, the release run and the
 gate-level run were not made on 603c943.
+
+## 21. Port and Sequencer Fixes (Run BG)
+
+Run BG ran the nine cases on the RTL of 1a4b9c3, which takes the epoch count
+of each link frame once at its boundary, replaces a replay plan that an
+acknowledge has passed with an idle word, steps the failed-check count down
+after a flush, holds done and the exit from RECOVER until every up port is
+drained, restarts the settle time on a port coming up and on every start,
+widens the unload counter and takes EPOCH_HIGH with the committed word. Every
+case passed, and every latency and LATENCY figure equals that of run BF, so
+in these cases every port was already drained when the last inverse pass
+ended.
+
+The particle-bus BFM now prints the cycle of the first and last response of
+each unload. The eleven unloads of 16,384 words are listed below.
+
+| Count | First response (cycle) | Last response (cycle) |
+|------:|-----------------------:|----------------------:|
+| 2     | 18                     | 22,766                |
+| 1     | 18                     | 23,210                |
+| 1     | 19                     | 23,226                |
+| 4     | 18                     | 23,420                |
+| 2     | 19                     | 23,421                |
+
+The full-size node returns about 0.70 words a cycle, as the reduced machine
+does (runs/sim-reduced, run BW). The planted runs were not repeated on
+1a4b9c3.

@@ -92,6 +92,7 @@ used the working tree at the commit named.
 | BU  | start-register variant of 4b86475 (runs/pnr-full, start-registers.patch) | reset rounds, 20 rounds, seed 3, in release run 38 (runs/pnr-full) | pass: 20 of 20, next start at most 82.8 us after a reset, 56.5 min |
 | BV  | start-register variant of 4b86475 (runs/pnr-full, start-registers.patch) | both scenarios with line coverage (`make coverage` of release run 38) | pass, 94.4% of rtl/ lines (3,670 of 3,889) at a bar of 90%, 21.1 min |
 | BW  | cea2b17 with a timing line in the particle-bus BFM | `tb/run_reduced.sh --only reduced` | pass, every scenario; 28 unloads of 1,024 words, first response in cycle 18 or 19, last in cycle 1,458 to 1,479 (section 11) |
+| BX  | 1a4b9c3 | `tb/run_reduced.sh` with the drain scenario: pass, every scenario, the drain scenario's start refused while node 0's acknowledges are held (START_REFUSED 0 then 1, pb_done 0) and the next timestep exact on every node (section 12) |
 
 The wall times, on a machine shared with other builds, are listed below.
 
@@ -650,3 +651,31 @@ An idle node therefore returns 1,024 words in about 1,480 cycles, 0.69
 words a cycle, and the first word 18 or 19 cycles after the request. The
 External Interface Datasheet, section 3.3, takes its figures from this run.
 The full-size node was not run with the timing line in this run.
+
+## 12. Drain Before Done (Run BX)
+
+The drain scenario holds the acknowledges that reach node 0 on all four
+ports from the cycle in which its injectors take their last frame, so its
+last frames stay in its replay buffers. Run BX ran every scenario on the RTL
+of 1a4b9c3, whose sequencer leaves RUN at done only once every up port is
+drained, and every scenario passed. The drain scenario printed the lines
+below.
+
+```
+[reduced] drain: acknowledges to node 0 held from 19.6 us after start
+[reduced] drain: node 0 engines finished 28.1 us after start
+[reduced] drain: node 0 STATUS 000000f1, pb_done 0, ports drained 0000
+[reduced] drain: node 0 START_REFUSED 0 before, 1 after a start with its frames unacknowledged
+```
+
+On cea2b17 the same scenario reported done with the frames unacknowledged
+(STATUS 000000f8, pb_done 1) and took the start, so it failed. The drain
+watch's 64 quiet cycles are checked by an assertion of gorget_top that
+fails a done while a port still holds a frame. A scratch copy whose
+sequencer takes node_drained from the injectors alone, as before the fix,
+ran the drain scenario, and the assertion failed it:
+
+```
+[118385.0 ns] %Error: gorget_top.sv:390: Assertion failed in tb_reduced.node[0].u.stream[0]: tb_reduced.node[0].u.stream[0]: done with port 0 holding frames
+FAIL  reduced drain  53 s
+```
