@@ -157,9 +157,10 @@ processor may drive pb_data again from the cycle after the last response.
 On an idle node the first response comes in cycle 18 or 19 after the
 request. The node then sends up to one word per cycle, with gaps set by the
 credit of its response crossing, so 1,024 words take about 1,480 cycles
-(14.8 us, 0.69 words a cycle). These figures are from the reduced machine's
-testbench (runs/sim-reduced, run BW). The cycle-by-cycle view of an unload
-of three words is given below.
+(14.8 us, 0.69 words a cycle) and 16,384 words 22,766 to 23,421 cycles.
+These figures are from the reduced machine's and the full-size node's
+testbenches (runs/sim-reduced, run BW, and runs/sim-full, run BG). The
+cycle-by-cycle view of an unload of three words is given below.
 
 =======  ========  ========  =============================================
 Cycle    pb_read   pb_valid  pb_data
