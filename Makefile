@@ -131,10 +131,11 @@ $(IMAGE_ID_FILE): FORCE
 # cells that nextpnr would add. The Verilog netlist of the simulations keeps
 # them, and differs only in these outputs and in a carry in that no output
 # depends on.
-$(BUILD)/synth/$(TOP).json: $(RTL) flow/settings.mk flow/carry_map.v flow/drop_carry_outs.py $(IMAGE_ID_FILE)
+$(BUILD)/synth/$(TOP).json: $(RTL) flow/settings.mk flow/carry_map.v flow/drop_carry_outs.py flow/io_cells.v \
+        $(IMAGE_ID_FILE)
 	mkdir -p $(BUILD)/synth
 	yosys -q -l $(BUILD)/synth/$(TOP).log -p "\
-	    read_slang $(YOSYS_DATA)/ecp5/cells_bb.v $(RTL) --top $(TOP) $(SYNTH_PARAMS) \
+	    read_slang $(YOSYS_DATA)/ecp5/cells_bb.v flow/io_cells.v $(RTL) --top $(TOP) $(SYNTH_PARAMS) \
 	        -D GORGET_IMAGE_ID=32'h$$(cat $(IMAGE_ID_FILE)); \
 	    synth_ecp5 $(SYNTH_FLAGS) -run :map_gates; \
 	    techmap -map +/techmap.v -map flow/carry_map.v; \

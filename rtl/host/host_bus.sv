@@ -59,12 +59,16 @@ module host_bus (
     // Inbound capture
     // ========================================================================
 
-    logic [35:0] capture_data, bus_data;
+    logic [35:0] pin_data, capture_data, bus_data;
     logic        capture_write, capture_read, capture_first;
     logic        bus_write, bus_read, bus_first;
 
+    // Every capture register goes into its pin's I/O logic, which fixes t_in
+    // of the bus budget, so it may have no enable or reset. keep holds the
+    // registers of the reserved bits [15:14] too, so that every pin has one.
+    (* syn_useioff, keep *)
     always_ff @(posedge capture_clk) begin
-        capture_data  <= pb_data;
+        capture_data  <= pin_data;
         capture_write <= pb_write;
         capture_read  <= pb_read;
         capture_first <= pb_first;
@@ -101,10 +105,13 @@ module host_bus (
     // Responses
     // ========================================================================
 
-    logic [35:0] out_data;
-    logic        out_enable;
+    logic [35:0] out_word;
+    logic        respond, float_next;
 
     assign response_ready = 1'b1;
+    assign respond        = response_valid && outstanding != 0;
+    assign out_word       = {8'h00, response};
+    assign float_next     = rst || !respond;
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -112,9 +119,6 @@ module host_bus (
             dropped         <= 1'b0;
             dropped_loads   <= '0;
             protocol_errors <= '0;
-            out_data        <= '0;
-            out_enable      <= 1'b0;
-            pb_valid        <= 1'b0;
         end else begin
             // Counted a cycle late from a register, because the readies
             // come from the FIFOs' gray compares (bus_clk at 8.11 ns on
@@ -124,20 +128,41 @@ module host_bus (
             protocol_errors <= bump(protocol_errors, conflict);
 
             if (command_valid && command_ready) outstanding <= 15'(bus_data[29:16]) + 1'b1;
-
-            out_enable <= 1'b0;
-            pb_valid   <= 1'b0;
-            if (response_valid && outstanding != 0) begin
-                out_data    <= {8'h00, response};
-                out_enable  <= 1'b1;
-                pb_valid    <= 1'b1;
-                outstanding <= outstanding - 1'b1;
-            end
+            if (respond) outstanding <= outstanding - 1'b1;
             if (response_hold) outstanding <= '0;
         end
     end
 
-    assign pb_data = out_enable ? out_data : 'z;
+    // Pin registers
+    // The I/O logic of a pin has one clock, which its capture register takes,
+    // so the data and enable registers of pb_data stay in the fabric, one
+    // pair per pin, and the floorplan holds each pair below its pin. The
+    // enable is low-true and drives the buffer's tristate input with no gate
+    // between, and keep stops synthesis from merging the 36 copies. The data
+    // register loads every cycle, which the pin shows only while driven.
+    for (genvar bit_index = 0; bit_index < 36; bit_index++) begin : pin
+        logic data_out, float_out;
+
+        (* keep *)
+        always_ff @(posedge clk) begin
+            data_out  <= out_word[bit_index];
+            float_out <= float_next;
+        end
+
+        BB pad (
+            .I (data_out),
+            .T (float_out),
+            .O (pin_data[bit_index]),
+            .B (pb_data[bit_index])
+        );
+    end
+
+    // Output register in the pin's I/O logic
+    (* syn_useioff, keep *)
+    always_ff @(posedge clk) begin
+        if (rst) pb_valid <= 1'b0;
+        else     pb_valid <= respond;
+    end
 
     // ========================================================================
     // Done and abort
@@ -148,6 +173,8 @@ module host_bus (
     host_sync u_done  (.clk(clk), .d(done_flag),  .q(done_sync));
     host_sync u_abort (.clk(clk), .d(abort_flag), .q(abort_sync));
 
+    // Output registers in the pins' I/O logic
+    (* syn_useioff, keep *)
     always_ff @(posedge clk) begin
         if (rst) begin
             pb_done  <= 1'b0;

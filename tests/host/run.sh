@@ -13,7 +13,7 @@ RTL=("$ROOT"/rtl/host/host_sync.sv "$ROOT"/rtl/host/host_reset_bridge.sv "$ROOT"
      "$ROOT"/rtl/host/host_snapshot.sv "$ROOT"/rtl/host/host_core.sv "$ROOT"/rtl/host/host_bus.sv
      "$ROOT"/rtl/host/host_qspi.sv "$ROOT"/rtl/host/host_flash.sv "$ROOT"/rtl/host/host_regs.sv
      "$ROOT"/rtl/host/host_if.sv)
-MODELS=("$ROOT"/sim/ecp5/ODDRX1F.sv "$ROOT"/sim/ecp5/USRMCLK.sv)
+MODELS=("$ROOT"/sim/ecp5/BB.v "$ROOT"/sim/ecp5/ODDRX1F.sv "$ROOT"/sim/ecp5/USRMCLK.sv)
 BENCH=("$ROOT"/tests/host/tb_node_core.sv "$ROOT"/tests/host/tb_flash.sv "$ROOT"/tests/host/tb_host_if.sv)
 
 passed=0
