@@ -96,3 +96,43 @@ for port in range(4):
         if flops == 0:
             raise RuntimeError("floorplan: no flops found for port %d %s" % (port, direction))
         print("floorplan: port%d_%s %5d flops %5d combinational cells" % (port, direction, flops, comb))
+
+# ============================================================================
+# Particle-bus output registers
+# ============================================================================
+
+# The data and enable registers of a pb_data pin cannot share its I/O logic,
+# whose one clock is the capture register's bus_capture_clk, so they stay in
+# the fabric. Each pin's pair is held in a small rectangle below its pin on
+# the top edge, which bounds its t_out (scripts/pad_paths.py checks it).
+BUS_WIDTH = 4
+BUS_DEPTH = 6
+
+bus_pins = {}
+for name, cell in ctx.cells:
+    found = re.match(r".*\.pin\[(\d+)\]\.pad$", name)
+    if cell.type != "TRELLIS_IO" or not found:
+        continue
+    site = re.match(r"X(\d+)/Y(\d+)/", str(cell.attrs["BEL"]))
+    if int(site.group(2)) != 0:
+        raise RuntimeError("floorplan: particle-bus pin %s is not on the top edge" % name)
+    bus_pins[int(found.group(1))] = int(site.group(1))
+
+if len(bus_pins) != 36:
+    raise RuntimeError("floorplan: found %d pb_data pads, expected 36" % len(bus_pins))
+
+for index, column in sorted(bus_pins.items()):
+    ctx.createRectangularRegion("bus_pin%d" % index, column - BUS_WIDTH, 1, column + BUS_WIDTH, BUS_DEPTH)
+
+bus_flops = {}
+for name, cell in ctx.cells:
+    found = re.match(r".*\.pin\[(\d+)\]\.(data|float)_out", name)
+    if cell.type != "TRELLIS_FF" or not found:
+        continue
+    index = int(found.group(1))
+    ctx.constrainCellToRegion(name, "bus_pin%d" % index)
+    bus_flops[index] = bus_flops.get(index, 0) + 1
+
+if sorted(bus_flops) != list(range(36)):
+    raise RuntimeError("floorplan: pb_data output registers found for %d of 36 pins" % len(bus_flops))
+print("floorplan: %d pb_data output registers beside their pins" % sum(bus_flops.values()))
