@@ -164,7 +164,9 @@ pnr: $(BUILD)/synth/$(TOP).json
 
 # nextpnr exits with an error on a hold violation but prints no hold slack,
 # so every routed seed also goes through the project's own hold check of its
-# SDF. The checks run even when nextpnr or the first check fails.
+# SDF. nextpnr times no path from or to a pad, so the particle-bus pad paths
+# are compared with the bus budget as well. The checks run even when nextpnr
+# or the first check fails.
 $(BUILD)/pnr/seed%.config: $(BUILD)/synth/$(TOP).json $(LPF) flow/floorplan.py
 	mkdir -p $(BUILD)/pnr
 	rm -f $@.tmp $(BUILD)/pnr/seed$*.sdf $(BUILD)/pnr/seed$*-report.json $(BUILD)/pnr/seed$*.log \
@@ -179,8 +181,35 @@ $(BUILD)/pnr/seed%.config: $(BUILD)/synth/$(TOP).json $(LPF) flow/floorplan.py
 	$(CHECK) --log $(BUILD)/pnr/seed$*.log --report $(BUILD)/pnr/seed$*-report.json || status=1; \
 	$(PYTHON) scripts/hold_check.py $(BUILD)/pnr/seed$*.sdf > $(BUILD)/pnr/seed$*-hold.txt || status=1; \
 	tail -n 1 $(BUILD)/pnr/seed$*-hold.txt; \
+	$(PAD_PATHS) $(BUILD)/pnr/seed$*.sdf --routed $(BUILD)/pnr/seed$*-routed.json \
+	    > $(BUILD)/pnr/seed$*-pads.txt || status=1; \
+	tail -n 1 $(BUILD)/pnr/seed$*-pads.txt; \
 	exit $$status
 	mv $@.tmp $@
+
+PAD_PATHS    := $(PYTHON) scripts/pad_paths.py --budget doc/interface.rst
+PAD_CASES    := tests/cases/pads
+PAD_CHECK    := $(PYTHON) scripts/pad_paths.py --budget $(PAD_CASES)/budget.rst
+
+# The pad path check passes the clean case, then must refuse each bad one and
+# the clean case's fabric outputs against the datasheet's own bound
+check-pad-paths:
+	mkdir -p $(BUILD)/pads
+	$(PAD_CHECK) $(PAD_CASES)/clean.sdf --routed $(PAD_CASES)/clean.json > $(BUILD)/pads/clean.log
+	grep -q "^pad_paths: PASS, 39 inbound and 39 outbound pins" $(BUILD)/pads/clean.log
+	! $(PAD_CHECK) $(PAD_CASES)/fabric.sdf --routed $(PAD_CASES)/clean.json > $(BUILD)/pads/fabric.log
+	grep -q "FAIL pin pb_write: t_in 2.100 ns" $(BUILD)/pads/fabric.log
+	! $(PAD_CHECK) $(PAD_CASES)/no_path.sdf --routed $(PAD_CASES)/clean.json > $(BUILD)/pads/no_path.log
+	grep -q "FAIL pin pb_read: no path from the pad to a register" $(BUILD)/pads/no_path.log
+	! $(PAD_CHECK) $(PAD_CASES)/clean.sdf --routed $(PAD_CASES)/missing_pin.json > $(BUILD)/pads/missing_pin.log
+	grep -q "FAIL pin pb_first has no pad cell" $(BUILD)/pads/missing_pin.log
+	! $(PAD_CHECK) $(PAD_CASES)/unparsed.sdf --routed $(PAD_CASES)/clean.json > $(BUILD)/pads/unparsed.log
+	grep -q "unparsed construct inside ABSOLUTE: (PATHPULSE" $(BUILD)/pads/unparsed.log
+	! $(PAD_PATHS) $(PAD_CASES)/clean.sdf --routed $(PAD_CASES)/clean.json > $(BUILD)/pads/datasheet.log
+	grep -q "FAIL pin pb_data\[0\]: t_out 1.844 ns" $(BUILD)/pads/datasheet.log
+	@echo "check-pad-paths: clean case passed, five bad cases refused"
+
+.PHONY: check-pad-paths
 
 HOLD_CASES   := tests/cases/hold
 HOLD_CHECK   := $(PYTHON) scripts/hold_check.py
@@ -474,6 +503,7 @@ ci:
 	    "mutants=$(MAKE) --no-print-directory mutants" \
 	    "flash=$(MAKE) --no-print-directory check-flash" \
 	    "hold=$(MAKE) --no-print-directory check-hold" \
+	    "pads=$(MAKE) --no-print-directory check-pad-paths" \
 	    "setup-cases=$(MAKE) --no-print-directory check-setup-paths" \
 	    "crossing-cases=$(MAKE) --no-print-directory check-crossings" \
 	    "image=$(MAKE) --no-print-directory check-image" \
