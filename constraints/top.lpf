@@ -10,7 +10,7 @@ FREQUENCY PORT "ref_clk"                   100.000 MHZ;
 FREQUENCY NET  "core_clk"                  120.000 MHZ;
 FREQUENCY NET  "bus_clk"                   100.000 MHZ;
 FREQUENCY NET  "ctrl_clk"                   50.000 MHZ;
-FREQUENCY NET  "bus_capture_clk"           100.000 MHZ;
+FREQUENCY NET  "bus_forward_clk"           100.000 MHZ;
 FREQUENCY NET  "tx_eclk_r"                 300.000 MHZ;
 FREQUENCY NET  "tx_clk_r"                  150.000 MHZ;
 FREQUENCY NET  "tx_eclk_l"                 300.000 MHZ;
@@ -35,10 +35,10 @@ IOBUF  PORT "start_in"      IO_TYPE=LVCMOS18 PULLMODE=DOWN;
 # Particle bus, banks 0 and 1
 # ============================================================================
 
-# Inbound words are captured on bus_capture_clk, whose phase is set in
+# pb_clk leaves on bus_forward_clk, whose lead on bus_clk is set in
 # gorget_top for the processor output limits of the bus budget. nextpnr takes
 # no input or output delay statement, so check-constraints recomputes that
-# budget against the phase instead.
+# budget against the lead, and pad_paths.py checks the routed pad paths.
 
 LOCATE COMP "pb_write"      SITE "D6";
 LOCATE COMP "pb_read"       SITE "E7";

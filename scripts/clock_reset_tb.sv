@@ -22,7 +22,7 @@ module clock_reset_tb;
 
     logic reset_n = 1'b1;
 
-    logic core_clk, bus_clk, ctrl_clk, bus_capture_clk, core_lock;
+    logic core_clk, bus_clk, ctrl_clk, bus_forward_clk, core_lock;
     logic tx_eclk_r, tx_clk_r, tx_lock_r, tx_eclk_l, tx_clk_l, tx_lock_l;
     logic [1:0]  tx_phase_write;
     logic [4:0]  tx_phase_value;
@@ -41,7 +41,7 @@ module clock_reset_tb;
         .core_clk          (core_clk),
         .bus_clk           (bus_clk),
         .ctrl_clk          (ctrl_clk),
-        .bus_capture_clk   (bus_capture_clk),
+        .bus_forward_clk   (bus_forward_clk),
         .core_lock         (core_lock),
         .tx_eclk_r         (tx_eclk_r),
         .tx_clk_r          (tx_clk_r),
@@ -67,11 +67,11 @@ module clock_reset_tb;
     // ========================================================================
 
     localparam int CLOCKS = 8;
-    string   clock_name [CLOCKS] = '{"core_clk", "bus_clk", "ctrl_clk", "bus_capture_clk",
+    string   clock_name [CLOCKS] = '{"core_clk", "bus_clk", "ctrl_clk", "bus_forward_clk",
                                      "tx_eclk_r", "tx_clk_r", "tx_eclk_l", "tx_clk_l"};
     real     clock_ns   [CLOCKS] = '{8.3333, 10.0, 20.0, 10.0, 3.3333, 6.6667, 3.3333, 6.6667};
     wire     [CLOCKS-1:0] clock_wire = {tx_clk_l, tx_eclk_l, tx_clk_r, tx_eclk_r,
-                                        bus_capture_clk, ctrl_clk, bus_clk, core_clk};
+                                        bus_forward_clk, ctrl_clk, bus_clk, core_clk};
     localparam int EDGES = 512;
     realtime first_edge [CLOCKS];
     realtime last_edge  [CLOCKS];
@@ -111,8 +111,10 @@ module clock_reset_tb;
     // The output dividers of one PLL start together, so there must be an
     // instant where every zero-phase output rises, and the shifted output
     // must rise its offset later. A transmit edge clock rises 1.25 ns after
-    // its fabric clock, 6 fine steps of the 600 MHz VCO.
+    // its fabric clock, 6 fine steps of the 600 MHz VCO. bus_forward_clk
+    // rises 0.625 ns before the next bus_clk edge.
     localparam real TX_ECLK_DELAY = 1.25;
+    localparam real FORWARD_DELAY = 10.0 - 0.625;
 
     task automatic check_alignment(input string pll, input integer zero_a, input integer zero_b,
                                    input integer zero_c, input integer shifted, input real offset);
@@ -225,7 +227,7 @@ module clock_reset_tb;
 
         measure(1000.3);
         for (int c = 0; c < CLOCKS; c++) check_period(c);
-        check_alignment("core",  0, 1, 2, 3, 0.625);
+        check_alignment("core",  0, 1, 2, 3, FORWARD_DELAY);
         check_alignment("right", 5, 5, 5, 4, TX_ECLK_DELAY);
         check_alignment("left",  7, 7, 7, 6, TX_ECLK_DELAY);
 

@@ -4,7 +4,7 @@
 
 module host_bus (
     input  logic              clk,
-    input  logic              capture_clk,
+    input  logic              forward_clk,
     input  logic              rst,
 
     // Pins
@@ -46,11 +46,14 @@ module host_bus (
     // ========================================================================
 
     // The clock leaves inverted, so that the processor samples pb_data and
-    // pb_valid half a cycle after they change.
+    // pb_valid half a cycle after they change. forward_clk leads clk by the
+    // bus's phase, which moves the processor's edges earlier than the pin
+    // registers' own. Only constants enter this register, so no data crosses
+    // between the two clocks.
     ODDRX1F u_clock_out (
         .D0   (1'b0),
         .D1   (1'b1),
-        .SCLK (clk),
+        .SCLK (forward_clk),
         .RST  (1'b0),
         .Q    (pb_clk)
     );
@@ -67,7 +70,7 @@ module host_bus (
     // of the bus budget, so it may have no enable or reset. keep holds the
     // registers of the reserved bits [15:14] too, so that every pin has one.
     (* syn_useioff, keep *)
-    always_ff @(posedge capture_clk) begin
+    always_ff @(posedge clk) begin
         capture_data  <= pin_data;
         capture_write <= pb_write;
         capture_read  <= pb_read;
@@ -134,16 +137,15 @@ module host_bus (
     end
 
     // Pin registers
-    // The I/O logic of a pin has one clock, which its capture register takes,
-    // so the data and enable registers of pb_data stay in the fabric, one
-    // pair per pin, and the floorplan holds each pair below its pin. The
-    // enable is low-true and drives the buffer's tristate input with no gate
-    // between, and keep stops synthesis from merging the 36 copies. The data
-    // register loads every cycle, which the pin shows only while driven.
+    // Each pb_data pin's data and enable registers share its I/O logic with
+    // the capture register, which fixes t_out. The enable is low-true and
+    // drives the buffer's tristate input with no gate between, and keep stops
+    // synthesis from merging the 36 copies. The data register loads every
+    // cycle, which the pin shows only while driven.
     for (genvar bit_index = 0; bit_index < 36; bit_index++) begin : pin
         logic data_out, float_out;
 
-        (* keep *)
+        (* syn_useioff, keep *)
         always_ff @(posedge clk) begin
             data_out  <= out_word[bit_index];
             float_out <= float_next;

@@ -8,7 +8,7 @@ module host_if #(
     // Clocks
     input  logic              core_clk,
     input  logic              bus_clk,
-    input  logic              bus_capture_clk,
+    input  logic              bus_forward_clk,
     input  logic              ctrl_clk,
 
     // Synchronized resets, one per domain
@@ -107,7 +107,7 @@ module host_if #(
 
     host_bus u_bus (
         .clk             (bus_clk),
-        .capture_clk     (bus_capture_clk),
+        .forward_clk     (bus_forward_clk),
         .rst             (bus_rst),
         .pb_clk          (pb_clk),
         .pb_data         (pb_data),

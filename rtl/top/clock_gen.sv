@@ -3,7 +3,7 @@
 // ============================================================================
 
 module clock_gen #(
-    parameter int CAPTURE_PHASE_PS = 625
+    parameter int FORWARD_LEAD_PS = 625
 ) (
     input  logic        ref_clk,
     input  logic        reset_n,
@@ -11,7 +11,7 @@ module clock_gen #(
     output logic        core_clk,
     output logic        bus_clk,
     output logic        ctrl_clk,
-    output logic        bus_capture_clk,
+    output logic        bus_forward_clk,
     output logic        core_lock,
 
     output logic        tx_eclk_r,
@@ -34,11 +34,12 @@ module clock_gen #(
 
     // 100 MHz / 5 x 6 gives CLKOP at 120 MHz with the VCO at 600 MHz, and the
     // other outputs divide the same VCO. Phase is set in eighths of a VCO
-    // cycle (208.3 ps) on top of the CLKOP phase, so the capture delay is
-    // rounded to the nearest step.
-    localparam int CAPTURE_STEPS  = (CAPTURE_PHASE_PS * 48 + 5000) / 10000;
-    localparam int CAPTURE_CPHASE = 2 + CAPTURE_STEPS / 8;
-    localparam int CAPTURE_FPHASE = CAPTURE_STEPS % 8;
+    // cycle (208.3 ps) on top of the CLKOP phase, and only a delay can be set,
+    // so the lead of bus_forward_clk is made as a delay of one 10 ns cycle
+    // less the lead, rounded to the nearest step.
+    localparam int FORWARD_STEPS  = 48 - (FORWARD_LEAD_PS * 48 + 5000) / 10000;
+    localparam int FORWARD_CPHASE = 2 + FORWARD_STEPS / 8;
+    localparam int FORWARD_FPHASE = FORWARD_STEPS % 8;
 
     logic core_feedback;
 
@@ -79,8 +80,8 @@ module clock_gen #(
         .CLKOS2_FPHASE    (0),
         .CLKOS3_ENABLE    ("ENABLED"),
         .CLKOS3_DIV       (6),
-        .CLKOS3_CPHASE    (CAPTURE_CPHASE),
-        .CLKOS3_FPHASE    (CAPTURE_FPHASE)
+        .CLKOS3_CPHASE    (FORWARD_CPHASE),
+        .CLKOS3_FPHASE    (FORWARD_FPHASE)
     ) core_pll (
         .CLKI         (ref_clk),
         .CLKFB        (core_feedback),
@@ -99,7 +100,7 @@ module clock_gen #(
         .CLKOP        (core_clk),
         .CLKOS        (bus_clk),
         .CLKOS2       (ctrl_clk),
-        .CLKOS3       (bus_capture_clk),
+        .CLKOS3       (bus_forward_clk),
         .LOCK         (core_lock),
         .INTLOCK      (),
         .REFCLK       (),

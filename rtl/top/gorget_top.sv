@@ -5,7 +5,7 @@
 module gorget_top #(
     parameter int N             = 64,
     parameter int T             = 4,
-    parameter int CAPTURE_PHASE_PS = 625
+    parameter int FORWARD_LEAD_PS = 625
 ) (
     input  logic        ref_clk,
     input  logic        reset_n,
@@ -45,7 +45,7 @@ module gorget_top #(
     logic core_clk;
     logic bus_clk;
     logic ctrl_clk;
-    logic bus_capture_clk;
+    logic bus_forward_clk;
     logic core_lock;
     logic tx_eclk_r;
     logic tx_clk_r;
@@ -60,14 +60,14 @@ module gorget_top #(
     logic [1:0][15:0] tx_phase_status;
 
     clock_gen #(
-        .CAPTURE_PHASE_PS (CAPTURE_PHASE_PS)
+        .FORWARD_LEAD_PS (FORWARD_LEAD_PS)
     ) clocks (
         .ref_clk           (ref_clk),
         .reset_n           (reset_n),
         .core_clk          (core_clk),
         .bus_clk           (bus_clk),
         .ctrl_clk          (ctrl_clk),
-        .bus_capture_clk   (bus_capture_clk),
+        .bus_forward_clk   (bus_forward_clk),
         .core_lock         (core_lock),
         .tx_eclk_r         (tx_eclk_r),
         .tx_clk_r          (tx_clk_r),
@@ -521,7 +521,7 @@ module gorget_top #(
     ) host (
         .core_clk         (core_clk),
         .bus_clk          (bus_clk),
-        .bus_capture_clk  (bus_capture_clk),
+        .bus_forward_clk  (bus_forward_clk),
         .ctrl_clk         (ctrl_clk),
         .core_rst         (core_rst),
         .bus_rst          (bus_rst),

@@ -22,13 +22,15 @@ module tb_host_if;
     localparam int PHASE_PS = 625;
 `endif
 
-    logic core_clk = 0, bus_clk = 0, bus_capture_clk = 0, ctrl_clk = 0;
+    logic core_clk = 0, bus_clk = 0, bus_forward_clk = 0, ctrl_clk = 0;
     logic core_rst = 1, bus_rst = 1, ctrl_rst = 1, ctrl_power_rst = 1;
 
     always #4166 core_clk = ~core_clk;
     always #5000 bus_clk  = ~bus_clk;
     always #10010 ctrl_clk = ~ctrl_clk;
-    always @(bus_clk) bus_capture_clk <= #(PHASE_PS) bus_clk;
+    // bus_forward_clk leads bus_clk by PHASE_PS, made as a delay of one
+    // bus_clk cycle less the lead as the PLL makes it
+    always @(bus_clk) bus_forward_clk <= #(10000 - PHASE_PS) bus_clk;
 
     // ========================================================================
     // Board timing corner
@@ -99,7 +101,7 @@ module tb_host_if;
     assign flash_sck = dut.u_flash_clock.MCLK;
 
     host_if #(.N(N)) dut (
-        .core_clk, .bus_clk, .bus_capture_clk, .ctrl_clk,
+        .core_clk, .bus_clk, .bus_forward_clk, .ctrl_clk,
         .core_rst, .bus_rst, .ctrl_rst, .ctrl_power_rst,
         .pb_clk, .pb_data, .pb_write(pin_write), .pb_read(pin_read), .pb_first(pin_first),
         .pb_valid, .pb_done, .pb_abort,
@@ -164,7 +166,6 @@ module tb_host_if;
     int          bus_cycle = 0, pin_tag = 0, tag_at_processor = 0, capture_offset = -1;
     int          tag_errors = 0;
 
-    always @(posedge bus_clk) bus_cycle++;
     always @(pb_clk) processor_clk <= #(clock_out_ps + flight_ps) pb_clk;
     always @(posedge pb_clk) tag_at_processor <= #(clock_out_ps + flight_ps) bus_cycle;
     always @(pb_valid) seen_valid <= #(data_out_ps + flight_ps) pb_valid;
@@ -186,7 +187,8 @@ module tb_host_if;
 
     // Each word must be captured exactly two bus_clk cycles after the edge
     // that launched the processor clock edge.
-    always @(posedge bus_capture_clk) begin
+    always @(posedge bus_clk) begin
+        bus_cycle++;
         if (pin_write || pin_read) begin
             if (capture_offset < 0) capture_offset = bus_cycle - pin_tag;
             if (bus_cycle - pin_tag != 2) tag_errors++;

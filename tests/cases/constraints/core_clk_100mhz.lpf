@@ -10,7 +10,7 @@ FREQUENCY PORT "ref_clk"                   100.000 MHZ;
 FREQUENCY NET  "core_clk"                  100.000 MHZ;
 FREQUENCY NET  "bus_clk"                   100.000 MHZ;
 FREQUENCY NET  "ctrl_clk"                   50.000 MHZ;
-FREQUENCY NET  "bus_capture_clk"           100.000 MHZ;
+FREQUENCY NET  "bus_forward_clk"           100.000 MHZ;
 FREQUENCY NET  "tx_eclk_r"                 300.000 MHZ;
 FREQUENCY NET  "tx_clk_r"                  150.000 MHZ;
 FREQUENCY NET  "tx_eclk_l"                 300.000 MHZ;
