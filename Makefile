@@ -106,7 +106,7 @@ check-constraints:
 	! $(CHECK) --budget $(CHECK_CASES)/bus_budget_no_jitter.rst > $(BUILD)/constraints/bus_budget_no_jitter.log
 	grep -q "FAIL bus budget: figure t_jit missing" $(BUILD)/constraints/bus_budget_no_jitter.log
 	! $(CHECK) --budget $(CHECK_CASES)/bus_budget_stale_margin.rst > $(BUILD)/constraints/bus_budget_stale_margin.log
-	grep -q "inbound setup margin 0.365 ns, the figures and the phase give 0.865 ns" \
+	grep -q "inbound setup margin 0.365 ns, the figures and the lead give 0.865 ns" \
 	    $(BUILD)/constraints/bus_budget_stale_margin.log
 	@echo "check-constraints: every bad case refused"
 

@@ -12,8 +12,8 @@ board controller reaches the registers over a QSPI slave at up to 5 MHz, and
 through the same registers it loads the influence table and rewrites the
 primary image in the configuration flash.
 
-The particle bus runs on bus_clk and its inbound pins are captured by
-bus_capture_clk, a copy of bus_clk delayed by 0.625 ns. The QSPI slave,
+The particle bus runs on bus_clk, and its clock pin pb_clk is sent from
+bus_forward_clk, a copy of bus_clk 0.625 ns earlier. The QSPI slave,
 registers and flash bridge run on ctrl_clk (50 MHz). Everything toward the
 node core runs on core_clk (120 MHz). host_if makes every crossing between
 these domains itself, and meets the node core with the signals of the
@@ -67,8 +67,9 @@ configuration, and the constraint check refuses an LPF without it.
 
 The processor runs from pb_clk. It launches pb_write, pb_read, pb_first and
 pb_data on the rising edge of pb_clk, and samples pb_valid, pb_data, pb_done
-and pb_abort on the same edge. pb_clk is bus_clk inverted, so the node's
-outputs change half a cycle before the processor samples them. Below, a cycle
+and pb_abort on the same edge. pb_clk is bus_forward_clk inverted, so the
+node's outputs change half a cycle less 0.625 ns before the processor samples
+them. Below, a cycle
 is one period of pb_clk, counted at the processor.
 
 Every cycle carries at most one word. pb_write and pb_read must never be high
@@ -209,71 +210,98 @@ timestep aborted                          0         1          0
 3.5 Timing budget
 ~~~~~~~~~~~~~~~~~
 
-The inbound path is a round trip. bus_clk leaves on pb_clk, reaches the
-processor, and the processor's outputs travel back and are captured by
-bus_capture_clk two cycles after the bus_clk edge that launched the
-processor's clock edge. The window for the capture edge is set by the spread
-of the processor's clock-to-output time, so this datasheet states limits for
-it, and the capture phase is chosen for those limits. The figures used are
-listed below. Figures marked assumed must be confirmed against the board, the
-processor's data sheet and the ECP5 data sheet. The device maxima of t_fwd
-and t_in are the slow-corner figures of the Design Review Record, finding R7.
-nextpnr-ecp5 reports one corner only, so their minimum is assumed to be 0.8
-times the maximum.
+The inbound path is a round trip. bus_forward_clk leaves on pb_clk, reaches
+the processor, and the processor's outputs travel back and are captured on
+bus_clk two cycles after the bus_clk edge that starts the cycle in which
+pb_clk rose. The window for the capture edge is set by the spread of the
+processor's clock-to-output time, so this datasheet states limits for it,
+and the lead of bus_forward_clk on bus_clk is chosen for those limits. The
+figures used are listed below. Figures marked assumed must be confirmed
+against the board, the processor's data sheet and the ECP5 data sheet.
 
 =========================================================  =====  =====  =============================
 Figure                                                     Min    Max    Source
 =========================================================  =====  =====  =============================
-bus_clk edge to pb_clk pin (t_fwd)                         2.20   2.75   max from R7, min assumed
+bus_clk edge to pb_clk pin (t_fwd)                         2.20   2.75   assumed, I/O logic register
 bus_clk edge to pb_data and pb_valid pins (t_out)          2.20   2.75   assumed equal to t_fwd
 board flight, each way (t_fl)                              0.90   1.10   assumed
 processor clock to output (t_co)                           1.50   8.00   limit required of the processor
-pb_data pin to capture register, with setup (t_in)         1.25   1.56   max from R7, min assumed
+pb_data pin to capture register, with setup (t_in)         1.25   1.56   assumed, I/O logic register
 PLL jitter, taken from every margin (t_jit)                       0.25   assumed
 processor setup time (t_su)                                       2.00   assumed
 processor hold time (t_h)                                         1.00   assumed
 =========================================================  =====  =====  =============================
 
 All times are in ns from the bus_clk edge that starts cycle k, with a
-period T = 10 ns. The processor's clock edge reaches it at
-T/2 + t_fwd + t_fl, between 8.10 and 8.85 ns. The word it launches is at the
-capture register no later than 8.85 + 8.00 + 1.10 + 1.56 = 19.51 ns. The word
-of the next cycle changes the capture register's input no earlier than
-10 + 8.10 + 1.50 + 0.90 + 1.25 = 21.75 ns. The capture edge, at 2T plus the
-capture phase, must fall between the two with 0.5 ns and t_jit to spare on
-each side, so the phase must lie between 0.26 and 1.00 ns. The phase is set
-to 0.625 ns (22.5 degrees, three steps of 208.3 ps of the core PLL), near the
-middle of that range.
+period T = 10 ns and a lead L of bus_forward_clk on bus_clk. t_fwd is
+counted from the bus_forward_clk edge. The processor's clock edge reaches it
+at T/2 - L + t_fwd + t_fl, which is between 7.475 and 8.225 ns at
+L = 0.625 ns. The word it launches is at the capture register no later than
+8.225 + 8.00 + 1.10 + 1.56 = 18.885 ns. The word of the next cycle changes
+the capture register's input no earlier than
+10 + 7.475 + 1.50 + 0.90 + 1.25 = 21.125 ns. The capture edge, at 2T, must
+fall between the two with 0.5 ns and t_jit to spare on each side, so L must
+lie between 0.26 and 1.00 ns. L is set to 0.625 ns (22.5 degrees, three
+steps of 208.3 ps of the core PLL), near the middle of that range.
 
-The outbound path has half a cycle on each side. Data reach the processor
-between t_out + t_fl = 3.10 ns and 3.85 ns, and its clock edge between 8.10
-and 8.85 ns. The margins of both paths after t_jit are listed below.
+The outbound path has about half a cycle on each side. Data reach the
+processor between t_out + t_fl = 3.10 ns and 3.85 ns, and its clock edge
+between 7.475 and 8.225 ns, so the lead moves 0.625 ns of margin from setup
+to hold. The margins of both paths after t_jit are listed below.
 
 ========  =================  ================
 Path      Setup margin (ns)  Hold margin (ns)
 ========  =================  ================
 inbound   0.865              0.875
-outbound  2.000              3.000
+outbound  1.375              3.625
 ========  =================  ================
 
 With these board and device figures the processor's clock-to-output spread
 may be at most 7.24 ns wide. The earlier assumption of 2 to 10 ns is 8 ns
 wide and left a window of 0.74 ns with nothing for jitter, so it cannot be
-met at any phase. A capture clock sent by the processor with its words would
+met at any lead. A capture clock sent by the processor with its words would
 take t_fwd, t_fl and t_co out of the window, but it needs another clock pin
 on the top banks and a crossing FIFO into bus_clk. The output limits give
 the margin without either, so they are used.
 
-scripts/check_constraints.py (make check-constraints) reads both tables,
-takes T from the clock table of Pins and Clocks and the phase from the
-CAPTURE_PHASE_PS of gorget_top, rounded to the PLL's steps as clock_gen rounds
-it, and recomputes the margins. It fails when a figure is missing, when a
-margin is below 0.5 ns, or when a margin differs from the table above.
+Every particle-bus register sits in the I/O logic of its own pin on bus_clk.
+These are the capture registers of the 39 inbound pins, the data and
+low-true enable registers of pb_data, and the registers of pb_valid, pb_done
+and pb_abort. The ODDRX1F of pb_clk sits in its pin's I/O logic on
+bus_forward_clk. The pad paths are therefore fixed by the device and do not
+depend on placement. pb_data[35:28] are always driven low, so they have no
+data register, and their pins follow the enable register alone.
 
-The captured word moves from bus_capture_clk to bus_clk on the next bus_clk
-edge, 9.375 ns after the capture edge. That is the bound of this crossing.
-The out-of-context run of runs/ooc-host routed it in 1.15 ns with the earlier
-phase, and the phase does not change the routed delay.
+nextpnr-ecp5 models only part of these paths. In a routed design with
+host_bus alone on the project's pins (seeds 1 to 3), it gives 0.050 ns from
+each pad to its capture register, the wire alone without the input buffer or
+the register's setup, 0.250 ns from bus_clk to each pb_data, pb_valid,
+pb_done and pb_abort pad through the data register, 0.200 ns through the
+enable register, and 0.250 ns from bus_forward_clk to the pb_clk pad. The
+absolute values of t_fwd, t_out and t_in above are therefore assumed. t_out
+is taken equal to t_fwd, because the two leave through the same kind of
+register and output buffer.
+
+scripts/pad_paths.py compares the routed pad paths of every seed with these
+figures, and make pnr and make release-pnr fail when a seed does not pass.
+The check fails when a bus register is not in its own pin's I/O logic or is
+on another clock than bus_clk, when the ODDRX1F of pb_clk is not on
+bus_forward_clk, when a routed pad-to-register path exceeds the t_in
+maximum, or when a path to an output pad exceeds the routed pb_clk path by
+more than the t_out maximum less the t_fwd maximum (0 ns above). A pin
+without its pad or path and any SDF line that it cannot read fail as well.
+
+scripts/check_constraints.py (make check-constraints) reads both tables,
+takes T from the clock table of Pins and Clocks and L from the
+FORWARD_LEAD_PS of gorget_top, rounded to the PLL's steps as clock_gen
+rounds it, and recomputes the margins. It fails when a figure is missing,
+when a margin is below 0.5 ns, or when a margin differs from the table
+above.
+
+Every bus register runs on bus_clk, and bus_forward_clk clocks only the
+ODDRX1F of pb_clk, whose inputs are constants, so no data crosses between
+the two clocks. The words cross into core_clk and ctrl_clk through the FIFOs
+of section 1.
 
 4. Start Pulse
 --------------

@@ -5,13 +5,14 @@ Pins and Clocks
 ---------
 
 The node runs from one 100 MHz reference clock. A core PLL makes the core,
-particle-bus, control and bus-capture clocks, and one PLL on each side of the
-device makes the 300 MHz edge clock and the 150 MHz fabric clock of the two
-torus ports on that side. Each receive direction makes its own 300 MHz edge
-clock and 150 MHz fabric clock from its forwarded clock pin. Every clock
-domain except the bus capture clock has its own reset, which is asserted
+particle-bus, control and forwarded bus clocks, and one PLL on each side of
+the device makes the 300 MHz edge clock and the 150 MHz fabric clock of the
+two torus ports on that side. Each receive direction makes its own 300 MHz
+edge clock and 150 MHz fabric clock from its forwarded clock pin. Every clock
+domain except the forwarded bus clock has its own reset, which is asserted
 without a clock and released through a synchronizer in its own domain. The
-bus capture registers need none, because they only sample the bus pins. The core, bus, control and
+forwarded bus clock needs none, because it clocks only the ODDRX1F of pb_clk,
+whose inputs are constants. The core, bus, control and
 transmit resets add a 16-cycle hold before they release (section 3), and
 each port has its own transmit reset.
 
@@ -35,7 +36,7 @@ PLL          CLKI_DIV  CLKFB_DIV  Output      Div     CPHASE  FPHASE       Frequ
 core         5         6          CLKOP       5       2       0            120 MHz
 core                              CLKOS       6       2       0            100 MHz
 core                              CLKOS2      12      2       0            50 MHz
-core                              CLKOS3      6       2       3            100 MHz
+core                              CLKOS3      6       7       5            100 MHz
 tx right     1         3          CLKOP       2       1       0            300 MHz
 tx right                          CLKOS       4       2       2            150 MHz
 tx left      1         3          CLKOP       2       1       0            300 MHz
@@ -46,11 +47,13 @@ The transmit CLKOS is set 1.25 VCO cycles (2.08 ns) after CLKOP, so that
 each ECLK edge follows the SCLK edge by 1.25 ns, as the ODDRX2F budget of
 Torus Link Port and I/O, section 4.3, asks. A register can delay it further
 in dynamic steps of 208 ps, as section 4.4 of that document describes. The
-CLKOS3 row is for the default CAPTURE_PHASE_PS of 625, which delays
-bus_capture_clk by 3 steps (22.5 degrees) after bus_clk. The parameter is
-rounded to the nearest step, so that steps = CAPTURE_PHASE_PS / 208.3,
-CPHASE = 2 + steps / 8 and FPHASE = steps mod 8. The value comes from the
-particle-bus timing budget of the interface document.
+CLKOS3 row is for the default FORWARD_LEAD_PS of 625, which makes
+bus_forward_clk lead bus_clk by 3 steps (22.5 degrees). A PLL output can
+only be delayed, so the lead is set as a delay of 48 - 3 = 45 steps, one
+bus_clk cycle less the lead. The parameter is rounded to the nearest step,
+so that steps = 48 - FORWARD_LEAD_PS / 208.3, CPHASE = 2 + steps / 8 and
+FPHASE = steps mod 8. The value comes from the particle-bus timing budget of
+the interface document.
 
 2.2 Clock table
 ~~~~~~~~~~~~~~~
@@ -59,8 +62,8 @@ Every clock of the design is listed below. The constraint column names the
 LPF FREQUENCY object of each clock, and the report column names the net under
 which nextpnr reports its timing, or none where it reports no frequency.
 The edge clocks clock no fabric register, ref_clk clocks only the phase
-steppers of the two transmit PLLs, and bus_capture_clk clocks only the input
-registers, whose one path is bounded in section 4.
+steppers of the two transmit PLLs, and bus_forward_clk clocks only the
+ODDRX1F of pb_clk, whose inputs are constants.
 
 ===============  =======  ==========================  =======================  =====================  ===================================
 Clock            MHz      Source                      Constraint               Report                 Drives
@@ -69,7 +72,7 @@ ref_clk          100.000  pin A6, oscillator          PORT ref_clk             r
 core_clk         120.000  core PLL CLKOP              NET core_clk             core_clk               engines, stores, router, port cores
 bus_clk          100.000  core PLL CLKOS              NET bus_clk              bus_clk                particle bus, pb_clk
 ctrl_clk         50.000   core PLL CLKOS2             NET ctrl_clk             ctrl_clk               QSPI, registers, monitors, flash
-bus_capture_clk  100.000  core PLL CLKOS3             NET bus_capture_clk      none                   particle-bus input registers
+bus_forward_clk  100.000  core PLL CLKOS3             NET bus_forward_clk      none                   pb_clk ODDRX1F                     
 tx_eclk_r        300.000  right PLL CLKOP, ECLKSYNCB  NET tx_eclk_r            none                   ODDRX2F of ports 0 and 1
 tx_clk_r         150.000  right PLL CLKOS             NET tx_clk_r             port_tx_clk[0]         transmit logic of ports 0 and 1
 tx_eclk_l        300.000  left PLL CLKOP, ECLKSYNCB   NET tx_eclk_l            none                   ODDRX2F of ports 2 and 3
@@ -108,7 +111,7 @@ in seed 2 of release run 6 (c60dc7a, runs/pnr-full). Every fabric clock
 leaves its source through a DCCA onto one of the 16 primary clock networks,
 and every edge clock runs on the ECLK of the bank that its IOLOGIC sits in.
 The design uses 11 primary networks, the tenth and eleventh for
-bus_capture_clk and core_rst, 8 of the 10 ECLKSYNCB, and all 4 CLKDIVF.
+bus_forward_clk and core_rst, 8 of the 10 ECLKSYNCB, and all 4 CLKDIVF.
 
 ===============  ============================================  ==========================================
 Clock            Path from the source                          Network
@@ -118,7 +121,7 @@ ref_clk          pin A6 to the two transmit PLLs               fabric routing, 4
 core_clk         core PLL CLKOP, DCCA                          primary
 bus_clk          core PLL CLKOS, DCCA                          primary
 ctrl_clk         core PLL CLKOS2, DCCA                         primary
-bus_capture_clk  core PLL CLKOS3, DCCA                         primary
+bus_forward_clk  core PLL CLKOS3, DCCA                         primary
 tx_eclk_r        right PLL CLKOP, ECLKSYNCB of each port       bank 3 ECLK0 (port 0), ECLK1 (port 1)
 tx_eclk_l        left PLL CLKOP, ECLKSYNCB of each port        bank 6 ECLK0 (port 2), ECLK1 (port 3)
 tx_clk_r         right PLL CLKOS, DCCA                         primary
@@ -184,8 +187,8 @@ of the core side of every port and of the register block. It uses one of the
 16 primary clock networks. The core PLL has no reset in use (RST tied low),
 and a transmit PLL is reset only by its own phase stepper, so a loss of lock
 reaches the domains only through the reset generators above. The effect of a reset of one domain alone is given in the Torus Link
-Protocol, section 9. bus_capture_clk has no reset, because its registers
-only sample the bus pins. A testbench must drive reset_n low after time zero, not
+Protocol, section 9. bus_forward_clk has no reset, because it clocks only
+the ODDRX1F of pb_clk, whose inputs are constants. A testbench must drive reset_n low after time zero, not
 from an initial value, so that the asynchronous reset sees an edge.
 
 4. Clock Crossings
@@ -199,8 +202,7 @@ largest routed delay allowed from the launching flip-flop to the first
 synchronizer flip-flop, including clock-to-out and setup. It is the shorter
 of the two clock periods, so a Gray-coded count never moves by more than one
 step between its bits and a request never overtakes the data it qualifies.
-The one related crossing, from bus_capture_clk to bus_clk, has the 9.375 ns
-left between the two edges at the default phase. Reset inputs are bounded
+Reset inputs are bounded
 like data, although the rx_rst_req row reaches only the asynchronous reset
 of each port's receive reset synchronizer, which needs no bound.
 
@@ -216,7 +218,6 @@ bus_clk                             ctrl_clk                            bus stat
 bus_clk                             core_clk                            charge words, unload requests           Gray-pointer FIFO (host_if)                 8.333
 core_clk                            bus_clk                             potential words, done and abort flags   Gray-pointer FIFO, two flip-flops           8.333
                                                                                                                 (host_if)
-bus_capture_clk                     bus_clk                             inbound bus words                       none, same PLL at a fixed phase             9.375
 ctrl_clk                            tx_clk_r, tx_clk_l                  soft_rst_port_tx, receive clock bad     two flip-flops (reset_gen), two             6.667
                                                                                                                 flip-flops and a third register
                                                                                                                 (torus_port)
@@ -465,7 +466,7 @@ general routing (section 2.3).
 ===========  ==================  ===========  ==========================================
 PLL          BEL                 Corner       Drives
 ===========  ==================  ===========  ==========================================
-core         X1/Y4/EHXPLL_UL     upper left   core_clk, bus_clk, ctrl_clk, bus_capture_clk
+core         X1/Y4/EHXPLL_UL     upper left   core_clk, bus_clk, ctrl_clk, bus_forward_clk
 tx right     X124/Y94/EHXPLL_LR  lower right  tx_eclk_r and tx_clk_r, ports 0 and 1
 tx left      X2/Y94/EHXPLL_LL    lower left   tx_eclk_l and tx_clk_l, ports 2 and 3
 ===========  ==================  ===========  ==========================================
@@ -602,8 +603,9 @@ may add between two registers before hold fails, and the project has no data
 sheet figure to compare it with. The nets from a PLL to its DCCA and
 ECLKSYNCB, and from a clock pin to its ECLKSYNCB, carry their SDF delays.
 Edges of related clocks are taken as coincident, which is the tightest hold
-relation that any phase or frequency ratio can give, so the phase of
-bus_capture_clk only adds margin. No clock uncertainty is added unless
+relation that any phase or frequency ratio can give. bus_forward_clk
+clocks only the ODDRX1F of pb_clk, whose inputs are constants, so it ends no
+checked path. No clock uncertainty is added unless
 ``--uncertainty`` is given.
 
 7.3 Pass criterion and limits

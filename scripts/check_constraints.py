@@ -429,13 +429,13 @@ def check_log(path, clock_rows, net_rows):
 # Particle-bus budget
 # ============================================================================
 
-def capture_phase(path):
-    """Capture phase in ns that the PLL builds from the top level's
-    CAPTURE_PHASE_PS, in steps of an eighth of the 600 MHz VCO cycle as
-    clock_gen rounds it."""
-    found = re.findall(r"parameter\s+int\s+CAPTURE_PHASE_PS\s*=\s*(\d+)", open(path).read())
+def forward_lead(path):
+    """Lead in ns of bus_forward_clk on bus_clk that the PLL builds from the
+    top level's FORWARD_LEAD_PS, in steps of an eighth of the 600 MHz VCO
+    cycle as clock_gen rounds it."""
+    found = re.findall(r"parameter\s+int\s+FORWARD_LEAD_PS\s*=\s*(\d+)", open(path).read())
     if len(found) != 1:
-        fail(f"{path}: expected one CAPTURE_PHASE_PS parameter, found {len(found)}")
+        fail(f"{path}: expected one FORWARD_LEAD_PS parameter, found {len(found)}")
         return None
     steps = (int(found[0]) * 48 + 5000) // 10000
     return steps * 10.0 / 48.0
@@ -452,7 +452,7 @@ def check_bus_budget(path, top, clock_rows):
             period = 1000.0 / value if value else None
     if period is None:
         fail("bus budget: bus_clk missing from the clock table")
-    phase = capture_phase(top)
+    lead = forward_lead(top)
 
     figures = {}
     for number_, (figure, low, high, _source) in figure_rows:
@@ -475,7 +475,7 @@ def check_bus_budget(path, top, clock_rows):
         fail(f"bus budget: figure {name} missing")
     unread = [name for name, (low_value, high_value) in figures.items()
               if high_value is None or (BUDGET_FIGURES[name] and low_value is None)]
-    if missing or unread or period is None or phase is None:
+    if missing or unread or period is None or lead is None:
         return
 
     def low(name):
@@ -484,13 +484,14 @@ def check_bus_budget(path, top, clock_rows):
     def high(name):
         return figures[name][1]
 
-    # The processor's clock edge is pb_clk, bus_clk inverted, and its word
-    # is captured two bus_clk cycles after the edge that launched that clock
-    clock_early = period / 2 + low("t_fwd") + low("t_fl")
-    clock_late = period / 2 + high("t_fwd") + high("t_fl")
+    # The processor's clock edge is pb_clk, bus_forward_clk inverted, which
+    # comes the lead ahead of bus_clk inverted. Its word is captured on
+    # bus_clk two cycles after the bus_clk edge of the cycle that launched it.
+    clock_early = period / 2 - lead + low("t_fwd") + low("t_fl")
+    clock_late = period / 2 - lead + high("t_fwd") + high("t_fl")
     arrival_late = clock_late + high("t_co") + high("t_fl") + high("t_in")
     change_early = period + clock_early + low("t_co") + low("t_fl") + low("t_in")
-    capture = 2 * period + phase
+    capture = 2 * period
     jitter = high("t_jit")
     computed = {
         "inbound": (capture - arrival_late - jitter, change_early - capture - jitter),
@@ -500,7 +501,7 @@ def check_bus_budget(path, top, clock_rows):
     stated = {row[0]: (number_, row[1:]) for number_, row in margin_rows}
     for path_name, (setup, hold) in computed.items():
         print(f"bus budget {path_name}: setup {setup:.3f} ns, hold {hold:.3f} ns "
-              f"at a capture phase of {phase:.3f} ns")
+              f"at a forwarded clock lead of {lead:.3f} ns")
         if setup < MARGIN_MIN:
             fail(f"bus budget: {path_name} setup margin {setup:.3f} ns, below {MARGIN_MIN} ns")
         if hold < MARGIN_MIN:
@@ -513,7 +514,7 @@ def check_bus_budget(path, top, clock_rows):
             doc_number = number(doc_value, f"{path}:{number_}")
             if doc_number is not None and abs(doc_number - value) > 0.005:
                 fail(f"{path}:{number_}: {path_name} {label} margin {doc_value} ns, "
-                     f"the figures and the phase give {value:.3f} ns")
+                     f"the figures and the lead give {value:.3f} ns")
 
 
 # ============================================================================
