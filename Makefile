@@ -191,23 +191,27 @@ PAD_PATHS    := $(PYTHON) scripts/pad_paths.py --budget doc/interface.rst
 PAD_CASES    := tests/cases/pads
 PAD_CHECK    := $(PYTHON) scripts/pad_paths.py --budget $(PAD_CASES)/budget.rst
 
-# The pad path check passes the clean case, then must refuse each bad one and
-# the clean case's fabric outputs against the datasheet's own bound
+# The pad path check passes the clean case, with every bus register in its
+# pin's I/O logic, and must refuse each bad one
 check-pad-paths:
 	mkdir -p $(BUILD)/pads
 	$(PAD_CHECK) $(PAD_CASES)/clean.sdf --routed $(PAD_CASES)/clean.json > $(BUILD)/pads/clean.log
 	grep -q "^pad_paths: PASS, 39 inbound and 39 outbound pins" $(BUILD)/pads/clean.log
 	! $(PAD_CHECK) $(PAD_CASES)/fabric.sdf --routed $(PAD_CASES)/clean.json > $(BUILD)/pads/fabric.log
 	grep -q "FAIL pin pb_write: t_in 2.100 ns" $(BUILD)/pads/fabric.log
+	! $(PAD_CHECK) $(PAD_CASES)/fabric_output.sdf --routed $(PAD_CASES)/clean.json \
+	    > $(BUILD)/pads/fabric_output.log
+	grep -q "FAIL pin pb_data\[3\]: output register fabric_ff is not in the pin's I/O logic" \
+	    $(BUILD)/pads/fabric_output.log
 	! $(PAD_CHECK) $(PAD_CASES)/no_path.sdf --routed $(PAD_CASES)/clean.json > $(BUILD)/pads/no_path.log
 	grep -q "FAIL pin pb_read: no path from the pad to a register" $(BUILD)/pads/no_path.log
 	! $(PAD_CHECK) $(PAD_CASES)/clean.sdf --routed $(PAD_CASES)/missing_pin.json > $(BUILD)/pads/missing_pin.log
 	grep -q "FAIL pin pb_first has no pad cell" $(BUILD)/pads/missing_pin.log
 	! $(PAD_CHECK) $(PAD_CASES)/unparsed.sdf --routed $(PAD_CASES)/clean.json > $(BUILD)/pads/unparsed.log
 	grep -q "unparsed construct inside ABSOLUTE: (PATHPULSE" $(BUILD)/pads/unparsed.log
-	! $(PAD_PATHS) $(PAD_CASES)/clean.sdf --routed $(PAD_CASES)/clean.json > $(BUILD)/pads/datasheet.log
-	grep -q "FAIL pin pb_data\[0\]: t_out 1.844 ns" $(BUILD)/pads/datasheet.log
-	@echo "check-pad-paths: clean case passed, five bad cases refused"
+	$(PAD_PATHS) $(PAD_CASES)/clean.sdf --routed $(PAD_CASES)/clean.json > $(BUILD)/pads/datasheet.log
+	grep -q "^pad_paths: PASS" $(BUILD)/pads/datasheet.log
+	@echo "check-pad-paths: clean case passed against both budgets, five bad cases refused"
 
 .PHONY: check-pad-paths
 

@@ -21,6 +21,7 @@ OUTBOUND = [f"pb_data[{index}]" for index in range(36)] + ["pb_valid", "pb_done"
 REFERENCE = "pb_clk"
 
 REGISTERS = {"TRELLIS_FF", "IOLOGIC", "SIOLOGIC"}
+IO_REGISTERS = {"IOLOGIC", "SIOLOGIC"}
 CONTROL_PORTS = {"CLK", "LSR", "CE", "ECLK"}
 CONSTANTS = {"$PACKER_GND", "$PACKER_VCC"}
 PAD_INPUTS = ("I", "T", "IOLDO", "IOLTO")
@@ -51,7 +52,8 @@ def read_budget(path):
 
 
 def read_pads(path):
-    """TRELLIS_IO instance of every top-level port bit of a routed JSON."""
+    """TRELLIS_IO instance of every top-level port bit of a routed JSON, and
+    the placed site of every pad and I/O logic cell."""
     try:
         routed = json.load(open(path))
     except OSError as error:
@@ -72,7 +74,10 @@ def read_pads(path):
                 port_of[bit] = name if len(bits) == 1 else f"{name}[{index}]"
 
     pads = {}
+    sites = {}
     for instance, cell in top.get("cells", {}).items():
+        if cell.get("type") in IO_REGISTERS | {"TRELLIS_IO"}:
+            sites[instance] = cell.get("attributes", {}).get("NEXTPNR_BEL")
         if cell.get("type") != "TRELLIS_IO":
             continue
         bits = cell.get("connections", {}).get("B", [])
@@ -82,7 +87,15 @@ def read_pads(path):
         if port in pads:
             raise SdfError(f"{path}: port {port} has two pad cells, {pads[port]} and {instance}")
         pads[port] = instance
-    return pads
+    return pads, sites
+
+
+def own_logic(sites, pad, register):
+    """True when a register is the I/O logic of the pad's own site, as
+    X13/Y0/SIOLOGICB is that of X13/Y0/PIOB."""
+    pad_site = re.fullmatch(r"(X\d+/Y\d+)/PIO([A-D])", sites.get(pad) or "")
+    logic_site = re.fullmatch(r"(X\d+/Y\d+)/S?IOLOGIC([A-D])", sites.get(register) or "")
+    return bool(pad_site and logic_site and pad_site.groups() == logic_site.groups())
 
 
 # ============================================================================
@@ -145,9 +158,10 @@ class Paths:
                         stack.append((out, total + delay, cells + 1, trail + (out,)))
         return found
 
-    def launch(self, pad):
+    def launch(self, pad, constants=None):
         """Registers that drive a pad's output or enable, with the worst
-        arrival at the pad from the register's clock source."""
+        arrival at the pad from the register's clock source. Pad inputs
+        reached from a constant are added to constants."""
         design = self.design
         found = []
         for port in PAD_INPUTS:
@@ -161,6 +175,8 @@ class Paths:
                 instance, out_port, kind = self.split(source)
                 after += high
                 if instance in CONSTANTS:
+                    if constants is not None:
+                        constants.add(port)
                     continue
                 if kind in REGISTERS:
                     clock, arrival = self.clock_of(instance)
@@ -192,7 +208,7 @@ class Paths:
 def check(args):
     started = time.time()
     budget = read_budget(args.budget)
-    pads = read_pads(args.routed)
+    pads, sites = read_pads(args.routed)
     design = read_sdf(args.sdf)
     paths = Paths(design)
     failures = []
@@ -206,6 +222,12 @@ def check(args):
             instance = None
         return instance
 
+    def placed(port, pad, role, instance, clock, wanted):
+        if not own_logic(sites, pad, instance):
+            failures.append(f"pin {port}: {role} {instance} is not in the pin's I/O logic")
+        if clock != wanted:
+            failures.append(f"pin {port}: {role} {instance} runs on {clock}, not {wanted}")
+
     print(f"pad_paths: {args.sdf}, {design.lines} lines, {len(pads)} pads in {args.routed}, "
           f"read in {time.time() - started:.1f} s")
 
@@ -215,9 +237,8 @@ def check(args):
     t_fwd = max((item[4] for item in forward), default=None)
     if reference and t_fwd is None:
         failures.append(f"pin {REFERENCE}: no register drives the pad")
-    for instance, kind, _port, clock, _arrival, _cells in forward:
-        if clock != args.launch_clock:
-            failures.append(f"pin {REFERENCE}: {kind} {instance} runs on {clock}, not {args.launch_clock}")
+    for instance, _kind, _port, clock, _arrival, _cells in forward:
+        placed(REFERENCE, reference, "output register", instance, clock, args.forward_clock)
     out_limit = None
     if t_fwd is not None:
         out_limit = t_fwd + 1000.0 * (budget["t_out"] - budget["t_fwd"])
@@ -242,12 +263,13 @@ def check(args):
             figure = arrival + setup
             worst_in = figure if worst_in is None else max(worst_in, figure)
             print(f"{port:<14} {figure / 1000:>9.3f} {budget['t_in']:>6.2f} {cells:>4}  {kind} {instance} ({clock})")
-            if clock != args.capture_clock:
-                failures.append(f"pin {port}: capture register {instance} runs on {clock}, not {args.capture_clock}")
+            placed(port, pad, "capture register", instance, clock, args.capture_clock)
             if figure > 1000.0 * budget["t_in"] + 0.5:
                 failures.append(f"pin {port}: t_in {figure / 1000:.3f} ns to {instance}, "
                                 f"bound {budget['t_in']:.3f} ns")
 
+    # A pb_data pin needs its enable register, and its data input may be a
+    # constant, as for the bits that are always driven low
     print()
     print("Outbound, clock source to pad:")
     print(f"{'pin':<14} {'t_out (ns)':>10} {'bound':>6} {'LUTs':>4}  pad input, register")
@@ -256,19 +278,27 @@ def check(args):
         pad = pad_of(port)
         if pad is None:
             continue
-        launched = paths.launch(pad)
+        constants = set()
+        launched = paths.launch(pad, constants)
+        inputs = {pad_input for _instance, _kind, pad_input, _clock, _figure, _cells in launched} | constants
         if not launched:
             failures.append(f"pin {port}: no register drives the pad")
             continue
+        if port.startswith("pb_data") and not inputs & {"T", "IOLTO"}:
+            failures.append(f"pin {port}: no enable register drives the pad")
+        if not inputs & {"I", "IOLDO"}:
+            failures.append(f"pin {port}: no register or constant drives the pad's data")
         for instance, kind, pad_input, clock, figure, cells in launched:
             worst_out = figure if worst_out is None else max(worst_out, figure)
             bound = f"{out_limit / 1000:>6.2f}" if out_limit is not None else f"{'-':>6}"
             print(f"{port:<14} {figure / 1000:>10.3f} {bound} {cells:>4}  {pad_input}, {kind} {instance} ({clock})")
-            if clock != args.launch_clock:
-                failures.append(f"pin {port}: output register {instance} runs on {clock}, not {args.launch_clock}")
+            role = "enable register" if pad_input in ("T", "IOLTO") else "output register"
+            placed(port, pad, role, instance, clock, args.launch_clock)
             if out_limit is not None and figure > out_limit + 0.5:
                 failures.append(f"pin {port}: t_out {figure / 1000:.3f} ns from {instance} at {pad_input}, "
                                 f"bound {out_limit / 1000:.3f} ns")
+        for pad_input in sorted(constants):
+            print(f"{port:<14} {'-':>10} {'-':>6} {'-':>4}  {pad_input}, constant")
 
     print()
     for message in failures[:40]:
@@ -290,8 +320,9 @@ def main():
     parser.add_argument("sdf", help="SDF written by nextpnr --sdf")
     parser.add_argument("--routed", required=True, help="routed JSON written by nextpnr --write")
     parser.add_argument("--budget", required=True, help="document with the bus budget figure table")
-    parser.add_argument("--capture-clock", default="bus_capture_clk")
+    parser.add_argument("--capture-clock", default="bus_clk")
     parser.add_argument("--launch-clock", default="bus_clk")
+    parser.add_argument("--forward-clock", default="bus_forward_clk")
     args = parser.parse_args()
     try:
         return check(args)

@@ -18,24 +18,46 @@ def check(sdf, routed=CASES / "clean.json", budget=BUDGET):
     return run(sys.executable, SCRIPT, sdf, "--routed", routed, "--budget", budget, check=False)
 
 
-# The clean case has every capture register in its pin's I/O logic at 50 ps,
-# and the worst output is a fabric register 1.844 ns from its pad
+def edited_sdf(tmp_path, old, new):
+    text = (CASES / "clean.sdf").read_text()
+    assert text.count(old) == 1
+    case = tmp_path / "case.sdf"
+    case.write_text(text.replace(old, new))
+    return case
+
+
+def edited_routed(tmp_path, change):
+    routed = json.loads((CASES / "clean.json").read_text())
+    change(routed["modules"]["top"])
+    case = tmp_path / "case.json"
+    case.write_text(json.dumps(routed))
+    return case
+
+
+# Every bus register is in its pin's I/O logic. The pb_data outputs take as
+# long as pb_clk, and bits [35:28] are driven low through their enable only.
 def test_clean_case_passes():
     result = check(CASES / "clean.sdf")
     assert result.returncode == 0, result.stdout
     assert "pad_paths: PASS, 39 inbound and 39 outbound pins within their bounds, " \
-           "worst t_in 0.050 ns, worst t_out 1.844 ns" in result.stdout
-    assert "t_fwd routed 0.250 ns from pb_clk$tr_io$IOL; t_out bound 2.000 ns" in result.stdout
+           "worst t_in 0.050 ns, worst t_out 0.250 ns" in result.stdout
+    assert "t_fwd routed 0.250 ns from pb_clk$tr_io$IOL; t_out bound 0.250 ns" in result.stdout
+    assert "pb_data[35]             -      -    -  I, constant" in result.stdout
 
 
-# With t_out equal to t_fwd, as External Interface Datasheet 3.5 states it,
-# every fabric output register of pb_data is beyond its bound
-def test_fabric_outputs_beyond_datasheet_bound():
+def test_clean_case_passes_datasheet_budget():
     result = check(CASES / "clean.sdf", budget=ROOT / "doc" / "interface.rst")
+    assert result.returncode == 0, result.stdout
+
+
+# One picosecond more than the pb_clk path is beyond the bound
+def test_output_longer_than_forwarded_clock_fails(tmp_path):
+    line = "(INTERCONNECT u_bus.pin\\[5\\].pad\\$IOL/IOLDO u_bus.pin\\[5\\].pad/IOLDO (100:100:100) (100:100:100))"
+    case = edited_sdf(tmp_path, line, line.replace("(100:100:100) (100:100:100)", "(101:101:101) (101:101:101)"))
+    result = check(case)
     assert result.returncode == 1, result.stdout
-    assert "FAIL pin pb_data[0]: t_out 1.844 ns from u_bus.pin[0].float_out_TRELLIS_FF_Q at T, " \
-           "bound 0.250 ns" in result.stdout
-    assert "FAIL pin pb_valid" not in result.stdout
+    assert "FAIL pin pb_data[5]: t_out 0.251 ns from u_bus.pin[5].pad$IOL at IOLDO, bound 0.250 ns" in result.stdout
+    assert "pad_paths: FAIL, 1 failure" in result.stdout
 
 
 # A capture path through a fabric LUT takes 1.1 + 0.4 + 0.6 ns
@@ -44,6 +66,34 @@ def test_path_through_fabric_fails():
     assert result.returncode == 1, result.stdout
     assert "FAIL pin pb_write: t_in 2.100 ns to pb_write$tr_io$IOL, bound 1.560 ns" in result.stdout
     assert "pad_paths: FAIL, 1 failure" in result.stdout
+
+
+def test_output_register_in_fabric_fails():
+    result = check(CASES / "fabric_output.sdf")
+    assert result.returncode == 1, result.stdout
+    assert "FAIL pin pb_data[3]: output register fabric_ff is not in the pin's I/O logic" in result.stdout
+    assert "FAIL pin pb_data[3]: t_out" in result.stdout
+
+
+# Two pins whose I/O logic cells swap sites each have their registers in the
+# other pin's I/O logic
+def test_register_in_another_pins_logic_fails(tmp_path):
+    def swap(top):
+        cells = top["cells"]
+        first, second = cells["pb_write$tr_io$IOL"], cells["pb_read$tr_io$IOL"]
+        first["attributes"], second["attributes"] = second["attributes"], first["attributes"]
+    result = check(CASES / "clean.sdf", routed=edited_routed(tmp_path, swap))
+    assert result.returncode == 1, result.stdout
+    assert "FAIL pin pb_write: capture register pb_write$tr_io$IOL is not in the pin's I/O logic" in result.stdout
+    assert "FAIL pin pb_read: capture register pb_read$tr_io$IOL is not in the pin's I/O logic" in result.stdout
+    assert "pad_paths: FAIL, 2 failures" in result.stdout
+
+
+def test_missing_enable_fails(tmp_path):
+    line = "(INTERCONNECT u_bus.pin\\[7\\].pad\\$IOL/IOLTO u_bus.pin\\[7\\].pad/IOLTO (50:50:50) (50:50:50))\n"
+    result = check(edited_sdf(tmp_path, line, ""))
+    assert result.returncode == 1, result.stdout
+    assert "FAIL pin pb_data[7]: no enable register drives the pad" in result.stdout
 
 
 def test_missing_pin_fails():
@@ -61,19 +111,23 @@ def test_missing_path_fails():
 def test_unparsed_line_fails():
     result = check(CASES / "unparsed.sdf")
     assert result.returncode == 2, result.stdout
-    assert "unparsed.sdf:265: unparsed construct inside ABSOLUTE: (PATHPULSE" in result.stdout
+    assert "unparsed.sdf:176: unparsed construct inside ABSOLUTE: (PATHPULSE" in result.stdout
 
 
-# A capture register on bus_clk is refused even when its delay is within bound
-def test_capture_on_wrong_clock_fails(tmp_path):
-    text = (CASES / "clean.sdf").read_text()
-    line = "(INTERCONNECT \\$gbuf\\$bus_capture_clk/CLKO pb_write\\$tr_io\\$IOL/CLK (0:0:0) (0:0:0))"
-    assert text.count(line) == 1
-    case = tmp_path / "wrong_clock.sdf"
-    case.write_text(text.replace(line, line.replace("bus_capture_clk", "bus_clk")))
-    result = check(case)
+# A register on the wrong clock is refused even when its delay is within bound
+def test_capture_on_forwarded_clock_fails(tmp_path):
+    line = "(INTERCONNECT \\$gbuf\\$bus_clk/CLKO pb_write\\$tr_io\\$IOL/CLK (0:0:0) (0:0:0))"
+    result = check(edited_sdf(tmp_path, line, line.replace("bus_clk", "bus_forward_clk")))
     assert result.returncode == 1, result.stdout
-    assert "FAIL pin pb_write: capture register pb_write$tr_io$IOL runs on bus_clk, not bus_capture_clk" \
+    assert "FAIL pin pb_write: capture register pb_write$tr_io$IOL runs on bus_forward_clk, not bus_clk" \
+        in result.stdout
+
+
+def test_forwarded_clock_on_bus_clk_fails(tmp_path):
+    line = "(INTERCONNECT \\$gbuf\\$bus_forward_clk/CLKO pb_clk\\$tr_io\\$IOL/CLK (0:0:0) (0:0:0))"
+    result = check(edited_sdf(tmp_path, line, line.replace("bus_forward_clk", "bus_clk")))
+    assert result.returncode == 1, result.stdout
+    assert "FAIL pin pb_clk: output register pb_clk$tr_io$IOL runs on bus_clk, not bus_forward_clk" \
         in result.stdout
 
 
@@ -86,10 +140,8 @@ def test_budget_without_t_in_fails(tmp_path):
 
 
 def test_routed_json_without_top_fails(tmp_path):
-    routed = json.loads((CASES / "clean.json").read_text())
-    routed["modules"]["pad_probe"]["attributes"]["top"] = "0"
-    case = tmp_path / "no_top.json"
-    case.write_text(json.dumps(routed))
-    result = check(CASES / "clean.sdf", routed=case)
+    def untop(top):
+        top["attributes"]["top"] = "0"
+    result = check(CASES / "clean.sdf", routed=edited_routed(tmp_path, untop))
     assert result.returncode == 2, result.stdout
     assert "expected one top module, found 0" in result.stdout
