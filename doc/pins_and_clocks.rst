@@ -70,9 +70,9 @@ Clock            MHz      Source                      Constraint               R
 ===============  =======  ==========================  =======================  =====================  ===================================
 ref_clk          100.000  pin A6, oscillator          PORT ref_clk             ref_clk$TRELLIS_IO_IN  the three PLLs, phase steppers
 core_clk         120.000  core PLL CLKOP              NET core_clk             core_clk               engines, stores, router, port cores
-bus_clk          100.000  core PLL CLKOS              NET bus_clk              bus_clk                particle bus, pb_clk
+bus_clk          100.000  core PLL CLKOS              NET bus_clk              bus_clk                particle bus and its pin registers
 ctrl_clk         50.000   core PLL CLKOS2             NET ctrl_clk             ctrl_clk               QSPI, registers, monitors, flash
-bus_forward_clk  100.000  core PLL CLKOS3             NET bus_forward_clk      none                   pb_clk ODDRX1F                     
+bus_forward_clk  100.000  core PLL CLKOS3             NET bus_forward_clk      none                   pb_clk ODDRX1F
 tx_eclk_r        300.000  right PLL CLKOP, ECLKSYNCB  NET tx_eclk_r            none                   ODDRX2F of ports 0 and 1
 tx_clk_r         150.000  right PLL CLKOS             NET tx_clk_r             port_tx_clk[0]         transmit logic of ports 0 and 1
 tx_eclk_l        300.000  left PLL CLKOP, ECLKSYNCB   NET tx_eclk_l            none                   ODDRX2F of ports 2 and 3
