@@ -131,6 +131,12 @@ $(IMAGE_ID_FILE): FORCE
 # cells that nextpnr would add. The Verilog netlist of the simulations keeps
 # them, and differs only in these outputs and in a carry in that no output
 # depends on.
+#
+# The pb_data data registers take the response FIFO's read data directly, so
+# memory_dff merges them into the FIFO's read port, and the registers that
+# the RAM map splits out again have lost syn_useioff. The attribute is set
+# back on every flip-flop that drives a BB, or nextpnr leaves them in the
+# fabric.
 $(BUILD)/synth/$(TOP).json: $(RTL) flow/settings.mk flow/carry_map.v flow/drop_carry_outs.py flow/io_cells.v \
         $(IMAGE_ID_FILE)
 	mkdir -p $(BUILD)/synth
@@ -142,6 +148,7 @@ $(BUILD)/synth/$(TOP).json: $(RTL) flow/settings.mk flow/carry_map.v flow/drop_c
 	    attrmvcp -attr src -attr LOC t:OB %x:+[O] t:OBZ %x:+[O] t:BB %x:+[B]; \
 	    attrmvcp -attr src -attr LOC -driven t:IB %x:+[I]; \
 	    opt -fast; \
+	    setattr -set syn_useioff 1 t:BB %ci2:+[I,T,Q] t:BB %d w:* %d; \
 	    synth_ecp5 $(SYNTH_FLAGS) -run map_ffs: -json $@.yosys; \
 	    tee -o $(BUILD)/synth/stat.txt stat; \
 	    write_verilog -noattr $(BUILD)/synth/$(TOP)_netlist.v"
