@@ -66,8 +66,8 @@ module host_flash #(
     // Bit engine
     // ========================================================================
 
-    // MISO is taken on the falling edge of the flash clock, half a bit after
-    // the flash launched it, because USRMCLK adds several nanoseconds
+    // MISO is taken on the falling edge of the flash clock, a whole bit
+    // after the flash launched it, because USRMCLK adds several nanoseconds
     // to the clock path.
     always_ff @(posedge clk) begin
         if (rst) begin
