@@ -326,7 +326,9 @@ The findings, their severity and their fixes are listed below.
        clock-to-output of 1.5 to 8.0 ns and assumes 0.25 ns of PLL jitter on
        every margin. The capture phase moves to 0.625 ns, which leaves
        0.865 ns of setup and 0.875 ns of hold margin. A capture clock from
-       the processor was not needed.
+       the processor was not needed. Every bus register has since moved into
+       its pin's I/O logic on bus_clk, and the same 0.625 ns is taken as the
+       lead of the forwarded clock bus_forward_clk.
      - make check-constraints recomputes the margins from the budget and the
        phase in gorget_top, and refuses three planted budgets (pass). Host
        testbench at the new minimum and maximum delays, with two planted

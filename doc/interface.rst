@@ -977,16 +977,16 @@ reset_ctrl      ctrl reset in mid-frame, frame in the first cycle after the rese
                 through a CONTROL [2] soft reset and cleared by the power-up reset
 ==============  ===================================================================================
 
-The capture phase was checked against the budget by a planted fault that
-sets it to 2.5 ns (90 degrees), which the capture check reports at the
-minimum corner. Two planted processors drive outside the output limits, with
+The lead of bus_forward_clk was checked against the budget by a planted
+fault that sets it to 2.5 ns (90 degrees), which the capture check reports
+at the minimum corner. Two planted processors drive outside the output limits, with
 t_co of 0.2 ns at the minimum corner and 9.5 ns at the maximum. With the
 first the next word reaches the capture register 0.175 ns before the capture
 edge, and with the second the word itself arrives 0.385 ns after it. The
 capture check reports both. The testbench runs
 with N = 16, and at N = 64 for the timestep scenario only. It does not model
-PLL jitter, the pads or the routed delays, so the budget of section 3.5 must
-be checked again with the routed figures of the full design.
+PLL jitter, the pads or the routed delays. The routed pad paths of every
+release seed are checked by scripts/pad_paths.py (section 3.5).
 
 The frames across a ctrl reset hold the reset for 20 cycles. CS_n is either
 low from before the reset, cut after the address or in the slave's answer,
