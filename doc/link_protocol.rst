@@ -355,8 +355,8 @@ sends it. If an acknowledge moves O past the planned frame in that time, the
 boundary sends an idle word in its place, and the next boundary plans again
 from O. A frame therefore always starts at or above O and is read from its
 own slot. Note that a replayed frame can still be torn by an acknowledge that
-arrives after its boundary: its slot may then be freed and refilled by the
-router while it is read. Such a frame carries a sequence number below exp, so
+takes effect in the cycle of its boundary or later: its slot may then be
+freed and refilled by the router while it is read. Such a frame carries a sequence number below exp, so
 the receiver discards it.
 
 6. Credits

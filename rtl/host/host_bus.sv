@@ -141,9 +141,13 @@ module host_bus (
     // the capture register, which fixes t_out. The enable is low-true and
     // drives the buffer's tristate input with no gate between, and keep stops
     // synthesis from merging the 36 copies. The data register loads every
-    // cycle, which the pin shows only while driven.
+    // cycle, which the pin shows only while driven. The enable starts set,
+    // so the pins float from configuration until the first bus_clk edge.
     for (genvar bit_index = 0; bit_index < 36; bit_index++) begin : pin
-        logic data_out, float_out;
+        logic data_out;
+        /* verilator lint_off PROCASSINIT */
+        logic float_out = 1'b1;
+        /* verilator lint_on PROCASSINIT */
 
         (* syn_useioff, keep *)
         always_ff @(posedge clk) begin

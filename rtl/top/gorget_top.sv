@@ -383,10 +383,14 @@ module gorget_top #(
         );
 
 `ifndef SYNTHESIS
-        // The drain watch must not let done pass a frame still held by the port
+        // The drain watch must not let done pass a frame still held by the
+        // port: every frame stored in the replay buffer released by an
+        // acknowledge, and no word in the stream or the port's queue
         always_ff @(posedge core_clk)
             if (!core_rst && core.sequencer.done && link_up[p])
-                assert (port[p].link.transmit_link.drained && port[p].link.tx_receive.used == 0)
+                assert (port[p].link.stored == port[p].link.released_core && port[p].link.transmit_link.drained
+                        && port[p].link.tx_receive.used == 0 && ends.tx_forward.carried == 0
+                        && !ends.tx_send.out_valid)
                     else $error("%m: done with port %0d holding frames", p);
 
         // Credit conservation of both streams
