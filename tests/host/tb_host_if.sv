@@ -965,6 +965,11 @@ module tb_host_if;
 
     initial begin
         if (!$value$plusargs("SCENARIO=%s", scenario)) scenario = "all";
+
+        // The device loads every register at configuration, before any clock
+        #1;
+        check("pb_data_floats_from_configuration", pb_data === 36'bz, $sformatf("%h", pb_data));
+
         release_all();
         idle_cycles(10);
         check("no_unknown_control_after_reset",
