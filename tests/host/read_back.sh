@@ -26,7 +26,7 @@ HOST=("$ROOT"/rtl/host/host_sync.sv "$ROOT"/rtl/host/host_reset_bridge.sv "$ROOT
       "$ROOT"/rtl/host/host_snapshot.sv "$ROOT"/rtl/host/host_core.sv "$ROOT"/rtl/host/host_bus.sv
       "$ROOT"/rtl/host/host_qspi.sv "$ROOT"/rtl/host/host_flash.sv "$ROOT"/rtl/host/host_regs.sv
       "$ROOT"/rtl/host/host_if.sv)
-MODELS=("$ROOT"/sim/ecp5/ODDRX1F.sv "$ROOT"/sim/ecp5/USRMCLK.sv)
+MODELS=("$ROOT"/sim/ecp5/ODDRX1F.sv "$ROOT"/sim/ecp5/USRMCLK.sv "$ROOT"/sim/ecp5/BB.v)
 BFM=("$ROOT"/tb/bfm/qspi_master_bfm.sv)
 
 VERILATOR=(verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps)

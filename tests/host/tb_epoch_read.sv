@@ -20,13 +20,13 @@ module tb_epoch_read;
     // Clocks and resets
     // ========================================================================
 
-    logic core_clk = 0, bus_clk = 0, bus_capture_clk = 0, ctrl_clk = 0;
+    logic core_clk = 0, bus_clk = 0, bus_forward_clk = 0, ctrl_clk = 0;
     logic core_rst = 1, bus_rst = 1, ctrl_rst = 1, ctrl_power_rst = 1;
 
     always #4166 core_clk = ~core_clk;
     always #5000 bus_clk  = ~bus_clk;
     always #10010 ctrl_clk = ~ctrl_clk;
-    always @(bus_clk) bus_capture_clk <= #625 bus_clk;
+    always @(bus_clk) bus_forward_clk <= #(10000 - 625) bus_clk;
 
     // ========================================================================
     // Host interface
@@ -57,7 +57,7 @@ module tb_epoch_read;
     logic [3:0][4:0]   prbs_control;
 
     host_if #(.N(16)) dut (
-        .core_clk, .bus_clk, .bus_capture_clk, .ctrl_clk,
+        .core_clk, .bus_clk, .bus_forward_clk, .ctrl_clk,
         .core_rst, .bus_rst, .ctrl_rst, .ctrl_power_rst,
         .pb_clk, .pb_data, .pb_write(1'b0), .pb_read(1'b0), .pb_first(1'b0),
         .pb_valid, .pb_done, .pb_abort,

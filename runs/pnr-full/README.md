@@ -1721,6 +1721,22 @@ run 38 had routed. Its placements matched run 38's to the estimate and its
 seeds 3 and 4 routed to the same figures (125.79 and 118.13 MHz). It was
 stopped by hand once run 38 had passed, with seeds 1 and 2 still routing.
 
+### Run 40, release run of 0d79e7d, stopped
+
+0d79e7d carries the fixes of the port and sequencer faults (unload counter,
+EPOCH_HIGH copy, settle and drain rules, epoch count per frame, stale replay
+plan, failed-check countdown) and moves every particle-bus register into its
+pin's I/O logic on bus_clk, with pb_clk forwarded from bus_forward_clk, 0.625
+ns ahead of bus_clk (IMAGE_ID 0x5418a8ec). `make release` ran on a clean
+checkout with seed 4 committed. The placer estimates of core_clk were 96.48,
+84.45, 77.92 and 91.08 MHz on seeds 1 to 4. The run was stopped by hand
+18 minutes into place and route, because a reading of the change found that
+the low-true pb_data enable registers configure to 0, so all 36 pins would
+drive 0 from configuration until the first bus_clk edge. ded3792 starts
+them set, and e7fdf22 adds a host testbench check that pb_data floats before
+any clock, which fails on 0d79e7d (`pb_data_floats_from_configuration
+xxxxxxxxx at 1 ps`, at both corners).
+
 ### Wire use and logic cells of run 17, seed 1
 
 In the release runs that went to their time-out (runs 13, 15 and 16 at
