@@ -136,6 +136,23 @@ module host_bus (
         end
     end
 
+    // Fabric stage ahead of the pins
+    // The FIFO's read data and compares would otherwise run across the
+    // device into the pins' I/O logic in one cycle (bus_clk placer estimates
+    // of 65 to 90 MHz in runs/pnr-full, run 41), so every response output
+    // leaves one cycle later than the FIFO offers it.
+    logic [35:0] word_staged;
+    logic        valid_staged;
+    /* verilator lint_off PROCASSINIT */
+    logic        float_staged = 1'b1;
+    /* verilator lint_on PROCASSINIT */
+
+    always_ff @(posedge clk) begin
+        word_staged  <= out_word;
+        float_staged <= float_next;
+        valid_staged <= respond;
+    end
+
     // Pin registers
     // Each pb_data pin's data and enable registers share its I/O logic with
     // the capture register, which fixes t_out. The enable is low-true and
@@ -151,8 +168,8 @@ module host_bus (
 
         (* syn_useioff, keep *)
         always_ff @(posedge clk) begin
-            data_out  <= out_word[bit_index];
-            float_out <= float_next;
+            data_out  <= word_staged[bit_index];
+            float_out <= float_staged;
         end
 
         BB pad (
@@ -167,7 +184,7 @@ module host_bus (
     (* syn_useioff, keep *)
     always_ff @(posedge clk) begin
         if (rst) pb_valid <= 1'b0;
-        else     pb_valid <= respond;
+        else     pb_valid <= valid_staged;
     end
 
     // ========================================================================
