@@ -1737,6 +1737,30 @@ them set, and e7fdf22 adds a host testbench check that pb_data floats before
 any clock, which fails on 0d79e7d (`pb_data_floats_from_configuration
 xxxxxxxxx at 1 ps`, at both corners).
 
+### Run 41, release run of e7fdf22, stopped
+
+`make release` ran on a clean checkout of e7fdf22 (IMAGE_ID 0xf706439d, seed
+4 committed), whose pb_data enables start set. It was stopped by hand 17
+minutes into place and route, after the placer estimates below, with seed 2
+still in strict legalisation.
+
+| Placer estimate (MHz) | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|-----------------------|-------:|-------:|-------:|-------:|
+| core_clk (120 MHz)    | 84.01  |        | 91.60  | 84.93  |
+| bus_clk (100 MHz)     | 65.17  |        | 89.86  | 88.87  |
+| ctrl_clk (50 MHz)     | 51.08  |        | 51.40  | 54.53  |
+
+Run 40 had given bus_clk estimates of 60.52 to 80.85 MHz. Before the
+particle-bus registers moved into the pins' I/O logic, the FIFO's read data
+and compares reached fabric registers that the placer kept by the logic, and
+the long wires ran from those registers to the pads, which nextpnr does not
+time. With the registers in the I/O logic, the same logic and the wire
+across the device share one bus_clk cycle. ffc924e passes the response
+word, enable and pb_valid through one fabric register first, so every
+response leaves a cycle later. Seeds 1 and 4 also placed core_clk about 15%
+below the seeds that met in runs 37 and 38, so the run could not be expected
+to meet the release bar.
+
 ### Wire use and logic cells of run 17, seed 1
 
 In the release runs that went to their time-out (runs 13, 15 and 16 at
