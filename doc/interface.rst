@@ -270,7 +270,10 @@ low-true enable registers of pb_data, and the registers of pb_valid, pb_done
 and pb_abort. The ODDRX1F of pb_clk sits in its pin's I/O logic on
 bus_forward_clk. The pad paths are therefore fixed by the device and do not
 depend on placement. pb_data[35:28] are always driven low, so they have no
-data register, and their pins follow the enable register alone.
+data register, and their pins follow the enable register alone. The response
+word, the enable and pb_valid pass one fabric register before their pin
+registers, so the response FIFO's logic and the wire to the pins take a
+bus_clk cycle each.
 
 nextpnr-ecp5 models only part of these paths. In a routed design with
 host_bus alone on the project's pins (seeds 1 to 3), it gives 0.050 ns from
