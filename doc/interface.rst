@@ -155,12 +155,12 @@ pb_write or pb_read. Words that arrive in that time are ignored and counted
 in BUS_ERRORS, so that two requests can never overlap on the bus. The
 processor may drive pb_data again from the cycle after the last response.
 
-On an idle node the first response comes in cycle 18 or 19 after the
+On an idle node the first response comes in cycle 19 or 20 after the
 request. The node then sends up to one word per cycle, with gaps set by the
 credit of its response crossing, so 1,024 words take about 1,480 cycles
-(14.8 us, 0.69 words a cycle) and 16,384 words 22,766 to 23,421 cycles.
+(14.8 us, 0.69 words a cycle) and 16,384 words 22,767 to 23,422 cycles.
 These figures are from the reduced machine's and the full-size node's
-testbenches (runs/sim-reduced, run BW, and runs/sim-full, run BG). The
+testbenches (runs/sim-reduced, run BY, and runs/sim-full, run BH). The
 cycle-by-cycle view of an unload of three words is given below.
 
 =======  ========  ========  =============================================
@@ -168,11 +168,11 @@ Cycle    pb_read   pb_valid  pb_data
 =======  ========  ========  =============================================
 0        1         0         request, driven by the processor
 1        0         0         released
-19       0         1         response i
-20       0         0         not driven
-21       0         1         response i + 1
-22       0         1         response i + 2
-23       0         0         free, the processor may drive again
+20       0         1         response i
+21       0         0         not driven
+22       0         1         response i + 1
+23       0         1         response i + 2
+24       0         0         free, the processor may drive again
 =======  ========  ========  =============================================
 
 3.4 Start, done and abort

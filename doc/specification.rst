@@ -525,7 +525,7 @@ Row pass before the first frame      34.1 us       35.0 to 36.6 us        39.7 t
 Link time per exchange               184.3 us      240.3, 294.6 us spans  not measured
 Words on the wire per point word     1.125         1.125 + 0.2%           1.274
 Inverse passes after the last frame  35 to 70 us   35 us                  not measured
-Start pulse to done                  about 474 us  456.6 us               482.6 us, 480.1 us at 5 ns skew
+Start pulse to done                  about 474 us  456.6 us               482.6 us, 481.1 us at 5 ns skew
 ===================================  ============  =====================  ===============================
 
 The exchanges overlap from about 127 us, when the z engines finish their first
@@ -536,7 +536,7 @@ while node_ready is low, which includes RUN (Torus Link Protocol, section
 4.4), and the engines' pipeline latencies, both of which the network run
 omits. The epoch frames raise the measured overhead from 1.125 to 1.274 words
 per point word with every idle word counted. The node testbench figures are
-from the random set on node 5 in run BG of runs/sim-full, whose nine cases
-take 480.08 to 491.81 us. The hop latencies of the network run (100 ns of
+from the random set on node 5 in run BH of runs/sim-full, whose nine cases
+take 479.21 to 488.81 us. The hop latencies of the network run (100 ns of
 gearing, cable and deskew, and 50 ns of check and crossing) are assumed
 figures.

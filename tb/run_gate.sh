@@ -52,10 +52,11 @@ echo "run_gate: block models pass, planted error caught"
 # Every cell of the netlist must have a model
 # ============================================================================
 
-# The cell library declares DP16KD and MULT18X18D as black boxes, so the
-# project's models replace those two definitions. Tristate drivers of the
-# bidirectional pins stay as yosys $_TBUF_ cells until nextpnr makes them
-# I/O buffers, so their model is taken from yosys's own cell library.
+# The cell library declares DP16KD and MULT18X18D as black boxes, and its
+# TRELLIS_IO tests T against 1'bz, so the project's models replace those
+# three definitions. Tristate drivers that the design does not instantiate
+# stay as yosys $_TBUF_ cells until nextpnr makes them I/O buffers, so their
+# model is taken from yosys's own cell library.
 python3 - "$NETLIST" "$CELL_LIB" "$(yosys-config --datdir)/simcells.v" "$BUILD/cell_lib.v" \
         sim/ecp5/*.v sim/ecp5/*.sv tb/gate/ecp5_block_models.v <<'EOF'
 import re, sys
@@ -68,6 +69,10 @@ for _ in range(3):
 replaced = ("DP16KD", "MULT18X18D")
 for name in replaced:
     text = re.sub(r"\(\*\s*blackbox\s*\*\)\s*module\s+%s\b.*?endmodule" % name, "", text, flags=re.S)
+text, pins = re.subn(r"^module TRELLIS_IO\(.*?endmodule", "", text, flags=re.M | re.S)
+if pins != 1:
+    print("run_gate: FAIL expected one TRELLIS_IO model in " + library + ", found %d" % pins)
+    sys.exit(1)
 tbuf = re.search(r"^module \\\$_TBUF_ .*?endmodule", open(generic).read(), flags=re.M | re.S)
 if not tbuf:
     print("run_gate: FAIL no $_TBUF_ model in " + generic)

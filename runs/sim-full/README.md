@@ -72,6 +72,7 @@ named. The RTL is that of ad14c28 from run C on.
 | BE  | start-register variant of 4b86475 (runs/pnr-full, start-registers.patch) | all nine cases pass in release run 38 (runs/pnr-full), potential and every frame exact; the start pulse reaches the core a cycle later, which moves every case's latency: 480.27 to 488.40 us against 480.08 to 491.81 us, the random set at 481.55 us nominal and 483.81 us at 5 ns lane skew, no lost launch slot, writer FIFO peaks of 2 to 5 words, 23.8 min beside three release runs |
 | BF  | 603c943 | `tb/run_full.sh`: all nine cases pass with the latency bars in force (600 us and 72,000 core_clk cycles), 480.08 to 491.81 us and 57,603 to 59,011 cycles, 9.3 min with the build; `tb/run_full.sh --planted --only planted-slow`: both bars reported at 736.99 us and 88,432 cycles, and the run fails (section 20) |
 | BG  | 1a4b9c3 | `tb/run_full.sh` on the port and sequencer fixes (epoch count per frame, stale replay plan, failed-check countdown, settle and drain rules, unload counter, EPOCH_HIGH copy) before the particle-bus pin change: all nine cases pass, every latency and LATENCY figure as in BF, 16,384-word unloads first response in cycle 18 or 19, last in cycle 22,766 to 23,421 (section 21) |
+| BH  | ffc924e | all nine cases pass in the full step of release run 42 (runs/pnr-full, stopped later), with every particle-bus register in its pin's I/O logic and the responses a cycle later: 479.21 to 488.81 us, 16,384-word unloads first response in cycle 19 or 20, last in cycle 22,767 to 23,422 (section 22), 10.8 min |
 
 ## 2. Cases of Runs F, H and U
 
@@ -952,3 +953,34 @@ each unload. The eleven unloads of 16,384 words are listed below.
 The full-size node returns about 0.70 words a cycle, as the reduced machine
 does (runs/sim-reduced, run BW). The planted runs were not repeated on
 1a4b9c3.
+
+## 22. Particle-Bus Pin Registers (Run BH)
+
+ffc924e puts every particle-bus register into its pin's I/O logic on
+bus_clk and forwards pb_clk from bus_forward_clk, 0.625 ns ahead, and the
+response word, enable and pb_valid pass one fabric register first, so every
+response leaves a cycle later than in run BG. Run BH is the full step of
+release run 42 on a clean checkout of ffc924e, which completed before the
+run was stopped. All nine cases passed, with the potential and every sent
+and transit frame equal to the model. The latencies are listed below.
+
+| Case | Latency (us) |
+|------|-------------:|
+| random-0 | 482.60 |
+| random-5, 5 ns skew | 481.14 |
+| clustered-0, ts0 and ts1 | 486.87, 485.61 |
+| clustered-5, ts0 and ts1, 5 ns skew | 488.07, 479.21 |
+| fault-clock, ts1 | 480.79 |
+| fault-crc, ts1, 5 ns skew | 487.86 |
+| ctrl-reset, ts0 and ts1 | 482.60, 488.81 |
+| link-down, ts1 | 485.06 |
+| fault-train, ts1, 5 ns skew | 485.46 |
+
+Against run BG the latencies moved by 0.01 us (random-0) to 9.47 us
+(clustered-5, ts1) either way. The cause was not traced, as for the
+registered start of run AJ (section 14), and every figure stays inside the
+600 us bar. The random set's first frames came at 39.67 to 41.37 us
+(39.81 to 41.43 us at 5 ns skew) with 1.2742 and 1.2721 words per point
+word. The eleven 16,384-word unloads gave their first response in cycle 19
+or 20 and their last in cycle 22,767 to 23,422. The planted runs were not
+repeated on ffc924e.

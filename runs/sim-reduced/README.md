@@ -93,6 +93,7 @@ used the working tree at the commit named.
 | BV  | start-register variant of 4b86475 (runs/pnr-full, start-registers.patch) | both scenarios with line coverage (`make coverage` of release run 38) | pass, 94.4% of rtl/ lines (3,670 of 3,889) at a bar of 90%, 21.1 min |
 | BW  | cea2b17 with a timing line in the particle-bus BFM | `tb/run_reduced.sh --only reduced` | pass, every scenario; 28 unloads of 1,024 words, first response in cycle 18 or 19, last in cycle 1,458 to 1,479 (section 11) |
 | BX  | 1a4b9c3 | `tb/run_reduced.sh` with the drain scenario: pass, every scenario, the drain scenario's start refused while node 0's acknowledges are held (START_REFUSED 0 then 1, pb_done 0) and the next timestep exact on every node (section 12) |
+| BY  | ffc924e | `tb/run_reduced.sh`: pass, every scenario, with the responses a cycle later; 32 unloads of 1,024 words, first response in cycle 19 or 20, last in cycle 1,459 to 1,480 (section 11) |
 
 The wall times, on a machine shared with other builds, are listed below.
 
@@ -649,8 +650,14 @@ passed. The figures of the 29 unloads are listed below.
 
 An idle node therefore returns 1,024 words in about 1,480 cycles, 0.69
 words a cycle, and the first word 18 or 19 cycles after the request. The
-External Interface Datasheet, section 3.3, takes its figures from this run.
 The full-size node was not run with the timing line in this run.
+
+Run BY ran every scenario on ffc924e, where the response word, enable and
+pb_valid pass one fabric register before the pins' I/O logic, and every
+scenario passed. Its 33 unloads (32 of 1,024 words, one of 375 cut by a bus
+reset) gave their first response in cycle 19 or 20, one cycle later than in
+run BW, and the last of 1,024 words in cycle 1,459 to 1,480. The External
+Interface Datasheet, section 3.3, takes its figures from run BY.
 
 ## 12. Drain Before Done (Run BX)
 
