@@ -1761,6 +1761,33 @@ response leaves a cycle later. Seeds 1 and 4 also placed core_clk about 15%
 below the seeds that met in runs 37 and 38, so the run could not be expected
 to meet the release bar.
 
+### Run 42, release run of ffc924e, stopped
+
+`make release` ran on a clean checkout of ffc924e (IMAGE_ID 0x329df706,
+seed 4 committed), whose response outputs pass a fabric register before the
+pin registers. Its placer estimates are listed below. Seed 2 was still in
+strict legalisation after 13 minutes.
+
+| Placer estimate (MHz) | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|-----------------------|-------:|-------:|-------:|-------:|
+| core_clk (120 MHz)    | 90.16  |        | 85.89  | 79.89  |
+| bus_clk (100 MHz)     | 98.84  |        | 81.92  | 82.22  |
+| ctrl_clk (50 MHz)     | 50.29  |        | 59.32  | 58.27  |
+
+The gate step failed to build, because Verilator refuses the cell library's
+TRELLIS_IO, which tests T against 1'bz, once a register drives T:
+
+```
+%Error-UNSUPPORTED: build/synth/gorget_top_netlist.v:972891:6: Unsupported: tristate in top-level IO: 'T'
+run_gate: FAIL build
+```
+
+The run was stopped by hand 20 minutes into place and route, since it could
+no longer pass. The full, coverage, gate-units, xcheck and hold-probe steps
+had passed (runs/sim-full, run BH). The gate-level runs now take a TRELLIS_IO
+model of the project's own, and seed 1, whose core_clk estimate was the
+highest, is committed for the next release run on the same design sources.
+
 ### Wire use and logic cells of run 17, seed 1
 
 In the release runs that went to their time-out (runs 13, 15 and 16 at
