@@ -54,11 +54,12 @@ echo "run_gate: block models pass, planted error caught"
 
 # The cell library declares DP16KD and MULT18X18D as black boxes, and its
 # TRELLIS_IO tests T against 1'bz, so the project's models replace those
-# three definitions. Tristate drivers that the design does not instantiate
+# three definitions (TRELLIS_IO in tb/gate/trellis_io_model.v, which only
+# this run reads, since the unit netlist runs keep the library's). Tristate drivers that the design does not instantiate
 # stay as yosys $_TBUF_ cells until nextpnr makes them I/O buffers, so their
 # model is taken from yosys's own cell library.
 python3 - "$NETLIST" "$CELL_LIB" "$(yosys-config --datdir)/simcells.v" "$BUILD/cell_lib.v" \
-        sim/ecp5/*.v sim/ecp5/*.sv tb/gate/ecp5_block_models.v <<'EOF'
+        sim/ecp5/*.v sim/ecp5/*.sv tb/gate/ecp5_block_models.v tb/gate/trellis_io_model.v <<'EOF'
 import re, sys
 netlist, library, generic, out, *models = sys.argv[1:]
 folder = library.rsplit("/", 1)[0]
@@ -107,7 +108,7 @@ if ! verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --unroll-c
         -DGATE -GN=64 -GT=4 -GNODE=5 -I"$CELLS" \
         tb/common/tb_pkg.sv tb/common/vector_file.sv tb/bfm/lane_wire.sv tb/common/torus_cable.sv \
         tb/common/ref_clock.sv tb/bfm/link_endpoint.sv tb/bfm/particle_bus_bfm.sv tb/bfm/qspi_master_bfm.sv \
-        tb/net/frame_network.sv "$BUILD/cell_lib.v" tb/gate/ecp5_block_models.v \
+        tb/net/frame_network.sv "$BUILD/cell_lib.v" tb/gate/ecp5_block_models.v tb/gate/trellis_io_model.v \
         sim/ecp5/*.v sim/ecp5/*.sv "$NETLIST" tb/full/tb_full.sv -o tb_full \
         > "$BUILD/build.log" 2>&1; then
     grep -E "%Error|error:" "$BUILD/build.log" | head -20

@@ -1,5 +1,5 @@
 // ============================================================================
-// ecp5_block_models.v  DP16KD, MULT18X18D and pin models for netlist runs
+// ecp5_block_models.v  DP16KD and MULT18X18D models for netlist runs
 // ============================================================================
 
 // The Yosys ECP5 cell library declares both cells as black boxes. These
@@ -387,38 +387,5 @@ module MULT18X18D #(
       $display("MULT18X18D %m: register or bypass setting outside the model");
       $fatal(1);
     end
-
-endmodule
-
-// ============================================================================
-// Pin buffer
-// ============================================================================
-
-// The library's TRELLIS_IO compares T with 1'bz, which Verilator refuses once
-// a register drives T (pb_data's enables in the pins' I/O logic). T always
-// has a driver in the netlist, so the test is left out.
-module TRELLIS_IO #(
-    parameter DIR = "INPUT"
-) (
-    inout  B,
-    input  I,
-    input  T,
-    output O
-);
-
-    generate
-        if (DIR == "INPUT") begin : input_pin
-            assign B = 1'bz;
-            assign O = B;
-        end else if (DIR == "OUTPUT") begin : output_pin
-            assign B = T ? 1'bz : I;
-            assign O = 1'bx;
-        end else if (DIR == "BIDIR") begin : bidirectional_pin
-            assign B = T ? 1'bz : I;
-            assign O = B;
-        end else begin : unknown_mode
-            initial $fatal(1, "TRELLIS_IO: unknown DIR %s", DIR);
-        end
-    endgenerate
 
 endmodule
