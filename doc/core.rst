@@ -702,6 +702,9 @@ offer_proof_64, _16         yosys SAT induction on the stream scheduler from a r
                             pick and streams equal that injector's own grant and streams
 offer_planted               the same proof on a copy whose multiplexer takes the arbiter's current turn,
                             which must give a counterexample
+settle_aborted, _done       core_sequencer alone: a port down for 50 us and up again with a start 12 us
+                            later, in READY with the epoch aborted and after a done timestep; RECOVER at
+                            the link down, no READY within 20 us of the port coming up, the start refused
 ==========================  ===============================================================================
 
 Each check is also run on a bad input (a corrupted vector, expected word or

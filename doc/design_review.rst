@@ -105,6 +105,7 @@ The findings, their severity and their fixes are listed below.
      - Serious
      - Inbound data are captured by the core PLL's fourth output at 1.875 ns, set
        by a written budget with the processor figures marked as assumed.
+       Superseded by C7.
      - External Interface Datasheet, bus budget. Host testbench at the minimum
        and maximum board delays (pass). The window is 0.74 ns, a listed
        weakness.
@@ -329,12 +330,14 @@ The findings, their severity and their fixes are listed below.
        the processor was not needed. Every bus register has since moved into
        its pin's I/O logic on bus_clk, and the same 0.625 ns is taken as the
        lead of the forwarded clock bus_forward_clk.
-     - make check-constraints recomputes the margins from the budget and the
-       phase in gorget_top, and refuses three planted budgets (pass). Host
-       testbench at the new minimum and maximum delays, with two planted
-       processors outside the window caught (pass). check-clocks measures
-       the phase in the PLL model (pass). The assumed figures are unconfirmed
-       and the routed delays were not checked again.
+     - make check-constraints recomputes the margins from the budget and
+       FORWARD_LEAD_PS in gorget_top, and refuses three planted budgets
+       (pass). Host testbench at the new minimum and maximum delays, with two
+       planted processors outside the window caught (pass). check-clocks
+       measures the lead of bus_forward_clk in the PLL model (pass).
+       scripts/pad_paths.py compares the routed pad paths of every release
+       seed with the budget and refuses five bad cases in make
+       check-pad-paths. The assumed figures are unconfirmed.
    * - B1
      - The primary is packed with the quad read (ecppack --spimode qspi). A
        flash whose quad-enable bit is clear does not answer that read, so the

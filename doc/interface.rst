@@ -37,7 +37,7 @@ flash pins use LVCMOS33 on bank 8.
 ===============  =========  =========  ==============================================================
 Pin              Direction  Standard   Function
 ===============  =========  =========  ==============================================================
-pb_clk           out        LVCMOS18   bus_clk forwarded inverted through an ODDRX1F
+pb_clk           out        LVCMOS18   bus_forward_clk forwarded inverted through an ODDRX1F
 pb_data[35:0]    inout      LVCMOS18   load and request words in, potential words out
 pb_write         in         LVCMOS18   load word on pb_data
 pb_read          in         LVCMOS18   unload request on pb_data
@@ -222,7 +222,7 @@ against the board, the processor's data sheet and the ECP5 data sheet.
 =========================================================  =====  =====  =============================
 Figure                                                     Min    Max    Source
 =========================================================  =====  =====  =============================
-bus_clk edge to pb_clk pin (t_fwd)                         2.20   2.75   assumed, I/O logic register
+bus_forward_clk edge to pb_clk pin (t_fwd)                 2.20   2.75   assumed, I/O logic register
 bus_clk edge to pb_data and pb_valid pins (t_out)          2.20   2.75   assumed equal to t_fwd
 board flight, each way (t_fl)                              0.90   1.10   assumed
 processor clock to output (t_co)                           1.50   8.00   limit required of the processor
@@ -518,6 +518,7 @@ within the count times 6.67 ns plus 0.1 us while the port's receive clock
 runs. A port whose neighbor sends no clock keeps its old count until the
 clock returns. Failed checks during this countdown are not counted. A reset of the control registers does not clear
 it.
+
 Flash words and data are big-endian, so bits [31:24] are the byte at the
 lowest address.
 
@@ -948,8 +949,9 @@ with Verilator and runs the testbench at both corners. It then runs 15
 planted faults in the testbench and its models, and 58 single-line bugs
 planted in copies of the RTL, each of which must be reported by its named
 checks. With --full it adds six bugs in the flash path and the timestep
-scenario at the full size (N = 64). Of the 91 checks of the testbench, 86 are
-named by at least one of these rows. No row reaches reg_soft_reset_ctrl,
+scenario at the full size (N = 64). Of the 92 checks of the testbench, 86 are
+named by at least one of these rows. No row reaches
+pb_data_floats_from_configuration, reg_soft_reset_ctrl,
 exponent_timestep_done, abort_refused_start_counted,
 abort_refused_start_recovers or exponent_status_cleared, the last because
 both the next start and the next done clear STATUS [13]. The scenarios and

@@ -80,7 +80,7 @@ node_ready          1      in    core_clk     node in READY, abort and epoch fra
 epoch_remote        40     out   core_clk     largest count heard in epoch frames since link-up
 epoch_remote_valid  1      out   core_clk     pulse: an epoch frame was received
 monitor_status      16     out   ctrl_clk     clock monitor and training state (below)
-crc_fail_count      16     out   ctrl_clk     failed checks since reset, saturating
+crc_fail_count      16     out   ctrl_clk     failed checks since the last flush, saturating, stepped down after one
 link_down_cause     3      out   core_clk     cause of the last entry into training, codes of Torus Link Protocol 3.4
 drained             1      out   core_clk     replay buffer empty and no data frame in transmission
 protocol_errors     8      out   core_clk     ignored link fields and refused frames, saturating
@@ -88,8 +88,9 @@ prbs_control        5      in    ctrl_clk     PRBS test: [0] send, [1] check, [2
 prbs_status         49     out   ctrl_clk     PRBS errors of lanes 0, 1 and 2 in [15:0], [31:16] and [47:32], [48] lanes locked
 ==================  =====  ====  ===========  ======================================================================
 
-The last three outputs come from the Torus Link Protocol, section 10, and
-are not in the specification's section 6.4. They can be left open.
+link_down_cause and protocol_errors come from the Torus Link Protocol,
+section 10, and are not in the specification's section 6.4. They can be left
+open. drained feeds the node core's drain watch and must be connected.
 
 The bits of ``monitor_status`` are listed below.
 
@@ -584,7 +585,7 @@ PRBS test                                  A sends PRBS31 and then PRBS7 to B, w
                                            inverted on the wire of lane 2 and then lane 0: three errors on
                                            that lane and none on the others, the link down during the test
                                            and up again after it
-epoch frames while the count changes      tb_frame_timing, A not ready: its count moved from 0x16FFFFFFFF
+epoch frames while the count changes       tb_frame_timing, A not ready: its count moved from 0x16FFFFFFFF
                                            to 0x1700000000 and from 0x1F00000000 to 0x21FFFFFFFF, and
                                            back, one core_clk cycle later in each repeat period, until the
                                            change has reached every tx_clk cycle from 6 before to 18 after
@@ -601,7 +602,8 @@ go-back race                               tb_frame_timing, 16- and 32-point fra
 failed-check count cleared                 tb_frame_timing: five failed checks at A, then a transmit reset
                                            of A; the Gray word of the count moves one bit at a time, and
                                            no mix of its old and new bits reads as a count A never held
-bad inputs                                 each check above run once on an input on which it must fail
+bad inputs                                 each check above but the tb_frame_timing cases run once on an input on
+                                           which it must fail; those cases failed on the port of cea2b17
 =========================================  =================================================================
 
 Each planted fault is caught: the reversed bit order in a copy of ODDRX2F, a
@@ -657,10 +659,9 @@ The port departs from the Torus Link Protocol in the points below.
   ``epoch_remote_valid`` pulses on every epoch frame.
 * The deskew delays a lane by at most one cycle. A lane that leads by two
   cycles fails the check and restarts the sweep.
-* The scheduler plans the next frame two cycles ahead of the boundary, and
-  the boundary starts the frame that its choice was made from. A frame that
-  O passed in those cycles is still started, as a stale replay that the
-  receiver discards by its sequence number.
+* The scheduler plans each data frame three cycles ahead of its boundary. A
+  plan that an acknowledge has passed in that time is marked stale, the
+  boundary sends an idle word, and the next boundary plans again from O.
 
 Two faults of the transmit scheduler made the port deliver a frame twice,
 and both are fixed in ``link_tx_link``. The replay timer kept counting when

@@ -713,7 +713,7 @@ Signal               Width  Dir  Meaning
 ===================  =====  ===  ================================================================
 link_up              1      out  link up (section 3.3)
 link_down_cause      3      out  cause of the last entry into training (section 3.4)
-crc_fail_count       16     out  failed checks since reset, saturating
+crc_fail_count       16     out  failed checks since the last flush, saturating
 protocol_errors      8      out  ignored link fields and refused frames since reset, saturating
 drained              1      out  replay buffer empty and no frame in transmit
 abort_in             1      out  pulse: abort frame received with the current epoch byte

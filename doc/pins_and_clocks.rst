@@ -107,7 +107,9 @@ rx_eclk3   link_rx_clk[3], port[3].link.receiver.rx_eclk*
 ~~~~~~~~~~~~~~~~~~
 
 The network that carries each clock is listed below, as nextpnr placed them
-in seed 2 of release run 6 (c60dc7a, runs/pnr-full). Every fabric clock
+in seed 2 of release run 6 (c60dc7a, runs/pnr-full). In that run CLKOS3 of
+the core PLL was the capture clock bus_capture_clk, and bus_forward_clk now
+takes the same output and network. Every fabric clock
 leaves its source through a DCCA onto one of the 16 primary clock networks,
 and every edge clock runs on the ECLK of the bank that its IOLOGIC sits in.
 The design uses 11 primary networks, the tenth and eleventh for
@@ -362,7 +364,7 @@ pb_first          D7    0     LVCMOS18  particle bus first word
 pb_valid          C6    0     LVCMOS18  particle bus read data valid
 pb_done           C7    0     LVCMOS18  timestep done
 pb_abort          E8    0     LVCMOS18  timestep aborted
-pb_clk            A10   0     LVCMOS18  forwarded bus_clk (PCLKT0_1)
+pb_clk            A10   0     LVCMOS18  forwarded bus_forward_clk (PCLKT0_1)
 pb_data[0]        D8    0     LVCMOS18  particle bus data
 pb_data[1]        C8    0     LVCMOS18  particle bus data
 pb_data[2]        B8    0     LVCMOS18  particle bus data
@@ -622,5 +624,5 @@ The SDF has no check between ECLK and SCLK inside IDDRX2F and ODDRX2F. The
 report lists the clock arrival at both pins of every IOLOGIC, but the
 transfer is not checked and rests on the budget of Torus Link Port and I/O,
 section 4.3. Paths from input pads carry no input delay in the SDF and are
-counted but not checked. The particle-bus inputs are bounded by the
-interface budget instead.
+counted but not checked. The routed particle-bus pad paths are compared
+with the interface budget by scripts/pad_paths.py.

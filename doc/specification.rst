@@ -498,7 +498,7 @@ epoch_remote        40     out     core_clk     largest epoch heard on this port
 epoch_remote_valid  1      out     core_clk     pulse: epoch_remote updated
 drained             1      out     core_clk     replay buffer empty and no data frame in transmission
 monitor_status      16     out     ctrl_clk     clock monitor and training state for the registers
-crc_fail_count      16     out     ctrl_clk     CRC failures since reset, saturating
+crc_fail_count      16     out     ctrl_clk     CRC failures since the last flush of the receive link, saturating
 ==================  =====  ======  ===========  ===============================================================
 
 7. Latency and Link Budget

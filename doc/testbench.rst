@@ -41,7 +41,8 @@ tb/run_reduced.sh               CI runner: self-tests and the reduced machine
 tb/run_full.sh                  release runner: full-size node cases
 tb/run_gate.sh                  gate-level smoke test of the synthesized netlist
 tb/run_coverage.sh              RTL line coverage of the reduced machine
-tb/gate/ecp5_block_models.v     DP16KD and MULT18X18D models for the netlist run
+tb/gate/ecp5_block_models.v     DP16KD and MULT18X18D models for the netlist runs
+tb/gate/trellis_io_model.v      TRELLIS_IO model for the full netlist run
 tb/gate/tb_block_models.sv      self-test of those models
 ==============================  ==============================================================
 
@@ -86,7 +87,7 @@ The endpoint simplifies the physical layer in the ways listed below.
 
 The particle processor runs on pb_clk after a 1 ns board flight and drives
 its outputs 6 ns after its own clock edge, plus 1 ns of flight back, which is
-in the middle of the budget of the Node External Interface, section 3.5. It
+inside the limits of the External Interface Datasheet, section 3.5. It
 loads planes with pb_first on the first word, inserts idle cycles at a
 settable rate, and unloads with one request word.
 
@@ -225,9 +226,18 @@ and [3:2] 01 on every node, with pb_done low and pb_abort high,
 EXPONENT_ERRORS must read 0 on node 0 and keep its count on the others, and
 ABORTS must read 0 on node 0 and one more than at done on the others. ts3 is
 loaded during the 25 us settle time that follows. The read of ABORTS after
-the retraining is printed but not compared, because the External Interface
-Datasheet does not state whether node 0 counts the epoch that it adopts as
-an abort.
+the retraining is printed but not compared with the rule of the External
+Interface Datasheet, section 5.3, under which an adopted larger count is
+counted.
+
+The drain scenario (``+scenario=drain``) follows the exponent scenario. It
+holds the acknowledges to node 0 on all four ports from the cycle in which
+its injectors take their last frame, so its last frames stay in its replay
+buffers. Node 0 must then stay busy with pb_done low, and a start pulse,
+with its charges loaded again, must be refused and counted in START_REFUSED.
+The scenario fails as not reached when every port of node 0 is already
+drained once its engines finish. After the acknowledges are released, the
+machine settles and one more timestep must run exact on every node.
 
 A planted run follows the windows scenario in the other slot. It runs
 low_limit with node 0 stated flagged, then high_over with node 0 stated
@@ -453,7 +463,10 @@ covers the settings that synth_ecp5 writes (widths 1 to 18 on both ports
 alike, and the 36-bit pseudo dual-port mode with byte enables), and the
 MULT18X18D model covers the unregistered multiply. Any other setting stops
 the run. tb/gate/tb_block_models.sv checks both against reference arithmetic
-and is seen to fail with ``+planted``.
+and is seen to fail with ``+planted``. The full netlist run also replaces
+the library's TRELLIS_IO with tb/gate/trellis_io_model.v, because the
+library's model tests T against 1'bz, which Verilator refuses once a
+register drives T, as the pb_data enables in the pins' I/O logic do.
 
 6. Commands
 -----------
@@ -463,13 +476,15 @@ The runners are listed below with their outputs.
 =======================================  ===========================================================================
 Command                                  Runs
 =======================================  ===========================================================================
-``tb/run_reduced.sh``                    endpoint pair, network self-test, reduced machine main, windows, reset and
-                                         exponent scenarios, and the exponent planted run; logs in build/tb
+``tb/run_reduced.sh``                    endpoint pair, network self-test, reduced machine main, windows, reset,
+                                         exponent and drain scenarios, and the exponent planted run; logs in
+                                         build/tb
 ``tb/run_reduced.sh --planted``          main scenario with one expected potential word flipped and one model frame
                                          moved to another port; passes only if the port count is reported, and
                                          notes whether the word is
 ``tb/run_reduced.sh --all-resets``       reset scenario with all ten domains
 ``tb/run_reduced.sh --only exponent``    exponent scenario and its planted run alone
+``tb/run_reduced.sh --only drain``       drain scenario alone
 ``tb/run_full.sh``                       the nine full-size cases of section 4.2, three simulations at once;
                                          logs in build/tb/full
 ``tb/run_full.sh --only CASES``          the cases of section 4.2 named, separated by commas
