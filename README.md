@@ -67,13 +67,18 @@ The folders are listed below.
 | rtl/ | SystemVerilog of the node: fft, core, link, host, top |
 | sim/ecp5/ | simulation models of the ECP5 primitives |
 | constraints/ | LPF files, top.lpf for clocks and non-link pins, links.lpf for the 32 link pairs |
-| flow/ | device, release seeds and flash settings, port region script, placement picture |
+| flow/ | device, release seeds and flash settings, port region script, placement picture, BB declaration for synthesis |
 | committed_seed.mk | the committed place-and-route seed, kept outside the design sources that IMAGE_ID names (scripts/image_id.py) |
-| scripts/ | constraint, hold and flash image checks, flash image writer, step runner, seed summary, clock and four-state testbenches |
+| scripts/ | constraint, hold, particle-bus pad path and flash image checks, flash image writer, step runner, seed summary, clock and four-state testbenches |
 | tests/ | unit tests, unit netlist runs (gate/), test inputs (cases/), outside files (fixtures/), planted faults (mutants/) |
 | tb/ | reduced-machine and full-size node testbenches |
 | model-check/ | Murphi models of the link protocol |
 | runs/ | records of the runs that decided something |
+
+Scripts and patches kept in runs/ are outside the build and CI, and each
+applies at the commits of its record. runs/pnr-full/start-registers.patch
+applies at 4b86475, and runs/ooc-host/ooc.sh, which constrains
+bus_capture_clk, at cea2b17 and earlier.
 
 ## 3. Tools
 
@@ -148,7 +153,7 @@ The targets outside CI are listed below.
 |---|---|
 | test | pytest, unit tests, reduced machine and clock testbench |
 | test-reset-rounds | reduced machine, each port's transmit and receive reset alone 20 times during an exchange, each followed by a checked timestep (about 40 minutes) |
-| pnr | nextpnr place and route on the committed seed, the report and log check, and the hold check of its SDF |
+| pnr | nextpnr place and route on the committed seed, the report and log check, the hold check of its SDF and the particle-bus pad path check (scripts/pad_paths.py) |
 | release-pnr | place and route on the four release seeds in parallel, with a summary of every clock; passes when the committed seed and at least one other pass every check |
 | setup-report | every failing core_clk setup path of each routed release seed, grouped by unit (scripts/setup_paths.py); fails on the committed seed's failing paths or missing SDF, and reports the other seeds' |
 | crossings | the routed delay of every clock crossing of the committed seed against its bound (scripts/crossing_delays.py) |
@@ -204,7 +209,7 @@ below with its reason.
 | Golden-image fallback and PROGRAMN not exercised | the flash image is parsed and checked, but the fallback and PROGRAMN act in the device's configuration logic, which no simulation runs, and no device was used. The rules of the check follow the Project Trellis tools (runs/flash) |
 | IMAGE_ID of a dirty tree | a build from a tree with uncommitted changes carries IMAGE_ID 0 |
 | Particle-bus figures assumed | every bus register sits in its pin's I/O logic on bus_clk, and scripts/pad_paths.py fails any release seed whose routed pad paths leave that arrangement or exceed the budget (External Interface Datasheet, section 3.5). nextpnr models only the wire from a pad to its register (0.050 ns) and 0.250 ns from a clock to an output pad, so the absolute t_in, t_fwd and t_out of the budget are assumed, and the inbound budget closes with 0.5 ns margins on stated processor output limits and an assumed 0.25 ns PLL jitter, none measured |
-| Drain watch rests on a 64-cycle quiet window | the sequencer leaves RUN at done, and RECOVER, only when every up port is drained: its replay buffer empty as the port reports it through its tx_clk crossing, and 64 core_clk cycles without a word, a credit or a busy injector toward it (Node Core datasheet, section 6.1). The 64 cycles cover the port's crossings of its stored count and of drained, reasoned at about 20 to 25 cycles and not measured. A simulation assertion of gorget_top fails a done while a port's stored and released counts differ or a word is still in its stream, and it failed a sequencer without the port term (runs/sim-reduced, run BX). Transit frames still inside the node's receive paths do not hold done, although Torus Link Protocol, section 7.2, counts the router queues in drained |
+| Drain watch rests on a 64-cycle quiet window | the sequencer leaves RUN at done, and RECOVER, only when every up port is drained: its replay buffer empty as the port reports it through its tx_clk crossing, and 64 core_clk cycles without a word, a credit or a busy injector toward it (Node Core, section 6.1). The 64 cycles cover the port's crossings of its stored count and of drained, reasoned at about 20 to 25 cycles and not measured. A simulation assertion of gorget_top fails a done while a port's stored and released counts differ or a word is still in its stream, and it failed a sequencer without the port term (runs/sim-reduced, run BX). Transit frames still inside the node's receive paths do not hold done, although Torus Link Protocol, section 7.2, counts the router queues in drained |
 | CRC_FAIL clears only while the receive clock runs | a flush steps the failed-check count down one per rx_clk cycle so that its Gray crossing changes one bit at a time; a port whose neighbor sends no clock keeps its old count after a reset until the clock returns, and failed checks during the countdown are not counted (External Interface Datasheet, section 5.3) |
 | Flash pin timing assumed | the flash budget of the External Interface Datasheet, section 7.4, closes with at least 4 ns on every path, but every figure in it is assumed: flash_cs_n, flash_mosi and flash_miso come from fabric flip-flops that no check of the flow times against their pins, and the USRMCLK delay is taken as 3 to 12 ns without a data-sheet figure |
 | Flash close during a fetch or poll | found by reading host_flash, not simulated: a close written while the bridge shifts (the word fetch of an open read, or a status poll) clears the bit count in a cycle in which SCLK toggles, so SCLK can stay high after it. The next command then starts with SCLK high, the bit engine shifts its first bit out on the first falling edge, and the flash takes the command one bit short. The External Interface Datasheet, section 7.4, states it, and the bridge was not changed |
