@@ -123,7 +123,7 @@ a5fa137 (the last change to the design sources), beside place and route of
 eight seeds, passed 14 of 14 steps in 18.9 minutes, with the unit tests at
 13.6, the reduced machine at 18.9 and the planted faults at 7.3 minutes; a
 run on a59739d had failed its lint step (Verilator's width warning on the
-store port's own-bank flag), which a5fa137 fixes. A run on a fresh clone of f20a497 (the records of release run 37), with no other run on the machine, passed 14 of 14 steps in 15.5 minutes, with the unit tests, now with the offer multiplexer proof, at 11.7, the reduced machine at 15.5 and the planted faults at 4.9 minutes. A run on a fresh clone of 11a4010, beside the full-size cases, passed 14 of 14 steps in 17.3 minutes, with the unit tests at 13.1, the reduced machine at 17.3 and the planted faults at 6.2 minutes. A run on a fresh clone of d52c069, beside release run 36, passed 14 of 14 steps in 18.9 minutes, with the unit tests at 15.3, the reduced machine at 18.9 and the planted faults at 7.1 minutes. No run on an idle
+store port's own-bank flag), which a5fa137 fixes. A run on a fresh clone of f20a497 (the records of release run 37), with no other run on the machine, passed 14 of 14 steps in 15.5 minutes, with the unit tests, now with the offer multiplexer proof, at 11.7, the reduced machine at 15.5 and the planted faults at 4.9 minutes. A run on a fresh clone of 11a4010, beside the full-size cases, passed 14 of 14 steps in 17.3 minutes, with the unit tests at 13.1, the reduced machine at 17.3 and the planted faults at 6.2 minutes. A run on a fresh clone of d52c069, beside release run 36, passed 14 of 14 steps in 18.9 minutes, with the unit tests at 15.3, the reduced machine at 18.9 and the planted faults at 7.1 minutes. A run on a fresh clone of e1512d7, beside release run 44 and a gate-level timestep, passed 15 of 15 steps in 15.9 minutes, with the new particle-bus pad path cases at under 0.1, the unit tests at 13.7, the reduced machine, now with the drain scenario, at 15.9 and the planted faults at 4.8 minutes; its synthesis gave IMAGE_ID 0x329df706, as the release run did. A run on bbf49d9 had failed its unit and planted-fault steps, because the fft normalizer's netlist runs loaded the full netlist run's TRELLIS_IO model beside the library's, which eb7415e moves into a file of its own. No run on an idle
 machine has been made since 300e11d. The unit tests and the reduced machine share the run's
 longest chain.
 
@@ -140,6 +140,7 @@ longest chain.
 | Hold check cases | check-hold | 0.1 | under 0.1 | pass |
 | Setup report cases | check-setup-paths | 0.1 | under 0.1 | pass |
 | Crossing check cases | check-crossings | 0.1 | under 0.1 | pass |
+| Particle-bus pad path cases | check-pad-paths | 0.1 | under 0.1 (run of e1512d7) | pass |
 | Image identifier and slot registers | check-image | 0.5 | 0.3 | pass |
 | Full-design synthesis | synth | 7 | 5.1 | pass |
 | nextpnr pack and its log check | pack | 0.5 | 0.2 | pass |
@@ -220,5 +221,5 @@ below with its reason.
 | Full-size testbench gaps | single-cell, plane and layered sets and nodes other than 5 and 10 were not run at full size, and the planted runs of tb/run_full.sh, repeated at 756ab8e for the first time since the core restructure, missed four of their eight faults, because the plants no longer reached them (runs/sim-full, run AZ and section 19); c625c6b moves the four plants, and every fault is caught (run BA). The planted runs are outside CI and the release |
 | Gate-level timestep figures | the whole timestep of the full netlist passed bit for bit on efe9c01 (135 minutes, alone), on the netlists of 9121c8d (226 minutes) and 54fbb5f (188 minutes), on the final netlist of 2fcd5dc's design sources (187 minutes), and on the netlists of 11a4010 (147 minutes) and of e0ecea1, the release netlist (155 minutes beside three release runs; runs/gate-full, section 5). Its gate build prints no z engine or writer figures, so the writer peaks and launch slots at gate level are not known, and runs on the netlists of ce6c8d2 and cc876b6 hit the runner's 4-hour time-out. The netlist of the start-register variant (run 38) was not run through a whole timestep |
 | Phase register write in the first cycle of a control reset | a QSPI word completed in the cycle before a control reset can still raise write_strobe in the reset's first cycle. The NODE_ID write is held off during the reset, the table crossing refuses the word because its reset bridge holds w_ready low while the reset is asserted, and the flash bridge and the other registers are in reset, but a write of TX_PHASE_RIGHT or TX_PHASE_LEFT (host_regs.sv, tx_phase_write) reaches the stepper, which lies outside the control reset. It is a whole word that the host completed before the reset. Found by reading host_regs.sv, host_fifo.sv, host_reset_bridge.sv and host_flash.sv; no test covers it |
-| CI steps over their budgets | in the run of 300e11d the unit tests took 9.4 minutes against 6, the reduced machine 12.9 against 10 and the planted faults 5.1 against 1.5, though the whole run took 12.9 minutes against 20; `.ci/run` with an empty HOME on a fresh clone of b86979a, beside the end of a release run and a gate-level timestep, passed 14 of 14 steps in 32.7 minutes against 20, with the unit tests at 21.3, the reduced machine (now with the exponent scenario) at 32.7 and the planted faults at 10.8 minutes |
+| CI steps over their budgets | in the run of 300e11d the unit tests took 9.4 minutes against 6, the reduced machine 12.9 against 10 and the planted faults 5.1 against 1.5, though the whole run took 12.9 minutes against 20; `.ci/run` with an empty HOME on a fresh clone of b86979a, beside the end of a release run and a gate-level timestep, passed 14 of 14 steps in 32.7 minutes against 20, with the unit tests at 21.3, the reduced machine (now with the exponent scenario) at 32.7 and the planted faults at 10.8 minutes; on e1512d7, beside a release run, the unit tests took 13.7 minutes and the reduced machine with the drain scenario 15.9 |
 | Requirement 5 not started | energy and virial accumulation are the field upgrade after release 1 |
