@@ -12,35 +12,34 @@ is compared bit for bit with the Python model.
 
 The table below states what is met and what is open against the
 requirements. The figures come from `make release` on clean checkouts
-(runs/pnr-full, runs 29 to 38), from release run 25 on the design sources
-of d0b63b0, and from the runs that each row names. e0ecea1 is the last
-change to the design sources: each link CRC steps half a word a cycle, and
-the stream scheduler has one offer multiplexer instead of five. This takes
-the fill from 64,218 to 62,256 TRELLIS_COMB (76.8% to 74.4%), with every
-full-size report line unchanged (runs/sim-full, runs BB and BC). Its netlist
-carries IMAGE_ID 0x800f6798.
+(runs/pnr-full, runs 29 to 44), from release run 25 on the design sources
+of d0b63b0, and from the runs that each row names.
 
-Release 1.0 is met on f056e10, which commits seed 4 on the design sources of
-e0ecea1. Release run 37, `make release` on a clean checkout of f056e10,
-passed all 12 steps: the committed seed 4 meets every clock and hold
-(core_clk 131.63 MHz, hold 314 ps, no failing setup endpoint, every
-crossing within its bound, primary and golden flash images packed and
-checked), and seed 1 meets every clock and hold too (core_clk 122.25 MHz).
-Seed 2 misses core_clk at 112.69 MHz and seed 3 had 513 arcs left at the
-240-minute time-out. The whole timestep of the same netlist passed bit for
-bit at gate level (runs/gate-full). The commits after f056e10 change tests,
-documents and records only, so they build the same netlist.
+ffc924e is the last change to the design sources, and its netlist carries
+IMAGE_ID 0x329df706. Since cea2b17 they mend eight faults found at the
+ports, each with a test that fails on cea2b17 and passes now: an unload of
+more than 4 N^2 words cut in the reduced configuration, an EPOCH_HIGH copy
+retaken after its low word, READY too early around a link that goes down
+and comes back, READY at done while the node's own frames wait for
+acknowledges, an epoch frame torn by a change of the count, a replay sent
+after an acknowledge passed its plan, a failed-check count cleared in one
+edge of its Gray crossing, and particle-bus pad paths timed by nothing.
+Every particle-bus register now sits in its pin's I/O logic on bus_clk,
+pb_clk is forwarded from bus_forward_clk 0.625 ns ahead of bus_clk, and
+scripts/pad_paths.py fails any routed seed whose pad paths leave that
+arrangement or the bus budget. The fill is 62,403 TRELLIS_COMB (74.6%).
 
-A variant with two start registers on each side of host_core, which cuts
-the start decode path that limited run 36's seed 2, passed a release run
-as well (run 38, IMAGE_ID 0xafc19b0c, seeds 1 and 3 at 128.67 and 125.79
-MHz). It is kept as runs/pnr-full/start-registers.patch and is not on main.
-Earlier release runs met every clock on one seed at most, or left the
-committed seed unplaced (runs 25 to 36). CI (`.ci/run` with an empty HOME
-on a fresh clone) passed 14 of 14 steps in 15.5 minutes on f20a497, the
-records of release run 37, whose synthesis gave IMAGE_ID 0x800f6798 as the
-release did, and before that on 9762354 in 24.2 minutes beside release run
-36.
+RELEASE_PARAGRAPH
+
+Release 1.0 was met on f056e10 (release run 37, IMAGE_ID 0x800f6798), whose
+design sources hold the eight faults above: its committed seed 4 and seed 1
+met every clock and hold, and the whole timestep of its netlist passed bit
+for bit at gate level (runs/gate-full). A variant with two start registers
+on each side of host_core passed a release run on those design sources too
+(run 38) and is kept as runs/pnr-full/start-registers.patch, which applies
+at 4b86475. CI (`.ci/run` with an empty HOME on a fresh clone) passed 15 of
+15 steps in 15.9 minutes on e1512d7, whose synthesis gave IMAGE_ID
+0x329df706 as the release runs did.
 
 | Requirement | State | Figure and record |
 |---|---|---|
@@ -52,8 +51,8 @@ release did, and before that on 9762354 in 24.2 minutes beside release run
 | Boot from flash with golden fallback (Requirement 4) | images built and checked, not booted | primary and golden images in fast-read mode with IMAGE_ID and IMAGE_SLOT readable over QSPI, jump table, each image parsed and its CRC checked: packed by the bitstream step of release run 37 from the committed seed 4, which meets every clock, on the netlist of e0ecea1 (runs/pnr-full, run 37), and before that in release run 35 on the netlist of 11a4010, in release run 25 on the design sources of d0b63b0 and from seed 1 of run 24 (runs/flash, runs 2 and 3); no device was used |
 | Fit on the LFE5U-85F | fits, above the plan | 62,403 TRELLIS_COMB (74.6%), 53,792 TRELLIS_FF, 196 of 208 DP16KD, 136 of 156 MULT18X18D and 43 of 141 SIOLOGIC on the netlist of ffc924e (runs/pnr-full, run 43), against 61% planned; 62,256 (74.4%) on the netlist of e0ecea1 (runs 36 and 37); with requirement 5 (about 5,900 cells and 12 multipliers, Design Review Record, T4) the fill would be about 81.7% |
 | Every clock met, hold too | met at release | Release run 37 (f056e10, the netlist of e0ecea1): the committed seed 4 meets every clock and hold (core_clk 131.63 MHz, tx_clk 173.07 and 177.34 MHz, rx_clk 174.25 to 183.02 MHz, bus_clk 138.85 MHz, ctrl_clk 82.15 MHz, hold 314 ps, no failing setup endpoint, 43 crossing pairs within their bounds), and so does seed 1 (core_clk 122.25 MHz, hold 314 ps); seed 2 misses core_clk at 112.69 MHz and seed 3 timed out with 513 arcs left (runs/pnr-full, run 37). Earlier release runs are listed in runs/pnr-full, runs 15 to 36: run 30 had three seeds meet every clock with its committed seed unplaced, and run 35 had its committed seed meet with no second seed routed |
-| Line coverage of 90% and gate-level smoke test | met on the design sources of e0ecea1 | 94.1% of rtl/ lines (3,659 of 3,887) in release runs 37 and 36 (runs/sim-reduced, runs BT and BR) and 94.1% (3,641 of 3,869) in release run 35 on 756ab8e (run BN); in the same releases the gate step passed on the full-size netlist, and the full-size z engine and node core netlists passed a column and a timestep (gate-units); the full netlists of efe9c01, 9121c8d, 54fbb5f, 2fcd5dc's, 11a4010's and e0ecea1's design sources passed a whole timestep, bit for bit (runs/gate-full) |
-| Four-state run, no unknown control output after reset | met | make xcheck passes in the release run. Its log held 9,364 errors of torus_port's receive pause assertion (release run 33), because each port's receive-to-core reset bridge was left unknown when its receive clock had not run while the receive reset was high; since 11a4010 the bridge's registers start at their reset values, as the device loads them at configuration, and xcheck fails on any RTL assertion error: none on 11a4010, 9,364 with the old bridge |
+| Line coverage of 90% and gate-level smoke test | met on the design sources of ffc924e | 94.2% of rtl/ lines (3,706 of 3,933) in release run 44 (runs/sim-reduced, run BZ); in the same release the gate step passed on the full-size netlist, and the full-size z engine and node core netlists passed a column and a timestep (gate-units); 94.1% (3,659 of 3,887) in release runs 37 and 36 on the design sources of e0ecea1 (runs BT and BR); the full netlists of efe9c01, 9121c8d, 54fbb5f, 2fcd5dc's, 11a4010's and e0ecea1's design sources passed a whole timestep, bit for bit (runs/gate-full) |
+| Four-state run, no unknown control output after reset | met | make xcheck passes in release run 44 on the design sources of ffc924e, as in earlier release runs. Its log held 9,364 errors of torus_port's receive pause assertion (release run 33), because each port's receive-to-core reset bridge was left unknown when its receive clock had not run while the receive reset was high; since 11a4010 the bridge's registers start at their reset values, as the device loads them at configuration, and xcheck fails on any RTL assertion error: none on 11a4010, 9,364 with the old bridge |
 | Energy and virial accumulation (Requirement 5) | not started | field upgrade after release 1; it would bring the fill to about 81.7% on the netlist of ffc924e (Design Review Record, T4, gives 81.5% on that of e0ecea1) |
 
 ## 2. Repository

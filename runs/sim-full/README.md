@@ -73,6 +73,7 @@ named. The RTL is that of ad14c28 from run C on.
 | BF  | 603c943 | `tb/run_full.sh`: all nine cases pass with the latency bars in force (600 us and 72,000 core_clk cycles), 480.08 to 491.81 us and 57,603 to 59,011 cycles, 9.3 min with the build; `tb/run_full.sh --planted --only planted-slow`: both bars reported at 736.99 us and 88,432 cycles, and the run fails (section 20) |
 | BG  | 1a4b9c3 | `tb/run_full.sh` on the port and sequencer fixes (epoch count per frame, stale replay plan, failed-check countdown, settle and drain rules, unload counter, EPOCH_HIGH copy) before the particle-bus pin change: all nine cases pass, every latency and LATENCY figure as in BF, 16,384-word unloads first response in cycle 18 or 19, last in cycle 22,766 to 23,421 (section 21) |
 | BH  | ffc924e | all nine cases pass in the full step of release run 42 (runs/pnr-full, stopped later), with every particle-bus register in its pin's I/O logic and the responses a cycle later: 479.21 to 488.81 us, 16,384-word unloads first response in cycle 19 or 20, last in cycle 22,767 to 23,422 (section 22), 10.8 min |
+| BI  | eb7415e (design sources of ffc924e) | all nine cases pass in release run 44 (runs/pnr-full), every latency as in BH, 11.4 min |
 
 ## 2. Cases of Runs F, H and U
 

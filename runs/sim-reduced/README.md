@@ -94,6 +94,8 @@ used the working tree at the commit named.
 | BW  | cea2b17 with a timing line in the particle-bus BFM | `tb/run_reduced.sh --only reduced` | pass, every scenario; 28 unloads of 1,024 words, first response in cycle 18 or 19, last in cycle 1,458 to 1,479 (section 11) |
 | BX  | 1a4b9c3 | `tb/run_reduced.sh` with the drain scenario: pass, every scenario, the drain scenario's start refused while node 0's acknowledges are held (START_REFUSED 0 then 1, pb_done 0) and the next timestep exact on every node (section 12) |
 | BY  | ffc924e | `tb/run_reduced.sh`: pass, every scenario, with the responses a cycle later; 32 unloads of 1,024 words, first response in cycle 19 or 20, last in cycle 1,459 to 1,480 (section 11) |
+| BZ  | eb7415e (design sources of ffc924e) | both scenarios with line coverage (`make coverage` of release run 44, runs/pnr-full) | pass, 94.2% of rtl/ lines (3,706 of 3,933) at a bar of 90%, 8.3 min |
+| CA  | eb7415e (design sources of ffc924e) | reset rounds, 20 rounds, seed 3, in release run 44 (runs/pnr-full) | pass: 20 of 20, next start at most 82.5 us after a reset, 37.2 min |
 
 The wall times, on a machine shared with other builds, are listed below.
 
