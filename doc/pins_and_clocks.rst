@@ -264,60 +264,59 @@ cell, which has no arc in the SDF. They are covered by the Gray pointer that
 releases them, which reaches the reader two of its clock cycles after the
 write.
 
-The worst routed delay of every pair of clocks on the committed seed 4 of
-release run 37 (`make release` on f056e10, the design sources of e0ecea1)
+The worst routed delay of every pair of clocks on the committed seed 1 of
+release run 43 (`make release` on bbf49d9, the design sources of ffc924e)
 is listed below, as make crossings found it and scripts/crossing_table.py
-wrote it (runs/pnr-full, run 37). That seed meets every clock and hold.
-Every pair is within its bound, and the smallest slack is 0.245 ns, from
+wrote it (runs/pnr-full, run 43). That seed meets every clock and hold.
+Every pair is within its bound, and the smallest slack is 1.252 ns, from
 ref_clk to tx_clk_r, the right PLL's ready register into the asynchronous
 reset of port 1's transmit reset synchronizer.
 
 ================  ================  =========  ==========  ==========
 From              To                Endpoints  Worst (ns)  Bound (ns)
 ================  ================  =========  ==========  ==========
-bus_capture_clk   bus_clk                  39       1.351       9.375
-bus_clk           core_clk                 18       1.124       8.333
-bus_clk           ctrl_clk                  4       0.959      10.000
-core_clk          bus_clk                  20       1.673       8.333
-core_clk          ctrl_clk                 13       1.177       8.333
-core_clk          rx_clk0                   7       1.609       6.667
-core_clk          rx_clk1                   7       1.117       6.667
-core_clk          rx_clk2                   7       1.464       6.667
-core_clk          rx_clk3                   7       1.182       6.667
-core_clk          tx_clk_l                112       1.462       6.667
-core_clk          tx_clk_r                112       1.709       6.667
-ctrl_clk          bus_clk                   5       1.148      10.000
-ctrl_clk          core_clk                 14       1.713       8.333
-ctrl_clk          ref_clk                  18       1.639      10.000
-ctrl_clk          rx_clk0                   9       1.527       6.667
-ctrl_clk          rx_clk1                   9       1.648       6.667
-ctrl_clk          rx_clk2                   9       1.626       6.667
-ctrl_clk          rx_clk3                   9       1.341       6.667
-ctrl_clk          tx_clk_l                 12       1.685       6.667
-ctrl_clk          tx_clk_r                 12       1.741       6.667
-ref_clk           ctrl_clk                 36       2.156      10.000
-ref_clk           tx_clk_l                 19       3.424       6.667
-ref_clk           tx_clk_r                 19       6.422       6.667
-rx_clk0           core_clk                 59       1.404       6.667
-rx_clk0           ctrl_clk                 77       1.677       6.667
-rx_clk0           tx_clk_r                 40       1.706       6.667
-rx_clk1           core_clk                 59       1.775       6.667
-rx_clk1           ctrl_clk                 77       1.784       6.667
-rx_clk1           tx_clk_r                 40       1.395       6.667
-rx_clk2           core_clk                 59       1.657       6.667
-rx_clk2           ctrl_clk                 77       1.880       6.667
-rx_clk2           tx_clk_l                 40       1.752       6.667
-rx_clk3           core_clk                 59       1.616       6.667
-rx_clk3           ctrl_clk                 77       1.680       6.667
-rx_clk3           tx_clk_l                 40       1.738       6.667
-tx_clk_l          core_clk                 18       1.404       6.667
-tx_clk_l          ctrl_clk                 26       1.921       6.667
-tx_clk_l          rx_clk2                   7       1.327       6.667
-tx_clk_l          rx_clk3                   7       1.230       6.667
-tx_clk_r          core_clk                 18       1.379       6.667
-tx_clk_r          ctrl_clk                 26       1.702       6.667
-tx_clk_r          rx_clk0                   7       1.874       6.667
-tx_clk_r          rx_clk1                   7       1.225       6.667
+bus_clk           core_clk                 18       1.122       8.333
+bus_clk           ctrl_clk                  4       1.217      10.000
+core_clk          bus_clk                  20       1.850       8.333
+core_clk          ctrl_clk                 13       1.307       8.333
+core_clk          rx_clk0                   7       1.225       6.667
+core_clk          rx_clk1                   7       1.200       6.667
+core_clk          rx_clk2                   7       1.587       6.667
+core_clk          rx_clk3                   7       1.284       6.667
+core_clk          tx_clk_l                112       1.480       6.667
+core_clk          tx_clk_r                112       1.419       6.667
+ctrl_clk          bus_clk                   5       1.412      10.000
+ctrl_clk          core_clk                 14       1.445       8.333
+ctrl_clk          ref_clk                  18       1.922      10.000
+ctrl_clk          rx_clk0                   9       1.371       6.667
+ctrl_clk          rx_clk1                   9       1.590       6.667
+ctrl_clk          rx_clk2                   9       1.827       6.667
+ctrl_clk          rx_clk3                   9       1.418       6.667
+ctrl_clk          tx_clk_l                 12       1.741       6.667
+ctrl_clk          tx_clk_r                 12       4.456       6.667
+ref_clk           ctrl_clk                 36       1.959      10.000
+ref_clk           tx_clk_l                 19       2.659       6.667
+ref_clk           tx_clk_r                 19       5.415       6.667
+rx_clk0           core_clk                 59       1.737       6.667
+rx_clk0           ctrl_clk                 77       1.636       6.667
+rx_clk0           tx_clk_r                 40       1.893       6.667
+rx_clk1           core_clk                 59       1.588       6.667
+rx_clk1           ctrl_clk                 77       1.869       6.667
+rx_clk1           tx_clk_r                 40       1.138       6.667
+rx_clk2           core_clk                 59       1.655       6.667
+rx_clk2           ctrl_clk                 77       1.635       6.667
+rx_clk2           tx_clk_l                 40       1.482       6.667
+rx_clk3           core_clk                 59       1.379       6.667
+rx_clk3           ctrl_clk                 77       1.843       6.667
+rx_clk3           tx_clk_l                 40       1.447       6.667
+tx_clk_l          core_clk                 20       1.397       6.667
+tx_clk_l          ctrl_clk                 26       1.449       6.667
+tx_clk_l          rx_clk2                   7       1.199       6.667
+tx_clk_l          rx_clk3                   7       1.372       6.667
+tx_clk_r          core_clk                 20       1.408       6.667
+tx_clk_r          ctrl_clk                 26       1.888       6.667
+tx_clk_r          rx_clk0                   7       1.685       6.667
+tx_clk_r          rx_clk1                   7       1.210       6.667
 ================  ================  =========  ==========  ==========
 
 5. Pins and Banks
@@ -537,14 +536,14 @@ stores, router and register block have no placement constraints.
 ~~~~~~~~~~~~~
 
 The picture below shows the fill of every tile after placement of the
-committed seed 4 of release run 37 (f056e10, runs/pnr-full), drawn from
+committed seed 1 of release run 43 (bbf49d9, runs/pnr-full), drawn from
 nextpnr's placed SVG by flow/svg_density_png.py. A grey tile has no used
 site, and a tile runs from red to yellow as it fills. The logic is spread
-evenly from edge to edge at 74% of the TRELLIS_COMB sites, so the port
+evenly from edge to edge at 75% of the TRELLIS_COMB sites, so the port
 regions do not stand out from the engines and stores around them.
 
-.. image:: ../runs/pnr-full/placement-run37.png
-   :alt: Tile fill after placement, seed 4 of release run 37
+.. image:: ../runs/pnr-full/placement-run43.png
+   :alt: Tile fill after placement, seed 1 of release run 43
 
 7. Hold Timing
 --------------
@@ -572,7 +571,7 @@ port. Paths between unrelated clocks are the crossings of section 4. They are
 listed with their least arrival and are not counted as hold violations.
 The full chip passes with a worst slack of 314 ps, on a distributed-RAM
 write address in the min corner (runs/hold), and every routed seed of
-release runs 37 and 38 passes with the same slack.
+release runs 37, 38 and 43 passes with the same slack.
 
 7.2 Delay model
 ~~~~~~~~~~~~~~~
