@@ -1788,6 +1788,59 @@ had passed (runs/sim-full, run BH). The gate-level runs now take a TRELLIS_IO
 model of the project's own, and seed 1, whose core_clk estimate was the
 highest, is committed for the next release run on the same design sources.
 
+### Run 43, release run of bbf49d9
+
+`make release` ran on a clean checkout of bbf49d9, which commits seed 1 on
+the design sources of ffc924e (IMAGE_ID 0x329df706), the seed with the
+highest core_clk estimate of run 42. Every seed placed as in run 42, to the
+estimate. From its 22nd minute its nextpnr processes ran at nice 15 beside
+run 44. The committed seed 1 meets every clock and hold, but no second seed
+does: seed 3 misses core_clk by 27 ps, seed 4 by 493 ps, and seed 2 ended in
+the static placer's legalisation error. 10 of 12 steps passed. pnr failed
+for want of a second seed, and gate-units failed to build, because the unit
+netlist runs loaded the new TRELLIS_IO model beside the library's (fixed in
+eb7415e, passed in run 44).
+
+| Figure | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|--------|-------:|-------:|-------:|-------:|
+| Placer estimate, core_clk (MHz) | 90.16 | | 85.89 | 79.89 |
+| core_clk (120 MHz) | 122.07 | | 119.62 | 113.30 |
+| bus_clk (100 MHz) | 121.26 | | 110.18 | 108.62 |
+| ctrl_clk (50 MHz) | 72.68 | | 83.74 | 76.20 |
+| tx_clk_r, port_tx_clk[0] (150 MHz) | 182.15 | | 173.55 | 175.35 |
+| tx_clk_l, port_tx_clk[2] (150 MHz) | 185.56 | | 176.77 | 186.08 |
+| rx_clk0 to rx_clk3 (150 MHz) | 168.78 to 187.79 | | 172.56 to 192.94 | 168.98 to 191.17 |
+| Hold, worst slack (ps) | 314 | | 314 | 314 |
+| Failing core_clk endpoints | 0 | | 3 | 6 |
+| Pad paths (pad_paths.py) | pass | | pass | pass |
+| Place and route (minutes) | 131 | | 134 | 77 |
+| End | met, committed | legalisation error | missed core_clk | missed core_clk |
+
+```
+committed seed 1: met, other seeds meeting timing: none
+release-pnr: seeds passing every check: 1
+setup_paths: core_clk at 8333 ps, 101561 endpoints, 0 failing
+crossing_delays: PASS, 42 crossing pairs within their bounds
+hold_check: PASS, worst slack 314 ps over 123988 checks
+pad_paths: PASS, 39 inbound and 39 outbound pins within their bounds, worst t_in 0.050 ns, worst t_out 0.250 ns
+primary: preamble 0x00011D, end 0x1BE299, IDCODE 0x41113043, control 0 0x4010003B, SPI mode fast-read, BOOTADDR 0x80, 13294 frames, 196 EBR writes, CRC good
+golden: preamble 0x80011D, end 0x9BE292, IDCODE 0x41113043, control 0 0x4010003B, SPI mode fast-read, BOOTADDR 0x00, 13294 frames, 196 EBR writes, CRC good
+check_flash: passed
+```
+
+Seed 3's three failing endpoints lie inside xy engine 3, from its core's
+position register through the tag push and launch decode into the read
+address of its exponent table's EBR, whose last wire takes 3.4 ns
+(-27 ps). Seed 4's six start at a port's link_up status register and run
+through the sequencer's start decision into the trackers' run_clear and the
+sequence state (-493 to -115 ps), the class of path that limited run 36's
+seed 2, and two more inside an xy engine's fetch slot (-103 and -92 ps).
+Every routed seed passes the pad path check with the same figures, every
+bus register in its pin's I/O logic. Fill is 62,403 TRELLIS_COMB (74.6%),
+53,792 TRELLIS_FF and 43 SIOLOGIC. The smallest crossing slack on seed 1 is
+1.252 ns, from ref_clk to tx_clk_r. The placement picture is
+placement-run43.png, seed 1.
+
 ### Wire use and logic cells of run 17, seed 1
 
 In the release runs that went to their time-out (runs 13, 15 and 16 at
