@@ -245,6 +245,24 @@ runs:
 [full] PASS
 ```
 
+A ninth run took the netlist that release run 43 synthesized from bbf49d9
+(the design sources of ffc924e, with the port and sequencer fixes and every
+particle-bus register in its pin's I/O logic, IMAGE_ID 0x329df706;
+runs/pnr-full, run 43), copied onto a clean clone of the same commit, beside
+two release runs. The gate-level runs now read the TRELLIS_IO model of
+tb/gate, because the bidirectional pins of pb_data are TRELLIS_IO cells in
+this netlist. It passed in 139 minutes of wall time with the build, bit for
+bit:
+
+```
+[full] ts0 latency from the start pulse to pb_done: 484.66 us at 0.0 ns lane skew
+[full] ts0 LATENCY register: 58152 core_clk cycles, 484.60 us
+[full] ts0 potential: 0 of 16384 words differ from the model
+[full] ts0 frames differing from the model: own exchange-1 0, own exchange-2 0, transit exchange-1 0, transit exchange-2 0
+[full] data frames of an ended epoch leaving after a start: 0
+[full] PASS
+```
+
 The netlists of 9f43005 and of the start-register variant of release run
 38 (IMAGE_ID 0xafc19b0c, runs/pnr-full, start-registers.patch) were not run
 through a whole timestep.
