@@ -267,7 +267,8 @@ write.
 The worst routed delay of every pair of clocks on the committed seed 1 of
 release run 43 (`make release` on bbf49d9, the design sources of ffc924e)
 is listed below, as make crossings found it and scripts/crossing_table.py
-wrote it (runs/pnr-full, run 43). That seed meets every clock and hold.
+wrote it (runs/pnr-full, run 43), and release run 44 gave the same report.
+That seed meets every clock and hold.
 Every pair is within its bound, and the smallest slack is 1.252 ns, from
 ref_clk to tx_clk_r, the right PLL's ready register into the asynchronous
 reset of port 1's transmit reset synchronizer.

@@ -1841,6 +1841,38 @@ bus register in its pin's I/O logic. Fill is 62,403 TRELLIS_COMB (74.6%),
 1.252 ns, from ref_clk to tx_clk_r. The placement picture is
 placement-run43.png, seed 1.
 
+### Run 44, release run of eb7415e
+
+`make release` ran on a clean checkout of eb7415e, the commit that moves the
+gate-level TRELLIS_IO model into a file of its own, with seed 1 committed on
+the design sources of ffc924e (IMAGE_ID 0x329df706), beside run 43 for its
+first two hours. 11 of 12 steps passed. Every seed placed and routed to the
+figures of run 43 (the same crossing report, line for line), so pnr failed
+again for want of a second seed:
+
+```
+synth                pass      312 s
+pnr                  FAIL     7996 s  (exit 2, log build/release/pnr.log)
+full                 pass      682 s
+coverage             pass      495 s
+gate                 pass      766 s
+gate-units           pass      962 s
+xcheck               pass       30 s
+hold-probe           pass       35 s
+reset-rounds         pass     2229 s
+crossings            pass       13 s
+setup                pass       36 s
+bitstream            pass      100 s
+committed seed 1: met, other seeds meeting timing: none
+```
+
+The simulation steps are runs BI of runs/sim-full and BZ and CA of
+runs/sim-reduced, and the flash images of the committed seed were packed and
+checked as in run 43. The release bar needs a second seed, and no netlist
+change was made after run 43 to find one. Seed 3's -27 ps path in an xy
+engine's exponent-table read address and seed 4's start decision paths are
+the paths that a next change would have to shorten.
+
 ### Wire use and logic cells of run 17, seed 1
 
 In the release runs that went to their time-out (runs 13, 15 and 16 at
