@@ -50,8 +50,10 @@ for bit at gate level (runs/gate-full). A variant with two start registers
 on each side of host_core passed a release run on those design sources too
 (run 38) and is kept as runs/pnr-full/start-registers.patch, which applies
 at 4b86475. CI (`.ci/run` with an empty HOME on a fresh clone) passed 15 of
-15 steps in 15.9 minutes on e1512d7, whose synthesis gave IMAGE_ID
-0x329df706 as the release runs did.
+15 steps in 15.8 minutes on 3a20270, with no other run on the machine, and
+in 15.9 minutes on e1512d7 beside release run 44; both syntheses gave
+IMAGE_ID 0x329df706, as the release runs did. The commits after 3a20270
+change the README only.
 
 | Requirement | State | Figure and record |
 |---|---|---|
