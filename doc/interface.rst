@@ -516,8 +516,8 @@ the port's receive link. The flush steps the count down by one each rx_clk
 cycle, so CRC_FAIL reads the old count, a smaller one or 0, and reads 0
 within the count times 6.67 ns plus 0.1 us while the port's receive clock
 runs. A port whose neighbor sends no clock keeps its old count until the
-clock returns. Failed checks during this countdown are not counted. A reset of the control registers does not clear
-it.
+clock returns. Failed checks during this countdown are not counted. A reset
+of the control registers does not clear it.
 
 Flash words and data are big-endian, so bits [31:24] are the byte at the
 lowest address.

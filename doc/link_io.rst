@@ -80,7 +80,7 @@ node_ready          1      in    core_clk     node in READY, abort and epoch fra
 epoch_remote        40     out   core_clk     largest count heard in epoch frames since link-up
 epoch_remote_valid  1      out   core_clk     pulse: an epoch frame was received
 monitor_status      16     out   ctrl_clk     clock monitor and training state (below)
-crc_fail_count      16     out   ctrl_clk     failed checks since the last flush, saturating, stepped down after one
+crc_fail_count      16     out   ctrl_clk     failed checks since the last flush, saturating
 link_down_cause     3      out   core_clk     cause of the last entry into training, codes of Torus Link Protocol 3.4
 drained             1      out   core_clk     replay buffer empty and no data frame in transmission
 protocol_errors     8      out   core_clk     ignored link fields and refused frames, saturating

@@ -54,10 +54,11 @@ echo "run_gate: block models pass, planted error caught"
 
 # The cell library declares DP16KD and MULT18X18D as black boxes, and its
 # TRELLIS_IO tests T against 1'bz, so the project's models replace those
-# three definitions (TRELLIS_IO in tb/gate/trellis_io_model.v, which only
-# this run reads, since the unit netlist runs keep the library's). Tristate drivers that the design does not instantiate
-# stay as yosys $_TBUF_ cells until nextpnr makes them I/O buffers, so their
-# model is taken from yosys's own cell library.
+# three definitions. TRELLIS_IO is in tb/gate/trellis_io_model.v, which only
+# this run reads, since the unit netlist runs keep the library's. Tristate
+# drivers that the design does not instantiate stay as yosys $_TBUF_ cells
+# until nextpnr makes them I/O buffers, so their model is taken from
+# yosys's own cell library.
 python3 - "$NETLIST" "$CELL_LIB" "$(yosys-config --datdir)/simcells.v" "$BUILD/cell_lib.v" \
         sim/ecp5/*.v sim/ecp5/*.sv tb/gate/ecp5_block_models.v tb/gate/trellis_io_model.v <<'EOF'
 import re, sys
