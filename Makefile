@@ -132,11 +132,11 @@ $(IMAGE_ID_FILE): FORCE
 # them, and differs only in these outputs and in a carry in that no output
 # depends on.
 #
-# The pb_data data registers take the response FIFO's read data directly, so
-# memory_dff merges them into the FIFO's read port, and the registers that
-# the RAM map splits out again have lost syn_useioff. The attribute is set
-# back on every flip-flop that drives a BB, or nextpnr leaves them in the
-# fabric.
+# syn_useioff is set again on every flip-flop that drives a BB, since a
+# register that an earlier pass rebuilds loses it and nextpnr then leaves it
+# in the fabric. memory_dff did so while the pb_data data registers took the
+# response FIFO's read data directly; they now take host_bus's fabric stage,
+# and the step still runs on every such flip-flop.
 $(BUILD)/synth/$(TOP).json: $(RTL) flow/settings.mk flow/carry_map.v flow/drop_carry_outs.py flow/io_cells.v \
         $(IMAGE_ID_FILE)
 	mkdir -p $(BUILD)/synth

@@ -58,7 +58,7 @@ module core_sequencer
     logic [39:0] adopt_epoch, start_epoch;
     logic [16:0] watchdog_count, settle_count;
     logic [3:0][16:0] down_count;
-    logic [3:0]  link_up_last, port_settled, port_rising;
+    logic [3:0]  port_up, link_up_last, port_settled, port_rising;
     logic        watchdog_expired, settle_full, node_drained;
     logic [3:0]  down_given_up;
     logic [3:0]  inverse_done_seen;
@@ -143,7 +143,10 @@ module core_sequencer
     // ========================================================================
 
     // Abort and link-down pulses are registered on entry, because they come
-    // from the ports across the device. A port compares an abort frame with
+    // from the ports across the device. The link-up levels are registered
+    // here too, as port_up, so that the start decision and the state read
+    // them from a register beside the sequencer; the level and its down
+    // pulse then reach the decisions in the same cycle. A port compares an abort frame with
     // its copy of the epoch, which passes the fan-out register here and the
     // port's own stage in gorget_top, and registers the result, which comes
     // back through two status stages. A registered abort therefore refers to
@@ -184,15 +187,15 @@ module core_sequencer
 
     always_comb
         for (int p = 0; p < 4; p++)
-            port_settled[p] = link_up[p] || down_given_up[p];
+            port_settled[p] = port_up[p] || down_given_up[p];
 
-    assign port_rising = link_up & ~link_up_last;
+    assign port_rising = port_up & ~link_up_last;
 
-    assign run_start      = (sequence_state == READY) && start && charges_valid && (&link_up) && !adopt;
+    assign run_start      = (sequence_state == READY) && start && charges_valid && (&port_up) && !adopt;
     assign run_fault      = ((sequence_state == RUN) || (sequence_state == START))
                             && (link_down_seen || abort_now || start || adopt
                                 || watchdog_expired);
-    assign charge_refusal = (sequence_state == READY) && start && !charges_valid && (&link_up) && !adopt;
+    assign charge_refusal = (sequence_state == READY) && start && !charges_valid && (&port_up) && !adopt;
     assign ready_fault    = (sequence_state == READY) && !charge_refusal
                             && ((start && !run_start) || adopt
                                 || link_down_seen || (!epoch_dead && abort_now));
@@ -237,6 +240,7 @@ module core_sequencer
             settle_full       <= 1'b0;
             node_drained      <= 1'b0;
             down_given_up     <= '0;
+            port_up           <= '0;
             link_up_last      <= '0;
             inverse_done_seen <= '0;
             timestep_cycle    <= '0;
@@ -250,7 +254,8 @@ module core_sequencer
             done              <= done_now;
             start_refused     <= start && !run_start;
             engine_abort      <= run_fault;
-            link_up_last      <= link_up;
+            port_up           <= link_up;
+            link_up_last      <= port_up;
             node_drained      <= (&port_drained) && injectors_idle;
             // Cleared outside START and RUN from the registered busy, not
             // from run_start, whose start and charge inputs cross the device
@@ -280,9 +285,9 @@ module core_sequencer
                 timestep_cycle <= timestep_cycle + 1'b1;
 
             for (int p = 0; p < 4; p++) begin
-                down_count[p] <= link_up[p] ? '0
+                down_count[p] <= port_up[p] ? '0
                                : down_given_up[p] ? down_count[p] : down_count[p] + 1'b1;
-                down_given_up[p] <= !link_up[p] && (down_given_up[p] || down_count[p] == 17'(GIVE_UP - 1));
+                down_given_up[p] <= !port_up[p] && (down_given_up[p] || down_count[p] == 17'(GIVE_UP - 1));
             end
 
             // The settle count restarts a cycle after the entry into RECOVER,

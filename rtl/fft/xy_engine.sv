@@ -379,7 +379,18 @@ module xy_engine
   logic [7:0]     row_max, line_max, out_max;
   logic [7:0]     charge_level;
 
-  assign launch       = core_position == B'(LAUNCH_POSITION) &&
+  // The core's position counts on every cycle outside reset, since its flush
+  // input is the inverse of its valid, so the launch position is decoded a
+  // cycle ahead into at_launch. The decode of the position register led the
+  // path into the exponent table's read address (runs/pnr-full, run 44,
+  // seed 3).
+  logic           at_launch;
+
+  always_ff @(posedge clk)
+    if (rst) at_launch <= 1'b0;
+    else     at_launch <= core_position == B'(LAUNCH_POSITION - 1);
+
+  assign launch       = at_launch &&
                         ((go && pass != KY) || (pass == KY && pending));
   assign take_pending = launch && pass == KY;
 
@@ -642,5 +653,13 @@ module xy_engine
       end
     end
   end
+
+`ifndef SYNTHESIS
+  // at_launch is the decode of the position that it replaces
+  always_ff @(posedge clk)
+    if (!rst)
+      assert (at_launch == (core_position == B'(LAUNCH_POSITION)))
+        else $error("%m: at_launch %0b at position %0d", at_launch, core_position);
+`endif
 
 endmodule
