@@ -619,12 +619,16 @@ their own, loaded in the same cycle as host_core's.
 6.3 Aborts around the start pulse
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The sequencer registers abort_in and link_down_event on entry. A port compares
-an abort frame with its epoch_local, one cycle behind the epoch, and registers
-the result, so an abort seen by the sequencer refers to the epoch of three
-cycles before. It is taken as an abort of the current epoch only if the epoch
-has not moved in those three cycles and no start pulse arrives in the same
-cycle. An abort of the finished epoch that meets the start pulse, START or the
+The sequencer registers abort_in, link_down_event and link_up on entry, so a
+port's link level and its down pulse reach the state decision in the same
+cycle, three cycles after the port's outputs (two status registers in
+gorget_top and the sequencer's own). A port compares an abort frame with its
+epoch_local, which passes the sequencer's fan-out register and one more
+register near the port, and registers the result, which returns through the
+two status registers. An abort seen by the sequencer therefore refers to the
+epoch of six cycles before (ABORT_DELAY). It is taken as an abort of the
+current epoch only if the epoch has not moved in those six cycles and no
+start pulse arrives in the same cycle. An abort of the finished epoch that meets the start pulse, START or the
 first RUN cycles is therefore ignored, and the new timestep runs. Neighbors
 repeat their abort frame until they report READY, so such a frame can reach a
 node in the cycle of its start pulse. An abort of the new epoch takes at least

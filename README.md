@@ -224,7 +224,6 @@ below with its reason.
 | IMAGE_ID of a dirty tree | a build from a tree with uncommitted changes carries IMAGE_ID 0 |
 | Particle-bus figures assumed | every bus register sits in its pin's I/O logic on bus_clk, and scripts/pad_paths.py fails any release seed whose routed pad paths leave that arrangement or exceed the budget (External Interface Datasheet, section 3.5). nextpnr models only the wire from a pad to its register (0.050 ns) and 0.250 ns from a clock to an output pad, so the absolute t_in, t_fwd and t_out of the budget are assumed, and the inbound budget closes with 0.5 ns margins on stated processor output limits and an assumed 0.25 ns PLL jitter, none measured |
 | Pad path cases without their generator | tests/cases/pads holds an SDF and a routed JSON cut from a place and route of host_bus alone, and bad cases edited from them; the probe design and the cutting script are not in the tree (tests/cases/pads/README.md) |
-| A Makefile comment out of date | the synthesis comment says that the pb_data data registers take the response FIFO's read data, which held before ffc924e's fabric stage; the setattr step it explains still runs on every flip-flop that drives a BB. The Makefile is among the files that IMAGE_ID names, so the comment was left as it is after the release runs of that netlist |
 | Drain watch rests on a 64-cycle quiet window | the sequencer leaves RUN at done, and RECOVER, only when every up port is drained: its replay buffer empty as the port reports it through its tx_clk crossing, and 64 core_clk cycles without a word, a credit or a busy injector toward it (Node Core, section 6.1). The 64 cycles cover the port's crossings of its stored count and of drained, reasoned at about 20 to 25 cycles and not measured. A simulation assertion of gorget_top fails a done while a port's stored and released counts differ or a word is still in its stream, and it failed a sequencer without the port term (runs/sim-reduced, run BX). Transit frames still inside the node's receive paths do not hold done, although Torus Link Protocol, section 7.2, counts the router queues in drained |
 | CRC_FAIL clears only while the receive clock runs | a flush steps the failed-check count down one per rx_clk cycle so that its Gray crossing changes one bit at a time; a port whose neighbor sends no clock keeps its old count after a reset until the clock returns, and failed checks during the countdown are not counted (External Interface Datasheet, section 5.3) |
 | Flash pin timing assumed | the flash budget of the External Interface Datasheet, section 7.4, closes with at least 4 ns on every path, but every figure in it is assumed: flash_cs_n, flash_mosi and flash_miso come from fabric flip-flops that no check of the flow times against their pins, and the USRMCLK delay is taken as 3 to 12 ns without a data-sheet figure |
