@@ -12,4 +12,4 @@
 # 24 and 25), so a seed committed after a run of the release seeds on the
 # same design sources routes to the same figures in the release run, and the
 # release record names the run that chose it.
-SEED         := 1
+SEED         := 3
