@@ -12,11 +12,11 @@ is compared bit for bit with the Python model.
 
 The table below states what is met and what is open against the
 requirements. The figures come from `make release` on clean checkouts
-(runs/pnr-full, runs 29 to 44), from release run 25 on the design sources
+(runs/pnr-full, runs 29 to 46), from release run 25 on the design sources
 of d0b63b0, and from the runs that each row names.
 
-ffc924e is the last change to the design sources, and its netlist carries
-IMAGE_ID 0x329df706. Since cea2b17 they mend eight faults found at the
+9217988 is the last change to the design sources, and its netlist carries
+IMAGE_ID 0x93405e1a. Since cea2b17 they mend eight faults found at the
 ports, the first seven each with a test that fails on cea2b17 and passes
 now, and the last with a check of every routed seed: an unload of
 more than 4 N^2 words cut in the reduced configuration, an EPOCH_HIGH copy
@@ -28,46 +28,48 @@ edge of its Gray crossing, and particle-bus pad paths timed by nothing.
 Every particle-bus register now sits in its pin's I/O logic on bus_clk,
 pb_clk is forwarded from bus_forward_clk 0.625 ns ahead of bus_clk, and
 scripts/pad_paths.py fails any routed seed whose pad paths leave that
-arrangement or the bus budget. The fill is 62,403 TRELLIS_COMB (74.6%).
+arrangement or the bus budget. 9217988 then registers each port's link_up
+inside the sequencer and decodes the xy engines' launch position a cycle
+ahead, for the two paths that held seeds 3 and 4 of release run 44. The fill
+is 62,424 TRELLIS_COMB (74.6%).
 
-Release runs 43 and 44, `make release` on clean checkouts of bbf49d9 and
-eb7415e with seed 1 committed on the design sources of ffc924e, do not meet
-the release bar. The committed seed 1 meets every clock and hold (core_clk
-122.07 MHz, bus_clk 121.26 MHz, hold 314 ps, no failing setup endpoint, 42
-crossing pairs within their bounds, every particle-bus pad path within the
-budget, primary and golden flash images packed and checked), but no second
-seed does: seed 3 misses core_clk by 27 ps (119.62 MHz) in an xy engine's
-exponent-table read address, seed 4 misses at 113.30 MHz on the start
-decision, and seed 2 ended in the static placer's legalisation error. Run 44
-passed its other 11 steps, and the whole timestep of the same netlist
-passed bit for bit at gate level (runs/gate-full). Release runs 40 to 42 on
-earlier trees of the same work were stopped by hand (runs/pnr-full).
+Release run 46, `make release` on a clean checkout of a1b5d70 with seed 3
+committed on the design sources of 9217988, meets the release bar and
+passed 12 of 12 steps. The committed seed 3 meets every clock and hold
+(core_clk 122.44 MHz, bus_clk 148.77 MHz, hold 314 ps, no failing setup
+endpoint, 42 crossing pairs within their bounds, the smallest slack 1.733
+ns, every particle-bus pad path within the budget, primary and golden flash
+images packed and checked), and seed 1 meets every clock and hold too
+(core_clk 120.82 MHz). Seeds 2 and 4 reached the 240-minute time-out, in
+router1 and in the static placer's legalisation. Release run 45 on
+9217988, with seed 1 committed, gave the same routes and also passed 12 of
+12 steps. The whole timestep of the same netlist passed bit for bit at gate
+level (runs/gate-full, tenth run). Release runs 43 and 44 on the design
+sources of ffc924e met every clock on seed 1 only and did not meet the
+bar, and release runs 40 to 42 on earlier trees of the same work were
+stopped by hand (runs/pnr-full).
 
 Release 1.0 was met on f056e10 (release run 37, IMAGE_ID 0x800f6798), whose
-design sources hold the eight faults above: its committed seed 4 and seed 1
-met every clock and hold, and the whole timestep of its netlist passed bit
-for bit at gate level (runs/gate-full). A variant with two start registers
-on each side of host_core passed a release run on those design sources too
-(run 38) and is kept as runs/pnr-full/start-registers.patch, which applies
-at 4b86475. CI (`.ci/run` with an empty HOME on a fresh clone) passed 15 of
-15 steps in 15.8 minutes on 3a20270, with no other run on the machine, and
-in 15.9 minutes on e1512d7 beside release run 44; both syntheses gave
-IMAGE_ID 0x329df706, as the release runs did. The commits after 3a20270
-change the README only.
+design sources hold the eight faults above. A variant with two start
+registers on each side of host_core passed a release run on those design
+sources (run 38) and is kept as runs/pnr-full/start-registers.patch, which
+applies at 4b86475; the same change on 9217988 (release run 48, a branch
+not on main) was stopped once runs 45 and 46 had met the bar. CI results
+are given in section 4.
 
 | Requirement | State | Figure and record |
 |---|---|---|
-| Timestep within 600 us of start (Requirement 1) | met in simulation | full-size node among 15 modeled neighbors, nine cases: 479.21 to 488.81 us, the random set at 482.60 us nominal and 481.14 us at 5 ns lane skew, on ffc924e (runs/sim-full, run BH). Every full-size case fails when a timestep that ends with done takes more than 600 us from the start pulse to pb_done or more than 72,000 core_clk cycles in LATENCY, and the planted slow-down (planted-slow, 736.99 us and 88,432 cycles) fails both bars (run BF); 480.08 to 491.81 us on cea2b17 and on 1a4b9c3 (runs BF and BG) |
-| Bit-exact against the model | met in every case run | full-size node 5 and node 10 in nine cases, potential and every sent and transit frame equal to the model (runs/sim-full, run BH on ffc924e); reduced machine of four RTL nodes, main, windows, resets, exponent range, the drain scenario and 20 port reset rounds (runs/sim-reduced, runs BX and BY); the whole-timestep gate-level runs of the full netlists of efe9c01, 9121c8d, 54fbb5f, 2fcd5dc's, 11a4010's, e0ecea1's and ffc924e's design sources, the last being the netlist of release runs 43 and 44 (runs/gate-full, section 5) |
+| Timestep within 600 us of start (Requirement 1) | met in simulation | full-size node among 15 modeled neighbors, nine cases: 479.21 to 488.81 us, the random set at 482.60 us nominal and 481.14 us at 5 ns lane skew, on ffc924e (runs/sim-full, run BH), and every `[full]` line the same on 9217988 in release runs 45 and 46 (runs BJ and BK). Every full-size case fails when a timestep that ends with done takes more than 600 us from the start pulse to pb_done or more than 72,000 core_clk cycles in LATENCY, and the planted slow-down (planted-slow, 736.99 us and 88,432 cycles) fails both bars (run BF); 480.08 to 491.81 us on cea2b17 and on 1a4b9c3 (runs BF and BG) |
+| Bit-exact against the model | met in every case run | full-size node 5 and node 10 in nine cases, potential and every sent and transit frame equal to the model (runs/sim-full, run BH on ffc924e, runs BJ and BK on 9217988); reduced machine of four RTL nodes, main, windows, resets, exponent range, the drain scenario and 20 port reset rounds (runs/sim-reduced, runs BX and BY); the whole-timestep gate-level runs of the full netlists of efe9c01, 9121c8d, 54fbb5f, 2fcd5dc's, 11a4010's, e0ecea1's, ffc924e's and 9217988's design sources, the last being the netlist of release runs 45 and 46 (runs/gate-full, section 5) |
 | Error under 2e-4 over 200 charge sets | met | 220 sets, worst 1.27e-4, mean 7.0e-5 (runs/error-figure) |
-| Ports, pins and I/O standards (Requirement 2) | met in the LPF and the routed pad paths | 116 pins in constraints/top.lpf and constraints/links.lpf, checked by scripts/check_constraints.py; every particle-bus register in its pin's I/O logic, and the pad paths of routed seeds 1, 3 and 4 of release runs 43 and 44 within the bus budget (scripts/pad_paths.py, External Interface Datasheet, section 3.5) |
+| Ports, pins and I/O standards (Requirement 2) | met in the LPF and the routed pad paths | 116 pins in constraints/top.lpf and constraints/links.lpf, checked by scripts/check_constraints.py; every particle-bus register in its pin's I/O logic, and the pad paths of routed seeds 1 and 3 of release runs 45 and 46, and of seeds 1, 3 and 4 of release runs 43 and 44, within the bus budget (scripts/pad_paths.py, External Interface Datasheet, section 3.5) |
 | Flag within 20 us, recovery within 2 ms (Requirement 3) | met in simulation | full size: lost clock, failed-check burst, a link that stays down over several starts, port training at the port's own timing and a control reset, each followed by an exact timestep; reduced machine: lost link, abort windows and 20 port reset rounds (runs/sim-full, runs/sim-reduced) |
-| Boot from flash with golden fallback (Requirement 4) | images built and checked, not booted | primary and golden images in fast-read mode with IMAGE_ID and IMAGE_SLOT readable over QSPI, jump table, each image parsed and its CRC checked: packed by the bitstream steps of release runs 43 and 44 from the committed seed 1, which meets every clock, on the netlist of ffc924e (runs/pnr-full, runs 43 and 44), in release run 37 on the netlist of e0ecea1, and before that in release run 35 on the netlist of 11a4010, in release run 25 on the design sources of d0b63b0 and from seed 1 of run 24 (runs/flash, runs 2 and 3); no device was used |
-| Fit on the LFE5U-85F | fits, above the plan | 62,403 TRELLIS_COMB (74.6%), 53,792 TRELLIS_FF, 196 of 208 DP16KD, 136 of 156 MULT18X18D and 43 of 141 SIOLOGIC on the netlist of ffc924e (runs/pnr-full, run 43), against 61% planned; 62,256 (74.4%) on the netlist of e0ecea1 (runs 36 and 37); with requirement 5 (about 5,900 cells and 12 multipliers, Design Review Record, T4) the fill would be about 81.7% |
-| Every clock met, hold too | not met at release on the current design sources | Release runs 43 and 44 (the netlist of ffc924e): the committed seed 1 meets every clock and hold (core_clk 122.07 MHz, tx_clk 182.15 and 185.56 MHz, rx_clk 168.78 to 187.79 MHz, bus_clk 121.26 MHz, ctrl_clk 72.68 MHz, hold 314 ps, no failing setup endpoint, 42 crossing pairs within their bounds), but the release bar asks for a second seed, and seed 3 misses core_clk at 119.62 MHz (-27 ps), seed 4 at 113.30 MHz and seed 2 was not legalised (runs/pnr-full, runs 43 and 44). Release run 37 met the bar on the netlist of e0ecea1 (committed seed 4 at 131.63 MHz, seed 1 at 122.25 MHz), whose design sources hold the faults that ffc924e mends |
-| Line coverage of 90% and gate-level smoke test | met on the design sources of ffc924e | 94.2% of rtl/ lines (3,706 of 3,933) in release run 44 (runs/sim-reduced, run BZ); in the same release the gate step passed on the full-size netlist, and the full-size z engine and node core netlists passed a column and a timestep (gate-units); 94.1% (3,659 of 3,887) in release runs 37 and 36 on the design sources of e0ecea1 (runs BT and BR); the full netlists of efe9c01, 9121c8d, 54fbb5f, 2fcd5dc's, 11a4010's, e0ecea1's and ffc924e's design sources passed a whole timestep, bit for bit (runs/gate-full) |
-| Four-state run, no unknown control output after reset | met | make xcheck passes in release run 44 on the design sources of ffc924e, as in earlier release runs. Its log held 9,364 errors of torus_port's receive pause assertion (release run 33), because each port's receive-to-core reset bridge was left unknown when its receive clock had not run while the receive reset was high; since 11a4010 the bridge's registers start at their reset values, as the device loads them at configuration, and xcheck fails on any RTL assertion error: none on 11a4010, 9,364 with the old bridge |
-| Energy and virial accumulation (Requirement 5) | not started | field upgrade after release 1; it would bring the fill to about 81.7% on the netlist of ffc924e (Design Review Record, T4, gives 81.5% on that of e0ecea1) |
+| Boot from flash with golden fallback (Requirement 4) | images built and checked, not booted | primary and golden images in fast-read mode with IMAGE_ID and IMAGE_SLOT readable over QSPI, jump table, each image parsed and its CRC checked: packed by the bitstream step of release run 46 from the committed seed 3 on the netlist of 9217988 and of release run 45 from seed 1 (runs/pnr-full, runs 45 and 46), in release runs 43 and 44 on the netlist of ffc924e, in release run 37 on the netlist of e0ecea1, and before that in release run 35 on the netlist of 11a4010, in release run 25 on the design sources of d0b63b0 and from seed 1 of run 24 (runs/flash, runs 2 and 3); no device was used |
+| Fit on the LFE5U-85F | fits, above the plan | 62,424 TRELLIS_COMB (74.6%), 53,800 TRELLIS_FF, 196 of 208 DP16KD, 136 of 156 MULT18X18D and 43 of 141 SIOLOGIC on the netlist of 9217988 (runs/pnr-full, runs 45 and 46); 62,403 on that of ffc924e (run 43), against 61% planned; 62,256 (74.4%) on the netlist of e0ecea1 (runs 36 and 37); with requirement 5 (about 5,900 cells and 12 multipliers, Design Review Record, T4) the fill would be about 81.7% |
+| Every clock met, hold too | met at release on the design sources of 9217988 | Release run 46 (a1b5d70): the committed seed 3 meets every clock and hold (core_clk 122.44 MHz, tx_clk 187.90 and 170.04 MHz, rx_clk 174.00 to 184.20 MHz, bus_clk 148.77 MHz, ctrl_clk 104.98 MHz, hold 314 ps, no failing setup endpoint, 42 crossing pairs within their bounds), and so does seed 1 (core_clk 120.82 MHz, hold 394 ps); seeds 2 and 4 reached the 240-minute time-out (runs/pnr-full, runs 45 and 46). Release runs 43 and 44 on the netlist of ffc924e met on seed 1 only, and release run 37 met the bar on the netlist of e0ecea1 |
+| Line coverage of 90% and gate-level smoke test | met on the design sources of 9217988 | 94.2% of rtl/ lines (3,713 of 3,940) in release runs 45 and 46 (runs/sim-reduced, runs CB and CD); in the same releases the gate step passed on the full-size netlist, and the full-size z engine and node core netlists passed a column and a timestep (gate-units); 94.2% (3,706 of 3,933) in release run 44 on the design sources of ffc924e (run BZ); the full netlists of efe9c01, 9121c8d, 54fbb5f, 2fcd5dc's, 11a4010's, e0ecea1's, ffc924e's and 9217988's design sources passed a whole timestep, bit for bit (runs/gate-full) |
+| Four-state run, no unknown control output after reset | met | make xcheck passes in release runs 45 and 46 on the design sources of 9217988, as in earlier release runs. Its log held 9,364 errors of torus_port's receive pause assertion (release run 33), because each port's receive-to-core reset bridge was left unknown when its receive clock had not run while the receive reset was high; since 11a4010 the bridge's registers start at their reset values, as the device loads them at configuration, and xcheck fails on any RTL assertion error: none on 11a4010, 9,364 with the old bridge |
+| Energy and virial accumulation (Requirement 5) | not started | field upgrade after release 1; it would bring the fill to about 81.7% on the netlist of 9217988 (Design Review Record, T4, gives 81.5% on that of e0ecea1) |
 
 ## 2. Repository
 
@@ -194,9 +196,9 @@ below with its reason.
 
 | Issue | Reason and state |
 |---|---|
-| core_clk margin at release | the release bar is not met on the design sources of ffc924e: in release runs 43 and 44 the committed seed 1 meets core_clk at 122.07 MHz (1.7% over 120 MHz), seed 3 misses by 27 ps (119.62 MHz) on three endpoints inside xy engine 3, from its core's position register through the tag push and launch decode into its exponent table's EBR read address, seed 4 misses at 113.30 MHz on a port's link_up status register through the sequencer's start decision into the trackers' run_clear (-493 ps), and seed 2 was not legalised (runs/pnr-full, runs 43 and 44). Release run 37 met the bar on the netlist of e0ecea1 with its second seed at 122.25 MHz. Any change of the netlist gives unrelated placements; the routed seeds of runs 20 to 44 reach 103.71 to 133.94 MHz. The start-register variant of run 38 shortened the start decision and met on two seeds of the older netlist. The assembled core with the real engines reaches only 101.04 to 111.22 MHz out of context against 160 MHz (runs/ooc-fft, section 7) |
-| Fabric fill above the plan, no room for requirement 5 | 62,403 TRELLIS_COMB (74.6%) on the netlist of ffc924e (runs/pnr-full, run 43) against 61% planned, 147 cells more than the 62,256 (74.4%) of e0ecea1 (run 36), which came after the half-word CRC steps (1,492 cells) and the stream scheduler's one offer multiplexer (491 cells), and 64,265 (76.8%) on the netlist of d0b63b0 (run 24), down from 67,514 (80.7%) through the carry changes (runs/pnr-full, Carry feed cells and the copies read from run 19). A z engine takes about 3,190 comb cells against 2,400 and the node core 20,830 with engine stubs before the last two rounds against 7,000, while an xy engine takes 2,847 against 5,200 (runs/ooc-fft, runs/ooc-core). Requirement 5 (about 5,900 cells and 12 multipliers) would bring the fill to about 81.7% with 8 multipliers and 12 EBR to spare (Design Review Record, T4, at 81.5% on e0ecea1) |
-| Seeds do not place and route reliably | in the release runs that went to their time-out at 80.7% fill, 7 of 20 seeds routed (runs 13, 15 to 17 and 19). At 77.7% (run 20) all four seeds routed, in 49 to 186 minutes, while at 76.7% (run 21) only one of four finished within the time-out. Placement and routing are deterministic for a netlist (run 19 repeated run 18's routers to the arc), and a one-register change of the netlist gives unrelated placements, so one run says little about the next. Until 5dcc0a4 the release rule failed pnr for any seed that did not route or missed a clock, which is stricter than the release bar; release-pnr now passes when the committed seed and at least one other pass every check, and reports all four. On run 17's routed seed 1 the store unit holds 23.5% of the inter-tile wires in the busiest tenth of the tiles (runs/pnr-full, Wire use and logic cells of run 17, seed 1). The static placer's strict legalisation did not finish in 240 minutes on seed 3 of run 21 (and ran 46 minutes on seed 2 of run 12), and seeds 1 and 4 of run 21 were stopped with 2,060 and 266 arcs left. At 76.7% (run 22) seeds 1 and 2 ended in the legaliser's own error (`Unable to find legal placement for all cells, design is probably at utilisation limit.`) after 52 and 76 minutes, and seed 4 was stopped with 3,714 arcs left; in run 23 the committed seed was stopped with 125 arcs left after 400 router iterations between 125 and 200. In run 24 all four seeds placed, and seeds 1 and 2 routed in about 35 and 59 minutes. Placement and routing reproduce to the figure: seeds 1 and 2 of release run 25 gave run 24's figures on the same netlist. In run 26 seed 2 ended in the legaliser's error again, and seed 3 was stopped after 175 minutes with 41,847 arcs left; seed 4 of run 25 had 9,655 arcs left at its 240-minute time-out. The fill is still above the plan, mainly in the ports (14,085 cells against 9,200 LUTs planned), the store unit (9,966 against 2,500) and the router and sequencer units (about 11,000 against 4,500). In release run 29 seed 4 routed in 161 minutes and seed 3 had 2,125 arcs left at the 240-minute time-out. The static placer's strict legalisation did not end on the committed seed 1 of run 30 (stopped after 2 hours 56 minutes), and seed 4 of run 31 ended in the legaliser's error after 69 minutes; a seed stuck in legalisation holds the release step until its time-out. In release run 35 (76.8%) seed 1 routed in 178 minutes and met every clock, and seeds 2 to 4 had 46,952 to 102,604 arcs left at the time-out. In release run 37 (74.4%) seeds 4, 2 and 1 routed in 168, 87 and 206 minutes and seed 3 timed out with 513 arcs left; in run 38 seed 2 of the start-register variant timed out with 33 arcs left; in runs 42 to 44 (74.6%, the netlist of ffc924e) seed 2 ended in the legaliser's error each time, and seeds 4, 1 and 3 placed and routed in 77, 131 and 134 minutes |
+| core_clk margin at release | the release bar is met on the design sources of 9217988 with little margin: the committed seed 3 of release run 46 routes core_clk at 122.44 MHz (2.0% over 120 MHz) and seed 1 at 120.82 MHz (0.7%), and seeds 2 and 4 did not finish within the 240-minute time-out (runs/pnr-full, runs 45 and 46). Seed 3's worst path is still the start decision, from the sequencer's port_up register, placed 2.49 ns from the decode, into a line tracker's run_clear copy 2.80 ns away (8.17 ns); seed 1's runs inside injector 0's frame source (8.28 ns). Any change of the netlist gives unrelated placements; the routed seeds of runs 20 to 46 reach 103.71 to 133.94 MHz, and on the netlist of ffc924e only seed 1 met (runs 43 and 44). The assembled core with the real engines reaches only 101.04 to 111.22 MHz out of context against 160 MHz (runs/ooc-fft, section 7), and 9217988's two changes were not timed out of context |
+| Fabric fill above the plan, no room for requirement 5 | 62,424 TRELLIS_COMB (74.6%) on the netlist of 9217988 (runs/pnr-full, runs 45 and 46) against 61% planned, 62,403 on that of ffc924e (run 43), 147 cells more than the 62,256 (74.4%) of e0ecea1 (run 36), which came after the half-word CRC steps (1,492 cells) and the stream scheduler's one offer multiplexer (491 cells), and 64,265 (76.8%) on the netlist of d0b63b0 (run 24), down from 67,514 (80.7%) through the carry changes (runs/pnr-full, Carry feed cells and the copies read from run 19). A z engine takes about 3,190 comb cells against 2,400 and the node core 20,830 with engine stubs before the last two rounds against 7,000, while an xy engine takes 2,847 against 5,200 (runs/ooc-fft, runs/ooc-core). Requirement 5 (about 5,900 cells and 12 multipliers) would bring the fill to about 81.7% with 8 multipliers and 12 EBR to spare (Design Review Record, T4, at 81.5% on e0ecea1) |
+| Seeds do not place and route reliably | in the release runs that went to their time-out at 80.7% fill, 7 of 20 seeds routed (runs 13, 15 to 17 and 19). At 77.7% (run 20) all four seeds routed, in 49 to 186 minutes, while at 76.7% (run 21) only one of four finished within the time-out. Placement and routing are deterministic for a netlist (run 19 repeated run 18's routers to the arc), and a one-register change of the netlist gives unrelated placements, so one run says little about the next. Until 5dcc0a4 the release rule failed pnr for any seed that did not route or missed a clock, which is stricter than the release bar; release-pnr now passes when the committed seed and at least one other pass every check, and reports all four. On run 17's routed seed 1 the store unit holds 23.5% of the inter-tile wires in the busiest tenth of the tiles (runs/pnr-full, Wire use and logic cells of run 17, seed 1). The static placer's strict legalisation did not finish in 240 minutes on seed 3 of run 21 (and ran 46 minutes on seed 2 of run 12), and seeds 1 and 4 of run 21 were stopped with 2,060 and 266 arcs left. At 76.7% (run 22) seeds 1 and 2 ended in the legaliser's own error (`Unable to find legal placement for all cells, design is probably at utilisation limit.`) after 52 and 76 minutes, and seed 4 was stopped with 3,714 arcs left; in run 23 the committed seed was stopped with 125 arcs left after 400 router iterations between 125 and 200. In run 24 all four seeds placed, and seeds 1 and 2 routed in about 35 and 59 minutes. Placement and routing reproduce to the figure: seeds 1 and 2 of release run 25 gave run 24's figures on the same netlist. In run 26 seed 2 ended in the legaliser's error again, and seed 3 was stopped after 175 minutes with 41,847 arcs left; seed 4 of run 25 had 9,655 arcs left at its 240-minute time-out. The fill is still above the plan, mainly in the ports (14,085 cells against 9,200 LUTs planned), the store unit (9,966 against 2,500) and the router and sequencer units (about 11,000 against 4,500). In release run 29 seed 4 routed in 161 minutes and seed 3 had 2,125 arcs left at the 240-minute time-out. The static placer's strict legalisation did not end on the committed seed 1 of run 30 (stopped after 2 hours 56 minutes), and seed 4 of run 31 ended in the legaliser's error after 69 minutes; a seed stuck in legalisation holds the release step until its time-out. In release run 35 (76.8%) seed 1 routed in 178 minutes and met every clock, and seeds 2 to 4 had 46,952 to 102,604 arcs left at the time-out. In release run 37 (74.4%) seeds 4, 2 and 1 routed in 168, 87 and 206 minutes and seed 3 timed out with 513 arcs left; in run 38 seed 2 of the start-register variant timed out with 33 arcs left; in runs 42 to 44 (74.6%, the netlist of ffc924e) seed 2 ended in the legaliser's error each time, and seeds 4, 1 and 3 placed and routed in 77, 131 and 134 minutes; in release runs 45 and 46 (the netlist of 9217988) seeds 1 and 3 routed in 115 and 191 minutes beside other runs, seed 2 had about 205,000 arcs left in router1 at the time-out and seed 4 sat in strict legalisation from its ninth minute to the time-out |
 | Node core units with outputs through logic | make check-unit-outputs (outside CI and the release) passes 13 of 14 units at 2c02b38: core_stores drives 608 of 1,551 output bits through logic (the 36-bit bank words after core_ram's half select and the Eg exponent, which is read without a clock); rx_path passes since it registers its writer FIFO push and word (runs/ooc-core) (Design Review Record, T3) |
 | Store readers held back by a conservative flag | since d0b63b0 each store bank's readers wait on a registered flag that is also set where a source's first word is for another bank and its second for this one, which holds the readers for a cycle in which the other bank may not take that word, and each local queue's first word reaches its bank a cycle later. The twelve full-size latencies moved by -5.2 to +5.9 us, the largest from 488.67 to 491.81 us (runs/sim-full, run AP); the core suite's rate test still gives each injector one read per two cycles on a free bank. The cost on a busy bank was not measured apart |
 | Unload request offered in a core reset cycle | since 9f43005 host_core's unload request waits on the response FIFO's hold without the core reset's own term, so in the first cycle of a core reset a request still active can be offered to the store's unload queue. The same reset clears the queue, its ready register and host_core's counts in that cycle, so the request is dropped at both ends. tests/host/tb_unload_reset.sv joins the real host_if and core_stores and asserts the core reset at 64 offsets into an unload, for 17 cycles (the shortest that reset_gen gives) and for one cycle: 81 of the 128 resets land with unload_req high, and every drop check and the following unload pass (tests/host, 79 of 79 at a5b46bf). A planted queue whose reset spares a push is caught only by the single-cycle resets, because a longer reset clears the kept request on its second edge. In the reset cycle the queue's memory and head word are still written, and host_core's level, occupancy and credit registers have no reset, so credit follows the old occupancy for three cycles after a reset; neither had an effect in these runs, since no request is active and the hold is high then |
@@ -219,7 +221,7 @@ below with its reason.
 | ODDRX2F SCLK-to-ECLK transfer unmeasured | the transmit PLLs' CLKOS phase is adjustable by register (TX_PHASE_RIGHT and TX_PHASE_LEFT) and each port has a PRBS mode with per-lane counters, both tested in models only; nextpnr does not time the transfer, and the window stays unchecked until a board runs the procedure of Torus Link Port and I/O, section 11 |
 | Hold check rests on nextpnr's delay model | the SDF gives 0 ps on every global and edge clock net and no arc through ECLKSYNCB, CLKDIVF or the PLLs, so no clock skew or uncertainty is applied and the ECLK-to-SCLK transfers inside IDDRX2F and ODDRX2F are not checked; 121 register inputs fed only from pads are counted, not checked (runs/hold) |
 | Crossing check limits | scripts/crossing_delays.py leaves out clock insertion delay, and words that a FIFO holds in distributed RAM cross inside the memory cell, which has no SDF arc (Pins and Clocks, section 4.2) |
-| Transmit reset crossing near its bound | on seed 3 of run 13 the right PLL's ready register reached the asynchronous reset of port 1's transmit reset synchronizer in 6.566 ns against the 6.667 ns bound (0.101 ns of slack), since the floorplan holds that synchronizer in the port's transmit region; the smallest slack of the same pair was 1.711 ns on seed 4 of run 15, and 1.294 ns on seed 3 of run 19. The check passes on each, and only these seeds, seed 1 of run 17 and seed 4 of run 19 were checked (runs/pnr-full, runs 13, 15, 17 and 19). On the committed seed 4 of release run 37 the same pair took 6.422 ns (0.245 ns of slack); on the committed seed 1 of release runs 43 and 44 it took 5.415 ns (1.252 ns of slack), still the smallest slack of every crossing of the release (Pins and Clocks, section 4.2) |
+| Transmit reset crossing near its bound | on seed 3 of run 13 the right PLL's ready register reached the asynchronous reset of port 1's transmit reset synchronizer in 6.566 ns against the 6.667 ns bound (0.101 ns of slack), since the floorplan holds that synchronizer in the port's transmit region; the smallest slack of the same pair was 1.711 ns on seed 4 of run 15, and 1.294 ns on seed 3 of run 19. The check passes on each, and only these seeds, seed 1 of run 17 and seed 4 of run 19 were checked (runs/pnr-full, runs 13, 15, 17 and 19). On the committed seed 4 of release run 37 the same pair took 6.422 ns (0.245 ns of slack); on the committed seed 1 of release runs 43 and 44 it took 5.415 ns (1.252 ns of slack); on the committed seed 3 of release run 46 the left PLL's ready register reached port 3's transmit reset synchronizer in 4.934 ns (1.733 ns of slack), still the smallest slack of every crossing of the release (Pins and Clocks, section 4.2), and 2.456 ns on seed 1 of run 45 |
 | Golden-image fallback and PROGRAMN not exercised | the flash image is parsed and checked, but the fallback and PROGRAMN act in the device's configuration logic, which no simulation runs, and no device was used. The rules of the check follow the Project Trellis tools (runs/flash) |
 | IMAGE_ID of a dirty tree | a build from a tree with uncommitted changes carries IMAGE_ID 0 |
 | Particle-bus figures assumed | every bus register sits in its pin's I/O logic on bus_clk, and scripts/pad_paths.py fails any release seed whose routed pad paths leave that arrangement or exceed the budget (External Interface Datasheet, section 3.5). nextpnr models only the wire from a pad to its register (0.050 ns) and 0.250 ns from a clock to an output pad, so the absolute t_in, t_fwd and t_out of the budget are assumed, and the inbound budget closes with 0.5 ns margins on stated processor output limits and an assumed 0.25 ns PLL jitter, none measured |
@@ -233,7 +235,7 @@ below with its reason.
 | Protocol models at reduced sizes | sequence numbers modulo 4 or 5, two or three slots, one frame in flight per direction; all 13 scenarios are replayed by tb_scenarios |
 | DELAYF tap of 25 ps assumed | the eye sweep timing and the models use an assumed tap delay |
 | Full-size testbench gaps | single-cell, plane and layered sets and nodes other than 5 and 10 were not run at full size, and the planted runs of tb/run_full.sh, repeated at 756ab8e for the first time since the core restructure, missed four of their eight faults, because the plants no longer reached them (runs/sim-full, run AZ and section 19); c625c6b moves the four plants, and every fault is caught (run BA). The planted runs are outside CI and the release |
-| Gate-level timestep figures | the whole timestep of the full netlist passed bit for bit on efe9c01 (135 minutes, alone), on the netlists of 9121c8d (226 minutes) and 54fbb5f (188 minutes), on the final netlist of 2fcd5dc's design sources (187 minutes), on the netlists of 11a4010 (147 minutes) and of e0ecea1, the netlist of release 1.0 (155 minutes beside three release runs), and on the netlist of ffc924e's design sources (139 minutes beside two release runs; runs/gate-full, section 5). Its gate build prints no z engine or writer figures, so the writer peaks and launch slots at gate level are not known, and runs on the netlists of ce6c8d2 and cc876b6 hit the runner's 4-hour time-out. The netlist of the start-register variant (run 38) was not run through a whole timestep |
+| Gate-level timestep figures | the whole timestep of the full netlist passed bit for bit on efe9c01 (135 minutes, alone), on the netlists of 9121c8d (226 minutes) and 54fbb5f (188 minutes), on the final netlist of 2fcd5dc's design sources (187 minutes), on the netlists of 11a4010 (147 minutes) and of e0ecea1, the netlist of release 1.0 (155 minutes beside three release runs), on the netlist of ffc924e's design sources (139 minutes beside two release runs) and on that of 9217988's design sources (149 minutes at nice 19 beside three release runs; runs/gate-full, section 5). Its gate build prints no z engine or writer figures, so the writer peaks and launch slots at gate level are not known, and runs on the netlists of ce6c8d2 and cc876b6 hit the runner's 4-hour time-out. The netlist of the start-register variant of run 38 was not run through a whole timestep; that of run 48, the same change on 9217988, passed (148 minutes) |
 | Phase register write in the first cycle of a control reset | a QSPI word completed in the cycle before a control reset can still raise write_strobe in the reset's first cycle. The NODE_ID write is held off during the reset, the table crossing refuses the word because its reset bridge holds w_ready low while the reset is asserted, and the flash bridge and the other registers are in reset, but a write of TX_PHASE_RIGHT or TX_PHASE_LEFT (host_regs.sv, tx_phase_write) reaches the stepper, which lies outside the control reset. It is a whole word that the host completed before the reset. Found by reading host_regs.sv, host_fifo.sv, host_reset_bridge.sv and host_flash.sv; no test covers it |
 | CI steps over their budgets | in the run of 300e11d the unit tests took 9.4 minutes against 6, the reduced machine 12.9 against 10 and the planted faults 5.1 against 1.5, though the whole run took 12.9 minutes against 20; `.ci/run` with an empty HOME on a fresh clone of b86979a, beside the end of a release run and a gate-level timestep, passed 14 of 14 steps in 32.7 minutes against 20, with the unit tests at 21.3, the reduced machine (now with the exponent scenario) at 32.7 and the planted faults at 10.8 minutes; on e1512d7, beside a release run, the unit tests took 13.7 minutes and the reduced machine with the drain scenario 15.9 |
 | Requirement 5 not started | energy and virial accumulation are the field upgrade after release 1 |

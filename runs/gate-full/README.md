@@ -263,6 +263,27 @@ bit:
 [full] PASS
 ```
 
+A tenth run took the netlist that release run 45 synthesized from 9217988
+(the sequencer's registered link_up and the xy engines' registered launch
+decode, IMAGE_ID 0x93405e1a, the netlist of the committed seed 3 of release
+run 46; runs/pnr-full, runs 45 and 46) on a clean clone of the same commit,
+at nice 19 beside three release runs. It passed in 149 minutes of wall
+time with the build, bit for bit, with the latency and LATENCY register of
+the ninth run:
+
+```
+[full] ts0 latency from the start pulse to pb_done: 484.66 us at 0.0 ns lane skew
+[full] ts0 LATENCY register: 58152 core_clk cycles, 484.60 us
+[full] ts0 potential: 0 of 16384 words differ from the model
+[full] ts0 frames differing from the model: own exchange-1 0, own exchange-2 0, transit exchange-1 0, transit exchange-2 0
+[full] data frames of an ended epoch leaving after a start: 0
+[full] PASS
+```
+
+An eleventh run, beside it, took the netlist of release run 48, the
+start-register variant on 9217988, which is not on main. It passed bit for
+bit at 480.93 us (LATENCY 57,703 cycles, 480.86 us) in 148 minutes.
+
 The netlists of 9f43005 and of the start-register variant of release run
 38 (IMAGE_ID 0xafc19b0c, runs/pnr-full, start-registers.patch) were not run
 through a whole timestep.
@@ -293,6 +314,11 @@ netlist of their own synthesis and the full-size unit netlists of
 | 36 | c625c6b | pass, 17.1 minutes | pass, 21.4 minutes |
 | 37 | f056e10 | pass, 16.6 minutes | pass, 22.0 minutes |
 | 38 | start-register variant | pass, 19.9 minutes | pass, 31.6 minutes |
+| 43 | bbf49d9 | pass, 13.4 minutes | fail, the unit netlist runs loaded the new TRELLIS_IO model beside the library's |
+| 44 | eb7415e | pass, 12.8 minutes | pass, 16.0 minutes |
+| 45 | 9217988 | pass, 22.8 minutes | pass, 28.2 minutes |
+| 46 | a1b5d70 | pass, 22.2 minutes | pass, 29.3 minutes |
+| 48 | start-register variant on 9217988 | pass, 16.9 minutes | pass, 21.0 minutes |
 
 The gate steps of runs 7 to 11 are recorded with those runs in
 runs/pnr-full, section 10. The gate steps of release runs 17, 20 and 21

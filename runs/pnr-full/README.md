@@ -1873,6 +1873,98 @@ change was made after run 43 to find one. Seed 3's -27 ps path in an xy
 engine's exponent-table read address and seed 4's start decision paths are
 the paths that a next change would have to shorten.
 
+### Runs 45 to 48, release runs of 9217988's design sources and a variant
+
+9217988 registers each port's link_up a third time inside the sequencer
+(port_up), in step with the registered link-down pulse, for seed 4's path of
+run 44, and decodes the xy engines' launch position a cycle ahead
+(at_launch), for seed 3's (IMAGE_ID 0x93405e1a). `make release` ran side by
+side on clean checkouts of three commits with the same design sources and a
+fourth tree:
+
+| Run | Tree | Committed seed | End |
+|-----|------|---------------:|-----|
+| 45 | 9217988 | 1 | 12 of 12 steps passed |
+| 46 | a1b5d70 (9217988 with seed 3 committed) | 3 | 12 of 12 steps passed, the shipped seed |
+| 47 | b158d8a (9217988 with seed 4 committed) | 4 | stopped by a memory watch at 09:36, 12 minutes in, when the three runs' simulation builds and twelve nextpnr processes left 2.4 GB free |
+| 48 | the start-register variant (start-registers.patch) on 9217988, a branch not on main | 1 | stopped by hand after 181 minutes of place and route, once runs 45 and 46 had met the bar; seeds 1 and 3 had 733 and 706 arcs left, seeds 2 and 4 69,386 and 35,385 |
+
+Runs 45 and 46 routed seeds 1 and 3 to the same figures, as the netlist
+fixes them. Both meet every clock and hold. Seeds 2 and 4 reached the
+240-minute time-out in both runs: seed 2 in router1 with 204,361 and 205,535
+arcs left (the two runs had reached different iterations), and seed 4 in
+the static placer's strict legalisation from its ninth minute.
+
+| Figure | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|--------|-------:|-------:|-------:|-------:|
+| Placer estimate, core_clk (MHz) | 85.30 | 81.80 | 92.22 | |
+| core_clk (120 MHz) | 120.82 | | 122.44 | |
+| bus_clk (100 MHz) | 148.96 | | 148.77 | |
+| ctrl_clk (50 MHz) | 107.91 | | 104.98 | |
+| tx_clk_r, port_tx_clk[0] (150 MHz) | 170.65 | | 187.90 | |
+| tx_clk_l, port_tx_clk[2] (150 MHz) | 180.38 | | 170.04 | |
+| rx_clk0 to rx_clk3 (150 MHz) | 175.78 to 190.26 | | 174.00 to 184.20 | |
+| Hold, worst slack (ps) | 394 | | 314 | |
+| Failing core_clk endpoints | 0 | | 0 | |
+| Pad paths (pad_paths.py) | pass | | pass | |
+| Smallest crossing slack (ns) | 2.456, ref_clk to tx_clk_l | | 1.733, ref_clk to tx_clk_l | |
+| Place and route (minutes) | 115 | time-out | 191 | time-out |
+| End | met | time-out in router1 | met, committed | time-out in legalisation |
+
+```
+committed seed 3: met, other seeds meeting timing: [1]
+release-pnr: seeds passing every check: 1 3
+setup_paths: core_clk at 8333 ps, 101577 endpoints, 0 failing
+crossing_delays: PASS, 42 crossing pairs within their bounds
+hold_check: PASS, worst slack 314 ps over 124004 checks
+pad_paths: PASS, 39 inbound and 39 outbound pins within their bounds, worst t_in 0.050 ns, worst t_out 0.250 ns
+check_flash: passed
+```
+
+The step times of run 46, beside runs 45 and 48 and the two gate-level
+timesteps of runs/gate-full:
+
+```
+synth                pass      518 s
+pnr                  pass    14402 s
+full                 pass     1344 s
+coverage             pass      978 s
+gate                 pass     1330 s
+gate-units           pass     1760 s
+xcheck               pass       77 s
+hold-probe           pass       84 s
+reset-rounds         pass     3413 s
+crossings            pass       16 s
+setup                pass       27 s
+bitstream            pass      103 s
+steps: 12 passed, 0 failed
+```
+
+Run 45 gave the same step results with its seed 1 committed (crossing
+slack 2.456 ns, hold 394 ps). Seed 3 was committed for its core_clk margin
+(2.0% against seed 1's 0.7%). Its worst core_clk path is still the start
+decision: from the sequencer's new port_up register, which the placer put
+2.49 ns from the decode, through four LUTs into a line tracker's run_clear
+copy 2.80 ns away (8.17 ns). Seed 1's worst runs inside injector 0's frame
+source, from frame_ready through take_frame into a read bank enable
+(8.28 ns). Fill is 62,424 TRELLIS_COMB (74.6%), 53,800 TRELLIS_FF, 196
+DP16KD, 136 MULT18X18D and 43 SIOLOGIC. The simulation steps are runs BJ
+and BK of runs/sim-full and CB to CE of runs/sim-reduced, and the whole
+timestep of the same netlist passed at gate level (runs/gate-full, tenth
+run). The primary and golden images of the committed seed were packed and
+checked:
+
+```
+primary: preamble 0x00011D, end 0x1BDE9F, IDCODE 0x41113043, control 0 0x4010003B, SPI mode fast-read, BOOTADDR 0x80, 13294 frames, 196 EBR writes, CRC good
+golden: preamble 0x80011D, end 0x9BDE9D, IDCODE 0x41113043, control 0 0x4010003B, SPI mode fast-read, BOOTADDR 0x00, 13294 frames, 196 EBR writes, CRC good
+```
+
+The placement picture is placement-run46.png, seed 3. Run 48's variant
+placed at 81.06, 98.18, 80.65 and 78.68 MHz (seeds 1 to 4); its full,
+coverage, gate, gate-units, xcheck, hold-probe and reset-rounds steps passed
+(runs/sim-full, run BL; runs/sim-reduced, runs CF and CG) before it was
+stopped.
+
 ### Wire use and logic cells of run 17, seed 1
 
 In the release runs that went to their time-out (runs 13, 15 and 16 at

@@ -74,6 +74,9 @@ named. The RTL is that of ad14c28 from run C on.
 | BG  | 1a4b9c3 | `tb/run_full.sh` on the port and sequencer fixes (epoch count per frame, stale replay plan, failed-check countdown, settle and drain rules, unload counter, EPOCH_HIGH copy) before the particle-bus pin change: all nine cases pass, every latency and LATENCY figure as in BF, 16,384-word unloads first response in cycle 18 or 19, last in cycle 22,766 to 23,421 (section 21) |
 | BH  | ffc924e | all nine cases pass in the full step of release run 42 (runs/pnr-full, stopped later), with every particle-bus register in its pin's I/O logic and the responses a cycle later: 479.21 to 488.81 us, 16,384-word unloads first response in cycle 19 or 20, last in cycle 22,767 to 23,422 (section 22), 10.8 min |
 | BI  | eb7415e (design sources of ffc924e) | all nine cases pass in release run 44 (runs/pnr-full), every latency as in BH, 11.4 min |
+| BJ  | 9217988 | all nine cases pass in release run 45 (runs/pnr-full), every `[full]` line the same as in BI (compared with diff): the sequencer's registered link_up and the xy engines' registered launch decode move no figure, 22.0 min beside three release runs |
+| BK  | a1b5d70 (design sources of 9217988) | all nine cases pass in release run 46 (runs/pnr-full), every `[full]` line the same as in BI (compared with diff), 22.4 min beside three release runs |
+| BL  | start-register variant on 9217988 (release run 48, not on main) | all nine cases pass, potential and every frame exact; the later start moves the latencies to 478.66 to 489.72 us and LATENCY to 57,431 to 58,759 cycles, 13.8 min |
 
 ## 2. Cases of Runs F, H and U
 

@@ -96,6 +96,12 @@ used the working tree at the commit named.
 | BY  | ffc924e | `tb/run_reduced.sh`: pass, every scenario, with the responses a cycle later; 32 unloads of 1,024 words, first response in cycle 19 or 20, last in cycle 1,459 to 1,480 (section 11) |
 | BZ  | eb7415e (design sources of ffc924e) | both scenarios with line coverage (`make coverage` of release run 44, runs/pnr-full) | pass, 94.2% of rtl/ lines (3,706 of 3,933) at a bar of 90%, 8.3 min |
 | CA  | eb7415e (design sources of ffc924e) | reset rounds, 20 rounds, seed 3, in release run 44 (runs/pnr-full) | pass: 20 of 20, next start at most 82.5 us after a reset, 37.2 min |
+| CB  | 9217988 | both scenarios with line coverage (`make coverage` of release run 45, runs/pnr-full) | pass, 94.2% of rtl/ lines (3,713 of 3,940) at a bar of 90%, 16.5 min beside three release runs |
+| CC  | 9217988 | reset rounds, 20 rounds, seed 3, in release run 45 (runs/pnr-full) | pass: 20 of 20, next start at most 82.5 us after a reset, 55.2 min |
+| CD  | a1b5d70 (design sources of 9217988) | both scenarios with line coverage (`make coverage` of release run 46, runs/pnr-full) | pass, 94.2% of rtl/ lines (3,713 of 3,940), 16.3 min |
+| CE  | a1b5d70 (design sources of 9217988) | reset rounds, 20 rounds, seed 3, in release run 46 (runs/pnr-full) | pass: 20 of 20, next start at most 82.5 us after a reset, 56.9 min |
+| CF  | start-register variant on 9217988 (release run 48, not on main) | both scenarios with line coverage | pass, 94.3% of rtl/ lines (3,717 of 3,942), 10.6 min |
+| CG  | start-register variant on 9217988 (release run 48, not on main) | reset rounds, 20 rounds, seed 3 | pass: 20 of 20, next start at most 82.7 us after a reset, 43.6 min |
 
 The wall times, on a machine shared with other builds, are listed below.
 
