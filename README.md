@@ -54,8 +54,11 @@ design sources hold the eight faults above. A variant with two start
 registers on each side of host_core passed a release run on those design
 sources (run 38) and is kept as runs/pnr-full/start-registers.patch, which
 applies at 4b86475; the same change on 9217988 (release run 48, a branch
-not on main) was stopped once runs 45 and 46 had met the bar. CI results
-are given in section 4.
+not on main) was stopped once runs 45 and 46 had met the bar. CI (`.ci/run`
+with an empty HOME on a fresh clone) passed 15 of 15 steps in 16.9 minutes
+on dc8860c, the records of runs 45 to 48, with no other run on the machine;
+its synthesis gave IMAGE_ID 0x93405e1a, as the release runs did. The
+commits after dc8860c change the README and runs/pnr-full/README.md only.
 
 | Requirement | State | Figure and record |
 |---|---|---|
@@ -138,7 +141,7 @@ a5fa137 (the last change to the design sources), beside place and route of
 eight seeds, passed 14 of 14 steps in 18.9 minutes, with the unit tests at
 13.6, the reduced machine at 18.9 and the planted faults at 7.3 minutes; a
 run on a59739d had failed its lint step (Verilator's width warning on the
-store port's own-bank flag), which a5fa137 fixes. A run on a fresh clone of f20a497 (the records of release run 37), with no other run on the machine, passed 14 of 14 steps in 15.5 minutes, with the unit tests, now with the offer multiplexer proof, at 11.7, the reduced machine at 15.5 and the planted faults at 4.9 minutes. A run on a fresh clone of 11a4010, beside the full-size cases, passed 14 of 14 steps in 17.3 minutes, with the unit tests at 13.1, the reduced machine at 17.3 and the planted faults at 6.2 minutes. A run on a fresh clone of d52c069, beside release run 36, passed 14 of 14 steps in 18.9 minutes, with the unit tests at 15.3, the reduced machine at 18.9 and the planted faults at 7.1 minutes. A run on a fresh clone of e1512d7, beside release run 44 and a gate-level timestep, passed 15 of 15 steps in 15.9 minutes, with the new particle-bus pad path cases at under 0.1, the unit tests at 13.7, the reduced machine, now with the drain scenario, at 15.9 and the planted faults at 4.8 minutes; its synthesis gave IMAGE_ID 0x329df706, as the release run did. A run on bbf49d9 had failed its unit and planted-fault steps, because the fft normalizer's netlist runs loaded the full netlist run's TRELLIS_IO model beside the library's, which eb7415e moves into a file of its own. No run on an idle
+store port's own-bank flag), which a5fa137 fixes. A run on a fresh clone of f20a497 (the records of release run 37), with no other run on the machine, passed 14 of 14 steps in 15.5 minutes, with the unit tests, now with the offer multiplexer proof, at 11.7, the reduced machine at 15.5 and the planted faults at 4.9 minutes. A run on a fresh clone of 11a4010, beside the full-size cases, passed 14 of 14 steps in 17.3 minutes, with the unit tests at 13.1, the reduced machine at 17.3 and the planted faults at 6.2 minutes. A run on a fresh clone of d52c069, beside release run 36, passed 14 of 14 steps in 18.9 minutes, with the unit tests at 15.3, the reduced machine at 18.9 and the planted faults at 7.1 minutes. A run on a fresh clone of e1512d7, beside release run 44 and a gate-level timestep, passed 15 of 15 steps in 15.9 minutes, with the new particle-bus pad path cases at under 0.1, the unit tests at 13.7, the reduced machine, now with the drain scenario, at 15.9 and the planted faults at 4.8 minutes; its synthesis gave IMAGE_ID 0x329df706, as the release run did. A run on a fresh clone of dc8860c (the records of release runs 45 to 48), with no other run on the machine, passed 15 of 15 steps in 16.9 minutes, with the unit tests at 13.8, the reduced machine at 16.9 and the planted faults at 4.9 minutes; its synthesis gave IMAGE_ID 0x93405e1a. A run on bbf49d9 had failed its unit and planted-fault steps, because the fft normalizer's netlist runs loaded the full netlist run's TRELLIS_IO model beside the library's, which eb7415e moves into a file of its own. No run on an idle
 machine has been made since 300e11d. The unit tests and the reduced machine share the run's
 longest chain.
 

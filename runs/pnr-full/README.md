@@ -1886,7 +1886,7 @@ fourth tree:
 |-----|------|---------------:|-----|
 | 45 | 9217988 | 1 | 12 of 12 steps passed |
 | 46 | a1b5d70 (9217988 with seed 3 committed) | 3 | 12 of 12 steps passed, the shipped seed |
-| 47 | b158d8a (9217988 with seed 4 committed) | 4 | stopped by a memory watch at 09:36, 12 minutes in, when the three runs' simulation builds and twelve nextpnr processes left 2.4 GB free |
+| 47 | 9217988 with seed 4 committed, a branch not on main | 4 | stopped 21 minutes after its start by a memory watch outside the tree, when the three runs' simulation builds and twelve nextpnr processes left 2.4 GB free |
 | 48 | the start-register variant (start-registers.patch) on 9217988, a branch not on main | 1 | stopped by hand after 181 minutes of place and route, once runs 45 and 46 had met the bar; seeds 1 and 3 had 733 and 706 arcs left, seeds 2 and 4 69,386 and 35,385 |
 
 Runs 45 and 46 routed seeds 1 and 3 to the same figures, as the netlist
