@@ -68,7 +68,7 @@ commits after dc8860c change the README and runs/pnr-full/README.md only.
 | Ports, pins and I/O standards (Requirement 2) | met in the LPF and the routed pad paths | 116 pins in constraints/top.lpf and constraints/links.lpf, checked by scripts/check_constraints.py; every particle-bus register in its pin's I/O logic, and the pad paths of routed seeds 1 and 3 of release runs 45 and 46, and of seeds 1, 3 and 4 of release runs 43 and 44, within the bus budget (scripts/pad_paths.py, External Interface Datasheet, section 3.5) |
 | Flag within 20 us, recovery within 2 ms (Requirement 3) | met in simulation | full size: lost clock, failed-check burst, a link that stays down over several starts, port training at the port's own timing and a control reset, each followed by an exact timestep; reduced machine: lost link, abort windows and 20 port reset rounds (runs/sim-full, runs/sim-reduced) |
 | Boot from flash with golden fallback (Requirement 4) | images built and checked, not booted | primary and golden images in fast-read mode with IMAGE_ID and IMAGE_SLOT readable over QSPI, jump table, each image parsed and its CRC checked: packed by the bitstream step of release run 46 from the committed seed 3 on the netlist of 9217988 and of release run 45 from seed 1 (runs/pnr-full, runs 45 and 46), in release runs 43 and 44 on the netlist of ffc924e, in release run 37 on the netlist of e0ecea1, and before that in release run 35 on the netlist of 11a4010, in release run 25 on the design sources of d0b63b0 and from seed 1 of run 24 (runs/flash, runs 2 and 3); no device was used |
-| Fit on the LFE5U-85F | fits, above the plan | 62,424 TRELLIS_COMB (74.6%), 53,800 TRELLIS_FF, 196 of 208 DP16KD, 136 of 156 MULT18X18D and 43 of 141 SIOLOGIC on the netlist of 9217988 (runs/pnr-full, runs 45 and 46); 62,403 on that of ffc924e (run 43), against 61% planned; 62,256 (74.4%) on the netlist of e0ecea1 (runs 36 and 37); with requirement 5 (about 5,900 cells and 12 multipliers, Design Review Record, T4) the fill would be about 81.7% |
+| Fit on the LFE5U-85F | fits, above the plan | 62,424 TRELLIS_COMB (74.6%), 53,800 TRELLIS_FF, 196 of 208 DP16KD, 136 of 156 MULT18X18D and 43 of 141 SIOLOGIC on the netlist of 9217988 (runs/pnr-full, runs 45 and 46), against 61% planned; 62,403 on that of ffc924e (run 43); 62,256 (74.4%) on the netlist of e0ecea1 (runs 36 and 37); with requirement 5 (about 5,900 cells and 12 multipliers, Design Review Record, T4) the fill would be about 81.7% |
 | Every clock met, hold too | met at release on the design sources of 9217988 | Release run 46 (a1b5d70): the committed seed 3 meets every clock and hold (core_clk 122.44 MHz, tx_clk 187.90 and 170.04 MHz, rx_clk 174.00 to 184.20 MHz, bus_clk 148.77 MHz, ctrl_clk 104.98 MHz, hold 314 ps, no failing setup endpoint, 42 crossing pairs within their bounds), and so does seed 1 (core_clk 120.82 MHz, hold 394 ps); seeds 2 and 4 reached the 240-minute time-out (runs/pnr-full, runs 45 and 46). Release runs 43 and 44 on the netlist of ffc924e met on seed 1 only, and release run 37 met the bar on the netlist of e0ecea1 |
 | Line coverage of 90% and gate-level smoke test | met on the design sources of 9217988 | 94.2% of rtl/ lines (3,713 of 3,940) in release runs 45 and 46 (runs/sim-reduced, runs CB and CD); in the same releases the gate step passed on the full-size netlist, and the full-size z engine and node core netlists passed a column and a timestep (gate-units); 94.2% (3,706 of 3,933) in release run 44 on the design sources of ffc924e (run BZ); the full netlists of efe9c01, 9121c8d, 54fbb5f, 2fcd5dc's, 11a4010's, e0ecea1's, ffc924e's and 9217988's design sources passed a whole timestep, bit for bit (runs/gate-full) |
 | Four-state run, no unknown control output after reset | met | make xcheck passes in release runs 45 and 46 on the design sources of 9217988, as in earlier release runs. Its log held 9,364 errors of torus_port's receive pause assertion (release run 33), because each port's receive-to-core reset bridge was left unknown when its receive clock had not run while the receive reset was high; since 11a4010 the bridge's registers start at their reset values, as the device loads them at configuration, and xcheck fails on any RTL assertion error: none on 11a4010, 9,364 with the old bridge |
@@ -200,7 +200,7 @@ below with its reason.
 | Issue | Reason and state |
 |---|---|
 | core_clk margin at release | the release bar is met on the design sources of 9217988 with little margin: the committed seed 3 of release run 46 routes core_clk at 122.44 MHz (2.0% over 120 MHz) and seed 1 at 120.82 MHz (0.7%), and seeds 2 and 4 did not finish within the 240-minute time-out (runs/pnr-full, runs 45 and 46). Seed 3's worst path is still the start decision, from the sequencer's port_up register, placed 2.49 ns from the decode, into a line tracker's run_clear copy 2.80 ns away (8.17 ns); seed 1's runs inside injector 0's frame source (8.28 ns). Any change of the netlist gives unrelated placements; the routed seeds of runs 20 to 46 reach 103.71 to 133.94 MHz, and on the netlist of ffc924e only seed 1 met (runs 43 and 44). The assembled core with the real engines reaches only 101.04 to 111.22 MHz out of context against 160 MHz (runs/ooc-fft, section 7), and 9217988's two changes were not timed out of context |
-| Fabric fill above the plan, no room for requirement 5 | 62,424 TRELLIS_COMB (74.6%) on the netlist of 9217988 (runs/pnr-full, runs 45 and 46) against 61% planned, 62,403 on that of ffc924e (run 43), 147 cells more than the 62,256 (74.4%) of e0ecea1 (run 36), which came after the half-word CRC steps (1,492 cells) and the stream scheduler's one offer multiplexer (491 cells), and 64,265 (76.8%) on the netlist of d0b63b0 (run 24), down from 67,514 (80.7%) through the carry changes (runs/pnr-full, Carry feed cells and the copies read from run 19). A z engine takes about 3,190 comb cells against 2,400 and the node core 20,830 with engine stubs before the last two rounds against 7,000, while an xy engine takes 2,847 against 5,200 (runs/ooc-fft, runs/ooc-core). Requirement 5 (about 5,900 cells and 12 multipliers) would bring the fill to about 81.7% with 8 multipliers and 12 EBR to spare (Design Review Record, T4, at 81.5% on e0ecea1) |
+| Fabric fill above the plan, no room for requirement 5 | 62,424 TRELLIS_COMB (74.6%) on the netlist of 9217988 (runs/pnr-full, runs 45 and 46) against 61% planned, and 62,403 on that of ffc924e (run 43), itself 147 cells more than the 62,256 (74.4%) of e0ecea1 (run 36), which came after the half-word CRC steps (1,492 cells) and the stream scheduler's one offer multiplexer (491 cells), and 64,265 (76.8%) on the netlist of d0b63b0 (run 24), down from 67,514 (80.7%) through the carry changes (runs/pnr-full, Carry feed cells and the copies read from run 19). A z engine takes about 3,190 comb cells against 2,400 and the node core 20,830 with engine stubs before the last two rounds against 7,000, while an xy engine takes 2,847 against 5,200 (runs/ooc-fft, runs/ooc-core). Requirement 5 (about 5,900 cells and 12 multipliers) would bring the fill to about 81.7% with 8 multipliers and 12 EBR to spare (Design Review Record, T4, at 81.5% on e0ecea1) |
 | Seeds do not place and route reliably | in the release runs that went to their time-out at 80.7% fill, 7 of 20 seeds routed (runs 13, 15 to 17 and 19). At 77.7% (run 20) all four seeds routed, in 49 to 186 minutes, while at 76.7% (run 21) only one of four finished within the time-out. Placement and routing are deterministic for a netlist (run 19 repeated run 18's routers to the arc), and a one-register change of the netlist gives unrelated placements, so one run says little about the next. Until 5dcc0a4 the release rule failed pnr for any seed that did not route or missed a clock, which is stricter than the release bar; release-pnr now passes when the committed seed and at least one other pass every check, and reports all four. On run 17's routed seed 1 the store unit holds 23.5% of the inter-tile wires in the busiest tenth of the tiles (runs/pnr-full, Wire use and logic cells of run 17, seed 1). The static placer's strict legalisation did not finish in 240 minutes on seed 3 of run 21 (and ran 46 minutes on seed 2 of run 12), and seeds 1 and 4 of run 21 were stopped with 2,060 and 266 arcs left. At 76.7% (run 22) seeds 1 and 2 ended in the legaliser's own error (`Unable to find legal placement for all cells, design is probably at utilisation limit.`) after 52 and 76 minutes, and seed 4 was stopped with 3,714 arcs left; in run 23 the committed seed was stopped with 125 arcs left after 400 router iterations between 125 and 200. In run 24 all four seeds placed, and seeds 1 and 2 routed in about 35 and 59 minutes. Placement and routing reproduce to the figure: seeds 1 and 2 of release run 25 gave run 24's figures on the same netlist. In run 26 seed 2 ended in the legaliser's error again, and seed 3 was stopped after 175 minutes with 41,847 arcs left; seed 4 of run 25 had 9,655 arcs left at its 240-minute time-out. The fill is still above the plan, mainly in the ports (14,085 cells against 9,200 LUTs planned), the store unit (9,966 against 2,500) and the router and sequencer units (about 11,000 against 4,500). In release run 29 seed 4 routed in 161 minutes and seed 3 had 2,125 arcs left at the 240-minute time-out. The static placer's strict legalisation did not end on the committed seed 1 of run 30 (stopped after 2 hours 56 minutes), and seed 4 of run 31 ended in the legaliser's error after 69 minutes; a seed stuck in legalisation holds the release step until its time-out. In release run 35 (76.8%) seed 1 routed in 178 minutes and met every clock, and seeds 2 to 4 had 46,952 to 102,604 arcs left at the time-out. In release run 37 (74.4%) seeds 4, 2 and 1 routed in 168, 87 and 206 minutes and seed 3 timed out with 513 arcs left; in run 38 seed 2 of the start-register variant timed out with 33 arcs left; in runs 42 to 44 (74.6%, the netlist of ffc924e) seed 2 ended in the legaliser's error each time, and seeds 4, 1 and 3 placed and routed in 77, 131 and 134 minutes; in release runs 45 and 46 (the netlist of 9217988) seeds 1 and 3 routed in 115 and 191 minutes beside other runs, seed 2 had about 205,000 arcs left in router1 at the time-out and seed 4 sat in strict legalisation from its ninth minute to the time-out |
 | Node core units with outputs through logic | make check-unit-outputs (outside CI and the release) passes 13 of 14 units at 2c02b38: core_stores drives 608 of 1,551 output bits through logic (the 36-bit bank words after core_ram's half select and the Eg exponent, which is read without a clock); rx_path passes since it registers its writer FIFO push and word (runs/ooc-core) (Design Review Record, T3) |
 | Store readers held back by a conservative flag | since d0b63b0 each store bank's readers wait on a registered flag that is also set where a source's first word is for another bank and its second for this one, which holds the readers for a cycle in which the other bank may not take that word, and each local queue's first word reaches its bank a cycle later. The twelve full-size latencies moved by -5.2 to +5.9 us, the largest from 488.67 to 491.81 us (runs/sim-full, run AP); the core suite's rate test still gives each injector one read per two cycles on a free bank. The cost on a busy bank was not measured apart |
