@@ -58,7 +58,8 @@ not on main) was stopped once runs 45 and 46 had met the bar. CI (`.ci/run`
 with an empty HOME on a fresh clone) passed 15 of 15 steps in 16.9 minutes
 on dc8860c, the records of runs 45 to 48, with no other run on the machine;
 its synthesis gave IMAGE_ID 0x93405e1a, as the release runs did. The
-commits after dc8860c change the README and runs/pnr-full/README.md only.
+commits after dc8860c change the README, runs/pnr-full/README.md and
+the line breaks of one paragraph of doc/interface.rst only.
 
 | Requirement | State | Figure and record |
 |---|---|---|
