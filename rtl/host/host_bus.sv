@@ -147,10 +147,12 @@ module host_bus (
     logic        float_staged = 1'b1;
     /* verilator lint_on PROCASSINIT */
 
+    // valid_staged and float_staged take complementary inputs, so the stage
+    // drives exactly when it is valid, in a reset too.
     always_ff @(posedge clk) begin
         word_staged  <= out_word;
         float_staged <= float_next;
-        valid_staged <= respond;
+        valid_staged <= !float_next;
     end
 
     // Pin registers
@@ -159,7 +161,9 @@ module host_bus (
     // drives the buffer's tristate input with no gate between, and keep stops
     // synthesis from merging the 36 copies. The data register loads every
     // cycle, which the pin shows only while driven. The enable starts set,
-    // so the pins float from configuration until the first bus_clk edge.
+    // so the pins float from configuration until the first bus_clk edge. The
+    // enable takes the reset on the same edge as pb_valid, so the pins float
+    // in every cycle in which pb_valid is low, the first of a reset too.
     for (genvar bit_index = 0; bit_index < 36; bit_index++) begin : pin
         logic data_out;
         /* verilator lint_off PROCASSINIT */
@@ -169,7 +173,7 @@ module host_bus (
         (* syn_useioff, keep *)
         always_ff @(posedge clk) begin
             data_out  <= word_staged[bit_index];
-            float_out <= float_staged;
+            float_out <= float_staged || rst;
         end
 
         BB pad (
@@ -186,6 +190,18 @@ module host_bus (
         if (rst) pb_valid <= 1'b0;
         else     pb_valid <= valid_staged;
     end
+
+`ifndef SYNTHESIS
+    // Every pin floats in each cycle in which pb_valid is low and is driven
+    // in each cycle in which it is high
+    for (genvar bit_index = 0; bit_index < 36; bit_index++) begin : drive_check
+        always_ff @(posedge clk)
+            if (!$isunknown(pb_valid))
+                assert (pin[bit_index].float_out == !pb_valid)
+                    else $error("%m: pb_data[%0d] enable %0b with pb_valid %0b", bit_index,
+                                !pin[bit_index].float_out, pb_valid);
+    end
+`endif
 
     // ========================================================================
     // Done and abort

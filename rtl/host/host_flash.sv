@@ -49,13 +49,17 @@ module host_flash #(
     logic [31:0] pending;
     logic        pending_valid, word_ready, last_refused;
     logic        shifting, shift_done, in_primary;
-    logic        program_phase, close_requested;
+    logic        program_phase, close_requested, closing;
 
     assign in_primary = address - PRIMARY_BASE <= PRIMARY_END - PRIMARY_BASE;
     assign shifting   = bits != 0;
     assign program_phase = state == PROGRAM_HEADER || state == PROGRAM_OPEN || state == PROGRAM_WORD
                         || (state == WRITE_ENABLE || state == GAP && after_gap == PROGRAM_HEADER) && !erasing;
     assign shift_done = bits == 6'd1 && flash_sck;
+    // A close that ends a read or stops a poll at once, in any bit phase
+    assign closing    = command_strobe && command == CLOSE
+                     && (state == READ_OPEN || state == READ_WORD || state == READ_HEADER
+                         || state == POLL_COMMAND || state == POLL_READ);
     assign flash_mosi = shift_out[31];
 
     function automatic logic [15:0] bump(input logic [15:0] count);
@@ -68,9 +72,10 @@ module host_flash #(
 
     // MISO is taken on the falling edge of the flash clock, a whole bit
     // after the flash launched it, because USRMCLK adds several nanoseconds
-    // to the clock path.
+    // to the clock path. A close returns the clock low on the edge that
+    // raises flash_cs_n, so the clock rests low between commands (mode 0).
     always_ff @(posedge clk) begin
-        if (rst) begin
+        if (rst || closing) begin
             flash_sck <= 1'b0;
             shift_in  <= '0;
         end else if (shifting) begin
@@ -214,8 +219,7 @@ module host_flash #(
                     end
                 end else if (command == CLOSE && program_phase) begin
                     close_requested <= 1'b1;
-                end else if (command == CLOSE && (state == READ_OPEN || state == READ_WORD || state == READ_HEADER
-                                                  || state == POLL_COMMAND || state == POLL_READ)) begin
+                end else if (closing) begin
                     flash_cs_n <= 1'b1;
                     bits       <= '0;
                     word_ready <= 1'b0;
@@ -226,6 +230,13 @@ module host_flash #(
             end
         end
     end
+
+`ifndef SYNTHESIS
+    // The flash clock is low on every edge where flash_cs_n is high
+    always_ff @(posedge clk)
+        if (!rst && flash_cs_n)
+            assert (!flash_sck) else $error("%m: flash_sck high while flash_cs_n is high");
+`endif
 
     assign state_bits = {
         last_refused,
