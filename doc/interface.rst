@@ -714,9 +714,7 @@ that takes. The expected and maximum program and erase times, and with them
 the limit on a poll, come from the data sheet of the flash fitted to the
 board. Close stops a poll and frees the bridge, but the program or erase
 goes on inside the flash, so the controller must then wait out the flash's
-maximum time before it issues the next command. A close that meets a word
-fetch or a status poll can leave SCLK high, and the flash then takes the
-next command one bit short.
+maximum time before it issues the next command.
 
 The bridge's registers run on ctrl_clk (period T = 20 ns). flash_cs_n falls
 on a ctrl_clk edge and SCLK rises one cycle later. flash_mosi changes on the
@@ -726,7 +724,8 @@ bit after the flash launched the bit on the previous falling edge, because
 SCLK leaves through USRMCLK, whose delay is larger than that of the other
 flash pins. flash_cs_n rises on the ctrl_clk edge of the last SCLK falling
 edge or later, except at a close of a read or a status poll, which raises it
-at once. The figures of the budget are listed below. Every figure is assumed,
+at once and returns SCLK low on the same edge, so SCLK is low whenever
+flash_cs_n falls. The figures of the budget are listed below. Every figure is assumed,
 because the flash registers are fabric flip-flops that the flow does not
 time against pins, and the flash and board are outside the design. Board
 flight is included in the device figures.

@@ -233,7 +233,6 @@ below with its reason.
 | Drain watch rests on a 64-cycle quiet window | the sequencer leaves RUN at done, and RECOVER, only when every up port is drained: its replay buffer empty as the port reports it through its tx_clk crossing, and 64 core_clk cycles without a word, a credit or a busy injector toward it (Node Core, section 6.1). The 64 cycles cover the port's crossings of its stored count and of drained, reasoned at about 20 to 25 cycles and not measured. A simulation assertion of gorget_top fails a done while a port's stored and released counts differ or a word is still in its stream, and it failed a sequencer without the port term (runs/sim-reduced, run BX). Transit frames still inside the node's receive paths do not hold done, although Torus Link Protocol, section 7.2, counts the router queues in drained |
 | CRC_FAIL clears only while the receive clock runs | a flush steps the failed-check count down one per rx_clk cycle so that its Gray crossing changes one bit at a time; a port whose neighbor sends no clock keeps its old count after a reset until the clock returns, and failed checks during the countdown are not counted (External Interface Datasheet, section 5.3) |
 | Flash pin timing assumed | the flash budget of the External Interface Datasheet, section 7.4, closes with at least 4 ns on every path, but every figure in it is assumed: flash_cs_n, flash_mosi and flash_miso come from fabric flip-flops that no check of the flow times against their pins, and the USRMCLK delay is taken as 3 to 12 ns without a data-sheet figure |
-| Flash close during a fetch or poll | found by reading host_flash, not simulated: a close written while the bridge shifts (the word fetch of an open read, or a status poll) clears the bit count in a cycle in which SCLK toggles, so SCLK can stay high after it. The next command then starts with SCLK high, the bit engine shifts its first bit out on the first falling edge, and the flash takes the command one bit short. The External Interface Datasheet, section 7.4, states it, and the bridge was not changed |
 | Flash IO2 and IO3 unused | both images read in fast-read mode on one data line, so a boot reads about four times slower than in quad mode |
 | Port departures from the protocol | listed in Torus Link Port and I/O, section 10, for example link frames carry 0 as source and neighbor node |
 | Protocol models at reduced sizes | sequence numbers modulo 4 or 5, two or three slots, one frame in flight per direction; all 13 scenarios are replayed by tb_scenarios |
