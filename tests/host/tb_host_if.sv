@@ -201,6 +201,28 @@ module tb_host_if;
     always @(posedge core_clk)
         if (dut.response_valid_core && !dut.u_response_fifo.w_ready && !dut.u_response_fifo.w_hold) response_drops++;
 
+    // ========================================================================
+    // Pin monitors
+    // ========================================================================
+
+    // pb_data and pb_valid leave their I/O registers on the same bus_clk
+    // edge, so both are sampled on the falling edge. Cycles in which the
+    // processor drives are left out.
+    int   pb_cycles = 0, pb_drive_errors = 0;
+    logic pb_wrong;
+
+    always @(negedge bus_clk)
+        if (!pin_drive) begin
+            pb_cycles++;
+            if (pb_valid === 1'b1) pb_wrong = $isunknown(pb_data);
+            else                   pb_wrong = pb_valid !== 1'b0 || pb_data !== 36'bz;
+            if (pb_wrong) begin
+                pb_drive_errors++;
+                if (pb_drive_errors <= 4)
+                    $display("pb_data %h with pb_valid %b at %0t ps", pb_data, pb_valid, $time);
+            end
+        end
+
     task automatic idle_cycles(input int count);
         repeat (count) begin
             @(posedge processor_clk);
@@ -730,6 +752,8 @@ module tb_host_if;
         check("flash_refused_status", value[12] == 1'b1);
     endtask
 
+    int sweep_resets, sweep_staged, sweep_driven;
+
     task automatic scenario_reset_bus;
         // Bus reset in mid-unload
         load_all();
@@ -780,6 +804,44 @@ module tb_host_if;
         pulse_start();
         wait_done();
         check_potential("bus_reset_unload");
+
+        // Bus resets 0.3 to 3 us into an unload, so that several meet a word
+        // in the fabric stage ahead of the pins
+        {sweep_resets, sweep_staged, sweep_driven} = '0;
+        for (int k = 0; k < 25; k++) begin
+`ifdef PLANT_EARLY_SWEEP
+            unload_cut_at(2 + k % 8);
+`else
+            unload_cut_at(30 + 11 * k);
+`endif
+        end
+        $display("bus reset sweep: %0d of %0d resets met a staged word", sweep_staged, sweep_resets);
+        check("bus_reset_sweep_released", sweep_driven == 0,
+              $sformatf("pb_data or pb_valid driven in the first cycle of %0d of %0d resets", sweep_driven, sweep_resets));
+        check("bus_reset_sweep_met_staged", sweep_staged > 0,
+              $sformatf("%0d of %0d resets met a staged word", sweep_staged, sweep_resets));
+        check_potential("bus_reset_sweep_unload");
+    endtask
+
+    // Unload of all four planes cut by a 20-cycle bus reset, raised offset
+    // bus_clk cycles after the request
+    task automatic unload_cut_at(input int offset);
+        @(posedge processor_clk);
+        drive(0, 1, 0, {6'h0, 14'(4 * SIZE - 1), 16'h0000}, 1);
+        @(posedge processor_clk);
+        drive(0, 0, 0, '0, 0);
+        repeat (offset) @(posedge bus_clk);
+        bus_rst <= 1;
+
+        @(negedge bus_clk);
+        if (dut.u_bus.valid_staged === 1'b1) sweep_staged++;
+        @(negedge bus_clk);
+        if (pb_valid !== 1'b0 || pb_data !== 36'bz) sweep_driven++;
+        sweep_resets++;
+
+        repeat (19) @(posedge bus_clk);
+        bus_rst <= 0;
+        idle_cycles(20);
     endtask
 
     task automatic send_plane_at(input int tag);
@@ -991,6 +1053,8 @@ module tb_host_if;
         check("capture_cycle_whole_run", tag_errors == 0, $sformatf("%0d words", tag_errors));
         check("unload_no_response_drop", response_drops == 0, $sformatf("%0d dropped", response_drops));
         check("no_load_while_busy_whole_run", core.load_violations == 0, $sformatf("%0d words", core.load_violations));
+        check("pb_data_released_whole_run", pb_drive_errors == 0 && pb_cycles > 0,
+              $sformatf("%0d of %0d cycles", pb_drive_errors, pb_cycles));
         $display("%s %s: %0d passed, %0d failed", scenario, corner, passes, failures);
         $finish;
     end
