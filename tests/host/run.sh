@@ -60,6 +60,7 @@ PLANTS=(
     "PLANT_EARLY_START       reset_core  max  core_reset_first_cycle_start"
     "PLANT_EARLY_CS          reset_ctrl  max  ctrl_reset_first_cycle_frame"
     "PLANT_EARLY_SWEEP       reset_bus   max  bus_reset_sweep_met_staged"
+    "PLANT_LATE_CLOSE        flash_close max  flash_close_met_sclk_rise"
 )
 
 # Each mutation row changes one line in a copy of the RTL and names the checks
@@ -124,6 +125,7 @@ MUTATIONS=(
     "host_qspi.sv|if (rst \|\| cs_n_sync) armed <= cs_n_sync;|if (rst) armed <= cs_n_sync;|reset_ctrl|ctrl_reset_held_frame_next,ctrl_reset_fall_frame_next"
     "host_qspi.sv|host_sync #(.WIDTH(6)) u_pins (|host_sync #(.WIDTH(6), .STAGES(3)) u_pins (|reset_ctrl|ctrl_reset_late_fall_write,ctrl_reset_late_fall_read"
     "host_bus.sv|float_out <= float_staged \|\| rst;|float_out <= float_staged;|reset_bus|bus_reset_sweep_released,pb_data_released_whole_run"
+    "host_flash.sv|if (rst \|\| closing) begin|if (rst) begin|flash_close|flash_close_command,flash_close_read,flash_sck_low_at_select_whole_run"
 )
 
 # Rows on the flash scenario take about 9 s each and run with --full, which

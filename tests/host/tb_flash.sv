@@ -26,6 +26,11 @@ module tb_flash #(
     int          writes_golden, writes_without_enable, programs, erases;
     logic [23:0] last_golden;
 
+    // Opcode and address of the last frame that reached its fourth byte
+    int          headers;
+    logic [7:0]  header_opcode;
+    logic [23:0] header_address;
+
     initial begin
         for (int i = 0; i < 65536; i++) memory[i] = 8'hFF;
         write_enable          = 1'b0;
@@ -34,6 +39,7 @@ module tb_flash #(
         writes_without_enable = 0;
         programs              = 0;
         erases                = 0;
+        headers               = 0;
         miso                  = 1'b0;
     end
 
@@ -62,6 +68,11 @@ module tb_flash #(
                 if (opcode == 8'h04) write_enable = 1'b0;
             end else if (byte_count <= 3) begin
                 address = {address[15:0], in_byte};
+                if (byte_count == 3) begin
+                    headers++;
+                    header_opcode  = opcode;
+                    header_address = address;
+                end
             end else if (opcode == 8'h02 && write_enable && !in_progress) begin
                 if (address < 24'h010000) memory[address[15:0]] = memory[address[15:0]] & in_byte;
                 address[7:0] = address[7:0] + 1'b1;

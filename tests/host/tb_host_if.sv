@@ -223,6 +223,35 @@ module tb_host_if;
             end
         end
 
+    // SCLK must be low in the ctrl_clk cycles on both sides of each fall of
+    // flash_cs_n, because the flash takes mode 0 from the clock level there.
+    logic flash_cs_n_before = 1'b1, flash_sck_before = 1'b0;
+    int   flash_selects = 0, flash_selects_sck_high = 0;
+
+    always @(negedge ctrl_clk) begin
+        if (flash_cs_n_before === 1'b1 && flash_cs_n === 1'b0) begin
+            flash_selects++;
+            if (flash_sck_before !== 1'b0 || flash_sck !== 1'b0) begin
+                flash_selects_sck_high++;
+                $display("flash_cs_n fell with SCLK %b then %b at %0t ps", flash_sck_before, flash_sck, $time);
+            end
+        end
+        flash_cs_n_before = flash_cs_n;
+        flash_sck_before  = flash_sck;
+    end
+
+    // Closes that stop a running read or poll, and those of them that fall
+    // mid-bit on an edge where the bit engine raises SCLK. A bridge that only
+    // stops its bit count there leaves SCLK high.
+    int flash_closes = 0, flash_closes_at_rise = 0;
+
+    always @(negedge ctrl_clk)
+        if (dut.u_regs.u_flash.command_strobe && dut.u_regs.u_flash.command == 3'd4
+            && !dut.u_regs.u_flash.flash_cs_n && !dut.u_regs.u_flash.program_phase) begin
+            flash_closes++;
+            if (dut.u_regs.u_flash.shifting && !dut.u_regs.u_flash.flash_sck) flash_closes_at_rise++;
+        end
+
     task automatic idle_cycles(input int count);
         repeat (count) begin
             @(posedge processor_clk);
@@ -752,6 +781,62 @@ module tb_host_if;
         check("flash_refused_status", value[12] == 1'b1);
     endtask
 
+    task automatic scenario_flash_close;
+        logic [23:0] read_address;
+        logic [31:0] expected [2];
+        int          close_delay, closes_before, rise_before, erases_before;
+        int          command_errors = 0, read_errors = 0;
+
+        closes_before = flash_closes;
+        rise_before   = flash_closes_at_rise;
+        erases_before = flash.erases;
+
+        // Each trial erases the sector that the trial before read, so the
+        // first erase needs an address of its own
+        qspi_write(FLASH_ADDRESS, 32'h003F_0000);
+        for (int trial = 0; trial < 24; trial++) begin
+            // Close in the status poll, its CS_n falling 3.00 to 3.69 us
+            // after CS_n of the erase frame rose
+            close_delay = 3000000 + 30000 * trial;
+`ifdef PLANT_LATE_CLOSE
+            close_delay += 10000000;
+`endif
+            qspi_write(FLASH_COMMAND, 32'd3);
+            #(close_delay - 2 * half_ps);
+            qspi_write(FLASH_COMMAND, 32'd4);
+
+            // Read two words once the erase is over
+            read_address = 24'h010000 * 24'(trial + 1) + 24'h000240 + 24'(4 * trial);
+            qspi_write(FLASH_ADDRESS, {8'h00, read_address});
+            while (flash.in_progress) #1000;
+            qspi_write(FLASH_COMMAND, 32'd1);
+            #1500000;
+            qspi_read_words(FLASH_DATA, words, 2);
+            qspi_write(FLASH_COMMAND, 32'd4);
+
+            if (flash.header_opcode !== 8'h03 || flash.header_address !== read_address) begin
+                command_errors++;
+                $display("flash_close trial %0d: flash took %h %h, expected 03 %h", trial,
+                         flash.header_opcode, flash.header_address, read_address);
+            end
+            for (int w = 0; w < 2; w++) begin
+                for (int b = 0; b < 4; b++) expected[w][31 - 8*b -: 8] = flash.read_byte(read_address + 24'(4*w + b));
+                if (words[w] !== expected[w]) begin
+                    read_errors++;
+                    $display("flash_close trial %0d: word %0d read %h expected %h", trial, w, words[w], expected[w]);
+                end
+            end
+        end
+
+        $display("flash close sweep: %0d of %0d closes on an SCLK rise", flash_closes_at_rise - rise_before,
+                 flash_closes - closes_before);
+        check("flash_close_command", command_errors == 0, $sformatf("%0d of 24 trials wrong", command_errors));
+        check("flash_close_read", read_errors == 0, $sformatf("%0d of 48 words wrong", read_errors));
+        check("flash_close_met_sclk_rise", flash_closes_at_rise > rise_before,
+              $sformatf("%0d of %0d closes on an SCLK rise, %0d erases",
+                        flash_closes_at_rise - rise_before, flash_closes - closes_before, flash.erases - erases_before));
+    endtask
+
     int sweep_resets, sweep_staged, sweep_driven;
 
     task automatic scenario_reset_bus;
@@ -1046,6 +1131,7 @@ module tb_host_if;
         if (scenario == "all" || scenario == "exponent")   scenario_exponent();
         if (scenario == "all" || scenario == "registers")  scenario_registers();
         if (scenario == "all" || scenario == "flash")      scenario_flash();
+        if (scenario == "all" || scenario == "flash_close") scenario_flash_close();
         if (scenario == "all" || scenario == "reset_bus")  scenario_reset_bus();
         if (scenario == "all" || scenario == "reset_core") scenario_reset_core();
         if (scenario == "all" || scenario == "reset_ctrl") scenario_reset_ctrl();
@@ -1055,6 +1141,8 @@ module tb_host_if;
         check("no_load_while_busy_whole_run", core.load_violations == 0, $sformatf("%0d words", core.load_violations));
         check("pb_data_released_whole_run", pb_drive_errors == 0 && pb_cycles > 0,
               $sformatf("%0d of %0d cycles", pb_drive_errors, pb_cycles));
+        check("flash_sck_low_at_select_whole_run", flash_selects_sck_high == 0,
+              $sformatf("SCLK high at %0d of %0d selects", flash_selects_sck_high, flash_selects));
         $display("%s %s: %0d passed, %0d failed", scenario, corner, passes, failures);
         $finish;
     end
