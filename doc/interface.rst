@@ -725,10 +725,10 @@ SCLK leaves through USRMCLK, whose delay is larger than that of the other
 flash pins. flash_cs_n rises on the ctrl_clk edge of the last SCLK falling
 edge or later, except at a close of a read or a status poll, which raises it
 at once and returns SCLK low on the same edge, so SCLK is low whenever
-flash_cs_n falls. The figures of the budget are listed below. Every figure is assumed,
-because the flash registers are fabric flip-flops that the flow does not
-time against pins, and the flash and board are outside the design. Board
-flight is included in the device figures.
+flash_cs_n falls. The figures of the budget are listed below. Every figure
+is assumed, because the flash registers are fabric flip-flops that the flow
+does not time against pins, and the flash and board are outside the design.
+Board flight is included in the device figures.
 
 ==============================================================  ==========  =============
 Figure                                                          Value (ns)  Source
@@ -945,17 +945,23 @@ Icarus Verilog. The processor model runs on the delayed pb_clk and drives the
 bus at the delays of section 3.5, once with every minimum and once with every
 maximum. It checks that every word is captured exactly two bus_clk cycles
 after the edge that launched it. The runner tests/host/run.sh lints the RTL
-with Verilator and runs the testbench at both corners. It then runs 15
-planted faults in the testbench and its models, and 58 single-line bugs
+with Verilator and runs the testbench at both corners. It then runs 17
+planted faults in the testbench and its models, and 60 single-line bugs
 planted in copies of the RTL, each of which must be reported by its named
 checks. With --full it adds six bugs in the flash path and the timestep
-scenario at the full size (N = 64). Of the 92 checks of the testbench, 86 are
-named by at least one of these rows. No row reaches
+scenario at the full size (N = 64). Of the 101 checks of the testbench, 93
+are named by at least one of these rows. No row reaches
 pb_data_floats_from_configuration, reg_soft_reset_ctrl,
 exponent_timestep_done, abort_refused_start_counted,
-abort_refused_start_recovers or exponent_status_cleared, the last because
-both the next start and the next done clear STATUS [13]. The scenarios and
-their checks are listed below.
+abort_refused_start_recovers, exponent_status_cleared or the two checks of
+the unload after the bus reset sweep. exponent_status_cleared is not reached
+because both the next start and the next done clear STATUS [13].
+
+Two pin checks run through every scenario. In each bus_clk cycle in which
+the processor does not drive, pb_data must be released while pb_valid is low
+and driven while it is high, and SCLK must be low in the ctrl_clk cycles on
+either side of every fall of flash_cs_n. The scenarios and their checks are
+listed below.
 
 ==============  ===================================================================================
 Scenario        Checks
@@ -974,7 +980,12 @@ exponent        timestep flagged by the node core: done, STATUS [13] and EXPONEN
 registers       IDENTITY, last of two writes wins, soft reset outputs, port status, multi-word frames
 flash           erase, page program, read back in two streamed frames, last primary sector
                 allowed, golden program and erase refused and counted, golden slot untouched
-reset_bus       bus reset in mid-unload, load word in the first cycle after the reset, recovery
+flash_close     24 erases, each stopped by a close 3.00 to 3.69 us after the erase frame in
+                30 ns steps, then a read: opcode 0x03 and address at the flash, both words
+                read back, at least one close on an edge where SCLK would rise
+reset_bus       bus reset in mid-unload, load word in the first cycle after the reset, recovery,
+                25 bus resets 30 to 294 cycles into an unload with pb_data and pb_valid released
+                in each first cycle, at least one meeting a word in the fabric stage, recovery
 reset_core      core reset in mid-unload after a complete load, charges_valid and pb_abort after it,
                 start in the first cycle after the reset, recovery
 reset_ctrl      ctrl reset in mid-frame, frame in the first cycle after the reset, frames with CS_n

@@ -128,8 +128,8 @@ MUTATIONS=(
     "host_flash.sv|if (rst \|\| closing) begin|if (rst) begin|flash_close|flash_close_command,flash_close_read,flash_sck_low_at_select_whole_run"
 )
 
-# Rows on the flash scenario take about 9 s each and run with --full, which
-# also runs the timestep scenario at the full size, N = 64.
+# These rows on the flash scenario take about 9 s each and run with --full,
+# which also runs the timestep scenario at the full size, N = 64.
 MUTATIONS_FULL=(
     "host_regs.sv|.take_strobe    (read_commit && address == FLASH_DATA),|.take_strobe    (read_strobe && address == FLASH_DATA),|flash|flash_read_back"
     "host_flash.sv|assign in_primary = address - PRIMARY_BASE <= PRIMARY_END - PRIMARY_BASE;|assign in_primary = 1'b1;|flash|flash_golden_untouched,flash_golden_refused_counted,flash_refused_status"
