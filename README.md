@@ -96,8 +96,15 @@ The folders are listed below.
 
 Scripts and patches kept in runs/ are outside the build and CI, and each
 applies at the commits of its record. runs/pnr-full/start-registers.patch
-applies at 4b86475, and runs/ooc-host/ooc.sh, which constrains
-bus_capture_clk, at cea2b17 and earlier.
+applies whole at 4b86475; from 9217988 on, its hunk of doc/interface.rst
+no longer applies and the RTL and testbench hunks do. runs/ooc-host/ooc.sh,
+which constrains bus_capture_clk, applies at cea2b17 and earlier. The
+out-of-context scripts of runs/ooc-core, runs/ooc-link and runs/ooc-stores
+and the report scripts of runs/pnr-full and runs/error-figure still match
+the sources and report formats of 4472279: every unit they build elaborates
+there, and equiv_store_port.sh, check_outputs.py and run_error.py (on the
+single-cell sets) were run and pass, while none of their place and route
+runs was repeated.
 
 ## 3. Tools
 
