@@ -319,6 +319,8 @@ netlist of their own synthesis and the full-size unit netlists of
 | 45 | 9217988 | pass, 22.8 minutes | pass, 28.2 minutes |
 | 46 | a1b5d70 | pass, 22.2 minutes | pass, 29.3 minutes |
 | 48 | start-register variant on 9217988 | pass, 16.9 minutes | pass, 21.0 minutes |
+| 49 | a194c65 | pass, 22.0 minutes | pass, 25.2 minutes |
+| 50 | 3020a49 | pass, 21.6 minutes | pass, 25.5 minutes |
 
 The gate steps of runs 7 to 11 are recorded with those runs in
 runs/pnr-full, section 10. The gate steps of release runs 17, 20 and 21

@@ -77,6 +77,8 @@ named. The RTL is that of ad14c28 from run C on.
 | BJ  | 9217988 | all nine cases pass in release run 45 (runs/pnr-full), every `[full]` line the same as in BI (compared with diff): the sequencer's registered link_up and the xy engines' registered launch decode move no figure, 22.0 min beside three release runs |
 | BK  | a1b5d70 (design sources of 9217988) | all nine cases pass in release run 46 (runs/pnr-full), every `[full]` line the same as in BI (compared with diff), 22.4 min beside three release runs |
 | BL  | start-register variant on 9217988 (release run 48, not on main) | all nine cases pass, potential and every frame exact; the later start moves the latencies to 478.66 to 489.72 us and LATENCY to 57,431 to 58,759 cycles, 13.8 min |
+| BM  | a194c65 (bus-reset pin release, flash close SCLK) | all nine cases pass in release run 49 (runs/pnr-full), every `[full]` line the same as in BK (compared with diff), 18.1 min beside a second release run and a gate-level timestep |
+| BN  | 3020a49 (a194c65 with seed 1 committed, a branch not on main) | all nine cases pass in release run 50 (runs/pnr-full), every `[full]` line the same as in BK (compared with diff), 17.3 min |
 
 ## 2. Cases of Runs F, H and U
 

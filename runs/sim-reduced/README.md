@@ -102,6 +102,10 @@ used the working tree at the commit named.
 | CE  | a1b5d70 (design sources of 9217988) | reset rounds, 20 rounds, seed 3, in release run 46 (runs/pnr-full) | pass: 20 of 20, next start at most 82.5 us after a reset, 56.9 min |
 | CF  | start-register variant on 9217988 (release run 48, not on main) | both scenarios with line coverage | pass, 94.3% of rtl/ lines (3,717 of 3,942), 10.6 min |
 | CG  | start-register variant on 9217988 (release run 48, not on main) | reset rounds, 20 rounds, seed 3 | pass: 20 of 20, next start at most 82.7 us after a reset, 43.6 min |
+| CH  | a194c65 (bus-reset pin release, flash close SCLK) | both scenarios with line coverage (`make coverage` of release run 49, runs/pnr-full) | pass, 94.2% of rtl/ lines (3,716 of 3,943) at a bar of 90%, 12.7 min beside a second release run and a gate-level timestep |
+| CI  | a194c65 | reset rounds, 20 rounds, seed 3, in release run 49 (runs/pnr-full) | pass: 20 of 20, next start at most 82.5 us after a reset, 45.2 min |
+| CJ  | 3020a49 (a194c65 with seed 1 committed, a branch not on main) | both scenarios with line coverage (`make coverage` of release run 50) | pass, 94.2% of rtl/ lines (3,716 of 3,943), 13.8 min |
+| CK  | 3020a49 | reset rounds, 20 rounds, seed 3, in release run 50 (runs/pnr-full) | pass: 20 of 20, next start at most 82.5 us after a reset, 45.1 min |
 
 The wall times, on a machine shared with other builds, are listed below.
 
