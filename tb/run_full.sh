@@ -233,7 +233,7 @@ while read -r name set node skew args; do
     [ -n "$name" ] || continue
     LOG=$BUILD/$name.log
     echo "==== $name"
-    grep -E "latency|LATENCY|framing overhead|first frame|peak occupancy|start interval|potential:|flagged|after the fault|after the link|down start|TABLE_|START_REFUSED" "$LOG"
+    grep -E "latency|LATENCY|framing overhead|first frame|peak occupancy|start interval|potential:|flagged|after the fault|after the link|down start|TABLE_|START_REFUSED|particle bus" "$LOG"
     if grep -q "^\[full\] PASS" "$LOG" && ! grep -qw "ERROR" "$LOG"; then
         echo "$name: PASS"
     else

@@ -14,7 +14,8 @@ module particle_bus_bfm #(
   output logic        pb_first,
   input  logic        pb_valid,
   input  logic        pb_done,
-  input  logic        pb_abort
+  input  logic        pb_abort,
+  input  logic [35:0] pb_data_released
 );
 
   // ==========================================================================
@@ -137,5 +138,50 @@ module particle_bus_bfm #(
     end
     words = response;
   endtask
+
+  // ==========================================================================
+  // Pin rule
+  // ==========================================================================
+
+  // A tristate net's drivers are resolved by Verilator only in the scope
+  // that declares the net, so a compare with z on the inout port here sees
+  // this model's own driver alone. The parent compares each pin with z there
+  // and passes the result in on pb_data_released.
+  int driven_invalid;     // pb_valid low, pb_data not released
+  int released_valid;     // pb_valid high, pb_data not fully driven
+  int valid_cycles;
+  int quiet_cycles;
+
+  initial begin
+    driven_invalid = 0;
+    released_valid = 0;
+    valid_cycles   = 0;
+    quiet_cycles   = 0;
+  end
+
+  // Sampled on the rising edge of pb_clk at the node's pins. pb_clk is
+  // bus_forward_clk inverted, so this edge comes 4.375 ns after the bus_clk
+  // edge on which pb_valid and the pb_data enables leave their I/O registers,
+  // and 5.625 ns before the next. This model's own drive changes
+  // t_co + 2 t_flight (8 ns) after the sample.
+  always @(posedge pb_clk) begin
+    if (pb_valid === 1'b1) begin
+      valid_cycles++;
+      if (pb_data_released !== 36'h0) begin
+        if (released_valid < 4)
+          $display("[pb] ERROR %0t %m: pb_valid high with pb_data bits %09h released", $realtime,
+                   pb_data_released);
+        released_valid++;
+      end
+    end else if (pb_valid === 1'b0 && !drive_enable) begin
+      quiet_cycles++;
+      if (pb_data_released !== '1) begin
+        if (driven_invalid < 4)
+          $display("[pb] ERROR %0t %m: pb_valid low with pb_data bits %09h driven", $realtime,
+                   ~pb_data_released);
+        driven_invalid++;
+      end
+    end
+  end
 
 endmodule

@@ -75,6 +75,7 @@ module tb_full;
   logic [11:0] link_rx_data;
   logic        pb_clk;
   wire  [35:0] pb_data;
+  logic [35:0] pb_data_released;
   logic        pb_write, pb_read, pb_first;
   logic        pb_valid, pb_done, pb_abort;
   logic        qspi_sclk, qspi_cs_n;
@@ -111,15 +112,21 @@ module tb_full;
     .flash_miso   (1'b1)
   );
 
+  // Released pins, compared where the net is declared
+  for (genvar b = 0; b < 36; b++) begin : pin
+    assign pb_data_released[b] = pb_data[b] === 1'bz;
+  end
+
   particle_bus_bfm #(.N(N)) u_pb (
-    .pb_clk   (pb_clk),
-    .pb_data  (pb_data),
-    .pb_write (pb_write),
-    .pb_read  (pb_read),
-    .pb_first (pb_first),
-    .pb_valid (pb_valid),
-    .pb_done  (pb_done),
-    .pb_abort (pb_abort)
+    .pb_clk           (pb_clk),
+    .pb_data          (pb_data),
+    .pb_write         (pb_write),
+    .pb_read          (pb_read),
+    .pb_first         (pb_first),
+    .pb_valid         (pb_valid),
+    .pb_done          (pb_done),
+    .pb_abort         (pb_abort),
+    .pb_data_released (pb_data_released)
   );
 
   qspi_master_bfm u_qspi (
@@ -1414,6 +1421,11 @@ module tb_full;
     for (int w = 0; w < 5; w++)
       $display("[full] writer %0d peak occupancy: column store %0d, plane store %0d", w, column_peak[w], plane_peak[w]);
     if (writer_overflows > 0) fail($sformatf("%0d pushes into a full writer FIFO", writer_overflows));
+    $display("[full] particle bus: pb_data driven in %0d of %0d quiet cycles with pb_valid low, released in %0d of %0d cycles with pb_valid high",
+             u_pb.driven_invalid, u_pb.quiet_cycles, u_pb.released_valid, u_pb.valid_cycles);
+    if (u_pb.driven_invalid > 0 || u_pb.released_valid > 0)
+      fail($sformatf("pb_data driven with pb_valid low in %0d cycles, released with it high in %0d (External Interface Datasheet, section 3.3)",
+                     u_pb.driven_invalid, u_pb.released_valid));
     for (int p = 0; p < 4; p++) begin
       $display("[full] port %0d: neighbor %0d trainings %0d failed checks %0d protocol errors %0d", p,
                neighbor(T, dut_node, p), neighbor_trainings[p], neighbor_crc_fails[p], neighbor_protocol_errors[p]);

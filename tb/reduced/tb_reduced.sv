@@ -83,8 +83,14 @@ module tb_reduced;
   realtime port_reset_time [P][4][2];   // receive, transmit
 
   for (genvar n = 0; n < P; n++) begin : node
-    wire [35:0] pb_data;
-    wire [3:0]  qspi_io;
+    wire  [35:0] pb_data;
+    wire  [3:0]  qspi_io;
+    logic [35:0] pb_data_released;
+
+    // Released pins, compared where the net is declared
+    for (genvar b = 0; b < 36; b++) begin : pin
+      assign pb_data_released[b] = pb_data[b] === 1'bz;
+    end
 
     ref_clock u_osc (.clk(ref_clk[n]));
 
@@ -113,14 +119,15 @@ module tb_reduced;
     );
 
     particle_bus_bfm #(.N(N)) u_pb (
-      .pb_clk   (pb_clk[n]),
-      .pb_data  (pb_data),
-      .pb_write (pb_write[n]),
-      .pb_read  (pb_read[n]),
-      .pb_first (pb_first[n]),
-      .pb_valid (pb_valid[n]),
-      .pb_done  (pb_done[n]),
-      .pb_abort (pb_abort[n])
+      .pb_clk           (pb_clk[n]),
+      .pb_data          (pb_data),
+      .pb_write         (pb_write[n]),
+      .pb_read          (pb_read[n]),
+      .pb_first         (pb_first[n]),
+      .pb_valid         (pb_valid[n]),
+      .pb_done          (pb_done[n]),
+      .pb_abort         (pb_abort[n]),
+      .pb_data_released (pb_data_released)
     );
 
     qspi_master_bfm u_qspi (
@@ -387,6 +394,16 @@ module tb_reduced;
           break;
         end
       end
+    endtask
+
+    // Pin rule of the particle bus over the whole run
+    task automatic report_bus_pins();
+      $display("[reduced] node %0d particle bus: pb_data driven in %0d of %0d quiet cycles with pb_valid low, released in %0d of %0d cycles with pb_valid high",
+               n, node[n].u_pb.driven_invalid, node[n].u_pb.quiet_cycles, node[n].u_pb.released_valid,
+               node[n].u_pb.valid_cycles);
+      if (node[n].u_pb.driven_invalid > 0 || node[n].u_pb.released_valid > 0)
+        fail($sformatf("node %0d: pb_data driven with pb_valid low in %0d cycles, released with it high in %0d (External Interface Datasheet, section 3.3)",
+                       n, node[n].u_pb.driven_invalid, node[n].u_pb.released_valid));
     endtask
 
     // STATUS [1] is charges_valid
@@ -1561,6 +1578,10 @@ module tb_reduced;
 
   task automatic report();
     if (duplicates > 0) fail($sformatf("%0d frames delivered twice in one timestep", duplicates));
+    node[0].report_bus_pins();
+    node[1].report_bus_pins();
+    node[2].report_bus_pins();
+    node[3].report_bus_pins();
     for (int n = 0; n < P; n++)
       $display("[reduced] node %0d frames sent per port %0d %0d %0d %0d, received %0d %0d %0d %0d", n,
                tx_frames[n][0], tx_frames[n][1], tx_frames[n][2], tx_frames[n][3],
