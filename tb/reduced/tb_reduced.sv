@@ -292,6 +292,8 @@ module tb_reduced;
     // Load words with pb_first, each with its own charge value, stream across
     // the end of a bus reset. The first word the node core sees must come
     // from a launch no more than 4 and no fewer than 2 cycles before the end.
+    // The stream starts two cycles into the reset, so that the pins of the
+    // reset's first cycle are seen with the processor quiet.
     int      launch_index;
     realtime launch_time [$];
     int      first_taken;
@@ -307,6 +309,9 @@ module tb_reduced;
           bus_reset_end = $realtime;
         end
         begin
+          @(posedge node[n].u.bus_rst);
+          node[n].u_pb.idle();
+          node[n].u_pb.idle();
           while (first_taken < 0 && launch_index < 4000) begin
             node[n].u_pb.cycle(1'b1, 1'b0, 1'b1, {2'd0, 8'd0, 8'h00, 18'(launch_index + 1)}, 1'b1);
             launch_time.push_back($realtime);
@@ -1028,10 +1033,14 @@ module tb_reduced;
   endtask
 
   // Bus reset in the middle of an unload, then a load word in the first cycle
-  // Runs after final_timestep, whose potential is unloaded a second time
+  // Runs after final_timestep, whose potential is unloaded a second time.
+  // The reset must meet a response word in host_bus's fabric stage at its
+  // first bus_clk edge, where the pin registers take the reset.
   task automatic reset_bus();
     logic [35:0] words[$];
     int cycles_before;
+    logic staged;
+    staged = 1'bx;
     fork
       node[1].u_pb.unload(0, K * N * N, words, 30.0e6);
       begin
@@ -1041,8 +1050,15 @@ module tb_reduced;
           node[1].first_cycle_load();
         join
       end
+      begin
+        @(posedge node[1].u.bus_clk iff node[1].u.bus_rst === 1'b1);
+        staged = node[1].u.host.u_bus.valid_staged;
+      end
     join
-    $display("[reduced] bus reset of node 1: unload cut after %0d words", words.size());
+    $display("[reduced] bus reset of node 1: unload cut after %0d words, valid_staged %b at the first edge",
+             words.size(), staged);
+    if (staged !== 1'b1)
+      fail("bus reset of node 1 met no response word in host_bus's fabric stage at its first edge");
     if (node[1].first_taken < 0) fail("no load word taken after the bus reset");
     else begin
       cycles_before = int'((node[1].bus_reset_end - node[1].launch_time[node[1].first_taken]) / 10.0e3 + 0.5);
