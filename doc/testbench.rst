@@ -91,6 +91,17 @@ inside the limits of the External Interface Datasheet, section 3.5. It
 loads planes with pb_first on the first word, inserts idle cycles at a
 settable rate, and unloads with one request word.
 
+The processor model also watches the pins over the whole run. On each rising
+edge of pb_clk at the node, 4.375 ns after the bus_clk edge that launches
+pb_valid and the pb_data enables, it counts a cycle in which pb_valid is low
+and a pb_data pin is driven while the model itself drives nothing, and a
+cycle in which pb_valid is high and a pin is released (External Interface
+Datasheet, sections 3.3 and 8.2). The testbench compares each pin with z
+where the net is declared and passes the result to the model, because
+Verilator resolves the drivers of a tristate net only in that scope. Both
+testbenches print the two counts at the end of every run and fail when
+either is not 0.
+
 The board controller runs QSPI at 5 MHz (100 ns high and low), changes data
 at the falling edge, and samples read data just before each rising edge.
 
@@ -176,10 +187,11 @@ Domain              Node    Access in the first cycle after the reset and check
 ==================  ======  =========================================================================
 core_clk            0       the node core's start input is forced high for the first core_clk cycle;
                             START_REFUSED must read 1, and every node must flag the timestep
-bus_clk             1       reset during a second unload after the last timestep; load words with
-                            pb_first stream across the end of the reset, each with its own value, and the
-                            first one the node core takes must have been launched 2 to 4 cycles
-                            before the reset ended
+bus_clk             1       reset during a second unload after the last timestep, whose first bus_clk
+                            edge must meet a response word in host_bus's fabric stage (valid_staged);
+                            from two cycles into the reset, load words with pb_first stream across its
+                            end, each with its own value, and the first one the node core takes must
+                            have been launched 2 to 4 cycles before the reset ended
 tx of port 0        2       every node must flag the timestep
 rx of port 1        3       every node must flag the timestep
 ==================  ======  =========================================================================
@@ -343,6 +355,7 @@ z engines (R5)                     no launch slot of a z engine (one in every 2N
                                    with a column waiting is printed for the record. It reaches 2N + 1
                                    without a lost slot when a column is taken in the launch cycle itself
 Writer FIFOs (R5)                  no push into a full column-store or plane-store writer FIFO
+Bus pins                           both pin counts of section 2.2 are 0 over the whole run
 Epoch                              no neighbor drops a frame of another epoch, except in the timestep
                                    after a fault, where frames of the given-up epoch may still be in
                                    the DUT's buffers (Torus Link Protocol, section 7.3)
