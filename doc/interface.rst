@@ -275,9 +275,10 @@ word, the enable and pb_valid pass one fabric register before their pin
 registers, so the response FIFO's logic and the wire to the pins take a
 bus_clk cycle each.
 
-nextpnr-ecp5 models only part of these paths. On the routed seeds 1, 3 and
-4 of release run 43 and seeds 1 and 3 of release runs 45 and 46
-(runs/pnr-full) it gives the same figures on every seed: 0.050 ns from
+nextpnr-ecp5 models only part of these paths. On the four routed seeds of
+release run 49, as on seeds 1, 3 and 4 of release run 43 and seeds 1 and 3
+of release runs 45 and 46 (runs/pnr-full), it gives the same figures on
+every seed: 0.050 ns from
 each of the 39 inbound pads to its capture register, the wire alone
 without the input buffer or the register's setup, 0.250 ns
 from bus_clk to each pb_data, pb_valid, pb_done and pb_abort pad through the

@@ -265,59 +265,59 @@ releases them, which reaches the reader two of its clock cycles after the
 write.
 
 The worst routed delay of every pair of clocks on the committed seed 3 of
-release run 46 (`make release` on a1b5d70, the design sources of 9217988)
-is listed below, as make crossings found it and scripts/crossing_table.py
-wrote it (runs/pnr-full, run 46). That seed meets every clock and hold.
-Every pair is within its bound, and the smallest slack is 1.733 ns, from
-ref_clk to tx_clk_l, the left PLL's ready register into the asynchronous
-reset of port 3's transmit reset synchronizer. Seed 1 of release run 45,
-which also meets every clock, gave 2.456 ns on the same pair.
+release run 49 (`make release` on a194c65) is listed below, as make
+crossings found it and scripts/crossing_table.py wrote it (runs/pnr-full,
+run 49). That seed meets every clock and hold. Every pair is within its
+bound, and the smallest slack is 1.519 ns, from ref_clk to tx_clk_r, the
+right PLL's ready register into the asynchronous reset of port 1's
+transmit reset synchronizer. Seed 1 of release run 50, which also meets
+every clock, gave 1.020 ns on the same pair.
 
 ================  ================  =========  ==========  ==========
 From              To                Endpoints  Worst (ns)  Bound (ns)
 ================  ================  =========  ==========  ==========
-bus_clk           core_clk                 18       0.967       8.333
-bus_clk           ctrl_clk                  4       1.478      10.000
-core_clk          bus_clk                  20       2.220       8.333
-core_clk          ctrl_clk                 13       1.191       8.333
-core_clk          rx_clk0                   7       1.407       6.667
-core_clk          rx_clk1                   7       1.330       6.667
-core_clk          rx_clk2                   7       1.625       6.667
-core_clk          rx_clk3                   7       1.247       6.667
-core_clk          tx_clk_l                112       1.615       6.667
-core_clk          tx_clk_r                112       1.915       6.667
-ctrl_clk          bus_clk                   5       1.183      10.000
-ctrl_clk          core_clk                 14       1.447       8.333
-ctrl_clk          ref_clk                  18       1.880      10.000
-ctrl_clk          rx_clk0                   9       1.944       6.667
-ctrl_clk          rx_clk1                   9       1.609       6.667
-ctrl_clk          rx_clk2                   9       1.687       6.667
-ctrl_clk          rx_clk3                   9       1.595       6.667
-ctrl_clk          tx_clk_l                 12       1.345       6.667
-ctrl_clk          tx_clk_r                 12       1.680       6.667
-ref_clk           ctrl_clk                 36       1.442      10.000
-ref_clk           tx_clk_l                 19       4.934       6.667
-ref_clk           tx_clk_r                 19       4.450       6.667
-rx_clk0           core_clk                 59       1.475       6.667
-rx_clk0           ctrl_clk                 77       2.303       6.667
-rx_clk0           tx_clk_r                 40       1.953       6.667
-rx_clk1           core_clk                 59       1.632       6.667
-rx_clk1           ctrl_clk                 77       1.929       6.667
-rx_clk1           tx_clk_r                 40       1.401       6.667
-rx_clk2           core_clk                 59       1.386       6.667
-rx_clk2           ctrl_clk                 77       1.850       6.667
-rx_clk2           tx_clk_l                 40       1.338       6.667
-rx_clk3           core_clk                 59       1.420       6.667
-rx_clk3           ctrl_clk                 77       1.637       6.667
-rx_clk3           tx_clk_l                 40       1.408       6.667
-tx_clk_l          core_clk                 20       1.183       6.667
-tx_clk_l          ctrl_clk                 26       1.944       6.667
-tx_clk_l          rx_clk2                   7       1.173       6.667
-tx_clk_l          rx_clk3                   7       1.423       6.667
-tx_clk_r          core_clk                 20       1.426       6.667
-tx_clk_r          ctrl_clk                 26       1.867       6.667
-tx_clk_r          rx_clk0                   7       1.749       6.667
-tx_clk_r          rx_clk1                   7       1.123       6.667
+bus_clk           core_clk                 18       1.122       8.333
+bus_clk           ctrl_clk                  4       1.178      10.000
+core_clk          bus_clk                  20       1.559       8.333
+core_clk          ctrl_clk                 13       1.197       8.333
+core_clk          rx_clk0                   7       1.459       6.667
+core_clk          rx_clk1                   7       1.127       6.667
+core_clk          rx_clk2                   7       1.136       6.667
+core_clk          rx_clk3                   7       1.178       6.667
+core_clk          tx_clk_l                112       1.587       6.667
+core_clk          tx_clk_r                112       1.427       6.667
+ctrl_clk          bus_clk                   5       1.444      10.000
+ctrl_clk          core_clk                 14       2.372       8.333
+ctrl_clk          ref_clk                  18       1.848      10.000
+ctrl_clk          rx_clk0                   9       1.622       6.667
+ctrl_clk          rx_clk1                   9       1.363       6.667
+ctrl_clk          rx_clk2                   9       3.785       6.667
+ctrl_clk          rx_clk3                   9       1.624       6.667
+ctrl_clk          tx_clk_l                 12       1.926       6.667
+ctrl_clk          tx_clk_r                 12       1.906       6.667
+ref_clk           ctrl_clk                 36       1.379      10.000
+ref_clk           tx_clk_l                 19       3.985       6.667
+ref_clk           tx_clk_r                 19       5.148       6.667
+rx_clk0           core_clk                 59       1.406       6.667
+rx_clk0           ctrl_clk                 77       1.629       6.667
+rx_clk0           tx_clk_r                 40       1.645       6.667
+rx_clk1           core_clk                 59       1.431       6.667
+rx_clk1           ctrl_clk                 77       2.088       6.667
+rx_clk1           tx_clk_r                 40       1.214       6.667
+rx_clk2           core_clk                 59       1.862       6.667
+rx_clk2           ctrl_clk                 77       2.463       6.667
+rx_clk2           tx_clk_l                 40       1.449       6.667
+rx_clk3           core_clk                 59       1.419       6.667
+rx_clk3           ctrl_clk                 77       1.631       6.667
+rx_clk3           tx_clk_l                 40       1.555       6.667
+tx_clk_l          core_clk                 20       1.486       6.667
+tx_clk_l          ctrl_clk                 26       1.518       6.667
+tx_clk_l          rx_clk2                   7       1.580       6.667
+tx_clk_l          rx_clk3                   7       1.379       6.667
+tx_clk_r          core_clk                 20       1.128       6.667
+tx_clk_r          ctrl_clk                 26       1.614       6.667
+tx_clk_r          rx_clk0                   7       1.669       6.667
+tx_clk_r          rx_clk1                   7       1.224       6.667
 ================  ================  =========  ==========  ==========
 
 5. Pins and Banks
@@ -537,14 +537,14 @@ stores, router and register block have no placement constraints.
 ~~~~~~~~~~~~~
 
 The picture below shows the fill of every tile after placement of the
-committed seed 3 of release run 46 (a1b5d70, runs/pnr-full), drawn from
+committed seed 3 of release run 49 (a194c65, runs/pnr-full), drawn from
 nextpnr's placed SVG by flow/svg_density_png.py. A grey tile has no used
 site, and a tile runs from red to yellow as it fills. The logic is spread
 evenly from edge to edge at 75% of the TRELLIS_COMB sites, so the port
 regions do not stand out from the engines and stores around them.
 
-.. image:: ../runs/pnr-full/placement-run46.png
-   :alt: Tile fill after placement, seed 3 of release run 46
+.. image:: ../runs/pnr-full/placement-run49.png
+   :alt: Tile fill after placement, seed 3 of release run 49
 
 7. Hold Timing
 --------------
@@ -572,9 +572,9 @@ port. Paths between unrelated clocks are the crossings of section 4. They are
 listed with their least arrival and are not counted as hold violations.
 The full chip passes with a worst slack of 314 ps, on a distributed-RAM
 write address in the min corner (runs/hold), and every routed seed of
-release runs 37, 38 and 43 passes with the same slack. The routed seeds of
-release runs 45 and 46 pass with 394 ps (seed 1) and 314 ps (the committed
-seed 3).
+release runs 37, 38 and 43 passes with the same slack. The routed seeds 1
+to 3 of release run 49 pass with 314 ps, and seed 4, which misses core_clk,
+with 394 ps.
 
 7.2 Delay model
 ~~~~~~~~~~~~~~~

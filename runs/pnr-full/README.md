@@ -1965,6 +1965,92 @@ coverage, gate, gate-units, xcheck, hold-probe and reset-rounds steps passed
 (runs/sim-full, run BL; runs/sim-reduced, runs CF and CG) before it was
 stopped.
 
+### Runs 49 and 50, release runs of a194c65
+
+a194c65 makes the pb_data enable registers take the bus reset on the edge
+that resets pb_valid, and returns the flash SCLK low at a close (IMAGE_ID
+0xa856d6fd). Each enable is now a flip-flop with a synchronous set, and all
+36 still pack into their pins' I/O logic, as a pack of the netlist showed
+before the runs started. `make release` ran side by side on clean checkouts
+of two commits with the same design sources, with a gate-level timestep of
+the same netlist beside them (runs/gate-full, twelfth run):
+
+| Run | Tree | Committed seed | End |
+|-----|------|---------------:|-----|
+| 49 | a194c65 | 3 | 12 of 12 steps passed, the shipped seed |
+| 50 | 3020a49 (a194c65 with seed 1 committed, a branch not on main) | 1 | 12 of 12 steps passed |
+
+Both runs routed every seed to the same figures. Seeds 1 to 3 meet every
+clock and hold, and seed 4 misses core_clk by 0.6%. For the first time
+since run 37 all four seeds routed within the time-out.
+
+| Figure | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|--------|-------:|-------:|-------:|-------:|
+| Placer estimate, core_clk (MHz) | 92.70 | 93.89 | 94.99 | 85.43 |
+| core_clk (120 MHz) | 127.58 | 123.46 | 124.97 | 119.29 |
+| bus_clk (100 MHz) | 137.68 | 129.40 | 140.06 | 134.59 |
+| ctrl_clk (50 MHz) | 81.63 | 82.96 | 82.01 | 78.54 |
+| tx_clk_r, port_tx_clk[0] (150 MHz) | 168.44 | 184.54 | 177.49 | 171.38 |
+| tx_clk_l, port_tx_clk[2] (150 MHz) | 185.12 | 183.15 | 176.12 | 181.03 |
+| rx_clk0 to rx_clk3 (150 MHz) | 175.75 to 192.38 | 168.04 to 197.01 | 176.21 to 189.86 | 172.56 to 184.67 |
+| Hold, worst slack (ps) | 314 | 314 | 314 | 394 |
+| Failing core_clk endpoints | 0 | 0 | 0 | 2 |
+| Pad paths (pad_paths.py) | pass | pass | pass | pass |
+| Router1 (minutes) | 69 | 86 | 85 | 69 |
+| End | met | met | met, committed | core_clk |
+
+```
+committed seed 3: met, other seeds meeting timing: [1, 2]
+release-pnr: seed 4 failed a check or did not finish
+release-pnr: seeds passing every check: 1 2 3
+setup_paths: core_clk at 8333 ps, 101577 endpoints, 0 failing
+crossing_delays: PASS, 42 crossing pairs within their bounds
+hold_check: PASS, worst slack 314 ps over 124004 checks
+pad_paths: PASS, 39 inbound and 39 outbound pins within their bounds, worst t_in 0.050 ns, worst t_out 0.250 ns
+check_flash: passed
+```
+
+Seed 4's worst path is the start decision that runs 44 and 46 named, from
+host_core's start register through four LUTs of the sequencer into a line
+tracker's run_clear (8.38 ns). The committed seed 3 ends in the stream
+scheduler, from sink 0's transit_valid through port 2's offer pick into sink
+1's transit_ready (8.00 ns), as does seed 2 (8.10 ns), and seed 1 inside
+injector 2's frame source (7.84 ns). The smallest crossing slack is 1.519 ns
+on seed 3 and 1.020 ns on seed 1 of run 50, both from ref_clk to tx_clk_r,
+the right PLL's ready register into port 1's transmit reset synchronizer.
+Seed 3 was committed as before. Seed 1 has more core_clk margin (6.3%
+against 4.1%) and less crossing slack. Fill is 62,414 TRELLIS_COMB (74.6%),
+53,800 TRELLIS_FF, 196 DP16KD, 136 MULT18X18D and 43 SIOLOGIC.
+
+The step times of run 49, beside run 50 and the gate-level timestep:
+
+```
+synth                pass      342 s
+pnr                  pass     6361 s
+full                 pass     1088 s
+coverage             pass      761 s
+gate                 pass     1322 s
+gate-units           pass     1509 s
+xcheck               pass       51 s
+hold-probe           pass       55 s
+reset-rounds         pass     2713 s
+crossings            pass       13 s
+setup                pass       48 s
+bitstream            pass       99 s
+steps: 12 passed, 0 failed
+```
+
+The simulation steps are runs BM and BN of runs/sim-full and CH to CK of
+runs/sim-reduced. The primary and golden images of the committed seed were
+packed and checked:
+
+```
+primary: preamble 0x00011D, end 0x1BCB99, IDCODE 0x41113043, control 0 0x4010003B, SPI mode fast-read, BOOTADDR 0x80, 13294 frames, 196 EBR writes, CRC good
+golden: preamble 0x80011D, end 0x9BCB93, IDCODE 0x41113043, control 0 0x4010003B, SPI mode fast-read, BOOTADDR 0x00, 13294 frames, 196 EBR writes, CRC good
+```
+
+The placement picture is placement-run49.png, seed 3.
+
 ### Wire use and logic cells of run 17, seed 1
 
 In the release runs that went to their time-out (runs 13, 15 and 16 at
