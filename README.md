@@ -12,45 +12,47 @@ is compared bit for bit with the Python model.
 
 The table below states what is met and what is open against the
 requirements. The figures come from `make release` on clean checkouts
-(runs/pnr-full, runs 29 to 46), from release run 25 on the design sources
+(runs/pnr-full, runs 29 to 50), from release run 25 on the design sources
 of d0b63b0, and from the runs that each row names.
 
-9217988 is the last change to the design sources, and its netlist carries
-IMAGE_ID 0x93405e1a. Since cea2b17 they mend eight faults found at the
-ports, the first seven each with a test that fails on cea2b17 and passes
-now, and the last with a check of every routed seed: an unload of
-more than 4 N^2 words cut in the reduced configuration, an EPOCH_HIGH copy
-retaken after its low word, READY too early around a link that goes down
-and comes back, READY at done while the node's own frames wait for
-acknowledges, an epoch frame torn by a change of the count, a replay sent
-after an acknowledge passed its plan, a failed-check count cleared in one
-edge of its Gray crossing, and particle-bus pad paths timed by nothing.
-Every particle-bus register now sits in its pin's I/O logic on bus_clk,
-pb_clk is forwarded from bus_forward_clk 0.625 ns ahead of bus_clk, and
-scripts/pad_paths.py fails any routed seed whose pad paths leave that
-arrangement or the bus budget. 9217988 then registers each port's link_up
-inside the sequencer and decodes the xy engines' launch position a cycle
-ahead, for the two paths that held seeds 3 and 4 of release run 44. The fill
-is 62,424 TRELLIS_COMB (74.6%).
+a194c65 is the last change to the design sources, and its netlist carries
+IMAGE_ID 0xa856d6fd. Since cea2b17 they mend ten faults found at the ports.
+The first seven each have a test that fails on cea2b17 and passes now, the
+eighth a check of every routed seed, and the last two tests that fail on
+6fbea12 and pass now: an unload of more than 4 N^2 words cut in the reduced
+configuration, an EPOCH_HIGH copy retaken after its low word, READY too
+early around a link that goes down and comes back, READY at done while the
+node's own frames wait for acknowledges, an epoch frame torn by a change of
+the count, a replay sent after an acknowledge passed its plan, a
+failed-check count cleared in one edge of its Gray crossing, particle-bus
+pad paths timed by nothing, pb_data driven for a cycle after pb_valid fell
+at a bus reset, and the flash SCLK left high by a close, so that the next
+command reached the flash one bit short. Every particle-bus register now
+sits in its pin's I/O logic on bus_clk, pb_clk is forwarded from
+bus_forward_clk 0.625 ns ahead of bus_clk, and scripts/pad_paths.py fails
+any routed seed whose pad paths leave that arrangement or the bus budget.
+9217988 then registers each port's link_up inside the sequencer and decodes
+the xy engines' launch position a cycle ahead, for the two paths that held
+seeds 3 and 4 of release run 44. a194c65 then gives the pb_data enable
+registers the bus reset on the edge that resets pb_valid, and returns SCLK
+low at a close. The fill is 62,414 TRELLIS_COMB (74.6%).
 
-Release run 46, `make release` on a clean checkout of a1b5d70 with seed 3
-committed on the design sources of 9217988, meets the release bar and
-passed 12 of 12 steps. The committed seed 3 meets every clock and hold
-(core_clk 122.44 MHz, bus_clk 148.77 MHz, hold 314 ps, no failing setup
-endpoint, 42 crossing pairs within their bounds, the smallest slack 1.733
-ns, every particle-bus pad path within the budget, primary and golden flash
-images packed and checked), and seed 1 meets every clock and hold too
-(core_clk 120.82 MHz). Seeds 2 and 4 reached the 240-minute time-out, in
-router1 and in the static placer's legalisation. Release run 45 on
-9217988, with seed 1 committed, gave the same routes and also passed 12 of
-12 steps. The whole timestep of the same netlist passed bit for bit at gate
-level (runs/gate-full, tenth run). Release runs 43 and 44 on the design
-sources of ffc924e met every clock on seed 1 only and did not meet the
-bar, and release runs 40 to 42 on earlier trees of the same work were
-stopped by hand (runs/pnr-full).
+Release run 49, `make release` on a clean checkout of a194c65 with seed 3
+committed, meets the release bar and passed 12 of 12 steps. Seeds 1 to 3
+meet every clock and hold. The committed seed 3 routes core_clk at 124.97
+MHz and bus_clk at 140.06 MHz with hold at 314 ps, no failing setup
+endpoint, 42 crossing pairs within their bounds (the smallest slack 1.519
+ns), every particle-bus pad path within the budget, and primary and golden
+flash images packed and checked. Seed 1 reaches 127.58 MHz and seed 2
+123.46 MHz, and seed 4 misses core_clk at 119.29 MHz. Release run 50, on
+the same design sources with seed 1 committed, gave the same routes and
+also passed 12 of 12 steps. Release runs 45 and 46 met the bar on the
+design sources of 9217988, release runs 43 and 44 on those of ffc924e met
+every clock on seed 1 only and did not meet it, and release runs 40 to 42
+on earlier trees of the same work were stopped by hand (runs/pnr-full).
 
 Release 1.0 was met on f056e10 (release run 37, IMAGE_ID 0x800f6798), whose
-design sources hold the eight faults above. A variant with two start
+design sources hold the ten faults above. A variant with two start
 registers on each side of host_core passed a release run on those design
 sources (run 38) and is kept as runs/pnr-full/start-registers.patch, which
 applies at 4b86475; the same change on 9217988 (release run 48, a branch
@@ -63,17 +65,17 @@ the line breaks of one paragraph of doc/interface.rst only.
 
 | Requirement | State | Figure and record |
 |---|---|---|
-| Timestep within 600 us of start (Requirement 1) | met in simulation | full-size node among 15 modeled neighbors, nine cases: 479.21 to 488.81 us, the random set at 482.60 us nominal and 481.14 us at 5 ns lane skew, on ffc924e (runs/sim-full, run BH), and every `[full]` line the same on 9217988 in release runs 45 and 46 (runs BJ and BK). Every full-size case fails when a timestep that ends with done takes more than 600 us from the start pulse to pb_done or more than 72,000 core_clk cycles in LATENCY, and the planted slow-down (planted-slow, 736.99 us and 88,432 cycles) fails both bars (run BF); 480.08 to 491.81 us on cea2b17 and on 1a4b9c3 (runs BF and BG) |
-| Bit-exact against the model | met in every case run | full-size node 5 and node 10 in nine cases, potential and every sent and transit frame equal to the model (runs/sim-full, run BH on ffc924e, runs BJ and BK on 9217988); reduced machine of four RTL nodes, main, windows, resets, exponent range, the drain scenario and 20 port reset rounds (runs/sim-reduced, runs BX and BY); the whole-timestep gate-level runs of the full netlists of efe9c01, 9121c8d, 54fbb5f, 2fcd5dc's, 11a4010's, e0ecea1's, ffc924e's and 9217988's design sources, the last being the netlist of release runs 45 and 46 (runs/gate-full, section 5) |
+| Timestep within 600 us of start (Requirement 1) | met in simulation | full-size node among 15 modeled neighbors, nine cases: 479.21 to 488.81 us, the random set at 482.60 us nominal and 481.14 us at 5 ns lane skew, on ffc924e (runs/sim-full, run BH), and every `[full]` line the same on 9217988 in release runs 45 and 46 (runs BJ and BK) and on a194c65 in release runs 49 and 50 (runs BM and BN). Every full-size case fails when a timestep that ends with done takes more than 600 us from the start pulse to pb_done or more than 72,000 core_clk cycles in LATENCY, and the planted slow-down (planted-slow, 736.99 us and 88,432 cycles) fails both bars (run BF); 480.08 to 491.81 us on cea2b17 and on 1a4b9c3 (runs BF and BG) |
+| Bit-exact against the model | met in every case run | full-size node 5 and node 10 in nine cases, potential and every sent and transit frame equal to the model (runs/sim-full, run BH on ffc924e, runs BJ and BK on 9217988, runs BM and BN on a194c65); reduced machine of four RTL nodes, main, windows, resets, exponent range, the drain scenario and 20 port reset rounds (runs/sim-reduced, runs BX and BY); the whole-timestep gate-level runs of the full netlists of efe9c01, 9121c8d, 54fbb5f, 2fcd5dc's, 11a4010's, e0ecea1's, ffc924e's and 9217988's design sources, the last being the netlist of release runs 45 and 46 (runs/gate-full, section 5) |
 | Error under 2e-4 over 200 charge sets | met | 220 sets, worst 1.27e-4, mean 7.0e-5 (runs/error-figure) |
-| Ports, pins and I/O standards (Requirement 2) | met in the LPF and the routed pad paths | 116 pins in constraints/top.lpf and constraints/links.lpf, checked by scripts/check_constraints.py; every particle-bus register in its pin's I/O logic, and the pad paths of routed seeds 1 and 3 of release runs 45 and 46, and of seeds 1, 3 and 4 of release runs 43 and 44, within the bus budget (scripts/pad_paths.py, External Interface Datasheet, section 3.5) |
+| Ports, pins and I/O standards (Requirement 2) | met in the LPF and the routed pad paths | 116 pins in constraints/top.lpf and constraints/links.lpf, checked by scripts/check_constraints.py; every particle-bus register in its pin's I/O logic, and the pad paths of the four routed seeds of release runs 49 and 50, of seeds 1 and 3 of release runs 45 and 46, and of seeds 1, 3 and 4 of release runs 43 and 44, within the bus budget (scripts/pad_paths.py, External Interface Datasheet, section 3.5) |
 | Flag within 20 us, recovery within 2 ms (Requirement 3) | met in simulation | full size: lost clock, failed-check burst, a link that stays down over several starts, port training at the port's own timing and a control reset, each followed by an exact timestep; reduced machine: lost link, abort windows and 20 port reset rounds (runs/sim-full, runs/sim-reduced) |
-| Boot from flash with golden fallback (Requirement 4) | images built and checked, not booted | primary and golden images in fast-read mode with IMAGE_ID and IMAGE_SLOT readable over QSPI, jump table, each image parsed and its CRC checked: packed by the bitstream step of release run 46 from the committed seed 3 on the netlist of 9217988 and of release run 45 from seed 1 (runs/pnr-full, runs 45 and 46), in release runs 43 and 44 on the netlist of ffc924e, in release run 37 on the netlist of e0ecea1, and before that in release run 35 on the netlist of 11a4010, in release run 25 on the design sources of d0b63b0 and from seed 1 of run 24 (runs/flash, runs 2 and 3); no device was used |
-| Fit on the LFE5U-85F | fits, above the plan | 62,424 TRELLIS_COMB (74.6%), 53,800 TRELLIS_FF, 196 of 208 DP16KD, 136 of 156 MULT18X18D and 43 of 141 SIOLOGIC on the netlist of 9217988 (runs/pnr-full, runs 45 and 46), against 61% planned; 62,403 on that of ffc924e (run 43); 62,256 (74.4%) on the netlist of e0ecea1 (runs 36 and 37); with requirement 5 (about 5,900 cells and 12 multipliers, Design Review Record, T4) the fill would be about 81.7% |
-| Every clock met, hold too | met at release on the design sources of 9217988 | Release run 46 (a1b5d70): the committed seed 3 meets every clock and hold (core_clk 122.44 MHz, tx_clk 187.90 and 170.04 MHz, rx_clk 174.00 to 184.20 MHz, bus_clk 148.77 MHz, ctrl_clk 104.98 MHz, hold 314 ps, no failing setup endpoint, 42 crossing pairs within their bounds), and so does seed 1 (core_clk 120.82 MHz, hold 394 ps); seeds 2 and 4 reached the 240-minute time-out (runs/pnr-full, runs 45 and 46). Release runs 43 and 44 on the netlist of ffc924e met on seed 1 only, and release run 37 met the bar on the netlist of e0ecea1 |
-| Line coverage of 90% and gate-level smoke test | met on the design sources of 9217988 | 94.2% of rtl/ lines (3,713 of 3,940) in release runs 45 and 46 (runs/sim-reduced, runs CB and CD); in the same releases the gate step passed on the full-size netlist, and the full-size z engine and node core netlists passed a column and a timestep (gate-units); 94.2% (3,706 of 3,933) in release run 44 on the design sources of ffc924e (run BZ); the full netlists of efe9c01, 9121c8d, 54fbb5f, 2fcd5dc's, 11a4010's, e0ecea1's, ffc924e's and 9217988's design sources passed a whole timestep, bit for bit (runs/gate-full) |
-| Four-state run, no unknown control output after reset | met | make xcheck passes in release runs 45 and 46 on the design sources of 9217988, as in earlier release runs. Its log held 9,364 errors of torus_port's receive pause assertion (release run 33), because each port's receive-to-core reset bridge was left unknown when its receive clock had not run while the receive reset was high; since 11a4010 the bridge's registers start at their reset values, as the device loads them at configuration, and xcheck fails on any RTL assertion error: none on 11a4010, 9,364 with the old bridge |
-| Energy and virial accumulation (Requirement 5) | not started | field upgrade after release 1; it would bring the fill to about 81.7% on the netlist of 9217988 (Design Review Record, T4, gives 81.5% on that of e0ecea1) |
+| Boot from flash with golden fallback (Requirement 4) | images built and checked, not booted | primary and golden images in fast-read mode with IMAGE_ID and IMAGE_SLOT readable over QSPI, jump table, each image parsed and its CRC checked: packed by the bitstream step of release run 49 from the committed seed 3 on the netlist of a194c65 and of release run 50 from seed 1 (runs/pnr-full, runs 49 and 50), in release runs 45 and 46 on the netlist of 9217988, in release runs 43 and 44 on the netlist of ffc924e, in release run 37 on the netlist of e0ecea1, and before that in release run 35 on the netlist of 11a4010, in release run 25 on the design sources of d0b63b0 and from seed 1 of run 24 (runs/flash, runs 2 and 3); no device was used |
+| Fit on the LFE5U-85F | fits, above the plan | 62,414 TRELLIS_COMB (74.6%), 53,800 TRELLIS_FF, 196 of 208 DP16KD, 136 of 156 MULT18X18D and 43 of 141 SIOLOGIC on the netlist of a194c65 (runs/pnr-full, runs 49 and 50), against 61% planned; 62,424 on that of 9217988 (runs 45 and 46); 62,403 on that of ffc924e (run 43); 62,256 (74.4%) on the netlist of e0ecea1 (runs 36 and 37); with requirement 5 (about 5,900 cells and 12 multipliers, Design Review Record, T4) the fill would be about 81.7% |
+| Every clock met, hold too | met at release on the design sources of a194c65 | Release run 49 (a194c65): the committed seed 3 meets every clock and hold (core_clk 124.97 MHz, tx_clk 177.49 and 176.12 MHz, rx_clk 176.21 to 189.86 MHz, bus_clk 140.06 MHz, ctrl_clk 82.01 MHz, hold 314 ps, no failing setup endpoint, 42 crossing pairs within their bounds), and so do seed 1 (core_clk 127.58 MHz) and seed 2 (123.46 MHz); seed 4 misses core_clk at 119.29 MHz (runs/pnr-full, runs 49 and 50). Release runs 45 and 46 met the bar on the netlist of 9217988, release runs 43 and 44 on that of ffc924e met on seed 1 only, and release run 37 met the bar on the netlist of e0ecea1 |
+| Line coverage of 90% and gate-level smoke test | met on the design sources of a194c65 | 94.2% of rtl/ lines (3,716 of 3,943) in release runs 49 and 50 (runs/sim-reduced, runs CH and CJ); in the same releases the gate step passed on the full-size netlist, and the full-size z engine and node core netlists passed a column and a timestep (gate-units); 94.2% (3,713 of 3,940) in release runs 45 and 46 on the design sources of 9217988 (runs CB and CD); 94.2% (3,706 of 3,933) in release run 44 on the design sources of ffc924e (run BZ); the full netlists of efe9c01, 9121c8d, 54fbb5f, 2fcd5dc's, 11a4010's, e0ecea1's, ffc924e's and 9217988's design sources passed a whole timestep, bit for bit (runs/gate-full) |
+| Four-state run, no unknown control output after reset | met | make xcheck passes in release runs 49 and 50 on the design sources of a194c65, as in earlier release runs. Its log held 9,364 errors of torus_port's receive pause assertion (release run 33), because each port's receive-to-core reset bridge was left unknown when its receive clock had not run while the receive reset was high; since 11a4010 the bridge's registers start at their reset values, as the device loads them at configuration, and xcheck fails on any RTL assertion error: none on 11a4010, 9,364 with the old bridge |
+| Energy and virial accumulation (Requirement 5) | not started | field upgrade after release 1; it would bring the fill to about 81.7% on the netlist of a194c65 (Design Review Record, T4, gives 81.5% on that of e0ecea1) |
 
 ## 2. Repository
 
@@ -207,9 +209,9 @@ below with its reason.
 
 | Issue | Reason and state |
 |---|---|
-| core_clk margin at release | the release bar is met on the design sources of 9217988 with little margin: the committed seed 3 of release run 46 routes core_clk at 122.44 MHz (2.0% over 120 MHz) and seed 1 at 120.82 MHz (0.7%), and seeds 2 and 4 did not finish within the 240-minute time-out (runs/pnr-full, runs 45 and 46). Seed 3's worst path is still the start decision, from the sequencer's port_up register, placed 2.49 ns from the decode, into a line tracker's run_clear copy 2.80 ns away (8.17 ns); seed 1's runs inside injector 0's frame source (8.28 ns). Any change of the netlist gives unrelated placements; the routed seeds of runs 20 to 46 reach 103.71 to 133.94 MHz, and on the netlist of ffc924e only seed 1 met (runs 43 and 44). The assembled core with the real engines reaches only 101.04 to 111.22 MHz out of context against 160 MHz (runs/ooc-fft, section 7), and 9217988's two changes were not timed out of context |
-| Fabric fill above the plan, no room for requirement 5 | 62,424 TRELLIS_COMB (74.6%) on the netlist of 9217988 (runs/pnr-full, runs 45 and 46) against 61% planned, and 62,403 on that of ffc924e (run 43), itself 147 cells more than the 62,256 (74.4%) of e0ecea1 (run 36), which came after the half-word CRC steps (1,492 cells) and the stream scheduler's one offer multiplexer (491 cells), and 64,265 (76.8%) on the netlist of d0b63b0 (run 24), down from 67,514 (80.7%) through the carry changes (runs/pnr-full, Carry feed cells and the copies read from run 19). A z engine takes about 3,190 comb cells against 2,400 and the node core 20,830 with engine stubs before the last two rounds against 7,000, while an xy engine takes 2,847 against 5,200 (runs/ooc-fft, runs/ooc-core). Requirement 5 (about 5,900 cells and 12 multipliers) would bring the fill to about 81.7% with 8 multipliers and 12 EBR to spare (Design Review Record, T4, at 81.5% on e0ecea1) |
-| Seeds do not place and route reliably | in the release runs that went to their time-out at 80.7% fill, 7 of 20 seeds routed (runs 13, 15 to 17 and 19). At 77.7% (run 20) all four seeds routed, in 49 to 186 minutes, while at 76.7% (run 21) only one of four finished within the time-out. Placement and routing are deterministic for a netlist (run 19 repeated run 18's routers to the arc), and a one-register change of the netlist gives unrelated placements, so one run says little about the next. Until 5dcc0a4 the release rule failed pnr for any seed that did not route or missed a clock, which is stricter than the release bar; release-pnr now passes when the committed seed and at least one other pass every check, and reports all four. On run 17's routed seed 1 the store unit holds 23.5% of the inter-tile wires in the busiest tenth of the tiles (runs/pnr-full, Wire use and logic cells of run 17, seed 1). The static placer's strict legalisation did not finish in 240 minutes on seed 3 of run 21 (and ran 46 minutes on seed 2 of run 12), and seeds 1 and 4 of run 21 were stopped with 2,060 and 266 arcs left. At 76.7% (run 22) seeds 1 and 2 ended in the legaliser's own error (`Unable to find legal placement for all cells, design is probably at utilisation limit.`) after 52 and 76 minutes, and seed 4 was stopped with 3,714 arcs left; in run 23 the committed seed was stopped with 125 arcs left after 400 router iterations between 125 and 200. In run 24 all four seeds placed, and seeds 1 and 2 routed in about 35 and 59 minutes. Placement and routing reproduce to the figure: seeds 1 and 2 of release run 25 gave run 24's figures on the same netlist. In run 26 seed 2 ended in the legaliser's error again, and seed 3 was stopped after 175 minutes with 41,847 arcs left; seed 4 of run 25 had 9,655 arcs left at its 240-minute time-out. The fill is still above the plan, mainly in the ports (14,085 cells against 9,200 LUTs planned), the store unit (9,966 against 2,500) and the router and sequencer units (about 11,000 against 4,500). In release run 29 seed 4 routed in 161 minutes and seed 3 had 2,125 arcs left at the 240-minute time-out. The static placer's strict legalisation did not end on the committed seed 1 of run 30 (stopped after 2 hours 56 minutes), and seed 4 of run 31 ended in the legaliser's error after 69 minutes; a seed stuck in legalisation holds the release step until its time-out. In release run 35 (76.8%) seed 1 routed in 178 minutes and met every clock, and seeds 2 to 4 had 46,952 to 102,604 arcs left at the time-out. In release run 37 (74.4%) seeds 4, 2 and 1 routed in 168, 87 and 206 minutes and seed 3 timed out with 513 arcs left; in run 38 seed 2 of the start-register variant timed out with 33 arcs left; in runs 42 to 44 (74.6%, the netlist of ffc924e) seed 2 ended in the legaliser's error each time, and seeds 4, 1 and 3 placed and routed in 77, 131 and 134 minutes; in release runs 45 and 46 (the netlist of 9217988) seeds 1 and 3 routed in 115 and 191 minutes beside other runs, seed 2 had about 205,000 arcs left in router1 at the time-out and seed 4 sat in strict legalisation from its ninth minute to the time-out |
+| core_clk margin at release | the release bar is met on the design sources of a194c65 with some margin on three seeds and none on the fourth: the committed seed 3 of release run 49 routes core_clk at 124.97 MHz (4.1% over 120 MHz), seed 1 at 127.58 MHz (6.3%) and seed 2 at 123.46 MHz (2.9%), and seed 4 misses at 119.29 MHz with 2 failing endpoints (runs/pnr-full, runs 49 and 50). Seed 4's worst path is still the start decision, from host_core's start register through four LUTs of the sequencer into a line tracker's run_clear (8.38 ns), which the start-register variant (runs/pnr-full, start-registers.patch) would shorten; seeds 2 and 3 end in the stream scheduler's offer pick (8.10 and 8.00 ns). Any change of the netlist gives unrelated placements; the routed seeds of runs 20 to 50 reach 103.71 to 133.94 MHz, and on the netlist of 9217988 seed 3 reached only 122.44 MHz and seed 1 120.82 MHz (runs 45 and 46). The assembled core with the real engines reaches only 101.04 to 111.22 MHz out of context against 160 MHz (runs/ooc-fft, section 7). The changes of 9217988 and a194c65 were not timed out of context, and runs/ooc-host/ooc.sh no longer applies to host_if (it constrains bus_capture_clk, which is gone) |
+| Fabric fill above the plan, no room for requirement 5 | 62,414 TRELLIS_COMB (74.6%) on the netlist of a194c65 (runs/pnr-full, runs 49 and 50) against 61% planned, 62,424 on that of 9217988 (runs 45 and 46), and 62,403 on that of ffc924e (run 43), itself 147 cells more than the 62,256 (74.4%) of e0ecea1 (run 36), which came after the half-word CRC steps (1,492 cells) and the stream scheduler's one offer multiplexer (491 cells), and 64,265 (76.8%) on the netlist of d0b63b0 (run 24), down from 67,514 (80.7%) through the carry changes (runs/pnr-full, Carry feed cells and the copies read from run 19). A z engine takes about 3,190 comb cells against 2,400 and the node core 20,830 with engine stubs before the last two rounds against 7,000, while an xy engine takes 2,847 against 5,200 (runs/ooc-fft, runs/ooc-core). Requirement 5 (about 5,900 cells and 12 multipliers) would bring the fill to about 81.7% with 8 multipliers and 12 EBR to spare (Design Review Record, T4, at 81.5% on e0ecea1) |
+| Seeds do not place and route reliably | in the release runs that went to their time-out at 80.7% fill, 7 of 20 seeds routed (runs 13, 15 to 17 and 19). At 77.7% (run 20) all four seeds routed, in 49 to 186 minutes, while at 76.7% (run 21) only one of four finished within the time-out. Placement and routing are deterministic for a netlist (run 19 repeated run 18's routers to the arc), and a one-register change of the netlist gives unrelated placements, so one run says little about the next. Until 5dcc0a4 the release rule failed pnr for any seed that did not route or missed a clock, which is stricter than the release bar; release-pnr now passes when the committed seed and at least one other pass every check, and reports all four. On run 17's routed seed 1 the store unit holds 23.5% of the inter-tile wires in the busiest tenth of the tiles (runs/pnr-full, Wire use and logic cells of run 17, seed 1). The static placer's strict legalisation did not finish in 240 minutes on seed 3 of run 21 (and ran 46 minutes on seed 2 of run 12), and seeds 1 and 4 of run 21 were stopped with 2,060 and 266 arcs left. At 76.7% (run 22) seeds 1 and 2 ended in the legaliser's own error (`Unable to find legal placement for all cells, design is probably at utilisation limit.`) after 52 and 76 minutes, and seed 4 was stopped with 3,714 arcs left; in run 23 the committed seed was stopped with 125 arcs left after 400 router iterations between 125 and 200. In run 24 all four seeds placed, and seeds 1 and 2 routed in about 35 and 59 minutes. Placement and routing reproduce to the figure: seeds 1 and 2 of release run 25 gave run 24's figures on the same netlist. In run 26 seed 2 ended in the legaliser's error again, and seed 3 was stopped after 175 minutes with 41,847 arcs left; seed 4 of run 25 had 9,655 arcs left at its 240-minute time-out. The fill is still above the plan, mainly in the ports (14,085 cells against 9,200 LUTs planned), the store unit (9,966 against 2,500) and the router and sequencer units (about 11,000 against 4,500). In release run 29 seed 4 routed in 161 minutes and seed 3 had 2,125 arcs left at the 240-minute time-out. The static placer's strict legalisation did not end on the committed seed 1 of run 30 (stopped after 2 hours 56 minutes), and seed 4 of run 31 ended in the legaliser's error after 69 minutes; a seed stuck in legalisation holds the release step until its time-out. In release run 35 (76.8%) seed 1 routed in 178 minutes and met every clock, and seeds 2 to 4 had 46,952 to 102,604 arcs left at the time-out. In release run 37 (74.4%) seeds 4, 2 and 1 routed in 168, 87 and 206 minutes and seed 3 timed out with 513 arcs left; in run 38 seed 2 of the start-register variant timed out with 33 arcs left; in runs 42 to 44 (74.6%, the netlist of ffc924e) seed 2 ended in the legaliser's error each time, and seeds 4, 1 and 3 placed and routed in 77, 131 and 134 minutes; in release runs 45 and 46 (the netlist of 9217988) seeds 1 and 3 routed in 115 and 191 minutes beside other runs, seed 2 had about 205,000 arcs left in router1 at the time-out and seed 4 sat in strict legalisation from its ninth minute to the time-out; in release runs 49 and 50 (the netlist of a194c65) all four seeds placed and routed, in 84 to 105 minutes, and seed 4 missed core_clk |
 | Node core units with outputs through logic | make check-unit-outputs (outside CI and the release) passes 13 of 14 units at 2c02b38: core_stores drives 608 of 1,551 output bits through logic (the 36-bit bank words after core_ram's half select and the Eg exponent, which is read without a clock); rx_path passes since it registers its writer FIFO push and word (runs/ooc-core) (Design Review Record, T3) |
 | Store readers held back by a conservative flag | since d0b63b0 each store bank's readers wait on a registered flag that is also set where a source's first word is for another bank and its second for this one, which holds the readers for a cycle in which the other bank may not take that word, and each local queue's first word reaches its bank a cycle later. The twelve full-size latencies moved by -5.2 to +5.9 us, the largest from 488.67 to 491.81 us (runs/sim-full, run AP); the core suite's rate test still gives each injector one read per two cycles on a free bank. The cost on a busy bank was not measured apart |
 | Unload request offered in a core reset cycle | since 9f43005 host_core's unload request waits on the response FIFO's hold without the core reset's own term, so in the first cycle of a core reset a request still active can be offered to the store's unload queue. The same reset clears the queue, its ready register and host_core's counts in that cycle, so the request is dropped at both ends. tests/host/tb_unload_reset.sv joins the real host_if and core_stores and asserts the core reset at 64 offsets into an unload, for 17 cycles (the shortest that reset_gen gives) and for one cycle: 81 of the 128 resets land with unload_req high, and every drop check and the following unload pass (tests/host, 79 of 79 at a5b46bf). A planted queue whose reset spares a push is caught only by the single-cycle resets, because a longer reset clears the kept request on its second edge. In the reset cycle the queue's memory and head word are still written, and host_core's level, occupancy and credit registers have no reset, so credit follows the old occupancy for three cycles after a reset; neither had an effect in these runs, since no request is active and the hold is high then |
@@ -236,6 +238,7 @@ below with its reason.
 | Golden-image fallback and PROGRAMN not exercised | the flash image is parsed and checked, but the fallback and PROGRAMN act in the device's configuration logic, which no simulation runs, and no device was used. The rules of the check follow the Project Trellis tools (runs/flash) |
 | IMAGE_ID of a dirty tree | a build from a tree with uncommitted changes carries IMAGE_ID 0 |
 | Particle-bus figures assumed | every bus register sits in its pin's I/O logic on bus_clk, and scripts/pad_paths.py fails any release seed whose routed pad paths leave that arrangement or exceed the budget (External Interface Datasheet, section 3.5). nextpnr models only the wire from a pad to its register (0.050 ns) and 0.250 ns from a clock to an output pad, so the absolute t_in, t_fwd and t_out of the budget are assumed, and the inbound budget closes with 0.5 ns margins on stated processor output limits and an assumed 0.25 ns PLL jitter, none measured |
+| Particle-bus pin checks partly exercised | the pin rule of the External Interface Datasheet, section 3.3, is checked in every cycle by tests/host's testbench and by the processor model of the reduced and full-size testbenches. The host check leaves out cycles in which the processor model drives, so it does not look for contention. The reduced bus reset round must meet a response word in host_bus's fabric stage at its first edge, which holds at the reset's present offset into the unload; a change of the unload timing can move it off that word, and the round then fails until the offset is set again. At gate level the check ran only in the smoke form, which has no unload (0 cycles with pb_valid high), because the gate-level timestep of a194c65's netlist ran with the testbench of a194c65, before the check was added |
 | Pad path cases without their generator | tests/cases/pads holds an SDF and a routed JSON cut from a place and route of host_bus alone, and bad cases edited from them; the probe design and the cutting script are not in the tree (tests/cases/pads/README.md) |
 | Drain watch rests on a 64-cycle quiet window | the sequencer leaves RUN at done, and RECOVER, only when every up port is drained: its replay buffer empty as the port reports it through its tx_clk crossing, and 64 core_clk cycles without a word, a credit or a busy injector toward it (Node Core, section 6.1). The 64 cycles cover the port's crossings of its stored count and of drained, reasoned at about 20 to 25 cycles and not measured. A simulation assertion of gorget_top fails a done while a port's stored and released counts differ or a word is still in its stream, and it failed a sequencer without the port term (runs/sim-reduced, run BX). Transit frames still inside the node's receive paths do not hold done, although Torus Link Protocol, section 7.2, counts the router queues in drained |
 | CRC_FAIL clears only while the receive clock runs | a flush steps the failed-check count down one per rx_clk cycle so that its Gray crossing changes one bit at a time; a port whose neighbor sends no clock keeps its old count after a reset until the clock returns, and failed checks during the countdown are not counted (External Interface Datasheet, section 5.3) |
