@@ -52,16 +52,16 @@ every clock on seed 1 only and did not meet it, and release runs 40 to 42
 on earlier trees of the same work were stopped by hand (runs/pnr-full).
 
 Release 1.0 was met on f056e10 (release run 37, IMAGE_ID 0x800f6798), whose
-design sources hold the ten faults above. A variant with two start
-registers on each side of host_core passed a release run on those design
-sources (run 38) and is kept as runs/pnr-full/start-registers.patch, which
-applies at 4b86475; the same change on 9217988 (release run 48, a branch
-not on main) was stopped once runs 45 and 46 had met the bar. CI (`.ci/run`
-with an empty HOME on a fresh clone) passed 15 of 15 steps in 16.9 minutes
-on dc8860c, the records of runs 45 to 48, with no other run on the machine;
-its synthesis gave IMAGE_ID 0x93405e1a, as the release runs did. The
-commits after dc8860c change the README, runs/pnr-full/README.md and
-the line breaks of one paragraph of doc/interface.rst only.
+design sources hold the ten faults above. A variant with two start registers
+on each side of host_core passed a release run on those design sources (run
+38) and is kept as runs/pnr-full/start-registers.patch, which applies at
+4b86475; the same change on 9217988 (release run 48, a branch not on main)
+was stopped once runs 45 and 46 had met the bar. CI (`.ci/run` with an empty
+HOME on a fresh clone) passed 15 of 15 steps in 15.3 minutes on dbc0f6b, the
+records of runs 49 and 50, beside two gate-level timesteps, with the unit
+tests at 14.1 minutes and the reduced machine at 15.3; its synthesis gave
+IMAGE_ID 0xa856d6fd, as the release runs did. The commits after dbc0f6b
+change the README and runs/gate-full/README.md only.
 
 | Requirement | State | Figure and record |
 |---|---|---|
@@ -151,7 +151,7 @@ a5fa137 (the last change to the design sources), beside place and route of
 eight seeds, passed 14 of 14 steps in 18.9 minutes, with the unit tests at
 13.6, the reduced machine at 18.9 and the planted faults at 7.3 minutes; a
 run on a59739d had failed its lint step (Verilator's width warning on the
-store port's own-bank flag), which a5fa137 fixes. A run on a fresh clone of f20a497 (the records of release run 37), with no other run on the machine, passed 14 of 14 steps in 15.5 minutes, with the unit tests, now with the offer multiplexer proof, at 11.7, the reduced machine at 15.5 and the planted faults at 4.9 minutes. A run on a fresh clone of 11a4010, beside the full-size cases, passed 14 of 14 steps in 17.3 minutes, with the unit tests at 13.1, the reduced machine at 17.3 and the planted faults at 6.2 minutes. A run on a fresh clone of d52c069, beside release run 36, passed 14 of 14 steps in 18.9 minutes, with the unit tests at 15.3, the reduced machine at 18.9 and the planted faults at 7.1 minutes. A run on a fresh clone of e1512d7, beside release run 44 and a gate-level timestep, passed 15 of 15 steps in 15.9 minutes, with the new particle-bus pad path cases at under 0.1, the unit tests at 13.7, the reduced machine, now with the drain scenario, at 15.9 and the planted faults at 4.8 minutes; its synthesis gave IMAGE_ID 0x329df706, as the release run did. A run on a fresh clone of dc8860c (the records of release runs 45 to 48), with no other run on the machine, passed 15 of 15 steps in 16.9 minutes, with the unit tests at 13.8, the reduced machine at 16.9 and the planted faults at 4.9 minutes; its synthesis gave IMAGE_ID 0x93405e1a. A run on bbf49d9 had failed its unit and planted-fault steps, because the fft normalizer's netlist runs loaded the full netlist run's TRELLIS_IO model beside the library's, which eb7415e moves into a file of its own. No run on an idle
+store port's own-bank flag), which a5fa137 fixes. A run on a fresh clone of f20a497 (the records of release run 37), with no other run on the machine, passed 14 of 14 steps in 15.5 minutes, with the unit tests, now with the offer multiplexer proof, at 11.7, the reduced machine at 15.5 and the planted faults at 4.9 minutes. A run on a fresh clone of 11a4010, beside the full-size cases, passed 14 of 14 steps in 17.3 minutes, with the unit tests at 13.1, the reduced machine at 17.3 and the planted faults at 6.2 minutes. A run on a fresh clone of d52c069, beside release run 36, passed 14 of 14 steps in 18.9 minutes, with the unit tests at 15.3, the reduced machine at 18.9 and the planted faults at 7.1 minutes. A run on a fresh clone of e1512d7, beside release run 44 and a gate-level timestep, passed 15 of 15 steps in 15.9 minutes, with the new particle-bus pad path cases at under 0.1, the unit tests at 13.7, the reduced machine, now with the drain scenario, at 15.9 and the planted faults at 4.8 minutes; its synthesis gave IMAGE_ID 0x329df706, as the release run did. A run on a fresh clone of dc8860c (the records of release runs 45 to 48), with no other run on the machine, passed 15 of 15 steps in 16.9 minutes, with the unit tests at 13.8, the reduced machine at 16.9 and the planted faults at 4.9 minutes; its synthesis gave IMAGE_ID 0x93405e1a. A run on a fresh clone of dbc0f6b (the records of release runs 49 and 50), beside two gate-level timesteps, passed 15 of 15 steps in 15.3 minutes, with the unit tests, now with the bus reset sweep and the flash_close scenario, at 14.1, the reduced machine at 15.3 and the planted faults at 4.5 minutes; its synthesis gave IMAGE_ID 0xa856d6fd. A run on bbf49d9 had failed its unit and planted-fault steps, because the fft normalizer's netlist runs loaded the full netlist run's TRELLIS_IO model beside the library's, which eb7415e moves into a file of its own. No run on an idle
 machine has been made since 300e11d. The unit tests and the reduced machine share the run's
 longest chain.
 
@@ -250,5 +250,5 @@ below with its reason.
 | Full-size testbench gaps | single-cell, plane and layered sets and nodes other than 5 and 10 were not run at full size, and the planted runs of tb/run_full.sh, repeated at 756ab8e for the first time since the core restructure, missed four of their eight faults, because the plants no longer reached them (runs/sim-full, run AZ and section 19); c625c6b moves the four plants, and every fault is caught (run BA). The planted runs are outside CI and the release |
 | Gate-level timestep figures | the whole timestep of the full netlist passed bit for bit on efe9c01 (135 minutes, alone), on the netlists of 9121c8d (226 minutes) and 54fbb5f (188 minutes), on the final netlist of 2fcd5dc's design sources (187 minutes), on the netlists of 11a4010 (147 minutes) and of e0ecea1, the netlist of release 1.0 (155 minutes beside three release runs), on the netlist of ffc924e's design sources (139 minutes beside two release runs) and on that of 9217988's design sources (149 minutes at nice 19 beside three release runs; runs/gate-full, section 5). Its gate build prints no z engine or writer figures, so the writer peaks and launch slots at gate level are not known, and runs on the netlists of ce6c8d2 and cc876b6 hit the runner's 4-hour time-out. The netlist of the start-register variant of run 38 was not run through a whole timestep; that of run 48, the same change on 9217988, passed (148 minutes) |
 | Phase register write in the first cycle of a control reset | a QSPI word completed in the cycle before a control reset can still raise write_strobe in the reset's first cycle. The NODE_ID write is held off during the reset, the table crossing refuses the word because its reset bridge holds w_ready low while the reset is asserted, and the flash bridge and the other registers are in reset, but a write of TX_PHASE_RIGHT or TX_PHASE_LEFT (host_regs.sv, tx_phase_write) reaches the stepper, which lies outside the control reset. It is a whole word that the host completed before the reset. Found by reading host_regs.sv, host_fifo.sv, host_reset_bridge.sv and host_flash.sv; no test covers it |
-| CI steps over their budgets | in the run of 300e11d the unit tests took 9.4 minutes against 6, the reduced machine 12.9 against 10 and the planted faults 5.1 against 1.5, though the whole run took 12.9 minutes against 20; `.ci/run` with an empty HOME on a fresh clone of b86979a, beside the end of a release run and a gate-level timestep, passed 14 of 14 steps in 32.7 minutes against 20, with the unit tests at 21.3, the reduced machine (now with the exponent scenario) at 32.7 and the planted faults at 10.8 minutes; on e1512d7, beside a release run, the unit tests took 13.7 minutes and the reduced machine with the drain scenario 15.9 |
+| CI steps over their budgets | in the run of 300e11d the unit tests took 9.4 minutes against 6, the reduced machine 12.9 against 10 and the planted faults 5.1 against 1.5, though the whole run took 12.9 minutes against 20; `.ci/run` with an empty HOME on a fresh clone of b86979a, beside the end of a release run and a gate-level timestep, passed 14 of 14 steps in 32.7 minutes against 20, with the unit tests at 21.3, the reduced machine (now with the exponent scenario) at 32.7 and the planted faults at 10.8 minutes; on e1512d7, beside a release run, the unit tests took 13.7 minutes and the reduced machine with the drain scenario 15.9; on dbc0f6b, beside two gate-level timesteps, the unit tests took 14.1, the reduced machine 15.3 and the planted faults 4.5 minutes |
 | Requirement 5 not started | energy and virial accumulation are the field upgrade after release 1 |
