@@ -106,6 +106,8 @@ used the working tree at the commit named.
 | CI  | a194c65 | reset rounds, 20 rounds, seed 3, in release run 49 (runs/pnr-full) | pass: 20 of 20, next start at most 82.5 us after a reset, 45.2 min |
 | CJ  | 3020a49 (a194c65 with seed 1 committed, a branch not on main) | both scenarios with line coverage (`make coverage` of release run 50) | pass, 94.2% of rtl/ lines (3,716 of 3,943), 13.8 min |
 | CK  | 3020a49 | reset rounds, 20 rounds, seed 3, in release run 50 (runs/pnr-full) | pass: 20 of 20, next start at most 82.5 us after a reset, 45.1 min |
+| CL  | tests/host of 0a852f2 on the RTL of a194c65 and of 6fbea12 | `bash tests/host/run.sh`, with the bus reset sweep, flash_close and the two pin checks (section 13) | pass on a194c65, 88 of 88; on 6fbea12's RTL the five new checks fail |
+| CM  | tb_reduced of 4b09348 on the RTL of a194c65 and of 6fbea12 | resets scenario, seed 3, with the processor model's pin count and the staged-word check (section 13) | pass on a194c65's RTL; on 6fbea12's RTL node 1 drove pb_data with pb_valid low in one cycle |
 
 The wall times, on a machine shared with other builds, are listed below.
 
@@ -698,3 +700,44 @@ ran the drain scenario, and the assertion failed it:
 [118385.0 ns] %Error: gorget_top.sv:390: Assertion failed in tb_reduced.node[0].u.stream[0]: tb_reduced.node[0].u.stream[0]: done with port 0 holding frames
 FAIL  reduced drain  53 s
 ```
+
+## 13. Bus Reset and Flash Close at the Pins (Runs CL and CM)
+
+Two faults of host_if were found at the pins of 6fbea12. A bus reset that
+met a response word in host_bus's fabric stage dropped pb_valid on its first
+edge, while the pb_data enable registers, which had no reset, kept the pins
+driven for that cycle with the next word. A close that ended a status poll
+or a word fetch cleared the bridge's bit count on an edge where SCLK could
+rise, and SCLK then stayed high, so the next command reached the flash one
+bit short. a194c65 gives each enable register a synchronous set from the
+bus reset and clears SCLK on the edge of the close.
+
+Run CL is `bash tests/host/run.sh` with the host testbench's new checks: a
+pin check in every bus cycle and every flash select, a sweep of 25 bus
+resets 30 to 294 cycles into an unload, and the flash_close scenario of 24
+erases each stopped by a close 3.00 to 3.69 us after the erase frame. Run
+CM is the resets scenario of tb/run_reduced.sh, whose bus reset through
+CONTROL [1] must now meet a staged response word at its first edge, with
+the processor model's pin count over the whole run. The testbench changes
+are the same in both columns, and only the RTL of host_bus and host_flash
+differs.
+
+| Run | Check | RTL of 6fbea12 | RTL of a194c65 |
+|-----|-------|----------------|----------------|
+| CL | bus_reset_sweep_released | fail, 23 of 25 resets driven in their first cycle | pass |
+| CL | pb_data_released_whole_run | fail, 24 cycles | pass |
+| CL | flash_close_command, flash_close_read | fail, 11 of 24 trials (12 in the scenario alone) | pass |
+| CL | flash_sck_low_at_select_whole_run | fail, SCLK high at 11 selects | pass |
+| CL | run.sh in full | 84 passed, 4 failed (two mutation rows written for a194c65 find no line) | 88 passed, 0 failed, 4.2 min |
+| CM | reduced resets, seed 3 | fail, node 1 drove pb_data with pb_valid low in 1 cycle, at 405,693.6 ns, the reset's first | pass, every count 0, valid_staged 1 at the first edge |
+
+With only the two simulation assertions of a194c65 added to 6fbea12's RTL,
+host_bus's enable assertion fired 828 times (23 cycles of 36 pins) in the
+bus reset scenario, and host_flash's SCLK assertion 3,756 times in
+flash_close. `bash tb/run_reduced.sh` in full passed on a194c65's RTL in
+17.3 minutes, and tb/run_full.sh passed its nine cases with every pin count
+0 (random-0: 0 of 76,818 quiet cycles and 0 of 16,384 valid ones), run as
+five `--only` runs of two cases each. A pin forced to float for three
+response cycles in a scratch copy of tb_reduced and of tb_full was reported
+by both. The gate-level smoke run passed with the pin check, but it has no
+unload, so it saw no cycle with pb_valid high.
