@@ -43,13 +43,14 @@ meet every clock and hold. The committed seed 3 routes core_clk at 124.97
 MHz and bus_clk at 140.06 MHz with hold at 314 ps, no failing setup
 endpoint, 42 crossing pairs within their bounds (the smallest slack 1.519
 ns), every particle-bus pad path within the budget, and primary and golden
-flash images packed and checked. Seed 1 reaches 127.58 MHz and seed 2
-123.46 MHz, and seed 4 misses core_clk at 119.29 MHz. Release run 50, on
-the same design sources with seed 1 committed, gave the same routes and
-also passed 12 of 12 steps. Release runs 45 and 46 met the bar on the
-design sources of 9217988, release runs 43 and 44 on those of ffc924e met
-every clock on seed 1 only and did not meet it, and release runs 40 to 42
-on earlier trees of the same work were stopped by hand (runs/pnr-full).
+flash images packed and checked. Seed 1 reaches 127.58 MHz and seed 2 123.46
+MHz, and seed 4 misses core_clk at 119.29 MHz. Release run 50, on the same
+design sources with seed 1 committed, gave the same routes and also passed
+12 of 12 steps. The whole timestep of the same netlist passed bit for bit at
+gate level (runs/gate-full, twelfth run). Release runs 45 and 46 met the bar
+on the design sources of 9217988, release runs 43 and 44 on those of ffc924e
+met every clock on seed 1 only and did not meet it, and release runs 40 to
+42 on earlier trees of the same work were stopped by hand (runs/pnr-full).
 
 Release 1.0 was met on f056e10 (release run 37, IMAGE_ID 0x800f6798), whose
 design sources hold the ten faults above. A variant with two start registers
@@ -61,19 +62,20 @@ HOME on a fresh clone) passed 15 of 15 steps in 15.3 minutes on dbc0f6b, the
 records of runs 49 and 50, beside two gate-level timesteps, with the unit
 tests at 14.1 minutes and the reduced machine at 15.3; its synthesis gave
 IMAGE_ID 0xa856d6fd, as the release runs did. The commits after dbc0f6b
-change the README and runs/gate-full/README.md only.
+change the README, runs/gate-full/README.md and runs/sim-reduced/README.md
+only.
 
 | Requirement | State | Figure and record |
 |---|---|---|
 | Timestep within 600 us of start (Requirement 1) | met in simulation | full-size node among 15 modeled neighbors, nine cases: 479.21 to 488.81 us, the random set at 482.60 us nominal and 481.14 us at 5 ns lane skew, on ffc924e (runs/sim-full, run BH), and every `[full]` line the same on 9217988 in release runs 45 and 46 (runs BJ and BK) and on a194c65 in release runs 49 and 50 (runs BM and BN). Every full-size case fails when a timestep that ends with done takes more than 600 us from the start pulse to pb_done or more than 72,000 core_clk cycles in LATENCY, and the planted slow-down (planted-slow, 736.99 us and 88,432 cycles) fails both bars (run BF); 480.08 to 491.81 us on cea2b17 and on 1a4b9c3 (runs BF and BG) |
-| Bit-exact against the model | met in every case run | full-size node 5 and node 10 in nine cases, potential and every sent and transit frame equal to the model (runs/sim-full, run BH on ffc924e, runs BJ and BK on 9217988, runs BM and BN on a194c65); reduced machine of four RTL nodes, main, windows, resets, exponent range, the drain scenario and 20 port reset rounds (runs/sim-reduced, runs BX and BY); the whole-timestep gate-level runs of the full netlists of efe9c01, 9121c8d, 54fbb5f, 2fcd5dc's, 11a4010's, e0ecea1's, ffc924e's and 9217988's design sources, the last being the netlist of release runs 45 and 46 (runs/gate-full, section 5) |
+| Bit-exact against the model | met in every case run | full-size node 5 and node 10 in nine cases, potential and every sent and transit frame equal to the model (runs/sim-full, run BH on ffc924e, runs BJ and BK on 9217988, runs BM and BN on a194c65); reduced machine of four RTL nodes, main, windows, resets, exponent range, the drain scenario and 20 port reset rounds (runs/sim-reduced, runs BX and BY); the whole-timestep gate-level runs of the full netlists of efe9c01, 9121c8d, 54fbb5f, 2fcd5dc's, 11a4010's, e0ecea1's, ffc924e's, 9217988's and a194c65's design sources, the last being the netlist of release runs 49 and 50 (runs/gate-full, section 5) |
 | Error under 2e-4 over 200 charge sets | met | 220 sets, worst 1.27e-4, mean 7.0e-5 (runs/error-figure) |
 | Ports, pins and I/O standards (Requirement 2) | met in the LPF and the routed pad paths | 116 pins in constraints/top.lpf and constraints/links.lpf, checked by scripts/check_constraints.py; every particle-bus register in its pin's I/O logic, and the pad paths of the four routed seeds of release runs 49 and 50, of seeds 1 and 3 of release runs 45 and 46, and of seeds 1, 3 and 4 of release runs 43 and 44, within the bus budget (scripts/pad_paths.py, External Interface Datasheet, section 3.5) |
 | Flag within 20 us, recovery within 2 ms (Requirement 3) | met in simulation | full size: lost clock, failed-check burst, a link that stays down over several starts, port training at the port's own timing and a control reset, each followed by an exact timestep; reduced machine: lost link, abort windows and 20 port reset rounds (runs/sim-full, runs/sim-reduced) |
 | Boot from flash with golden fallback (Requirement 4) | images built and checked, not booted | primary and golden images in fast-read mode with IMAGE_ID and IMAGE_SLOT readable over QSPI, jump table, each image parsed and its CRC checked: packed by the bitstream step of release run 49 from the committed seed 3 on the netlist of a194c65 and of release run 50 from seed 1 (runs/pnr-full, runs 49 and 50), in release runs 45 and 46 on the netlist of 9217988, in release runs 43 and 44 on the netlist of ffc924e, in release run 37 on the netlist of e0ecea1, and before that in release run 35 on the netlist of 11a4010, in release run 25 on the design sources of d0b63b0 and from seed 1 of run 24 (runs/flash, runs 2 and 3); no device was used |
 | Fit on the LFE5U-85F | fits, above the plan | 62,414 TRELLIS_COMB (74.6%), 53,800 TRELLIS_FF, 196 of 208 DP16KD, 136 of 156 MULT18X18D and 43 of 141 SIOLOGIC on the netlist of a194c65 (runs/pnr-full, runs 49 and 50), against 61% planned; 62,424 on that of 9217988 (runs 45 and 46); 62,403 on that of ffc924e (run 43); 62,256 (74.4%) on the netlist of e0ecea1 (runs 36 and 37); with requirement 5 (about 5,900 cells and 12 multipliers, Design Review Record, T4) the fill would be about 81.7% |
 | Every clock met, hold too | met at release on the design sources of a194c65 | Release run 49 (a194c65): the committed seed 3 meets every clock and hold (core_clk 124.97 MHz, tx_clk 177.49 and 176.12 MHz, rx_clk 176.21 to 189.86 MHz, bus_clk 140.06 MHz, ctrl_clk 82.01 MHz, hold 314 ps, no failing setup endpoint, 42 crossing pairs within their bounds), and so do seed 1 (core_clk 127.58 MHz) and seed 2 (123.46 MHz); seed 4 misses core_clk at 119.29 MHz (runs/pnr-full, runs 49 and 50). Release runs 45 and 46 met the bar on the netlist of 9217988, release runs 43 and 44 on that of ffc924e met on seed 1 only, and release run 37 met the bar on the netlist of e0ecea1 |
-| Line coverage of 90% and gate-level smoke test | met on the design sources of a194c65 | 94.2% of rtl/ lines (3,716 of 3,943) in release runs 49 and 50 (runs/sim-reduced, runs CH and CJ); in the same releases the gate step passed on the full-size netlist, and the full-size z engine and node core netlists passed a column and a timestep (gate-units); 94.2% (3,713 of 3,940) in release runs 45 and 46 on the design sources of 9217988 (runs CB and CD); 94.2% (3,706 of 3,933) in release run 44 on the design sources of ffc924e (run BZ); the full netlists of efe9c01, 9121c8d, 54fbb5f, 2fcd5dc's, 11a4010's, e0ecea1's, ffc924e's and 9217988's design sources passed a whole timestep, bit for bit (runs/gate-full) |
+| Line coverage of 90% and gate-level smoke test | met on the design sources of a194c65 | 94.2% of rtl/ lines (3,716 of 3,943) in release runs 49 and 50 (runs/sim-reduced, runs CH and CJ); in the same releases the gate step passed on the full-size netlist, and the full-size z engine and node core netlists passed a column and a timestep (gate-units); 94.2% (3,713 of 3,940) in release runs 45 and 46 on the design sources of 9217988 (runs CB and CD); 94.2% (3,706 of 3,933) in release run 44 on the design sources of ffc924e (run BZ); the full netlists of efe9c01, 9121c8d, 54fbb5f, 2fcd5dc's, 11a4010's, e0ecea1's, ffc924e's, 9217988's and a194c65's design sources passed a whole timestep, bit for bit (runs/gate-full) |
 | Four-state run, no unknown control output after reset | met | make xcheck passes in release runs 49 and 50 on the design sources of a194c65, as in earlier release runs. Its log held 9,364 errors of torus_port's receive pause assertion (release run 33), because each port's receive-to-core reset bridge was left unknown when its receive clock had not run while the receive reset was high; since 11a4010 the bridge's registers start at their reset values, as the device loads them at configuration, and xcheck fails on any RTL assertion error: none on 11a4010, 9,364 with the old bridge |
 | Energy and virial accumulation (Requirement 5) | not started | field upgrade after release 1; it would bring the fill to about 81.7% on the netlist of a194c65 (Design Review Record, T4, gives 81.5% on that of e0ecea1) |
 
@@ -248,7 +250,7 @@ below with its reason.
 | Protocol models at reduced sizes | sequence numbers modulo 4 or 5, two or three slots, one frame in flight per direction; all 13 scenarios are replayed by tb_scenarios |
 | DELAYF tap of 25 ps assumed | the eye sweep timing and the models use an assumed tap delay |
 | Full-size testbench gaps | single-cell, plane and layered sets and nodes other than 5 and 10 were not run at full size, and the planted runs of tb/run_full.sh, repeated at 756ab8e for the first time since the core restructure, missed four of their eight faults, because the plants no longer reached them (runs/sim-full, run AZ and section 19); c625c6b moves the four plants, and every fault is caught (run BA). The planted runs are outside CI and the release |
-| Gate-level timestep figures | the whole timestep of the full netlist passed bit for bit on efe9c01 (135 minutes, alone), on the netlists of 9121c8d (226 minutes) and 54fbb5f (188 minutes), on the final netlist of 2fcd5dc's design sources (187 minutes), on the netlists of 11a4010 (147 minutes) and of e0ecea1, the netlist of release 1.0 (155 minutes beside three release runs), on the netlist of ffc924e's design sources (139 minutes beside two release runs) and on that of 9217988's design sources (149 minutes at nice 19 beside three release runs; runs/gate-full, section 5). Its gate build prints no z engine or writer figures, so the writer peaks and launch slots at gate level are not known, and runs on the netlists of ce6c8d2 and cc876b6 hit the runner's 4-hour time-out. The netlist of the start-register variant of run 38 was not run through a whole timestep; that of run 48, the same change on 9217988, passed (148 minutes) |
+| Gate-level timestep figures | the whole timestep of the full netlist passed bit for bit on efe9c01 (135 minutes, alone), on the netlists of 9121c8d (226 minutes) and 54fbb5f (188 minutes), on the final netlist of 2fcd5dc's design sources (187 minutes), on the netlists of 11a4010 (147 minutes) and of e0ecea1, the netlist of release 1.0 (155 minutes beside three release runs), on the netlist of ffc924e's design sources (139 minutes beside two release runs), on that of 9217988's design sources (149 minutes at nice 19 beside three release runs) and on that of a194c65's (157 minutes at nice 19 beside two release runs; runs/gate-full, section 5). Its gate build prints no z engine or writer figures, so the writer peaks and launch slots at gate level are not known, and runs on the netlists of ce6c8d2 and cc876b6 hit the runner's 4-hour time-out. The netlist of the start-register variant of run 38 was not run through a whole timestep; that of run 48, the same change on 9217988, passed (148 minutes) |
 | Phase register write in the first cycle of a control reset | a QSPI word completed in the cycle before a control reset can still raise write_strobe in the reset's first cycle. The NODE_ID write is held off during the reset, the table crossing refuses the word because its reset bridge holds w_ready low while the reset is asserted, and the flash bridge and the other registers are in reset, but a write of TX_PHASE_RIGHT or TX_PHASE_LEFT (host_regs.sv, tx_phase_write) reaches the stepper, which lies outside the control reset. It is a whole word that the host completed before the reset. Found by reading host_regs.sv, host_fifo.sv, host_reset_bridge.sv and host_flash.sv; no test covers it |
 | CI steps over their budgets | in the run of 300e11d the unit tests took 9.4 minutes against 6, the reduced machine 12.9 against 10 and the planted faults 5.1 against 1.5, though the whole run took 12.9 minutes against 20; `.ci/run` with an empty HOME on a fresh clone of b86979a, beside the end of a release run and a gate-level timestep, passed 14 of 14 steps in 32.7 minutes against 20, with the unit tests at 21.3, the reduced machine (now with the exponent scenario) at 32.7 and the planted faults at 10.8 minutes; on e1512d7, beside a release run, the unit tests took 13.7 minutes and the reduced machine with the drain scenario 15.9; on dbc0f6b, beside two gate-level timesteps, the unit tests took 14.1, the reduced machine 15.3 and the planted faults 4.5 minutes |
 | Requirement 5 not started | energy and virial accumulation are the field upgrade after release 1 |

@@ -284,6 +284,20 @@ An eleventh run, beside it, took the netlist of release run 48, the
 start-register variant on 9217988, which is not on main. It passed bit for
 bit at 480.93 us (LATENCY 57,703 cycles, 480.86 us) in 148 minutes.
 
+A twelfth run took the netlist that release run 49 synthesized from a194c65
+(the pb_data enables reset with pb_valid and the flash SCLK cleared at a
+close, IMAGE_ID 0xa856d6fd, the netlist of the committed seed 3; runs/pnr-full,
+runs 49 and 50) on a clean clone of the same commit, at nice 19 beside the
+two release runs. It passed in 157 minutes of wall time with the build, bit
+for bit, with the latency and LATENCY register of the tenth run:
+
+```
+[full] ts0 latency from the start pulse to pb_done: 484.66 us at 0.0 ns lane skew
+[full] ts0 LATENCY register: 58152 core_clk cycles, 484.60 us
+[full] ts0 potential: 0 of 16384 words differ from the model
+[full] ts0 frames differing from the model: own exchange-1 0, own exchange-2 0, transit exchange-1 0, transit exchange-2 0
+```
+
 The netlists of 9f43005 and of the start-register variant of release run
 38 (IMAGE_ID 0xafc19b0c, runs/pnr-full, start-registers.patch) were not run
 through a whole timestep.
