@@ -278,14 +278,13 @@ bus_clk cycle each.
 nextpnr-ecp5 models only part of these paths. On the four routed seeds of
 release run 49, as on seeds 1, 3 and 4 of release run 43 and seeds 1 and 3
 of release runs 45 and 46 (runs/pnr-full), it gives the same figures on
-every seed: 0.050 ns from
-each of the 39 inbound pads to its capture register, the wire alone
-without the input buffer or the register's setup, 0.250 ns
-from bus_clk to each pb_data, pb_valid, pb_done and pb_abort pad through the
-data register, 0.200 ns through the enable register, and 0.250 ns from
-bus_forward_clk to the pb_clk pad. The absolute values of t_fwd, t_out and
-t_in above are therefore assumed. t_out is taken equal to t_fwd, because the
-two leave through the same kind of register and output buffer.
+every seed: 0.050 ns from each of the 39 inbound pads to its capture
+register, the wire alone without the input buffer or the register's setup,
+0.250 ns from bus_clk to each pb_data, pb_valid, pb_done and pb_abort pad
+through the data register, 0.200 ns through the enable register, and 0.250
+ns from bus_forward_clk to the pb_clk pad. The absolute values of t_fwd,
+t_out and t_in above are therefore assumed. t_out is taken equal to t_fwd,
+because the two leave through the same kind of register and output buffer.
 
 scripts/pad_paths.py compares the routed pad paths of every seed with these
 figures, and make pnr and make release-pnr fail when a seed does not pass.
