@@ -62,8 +62,8 @@ HOME on a fresh clone) passed 15 of 15 steps in 15.3 minutes on dbc0f6b, the
 records of runs 49 and 50, beside two gate-level timesteps, with the unit
 tests at 14.1 minutes and the reduced machine at 15.3; its synthesis gave
 IMAGE_ID 0xa856d6fd, as the release runs did. The commits after dbc0f6b
-change the README, runs/gate-full/README.md and runs/sim-reduced/README.md
-only.
+change the README, runs/gate-full/README.md, runs/sim-reduced/README.md and
+the line breaks of one paragraph of doc/interface.rst only.
 
 | Requirement | State | Figure and record |
 |---|---|---|
@@ -240,7 +240,7 @@ below with its reason.
 | Golden-image fallback and PROGRAMN not exercised | the flash image is parsed and checked, but the fallback and PROGRAMN act in the device's configuration logic, which no simulation runs, and no device was used. The rules of the check follow the Project Trellis tools (runs/flash) |
 | IMAGE_ID of a dirty tree | a build from a tree with uncommitted changes carries IMAGE_ID 0 |
 | Particle-bus figures assumed | every bus register sits in its pin's I/O logic on bus_clk, and scripts/pad_paths.py fails any release seed whose routed pad paths leave that arrangement or exceed the budget (External Interface Datasheet, section 3.5). nextpnr models only the wire from a pad to its register (0.050 ns) and 0.250 ns from a clock to an output pad, so the absolute t_in, t_fwd and t_out of the budget are assumed, and the inbound budget closes with 0.5 ns margins on stated processor output limits and an assumed 0.25 ns PLL jitter, none measured |
-| Particle-bus pin checks partly exercised | the pin rule of the External Interface Datasheet, section 3.3, is checked in every cycle by tests/host's testbench and by the processor model of the reduced and full-size testbenches. The host check leaves out cycles in which the processor model drives, so it does not look for contention. The reduced bus reset round must meet a response word in host_bus's fabric stage at its first edge, which holds at the reset's present offset into the unload; a change of the unload timing can move it off that word, and the round then fails until the offset is set again. At gate level the check ran only in the smoke form, which has no unload (0 cycles with pb_valid high), because the gate-level timestep of a194c65's netlist ran with the testbench of a194c65, before the check was added |
+| Particle-bus pin check limits | the pin rule of the External Interface Datasheet, section 3.3, is checked in every cycle by tests/host's testbench and by the processor model of the reduced and full-size testbenches. The host check leaves out cycles in which the processor model drives, so it does not look for contention. The reduced bus reset round must meet a response word in host_bus's fabric stage at its first edge, which holds at the reset's present offset into the unload; a change of the unload timing can move it off that word, and the round then fails until the offset is set again. At gate level the check passed in the whole timestep of a194c65's netlist (0 of 2,723,645 quiet cycles and 0 of 16,384 valid ones; runs/gate-full, thirteenth run) |
 | Pad path cases without their generator | tests/cases/pads holds an SDF and a routed JSON cut from a place and route of host_bus alone, and bad cases edited from them; the probe design and the cutting script are not in the tree (tests/cases/pads/README.md) |
 | Drain watch rests on a 64-cycle quiet window | the sequencer leaves RUN at done, and RECOVER, only when every up port is drained: its replay buffer empty as the port reports it through its tx_clk crossing, and 64 core_clk cycles without a word, a credit or a busy injector toward it (Node Core, section 6.1). The 64 cycles cover the port's crossings of its stored count and of drained, reasoned at about 20 to 25 cycles and not measured. A simulation assertion of gorget_top fails a done while a port's stored and released counts differ or a word is still in its stream, and it failed a sequencer without the port term (runs/sim-reduced, run BX). Transit frames still inside the node's receive paths do not hold done, although Torus Link Protocol, section 7.2, counts the router queues in drained |
 | CRC_FAIL clears only while the receive clock runs | a flush steps the failed-check count down one per rx_clk cycle so that its Gray crossing changes one bit at a time; a port whose neighbor sends no clock keeps its old count after a reset until the clock returns, and failed checks during the countdown are not counted (External Interface Datasheet, section 5.3) |

@@ -298,6 +298,17 @@ for bit, with the latency and LATENCY register of the tenth run:
 [full] ts0 frames differing from the model: own exchange-1 0, own exchange-2 0, transit exchange-1 0, transit exchange-2 0
 ```
 
+A thirteenth run took the same netlist with the testbench of dbc0f6b, whose
+processor model counts the pin rule of the External Interface Datasheet,
+section 3.3, in every bus cycle. It passed bit for bit with the same figures
+in 133 minutes, beside CI and the twelfth run, and found no cycle against
+the rule:
+
+```
+[full] particle bus: pb_data driven in 0 of 2723645 quiet cycles with pb_valid low, released in 0 of 16384 cycles with pb_valid high
+[full] PASS
+```
+
 The netlists of 9f43005 and of the start-register variant of release run
 38 (IMAGE_ID 0xafc19b0c, runs/pnr-full, start-registers.patch) were not run
 through a whole timestep.

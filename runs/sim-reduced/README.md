@@ -740,4 +740,6 @@ flash_close. `bash tb/run_reduced.sh` in full passed on a194c65's RTL in
 five `--only` runs of two cases each. A pin forced to float for three
 response cycles in a scratch copy of tb_reduced and of tb_full was reported
 by both. The gate-level smoke run passed with the pin check, but it has no
-unload, so it saw no cycle with pb_valid high.
+unload, so it saw no cycle with pb_valid high. The whole gate-level timestep
+of a194c65's netlist with the same check passed and counted no cycle against
+the rule (runs/gate-full, thirteenth run).
