@@ -184,4 +184,19 @@ module particle_bus_bfm #(
     end
   end
 
+  // End-of-run report of the pin rule
+  function automatic string pin_summary();
+    return $sformatf("pb_data driven in %0d of %0d quiet cycles with pb_valid low, released in %0d of %0d cycles with pb_valid high",
+                     driven_invalid, quiet_cycles, released_valid, valid_cycles);
+  endfunction
+
+  function automatic bit pin_rule_broken();
+    return driven_invalid > 0 || released_valid > 0;
+  endfunction
+
+  function automatic string pin_fault();
+    return $sformatf("pb_data driven with pb_valid low in %0d cycles, released with it high in %0d (External Interface Datasheet, section 3.3)",
+                     driven_invalid, released_valid);
+  endfunction
+
 endmodule

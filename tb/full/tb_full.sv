@@ -1421,11 +1421,8 @@ module tb_full;
     for (int w = 0; w < 5; w++)
       $display("[full] writer %0d peak occupancy: column store %0d, plane store %0d", w, column_peak[w], plane_peak[w]);
     if (writer_overflows > 0) fail($sformatf("%0d pushes into a full writer FIFO", writer_overflows));
-    $display("[full] particle bus: pb_data driven in %0d of %0d quiet cycles with pb_valid low, released in %0d of %0d cycles with pb_valid high",
-             u_pb.driven_invalid, u_pb.quiet_cycles, u_pb.released_valid, u_pb.valid_cycles);
-    if (u_pb.driven_invalid > 0 || u_pb.released_valid > 0)
-      fail($sformatf("pb_data driven with pb_valid low in %0d cycles, released with it high in %0d (External Interface Datasheet, section 3.3)",
-                     u_pb.driven_invalid, u_pb.released_valid));
+    $display("[full] particle bus: %s", u_pb.pin_summary());
+    if (u_pb.pin_rule_broken()) fail(u_pb.pin_fault());
     for (int p = 0; p < 4; p++) begin
       $display("[full] port %0d: neighbor %0d trainings %0d failed checks %0d protocol errors %0d", p,
                neighbor(T, dut_node, p), neighbor_trainings[p], neighbor_crc_fails[p], neighbor_protocol_errors[p]);

@@ -403,12 +403,8 @@ module tb_reduced;
 
     // Pin rule of the particle bus over the whole run
     task automatic report_bus_pins();
-      $display("[reduced] node %0d particle bus: pb_data driven in %0d of %0d quiet cycles with pb_valid low, released in %0d of %0d cycles with pb_valid high",
-               n, node[n].u_pb.driven_invalid, node[n].u_pb.quiet_cycles, node[n].u_pb.released_valid,
-               node[n].u_pb.valid_cycles);
-      if (node[n].u_pb.driven_invalid > 0 || node[n].u_pb.released_valid > 0)
-        fail($sformatf("node %0d: pb_data driven with pb_valid low in %0d cycles, released with it high in %0d (External Interface Datasheet, section 3.3)",
-                       n, node[n].u_pb.driven_invalid, node[n].u_pb.released_valid));
+      $display("[reduced] node %0d particle bus: %s", n, node[n].u_pb.pin_summary());
+      if (node[n].u_pb.pin_rule_broken()) fail($sformatf("node %0d: %s", n, node[n].u_pb.pin_fault()));
     endtask
 
     // STATUS [1] is charges_valid
