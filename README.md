@@ -63,7 +63,11 @@ records of runs 49 and 50, beside two gate-level timesteps, with the unit
 tests at 14.1 minutes and the reduced machine at 15.3; its synthesis gave
 IMAGE_ID 0xa856d6fd, as the release runs did. The commits after dbc0f6b
 change the README, runs/gate-full/README.md, runs/sim-reduced/README.md and
-the line breaks of one paragraph of doc/interface.rst only.
+the line breaks of one paragraph of doc/interface.rst, and c91cd27 moves the
+pin-rule report of tb_full and tb_reduced into the particle-bus model with
+the same output lines; after it, tb/run_reduced.sh --only reduced and
+tb/run_full.sh --only random-0 passed, and the reduced resets scenario still
+failed on 6fbea12's host RTL.
 
 | Requirement | State | Figure and record |
 |---|---|---|
